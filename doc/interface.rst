@@ -1,0 +1,302 @@
+DWO interface
+=============
+
+This is what is seen at the ports and registers of ``dwo``. Behaviour behind
+the ports is given in the specification (doc/spec.rst), and each number that a
+testbench needs is stated there or here, once. ``CHANNELS`` is 8.
+
+Ports
+-----
+
+All handshakes are valid and ready: a transfer happens on a rising edge of the
+port's clock at which both are high. An output that is offered stays unchanged
+until it is taken. Every output comes from a flop, except ``apb_pready``,
+which is tied high, and ``scan_out`` before the chains are stitched.
+
+.. list-table:: Correlator bank (west, clk_smp)
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``cor_valid``
+     - in
+     - 1
+     - a lag sum is offered
+   * - ``cor_ready``
+     - out
+     - 1
+     - high outside reset from the first edge after release
+   * - ``cor_channel``
+     - in
+     - 3
+     - channel, 0 to ``CHANNELS - 1``
+   * - ``cor_lag``
+     - in
+     - 4
+     - lag, 0 to 15, in order within a channel's epoch
+   * - ``cor_i``, ``cor_q``
+     - in
+     - 8 each
+     - signed lag sum
+   * - ``cor_epoch``
+     - in
+     - 16
+     - epoch number, 0 to 59,999
+
+.. list-table:: Occultation data buffer (east, clk_smp)
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``obuf_valid``
+     - out
+     - 1
+     - a span word is offered
+   * - ``obuf_ready``
+     - in
+     - 1
+     - the buffer takes the word
+   * - ``obuf_channel``
+     - out
+     - 3
+     - channel
+   * - ``obuf_lag``
+     - out
+     - 4
+     - lag, 0 to 15 in order within a span
+   * - ``obuf_i``, ``obuf_q``
+     - out
+     - 18 each
+     - signed span sums
+   * - ``obuf_epoch``
+     - out
+     - 16
+     - the span's first accumulated epoch
+   * - ``obuf_last``
+     - out
+     - 1
+     - the span's last word (lag 15)
+   * - ``obuf_status``
+     - out
+     - 5
+     - span flags (specification, Span output)
+
+.. list-table:: Tracking link (north, clk_msg)
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``trk_valid``
+     - in
+     - 1
+     - a confirmed bit is offered
+   * - ``trk_ready``
+     - out
+     - 1
+     - the bit is taken
+   * - ``trk_channel``
+     - in
+     - 3
+     - channel
+   * - ``trk_bit``
+     - in
+     - 1
+     - transmitted bit value (0 is sign +1)
+   * - ``trk_epoch``
+     - in
+     - 16
+     - the bit's first epoch
+
+.. list-table:: APB (north, pclk)
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB3 controls
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data, valid in the access phase
+   * - ``apb_pready``
+     - out
+     - 1
+     - tied high: no wait states
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - error in the access phase
+
+.. list-table:: Clocks, resets and test (south)
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``clk_smp``, ``clk_msg``, ``pclk``
+     - in
+     - 1 each
+     - clocks
+   * - ``rst_smp_n``, ``rst_msg_n``, ``presetn``
+     - in
+     - 1 each
+     - asynchronous resets, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - reset ports drive the domains directly
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift, and test enable of the lane clock gates
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24 each
+     - scan chains
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. An access to an address that is
+not listed, a write to a read-only register, or a write of a TIMING value out
+of range sets ``apb_pslverr`` in its access phase, writes nothing and reads 0.
+Reads never wait on another clock: a status register returns the value most
+recently delivered by its mirror.
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 31:16 0x0D30, 15:8 version 0x01, 7:0 ``CHANNELS``
+   * - 0x004
+     - STATUS
+     - RO
+     - 0 clk_smp crossings running, 1 clk_msg crossings running, 15:8 commit pending by channel
+   * - 0x008
+     - EPOCH
+     - RO
+     - 15:0 latest epoch taken by ingest, 16 valid (an epoch was taken since clk_smp's reset)
+   * - 0x00C
+     - REPLAYS
+     - RO
+     - 15:0 replays applied, 31:16 replays refused or abandoned
+   * - 0x010
+     - SPANS
+     - RO
+     - 15:0 spans sent whole, 31:16 spans dropped
+   * - 0x014
+     - LANE_EVENTS
+     - RO
+     - 15:0 confirmations ignored, 31:16 lane restarts by an epoch jump
+   * - 0x018
+     - WORDS
+     - RO
+     - 15:0 words stored, 31:16 words failing parity or preamble
+   * - 0x01C
+     - PREDICTIONS
+     - RO
+     - 15:0 predicted bits sent, 31:16 words discarded for a missing previous word
+
+Counters are 16 bits, wrap, and are cleared by the reset of the domain that
+counts them (clk_smp for 0x00C to 0x014, clk_msg for 0x018 and 0x01C).
+
+.. list-table:: Channel registers, channel ``c`` at 0x100 + 0x20 c
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x00
+     - P0
+     - RW
+     - phase at ``T0``, 2^-32 cycle
+   * - 0x04
+     - P1
+     - RW
+     - phase rate, 2^-32 cycle per ms
+   * - 0x08
+     - P2
+     - RW
+     - phase acceleration, 2^-32 cycle per ms squared
+   * - 0x0C
+     - T0
+     - RW
+     - 15:0 reference epoch (values of 60,000 and over are taken modulo 65,536 as written)
+   * - 0x10
+     - TIMING
+     - RW
+     - 12:0 ``SF_PHASE`` (0 to 5,999), 18:16 ``SPAN_BITS`` (1 to 5), 28:24 ``PRN`` (satellite 0 to 31), 31 ``ENABLE``
+   * - 0x14
+     - COMMIT
+     - RW
+     - write: commit the channel; read: 0 pending
+
+All registers reset to 0. A write to P0 to TIMING changes only the pclk copy.
+A write to COMMIT marks the channel pending, and the register file then sends
+the channel's P0, P1, P2, T0 and TIMING to clk_smp and clk_msg, one channel at
+a time in channel order, and clears pending when both have acknowledged. The
+values sent are those in the registers when the channel's transfer starts, so
+a write to a channel whose commit is still pending is part of that commit.
+clk_smp applies a channel's new values together, at the channel's next lag 0,
+and clk_msg at once.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - ingest and replay into one lane in one cycle
+     - ingest goes first, and the replay's lag sum waits a cycle
+   * - replays of two lanes
+     - served one at a time in order of arrival at the replay engine
+   * - a replay into a span that is released or leaving
+     - refused (counted, status bit 2); a replay already running when the span is released completes before the span is sent
+   * - a new span while the closing span is still leaving
+     - the closing span's remaining words are dropped (counted, status bit 4 of the next span)
+   * - two confirmations of one bit
+     - the first counts, the second is ignored
+   * - a prediction and the bit's start in one cycle
+     - the prediction is used only if it was in the lane's queue before the cycle
+   * - decoder write and predictor read of the store in one cycle
+     - the write goes first, and the read waits
+   * - two decoder writes, or two predictor reads
+     - round-robin by channel
+   * - an APB write while a commit is in flight
+     - the write goes to the pclk copy; the transfer in flight keeps its values, and the channel's next commit carries the write
+   * - an APB write to a channel whose commit is pending but not yet started
+     - part of that commit
+   * - two commits of one channel before the first starts
+     - one transfer, with the values at its start
+   * - APB reads of a status register while its mirror loads
+     - the previous value or the new one, never a mix
+   * - spans of several lanes ready at once
+     - round-robin from the channel after the last served

@@ -1,0 +1,634 @@
+DWO block specification
+=======================
+
+The data-bit wipe-off block (``dwo``) removes the GPS L1 C/A navigation bits
+from the 1 ms lag sums of the open-loop occultation channels of a spaceborne
+receiver, so that each channel can integrate coherently over spans of 20 to
+100 ms. Lag sums enter from the correlator bank on the west edge and are kept
+for 48 ms in a delay line. One lane per channel removes the predicted bit sign
+and the model's residual phase and accumulates the result. Confirmed bits from
+the tracking channels enter on the north edge. They are decoded into a message
+store, from which a predictor rebuilds the bits to come, and each confirmed bit
+that disagrees with the sign that a lane applied starts a replay that corrects
+the sums. Final span sums leave on the east edge.
+
+The block is one level, ``dwo``, implemented flat on sky130hd. Ports and
+registers are given in the interface description (doc/interface.rst). The
+checks on this specification are listed in the test plan at the end.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - value
+     - origin
+   * - ``CHANNELS``
+     - 8
+     - top-level parameter, accepted range 4 to 8
+   * - lags per channel
+     - 16
+     - correlator bank
+   * - lag sum
+     - 8-bit signed I and Q
+     - correlator bank
+   * - epoch number
+     - 0 to 59,999 (millisecond of the GPS minute)
+     - see Epoch arithmetic
+   * - delay line
+     - 48 epochs, six 512x32 macros
+     - 64 words an epoch at 8 channels
+   * - accumulator
+     - 18-bit signed, I and Q
+     - derived below
+   * - phase
+     - 32-bit fraction of a cycle
+     - derived below
+   * - rotation index
+     - 6 bits (64 points)
+     - derived below
+   * - scan chains
+     - 24 (``scan_in[23:0]``, ``scan_out[23:0]``)
+     - about 1,000 flops a chain
+
+The accumulator width follows from the rotator output. A rotated lag sum is at
+most 180 in magnitude (see Rotation), and the longest span is 100 epochs, so a
+span sum stays within 18,000 and a replay, which only changes the sign of
+terms already present, stays within the same bound. Eighteen bits hold
+plus or minus 131,071 and leave a factor of seven for the two's-complement
+wrap, which is the arithmetic of the accumulators.
+
+Epoch arithmetic
+----------------
+
+Every lag sum carries its channel, lag and epoch number. The epoch number is
+the millisecond of the GPS minute, 0 to 59,999, and all epoch arithmetic is
+modulo 60,000. Because 60,000 is a multiple of 48, 20, 6,000 and of every span
+length of 1 to 5 bits times 20, slots, bit edges, subframe edges and span
+edges stay where they are across the wrap. Differences are taken as
+``(a - b) mod 60000``. A difference of 1 to 29,999 means that ``a`` is later
+than ``b``.
+
+A channel's timing is set by its subframe phase ``SF_PHASE`` (0 to 5,999), the
+epoch number modulo 6,000 at which its subframes begin. For an epoch ``e``:
+
+- ``u = (e - SF_PHASE) mod 60000``
+- epoch within bit ``u mod 20``, bit number ``u div 20`` (0 to 2,999)
+- span position ``(u div 20) mod SPAN_BITS``
+- the epoch starts a bit when ``u mod 20 = 0``, and a bit is named by the
+  epoch of its first millisecond
+- the epoch is the first of a span when it starts a bit at span position 0,
+  and the last of a span when ``u mod 20 = 19`` at span position
+  ``SPAN_BITS - 1``
+
+Ingest
+------
+
+Ingest registers every ``cor_*`` input in a flop at the west edge and drives
+``cor_ready`` from a flop. ``cor_ready`` is low in reset and high from the
+first clk_smp edge after the release of the domain's reset, and it stays high
+outside reset, so ingest never stalls. One lag sum is accepted in each cycle
+in which ``cor_valid`` and ``cor_ready`` are both high.
+
+The correlator bank delivers each channel's 16 lag sums of an epoch in lag
+order, 0 to 15. Channels may interleave, and epochs come in order. The first
+lag sum of an epoch for a channel is its lag 0. Sums of a channel that is
+disabled are written to the delay line and otherwise ignored. A channel's sums
+may be left out of an epoch altogether, and the lane then treats the epoch as
+missing (see Lane restarts).
+
+Every accepted lag sum is written to the delay line in the cycle after it is
+registered, and is passed with its epoch through the phase and timing
+evaluation to its lane. The path from ``cor_*`` to the lane is six cycles long.
+
+Delay line
+----------
+
+The delay line is a ring of 48 epochs held in six ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros, written on port 0 and read on port 1. Each word holds two lag sums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - rule
+   * - slot
+     - ``e mod 48``
+   * - macro
+     - ``slot div 8`` (0 to 5)
+   * - address
+     - ``(slot mod 8) * 64 + channel * 8 + lag div 2``
+   * - word
+     - even lag in bits 15:0, odd lag in bits 31:16, I in the low byte and Q in the high byte of each half
+   * - write
+     - one lag sum a cycle, through the byte mask (``0011`` or ``1100``)
+
+The macro gives read data after the falling edge of its clock. Each macro's
+``dout1`` goes straight into a register, with no logic in front of it, and the
+replay engine uses only the registered word. Port 1 reads and port 0 writes
+never address the same word in one cycle, because a replay is admitted only
+for epochs that ingest is not writing (see Replay admission).
+
+Phase and timing evaluation
+---------------------------
+
+Each channel has a residual-phase model set over APB: ``P0``, ``P1`` and
+``P2`` (32 bits each, in units of 2^-32 cycle, per millisecond and per
+millisecond squared) and a reference epoch ``T0``. For epoch ``e``:
+
+- ``t = (e - T0) mod 60000``
+- ``phase = (P0 + P1 * t + P2 * t * t) mod 2^32``
+
+The evaluator is shared by all lanes and computes the phase directly for each
+lag 0 that ingest accepts, in a pipeline that takes one evaluation a cycle,
+together with the epoch's timing flags (first epoch of a bit, first and last
+epoch of a span, epoch within bit, span position). Lags 1 to 15 of the epoch
+use the values of their lag 0. The lag sums wait in ingest's pipeline for the
+same number of cycles, so the first whole epoch after a release is rotated
+like any other and no lead time (the plan's L) is needed beyond that pipeline.
+
+Rotation
+--------
+
+The rotation index is ``k = phase[31:26]``. The table holds
+``C(k) = round(127 cos(2 pi k / 64))`` and ``S(k) = round(127 sin(2 pi k / 64))``,
+rounding half away from zero. A lag sum ``(I, Q)`` is counter-rotated:
+
+- ``yi = I * C(k) + Q * S(k)``
+- ``yq = Q * C(k) - I * S(k)``
+- ``ri = yi >>> 7`` and ``rq = yq >>> 7`` (arithmetic shift, rounding toward minus infinity)
+
+With ``|I|, |Q| <= 128`` and ``|C|, |S| <= 127`` the magnitude of ``yi`` is at
+most 23,040 and that of ``ri`` at most 180, which is a 9-bit signed value.
+
+Lane
+----
+
+Each lane serves one channel and holds, for each of the 16 lags, an open span
+and a closing span of complex sums in two banks of 18-bit accumulators.
+
+Sign and accumulation
+~~~~~~~~~~~~~~~~~~~~~
+
+A transmitted bit of 0 gives sign +1 and a bit of 1 gives sign -1. At the
+first epoch of each bit the lane chooses the sign for the whole bit. If its
+prediction queue holds an entry for that bit, the lane applies the predicted
+bit and records the bit as predicted. Otherwise it applies +1 and records the
+bit as unpredicted. Entries for earlier bits are discarded at that moment, and
+entries for later bits stay.
+
+Each lag sum is multiplied by the bit's sign, counter-rotated by its epoch's
+phase and added to the open span's accumulator of its lag. At the first epoch
+of a span the result is written in place of the sum, so a bank needs no clear.
+The accumulator update (read of the addressed sum, add, write) takes exactly
+one cycle, so consecutive updates of one sum need no forwarding. The sign,
+rotation and one-hot decode of lag and bank are pipelined ahead of it.
+
+For every epoch in the delay line, the lane records in its history, indexed by
+slot: the rotation index, the applied sign, whether the bit was predicted and
+whether the epoch was accumulated since the lane last started. A replay uses
+this record.
+
+Span rotation, release and drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spans are ``SPAN_BITS`` whole bits long (1 to 5, 20 to 100 ms) and aligned to
+the channel's bit edges as given under Epoch arithmetic. When the first lag
+sum of a new span arrives, the open span becomes the closing span and the
+other bank becomes the open span.
+
+The closing span is released for output at the first of these moments:
+
+1. every bit in it is resolved, that is, confirmed and either in agreement
+   with the applied sign, corrected by a replay, or refused a replay;
+2. every unresolved bit in it is too old to replay (its first epoch is 46 or
+   more epochs before the latest epoch ingest has taken);
+3. the lane has taken lag 15 of the last epoch of the open span.
+
+A replay that is running when the span is released completes first, and no
+replay into the span is admitted after its release. A released span is sent
+as soon as the span output takes it.
+
+A closing span that is not wholly sent is dropped when the next span needs its
+bank (the first lag sum of a new span), or 47 epochs after its last epoch,
+whichever comes first. A running replay into it is then abandoned and counted
+as refused. Words of the span that were already sent stay sent, and the last
+word on ``obuf_*`` before the drop completes its handshake, so a span that is
+dropped part way arrives without ``obuf_last``. The drop is counted and
+flagged in the next span of the channel (``obuf_status`` bit 4). With the
+correlator's epochs at least 500 clk_smp cycles apart, which the 1 ms epoch
+gives by a factor of 200, a span whose output is ready is never dropped.
+
+Therefore every span that leaves, leaves within 48 epochs of its last epoch,
+and a span of one bit takes confirmations until its next span's last epoch
+ends, about 20 ms after its own bit.
+
+Confirmations
+~~~~~~~~~~~~~
+
+A confirmation names a channel, a bit (by its first epoch) and its value. The
+lane takes it as follows, in this order:
+
+- channel disabled, or lane not started: ignored and counted;
+- epoch is not the first of a bit: ignored and counted;
+- bit not in a held span (closing span released or gone, or a bit that has
+  not started): ignored and counted;
+- bit already confirmed: ignored, not counted;
+- value equals the applied bit: the bit is resolved;
+- otherwise the bit is queued for a replay.
+
+A confirmation may arrive before the lane has taken the bit's last epoch. The
+replay then waits until the lane has taken lag 15 of that epoch.
+
+Lane restarts
+~~~~~~~~~~~~~
+
+A lane is started by the first lag 0 that it takes after any of: the release
+of clk_smp's reset, the channel's enable, a commit that changes the channel's
+``SF_PHASE`` or ``SPAN_BITS``, or a jump in its epochs (a lag 0 whose epoch is
+not one after the channel's previous epoch). A restart discards the open span
+and clears the history's accumulated flags, and the first span after it begins
+at the restart epoch and carries the partial flag. A held closing span stays
+and is released and sent as usual. Disabling a channel discards its open span
+and stops the lane once its closing span is sent or dropped.
+
+Lag sums of an epoch whose lag 0 the lane did not take after its start (the
+tail of an epoch cut by a reset) are ignored.
+
+Replay
+------
+
+Replay admission
+~~~~~~~~~~~~~~~~
+
+A replay of bit ``b`` of channel ``c`` is admitted when the lane has taken lag
+15 of epoch ``b + 19`` and all of these hold:
+
+- ``(E - b) mod 60000 <= 45``, where ``E`` is the latest epoch that ingest has
+  taken, so that the bit's first epoch is not overwritten before its reads end;
+- every epoch ``b`` to ``b + 19`` is marked accumulated in the lane's history,
+  so a bit that straddles a reset or a restart is refused;
+- the bit's span is held and not released.
+
+Any other replay is refused, counted, and flagged in the span's status
+(bit 2). A refused bit counts as resolved.
+
+Replay reads
+~~~~~~~~~~~~
+
+The replay engine keeps a queue of eight requests and serves one at a time, in
+order of arrival. An admitted replay reads the bit's 20 epochs of its channel,
+eight words an epoch (160 words), on port 1 at one word a cycle, and feeds the
+lane two lag sums a word. For each lag sum the lane rotates again with the
+recorded rotation index and adds ``-2 * s * rot`` to the span that holds the
+epoch, where ``s`` is the applied sign. The bit's recorded sign is then
+changed to the confirmed one, the span's replayed flag (status bit 3) is set
+and the bit is resolved.
+
+Ingest has priority in the lane. A replay that meets no other lane's replay
+and no ingest into its own lane ends within 400 clk_smp cycles of the later of
+the tracking-link handshake and the bit's last lag sum. The budget is about
+330 cycles: 12 for the confirmation crossing, 320 for the lag sums and 8 for
+the pipelines.
+
+Span output
+-----------
+
+The span output takes released spans from the lanes in channel order,
+round-robin from the channel after the last one served, and sends each as 16
+words on ``obuf_*``, lags 0 to 15, with ``obuf_last`` on lag 15. Each word
+carries the channel, lag, span sums (I and Q), the span's first accumulated
+epoch and its status. ``obuf_valid`` is a flop cleared by reset, and a word
+that is offered stays unchanged until ``obuf_ready`` takes it.
+
+.. list-table:: ``obuf_status``
+   :header-rows: 1
+
+   * - bit
+     - meaning
+   * - 0
+     - partial: the span began after its nominal first epoch (first span after a restart)
+   * - 1
+     - unresolved: a bit was sent unconfirmed, with its predicted or +1 sign
+   * - 2
+     - refused: a replay into the span was refused or abandoned
+   * - 3
+     - replayed: a replay corrected the span
+   * - 4
+     - the channel's previous span was dropped
+
+Tracking input, decoders and message store
+------------------------------------------
+
+Tracking input
+~~~~~~~~~~~~~~
+
+A transfer on ``trk_*`` is one confirmed bit: channel, the bit's first epoch
+and the transmitted bit value. ``trk_ready`` is a flop, low in reset. It is
+high when the channel's decoder can take a bit and the confirmation crossing
+has room, or when the confirmation crossing is not running (clk_smp in reset
+or restarting), in which case the confirmation goes to the decoder only and is
+not delivered to the lanes. The tracking link is therefore held, never lost,
+while clk_smp is stopped with a full crossing.
+
+Decoders
+~~~~~~~~
+
+Each channel has a subframe decoder. It places each confirmed bit by its
+epoch: ``k = (u mod 6000) div 20`` is the bit of the subframe (0 to 299), word
+``w = k div 30`` and bit ``j = k mod 30`` of the word (``u`` as under Epoch
+arithmetic). A word is taken only if its 30 bits arrive in order with no gap.
+Its parity is checked as in IS-GPS-200 (Navstar GPS Space Segment/Navigation
+User Interfaces, section 20.3.5), with ``D29*`` and ``D30*`` from the previous
+word of the same subframe, or 0 for word 0. Data bits are
+``d(n) = D(n) xor D30*`` for ``n = 1`` to 24, and
+
+- ``D25 = D29* ^ d1 ^ d2 ^ d3 ^ d5 ^ d6 ^ d10 ^ d11 ^ d12 ^ d13 ^ d14 ^ d17 ^ d18 ^ d20 ^ d23``
+- ``D26 = D30* ^ d2 ^ d3 ^ d4 ^ d6 ^ d7 ^ d11 ^ d12 ^ d13 ^ d14 ^ d15 ^ d18 ^ d19 ^ d21 ^ d24``
+- ``D27 = D29* ^ d1 ^ d3 ^ d4 ^ d5 ^ d7 ^ d8 ^ d12 ^ d13 ^ d14 ^ d15 ^ d16 ^ d19 ^ d20 ^ d22``
+- ``D28 = D30* ^ d2 ^ d4 ^ d5 ^ d6 ^ d8 ^ d9 ^ d13 ^ d14 ^ d15 ^ d16 ^ d17 ^ d20 ^ d21 ^ d23``
+- ``D29 = D30* ^ d1 ^ d3 ^ d5 ^ d6 ^ d7 ^ d9 ^ d10 ^ d14 ^ d15 ^ d16 ^ d17 ^ d18 ^ d21 ^ d22 ^ d24``
+- ``D30 = D29* ^ d3 ^ d5 ^ d6 ^ d8 ^ d9 ^ d10 ^ d11 ^ d13 ^ d15 ^ d19 ^ d22 ^ d23 ^ d24``
+
+A word whose previous word was not taken is discarded and counted, and so is
+a word that fails parity. Word 0 must carry the preamble ``10001011`` in
+``d1`` to ``d8``, and is held until word 1 (the HOW) is taken. The HOW gives
+the TOW count of the next subframe (``d1`` to ``d17``) and the subframe ID
+(``d20`` to ``d22``, 1 to 5). A subframe whose word 0 or HOW is missing or
+wrong has none of its words stored. Each taken word's 24 data bits are
+written to the store, and each HOW also gives the channel's predictor a new
+anchor: the epoch of the subframe's first bit, its own TOW count (the HOW's
+minus one, modulo 100,800) and its ID.
+
+Message store
+~~~~~~~~~~~~~
+
+Three ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, used on port 0 only.
+Each word holds ``d1`` to ``d24`` in bits 23:0, with bits 31:24 zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - subframes
+     - macro
+     - address
+   * - 1 to 3 of satellite ``s`` (0 to 31)
+     - ``s div 16``
+     - ``(s mod 16) * 32 + (ID - 1) * 10 + w``
+   * - 4 and 5, page ``p`` (0 to 24)
+     - 2
+     - ``(ID - 4) * 250 + p * 10 + w``
+
+The page of a subframe 4 or 5 is ``(TOW div 5) mod 25`` of its own TOW count.
+A validity table of one bit a stored word (146 records of 10 words) is
+cleared by clk_msg's reset, set by each write, and read with each word. The
+arbiter gives decoder writes priority over predictor reads and serves one
+access a cycle, round-robin within each kind. Port 1 of each macro is tied
+inactive.
+
+Predictors
+~~~~~~~~~~
+
+Each channel has a predictor, which sends the transmitted bits that it expects
+into the prediction crossing, each with the bit's first epoch. After each
+confirmed bit ``L`` of its channel it sends every bit from the one after the
+last that it sent up to ``L + 60`` (three bits ahead). After a flush of the
+prediction crossing, or its own reset, it starts again from ``L + 20``, so the
+lanes are refilled within three bits of any clk_smp restart (see Resets).
+
+For bit ``b`` with the latest anchor ``(A, TOW_A, ID_A)`` and
+``D = (b - A) mod 60000``:
+
+- no prediction if there is no anchor or ``D >= 30000``;
+- ``n = D div 6000``, subframe TOW ``TOW_A + n`` (modulo 100,800), ID ``((ID_A - 1 + n) mod 5) + 1``;
+- ``k = (D mod 6000) div 20``, word ``w = k div 30``, bit ``j = k mod 30``;
+- word 1 is rebuilt: ``d1`` to ``d17`` are the next subframe's TOW count, ``d18``
+  and ``d19`` come from the stored HOW, ``d20`` to ``d22`` are the ID, and ``d23``
+  and ``d24`` are chosen so that ``D29`` and ``D30`` are 0;
+- other words are read from the store, and a word that is not valid gives no prediction;
+- the transmitted bit is ``d(j+1) xor D30*`` for ``j < 24`` and the parity
+  bit ``D(j+1)`` otherwise, with ``D29*`` and ``D30*`` of word 0 taken as 0 and
+  the others computed from the rebuilt words before it.
+
+A bit that gets no prediction is not sent, and its lane applies +1.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from, to
+     - kind
+     - width
+     - discarded by a reset of either side
+   * - predicted bits
+     - clk_msg, clk_smp
+     - Gray-pointer FIFO, 8 entries
+     - channel, epoch, bit
+     - entries not yet read
+   * - confirmations
+     - clk_msg, clk_smp
+     - Gray-pointer FIFO, 8 entries
+     - channel, epoch, bit
+     - entries not yet read
+   * - configuration
+     - pclk, clk_smp
+     - mirror
+     - channel, P0, P1, P2, T0, SF_PHASE, SPAN_BITS, ENABLE
+     - the load in flight, which is sent again
+   * - configuration
+     - pclk, clk_msg
+     - mirror
+     - channel, SF_PHASE, PRN, ENABLE
+     - the load in flight, which is sent again
+   * - status
+     - clk_smp, pclk
+     - mirror
+     - counters and the latest epoch
+     - the load in flight
+   * - status
+     - clk_msg, pclk
+     - mirror
+     - counters
+     - the load in flight
+
+Every word that a crossing accepts while both of its ends run arrives once
+and intact. A mirror's source loads a new value only after the previous load
+has been acknowledged.
+
+Reset of a crossing
+~~~~~~~~~~~~~~~~~~~
+
+Each end of a crossing is reset asynchronously only by its own domain's reset,
+from that domain's single reset synchronizer. Each end also watches the
+partner's raw reset through a two-stage synchronizer whose first stage is set
+asynchronously by that reset and whose output changes only on the local
+clock. The first stage remembers a partner reset while the local clock is
+stopped.
+
+Each end drives a flag ``alive`` to the other, and runs this sequence:
+
+1. After its own reset, ``alive`` is 0. It waits until the partner's
+   synchronized ``alive`` is 0, then raises ``alive``.
+2. It runs once the partner's ``alive`` is 1.
+3. While running, if the partner's reset is seen, or the partner's ``alive``
+   falls, it flushes its end (pointers, toggles and held data, in its own
+   clock), lowers ``alive`` and waits until the partner's ``alive`` is 1, then
+   raises ``alive`` and runs.
+
+A partner that resets holds its ``alive`` at 0 until it has seen this end's
+``alive`` fall, so neither end misses the other's flush, and a stopped partner
+leaves the running end waiting. The partner's raw reset reaches the local
+synchronizer before the partner's own reset tree clears its pointers, so a
+pointer that changes under reset is never used. The crossing end raises its
+local ``valid`` or ``ready`` only while running.
+
+Configuration copies
+~~~~~~~~~~~~~~~~~~~~
+
+The clk_smp and clk_msg copies of the configuration have no reset of their
+own domain. They are cleared in their own clock when the configuration
+crossing sees presetn, so a reset of clk_smp or clk_msg alone leaves them, and
+the lanes resume with their configuration at once, whether or not pclk runs.
+After every flush of a configuration crossing the register file sends every
+channel again. Because every domain is reset at power-up, the first stage of
+each partner-reset synchronizer is set then, and the copies are cleared on the
+first edges of their clock.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - ``clk_smp``
+     - 9.775 ns (102.3 MHz)
+     - receiver synthesizer, stopped between occultations
+     - ingest, delay line, phase evaluation, lanes, replay, span output
+   * - ``clk_msg``
+     - 24.437 ns (40.92 MHz)
+     - always-on reference divider
+     - tracking input, decoders, store, predictors
+   * - ``pclk``
+     - 40 ns (25 MHz)
+     - spacecraft bus controller
+     - registers
+
+The three clocks are asynchronous. Each lane's clock passes through one
+``sky130_fd_sc_hd__sdlclkp`` behind ``dwo_clock_gate``, enabled while the
+channel is enabled or the lane holds a span or a replay, with its test enable
+driven by ``scan_en``.
+
+Resets
+~~~~~~
+
+``rst_smp_n``, ``rst_msg_n`` and ``presetn`` are active low. Each asserts its
+domain asynchronously and is released by the domain's own two-stage
+``dwo_reset_sync``, which is the only source of the domain's reset, crossing
+ends included, so the release reaches every flop of the domain in the same
+cycle. In test mode a multiplexer after the synchronizer gives each domain its
+reset port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+     - what it leaves
+   * - ``rst_smp_n``
+     - 2 clk_smp periods (19.6 ns); clk_smp may be stopped
+     - ingest, lanes (spans, history, prediction queues), replay queue, span output, the clk_smp ends of all four of its crossings, counters of clk_smp
+     - delay-line contents (unused until rewritten), the clk_smp configuration copy
+   * - ``rst_msg_n``
+     - 2 clk_msg periods (48.9 ns)
+     - tracking input, decoders, store validity table, predictors and their anchors, the clk_msg ends of its crossings, counters of clk_msg
+     - store macro contents (invalid until rewritten), the clk_msg configuration copy
+   * - ``presetn``
+     - 2 pclk periods (80 ns)
+     - all registers to their reset values, pclk ends of the mirrors
+     - nothing; the clk_smp and clk_msg copies are cleared in their own clocks
+
+The minimum length covers the asynchronous assertion and the synchronizer's
+first stage in each partner. Nothing else needs the clocks to run during a
+reset, because every flop of a domain is cleared asynchronously and every
+crossing recovers through its own sequence after the release.
+
+Effects seen at the ports:
+
+- ``cor_ready``, ``obuf_valid`` and ``trk_ready`` are low in reset and for the
+  first cycle after the release (``cor_ready`` and ``trk_ready`` rise at the
+  first edge after the synchronizer releases; ``obuf_valid`` when a span is
+  ready).
+- A clk_smp reset loses the open and closing spans, queued replays and
+  predictions held in the lanes. The first span after it is partial and
+  starts at the first epoch whose lag 0 is taken after the release. Its sums
+  are complete for every epoch from that one.
+- A clk_msg reset loses the store's validity, decoder state and anchors, so
+  there are no predictions until a subframe's HOW has been decoded again.
+  Confirmations in flight to the lanes are lost, and their bits stay
+  unresolved.
+- A pclk reset returns the registers to their reset values (all channels
+  disabled), which the clk_smp and clk_msg copies follow. APB reads of
+  counters return zero until the status mirrors deliver again.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held by case analysis
+   * - ``func``
+     - all three at their periods
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``idle``
+     - ``clk_msg``, ``pclk``
+     - ``test_mode`` 0, ``scan_en`` 0, ``clk_smp`` 0, ``rst_smp_n`` 0
+   * - ``shift``
+     - all three at 40 ns, same names
+     - ``test_mode`` 1, ``scan_en`` 1
+
+Full scan is inserted after synthesis. Chains never mix clock domains, hold
+about 1,000 flops each and never end on a synchronizer's first stage. The scan
+ports are declared in the RTL, with ``scan_out`` tied low until the chains are
+stitched.
+
+Floorplan and clocking
+----------------------
+
+The outline is a rectangle of aspect 1.5, long side east and west, sized for
+55% utilization of cells and macros from the first synthesis's area with scan
+flops. Each macro is 683.1 by 416.5 um (0.285 mm2), 2.56 mm2 for nine. The
+delay-line macros form two rows of three at the south-west, 60 um apart, with
+a 40 um channel at the west edge. The upper row (FS) and the lower row (N)
+face each other across a read channel that holds every ``dout1`` face, the
+read registers and the replay engine, and opens east toward the lanes. The
+store macros stand in a row along the north edge, orientation N, with port 0
+facing south onto a clk_msg strip that holds the arbiter and the store's
+registers. The lanes fill the central band in channel order from west to east,
+with the phase evaluator at their west end and the span output at their east
+end near the ``obuf_*`` pins. Ingest sits at the west edge beside the
+``cor_*`` pins. The tracking input lies under the ``trk_*`` pins in the
+north-west, and the registers beside the ``apb_*`` pins. Clocks, resets and
+scan ports enter on the south edge east of the delay line.
+
+Signals and clocks route on met1 to met4. The grid has met1 rails, met4 and
+met5 straps, and the macros' met4 rings join the met5 straps. The feed is at
+the met5 strap ends on the west and east edges. Static drop stays within 3%
+on each rail with 8 mW in each of the nine macros.
+
+Port delays count from the clock's mean arrival at the port registers
+(``at_mean_arrival``). The clock script reports that arrival at every corner
+beside the insertion target (4.0, 4.5 and 5.0 ns), and a second timing run
+places the outside clock at the target insertion (see Test plan).
