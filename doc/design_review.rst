@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it and worked concrete cases through it. A
+second reading of the plan gave six more cases (R2-1 to R2-6). The table
+keeps each failing case, its severity, the fix now in the specification or
+the reason for none, and the test or run that covers it with its state.
+
+States: *passes* (the named test or run passes on the current design),
+*fails* (it runs and fails, and the miss is listed in signoff/pending),
+*not run* (the test or run does not exist yet, or has not been run on this
+design).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, state
+   * - DR-1
+     - serious
+     - A 16-bit millisecond count wraps at 65,536, which is 16 modulo 48 and
+       modulo 20, so slots and bit edges move at the wrap and a replay
+       subtracts the wrong words.
+     - The epoch number is the millisecond of the GPS minute and all epoch
+       arithmetic is modulo 60,000 (specification, Epoch arithmetic).
+     - Bench run across the wrap at 59,999 with replays in flight. Not run.
+   * - DR-2
+     - serious
+     - After a clk_smp release the first epoch ran on reset defaults while the
+       configuration reloaded, and with pclk stopped it never reloaded.
+     - The clk_smp and clk_msg copies have no reset of their own domain and
+       are cleared only when presetn is seen (specification, Configuration
+       copies).
+     - Stop run with pclk stopped across a clk_smp reset, first whole epoch
+       checked after every release. Not run.
+   * - DR-3
+     - serious
+     - A reset changes a Gray pointer and the alive flag together, and the far
+       side sees a moved pointer with alive still high and reads phantom words.
+     - Each end is reset only by its own domain, watches the partner's raw
+       reset through a monitor whose first stage is set by that reset, and runs
+       the alive sequence (specification, Reset of a crossing).
+     - Crossing model (doc/models.rst); stop run. Not run.
+   * - DR-4
+     - serious
+     - With one-bit spans the closing span was forced out while replays were
+       still admitted, and a bit that straddled a reset could be replayed
+       against sums never added.
+     - A replay is admitted only into a held span whose epochs were all
+       accumulated since the lane started. A running replay completes before
+       its span is sent (specification, Replay admission).
+     - Lane model; bench runs with late confirmations and a bit straddling a
+       reset. Not run.
+   * - DR-5
+     - serious
+     - Back-to-back APB writes changed the mirror's bus inside the load window
+       and a polynomial could be applied piecemeal.
+     - The mirror source reloads only after the acknowledge, and a channel's
+       values are committed together and applied at its next lag 0.
+     - Bench run with back-to-back APB writes and commits. Not run.
+   * - DR-6
+     - serious
+     - A confirmation before the bit's last epoch started a replay that read a
+       slot still holding an older epoch.
+     - A replay waits until the lane has taken lag 15 of the bit's last epoch.
+     - Lane model; bench run with early confirmations. Not run.
+   * - DR-7
+     - serious
+     - With ``obuf_ready`` low for 51 epochs a span left 55 epochs after its
+       last epoch.
+     - A closing span not wholly sent 47 epochs after its last epoch is dropped
+       and counted.
+     - Workload with a long stall, ``span_latency_epochs``. Not run.
+   * - DR-8
+     - serious
+     - Input delays written as target insertion plus budget fail sign-off's
+       rule that budgets count from the mean arrival, and hold at the fast
+       corner.
+     - Every port delay uses ``at_mean_arrival``, and the clock script reports
+       the mean arrival against the insertion target.
+     - ``signoff run --early`` in every mode; the clock script. Not run.
+   * - DR-9
+     - serious
+     - The first accumulator update path came to about 10.5 ns at ss.
+     - Lag and bank decoded one-hot a stage earlier and replicated, a 16-to-1
+       AND-OR read and own adders per span, 8 ns of cells budgeted.
+     - Placed timing of the lane update path (runs/). Not run.
+   * - DR-10
+     - minor
+     - The area estimate per cell is low, and 7 mm2 at 55% allows at most
+       1.29 mm2 of cells.
+     - The outline is sized from the first synthesis's area with scan flops.
+     - First synthesis area (runs/). Not run.
+   * - DR-11
+     - minor
+     - Delay-line read pins lie on three faces and the first column's port 0
+       faces the west edge.
+     - A 40 um channel at the west edge and read addresses through the gaps.
+     - Global-route congestion at the macro gaps. Not run.
+   * - DR-12
+     - minor
+     - The store's port 0 faces the lane band, far from clk_msg logic.
+     - A clk_msg strip under the store row holds its arbiter and registers.
+     - Placement picture and store path timing. Not run.
+   * - R2-1
+     - serious
+     - The AND of raw resets cleared a running domain's crossing end
+       asynchronously, so lanes sampled a confirmation while it changed.
+     - No flop is cleared asynchronously by another domain's reset; partner
+       resets are synchronized and applied as flushes (specification, Reset of
+       a crossing).
+     - Crossing model; stop run. Not run.
+   * - R2-2
+     - serious
+     - Predictions flushed by a clk_smp reset were never sent again.
+     - After a flush of the prediction crossing each predictor starts again
+       from the bit after its last confirmed one (specification, Predictors).
+     - Stop run. Not run.
+   * - R2-3
+     - serious
+     - One-bit spans with a stalled output needed a third accumulator bank.
+     - An unsent closing span is dropped when the next span needs its bank,
+       counted and flagged in the next span (specification, Span rotation).
+     - Bench run with one-bit spans and ``obuf_ready`` held low. Not run.
+   * - R2-4
+     - serious
+     - Port budgets counted from the mean arrival pass with a short tree while
+       the outside clock arrives at the 4.0 ns target.
+     - A second timing run places the outside clock at the target insertion.
+     - Own timing script. Not built yet.
+   * - R2-5
+     - serious
+     - Separate synchronizers on one domain's reset released it in different
+       cycles.
+     - One ``dwo_reset_sync`` per domain is the only source of its reset,
+       crossing ends included.
+     - Structure of the netlist; reset tests in the bench. Not run.
+   * - R2-6
+     - serious
+     - Starting lanes L cycles after release lost the first whole epoch.
+     - The phase is evaluated in ingest's pipeline, so the first epoch whose
+       lag 0 is taken after the release is accumulated.
+     - Stop run, first whole epoch after every release. Not run.
