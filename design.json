@@ -20,32 +20,76 @@
     "rtl/dwo_msg_store.sv",
     "rtl/dwo_predictor.sv",
     "rtl/dwo_apb_regs.sv",
+    "rtl/dwo_pred_collect.sv",
+    "rtl/dwo_smp_status.sv",
     "rtl/dwo.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_smp", "period_ns": 9.775, "target_ns": 9.775},
-    {"port": "clk_msg", "period_ns": 24.437, "target_ns": 24.437},
-    {"port": "pclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_smp",
+      "period_ns": 9.775,
+      "target_ns": 9.775
+    },
+    {
+      "port": "clk_msg",
+      "period_ns": 24.437,
+      "target_ns": 24.437
+    },
+    {
+      "port": "pclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_smp_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_smp_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_msg_n", "active": "low", "sync": false},
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "rst_msg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dwo_tb",
-    "files": ["model/dwo_ref.sv", "tb/dwo_tb.sv"],
+    "files": [
+      "model/dwo_ref.sv",
+      "tb/dwo_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dwo_ref.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "die_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "die_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -5,7 +5,7 @@ module dwo_clock_gate (
   output logic gated_clk
 );
 
-  sky130_fd_sc_hd__sdlclkp_1 cell (
+  sky130_fd_sc_hd__sdlclkp_1 gate (
     .CLK  (clk),
     .GATE (enable),
     .SCE  (test_enable),
