@@ -3,7 +3,7 @@ DWO interface
 
 This is what is seen at the ports and registers of ``dwo``. Behaviour behind
 the ports is given in the specification (doc/spec.rst), and each number that a
-testbench needs is stated there or here, once. ``CHANNELS`` is 8.
+testbench needs is stated there or here, once. ``CHANNELS`` is 4.
 
 Ports
 -----
@@ -31,7 +31,7 @@ which is tied high, and ``scan_out`` before the chains are stitched.
    * - ``cor_channel``
      - in
      - 3
-     - channel, 0 to ``CHANNELS - 1``
+     - channel; a sum for channel ``CHANNELS`` or above is taken and ignored
    * - ``cor_lag``
      - in
      - 4
@@ -103,7 +103,7 @@ which is tied high, and ``scan_out`` before the chains are stitched.
    * - ``trk_channel``
      - in
      - 3
-     - channel
+     - channel; a bit for channel ``CHANNELS`` or above is taken and ignored
    * - ``trk_bit``
      - in
      - 1
@@ -224,6 +224,9 @@ recently delivered by its mirror.
 
 Counters are 16 bits, wrap, and are cleared by the reset of the domain that
 counts them (clk_smp for 0x00C to 0x014, clk_msg for 0x018 and 0x01C).
+
+Channel registers exist for ``c`` below ``CHANNELS``. Addresses of higher
+channels are not listed, and commit-pending bits above ``CHANNELS`` read 0.
 
 .. list-table:: Channel registers, channel ``c`` at 0x100 + 0x20 c
    :header-rows: 1

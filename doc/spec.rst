@@ -26,8 +26,8 @@ Sizes
      - value
      - origin
    * - ``CHANNELS``
-     - 8
-     - top-level parameter, accepted range 4 to 8
+     - 4
+     - top-level parameter, accepted range 4 to 8, set from the first synthesis (below)
    * - lags per channel
      - 16
      - correlator bank
@@ -52,6 +52,12 @@ Sizes
    * - scan chains
      - 24 (``scan_in[23:0]``, ``scan_out[23:0]``)
      - about 1,000 flops a chain
+
+The channel count was set from the first synthesis of the full RTL, at the
+slow corner with scan-ready flops (run ``synth-n`` in runs/). Four channels
+give 76,145 cells and five give 92,300, against a planned 84,000, so the
+block has four. The 3-bit channel fields are kept, and a lag sum or a
+confirmation for a channel of ``CHANNELS`` or more is taken and ignored.
 
 The accumulator width follows from the rotator output. A rotated lag sum is at
 most 180 in magnitude (see Rotation), and the longest span is 100 epochs, so a
@@ -159,6 +165,8 @@ rounding half away from zero. A lag sum ``(I, Q)`` is counter-rotated:
 - ``yi = I * C(k) + Q * S(k)``
 - ``yq = Q * C(k) - I * S(k)``
 - ``ri = yi >>> 7`` and ``rq = yq >>> 7`` (arithmetic shift, rounding toward minus infinity)
+- the contribution of the lag sum is ``s * ri`` and ``s * rq``, with the bit's sign ``s``
+  applied after the shift, so a replay's ``-2 * s * ri`` removes it exactly
 
 With ``|I|, |Q| <= 128`` and ``|C|, |S| <= 127`` the magnitude of ``yi`` is at
 most 23,040 and that of ``ri`` at most 180, which is a 9-bit signed value.
@@ -187,9 +195,11 @@ one cycle, so consecutive updates of one sum need no forwarding. The sign,
 rotation and one-hot decode of lag and bank are pipelined ahead of it.
 
 For every epoch in the delay line, the lane records in its history, indexed by
-slot: the rotation index, the applied sign, whether the bit was predicted and
-whether the epoch was accumulated since the lane last started. A replay uses
-this record.
+slot, the rotation index. For every bit of a held span it records the applied
+sign, whether the bit was predicted and whether each of its epochs was
+accumulated since the lane last started. Confirmations are compared with the
+span's own record of the bit, never with a history slot that a later epoch
+may have rewritten.
 
 Span rotation, release and drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,7 +261,10 @@ of clk_smp's reset, the channel's enable, a commit that changes the channel's
 not one after the channel's previous epoch). A restart discards the open span
 and clears the history's accumulated flags, and the first span after it begins
 at the restart epoch and carries the partial flag. A held closing span stays
-and is released and sent as usual. Disabling a channel discards its open span
+and is released and sent as usual. A replay into the discarded open span is
+abandoned and counted as refused, and an abandoned replay's sums still in the
+read register or the lane's pipeline are discarded, so they never reach the
+bank that the next span takes. Disabling a channel discards its open span
 and stops the lane once its closing span is sent or dropped.
 
 Lag sums of an epoch whose lag 0 the lane did not take after its start (the
@@ -366,7 +379,7 @@ Message store
 ~~~~~~~~~~~~~
 
 Three ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, used on port 0 only.
-Each word holds ``d1`` to ``d24`` in bits 23:0, with bits 31:24 zero.
+Each word holds ``d1`` in bit 23 down to ``d24`` in bit 0, with bits 31:24 zero.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +486,10 @@ stopped.
 Each end drives a flag ``alive`` to the other, and runs this sequence:
 
 1. After its own reset, ``alive`` is 0. It waits until the partner's
-   synchronized ``alive`` is 0, then raises ``alive``.
+   synchronized ``alive`` is 0 and no partner reset is seen, then raises
+   ``alive``. The synchronizer of the partner's ``alive`` resets to 1, so a
+   partner still running from before this end's reset is never taken for one
+   that has flushed.
 2. It runs once the partner's ``alive`` is 1.
 3. While running, if the partner's reset is seen, or the partner's ``alive``
    falls, it flushes its end (pointers, toggles and held data, in its own
@@ -485,7 +501,10 @@ A partner that resets holds its ``alive`` at 0 until it has seen this end's
 leaves the running end waiting. The partner's raw reset reaches the local
 synchronizer before the partner's own reset tree clears its pointers, so a
 pointer that changes under reset is never used. The crossing end raises its
-local ``valid`` or ``ready`` only while running.
+local ``valid`` or ``ready`` only while running, and a partner reset that is
+seen stops it in the same cycle. FIFO storage has no reset, so that a write
+side's reset never changes the entry that the read side takes in the cycle
+before it sees that reset.
 
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~

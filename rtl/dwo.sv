@@ -1,5 +1,5 @@
 module dwo #(
-  parameter int CHANNELS = 8,
+  parameter int CHANNELS = 4,
   parameter int SCAN_CHAINS = 24
 ) (
   input  logic                   clk_smp,
