@@ -49,6 +49,7 @@ module dwo_track_in #(
 
   // held confirmation
   logic        held;
+  logic        channel_known;
   logic [2:0]  held_channel;
   logic        held_bit;
   logic [15:0] held_epoch;
@@ -100,7 +101,9 @@ module dwo_track_in #(
     end
   end
 
-  // capture
+  // capture; a bit for a channel that the block lacks is taken and dropped
+  assign channel_known = int'(trk_channel) < CHANNELS;
+
   assign conf_valid = held && conf_pending && conf_running;
   assign conf_data = {held_channel, held_bit, held_epoch};
 
@@ -113,8 +116,8 @@ module dwo_track_in #(
       held_epoch <= '0;
       conf_pending <= 1'b0;
     end else if (!held) begin
-      trk_ready <= !trk_valid || !trk_ready;
-      if (trk_valid && trk_ready) begin
+      trk_ready <= !trk_valid || !trk_ready || !channel_known;
+      if (trk_valid && trk_ready && channel_known) begin
         held <= 1'b1;
         held_channel <= trk_channel;
         held_bit <= trk_bit;
@@ -170,7 +173,7 @@ module dwo_track_in #(
     end else begin
       bit_valid <= '0;
       if (!held) begin
-        decoder_pending <= trk_valid && trk_ready;
+        decoder_pending <= trk_valid && trk_ready && channel_known;
         step <= '0;
         word <= '0;
         index <= '0;
