@@ -70,8 +70,6 @@ module dwo_lane #(
   output logic        count_jump
 );
 
-  localparam logic [16:0] MODULUS = 17'd60000;
-
   function automatic logic signed [7:0] cosine(input logic [5:0] index);
     case (index)
       6'd0:  cosine = 8'sd127;
@@ -141,9 +139,53 @@ module dwo_lane #(
     endcase
   endfunction
 
+  // parallel-prefix adder, a few gates deep where a ripple chain would miss the clock
+  function automatic logic [17:0] fast_sum(input logic [17:0] a, input logic [17:0] b, input logic carry_in);
+    logic [17:0] pass;
+    logic [17:0] make;
+    logic [17:0] span_make;
+    logic [17:0] span_pass;
+    logic [17:0] next_make;
+    logic [17:0] next_pass;
+    pass = a ^ b;
+    make = a & b;
+    make[0] = make[0] | (pass[0] & carry_in);
+    span_make = make;
+    span_pass = pass;
+    for (int distance = 1; distance < 18; distance = distance * 2) begin
+      next_make = span_make;
+      next_pass = span_pass;
+      for (int index = distance; index < 18; index++) begin
+        next_make[index] = span_make[index] | (span_pass[index] & span_make[index - distance]);
+        next_pass[index] = span_pass[index] & span_pass[index - distance];
+      end
+      span_make = next_make;
+      span_pass = next_pass;
+    end
+    fast_sum = pass ^ {span_make[16:0], carry_in};
+  endfunction
+
+  // (a - b) mod 60000 for a, b below 60000, as the 17-bit difference whose bit 16 marks a wrap
+  function automatic logic [16:0] difference(input logic [15:0] a, input logic [15:0] b);
+    logic [17:0] sum;
+    sum = fast_sum({2'b0, a}, ~{2'b0, b}, 1'b1);
+    difference = sum[16:0];
+  endfunction
+
   function automatic logic [2:0] ones(input logic [4:0] value);
     ones = 3'(value[0]) + 3'(value[1]) + 3'(value[2]) + 3'(value[3]) + 3'(value[4]);
   endfunction
+
+  // nominal first epoch of the span, also for a span begun by a restart
+  logic [15:0] span_offset;
+  logic [16:0] start_low;
+  logic [17:0] start_high;
+  logic [15:0] phase_start;
+
+  assign span_offset = 16'(phase_span_position) * 16'd20;
+  assign start_low = difference(phase_bit_epoch, span_offset);
+  assign start_high = fast_sum({2'b0, phase_bit_epoch}, {2'b0, 16'd60000 - span_offset}, 1'b0);
+  assign phase_start = start_low[16] ? start_high[15:0] : start_low[15:0];
 
   // input register: ingest first, a replay sum only when ingest is idle
 
@@ -160,6 +202,8 @@ module dwo_lane #(
   logic [7:0]  in_i;
   logic [7:0]  in_q;
   logic [15:0] in_epoch;
+  logic [15:0] in_epoch_next;
+  logic        in_mismatch;
   logic [5:0]  in_slot;
 
   logic [5:0]  head_index;
@@ -173,6 +217,20 @@ module dwo_lane #(
   logic [2:0]  head_position;
   logic [5:0]  head_slot;
   logic [15:0] head_bit_epoch;
+  logic [15:0] head_start;
+
+  logic [15:0] expected_epoch;
+  logic        take_head;
+
+  // epoch after the incoming one, with the carry chain looked ahead
+  logic [15:0] sum_epoch_next;
+
+  always_comb begin
+    for (int index = 0; index < 16; index++)
+      sum_epoch_next[index] = sum_epoch[index] ^ (&(sum_epoch | ~((16'd1 << index) - 16'd1)));
+    if (sum_epoch == 16'd59999)
+      sum_epoch_next = '0;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,6 +241,8 @@ module dwo_lane #(
       in_i <= '0;
       in_q <= '0;
       in_epoch <= '0;
+      in_epoch_next <= '0;
+      in_mismatch <= 1'b0;
       in_slot <= '0;
     end else begin
       in_valid <= own_sum || own_replay;
@@ -192,43 +252,30 @@ module dwo_lane #(
       in_i <= own_sum ? sum_i : replay_i;
       in_q <= own_sum ? sum_q : replay_q;
       in_epoch <= sum_epoch;
+      in_epoch_next <= sum_epoch_next;
+      in_mismatch <= sum_epoch != (take_head ? in_epoch_next : expected_epoch);
       in_slot <= replay_slot;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_index <= '0;
-      head_enable <= 1'b0;
-      head_restart <= 1'b0;
-      head_span_bits <= '0;
-      head_bit_first <= 1'b0;
-      head_bit_last <= 1'b0;
-      head_span_first <= 1'b0;
-      head_span_last <= 1'b0;
-      head_position <= '0;
-      head_slot <= '0;
-      head_bit_epoch <= '0;
-    end else if (own_sum && sum_lag == 4'd0) begin
-      head_index <= phase_index;
-      head_enable <= phase_enable;
-      head_restart <= phase_restart;
-      head_span_bits <= phase_span_bits;
-      head_bit_first <= phase_bit_first;
-      head_bit_last <= phase_bit_last;
-      head_span_first <= phase_span_first;
-      head_span_last <= phase_span_last;
-      head_position <= phase_span_position;
-      head_slot <= phase_slot;
-      head_bit_epoch <= phase_bit_epoch;
-    end
-  end
+  // the evaluator's outputs belong to the lag 0 that is now in the input register
+  assign head_index = phase_index;
+  assign head_enable = phase_enable;
+  assign head_restart = phase_restart;
+  assign head_span_bits = phase_span_bits;
+  assign head_bit_first = phase_bit_first;
+  assign head_bit_last = phase_bit_last;
+  assign head_span_first = phase_span_first;
+  assign head_span_last = phase_span_last;
+  assign head_position = phase_span_position;
+  assign head_slot = phase_slot;
+  assign head_bit_epoch = phase_bit_epoch;
+  assign head_start = phase_start;
 
   // lane state
 
   logic              running;
   logic              epoch_taken;
-  logic [15:0]       expected_epoch;
   logic [15:0]       current_epoch;
   logic [5:0]        current_index;
   logic              current_value;
@@ -274,6 +321,7 @@ module dwo_lane #(
   logic              pick_valid;
   logic              pick_bank;
   logic [2:0]        pick_position;
+  logic [15:0]       pick_start;
   logic              request_bank;
   logic [2:0]        request_position;
 
@@ -286,7 +334,6 @@ module dwo_lane #(
   logic ingest;
   logic head;
   logic jump;
-  logic take_head;
   logic restart;
   logic stop;
   logic advance;
@@ -301,7 +348,7 @@ module dwo_lane #(
 
   assign ingest = in_valid && !in_replay;
   assign head = ingest && in_lag == 4'd0;
-  assign jump = running && in_epoch != expected_epoch;
+  assign jump = running && in_mismatch;
   assign take_head = head && head_enable;
   assign restart = take_head && (!running || head_restart || jump);
   assign stop = head && !head_enable && running;
@@ -315,14 +362,22 @@ module dwo_lane #(
   assign last_of_bit = body && in_lag == 4'd15 && current_bit_last;
   assign last_of_span = body && in_lag == 4'd15 && current_span_last;
 
-  // nominal first epoch of the span, also for a span begun by a restart
-  logic [16:0] start_raw;
-  logic [15:0] start_epoch;
-  logic [15:0] next_epoch;
+  // predictions of this channel are registered before they reach the queue
+  logic        pred0_valid;
+  logic        pred0_bit;
+  logic [15:0] pred0_epoch;
 
-  assign start_raw = {1'b0, head_bit_epoch} - 17'(head_position) * 17'd20;
-  assign start_epoch = start_raw[16] ? 16'(start_raw + MODULUS) : start_raw[15:0];
-  assign next_epoch = in_epoch == 16'd59999 ? 16'd0 : in_epoch + 16'd1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pred0_valid <= 1'b0;
+      pred0_bit <= 1'b0;
+      pred0_epoch <= '0;
+    end else begin
+      pred0_valid <= pred_valid && pred_channel == 3'(CHANNEL);
+      pred0_bit <= pred_bit;
+      pred0_epoch <= pred_epoch;
+    end
+  end
 
   // prediction for the bit that starts here
   logic [3:0] queue_match;
@@ -336,30 +391,36 @@ module dwo_lane #(
 
   // closing span: age, release and drop
 
-  logic [1:0][16:0] age_low;
-  logic [1:0][15:0] age_high;
-  logic [1:0][15:0] age;
+  // Age is compared with 46 + 20 k epochs (k = 0 to 5) one cycle after the
+  // difference. A wrapped difference reads 5536 above the age.
+  logic [1:0][16:0] age;
+  logic [1:0][5:0]  age_over;
   logic [1:0][4:0]  too_old;
   logic [1:0]       drop_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      age_low <= '0;
-      age_high <= '0;
+      age <= '0;
+      age_over <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        age_low[bank] <= {1'b0, latest_epoch} - {1'b0, bank_start[bank]};
-        age_high[bank] <= 16'({1'b0, latest_epoch} - {1'b0, bank_start[bank]} + MODULUS);
+        age[bank] <= difference(latest_epoch, bank_start[bank]);
+        for (int step = 0; step < 6; step++)
+          age_over[bank][step] <= age[bank][15:0] >= (age[bank][16] ? 16'(5582 + 20 * step) : 16'(46 + 20 * step));
       end
     end
   end
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      age[bank] = age_low[bank][16] ? age_high[bank] : age_low[bank][15:0];
-      for (int position = 0; position < 5; position++)
-        too_old[bank][position] = age[bank] >= 16'(46 + 20 * position);
-      drop_due[bank] = age[bank] >= 16'(bank_span_bits[bank]) * 16'd20 + 16'd46;
+      too_old[bank] = age_over[bank][4:0];
+      case (bank_span_bits[bank])
+        3'd1: drop_due[bank] = age_over[bank][1];
+        3'd2: drop_due[bank] = age_over[bank][2];
+        3'd3: drop_due[bank] = age_over[bank][3];
+        3'd4: drop_due[bank] = age_over[bank][4];
+        default: drop_due[bank] = age_over[bank][5];
+      endcase
     end
   end
 
@@ -397,8 +458,7 @@ module dwo_lane #(
   logic             conf1_valid;
   logic             conf1_bit;
   logic [1:0]       conf1_generation;
-  logic [1:0][16:0] conf1_low;
-  logic [1:0][15:0] conf1_high;
+  logic [1:0][16:0] conf1_distance;
   logic             conf2_valid;
   logic             conf2_bit;
   logic [1:0]       conf2_generation;
@@ -406,7 +466,6 @@ module dwo_lane #(
   logic [1:0][2:0]  conf2_position;
 
   logic             conf0_ignored;
-  logic [1:0][15:0] conf1_distance;
   logic [1:0]       conf1_hit;
   logic [1:0][2:0]  conf1_position;
 
@@ -414,11 +473,11 @@ module dwo_lane #(
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      conf1_distance[bank] = conf1_low[bank][16] ? conf1_high[bank] : conf1_low[bank][15:0];
       conf1_hit[bank] = 1'b0;
       conf1_position[bank] = 3'd0;
       for (int position = 0; position < 5; position++) begin
-        if (conf1_distance[bank] == 16'(20 * position) && 3'(position) < bank_span_bits[bank]) begin
+        if ((conf1_distance[bank] == {1'b0, 16'(20 * position)} || conf1_distance[bank] == {1'b1, 16'(5536 + 20 * position)})
+            && 3'(position) < bank_span_bits[bank]) begin
           conf1_hit[bank] = 1'b1;
           conf1_position[bank] = 3'(position);
         end
@@ -434,8 +493,7 @@ module dwo_lane #(
       conf1_valid <= 1'b0;
       conf1_bit <= 1'b0;
       conf1_generation <= '0;
-      conf1_low <= '0;
-      conf1_high <= '0;
+      conf1_distance <= '0;
       conf2_valid <= 1'b0;
       conf2_bit <= 1'b0;
       conf2_generation <= '0;
@@ -448,10 +506,8 @@ module dwo_lane #(
       conf1_valid <= conf0_valid && !conf0_ignored;
       conf1_bit <= conf0_bit;
       conf1_generation <= bank_generation;
-      for (int bank = 0; bank < 2; bank++) begin
-        conf1_low[bank] <= {1'b0, conf0_epoch} - {1'b0, bank_start[bank]};
-        conf1_high[bank] <= 16'({1'b0, conf0_epoch} - {1'b0, bank_start[bank]} + MODULUS);
-      end
+      for (int bank = 0; bank < 2; bank++)
+        conf1_distance[bank] <= difference(conf0_epoch, bank_start[bank]);
       conf2_valid <= conf1_valid;
       conf2_bit <= conf1_bit;
       conf2_generation <= conf1_generation;
@@ -487,7 +543,9 @@ module dwo_lane #(
   logic            found;
   logic            found_bank;
   logic [2:0]      found_position;
-  logic [16:0]     pick_raw;
+  logic [15:0]     pick_offset;
+  logic [17:0]     pick_low;
+  logic [17:0]     pick_high;
   logic [15:0]     pick_epoch;
   logic            start_ok;
   logic            refuse_ok;
@@ -514,8 +572,11 @@ module dwo_lane #(
     end
   end
 
-  assign pick_raw = {1'b0, bank_start[pick_bank]} + 17'(pick_position) * 17'd20;
-  assign pick_epoch = pick_raw >= MODULUS ? 16'(pick_raw - MODULUS) : pick_raw[15:0];
+  // the high sum carries out exactly when the bit's epoch passes 59,999
+  assign pick_offset = 16'(pick_position) * 16'd20;
+  assign pick_low = fast_sum({2'b0, pick_start}, {2'b0, pick_offset}, 1'b0);
+  assign pick_high = fast_sum({2'b0, pick_start}, {2'b0, pick_offset + 16'd5536}, 1'b0);
+  assign pick_epoch = pick_high[16] ? pick_high[15:0] : pick_low[15:0];
   assign start_ok = replay_start && request_valid && replay_tag == request_tag && !cancel_request;
   assign refuse_ok = replay_refuse && request_valid && replay_tag == request_tag && !cancel_request;
   assign request_accumulated = bit_accumulated[request_bank][request_position];
@@ -747,6 +808,27 @@ module dwo_lane #(
     end
   end
 
+  // The delta is ten bits, so above bit 9 the sum is the read value, one more
+  // or one less. Those three are formed beside the low adder and selected by
+  // its carry and the delta's sign.
+  function automatic logic [17:0] accumulate(input logic [17:0] value, input logic signed [9:0] delta);
+    logic [17:0] low;
+    logic [7:0]  high;
+    logic [7:0]  up;
+    logic [7:0]  down;
+    low = fast_sum({8'b0, value[9:0]}, {8'b0, delta}, 1'b0);
+    high = value[17:10];
+    for (int index = 0; index < 8; index++) begin
+      up[index] = high[index] ^ (&(high | ~((8'd1 << index) - 8'd1)));
+      down[index] = high[index] ^ ~(|(high & ((8'd1 << index) - 8'd1)));
+    end
+    case ({low[10], delta[9]})
+      2'b10: accumulate = {up, low[9:0]};
+      2'b01: accumulate = {down, low[9:0]};
+      default: accumulate = {high, low[9:0]};
+    endcase
+  endfunction
+
   // accumulators: one AND-OR read tree and one adder pair per bank
   logic [1:0][15:0][17:0] accumulator_i;
   logic [1:0][15:0][17:0] accumulator_q;
@@ -765,8 +847,8 @@ module dwo_lane #(
         read_q[bank][8:0] = read_q[bank][8:0] | (accumulator_q[bank][lag][8:0] & {9{p5_select[bank][2][lag]}});
         read_q[bank][17:9] = read_q[bank][17:9] | (accumulator_q[bank][lag][17:9] & {9{p5_select[bank][3][lag]}});
       end
-      update_i[bank] = read_i[bank] + 18'(p5_delta_i);
-      update_q[bank] = read_q[bank] + 18'(p5_delta_q);
+      update_i[bank] = accumulate(read_i[bank], p5_delta_i);
+      update_q[bank] = accumulate(read_q[bank], p5_delta_q);
     end
   end
 
@@ -839,6 +921,7 @@ module dwo_lane #(
       pick_valid <= 1'b0;
       pick_bank <= 1'b0;
       pick_position <= '0;
+      pick_start <= '0;
       request_valid <= 1'b0;
       request_epoch <= '0;
       request_tag <= 1'b0;
@@ -881,26 +964,26 @@ module dwo_lane #(
       end
       // taken even before the channel's enable is applied, and a full queue
       // gives up its entries in turn
-      if (pred_valid && pred_channel == 3'(CHANNEL)) begin
+      if (pred0_valid) begin
         logic placed;
         placed = 1'b0;
         for (int entry = 0; entry < 4; entry++) begin
-          if (queue_valid[entry] && queue_epoch[entry] == pred_epoch && !placed) begin
-            queue_bit[entry] <= pred_bit;
+          if (queue_valid[entry] && queue_epoch[entry] == pred0_epoch && !placed) begin
+            queue_bit[entry] <= pred0_bit;
             placed = 1'b1;
           end
         end
         for (int entry = 0; entry < 4; entry++) begin
           if (!queue_valid[entry] && !placed) begin
             queue_valid[entry] <= 1'b1;
-            queue_epoch[entry] <= pred_epoch;
-            queue_bit[entry] <= pred_bit;
+            queue_epoch[entry] <= pred0_epoch;
+            queue_bit[entry] <= pred0_bit;
             placed = 1'b1;
           end
         end
         if (!placed) begin
-          queue_epoch[queue_victim] <= pred_epoch;
-          queue_bit[queue_victim] <= pred_bit;
+          queue_epoch[queue_victim] <= pred0_epoch;
+          queue_bit[queue_victim] <= pred0_bit;
           queue_victim <= queue_victim + 2'd1;
         end
       end
@@ -923,6 +1006,7 @@ module dwo_lane #(
         pick_valid <= 1'b1;
         pick_bank <= found_bank;
         pick_position <= found_position;
+        pick_start <= bank_start[found_bank];
       end
       if (pick_valid) begin
         pick_valid <= 1'b0;
@@ -999,7 +1083,7 @@ module dwo_lane #(
       if (take_head) begin
         running <= 1'b1;
         epoch_taken <= 1'b1;
-        expected_epoch <= next_epoch;
+        expected_epoch <= in_epoch_next;
         current_epoch <= in_epoch;
         current_index <= head_index;
         current_position <= head_position;
@@ -1027,7 +1111,7 @@ module dwo_lane #(
         open_valid <= 1'b1;
         open_bank <= new_bank;
         drop_pending <= 1'b0;
-        bank_start[new_bank] <= start_epoch;
+        bank_start[new_bank] <= head_start;
         bank_first[new_bank] <= in_epoch;
         bank_span_bits[new_bank] <= head_span_bits;
         bank_partial[new_bank] <= restart;
@@ -1070,7 +1154,7 @@ module dwo_lane #(
 
   assign busy = running || open_valid || closing_valid || replay_live || request_valid || pick_valid
              || in_valid || p1_valid || p2_valid || p3_valid || p4_valid || p5_complete || (|p5_write)
-             || conf0_valid || conf1_valid || conf2_valid || cleanup_valid
+             || pred0_valid || conf0_valid || conf1_valid || conf2_valid || cleanup_valid
              || count_applied || (|count_refused) || count_dropped || (|count_ignored) || count_jump;
   assign incoming = own_sum || (replay_valid && replay_channel == 3'(CHANNEL))
                  || (pred_valid && pred_channel == 3'(CHANNEL)) || (conf_valid && conf_channel == 3'(CHANNEL))

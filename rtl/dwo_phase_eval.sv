@@ -29,10 +29,37 @@ module dwo_phase_eval #(
   output logic [CHANNELS-1:0] channel_enabled
 );
 
-  localparam logic [16:0] MODULUS = 17'd60000;
+  localparam int INDEX = CHANNELS > 4 ? 3 : 2;
 
   // configuration record, msb first: p2, p1, p0, t0 below 60000, sf_phase, span_bits, enable
   localparam int RECORD = 129;
+  localparam int ACTIVE = 17;
+
+  // parallel-prefix adder, a few gates deep where a ripple chain would miss the clock
+  function automatic logic [31:0] fast_sum(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
+    logic [31:0] pass;
+    logic [31:0] make;
+    logic [31:0] span_make;
+    logic [31:0] span_pass;
+    logic [31:0] next_make;
+    logic [31:0] next_pass;
+    pass = a ^ b;
+    make = a & b;
+    make[0] = make[0] | (pass[0] & carry_in);
+    span_make = make;
+    span_pass = pass;
+    for (int distance = 1; distance < 32; distance = distance * 2) begin
+      next_make = span_make;
+      next_pass = span_pass;
+      for (int index = distance; index < 32; index++) begin
+        next_make[index] = span_make[index] | (span_pass[index] & span_make[index - distance]);
+        next_pass[index] = span_pass[index] & span_pass[index - distance];
+      end
+      span_make = next_make;
+      span_pass = next_pass;
+    end
+    fast_sum = pass ^ {span_make[30:0], carry_in};
+  endfunction
 
   function automatic logic [1:0] modulo3(input logic [11:0] value);
     logic [4:0] digits;
@@ -129,34 +156,40 @@ module dwo_phase_eval #(
     fifth_rows = add3(level3[0], level3[1], level3[2]);
   endfunction
 
-  // configuration copies
-  logic [RECORD-1:0]   active [CHANNELS];
+  // Configuration copies. The pending copy always holds what the channel's
+  // next lag 0 will use, because a lag 0 copies it to the active one.
   logic [RECORD-1:0]   pending [CHANNELS];
+  logic [ACTIVE-1:0]   active [CHANNELS];
   logic [CHANNELS-1:0] pending_valid;
 
   logic [15:0]       new_t0;
   logic [RECORD-1:0] new_record;
+  logic              accept;
   logic              store;
 
+  logic [INDEX-1:0]  take_index;
   logic              lookup;
   logic [RECORD-1:0] current;
-  logic [RECORD-1:0] previous;
+  logic [ACTIVE-1:0] previous;
   logic              current_new;
 
-  assign store = cfg_valid && !cfg_take && !cfg_clear;
+  // a record for a channel without a lane is taken and dropped
+  assign accept = cfg_valid && !cfg_take && !cfg_clear;
+  assign store = accept && 32'(cfg_data[131:129]) < CHANNELS;
   assign new_t0 = cfg_data[111:96] >= 16'd60000 ? cfg_data[111:96] - 16'd60000 : cfg_data[111:96];
   assign new_record = {cfg_data[95:0], new_t0, cfg_data[124:112], cfg_data[127:125], cfg_data[128]};
 
+  assign take_index = take_channel[INDEX-1:0];
   assign lookup = take_valid && take_lag == 4'd0 && 32'(take_channel) < CHANNELS;
-  assign previous = active[take_channel];
-  assign current_new = pending_valid[take_channel];
-  assign current = current_new ? pending[take_channel] : previous;
+  assign previous = active[take_index];
+  assign current_new = pending_valid[take_index];
+  assign current = pending[take_index];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       cfg_take <= 1'b0;
     else
-      cfg_take <= store;
+      cfg_take <= accept;
   end
 
   // copies have no reset of this domain and are cleared through cfg_clear
@@ -169,12 +202,12 @@ module dwo_phase_eval #(
       pending_valid <= '0;
     end else begin
       if (lookup) begin
-        active[take_channel] <= current;
-        pending_valid[take_channel] <= 1'b0;
+        active[take_index] <= current[ACTIVE-1:0];
+        pending_valid[take_index] <= 1'b0;
       end
       if (store) begin
-        pending[cfg_data[131:129]] <= new_record;
-        pending_valid[cfg_data[131:129]] <= 1'b1;
+        pending[cfg_data[INDEX+128:129]] <= new_record;
+        pending_valid[cfg_data[INDEX+128:129]] <= 1'b1;
       end
     end
   end
@@ -183,7 +216,36 @@ module dwo_phase_eval #(
     assign channel_enabled[channel] = active[channel][0];
   end
 
-  // stage 1: select the channel, subtract the reference epochs
+  // Stage 0 only selects the channel, because the select fans out to every
+  // record bit. The lanes take the results one cycle after the lag 0 leaves
+  // ingest, which keeps the path from cor_* to the lane at six cycles.
+  logic              s0_restart;
+  logic [RECORD-1:0] s0_record;
+  logic [15:0]       s0_epoch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s0_restart <= 1'b0;
+      s0_record <= '0;
+      s0_epoch <= '0;
+    end else begin
+      s0_restart <= current_new && current[16:1] != previous[16:1];
+      s0_record <= current;
+      s0_epoch <= take_epoch;
+    end
+  end
+
+  // stage 1: subtract the reference epochs, also with 60000 added
+  logic [1:0][31:0] t_rows;
+  logic [1:0][31:0] u_rows;
+  logic [31:0]      t_plus;
+  logic [31:0]      u_plus;
+
+  assign t_rows = add3({16'b0, s0_epoch}, ~{16'b0, s0_record[32:17]}, 32'd60001);
+  assign u_rows = add3({16'b0, s0_epoch}, ~{19'b0, s0_record[16:4]}, 32'd60001);
+  assign t_plus = fast_sum(t_rows[0], t_rows[1], 1'b0);
+  assign u_plus = fast_sum(u_rows[0], u_rows[1], 1'b0);
+
   logic        s1_restart;
   logic        s1_enable;
   logic [2:0]  s1_span_bits;
@@ -210,17 +272,17 @@ module dwo_phase_eval #(
       s1_u_low <= '0;
       s1_u_high <= '0;
     end else begin
-      s1_restart <= current_new && current[16:1] != previous[16:1];
-      s1_enable <= current[0];
-      s1_span_bits <= current[3:1];
-      s1_p0 <= current[64:33];
-      s1_p1 <= current[96:65];
-      s1_p2 <= current[128:97];
-      s1_epoch <= take_epoch;
-      s1_t_low <= {1'b0, take_epoch} - {1'b0, current[32:17]};
-      s1_t_high <= 16'({1'b0, take_epoch} - {1'b0, current[32:17]} + MODULUS);
-      s1_u_low <= {1'b0, take_epoch} - {4'b0, current[16:4]};
-      s1_u_high <= 16'({1'b0, take_epoch} - {4'b0, current[16:4]} + MODULUS);
+      s1_restart <= s0_restart;
+      s1_enable <= s0_record[0];
+      s1_span_bits <= s0_record[3:1];
+      s1_p0 <= s0_record[64:33];
+      s1_p1 <= s0_record[96:65];
+      s1_p2 <= s0_record[128:97];
+      s1_epoch <= s0_epoch;
+      s1_t_low <= 17'(fast_sum({16'b0, s0_epoch}, ~{16'b0, s0_record[32:17]}, 1'b1));
+      s1_t_high <= t_plus[15:0];
+      s1_u_low <= 17'(fast_sum({16'b0, s0_epoch}, ~{19'b0, s0_record[16:4]}, 1'b1));
+      s1_u_high <= u_plus[15:0];
     end
   end
 
@@ -305,8 +367,8 @@ module dwo_phase_eval #(
       s3_t <= s2_t;
       s3_u <= s2_u;
       s3_slot_high <= s2_slot_high;
-      s3_x <= s2_x_sum[0] + s2_x_sum[1];
-      s3_bit_number <= 12'((s2_q_rows[0] + s2_q_rows[1]) >> 18);
+      s3_x <= fast_sum(s2_x_sum[0], s2_x_sum[1], 1'b0);
+      s3_bit_number <= 12'(fast_sum(s2_q_rows[0], s2_q_rows[1], 1'b0) >> 18);
     end
   end
 
@@ -355,10 +417,14 @@ module dwo_phase_eval #(
   // stage 5: phase, span position and flags
   logic [1:0][31:0] s4_phase_sum;
   logic [2:0]       s4_position;
-  logic [16:0]      s4_bit_epoch;
+  logic [31:0]      s4_phase;
+  logic [31:0]      s4_bit_low;
+  logic [31:0]      s4_bit_high;
 
   assign s4_phase_sum = reduce4(s4_phase_rows);
-  assign s4_bit_epoch = {1'b0, s4_epoch} - 17'(s4_within_bit);
+  assign s4_phase = fast_sum(s4_phase_sum[0], s4_phase_sum[1], 1'b0);
+  assign s4_bit_low = fast_sum({16'b0, s4_epoch}, ~{27'b0, s4_within_bit}, 1'b1);
+  assign s4_bit_high = fast_sum({16'b0, s4_epoch}, {16'b0, 16'd60000 - 16'(s4_within_bit)}, 1'b0);
 
   always_comb begin
     case (s4_span_bits)
@@ -384,7 +450,7 @@ module dwo_phase_eval #(
       phase_slot <= '0;
       phase_bit_epoch <= '0;
     end else begin
-      phase_index <= 6'((s4_phase_sum[0] + s4_phase_sum[1]) >> 26);
+      phase_index <= s4_phase[31:26];
       phase_enable <= s4_enable;
       phase_restart <= s4_restart;
       phase_span_bits <= s4_span_bits;
@@ -394,7 +460,7 @@ module dwo_phase_eval #(
       phase_span_last <= s4_within_bit == 5'd19 && s4_position == s4_span_bits - 3'd1;
       phase_span_position <= s4_position;
       phase_slot <= {s4_slot_high, s4_epoch[3:0]};
-      phase_bit_epoch <= s4_bit_epoch[16] ? 16'(s4_bit_epoch + MODULUS) : s4_bit_epoch[15:0];
+      phase_bit_epoch <= s4_bit_low[16] ? s4_bit_high[15:0] : s4_bit_low[15:0];
     end
   end
 

@@ -47,7 +47,7 @@ module dwo_replay #(
   output logic                      replay_last
 );
 
-  localparam logic [16:0] MODULUS = 17'd60000;
+  localparam int INDEX = CHANNELS > 4 ? 3 : 2;
   localparam int WORDS = 160;
   localparam int DEPTH = 4;
 
@@ -111,6 +111,7 @@ module dwo_replay #(
   logic [3:0]          queue_count;
   logic [CHANNELS-1:0] queued;
   logic [2:0]          channel;
+  logic [INDEX-1:0]    lane_index;
   logic                settle;
   logic                cooldown;
 
@@ -129,6 +130,7 @@ module dwo_replay #(
     end
   end
 
+  assign lane_index = channel[INDEX-1:0];
   assign pop = state == IDLE && !cooldown && queue_count != 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -140,11 +142,11 @@ module dwo_replay #(
       if (pop) begin
         for (int entry = 0; entry < 7; entry++)
           queue[entry] <= queue[entry+1];
-        queued[queue[0]] <= 1'b0;
+        queued[queue[0][INDEX-1:0]] <= 1'b0;
       end
       if (push) begin
         queue[pop ? queue_count - 4'd1 : queue_count] <= push_channel;
-        queued[push_channel] <= 1'b1;
+        queued[push_channel[INDEX-1:0]] <= 1'b1;
       end
       queue_count <= queue_count + 4'(push) - 4'(pop);
     end
@@ -155,13 +157,12 @@ module dwo_replay #(
   logic [15:0] check_epoch;
   logic        check_accumulated;
   logic        check_tag;
-  logic [16:0] window_low;
-  logic [15:0] window_high;
+  logic [16:0] window;
   logic [1:0]  check_third;
   logic        admit;
 
-  assign admit = check_valid && check_accumulated
-              && (window_low[16] ? window_high <= 16'd45 : window_low[15:0] <= 16'd45);
+  // a wrapped difference reads 5536 above the distance
+  assign admit = check_valid && check_accumulated && window[15:0] <= (window[16] ? 16'd5581 : 16'd45);
 
   // reads: slot and word of the next issue, then two stages to the registered word
   logic [5:0]  issue_slot;
@@ -204,7 +205,7 @@ module dwo_replay #(
   assign fifo_push = stage2_valid;
   assign in_flight = 3'(read_valid) + 3'(stage1_valid) + 3'(stage2_valid);
   assign issue = state == RUN && !abort && 8'(issued) < 8'(WORDS) && 4'(fifo_count) + 4'(in_flight) < 4'(DEPTH);
-  assign abort = (state == RUN || state == FINISH) && !settle && !replay_live[channel];
+  assign abort = (state == RUN || state == FINISH) && !settle && !replay_live[lane_index];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,8 +217,7 @@ module dwo_replay #(
       check_epoch <= '0;
       check_accumulated <= 1'b0;
       check_tag <= 1'b0;
-      window_low <= '0;
-      window_high <= '0;
+      window <= '0;
       check_third <= '0;
       replay_start <= '0;
       replay_refuse <= '0;
@@ -238,15 +238,14 @@ module dwo_replay #(
           end
         end
         LOAD: begin
-          check_valid <= request_valid[channel];
-          check_epoch <= request_epoch[channel];
-          check_accumulated <= request_accumulated[channel];
-          check_tag <= request_tag[channel];
+          check_valid <= request_valid[lane_index];
+          check_epoch <= request_epoch[lane_index];
+          check_accumulated <= request_accumulated[lane_index];
+          check_tag <= request_tag[lane_index];
           state <= CHECK;
         end
         CHECK: begin
-          window_low <= {1'b0, latest_epoch} - {1'b0, check_epoch};
-          window_high <= 16'({1'b0, latest_epoch} - {1'b0, check_epoch} + MODULUS);
+          window <= {1'b0, latest_epoch} - {1'b0, check_epoch};
           check_third <= modulo3(check_epoch[15:4]);
           state <= DECIDE;
         end
@@ -256,11 +255,11 @@ module dwo_replay #(
           issue_word <= '0;
           issued <= '0;
           if (admit) begin
-            replay_start[channel] <= 1'b1;
+            replay_start[lane_index] <= 1'b1;
             settle <= 1'b1;
             state <= RUN;
           end else begin
-            replay_refuse[channel] <= check_valid;
+            replay_refuse[lane_index] <= check_valid;
             cooldown <= 1'b1;
             state <= IDLE;
           end
@@ -281,7 +280,7 @@ module dwo_replay #(
           end
         end
         FINISH: begin
-          if (!replay_live[channel]) begin
+          if (!replay_live[lane_index]) begin
             cooldown <= 1'b1;
             state <= IDLE;
           end

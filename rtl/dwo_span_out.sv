@@ -26,10 +26,13 @@ module dwo_span_out #(
   output logic                      count_sent
 );
 
+  localparam int INDEX = CHANNELS > 4 ? 3 : 2;
+
   logic        sending;
   logic [2:0]  channel;
+  logic [INDEX-1:0] lane_index;
   logic [2:0]  last_served;
-  logic [4:0]  next_lag;
+  logic [4:0]  issued;
   logic        read_valid;
   logic [3:0]  read_lag;
   logic        data_valid;
@@ -54,7 +57,7 @@ module dwo_span_out #(
       candidate = 4'(last_served) + 4'(step);
       if (candidate >= 4'(CHANNELS))
         candidate = candidate - 4'(CHANNELS);
-      if (span_offer[candidate[2:0]]) begin
+      if (span_offer[candidate[INDEX-1:0]]) begin
         found = 1'b1;
         found_channel = candidate[2:0];
       end
@@ -69,21 +72,27 @@ module dwo_span_out #(
   logic issue;
   logic start;
   logic [2:0] tokens;
+  logic [4:0] next_lag;
 
-  assign offered = span_offer[channel];
+  assign lane_index = channel[INDEX-1:0];
+  assign offered = span_offer[lane_index];
   assign abort = sending && !offered;
   assign capture = sending && offered && data_valid;
   assign leave = obuf_valid && obuf_ready;
   assign move = hold_valid && (!obuf_valid || obuf_ready);
+
+  // Words are counted a cycle late, so that the late obuf_ready only enables
+  // the issue and never runs through the count.
+  assign next_lag = issued + 5'(read_valid);
   assign tokens = 3'(read_valid) + 3'(data_valid) + 3'(hold_valid) + 3'(obuf_valid) - 3'(leave);
   assign issue = sending && offered && next_lag != 5'd16 && tokens < 3'd2;
   assign start = !sending && found && out_done == '0;
 
   always_comb begin
     out_read = '0;
-    out_read[channel] = read_valid;
+    out_read[lane_index] = read_valid;
     out_done = '0;
-    out_done[channel] = capture && data_lag == 4'd15;
+    out_done[lane_index] = capture && data_lag == 4'd15;
   end
 
   assign out_lag = read_lag;
@@ -93,24 +102,23 @@ module dwo_span_out #(
       sending <= 1'b0;
       channel <= '0;
       last_served <= 3'(CHANNELS - 1);
-      next_lag <= '0;
+      issued <= '0;
       read_valid <= 1'b0;
       read_lag <= '0;
       data_valid <= 1'b0;
       data_lag <= '0;
     end else begin
       read_valid <= issue;
-      if (issue) begin
+      issued <= next_lag;
+      if (issue)
         read_lag <= next_lag[3:0];
-        next_lag <= next_lag + 5'd1;
-      end
       data_valid <= read_valid && !abort;
       data_lag <= read_lag;
       if (start) begin
         sending <= 1'b1;
         channel <= found_channel;
         last_served <= found_channel;
-        next_lag <= '0;
+        issued <= '0;
       end
       if (abort || (capture && data_lag == 4'd15)) begin
         sending <= 1'b0;
@@ -136,10 +144,10 @@ module dwo_span_out #(
         hold_valid <= 1'b1;
         hold_channel <= channel;
         hold_lag <= data_lag;
-        hold_i <= span_i[channel];
-        hold_q <= span_q[channel];
-        hold_epoch <= span_epoch[channel];
-        hold_status <= span_status[channel];
+        hold_i <= span_i[lane_index];
+        hold_q <= span_q[lane_index];
+        hold_epoch <= span_epoch[lane_index];
+        hold_status <= span_status[lane_index];
       end
       if (abort)
         hold_valid <= 1'b0;
