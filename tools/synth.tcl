@@ -29,7 +29,7 @@ set_keep_registers
 read_rtl -top dwo $sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+synthesize -goal speed -stages $out_dir/stages
 
 report_results
 report_cell_usage -flat > $out_dir/cells.rpt
