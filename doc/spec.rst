@@ -54,7 +54,7 @@ Sizes
      - about 1,000 flops a chain
 
 The channel count was set from the first synthesis of the full RTL, at the
-slow corner with scan-ready flops (run ``synth-n`` in runs/). Four channels
+slow corner with scan-ready flops (run r00 in runs/). Four channels
 give 76,145 cells and five give 92,300, against a planned 84,000, so the
 block has four. The 3-bit channel fields are kept, and a lag sum or a
 confirmation for a channel of ``CHANNELS`` or more is taken and ignored.
@@ -153,7 +153,7 @@ together with the epoch's timing flags (first epoch of a bit, first and last
 epoch of a span, epoch within bit, span position). Lags 1 to 15 of the epoch
 use the values of their lag 0. The lag sums wait in ingest's pipeline for the
 same number of cycles, so the first whole epoch after a release is rotated
-like any other and no lead time (the plan's L) is needed beyond that pipeline.
+like any other and the lanes need no start delay beyond that pipeline.
 
 Rotation
 --------

@@ -1,4 +1,5 @@
 run,commit,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (mm2)
+r00,a959680,synthesis,-0.48,,,,,3.401
 r01a,a959680,3_place,0.172,0.000,,0.0987,,7.798
 r01b,a959680,3_place,-1.158,-1.158,,0.0989,,6.998
 r02,6dd5f6f,3_place,0.541,0.000,0.413,0.0991,,6.490

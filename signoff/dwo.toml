@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/dwo.v"
+synth = "build/flow/synth/dwo.v"
 def = "build/flow/results/sky130hd/dwo/base/6_final.def"
 gds = "build/flow/results/sky130hd/dwo/base/6_final.gds"
 
@@ -27,3 +27,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched by the flow after the floorplan; the RTL declares the ports and ties scan_out low"
+
+# scan ports get 40% of the period of the chain's clock in every mode
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]

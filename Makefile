@@ -1,0 +1,43 @@
+# every step of the block, from the project's root; tool commands live in tools/
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include tools/bench.mk
+
+SIGNOFF := signoff
+CONFIG := signoff/dwo.toml
+MUTANTS ?= mutants
+
+.PHONY: all test ci lint model route final handoff signoff early check-layout own-checks
+
+all: final
+
+# the checks that CI runs on every landing
+test: ci
+ci:
+	scripts/ci.sh
+
+lint: $(SIM_BUILD)/files.f
+	cd $(DWO_ROOT) && $(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY \
+		--top-module dwo $(addprefix $(DWO_ROOT)/,$(RTL)) $(DWO_ROOT)/tb/sdlclkp_model.v $(SIM_BUILD)/sram.v
+
+# protocol models, outside CI
+model:
+	$(MAKE) -f model/model.mk model
+
+# layout to the routed database and GDS
+route: grt
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# sign-off, outside CI: the whole command on the routed block, then the own checks
+signoff: final
+	$(MAKE) STAGE=6_final def
+	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) own-checks
+
+early:
+	$(MAKE) STAGE=3_place def
+	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.def

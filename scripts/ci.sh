@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# CI steps; each is counted, and a step that can't run fails
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name"
+  fi
+}
+
+verdict() {
+  local log=$1
+  tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+function_checks() {
+  signoff run signoff/dwo.toml --only lock,design,bench,mutants > build/ci_function.log 2>&1
+  local status=$?
+  tail -25 build/ci_function.log
+  [ $status -eq 0 ] && verdict build/ci_function.log
+}
+
+early_checks() {
+  make STAGE=3_place def > build/ci_def.log 2>&1 || return 1
+  signoff run signoff/dwo.toml --early build/flow/results/sky130hd/dwo/base/3_place.def > build/ci_early.log 2>&1
+  local status=$?
+  tail -12 build/ci_early.log
+  [ $status -eq 0 ] && verdict build/ci_early.log
+}
+
+mkdir -p build
+step function function_checks
+step synthesis make synth
+step placement make place
+step early early_checks
+step floorplan make STAGE=3_place check
+step routing make route
+step flow_results python3 scripts/flow_results.py build/flow
+step equivalence make eqcheck
+
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
