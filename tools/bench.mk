@@ -16,7 +16,7 @@ $(SIM_BUILD)/sram.v: $(SRAM_MODEL)
 $(SIM_BUILD)/files.f: $(SIM_BUILD)/sram.v $(DWO_ROOT)/design.json
 	printf '%s\n' $(SIM_BUILD)/sram.v $(DWO_ROOT)/tb/sdlclkp_model.v $(addprefix $(DWO_ROOT)/,$(RTL) $(BENCH_FILES)) > $@
 
-.PHONY: sim sim-four-state bench-build
+.PHONY: sim sim-files xcheck bench-build
 sim: $(SIM_BUILD)/files.f
 	cd $(DWO_ROOT) && $(POPPY) sim --timescale 1ns/1ps --threads 4 -f $(SIM_BUILD)/files.f --top dwo_tb \
 		+test=$(TEST) +seed=$(SEED) +period_ns=9.775 > $(SIM_BUILD)/$(TEST)_$(SEED).log 2>&1; \
@@ -25,3 +25,13 @@ sim: $(SIM_BUILD)/files.f
 bench-build: $(SIM_BUILD)/files.f
 	cd $(SIM_BUILD) && $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 		-j 4 --build-jobs 4 --top-module dwo_tb -Mdir obj -f $(SIM_BUILD)/files.f -o dwo_tb > build.log 2>&1
+
+sim-files: $(SIM_BUILD)/files.f
+
+# four-state check: no control output is unknown after reset
+xcheck: $(SIM_BUILD)/files.f
+	grep -v -e dwo_ref.sv -e dwo_tb.sv $(SIM_BUILD)/files.f > $(SIM_BUILD)/xcheck.f
+	echo $(DWO_ROOT)/tests/cases/dwo_xcheck_tb.sv >> $(SIM_BUILD)/xcheck.f
+	cd $(DWO_ROOT) && $(POPPY) sim --timescale 1ns/1ps -f $(SIM_BUILD)/xcheck.f --top dwo_xcheck_tb \
+		> $(SIM_BUILD)/xcheck.log 2>&1; status=$$?; tail -3 $(SIM_BUILD)/xcheck.log; \
+		grep -q "XCHECK PASS" $(SIM_BUILD)/xcheck.log && [ $$status -eq 0 ]
