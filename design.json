@@ -6,7 +6,6 @@
     "rtl/dwo_reset_monitor.sv",
     "rtl/dwo_clock_gate.sv",
     "rtl/dwo_sram_512x32.sv",
-    "rtl/dwo_cdc_alive.sv",
     "rtl/dwo_cdc_fifo.sv",
     "rtl/dwo_cdc_mirror.sv",
     "rtl/dwo_ingest.sv",

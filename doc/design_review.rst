@@ -42,10 +42,11 @@ design).
      - serious
      - A reset changes a Gray pointer and the alive flag together, and the far
        side sees a moved pointer with alive still high and reads phantom words.
-     - Each end is reset only by its own domain, watches the partner's raw
-       reset through a monitor whose first stage is set by that reset, and runs
-       the alive sequence (specification, Reset of a crossing).
-     - Crossing model (doc/models.rst); stop run. Not run.
+     - Each crossing is reset as a unit: each end takes its own domain's
+       release and the partner's reset through a synchronizer in its own clock
+       (specification, Reset of a crossing).
+     - Crossing model (doc/models.rst), no error with liveness; bench runs
+       ``stops`` and ``powerup``. Passes.
    * - DR-4
      - serious
      - With one-bit spans the closing span was forced out while replays were
@@ -111,10 +112,13 @@ design).
      - serious
      - The AND of raw resets cleared a running domain's crossing end
        asynchronously, so lanes sampled a confirmation while it changed.
-     - No flop is cleared asynchronously by another domain's reset; partner
-       resets are synchronized and applied as flushes (specification, Reset of
-       a crossing).
-     - Crossing model; stop run. Not run.
+     - Not fixed. Every sequence that applied partner resets as synchronous
+       flushes was model-checked and failed (deadlock, stale or lost words,
+       doc/models.rst), so each crossing is again reset as a unit, from the
+       partner's reset through a synchronizer in each end's clock. The
+       outputs that a partner reset clears, and their consumers, are listed in
+       the specification (Reset of a crossing, Open items).
+     - Still open, listed in signoff/pending (``partner_reset_clear``).
    * - R2-2
      - serious
      - Predictions flushed by a clk_smp reset were never sent again.
@@ -137,9 +141,12 @@ design).
      - serious
      - Separate synchronizers on one domain's reset released it in different
        cycles.
-     - One ``dwo_reset_sync`` per domain is the only source of its reset,
-       crossing ends included.
-     - Structure of the netlist; reset tests in the bench. Not run.
+     - One ``dwo_reset_sync`` per domain releases every flop of the domain.
+       A crossing end takes the AND of that release and the partner's
+       synchronized release, so a reset of its own domain alone releases it in
+       the same cycle as the rest of the domain.
+     - Structure of the RTL (``dwo``, ``dwo_cdc_fifo``, ``dwo_cdc_mirror``);
+       bench runs ``resets`` and ``powerup``. Passes.
    * - R2-6
      - serious
      - Starting lanes L cycles after release lost the first whole epoch.

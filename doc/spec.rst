@@ -476,35 +476,94 @@ has been acknowledged.
 Reset of a crossing
 ~~~~~~~~~~~~~~~~~~~
 
-Each end of a crossing is reset asynchronously only by its own domain's reset,
-from that domain's single reset synchronizer. Each end also watches the
-partner's raw reset through a two-stage synchronizer whose first stage is set
-asynchronously by that reset and whose output changes only on the local
-clock. The first stage remembers a partner reset while the local clock is
-stopped.
+Each crossing is reset as a unit, so a reset of either of its two domains
+clears both of its ends. The end in domain X, whose partner is domain Y, is
+reset by the AND of two active-low levels:
 
-Each end drives a flag ``alive`` to the other, and runs this sequence:
+- X's domain reset from X's own ``dwo_reset_sync`` (``rst_smp_sync_n``,
+  ``rst_msg_sync_n`` or ``presetn_sync_n``);
+- the release of Y's raw reset port, from a ``dwo_reset_sync`` in the
+  crossing end that is clocked by X's clock.
 
-1. After its own reset, ``alive`` is 0. It waits until the partner's
-   synchronized ``alive`` is 0 and no partner reset is seen, then raises
-   ``alive``. The synchronizer of the partner's ``alive`` resets to 1, so a
-   partner still running from before this end's reset is never taken for one
-   that has flushed.
-2. It runs once the partner's ``alive`` is 1.
-3. While running, if the partner's reset is seen, or the partner's ``alive``
-   falls, it flushes its end (pointers, toggles and held data, in its own
-   clock), lowers ``alive`` and waits until the partner's ``alive`` is 1, then
-   raises ``alive`` and runs.
+Each level is asserted asynchronously by its port and released on the second
+X edge after the port rises. The end is therefore cleared as soon as either
+raw reset is asserted, and it is released on the second X edge after the later
+of the two releases. A reset of X alone releases the end in the same cycle as
+the rest of X. A reset of Y clears the end at once, while the rest of X runs
+on, and the end is released in X's clock. While X's clock is stopped the end
+stays in reset.
 
-A partner that resets holds its ``alive`` at 0 until it has seen this end's
-``alive`` fall, so neither end misses the other's flush, and a stopped partner
-leaves the running end waiting. The partner's raw reset reaches the local
-synchronizer before the partner's own reset tree clears its pointers, so a
-pointer that changes under reset is never used. The crossing end raises its
-local ``valid`` or ``ready`` only while running, and a partner reset that is
-seen stops it in the same cycle. FIFO storage has no reset, so that a write
-side's reset never changes the entry that the read side takes in the cycle
-before it sees that reset.
+The end's reset clears its pointers, their synchronizers, the mirror's request
+and acknowledge toggles and the held data. FIFO storage has no reset.
+``running`` is a flop that is set on the first X edge after the release, so it
+rises on the third X edge after the later raw release, or the fourth if a
+synchronizer's first stage resolves late. ``wr_ready``, ``rd_valid``,
+``src_ready`` and ``dst_valid`` are high only while the end runs.
+
+The two ends are cleared through different paths, so one can be cleared
+slightly before the other. Whatever the other end does in between is discarded
+by its own clear, and a word written then is never read, because the read
+pointer is cleared as well. Words accepted while both ends run arrive once, in
+order and intact, and words in flight at a reset are discarded (see the table
+above).
+
+A mirror's source raises ``src_flushed`` for its first running cycle, and the
+register file then sends every channel again. The destinations of the two
+configuration mirrors also keep a partner-reset monitor (``dwo_reset_monitor``)
+for the configuration copies. Its first stage is set by ``presetn`` and holds
+it while the local clock is stopped. Its second stage drives
+``dst_partner_reset_seen``, changes only on the local clock and has no local
+reset, so a reset of clk_smp or clk_msg alone never clears the copies.
+
+Open items
+^^^^^^^^^^
+
+A reset of Y clears X's crossing end asynchronously to X's clock while X runs.
+The flops of X that sample the end's outputs can therefore see a change inside
+their setup and hold window, go metastable, or take a word whose read address
+is being cleared, so that ``rd_data`` mixes two entries. Each output is
+sampled only by flops of X in the modules listed below, in some cases through
+a few gates, and none reaches a port of the block unregistered. The hazard is
+not resolved, and the reset-domain crossing check must list these paths.
+
+.. list-table:: Outputs cleared by the partner's reset
+   :header-rows: 1
+
+   * - crossing end
+     - partner reset
+     - outputs
+     - sampled by
+   * - prediction and confirmation FIFOs, clk_msg end
+     - ``rst_smp_n``
+     - ``wr_ready``, ``wr_running``
+     - ``dwo_pred_collect``, the predictors, ``dwo_track_in`` (``trk_ready``)
+   * - prediction and confirmation FIFOs, clk_smp end
+     - ``rst_msg_n``
+     - ``rd_valid``, ``rd_data``
+     - ``dwo_replay`` and through it the lanes
+   * - configuration mirrors, pclk end
+     - ``rst_smp_n``, ``rst_msg_n``
+     - ``src_ready``, ``src_flushed``, ``src_running``
+     - ``dwo_apb_regs``
+   * - configuration mirror, clk_smp end
+     - ``presetn``
+     - ``dst_valid``, ``dst_data``
+     - ``dwo_phase_eval``
+   * - configuration mirror, clk_msg end
+     - ``presetn``
+     - ``dst_valid``, ``dst_data``
+     - ``dwo_track_in``
+   * - status mirror, clk_msg end
+     - ``presetn``
+     - ``src_ready``
+     - ``dwo_track_in``
+   * - status mirrors, pclk end
+     - ``rst_smp_n``, ``rst_msg_n``
+     - ``dst_valid``, ``dst_data``, ``dst_running``
+     - ``dwo_apb_regs`` (status and read data)
+
+In test mode the partner-release synchronizers are bypassed like the domain's
+own, so every crossing end takes its reset from the two reset ports.
 
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
@@ -551,10 +610,12 @@ Resets
 
 ``rst_smp_n``, ``rst_msg_n`` and ``presetn`` are active low. Each asserts its
 domain asynchronously and is released by the domain's own two-stage
-``dwo_reset_sync``, which is the only source of the domain's reset, crossing
-ends included, so the release reaches every flop of the domain in the same
-cycle. In test mode a multiplexer after the synchronizer gives each domain its
-reset port.
+``dwo_reset_sync``, which is the only source of the release of the domain's
+own reset, so the release reaches every flop of the domain in the same cycle.
+A crossing end also takes the partner's reset, through a synchronizer in its
+own clock (see Reset of a crossing), so a reset of one domain clears both ends
+of each of its crossings. In test mode a multiplexer after each synchronizer
+gives the flops the reset port itself.
 
 .. list-table::
    :header-rows: 1
@@ -565,21 +626,22 @@ reset port.
      - what it leaves
    * - ``rst_smp_n``
      - 2 clk_smp periods (19.6 ns); clk_smp may be stopped
-     - ingest, lanes (spans, history, prediction queues), replay queue, span output, the clk_smp ends of all four of its crossings, counters of clk_smp
+     - ingest, lanes (spans, history, prediction queues), replay queue, span output, both ends of its four crossings, counters of clk_smp
      - delay-line contents (unused until rewritten), the clk_smp configuration copy
    * - ``rst_msg_n``
      - 2 clk_msg periods (48.9 ns)
-     - tracking input, decoders, store validity table, predictors and their anchors, the clk_msg ends of its crossings, counters of clk_msg
+     - tracking input, decoders, store validity table, predictors and their anchors, both ends of its four crossings, counters of clk_msg
      - store macro contents (invalid until rewritten), the clk_msg configuration copy
    * - ``presetn``
      - 2 pclk periods (80 ns)
-     - all registers to their reset values, pclk ends of the mirrors
+     - all registers to their reset values, both ends of the four mirrors
      - nothing; the clk_smp and clk_msg copies are cleared in their own clocks
 
 The minimum length covers the asynchronous assertion and the synchronizer's
 first stage in each partner. Nothing else needs the clocks to run during a
-reset, because every flop of a domain is cleared asynchronously and every
-crossing recovers through its own sequence after the release.
+reset, because every flop of a domain is cleared asynchronously and each
+crossing end starts again in its own clock after the later of the two
+releases.
 
 Effects seen at the ports:
 

@@ -90,6 +90,7 @@ module dwo #(
     .WIDTH (20),
     .DEPTH (8)
   ) u_pred_fifo (
+    .test_mode        (test_mode),
     .wr_clk           (clk_msg),
     .wr_rst_n         (rst_msg_sync_n),
     .wr_partner_rst_n (rst_smp_n),
@@ -120,6 +121,7 @@ module dwo #(
     .WIDTH (20),
     .DEPTH (8)
   ) u_conf_fifo (
+    .test_mode        (test_mode),
     .wr_clk           (clk_msg),
     .wr_rst_n         (rst_msg_sync_n),
     .wr_partner_rst_n (rst_smp_n),
@@ -151,6 +153,7 @@ module dwo #(
   dwo_cdc_mirror #(
     .WIDTH (132)
   ) u_smp_cfg_mirror (
+    .test_mode              (test_mode),
     .src_clk                (pclk),
     .src_rst_n              (presetn_sync_n),
     .src_partner_rst_n      (rst_smp_n),
@@ -183,6 +186,7 @@ module dwo #(
   dwo_cdc_mirror #(
     .WIDTH (22)
   ) u_msg_cfg_mirror (
+    .test_mode              (test_mode),
     .src_clk                (pclk),
     .src_rst_n              (presetn_sync_n),
     .src_partner_rst_n      (rst_msg_n),
@@ -215,6 +219,7 @@ module dwo #(
   dwo_cdc_mirror #(
     .WIDTH (113)
   ) u_smp_stat_mirror (
+    .test_mode              (test_mode),
     .src_clk                (clk_smp),
     .src_rst_n              (rst_smp_sync_n),
     .src_partner_rst_n      (presetn),
@@ -245,6 +250,7 @@ module dwo #(
   dwo_cdc_mirror #(
     .WIDTH (64)
   ) u_msg_stat_mirror (
+    .test_mode              (test_mode),
     .src_clk                (clk_msg),
     .src_rst_n              (rst_msg_sync_n),
     .src_partner_rst_n      (presetn),

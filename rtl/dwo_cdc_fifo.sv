@@ -2,6 +2,8 @@ module dwo_cdc_fifo #(
   parameter int WIDTH = 20,
   parameter int DEPTH = 8
 ) (
+  input  logic             test_mode,
+
   input  logic             wr_clk,
   input  logic             wr_rst_n,
   input  logic             wr_partner_rst_n,
@@ -23,37 +25,45 @@ module dwo_cdc_fifo #(
 
   logic [WIDTH-1:0] storage [DEPTH];
 
-  logic          wr_alive;
+  logic          wr_partner_release_n;
+  logic          wr_end_rst_n;
   logic [AW:0]   wr_binary;
   logic [AW:0]   wr_gray;
   logic [AW:0]   wr_binary_next;
   logic [AW:0]   rd_gray_at_wr;
   logic          wr_push;
 
-  logic          rd_alive;
+  logic          rd_partner_release_n;
+  logic          rd_end_rst_n;
   logic [AW:0]   rd_binary;
   logic [AW:0]   rd_gray;
   logic [AW:0]   rd_binary_next;
   logic [AW:0]   wr_gray_at_rd;
   logic          rd_pop;
 
-  // write end
-  dwo_cdc_alive wr_sequence (
-    .clk                (wr_clk),
-    .rst_n              (wr_rst_n),
-    .partner_rst_n      (wr_partner_rst_n),
-    .partner_alive      (rd_alive),
-    .alive              (wr_alive),
-    .running            (wr_running),
-    .started            (),
-    .partner_reset_seen ()
+  // write end reset
+  dwo_reset_sync wr_partner_release (
+    .clk        (wr_clk),
+    .rst_n      (wr_partner_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (wr_partner_release_n)
   );
 
+  assign wr_end_rst_n = wr_rst_n & wr_partner_release_n;
+
+  always_ff @(posedge wr_clk or negedge wr_end_rst_n) begin
+    if (!wr_end_rst_n)
+      wr_running <= 1'b0;
+    else
+      wr_running <= 1'b1;
+  end
+
+  // write end
   dwo_sync #(
     .WIDTH (AW + 1)
   ) rd_pointer_sync (
     .clk   (wr_clk),
-    .rst_n (wr_rst_n),
+    .rst_n (wr_end_rst_n),
     .d     (rd_gray),
     .q     (rd_gray_at_wr)
   );
@@ -62,11 +72,8 @@ module dwo_cdc_fifo #(
   assign wr_push = wr_valid && wr_ready;
   assign wr_binary_next = wr_binary + 1'b1;
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      wr_binary <= '0;
-      wr_gray <= '0;
-    end else if (!wr_running) begin
+  always_ff @(posedge wr_clk or negedge wr_end_rst_n) begin
+    if (!wr_end_rst_n) begin
       wr_binary <= '0;
       wr_gray <= '0;
     end else if (wr_push) begin
@@ -75,30 +82,36 @@ module dwo_cdc_fifo #(
     end
   end
 
-  // storage has no reset, so a write-side reset never changes an entry that
-  // the read side may take in the cycle before it sees that reset
+  // storage has no reset, so a reset of either end never changes an entry
+  // that the other end may take before its own reset arrives
   always_ff @(posedge wr_clk) begin
     if (wr_push)
       storage[wr_binary[AW-1:0]] <= wr_data;
   end
 
-  // read end
-  dwo_cdc_alive rd_sequence (
-    .clk                (rd_clk),
-    .rst_n              (rd_rst_n),
-    .partner_rst_n      (rd_partner_rst_n),
-    .partner_alive      (wr_alive),
-    .alive              (rd_alive),
-    .running            (rd_running),
-    .started            (),
-    .partner_reset_seen ()
+  // read end reset
+  dwo_reset_sync rd_partner_release (
+    .clk        (rd_clk),
+    .rst_n      (rd_partner_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rd_partner_release_n)
   );
 
+  assign rd_end_rst_n = rd_rst_n & rd_partner_release_n;
+
+  always_ff @(posedge rd_clk or negedge rd_end_rst_n) begin
+    if (!rd_end_rst_n)
+      rd_running <= 1'b0;
+    else
+      rd_running <= 1'b1;
+  end
+
+  // read end
   dwo_sync #(
     .WIDTH (AW + 1)
   ) wr_pointer_sync (
     .clk   (rd_clk),
-    .rst_n (rd_rst_n),
+    .rst_n (rd_end_rst_n),
     .d     (wr_gray),
     .q     (wr_gray_at_rd)
   );
@@ -110,11 +123,8 @@ module dwo_cdc_fifo #(
   // an entry is read only after its write is seen through the pointer sync
   assign rd_data = storage[rd_binary[AW-1:0]];
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
-      rd_binary <= '0;
-      rd_gray <= '0;
-    end else if (!rd_running) begin
+  always_ff @(posedge rd_clk or negedge rd_end_rst_n) begin
+    if (!rd_end_rst_n) begin
       rd_binary <= '0;
       rd_gray <= '0;
     end else if (rd_pop) begin

@@ -1054,10 +1054,10 @@ module dwo_lane #(
       if (out_done)
         closing_valid <= 1'b0;
 
-      // drop of the closing span
+      // drop of the closing span, flagged in the span that follows it
       if (drop) begin
         closing_valid <= 1'b0;
-        if (open_valid && !discard && !advance)
+        if (open_valid && !discard)
           bank_dropped_before[open_bank] <= 1'b1;
         else if (!new_span)
           drop_pending <= 1'b1;
@@ -1117,7 +1117,7 @@ module dwo_lane #(
         bank_partial[new_bank] <= restart;
         bank_refused[new_bank] <= 1'b0;
         bank_replayed[new_bank] <= 1'b0;
-        bank_dropped_before[new_bank] <= drop_pending || drop || (discard && bank_dropped_before[open_bank]);
+        bank_dropped_before[new_bank] <= drop_pending || (drop && restart) || (discard && bank_dropped_before[open_bank]);
         bank_generation[new_bank] <= !bank_generation[new_bank];
         bit_started[new_bank] <= '0;
         bit_confirmed[new_bank] <= '0;

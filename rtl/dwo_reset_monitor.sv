@@ -1,6 +1,5 @@
 module dwo_reset_monitor (
   input  logic clk,
-  input  logic rst_n,
   input  logic partner_rst_n,
   output logic partner_reset_seen
 );
@@ -16,11 +15,8 @@ module dwo_reset_monitor (
       first <= 1'b0;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      partner_reset_seen <= 1'b1;
-    else
-      partner_reset_seen <= first;
-  end
+  // no reset of this domain, so a local reset alone never shows as a partner reset
+  always_ff @(posedge clk)
+    partner_reset_seen <= first;
 
 endmodule
