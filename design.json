@@ -68,7 +68,14 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stops",
+      "+test=resets",
+      "+test=spans",
+      "+test=wrap",
+      "+test=apb",
+      "+test=decoder",
+      "+test=powerup"
     ]
   },
   "spec": "doc/spec.rst",

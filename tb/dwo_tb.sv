@@ -1,0 +1,2864 @@
+module dwo_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import dwo_ref::*;
+
+  localparam real MSG_PERIOD = 24.437;
+  localparam real PCLK_PERIOD = 40.0;
+  localparam real SMP_RESET_NS = 19.6;
+  localparam real MSG_RESET_NS = 48.9;
+  localparam real PCLK_RESET_NS = 80.0;
+  localparam real DRIVE_NS = 1.0;
+  localparam int RING = 4096;
+  localparam int SMP = 0;
+  localparam int MSG = 1;
+  localparam int BUS = 2;
+  localparam int KIND_NORMAL = 0;
+  localparam int KIND_PROBE = 1;
+  localparam bit [CHANNELS-1:0] ALL_CHANNELS = '1;
+  localparam bit [31:0] ID_VALUE = 32'h0d300100 | CHANNELS;
+
+  localparam bit [11:0] ADDR_ID = 12'h000;
+  localparam bit [11:0] ADDR_STATUS = 12'h004;
+  localparam bit [11:0] ADDR_EPOCH = 12'h008;
+  localparam bit [11:0] ADDR_REPLAYS = 12'h00c;
+  localparam bit [11:0] ADDR_SPANS = 12'h010;
+  localparam bit [11:0] ADDR_LANE_EVENTS = 12'h014;
+  localparam bit [11:0] ADDR_WORDS = 12'h018;
+  localparam bit [11:0] ADDR_PREDICTIONS = 12'h01c;
+
+  localparam int CONF_IGNORED = 0;
+  localparam int CONF_UNCERTAIN = 1;
+  localparam int CONF_CERTAIN = 2;
+  localparam int CONF_LATE = 3;
+  localparam int CONF_STRADDLED = 4;
+  localparam int CONF_NONE = 5;
+
+  typedef struct {
+    bit [31:0] p0;
+    bit [31:0] p1;
+    bit [31:0] p2;
+    bit [31:0] t0;
+    int sf_phase;
+    int span_bits;
+    int prn;
+    bit enable;
+  } config_t;
+
+  // ports
+
+  logic clk_smp = 0;
+  logic clk_msg = 0;
+  logic pclk = 0;
+  logic rst_smp_n = 1;
+  logic rst_msg_n = 1;
+  logic presetn = 1;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [23:0] scan_in = '0;
+  wire [23:0] scan_out;
+
+  logic cor_valid = 0;
+  wire cor_ready;
+  logic [2:0] cor_channel = '0;
+  logic [3:0] cor_lag = '0;
+  logic [7:0] cor_i = '0;
+  logic [7:0] cor_q = '0;
+  logic [15:0] cor_epoch = '0;
+
+  wire obuf_valid;
+  logic obuf_ready = 0;
+  wire [2:0] obuf_channel;
+  wire [3:0] obuf_lag;
+  wire [17:0] obuf_i;
+  wire [17:0] obuf_q;
+  wire [15:0] obuf_epoch;
+  wire obuf_last;
+  wire [4:0] obuf_status;
+
+  logic trk_valid = 0;
+  wire trk_ready;
+  logic [2:0] trk_channel = '0;
+  logic trk_bit = 0;
+  logic [15:0] trk_epoch = '0;
+
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  dwo dut (
+    .clk_smp(clk_smp),
+    .clk_msg(clk_msg),
+    .pclk(pclk),
+    .rst_smp_n(rst_smp_n),
+    .rst_msg_n(rst_msg_n),
+    .presetn(presetn),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .cor_valid(cor_valid),
+    .cor_ready(cor_ready),
+    .cor_channel(cor_channel),
+    .cor_lag(cor_lag),
+    .cor_i(cor_i),
+    .cor_q(cor_q),
+    .cor_epoch(cor_epoch),
+    .obuf_valid(obuf_valid),
+    .obuf_ready(obuf_ready),
+    .obuf_channel(obuf_channel),
+    .obuf_lag(obuf_lag),
+    .obuf_i(obuf_i),
+    .obuf_q(obuf_q),
+    .obuf_epoch(obuf_epoch),
+    .obuf_last(obuf_last),
+    .obuf_status(obuf_status),
+    .trk_valid(trk_valid),
+    .trk_ready(trk_ready),
+    .trk_channel(trk_channel),
+    .trk_bit(trk_bit),
+    .trk_epoch(trk_epoch),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // run state
+
+  string test_name;
+  int seed;
+  real smp_period;
+  int errors;
+  bit settled;
+  nav_truth truth;
+  nav_model nav;
+
+  longint smp_edges;
+  longint msg_edges;
+  longint pclk_edges;
+  longint latest_epoch = -1;
+  bit epoch_valid;
+  longint epoch_done_abs = -1;
+  longint epoch_done_edge;
+
+  int stops[3];
+  bit clock_run[3] = '{1'b1, 1'b1, 1'b1};
+  bit clock_stopped[3];
+  realtime next_edge[3];
+  realtime last_edge[3] = '{-1.0, -1.0, -1.0};
+
+  int ingest_stalls;
+  int strict_bits;
+  int exact_spans;
+  int checked_spans;
+  int span_latency_max;
+  int replay_cycles_max = -1;
+  int replay_probes;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30)
+      $display("%0t ERROR %s", $realtime, message);
+    if (errors == 30)
+      $display("%0t ERROR further errors not shown", $realtime);
+  endfunction
+
+  function automatic stamp_t stamp_now();
+    stamp_t value;
+    value.t = $realtime;
+    value.epoch = latest_epoch;
+    value.smp_edges = smp_edges;
+    value.msg_edges = msg_edges;
+    return value;
+  endfunction
+
+  function automatic longint bit_key(int channel, longint bit_epoch);
+    return (bit_epoch << 3) | longint'(channel);
+  endfunction
+
+  // clocks
+
+  task automatic run_clock(int domain, real period);
+    #(period * real'(random_range(0, 999)) / 1000.0);
+    forever begin
+      if (!clock_run[domain]) begin
+        clock_stopped[domain] = 1;
+        stops[domain]++;
+        wait (clock_run[domain]);
+        clock_stopped[domain] = 0;
+      end
+      last_edge[domain] = $realtime;
+      case (domain)
+        SMP: clk_smp = 1;
+        MSG: clk_msg = 1;
+        default: pclk = 1;
+      endcase
+      next_edge[domain] = $realtime + period / 2.0;
+      #(period / 2.0);
+      case (domain)
+        SMP: clk_smp = 0;
+        MSG: clk_msg = 0;
+        default: pclk = 0;
+      endcase
+      last_edge[domain] = $realtime;
+      next_edge[domain] = $realtime + period / 2.0;
+      #(period / 2.0);
+    end
+  endtask
+
+  always @(posedge clk_smp)
+    smp_edges <= smp_edges + 1;
+
+  always @(posedge clk_msg)
+    msg_edges <= msg_edges + 1;
+
+  always @(posedge pclk)
+    pclk_edges <= pclk_edges + 1;
+
+  task automatic stop_clock(int domain, real length);
+    clock_run[domain] = 0;
+    wait (clock_stopped[domain]);
+    #(length);
+    clock_run[domain] = 1;
+    wait (!clock_stopped[domain]);
+  endtask
+
+  // reset log
+
+  int reset_domain[$];
+  stamp_t reset_assert[$];
+  stamp_t reset_release[$];
+  bit reset_open[$];
+  longint quiet_smp_edge;
+  longint quiet_msg_edge;
+
+  function automatic void log_reset_assert(int domain);
+    stamp_t now;
+    now = stamp_now();
+    reset_domain.push_back(domain);
+    reset_assert.push_back(now);
+    reset_release.push_back(now);
+    reset_open.push_back(1);
+    quiet_smp_edge = smp_edges;
+    quiet_msg_edge = msg_edges;
+  endfunction
+
+  function automatic void log_reset_release(int domain);
+    for (int r = reset_domain.size() - 1; r >= 0; r--)
+      if (reset_domain[r] == domain && reset_open[r]) begin
+        reset_open[r] = 0;
+        reset_release[r] = stamp_now();
+        break;
+      end
+    quiet_smp_edge = smp_edges;
+    quiet_msg_edge = msg_edges;
+  endfunction
+
+  // a reset of clk_smp or clk_msg within the given time span
+  function automatic bit reset_between(realtime from, realtime to);
+    for (int r = 0; r < reset_domain.size(); r++) begin
+      if (reset_domain[r] == BUS)
+        continue;
+      if (reset_assert[r].t <= to && (reset_open[r] || reset_release[r].t >= from))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // the confirmation crossing surely ran at the handshake and delivered the word
+  function automatic bit delivery_certain(stamp_t handshake);
+    for (int r = 0; r < reset_domain.size(); r++) begin
+      if (reset_domain[r] == BUS)
+        continue;
+      if (reset_assert[r].t <= handshake.t) begin
+        if (reset_open[r] || reset_release[r].t >= handshake.t)
+          return 0;
+        if (handshake.smp_edges - reset_release[r].smp_edges < 40 ||
+            handshake.msg_edges - reset_release[r].msg_edges < 16)
+          return 0;
+      end else if (reset_assert[r].smp_edges < handshake.smp_edges + 14 ||
+                   reset_assert[r].msg_edges < handshake.msg_edges + 4)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // a reset edge that falls on a clock edge is a race in simulation only, so move it off the edge
+  task automatic off_clock_edges();
+    bit near;
+    do begin
+      near = 0;
+      for (int d = 0; d < 3; d++) begin
+        if (clock_run[d] && !clock_stopped[d] && next_edge[d] - $realtime < 0.2)
+          near = 1;
+        if ($realtime - last_edge[d] < 0.2)
+          near = 1;
+      end
+      if (near)
+        #(0.25);
+    end while (near);
+  endtask
+
+  task automatic pulse_reset(int domain, real length);
+    off_clock_edges();
+    case (domain)
+      SMP: rst_smp_n = 0;
+      MSG: rst_msg_n = 0;
+      default: presetn = 0;
+    endcase
+    #(length);
+    off_clock_edges();
+    case (domain)
+      SMP: rst_smp_n = 1;
+      MSG: rst_msg_n = 1;
+      default: presetn = 1;
+    endcase
+  endtask
+
+  // configuration as written, as applied in clk_smp and as applied in clk_msg
+
+  config_t want_cfg[CHANNELS];
+  config_t reg_cfg[CHANNELS];
+  config_t smp_cfg[CHANNELS];
+  config_t smp_alt[CHANNELS];
+  int smp_group[CHANNELS];
+  int group_count;
+  int group_choice[int];
+  int enable_channel[$];
+  stamp_t enable_stamp[$];
+  bit enable_value[$];
+
+  function automatic bit [31:0] timing_word(config_t value);
+    return {value.enable, 2'b00, 5'(value.prn), 5'b00000, 3'(value.span_bits), 3'b000, 13'(value.sf_phase)};
+  endfunction
+
+  function automatic void log_enable(int channel, bit value);
+    enable_channel.push_back(channel);
+    enable_stamp.push_back(stamp_now());
+    enable_value.push_back(value);
+  endfunction
+
+  // 1 enabled around the stamp, 0 disabled, -1 changing
+  function automatic int enable_state(int channel, stamp_t at);
+    int state;
+    state = 0;
+    for (int k = 0; k < enable_channel.size(); k++) begin
+      if (enable_channel[k] != channel)
+        continue;
+      if (enable_stamp[k].smp_edges <= at.smp_edges - 60 && enable_stamp[k].t <= at.t)
+        state = enable_value[k];
+      else if (enable_stamp[k].smp_edges <= at.smp_edges + 60)
+        return -1;
+    end
+    return state;
+  endfunction
+
+  // lane model
+
+  bit lane_started[CHANNELS];
+  bit lane_restart_pending[CHANNELS];
+  bit lane_after_disable[CHANNELS];
+  longint lane_start_epoch[CHANNELS];
+  stamp_t lane_start_stamp[CHANNELS];
+  longint lane_prev_epoch[CHANNELS];
+  longint lane_taken_epoch[CHANNELS];
+  span_rec lane_open[CHANNELS];
+  span_rec lane_closing[CHANNELS];
+  span_rec lane_previous[CHANNELS];
+  span_rec span_list[CHANNELS][$];
+  int span_serial;
+  int model_jumps;
+  stamp_t bit_start_stamp[longint];
+
+  longint ring_tag[CHANNELS][RING];
+  byte ring_i[CHANNELS][RING][LAGS];
+  byte ring_q[CHANNELS][RING][LAGS];
+  bit [15:0] ring_mask[CHANNELS][RING];
+  bit ring_taken[CHANNELS][RING];
+  int ring_k[CHANNELS][RING];
+  int ring_k_alt[CHANNELS][RING];
+  int ring_group[CHANNELS][RING];
+
+  // traffic plan
+
+  longint traffic_from[CHANNELS];
+  longint traffic_until[CHANNELS];
+  bit skip_epoch[longint];
+  longint cor_next;
+  longint cor_last = -1;
+  bit traffic_on;
+  bit cor_idle = 1;
+  bit commit_request;
+  bit cor_pause;
+  int cor_gap_percent = 5;
+  int epoch_cycles_min = 500;
+  int epoch_cycles_extra = 40;
+  longint cor_abs_bus;
+
+  longint plan_bit[CHANNEL_FIELD][$];
+  bit plan_value[CHANNEL_FIELD][$];
+  longint plan_due_epoch[CHANNEL_FIELD][$];
+  int plan_due_delay[CHANNEL_FIELD][$];
+  int plan_kind[CHANNEL_FIELD][$];
+  int plan_shift[CHANNEL_FIELD][$];
+  int absent_percent;
+  bit trk_hold;
+  bit trk_busy;
+  longint trk_abs_bus;
+  bit trk_aligned_bus;
+  int trk_kind_bus;
+  longint last_handshake_smp_edge = -100000;
+
+  int conf_channel[$];
+  longint conf_bit[$];
+  bit conf_value[$];
+  bit conf_aligned[$];
+  stamp_t conf_stamp[$];
+  int conf_next[$];
+  int conf_head[longint];
+  int conf_tail[longint];
+
+  bit probe_active;
+  int probe_channel;
+  longint probe_bit;
+  realtime probe_time;
+  longint probe_edge;
+
+  longint stall_from[$];
+  longint stall_to[$];
+  bit stall_active;
+  bit probe_ready_force;
+  int obuf_ready_percent = 70;
+
+  // reset effects on the model
+
+  function automatic void smp_reset_model();
+    for (int c = 0; c < CHANNELS; c++) begin
+      lane_started[c] = 0;
+      lane_restart_pending[c] = 0;
+      lane_after_disable[c] = 0;
+      lane_open[c] = null;
+      lane_closing[c] = null;
+      lane_previous[c] = null;
+      for (int k = 0; k < span_list[c].size(); k++)
+        if (span_list[c][k].state == SPAN_HELD)
+          span_list[c][k].state = SPAN_LOST;
+    end
+    model_jumps = 0;
+    epoch_valid = 0;
+    nav.flush();
+  endfunction
+
+  function automatic void bus_reset_model();
+    config_t cleared;
+    cleared = '{default: 0};
+    for (int c = 0; c < CHANNELS; c++) begin
+      reg_cfg[c] = cleared;
+      if (smp_cfg[c].enable)
+        log_enable(c, 0);
+      smp_cfg[c] = cleared;
+      smp_group[c] = 0;
+      nav.enable[c] = 0;
+      nav.prn[c] = 0;
+    end
+    nav.uncertain = 1;
+  endfunction
+
+  always @(negedge rst_smp_n) begin
+    log_reset_assert(SMP);
+    if (settled)
+      smp_reset_model();
+  end
+
+  always @(posedge rst_smp_n)
+    log_reset_release(SMP);
+
+  always @(negedge rst_msg_n) begin
+    log_reset_assert(MSG);
+    if (settled) begin
+      nav.msg_reset();
+      nav.flush();
+    end
+  end
+
+  always @(posedge rst_msg_n)
+    log_reset_release(MSG);
+
+  always @(negedge presetn) begin
+    log_reset_assert(BUS);
+    if (settled)
+      bus_reset_model();
+  end
+
+  always @(posedge presetn)
+    log_reset_release(BUS);
+
+  // outputs held in reset and in the first cycle after it
+
+  int since_release[3];
+  bit reset_seen[3];
+
+  always @(posedge clk_smp) begin
+    // from a random start, a flop whose reset input never fell is cleared only at its first clock edge
+    if (!rst_smp_n || reset_seen[SMP]) begin
+      if (settled && smp_edges > 0 && (cor_ready !== 1'b0 || obuf_valid !== 1'b0))
+        fail($sformatf("cor_ready %b obuf_valid %b in clk_smp reset (asserted at %0t)", cor_ready, obuf_valid,
+                       last_smp_reset_time));
+      since_release[SMP] = 0;
+      reset_seen[SMP] = !rst_smp_n;
+    end else begin
+      since_release[SMP]++;
+      if (settled && since_release[SMP] <= 2 && (cor_ready !== 1'b0 || obuf_valid !== 1'b0))
+        fail($sformatf("cor_ready %b obuf_valid %b in cycle %0d after clk_smp release",
+                       cor_ready, obuf_valid, since_release[SMP]));
+      if (settled && since_release[SMP] >= 7 && cor_ready !== 1'b1)
+        fail("cor_ready low outside reset");
+      if (settled && since_release[SMP] >= 7 && cor_valid && !cor_ready)
+        ingest_stalls++;
+    end
+  end
+
+  always @(negedge rst_smp_n)
+    reset_seen[SMP] = 1;
+
+  always @(posedge clk_msg) begin
+    if (!rst_msg_n || reset_seen[MSG]) begin
+      if (settled && msg_edges > 0 && trk_ready !== 1'b0)
+        fail("trk_ready high in clk_msg reset");
+      since_release[MSG] = 0;
+      reset_seen[MSG] = !rst_msg_n;
+    end else begin
+      since_release[MSG]++;
+      if (settled && since_release[MSG] <= 2 && trk_ready !== 1'b0)
+        fail($sformatf("trk_ready high in cycle %0d after clk_msg release", since_release[MSG]));
+    end
+  end
+
+  always @(negedge rst_msg_n)
+    reset_seen[MSG] = 1;
+
+  // APB
+
+  realtime apb_done_time = -1.0;
+  bit apb_owner;
+
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit error);
+    while (apb_owner)
+      @(posedge pclk);
+    apb_owner = 1;
+    if ($realtime != apb_done_time) begin
+      @(posedge pclk);
+      #(DRIVE_NS);
+    end
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(posedge pclk);
+    #(DRIVE_NS);
+    apb_penable = 1;
+    @(posedge pclk);
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    if (apb_pready !== 1'b1)
+      fail("apb_pready not high in an access phase");
+    #(DRIVE_NS);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_done_time = $realtime;
+    apb_owner = 0;
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] data, bit expect_error = 0);
+    bit [31:0] ignored;
+    bit error;
+    apb_access(1, address, data, ignored, error);
+    if (error !== expect_error)
+      fail($sformatf("write of %08h to %03h gave pslverr %b", data, address, error));
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 0);
+    bit error;
+    apb_access(0, address, 0, data, error);
+    if (error !== expect_error)
+      fail($sformatf("read of %03h gave pslverr %b", address, error));
+    if (expect_error && data !== 0)
+      fail($sformatf("read of %03h with pslverr returned %08h", address, data));
+  endtask
+
+  function automatic bit [11:0] channel_address(int channel, int offset);
+    return 12'h100 + 12'(channel * 32) + 12'(offset);
+  endfunction
+
+  task automatic write_channel(int channel, config_t value);
+    apb_write(channel_address(channel, 'h00), value.p0);
+    apb_write(channel_address(channel, 'h04), value.p1);
+    apb_write(channel_address(channel, 'h08), value.p2);
+    apb_write(channel_address(channel, 'h0c), value.t0);
+    apb_write(channel_address(channel, 'h10), timing_word(value));
+    reg_cfg[channel] = value;
+  endtask
+
+  // commit channels between epochs and follow them into the model
+  task automatic commit_channels(bit [CHANNELS-1:0] mask, bit [CHANNELS-1:0] ambiguous = 0,
+                                 config_t alternative[CHANNELS] = want_cfg);
+    bit [31:0] status;
+    realtime started;
+    commit_request = 1;
+    trk_hold = 1;
+    wait (cor_idle && !trk_busy);
+    for (int c = 0; c < CHANNELS; c++)
+      if (mask[c])
+        apb_write(channel_address(c, 'h14), 1);
+    started = $realtime;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      if ($realtime - started > 200000.0) begin
+        fail($sformatf("commit of %02h still pending (STATUS %08h)", mask, status));
+        break;
+      end
+      if (status[15:8] >> CHANNELS != 0)
+        fail($sformatf("STATUS reads %08h with pending bits of absent channels", status));
+    end while ((status[15:8] & mask) != 0);
+    for (int c = 0; c < CHANNELS; c++)
+      if (mask[c])
+        apply_commit(c, ambiguous[c], alternative[c]);
+    commit_request = 0;
+    trk_hold = 0;
+  endtask
+
+  function automatic void apply_commit(int channel, bit ambiguous, config_t alternative);
+    config_t old;
+    config_t value;
+    old = smp_cfg[channel];
+    value = reg_cfg[channel];
+    if (value.enable && (!old.enable || value.sf_phase != old.sf_phase || value.span_bits != old.span_bits))
+      lane_restart_pending[channel] = 1;
+    if (value.enable != old.enable)
+      log_enable(channel, value.enable);
+    if (value.enable && !old.enable)
+      lane_after_disable[channel] = 1;
+    smp_cfg[channel] = value;
+    if (ambiguous) begin
+      group_count++;
+      smp_group[channel] = group_count;
+      smp_alt[channel] = alternative;
+    end else
+      smp_group[channel] = 0;
+    if (nav.enable[channel] && value.sf_phase != nav.sf_phase[channel])
+      nav.channel_uncertain[channel] = 1;
+    if (nav.enable[channel] && !value.enable)
+      nav.channel_uncertain[channel] = 1;
+    nav.sf_phase[channel] = value.sf_phase;
+    nav.prn[channel] = value.prn;
+    nav.enable[channel] = value.enable;
+    truth.sf_phase[channel] = value.sf_phase;
+    truth.prn[channel] = value.prn;
+  endfunction
+
+  task automatic program_all();
+    for (int c = 0; c < CHANNELS; c++)
+      write_channel(c, want_cfg[c]);
+    commit_channels(ALL_CHANNELS);
+  endtask
+
+  task automatic wait_running();
+    bit [31:0] status;
+    realtime started;
+    started = $realtime;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      if ($realtime - started > 100000.0) begin
+        fail($sformatf("crossings not running (STATUS %08h)", status));
+        break;
+      end
+    end while (status[1:0] != 2'b11);
+  endtask
+
+  // correlator bank
+
+  function automatic bit channel_in_epoch(int channel, longint epoch);
+    return epoch >= traffic_from[channel] && epoch <= traffic_until[channel] &&
+           !skip_epoch.exists(bit_key(channel, epoch));
+  endfunction
+
+  function automatic int random_sum();
+    int pick;
+    pick = random_range(0, 99);
+    if (pick < 3)
+      return -128;
+    if (pick < 5)
+      return 127;
+    return random_range(-128, 127);
+  endfunction
+
+  // inputs change a little after the clock edge, so no simulator lets a flop take them at that edge
+  task automatic offer_lag(int channel, int lag, longint epoch);
+    #(DRIVE_NS);
+    cor_valid = 1;
+    cor_channel = 3'(channel);
+    cor_lag = 4'(lag);
+    cor_i = 8'(random_sum());
+    cor_q = 8'(random_sum());
+    cor_epoch = 16'(epoch % EPOCHS);
+    cor_abs_bus = epoch;
+    @(posedge clk_smp);
+    while (cor_ready !== 1'b1)
+      @(posedge clk_smp);
+    if (random_chance(cor_gap_percent)) begin
+      #(DRIVE_NS);
+      cor_valid = 0;
+      repeat (random_range(1, 3))
+        @(posedge clk_smp);
+    end
+  endtask
+
+  // a probe is kept only for a bit that surely got no prediction, so that it surely needs a replay
+  function automatic void demote_probes();
+    for (int c = 0; c < CHANNELS; c++)
+      if (plan_bit[c].size() > 0)
+        if (plan_kind[c][0] == KIND_PROBE && nav.outcome_of(c, plan_bit[c][0]) != PRED_NONE)
+          plan_kind[c][0] = KIND_NORMAL;
+  endfunction
+
+  function automatic bit probe_due_before(longint epoch);
+    demote_probes();
+    for (int c = 0; c < CHANNELS; c++)
+      if (plan_bit[c].size() > 0 && plan_kind[c][0] == KIND_PROBE && plan_due_epoch[c][0] < epoch)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic correlator();
+    longint epoch;
+    longint start_edge;
+    int next_lag[CHANNEL_FIELD];
+    int remaining;
+    int pick;
+    int cycles;
+    int absent;
+    forever begin
+      wait (traffic_on && cor_next <= cor_last);
+      epoch = cor_next;
+      @(posedge clk_smp);
+      while (commit_request || cor_pause || probe_active || probe_due_before(epoch))
+        @(posedge clk_smp);
+      cor_idle = 0;
+      start_edge = smp_edges;
+      remaining = 0;
+      absent = random_chance(absent_percent) ? random_range(CHANNELS, CHANNEL_FIELD - 1) : -1;
+      for (int c = 0; c < CHANNEL_FIELD; c++) begin
+        if (c < CHANNELS)
+          next_lag[c] = channel_in_epoch(c, epoch) ? 0 : LAGS;
+        else
+          next_lag[c] = (c == absent) ? 0 : LAGS;
+        remaining += LAGS - next_lag[c];
+      end
+      while (remaining > 0) begin
+        pick = random_range(0, CHANNEL_FIELD - 1);
+        while (next_lag[pick] == LAGS)
+          pick = (pick + 1) % CHANNEL_FIELD;
+        offer_lag(pick, next_lag[pick], epoch);
+        next_lag[pick]++;
+        remaining--;
+      end
+      #(DRIVE_NS);
+      cor_valid = 0;
+      epoch_done_abs = epoch;
+      epoch_done_edge = smp_edges;
+      cycles = epoch_cycles_min + random_range(0, epoch_cycles_extra);
+      if (probe_due_before(epoch + 1))
+        cycles = 1600;
+      while (smp_edges - start_edge < cycles)
+        @(posedge clk_smp);
+      cor_next = epoch + 1;
+      cor_idle = 1;
+    end
+  endtask
+
+  // lane model, fed by every lag sum taken at the port
+
+  function automatic span_rec open_span(int channel, longint epoch, bit restart);
+    span_rec s;
+    config_t cfg;
+    cfg = smp_cfg[channel];
+    span_serial++;
+    s = new(channel, span_serial);
+    s.first_epoch = epoch;
+    s.sf_phase = cfg.sf_phase;
+    s.span_bits = cfg.span_bits;
+    s.nominal_first = span_first(epoch, cfg.sf_phase, cfg.span_bits);
+    s.last_epoch = s.nominal_first + BIT_EPOCHS * cfg.span_bits - 1;
+    s.partial_rule = (epoch != s.nominal_first) ? 1 : (restart ? 2 : 0);
+    s.previous = lane_previous[channel];
+    s.previous_either = lane_after_disable[channel];
+    s.lane_start = lane_start_epoch[channel];
+    s.lane_stamp = lane_start_stamp[channel];
+    span_list[channel].push_back(s);
+    return s;
+  endfunction
+
+  function automatic void supersede(span_rec s);
+    if (s == null)
+      return;
+    if (s.superseded || s.state != SPAN_HELD)
+      return;
+    s.superseded = 1;
+    s.superseded_edge = smp_edges;
+    s.superseded_epoch = latest_epoch;
+  endfunction
+
+  function automatic void lane_lag0(int channel, longint epoch);
+    config_t cfg;
+    bit restart;
+    int slot;
+    cfg = smp_cfg[channel];
+    slot = int'(epoch % RING);
+    if (!cfg.enable) begin
+      if (lane_open[channel] != null) begin
+        lane_open[channel].state = SPAN_DISCARDED;
+        lane_open[channel].superseded_epoch = epoch;
+        lane_open[channel] = null;
+      end
+      lane_started[channel] = 0;
+      return;
+    end
+    restart = !lane_started[channel] || lane_restart_pending[channel] || epoch != lane_prev_epoch[channel] + 1;
+    if (lane_started[channel] && !lane_restart_pending[channel] && epoch != lane_prev_epoch[channel] + 1)
+      model_jumps++;
+    if (restart) begin
+      if (lane_open[channel] != null) begin
+        lane_open[channel].state = SPAN_DISCARDED;
+        lane_open[channel].superseded_epoch = epoch;
+      end
+      if (lane_closing[channel] != null)
+        if (lane_closing[channel].history_cleared < 0)
+          lane_closing[channel].history_cleared = epoch;
+      lane_started[channel] = 1;
+      lane_restart_pending[channel] = 0;
+      lane_start_epoch[channel] = epoch;
+      lane_start_stamp[channel] = stamp_now();
+      lane_open[channel] = open_span(channel, epoch, 1);
+      lane_after_disable[channel] = 0;
+    end else if (epoch == span_first(epoch, cfg.sf_phase, cfg.span_bits)) begin
+      supersede(lane_closing[channel]);
+      lane_closing[channel] = lane_open[channel];
+      lane_closing[channel].closing = 1;
+      lane_previous[channel] = lane_open[channel];
+      lane_open[channel] = open_span(channel, epoch, 0);
+    end
+    lane_prev_epoch[channel] = epoch;
+    lane_taken_epoch[channel] = epoch;
+    ring_taken[channel][slot] = 1;
+    ring_k[channel][slot] = rotation_index(cfg.p0, cfg.p1, cfg.p2, cfg.t0, epoch);
+    ring_group[channel][slot] = smp_group[channel];
+    if (smp_group[channel] != 0)
+      ring_k_alt[channel][slot] = rotation_index(smp_alt[channel].p0, smp_alt[channel].p1, smp_alt[channel].p2,
+                                                 smp_alt[channel].t0, epoch);
+    if (starts_bit(epoch, cfg.sf_phase) || restart)
+      bit_start_stamp[bit_key(channel, bit_first(epoch, cfg.sf_phase))] = stamp_now();
+  endfunction
+
+  function automatic void take_lag(int channel, int lag, longint epoch, int i, int q);
+    int slot;
+    slot = int'(epoch % RING);
+    if (epoch > latest_epoch) begin
+      latest_epoch = epoch;
+      for (int c = 0; c < CHANNELS; c++)
+        if (lane_closing[c] != null)
+          if (lane_closing[c].state == SPAN_HELD && epoch >= lane_closing[c].last_epoch + 47)
+            supersede(lane_closing[c]);
+    end
+    epoch_valid = 1;
+    if (channel >= CHANNELS)
+      return;
+    if (lag == 0) begin
+      ring_tag[channel][slot] = epoch;
+      ring_mask[channel][slot] = 0;
+      ring_taken[channel][slot] = 0;
+      lane_lag0(channel, epoch);
+    end
+    if (ring_tag[channel][slot] != epoch)
+      return;
+    ring_i[channel][slot][lag] = byte'(i);
+    ring_q[channel][slot][lag] = byte'(q);
+    ring_mask[channel][slot][lag] = 1;
+  endfunction
+
+  always @(posedge clk_smp)
+    if (settled && cor_valid && cor_ready === 1'b1)
+      take_lag(int'(cor_channel), int'(cor_lag), cor_abs_bus, int'($signed(cor_i)), int'($signed(cor_q)));
+
+  // tracking link
+
+  function automatic bit item_due(int channel);
+    longint due;
+    due = plan_due_epoch[channel][0];
+    if (due < 0)
+      return 1;
+    if (epoch_done_abs > due)
+      return 1;
+    return epoch_done_abs == due && smp_edges >= epoch_done_edge + plan_due_delay[channel][0];
+  endfunction
+
+  function automatic int pick_confirmation();
+    int best;
+    bit probe_due;
+    demote_probes();
+    best = -1;
+    probe_due = 0;
+    for (int c = 0; c < CHANNEL_FIELD; c++)
+      if (plan_bit[c].size() > 0 && plan_kind[c][0] == KIND_PROBE && item_due(c))
+        probe_due = 1;
+    for (int c = 0; c < CHANNEL_FIELD; c++) begin
+      if (plan_bit[c].size() == 0 || !item_due(c))
+        continue;
+      if (probe_active)
+        continue;
+      if (probe_due && plan_kind[c][0] != KIND_PROBE)
+        continue;
+      if (plan_kind[c][0] == KIND_PROBE && smp_edges - last_handshake_smp_edge < 700)
+        continue;
+      if (best < 0 || plan_due_epoch[c][0] < plan_due_epoch[best][0] ||
+          (plan_due_epoch[c][0] == plan_due_epoch[best][0] && plan_bit[c][0] < plan_bit[best][0]))
+        best = c;
+    end
+    return best;
+  endfunction
+
+  task automatic tracking_link();
+    int pick;
+    forever begin
+      bit taken;
+      @(posedge clk_msg);
+      taken = trk_busy && trk_ready === 1'b1;
+      if (trk_busy && !taken)
+        continue;
+      #(DRIVE_NS);
+      if (taken) begin
+        trk_busy = 0;
+        trk_valid = 0;
+      end
+      if (trk_hold || !settled)
+        continue;
+      pick = pick_confirmation();
+      if (pick < 0)
+        continue;
+      trk_valid = 1;
+      trk_channel = 3'(pick);
+      trk_bit = plan_value[pick][0];
+      trk_epoch = 16'((plan_bit[pick][0] + plan_shift[pick][0]) % EPOCHS);
+      trk_abs_bus = plan_bit[pick][0];
+      trk_aligned_bus = plan_shift[pick][0] == 0;
+      trk_kind_bus = plan_kind[pick][0];
+      trk_busy = 1;
+      void'(plan_bit[pick].pop_front());
+      void'(plan_value[pick].pop_front());
+      void'(plan_due_epoch[pick].pop_front());
+      void'(plan_due_delay[pick].pop_front());
+      void'(plan_kind[pick].pop_front());
+      void'(plan_shift[pick].pop_front());
+    end
+  endtask
+
+  function automatic void log_confirmation(int channel, longint bit_epoch, bit value, bit aligned, int kind);
+    longint key;
+    int index;
+    stamp_t now;
+    now = stamp_now();
+    index = conf_channel.size();
+    conf_channel.push_back(channel);
+    conf_bit.push_back(bit_epoch);
+    conf_value.push_back(value);
+    conf_aligned.push_back(aligned);
+    conf_stamp.push_back(now);
+    conf_next.push_back(-1);
+    last_handshake_smp_edge = smp_edges;
+    if (channel >= CHANNELS)
+      return;
+    if (aligned) begin
+      key = bit_key(channel, bit_epoch);
+      if (conf_head.exists(key))
+        conf_next[conf_tail[key]] = index;
+      else
+        conf_head[key] = index;
+      conf_tail[key] = index;
+    end
+    if (msg_edges - quiet_msg_edge > 300 && smp_edges - quiet_smp_edge > 600)
+      for (int c = 0; c < CHANNELS; c++)
+        nav.settle(c);
+    if (aligned)
+      nav.confirm(channel, bit_epoch, value, now);
+    else
+      nav.channel_uncertain[channel] = 1;
+    if (kind == KIND_PROBE && !stall_active) begin
+      probe_active = 1;
+      probe_channel = channel;
+      probe_bit = bit_epoch;
+      probe_time = $realtime;
+      probe_edge = smp_edges;
+    end
+  endfunction
+
+  always @(posedge clk_msg)
+    if (settled && trk_valid && trk_ready === 1'b1)
+      log_confirmation(int'(trk_channel), trk_abs_bus, trk_bit, trk_aligned_bus, trk_kind_bus);
+
+  // occultation data buffer
+
+  always @(posedge clk_smp) begin
+    #(DRIVE_NS);
+    if (stall_active)
+      obuf_ready = 0;
+    else if (probe_active || probe_ready_force)
+      obuf_ready = 1;
+    else
+      obuf_ready = random_chance(obuf_ready_percent);
+  end
+
+  span_rec current_span;
+  int stray_channel = -1;
+  int stray_epoch = -1;
+  bit offer_valid;
+  bit [57:0] offer_word;
+  realtime offer_time;
+  longint offer_edge;
+  bit offer_taken;
+
+  function automatic bit stalled_during(longint from, longint to);
+    for (int k = 0; k < stall_from.size(); k++)
+      if (stall_from[k] <= to && stall_to[k] >= from && stall_to[k] - stall_from[k] >= 8)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void mark_dropped(span_rec s);
+    if (s.state != SPAN_HELD)
+      return;
+    s.state = SPAN_DROPPED;
+    if (!s.superseded)
+      fail($sformatf("span ch%0d epoch %0d dropped before the next span needed its bank", s.channel,
+                     s.first_epoch % EPOCHS));
+    else if (!stalled_during(s.last_epoch - 2, s.superseded_epoch))
+      fail($sformatf("span ch%0d epoch %0d dropped while the output was ready", s.channel,
+                     s.first_epoch % EPOCHS));
+  endfunction
+
+  // a held span that the design began at a later epoch than the model: report it, then follow the design
+  function automatic span_rec late_span(int channel, int epoch);
+    for (int k = 0; k < span_list[channel].size(); k++) begin
+      span_rec s;
+      longint actual;
+      s = span_list[channel][k];
+      if (s.state != SPAN_HELD || !s.closing || s.output_started)
+        continue;
+      actual = s.first_epoch + modulo_difference(epoch, s.first_epoch % EPOCHS);
+      if (actual > s.last_epoch || actual - s.first_epoch > 40)
+        continue;
+      return s;
+    end
+    return null;
+  endfunction
+
+  function automatic span_rec find_span(int channel, int epoch);
+    span_rec found;
+    found = null;
+    for (int k = 0; k < span_list[channel].size(); k++)
+      if (found == null && span_list[channel][k].state == SPAN_HELD && span_list[channel][k].closing &&
+          !span_list[channel][k].output_started &&
+          modulo_difference(longint'(epoch), span_list[channel][k].first_epoch) == 0)
+        found = span_list[channel][k];
+    return found;
+  endfunction
+
+  always @(posedge clk_smp) begin
+    bit [57:0] word;
+    word = {obuf_channel, obuf_lag, obuf_i, obuf_q, obuf_epoch, obuf_last, obuf_status};
+    if (settled && rst_smp_n && !reset_seen[SMP] && since_release[SMP] > 0) begin
+      if (offer_valid && !offer_taken && (obuf_valid !== 1'b1 || word !== offer_word))
+        fail("obuf word changed before it was taken");
+      if (obuf_valid === 1'b1 && (!offer_valid || offer_taken || word !== offer_word)) begin
+        offer_time = $realtime;
+        offer_edge = smp_edges;
+      end
+      offer_valid = obuf_valid === 1'b1;
+      offer_word = word;
+      offer_taken = obuf_valid === 1'b1 && obuf_ready;
+      if (obuf_valid === 1'b1 && probe_active && int'(obuf_channel) == probe_channel && obuf_lag == 0 &&
+          obuf_channel < CHANNELS)
+        probe_check(int'(obuf_epoch));
+      if (obuf_valid === 1'b1 && obuf_ready)
+        take_word(int'(obuf_channel), int'(obuf_lag), int'($signed(obuf_i)), int'($signed(obuf_q)),
+                  int'(obuf_epoch), obuf_last, obuf_status);
+    end else begin
+      offer_valid = 0;
+      offer_taken = 0;
+      if (current_span != null)
+        if (current_span.state == SPAN_HELD)
+          current_span.state = SPAN_LOST;
+      current_span = null;
+    end
+  end
+
+  function automatic void probe_check(int epoch);
+    span_rec s;
+    int cycles;
+    s = find_span(probe_channel, epoch);
+    if (s == null)
+      return;
+    if (probe_bit < s.nominal_first || probe_bit > s.last_epoch)
+      return;
+    replay_probes++;
+    probe_active = 0;
+    s.first_word_edge = offer_edge;
+    if (obuf_status[3]) begin
+      cycles = int'($ceil((offer_time - probe_time) / smp_period));
+      if (cycles > replay_cycles_max)
+        replay_cycles_max = cycles;
+      $display("%0t replay ch%0d bit %0d from handshake to first span word: %0d cycles", $realtime,
+               probe_channel, probe_bit % EPOCHS, cycles);
+    end
+  endfunction
+
+  always @(posedge clk_smp)
+    if (probe_active && smp_edges - probe_edge > 4000) begin
+      fail($sformatf("span of probed bit ch%0d %0d not sent", probe_channel, probe_bit % EPOCHS));
+      probe_active = 0;
+    end
+
+  function automatic void take_word(int channel, int lag, int i, int q, int epoch, bit last, bit [4:0] status);
+    span_rec s;
+    span_rec late;
+    int survivors;
+    if (current_span != null)
+      if (current_span.channel != channel || modulo_difference(longint'(epoch), current_span.first_epoch) != 0 ||
+          current_span.words != lag) begin
+        mark_dropped(current_span);
+        current_span = null;
+      end
+    if (channel >= CHANNELS) begin
+      fail($sformatf("span word for absent channel %0d", channel));
+      return;
+    end
+    if (current_span == null) begin
+      if (lag != 0 && !(stray_channel == channel && stray_epoch == epoch))
+        fail($sformatf("span word ch%0d epoch %0d starts at lag %0d", channel, epoch, lag));
+      s = find_span(channel, epoch);
+      late = null;
+      if (s == null)
+        if (lag == 0)
+          late = late_span(channel, epoch);
+      if (late != null) begin
+        begin
+          fail($sformatf("span ch%0d begins at epoch %0d, but its lane took epoch %0d after a start", channel,
+                         epoch, late.first_epoch % EPOCHS));
+          late.first_epoch = late.first_epoch + modulo_difference(longint'(epoch), late.first_epoch % EPOCHS);
+          late.partial_rule = 1;
+          s = late;
+        end
+      end
+      if (s == null) begin
+        if (lag == 0 || stray_channel != channel || stray_epoch != epoch) begin
+          fail($sformatf("span word ch%0d epoch %0d lag %0d matches no held span", channel, epoch, lag));
+          if (errors <= 30)
+            for (int k = 0; k < span_list[channel].size(); k++)
+              if (span_list[channel][k].last_epoch + 100 >= latest_epoch)
+                $display("  ch%0d span %0d to %0d state %0d closing %b superseded %b words %0d", channel,
+                         span_list[channel][k].first_epoch % EPOCHS, span_list[channel][k].last_epoch % EPOCHS,
+                         span_list[channel][k].state, span_list[channel][k].closing,
+                         span_list[channel][k].superseded, span_list[channel][k].words);
+        end
+        stray_channel = channel;
+        stray_epoch = epoch;
+        return;
+      end
+      for (int k = 0; k < span_list[channel].size(); k++)
+        if (span_list[channel][k].serial < s.serial && span_list[channel][k].state == SPAN_HELD &&
+            span_list[channel][k].closing)
+          mark_dropped(span_list[channel][k]);
+      start_span(s, status);
+      current_span = s;
+    end
+    s = current_span;
+    if (s.superseded && offer_edge > s.superseded_edge + 12)
+      fail($sformatf("span ch%0d epoch %0d went on after it was dropped", channel, epoch));
+    if (status != s.status)
+      fail($sformatf("span ch%0d epoch %0d status changed from %05b to %05b", channel, epoch, s.status, status));
+    if (last != (lag == 15))
+      fail($sformatf("span ch%0d epoch %0d lag %0d with obuf_last %b", channel, epoch, lag, last));
+    if (latest_epoch - s.last_epoch > 48)
+      fail($sformatf("span ch%0d epoch %0d word sent %0d epochs after its last epoch", channel, epoch,
+                     latest_epoch - s.last_epoch));
+    check_sums(s, lag, i, q);
+    s.words++;
+    if (lag == 15) begin
+      survivors = 0;
+      for (int combo = 0; combo < s.combos; combo++)
+        survivors += s.alive[combo];
+      checked_spans++;
+      if (survivors == 1)
+        exact_spans++;
+      s.state = SPAN_DONE;
+      current_span = null;
+      if (int'(latest_epoch - s.last_epoch) > span_latency_max)
+        span_latency_max = int'(latest_epoch - s.last_epoch);
+      settle_groups(s);
+    end
+  endfunction
+
+  // bit outcomes
+
+  function automatic bit other_young_unresolved(span_rec s, longint bit_epoch, stamp_t at);
+    for (int n = 0; n < s.span_bits; n++) begin
+      longint other;
+      bit unconfirmed;
+      int index;
+      other = s.nominal_first + BIT_EPOCHS * n;
+      if (other == bit_epoch || other + 19 < s.first_epoch)
+        continue;
+      if (at.epoch > other + 38)
+        continue;
+      unconfirmed = 1;
+      if (conf_head.exists(bit_key(s.channel, other))) begin
+        index = conf_head[bit_key(s.channel, other)];
+        while (index >= 0) begin
+          if (conf_stamp[index].t <= at.t + 2000.0)
+            unconfirmed = 0;
+          index = conf_next[index];
+        end
+      end
+      if (unconfirmed)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic int conf_class(span_rec s, longint bit_epoch, bit straddled, int index);
+    stamp_t at;
+    int enabled;
+    longint start;
+    longint next_end;
+    bit young;
+    bit old;
+    longint admission;
+    at = conf_stamp[index];
+    if (!delivery_certain(at))
+      return CONF_UNCERTAIN;
+    enabled = enable_state(s.channel, at);
+    if (enabled == 0)
+      return CONF_IGNORED;
+    if (enabled < 0)
+      return CONF_UNCERTAIN;
+    if (at.t < s.lane_stamp.t)
+      return CONF_IGNORED;
+    start = straddled ? s.first_epoch : bit_epoch;
+    if (at.epoch < start)
+      return CONF_IGNORED;
+    if (at.epoch == start)
+      return CONF_UNCERTAIN;
+    if (s.output_started && s.first_word_stamp.t <= at.t)
+      return CONF_IGNORED;
+    next_end = s.last_epoch + BIT_EPOCHS * s.span_bits;
+    if (s.history_cleared < 0 && at.epoch > next_end)
+      return CONF_IGNORED;
+    if (at.epoch > next_end - 2)
+      return CONF_UNCERTAIN;
+    young = at.epoch <= bit_epoch + 38;
+    old = at.epoch >= bit_epoch + 46;
+    if (!young && !old)
+      return CONF_UNCERTAIN;
+    if (old && !other_young_unresolved(s, bit_epoch, at))
+      return CONF_UNCERTAIN;
+    admission = (at.epoch > bit_epoch + 19) ? at.epoch : bit_epoch + 19;
+    if (s.history_cleared >= 0) begin
+      if (s.history_cleared < at.epoch)
+        return CONF_LATE;
+      if (s.history_cleared <= admission + 2)
+        return CONF_UNCERTAIN;
+    end
+    if (straddled)
+      return CONF_STRADDLED;
+    return young ? CONF_CERTAIN : CONF_LATE;
+  endfunction
+
+  function automatic bit strict_prediction(span_rec s, longint bit_epoch);
+    longint key;
+    stamp_t trigger;
+    stamp_t start;
+    key = nav.key_of(s.channel, bit_epoch);
+    if (!nav.outcome.exists(key) || nav.outcome_loose[key] || !bit_start_stamp.exists(key))
+      return 0;
+    trigger = nav.outcome_stamp[key];
+    start = bit_start_stamp[key];
+    if (trigger.t <= s.lane_stamp.t || bit_epoch < s.lane_start + 60 || trigger.epoch > bit_epoch - 2)
+      return 0;
+    if (start.t < trigger.t || reset_between(trigger.t, start.t))
+      return 0;
+    if (enable_state(s.channel, trigger) != 1 || enable_state(s.channel, start) != 1)
+      return 0;
+    return 1;
+  endfunction
+
+  // bit 0 of the result: the lane may have applied +1, bit 1: -1
+  function automatic bit [1:0] applied_set(span_rec s, longint bit_epoch, bit straddled);
+    bit [2:0] outcome;
+    outcome = nav.outcome_of(s.channel, bit_epoch);
+    if (outcome == PRED_NONE)
+      return 2'b01;
+    if (!straddled && outcome == PRED_ONE && strict_prediction(s, bit_epoch)) begin
+      strict_bits++;
+      return 2'b10;
+    end
+    return outcome[2] ? 2'b11 : 2'b01;
+  endfunction
+
+  function automatic void add_code(ref int codes[$], input int form, input bit [2:0] flags);
+    int code;
+    code = form | (int'(flags) << 2);
+    foreach (codes[k])
+      if (codes[k] == code)
+        return;
+    codes.push_back(code);
+  endfunction
+
+  function automatic void bit_codes(span_rec s, longint bit_epoch, bit straddled, ref int codes[$]);
+    bit [1:0] applied;
+    int index;
+    int classes[$];
+    bit values[$];
+    int cls;
+    applied = applied_set(s, bit_epoch, straddled);
+    index = conf_head.exists(bit_key(s.channel, bit_epoch)) ? conf_head[bit_key(s.channel, bit_epoch)] : -1;
+    cls = CONF_NONE;
+    while (index >= 0) begin
+      cls = conf_class(s, bit_epoch, straddled, index);
+      if (cls != CONF_IGNORED) begin
+        classes.push_back(cls);
+        values.push_back(conf_value[index]);
+        if (cls != CONF_UNCERTAIN)
+          break;
+      end
+      cls = CONF_NONE;
+      index = conf_next[index];
+    end
+    if (cls == CONF_NONE || cls == CONF_UNCERTAIN || straddled) begin
+      classes.push_back(CONF_NONE);
+      values.push_back(0);
+    end
+    foreach (classes[n]) begin
+      for (int a = 0; a < 2; a++) begin
+        bit agree;
+        int kept;
+        if (!applied[a])
+          continue;
+        agree = (values[n] == a[0]);
+        kept = (a == 0) ? FORM_POSITIVE : FORM_NEGATIVE;
+        case (classes[n])
+          CONF_CERTAIN:
+            if (agree)
+              add_code(codes, kept, 3'b000);
+            else
+              add_code(codes, (a == 0) ? FORM_FLIPPED : FORM_RESTORED, FLAG_REPLAYED);
+          CONF_LATE, CONF_STRADDLED:
+            add_code(codes, kept, agree ? 3'b000 : FLAG_REFUSED);
+          CONF_UNCERTAIN: begin
+            if (agree)
+              add_code(codes, kept, 3'b000);
+            else begin
+              add_code(codes, kept, FLAG_REFUSED);
+              if (!straddled)
+                add_code(codes, (a == 0) ? FORM_FLIPPED : FORM_RESTORED, FLAG_REPLAYED);
+            end
+          end
+          default:
+            add_code(codes, kept, FLAG_UNRESOLVED);
+        endcase
+      end
+    end
+  endfunction
+
+  // expected sums of a span for every choice of bit outcomes and configuration
+
+  function automatic void start_span(span_rec s, bit [4:0] status);
+    longint bits[5];
+    bit straddles[5];
+    int bit_count;
+    int groups[2];
+    int group_total;
+    int codes[5][$];
+    int choices;
+    int total;
+    int sums[4][5][2][LAGS];
+    bit [4:0] expected_low;
+    bit dropped;
+    s.output_started = 1;
+    s.first_word_stamp = stamp_now();
+    s.status = status;
+
+    if (s.partial_rule != 2 && status[0] != s.partial_rule[0])
+      fail($sformatf("span ch%0d epoch %0d partial flag %b, first accumulated epoch %0d nominal %0d",
+                     s.channel, s.first_epoch % EPOCHS, status[0], s.first_epoch % EPOCHS,
+                     s.nominal_first % EPOCHS));
+    if (!s.previous_either) begin
+      dropped = 0;
+      if (s.previous != null) begin
+        dropped = s.previous.state != SPAN_DONE && s.previous.state != SPAN_LOST &&
+                  s.previous.state != SPAN_DISCARDED;
+        if (s.previous.state == SPAN_HELD && !s.previous.superseded)
+          dropped = status[4];
+      end
+      if (status[4] != dropped)
+        fail($sformatf("span ch%0d epoch %0d dropped flag %b, expected %b", s.channel, s.first_epoch % EPOCHS,
+                       status[4], dropped));
+    end
+
+    bit_count = 0;
+    for (int n = 0; n < s.span_bits; n++) begin
+      longint b;
+      b = s.nominal_first + BIT_EPOCHS * n;
+      if (b + 19 < s.first_epoch)
+        continue;
+      bits[bit_count] = b;
+      straddles[bit_count] = b < s.first_epoch;
+      bit_count++;
+    end
+
+    group_total = 0;
+    for (longint e = s.first_epoch; e <= s.last_epoch; e++) begin
+      int slot;
+      int g;
+      slot = int'(e % RING);
+      g = ring_group[s.channel][slot];
+      if (ring_tag[s.channel][slot] != e || g == 0 || group_choice.exists(g))
+        continue;
+      if (group_total > 0 && groups[0] == g)
+        continue;
+      if (group_total > 1 && groups[1] == g)
+        continue;
+      if (group_total == 2) begin
+        fail("model: more than two open configuration groups in one span");
+        continue;
+      end
+      groups[group_total] = g;
+      group_total++;
+    end
+    s.group_total = group_total;
+    s.group_ids = groups;
+
+    for (int assignment = 0; assignment < (1 << group_total); assignment++)
+      for (int n = 0; n < bit_count; n++) begin
+        for (int lag = 0; lag < LAGS; lag++)
+          for (int part = 0; part < 2; part++)
+            sums[assignment][n][part][lag] = 0;
+        for (longint e = (bits[n] > s.first_epoch ? bits[n] : s.first_epoch); e <= bits[n] + 19; e++) begin
+          int slot;
+          int k;
+          int g;
+          bit alternative;
+          slot = int'(e % RING);
+          if (ring_tag[s.channel][slot] != e || !ring_taken[s.channel][slot] || ring_mask[s.channel][slot] != 16'hffff) begin
+            fail($sformatf("model: ch%0d epoch %0d of span %0d was not taken whole", s.channel, e % EPOCHS,
+                           s.first_epoch % EPOCHS));
+            continue;
+          end
+          k = ring_k[s.channel][slot];
+          g = ring_group[s.channel][slot];
+          if (g != 0) begin
+            alternative = 0;
+            if (group_choice.exists(g))
+              alternative = group_choice[g] == 1;
+            else if (g == groups[0])
+              alternative = assignment[0];
+            else
+              alternative = assignment[1];
+            if (alternative)
+              k = ring_k_alt[s.channel][slot];
+          end
+          for (int lag = 0; lag < LAGS; lag++) begin
+            int i;
+            int q;
+            int ri;
+            int rq;
+            i = int'(ring_i[s.channel][slot][lag]);
+            q = int'(ring_q[s.channel][slot][lag]);
+            rotate(i, q, k, ri, rq);
+            sums[assignment][n][0][lag] += ri;
+            sums[assignment][n][1][lag] += rq;
+          end
+        end
+      end
+
+    total = 1 << group_total;
+    for (int n = 0; n < bit_count; n++) begin
+      bit_codes(s, bits[n], straddles[n], codes[n]);
+      total *= codes[n].size();
+    end
+    if (total > 8192) begin
+      fail($sformatf("model: %0d outcomes for span ch%0d epoch %0d", total, s.channel, s.first_epoch % EPOCHS));
+      total = 8192;
+    end
+
+    s.combos = total;
+    s.expected_i = new[total * LAGS];
+    s.expected_q = new[total * LAGS];
+    s.alive = new[total];
+    s.replays = new[total];
+    s.refusals = new[total];
+    for (int combo = 0; combo < total; combo++) begin
+      int rest;
+      int assignment;
+      bit [2:0] flags;
+      rest = combo;
+      assignment = rest % (1 << group_total);
+      rest = rest / (1 << group_total);
+      flags = 0;
+      s.replays[combo] = 0;
+      s.refusals[combo] = 0;
+      for (int lag = 0; lag < LAGS; lag++) begin
+        s.expected_i[combo * LAGS + lag] = 0;
+        s.expected_q[combo * LAGS + lag] = 0;
+      end
+      for (int n = 0; n < bit_count; n++) begin
+        int code;
+        int form;
+        code = codes[n][rest % codes[n].size()];
+        rest = rest / codes[n].size();
+        form = code & 3;
+        flags |= 3'(code >> 2);
+        if ((code >> 2) == FLAG_REPLAYED)
+          s.replays[combo]++;
+        if ((code >> 2) == FLAG_REFUSED)
+          s.refusals[combo]++;
+        for (int lag = 0; lag < LAGS; lag++) begin
+          s.expected_i[combo * LAGS + lag] += contribution(form, sums[assignment][n][0][lag]);
+          s.expected_q[combo * LAGS + lag] += contribution(form, sums[assignment][n][1][lag]);
+        end
+      end
+      s.alive[combo] = flags == status[3:1];
+    end
+    s.first_word_edge = offer_edge;
+  endfunction
+
+
+  function automatic void check_sums(span_rec s, int lag, int i, int q);
+    int survivors;
+    int sum_only;
+    if (s.failed)
+      return;
+    survivors = 0;
+    sum_only = 0;
+    for (int combo = 0; combo < s.combos; combo++) begin
+      bit match;
+      match = wrap18(s.expected_i[combo * LAGS + lag]) == i && wrap18(s.expected_q[combo * LAGS + lag]) == q;
+      if (match)
+        sum_only++;
+      if (!match)
+        s.alive[combo] = 0;
+      if (s.alive[combo])
+        survivors++;
+    end
+    if (survivors == 0) begin
+      s.failed = 1;
+      fail($sformatf("span ch%0d epoch %0d lag %0d status %05b: sums %0d %0d match no outcome (%0d outcomes, %0d match the sums alone, first expects %0d %0d)",
+                     s.channel, s.first_epoch % EPOCHS, lag, s.status, i, q, s.combos, sum_only,
+                     s.combos > 0 ? wrap18(s.expected_i[lag]) : 0, s.combos > 0 ? wrap18(s.expected_q[lag]) : 0));
+      if (errors <= 30)
+        dump_span(s);
+    end
+  endfunction
+
+  function automatic void dump_span(span_rec s);
+    $display("  span ch%0d epochs %0d to %0d (nominal %0d), lane start %0d, history cleared %0d, superseded %b",
+             s.channel, s.first_epoch % EPOCHS, s.last_epoch % EPOCHS, s.nominal_first % EPOCHS, s.lane_start % EPOCHS,
+             s.history_cleared < 0 ? -1 : s.history_cleared % EPOCHS, s.superseded);
+    for (int n = 0; n < s.span_bits; n++) begin
+      longint b;
+      int codes[$];
+      int index;
+      b = s.nominal_first + BIT_EPOCHS * n;
+      if (b + 19 < s.first_epoch)
+        continue;
+      bit_codes(s, b, b < s.first_epoch, codes);
+      $display("  bit %0d truth %b prediction %03b applied %02b outcomes %p", b % EPOCHS, truth.tx_bit(s.channel, b),
+               nav.outcome_of(s.channel, b), applied_set(s, b, b < s.first_epoch), codes);
+      index = conf_head.exists(bit_key(s.channel, b)) ? conf_head[bit_key(s.channel, b)] : -1;
+      while (index >= 0) begin
+        $display("    confirmation %b at epoch %0d (%0t), class %0d, delivery %b", conf_value[index],
+                 conf_stamp[index].epoch % EPOCHS, conf_stamp[index].t, conf_class(s, b, b < s.first_epoch, index),
+                 delivery_certain(conf_stamp[index]));
+        index = conf_next[index];
+      end
+    end
+  endfunction
+
+  function automatic void settle_groups(span_rec s);
+    for (int n = 0; n < s.group_total; n++) begin
+      int choice;
+      choice = -1;
+      for (int combo = 0; combo < s.combos; combo++) begin
+        int value;
+        if (!s.alive[combo])
+          continue;
+        value = (combo % (1 << s.group_total)) >> n & 1;
+        if (choice < 0)
+          choice = value;
+        else if (choice != value)
+          choice = 2;
+      end
+      if (choice == 0 || choice == 1)
+        group_choice[s.group_ids[n]] = choice;
+    end
+  endfunction
+
+  // counters read over APB against the model
+
+  int smp_reset_serial;
+  realtime last_smp_reset_time;
+
+  always @(negedge rst_smp_n) begin
+    smp_reset_serial = span_serial;
+    last_smp_reset_time = $realtime;
+  end
+
+  function automatic span_rec span_of_bit(int channel, longint bit_epoch, stamp_t at);
+    span_rec found;
+    found = null;
+    for (int k = 0; k < span_list[channel].size(); k++) begin
+      span_rec s;
+      s = span_list[channel][k];
+      if (s.serial <= smp_reset_serial || s.state == SPAN_LOST)
+        continue;
+      if (bit_epoch < s.nominal_first || bit_epoch > s.last_epoch || bit_epoch + 19 < s.first_epoch)
+        continue;
+      if (s.lane_stamp.t > at.t)
+        continue;
+      found = s;
+    end
+    return found;
+  endfunction
+
+  task automatic counter_bounds(output int replay_low, output int replay_high, output int refusal_low,
+                                output int refusal_high, output int whole, output int dropped,
+                                output int ignored_low, output int ignored_high);
+    replay_low = 0;
+    replay_high = 0;
+    refusal_low = 0;
+    refusal_high = 0;
+    whole = 0;
+    dropped = 0;
+    ignored_low = 0;
+    ignored_high = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < span_list[c].size(); k++) begin
+        span_rec s;
+        int low_replay;
+        int high_replay;
+        int low_refusal;
+        int high_refusal;
+        s = span_list[c][k];
+        if (s.serial <= smp_reset_serial || s.state == SPAN_LOST)
+          continue;
+        if (s.state == SPAN_DONE && !s.failed) begin
+          low_replay = 1000;
+          high_replay = 0;
+          low_refusal = 1000;
+          high_refusal = 0;
+          for (int combo = 0; combo < s.combos; combo++)
+            if (s.alive[combo]) begin
+              low_replay = s.replays[combo] < low_replay ? s.replays[combo] : low_replay;
+              high_replay = s.replays[combo] > high_replay ? s.replays[combo] : high_replay;
+              low_refusal = s.refusals[combo] < low_refusal ? s.refusals[combo] : low_refusal;
+              high_refusal = s.refusals[combo] > high_refusal ? s.refusals[combo] : high_refusal;
+            end
+          replay_low += low_replay;
+          replay_high += high_replay;
+          refusal_low += low_refusal;
+          refusal_high += high_refusal;
+        end else begin
+          for (int n = 0; n < s.span_bits; n++)
+            if (conf_head.exists(bit_key(c, s.nominal_first + BIT_EPOCHS * n))) begin
+              replay_high++;
+              refusal_high++;
+            end
+          if (s.failed) begin
+            replay_high += 5;
+            refusal_high += 5;
+          end
+        end
+        if (s.state == SPAN_DONE)
+          whole++;
+        else if (s.closing && s.superseded && s.state != SPAN_DISCARDED)
+          dropped++;
+      end
+    for (int index = 0; index < conf_channel.size(); index++) begin
+      span_rec s;
+      int cls;
+      if (conf_stamp[index].t <= last_smp_reset_time)
+        continue;
+      if (!delivery_certain(conf_stamp[index]) || conf_channel[index] >= CHANNELS) begin
+        ignored_high++;
+        continue;
+      end
+      if (!conf_aligned[index]) begin
+        ignored_low++;
+        ignored_high++;
+        continue;
+      end
+      s = span_of_bit(conf_channel[index], conf_bit[index], conf_stamp[index]);
+      if (s == null) begin
+        if (enable_state(conf_channel[index], conf_stamp[index]) < 0)
+          ignored_high++;
+        else begin
+          ignored_low++;
+          ignored_high++;
+        end
+        continue;
+      end
+      if (s.state == SPAN_DISCARDED && conf_stamp[index].epoch >= s.superseded_epoch) begin
+        ignored_high++;
+        if (conf_stamp[index].epoch > s.superseded_epoch)
+          ignored_low++;
+        continue;
+      end
+      cls = conf_class(s, conf_bit[index], conf_bit[index] < s.first_epoch, index);
+      if (cls == CONF_IGNORED) begin
+        ignored_low++;
+        ignored_high++;
+      end else if (cls == CONF_UNCERTAIN || cls == CONF_STRADDLED)
+        ignored_high++;
+    end
+  endtask
+
+  function automatic bit in_range16(bit [15:0] value, int low, int high);
+    if (high - low >= 65535)
+      return 1;
+    for (int v = low; v <= high; v++)
+      if (value == 16'(v))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit words_exact();
+    if (nav.uncertain)
+      return 0;
+    foreach (nav.channel_uncertain[c])
+      if (nav.channel_uncertain[c])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic check_counters(string when);
+    bit [31:0] value;
+    int replay_low;
+    int replay_high;
+    int refusal_low;
+    int refusal_high;
+    int whole;
+    int dropped;
+    int ignored_low;
+    int ignored_high;
+    repeat (200)
+      @(posedge pclk);
+    nav.finish_pending(-1);
+    counter_bounds(replay_low, replay_high, refusal_low, refusal_high, whole, dropped, ignored_low, ignored_high);
+
+    apb_read(ADDR_REPLAYS, value);
+    if (!in_range16(value[15:0], replay_low, replay_high))
+      fail($sformatf("%s: %0d replays applied, model %0d to %0d", when, value[15:0], replay_low, replay_high));
+    if (!in_range16(value[31:16], refusal_low, refusal_high))
+      fail($sformatf("%s: %0d replays refused, model %0d to %0d", when, value[31:16], refusal_low, refusal_high));
+    $display("%0t %s: replays %0d applied %0d refused", $realtime, when, value[15:0], value[31:16]);
+
+    apb_read(ADDR_SPANS, value);
+    if (value[15:0] != 16'(whole) || value[31:16] != 16'(dropped))
+      fail($sformatf("%s: SPANS reads %0d whole %0d dropped, model %0d and %0d", when, value[15:0], value[31:16],
+                     whole, dropped));
+    $display("%0t %s: spans %0d whole %0d dropped", $realtime, when, value[15:0], value[31:16]);
+
+    apb_read(ADDR_LANE_EVENTS, value);
+    if (!in_range16(value[15:0], ignored_low, ignored_high))
+      fail($sformatf("%s: %0d confirmations ignored, model %0d to %0d", when, value[15:0], ignored_low, ignored_high));
+    if (value[31:16] != 16'(model_jumps))
+      fail($sformatf("%s: %0d restarts by an epoch jump, model %0d", when, value[31:16], model_jumps));
+
+    apb_read(ADDR_WORDS, value);
+    if (words_exact()) begin
+      if (value[15:0] != 16'(nav.words_stored) || value[31:16] != 16'(nav.words_failed))
+        fail($sformatf("%s: WORDS reads %0d stored %0d failed, model %0d and %0d", when, value[15:0], value[31:16],
+                       nav.words_stored, nav.words_failed));
+    end
+    $display("%0t %s: words %0d stored %0d failed", $realtime, when, value[15:0], value[31:16]);
+
+    apb_read(ADDR_PREDICTIONS, value);
+    if (words_exact()) begin
+      if (!in_range16(value[15:0], nav.predictions_low, nav.predictions_high))
+        fail($sformatf("%s: %0d predictions sent, model %0d to %0d", when, value[15:0], nav.predictions_low,
+                       nav.predictions_high));
+      if (value[31:16] != 16'(nav.words_orphaned))
+        fail($sformatf("%s: %0d words without their previous word, model %0d", when, value[31:16],
+                       nav.words_orphaned));
+    end
+    $display("%0t %s: predictions %0d sent, %0d words orphaned", $realtime, when, value[15:0], value[31:16]);
+
+    apb_read(ADDR_EPOCH, value);
+    if (value[16] != epoch_valid || (epoch_valid && value[15:0] != 16'(latest_epoch % EPOCHS)))
+      fail($sformatf("%s: EPOCH reads %08h, model valid %b epoch %0d", when, value, epoch_valid,
+                     latest_epoch % EPOCHS));
+
+    apb_read(ADDR_STATUS, value);
+    if (value[15:8] != 0 || value[1:0] != 2'b11)
+      fail($sformatf("%s: STATUS reads %08h", when, value));
+  endtask
+
+  // status mirrors read while they load: old or new value, never a mix
+
+  bit monitor_reads;
+  bit [15:0] last_read[4];
+  int last_read_resets[4];
+  bit have_read[4];
+
+  function automatic int resets_of(int domain);
+    int count;
+    count = 0;
+    foreach (reset_domain[r])
+      if (reset_domain[r] == domain)
+        count++;
+    return count;
+  endfunction
+
+  function automatic realtime last_reset_time(int domain);
+    for (int r = reset_domain.size() - 1; r >= 0; r--)
+      if (reset_domain[r] == domain)
+        return reset_open[r] ? $realtime : reset_release[r].t;
+    return -1.0e9;
+  endfunction
+
+  task automatic status_reader();
+    bit [31:0] value;
+    bit [11:0] address[4] = '{ADDR_SPANS, ADDR_REPLAYS, ADDR_WORDS, ADDR_EPOCH};
+    int domain[4] = '{SMP, SMP, MSG, SMP};
+    forever begin
+      wait (monitor_reads);
+      for (int n = 0; n < 4; n++) begin
+        int resets;
+        bit [15:0] step;
+        resets = resets_of(domain[n]) + resets_of(BUS);
+        if ($realtime - last_reset_time(domain[n]) < 30000.0 || $realtime - last_reset_time(BUS) < 30000.0)
+          resets = -1;
+        apb_read(address[n], value);
+        if (resets < 0 || resets != resets_of(domain[n]) + resets_of(BUS) || !presetn) begin
+          have_read[n] = 0;
+          continue;
+        end
+        if (n == 3) begin
+          if (value[16] && (latest_epoch < 0 || modulo_difference(latest_epoch, longint'(value[15:0])) > 400))
+            fail($sformatf("EPOCH reads %08h, latest epoch %0d", value, latest_epoch % EPOCHS));
+          value = value[16] ? modulo_difference(longint'(value[15:0]), 0) : 0;
+        end
+        if (have_read[n] && last_read_resets[n] == resets && n != 3) begin
+          step = value[15:0] - last_read[n];
+          if (step > 16'd2000)
+            fail($sformatf("counter at %03h went from %0d to %0d", address[n], last_read[n], value[15:0]));
+        end
+        last_read[n] = value[15:0];
+        last_read_resets[n] = resets;
+        have_read[n] = 1;
+      end
+      repeat (random_range(0, 20))
+        @(posedge pclk);
+    end
+  endtask
+
+  // traffic and confirmation plans
+
+  longint live_epoch;
+  longint fill_start[CHANNELS];
+  int fill_count;
+
+  function automatic longint positive_mod(longint value, longint modulus);
+    longint result;
+    result = value % modulus;
+    return result < 0 ? result + modulus : result;
+  endfunction
+
+  function automatic void random_polynomial(int channel);
+    want_cfg[channel].p0 = random32();
+    want_cfg[channel].p1 = random32() >> random_range(0, 12);
+    want_cfg[channel].p2 = random32() >> random_range(8, 24);
+    want_cfg[channel].t0 = random_range(0, EPOCHS - 1);
+  endfunction
+
+  // pairs of channels on one satellite, the leader ahead of its follower by delta epochs
+  function automatic void pair_layout(longint live, int offsets[2], int deltas[2], int span_bits[CHANNELS]);
+    int prns[$];
+    live_epoch = live;
+    for (int p = 0; p < CHANNELS / 2; p++) begin
+      int prn;
+      longint follower_start;
+      longint leader_start;
+      int follower_phase;
+      int leader_phase;
+      do
+        prn = random_range(0, 31);
+      while (prn inside {prns});
+      prns.push_back(prn);
+      // bit edges of every channel fall within four epochs after the live epoch
+      offsets[p] = offsets[p] - offsets[p] % BIT_EPOCHS - random_range(0, 4);
+      deltas[p] = deltas[p] - (offsets[p] + deltas[p]) % BIT_EPOCHS - random_range(0, 4);
+      follower_start = live - offsets[p];
+      leader_start = follower_start - deltas[p];
+      follower_phase = int'(positive_mod(follower_start, SUBFRAME_EPOCHS));
+      leader_phase = int'(positive_mod(leader_start, SUBFRAME_EPOCHS));
+      for (int m = 0; m < 2; m++) begin
+        int c;
+        c = 2 * p + 1 - m;
+        want_cfg[c].sf_phase = m == 0 ? follower_phase : leader_phase;
+        want_cfg[c].prn = prn;
+        want_cfg[c].span_bits = span_bits[c];
+        want_cfg[c].enable = 1;
+        random_polynomial(c);
+        truth.sf_phase[c] = want_cfg[c].sf_phase;
+        truth.prn[c] = prn;
+      end
+      truth.tow_shift[2 * p] = int'(subframe_index(follower_start, follower_phase) -
+                                   subframe_index(leader_start, leader_phase));
+      truth.tow_shift[2 * p + 1] = 0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      longint start;
+      start = bit_first(live, want_cfg[c].sf_phase);
+      if (start < live)
+        start += BIT_EPOCHS;
+      traffic_from[c] = start;
+      traffic_until[c] = 64'h7fffffffffffffff;
+      fill_start[c] = want_cfg[c].sf_phase +
+                      SUBFRAME_EPOCHS * subframe_index(start - 1220, want_cfg[c].sf_phase);
+    end
+    truth.cache_words.delete();
+  endfunction
+
+  function automatic void push_item(int channel, longint bit_epoch, bit value, longint due, int delay, int kind,
+                                    int shift = 0);
+    if (plan_due_epoch[channel].size() > 0 && due >= 0 && plan_due_epoch[channel][$] > due)
+      due = plan_due_epoch[channel][$];
+    plan_bit[channel].push_back(bit_epoch);
+    plan_value[channel].push_back(value);
+    plan_due_epoch[channel].push_back(due);
+    plan_due_delay[channel].push_back(delay);
+    plan_kind[channel].push_back(kind);
+    plan_shift[channel].push_back(shift);
+  endfunction
+
+  task automatic fill_messages();
+    longint next[CHANNELS];
+    int best;
+    fill_count = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      next[c] = fill_start[c];
+    forever begin
+      best = -1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (next[c] < traffic_from[c] && (best < 0 || next[c] < next[best]))
+          best = c;
+      if (best < 0)
+        break;
+      push_item(best, next[best], truth.tx_bit(best, next[best]), -1, 0, KIND_NORMAL);
+      next[best] += BIT_EPOCHS;
+      fill_count++;
+    end
+    wait_plan_empty();
+    $display("%0t fill of %0d confirmed bits done", $realtime, fill_count);
+    repeat (300)
+      @(posedge clk_msg);
+  endtask
+
+  task automatic wait_plan_empty();
+    bit empty;
+    do begin
+      @(posedge clk_msg);
+      empty = !trk_busy;
+      for (int c = 0; c < CHANNEL_FIELD; c++)
+        if (plan_bit[c].size() > 0)
+          empty = 0;
+    end while (!empty);
+  endtask
+
+  // confirmations of every bit a few epochs after it ends
+  function automatic void plan_live(longint last_epoch, int early_percent, int probe_mask = 0, int probe_every = 4,
+                                    int skip_percent = 0);
+    int probe_count[CHANNELS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      probe_count[c] = 0;
+      for (longint b = traffic_from[c]; b + 19 + 6 <= last_epoch; b += BIT_EPOCHS) begin
+        bit value;
+        longint due;
+        value = truth.tx_bit(c, b);
+        if (random_chance(skip_percent))
+          continue;
+        if (probe_mask[c] && value && b >= traffic_from[c] + 80 && b + 40 <= last_epoch) begin
+          probe_count[c]++;
+          if (probe_count[c] % probe_every == 1) begin
+            push_item(c, b, value, b + 20, 40, KIND_PROBE);
+            continue;
+          end
+        end
+        if (random_chance(early_percent))
+          due = b + random_range(2, 14);
+        else
+          due = b + 19 + random_range(1, 5);
+        push_item(c, b, value, due, random_range(0, 350), KIND_NORMAL);
+      end
+    end
+  endfunction
+
+  function automatic void clear_plan();
+    for (int c = 0; c < CHANNEL_FIELD; c++) begin
+      plan_bit[c].delete();
+      plan_value[c].delete();
+      plan_due_epoch[c].delete();
+      plan_due_delay[c].delete();
+      plan_kind[c].delete();
+      plan_shift[c].delete();
+    end
+  endfunction
+
+  task automatic wait_epoch(longint epoch);
+    while (latest_epoch < epoch)
+      @(posedge clk_smp);
+  endtask
+
+  task automatic start_traffic(longint first, longint last);
+    cor_next = first;
+    cor_last = last;
+    traffic_on = 1;
+  endtask
+
+  task automatic finish_traffic();
+    wait (epoch_done_abs >= cor_last && cor_idle);
+    repeat (50)
+      @(posedge clk_smp);
+    wait_plan_due();
+    clear_plan();
+    wait (!trk_busy);
+    probe_ready_force = 1;
+    repeat (4000)
+      @(posedge clk_smp);
+    traffic_on = 0;
+  endtask
+
+  task automatic wait_plan_due();
+    bit pending;
+    do begin
+      @(posedge clk_msg);
+      pending = trk_busy;
+      for (int c = 0; c < CHANNEL_FIELD; c++)
+        if (plan_bit[c].size() > 0 && plan_due_epoch[c][0] <= epoch_done_abs)
+          pending = 1;
+    end while (pending);
+  endtask
+
+  task automatic stall_output(longint from, longint to);
+    wait_epoch(from);
+    stall_active = 1;
+    stall_from.push_back(from);
+    stall_to.push_back(to);
+    wait_epoch(to);
+    stall_active = 0;
+  endtask
+
+  task automatic standard_setup(bit fill = 1);
+    program_all();
+    wait_running();
+    if (fill)
+      fill_messages();
+  endtask
+
+  // directed pieces
+
+  task automatic reset_in_delivery(int domain);
+    bit [31:0] value;
+    bit error;
+    case (domain)
+      SMP: begin
+        wait (!cor_idle && cor_valid);
+        #(random_range(1, 9000) * 0.001);
+        probe_ready_force = 1;
+        pulse_reset(SMP, SMP_RESET_NS);
+        repeat (4)
+          @(posedge clk_smp);
+        probe_ready_force = 0;
+      end
+      MSG: begin
+        wait (trk_busy);
+        #(0.5);
+        pulse_reset(MSG, MSG_RESET_NS);
+      end
+      default: begin
+        pulse_reset(BUS, PCLK_RESET_NS);
+        apb_done_time = -1.0;
+        apb_access(0, ADDR_ID, 0, value, error);
+        if (value !== ID_VALUE && value !== 0)
+          fail($sformatf("ID read in the first cycle after presetn returned %08h", value));
+        apb_access(1, channel_address(0, 'h00), 32'h13572468, value, error);
+        apb_read(channel_address(0, 'h00), value);
+        if (value !== 32'h13572468 && value !== 0)
+          fail($sformatf("P0 written in the first cycle after presetn reads %08h", value));
+        program_all();
+      end
+    endcase
+  endtask
+
+  task automatic after_smp_reset_setup();
+    repeat (300)
+      @(posedge clk_msg);
+  endtask
+
+  // runs
+
+  int offsets_default[2];
+  int deltas_default[2];
+
+  // follower in the HOW, in word 2 or 3, in word 5 or 6, or about to cross into the next subframe
+  task automatic choose_offsets(int first_kind = -1, int second_kind = -1);
+    int kinds[2];
+    kinds[0] = first_kind >= 0 ? first_kind : random_range(0, 3);
+    kinds[1] = second_kind >= 0 ? second_kind : random_range(0, 3);
+    if (second_kind < 0 && kinds[1] == kinds[0])
+      kinds[1] = (kinds[0] + random_range(1, 3)) % 4;
+    for (int p = 0; p < 2; p++)
+      case (kinds[p])
+        0: begin
+          offsets_default[p] = random_range(640, 760);
+          deltas_default[p] = random_range(1300, 1500);
+        end
+        1: begin
+          offsets_default[p] = random_range(1300, 1600);
+          deltas_default[p] = random_range(760, 1000);
+        end
+        2: begin
+          offsets_default[p] = random_range(3000, 3400);
+          deltas_default[p] = random_range(760, 1000);
+        end
+        default: begin
+          offsets_default[p] = random_range(5750, 5850);
+          deltas_default[p] = random_range(1550, 1650);
+        end
+      endcase
+  endtask
+
+  function automatic void follower_flips(longint live, int channel, int word_ahead_epochs);
+    longint position;
+    longint subframe;
+    int word;
+    bit [23:0] mask;
+    position = live + word_ahead_epochs;
+    subframe = subframe_index(position, truth.sf_phase[channel]);
+    word = int'(((position - truth.sf_phase[channel]) % SUBFRAME_EPOCHS) / 600);
+    if (word < 2)
+      word = 2;
+    mask = 0;
+    if (random_chance(70)) mask[24 - 2] = 1;
+    if (random_chance(70)) mask[24 - 4] = 1;
+    if (random_chance(70)) mask[24 - 12] = 1;
+    if (mask == 0 || random_chance(50)) mask[24 - 20] = 1;
+    truth.flip_data(channel, subframe, word, mask);
+  endfunction
+
+  task automatic run_workload();
+    int span_bits[CHANNELS];
+    int epochs;
+    longint live;
+    if (!$value$plusargs("epochs=%d", epochs))
+      epochs = 300;
+    absent_percent = 10;
+    live = 60000 * 100 + random_range(2000, 50000);
+    span_bits[0] = 1;
+    span_bits[1] = random_range(2, 5);
+    span_bits[2] = 1;
+    span_bits[3] = random_range(1, 5);
+    choose_offsets();
+    pair_layout(live, offsets_default, deltas_default, span_bits);
+    follower_flips(live, 1, 60);
+    follower_flips(live, 3, 200);
+    standard_setup();
+    plan_live(live + epochs - 1, 5, 'b0101, 2);
+    start_traffic(live, live + epochs - 1);
+    stall_output(live + epochs / 2, live + epochs / 2 + 36);
+    finish_traffic();
+    check_counters("end of workload");
+    if (replay_cycles_max < 0)
+      fail("no uncontended replay was measured");
+  endtask
+
+  bit stops_on;
+  int stop_resets_smp;
+  int stop_resets_msg;
+  bit hold_stop[3];
+
+  task automatic stop_generator(int domain, real period, int longest, real mean_gap_ns);
+    int count;
+    count = 0;
+    while (stops_on) begin
+      #(mean_gap_ns * real'(random_range(40, 160)) / 100.0);
+      if (!stops_on)
+        break;
+      if (hold_stop[domain])
+        continue;
+      count++;
+      stop_clock(domain, period * random_range(2, longest) + real'(random_range(0, 999)) * 0.001);
+      if (domain == MSG && count % 45 == 30) begin
+        #(period * random_range(3, 30));
+        pulse_reset(MSG, MSG_RESET_NS);
+        stop_resets_msg++;
+      end
+    end
+  endtask
+
+  // one domain held still for a directed step, with the stop counted as one of its stops
+  task automatic hold_clock(int domain);
+    hold_stop[domain] = 1;
+    wait (clock_run[domain] && !clock_stopped[domain]);
+    clock_run[domain] = 0;
+    wait (clock_stopped[domain]);
+  endtask
+
+  task automatic release_clock(int domain);
+    clock_run[domain] = 1;
+    wait (!clock_stopped[domain]);
+    hold_stop[domain] = 0;
+  endtask
+
+  task automatic run_stops();
+    int span_bits[CHANNELS] = '{1, 1, 1, 2};
+    longint live;
+    longint last;
+    live = 60000 * 200 + random_range(2000, 50000);
+    choose_offsets(1);
+    offsets_default[0] = random_range(1240, 1280);
+    deltas_default[0] = random_range(690, 730);
+    pair_layout(live, offsets_default, deltas_default, span_bits);
+    // only the first pair gets its message history, to keep the run short
+    fill_start[2] = traffic_from[2];
+    fill_start[3] = traffic_from[3];
+    standard_setup();
+    $display("%0t traffic starts after the setup", $realtime);
+    last = live + 70;
+    epoch_cycles_extra = 0;
+    plan_live(last, 5);
+    monitor_reads = 1;
+    start_traffic(live, last);
+    stops_on = 1;
+    fork
+      stop_generator(SMP, smp_period, 30, 2300.0);
+      stop_generator(MSG, MSG_PERIOD, 25, 2300.0);
+      stop_generator(BUS, PCLK_PERIOD, 15, 2100.0);
+    join_none
+
+    // clk_smp reset at its minimum length while clk_smp is stopped, with pclk stopped across it
+    wait_epoch(live + 6);
+    hold_clock(BUS);
+    #(random_range(50, 500) * 1.0);
+    hold_clock(SMP);
+    #(smp_period * random_range(1, 10));
+    pulse_reset(SMP, SMP_RESET_NS);
+    stop_resets_smp++;
+    #(smp_period * random_range(1, 10));
+    release_clock(SMP);
+    wait_epoch(latest_epoch + 3);
+    release_clock(BUS);
+
+    // a commit of a new polynomial while the clocks stop
+    wait_epoch(live + 30);
+    want_cfg[3].p0 = random32();
+    write_channel(3, want_cfg[3]);
+    commit_channels('b1000);
+
+    while ($realtime < 445000.0 && cor_next <= cor_last)
+      @(posedge clk_smp);
+    if (cor_next <= cor_last) begin
+      cor_last = cor_next;
+      $display("%0t traffic cut at epoch %0d to stay within the stop budget", $realtime, cor_next % EPOCHS);
+    end
+    stops_on = 0;
+    wait (clock_run[SMP] && clock_run[MSG] && clock_run[BUS]);
+    monitor_reads = 0;
+    wait (epoch_done_abs >= cor_last && cor_idle);
+    wait_plan_due();
+    clear_plan();
+    wait (!trk_busy);
+    probe_ready_force = 1;
+    repeat (1200)
+      @(posedge clk_smp);
+    check_counters("end of stops");
+    $display("FIGURE stops_smp %0d", stops[SMP]);
+    $display("FIGURE stops_msg %0d", stops[MSG]);
+    $display("FIGURE stops_pclk %0d", stops[BUS]);
+    $display("FIGURE stop_cycles %0d", int'($realtime / smp_period));
+    $display("%0t clk_smp resets %0d, clk_msg resets %0d", $realtime, stop_resets_smp, stop_resets_msg);
+    if (stops[SMP] < 100 || stops[MSG] < 100 || stops[BUS] < 100)
+      fail("fewer than 100 stops of a domain");
+    if ($realtime / smp_period >= 50000.0)
+      fail("stop run longer than 50,000 clk_smp periods");
+  endtask
+
+  task automatic wait_first_span_after(realtime when);
+    realtime started;
+    bit seen;
+    started = $realtime;
+    do begin
+      @(posedge clk_smp);
+      seen = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        for (int k = 0; k < span_list[c].size(); k++)
+          if (span_list[c][k].state == SPAN_DONE && span_list[c][k].lane_stamp.t > when)
+            seen = 1;
+    end while (!seen && $realtime - started < 400000.0);
+    if (!seen)
+      fail("no whole span after a clk_smp reset");
+  endtask
+
+  task automatic run_resets();
+    int span_bits[CHANNELS] = '{1, 1, 1, 1};
+    int sweeps;
+    longint live;
+    realtime mark;
+    if (!$value$plusargs("sweeps=%d", sweeps))
+      sweeps = 8;
+    live = 60000 * 300 + random_range(2000, 50000);
+    choose_offsets();
+    pair_layout(live, offsets_default, deltas_default, span_bits);
+    standard_setup();
+    plan_live(live + 900, 5);
+    monitor_reads = 1;
+    start_traffic(live, live + 900);
+    wait_epoch(live + 25);
+
+    // each reset alone, with an access in the first cycle after it
+    mark = $realtime;
+    reset_in_delivery(SMP);
+    wait_first_span_after(mark);
+    reset_in_delivery(MSG);
+    wait_epoch(latest_epoch + 4);
+    monitor_reads = 0;
+    reset_in_delivery(BUS);
+    monitor_reads = 1;
+    wait_epoch(latest_epoch + 3);
+
+
+    // clk_msg reset in each cycle after a confirmation is taken
+    for (int offset = 0; offset < sweeps; offset++) begin
+      longint seen_edge;
+      wait (trk_busy);
+      seen_edge = last_handshake_smp_edge;
+      wait (last_handshake_smp_edge != seen_edge);
+      repeat (offset)
+        @(posedge clk_msg);
+      #(random_range(1, 20000) * 0.001);
+      pulse_reset(MSG, MSG_RESET_NS);
+      wait_epoch(latest_epoch + 2);
+    end
+
+    // clk_smp reset in each cycle after a confirmation is taken
+    for (int offset = 0; offset < sweeps; offset += 2) begin
+      longint seen_edge;
+      seen_edge = last_handshake_smp_edge;
+      wait (last_handshake_smp_edge != seen_edge);
+      repeat (offset)
+        @(posedge clk_smp);
+      #(random_range(1, 9000) * 0.001);
+      mark = $realtime;
+      pulse_reset(SMP, SMP_RESET_NS);
+      wait_first_span_after(mark);
+    end
+
+    // clk_smp and presetn resets in each cycle of a configuration transfer
+    for (int offset = 0; offset < sweeps + 4; offset++) begin
+      int c;
+      bit [31:0] status;
+      bit bus;
+      c = offset % CHANNELS;
+      bus = offset >= sweeps;
+      want_cfg[c].p0 = random32();
+      want_cfg[c].p1 = random32() >> 8;
+      write_channel(c, want_cfg[c]);
+      commit_request = 1;
+      trk_hold = 1;
+      wait (cor_idle && !trk_busy);
+      apb_write(channel_address(c, 'h14), 1);
+      if (bus) begin
+        repeat (offset - sweeps)
+          @(posedge pclk);
+        #(random_range(1, 39000) * 0.001);
+        monitor_reads = 0;
+        pulse_reset(BUS, PCLK_RESET_NS);
+        commit_request = 0;
+        trk_hold = 0;
+        program_all();
+        monitor_reads = 1;
+        wait_epoch(latest_epoch + 25);
+        continue;
+      end
+      repeat (offset)
+        @(posedge clk_smp);
+      #(random_range(1, 9000) * 0.001);
+      mark = $realtime;
+      pulse_reset(SMP, SMP_RESET_NS);
+      do
+        apb_read(ADDR_STATUS, status);
+      while (status[8 + c]);
+      apply_commit(c, 0, want_cfg[c]);
+      commit_request = 0;
+      trk_hold = 0;
+      wait_first_span_after(mark);
+    end
+    // all three together at their minimum lengths
+    mark = $realtime;
+    monitor_reads = 0;
+    fork
+      pulse_reset(SMP, SMP_RESET_NS);
+      pulse_reset(MSG, MSG_RESET_NS);
+      pulse_reset(BUS, PCLK_RESET_NS);
+    join
+    program_all();
+    monitor_reads = 1;
+    wait_first_span_after(mark);
+
+    cor_last = latest_epoch + 2;
+    finish_traffic();
+    check_counters("end of resets");
+  endtask
+
+  task automatic run_spans();
+    int span_bits[CHANNELS] = '{1, 5, 1, 5};
+    longint live;
+    longint last;
+    realtime mark;
+    live = 60000 * 400 + random_range(2000, 50000);
+    absent_percent = 20;
+    choose_offsets();
+    pair_layout(live, offsets_default, deltas_default, span_bits);
+    standard_setup();
+    last = live + 420;
+
+    // late confirmations on 100 ms spans: the first bit of a span confirmed after its window
+    for (int c = 0; c < CHANNELS; c++) begin
+      int late_spans;
+      late_spans = 0;
+      for (longint b = traffic_from[c]; b + 25 <= last; b += BIT_EPOCHS) begin
+        bit value;
+        longint due;
+        value = truth.tx_bit(c, b);
+        due = b + 19 + random_range(1, 5);
+        if (span_bits[c] == 5 && span_position(b, want_cfg[c].sf_phase, 5) == 0 && b > traffic_from[c] + 20 &&
+            b + 120 < last && late_spans < 3) begin
+          due = b + random_range(47, 52);
+          late_spans++;
+        end else if (random_chance(8))
+          due = b + random_range(2, 14);
+        else if (span_bits[c] == 1 && random_chance(6))
+          continue;
+        push_item(c, b, value, due, random_range(0, 300), KIND_NORMAL);
+      end
+    end
+    start_traffic(live, last);
+
+    // an epoch jump on two channels
+    for (int n = 0; n < 2; n++) begin
+      int c;
+      longint skipped;
+      c = 2 * n + 1;
+      skipped = live + 70 + 40 * n;
+      while (starts_bit(skipped, want_cfg[c].sf_phase) || starts_bit(skipped + 1, want_cfg[c].sf_phase))
+        skipped++;
+      skip_epoch[bit_key(c, skipped)] = 1;
+    end
+
+    // a bit that straddles a clk_smp reset
+    wait_epoch(live + 150);
+    wait (!cor_idle);
+    mark = $realtime;
+    pulse_reset(SMP, SMP_RESET_NS);
+    wait_epoch(live + 190);
+
+    // a channel disabled and enabled again, and a span length changed
+    want_cfg[2].enable = 0;
+    write_channel(2, want_cfg[2]);
+    commit_channels('b0100);
+    wait_epoch(latest_epoch + 12);
+    want_cfg[2].enable = 1;
+    want_cfg[3].span_bits = 2;
+    write_channel(2, want_cfg[2]);
+    write_channel(3, want_cfg[3]);
+    commit_channels('b1100);
+    wait_epoch(live + 330);
+
+    // confirmations that name no bit or an absent channel, and a second confirmation of a bit
+    for (int n = 0; n < 3; n++)
+      push_item(random_range(CHANNELS, CHANNEL_FIELD - 1), latest_epoch - 20 * n, random_chance(50), -1, 0, KIND_NORMAL);
+    for (int c = 0; c < 2; c++) begin
+      longint b;
+      b = bit_first(latest_epoch, want_cfg[c].sf_phase) - BIT_EPOCHS;
+      push_item(c, b, 0, -1, 0, KIND_NORMAL, 7);
+      push_item(c, b - 20, !truth.tx_bit(c, b - 20), -1, 0, KIND_NORMAL);
+    end
+    finish_traffic();
+    check_counters("end of spans");
+  endtask
+
+  task automatic run_wrap();
+    int span_bits[CHANNELS] = '{1, 5, 1, 3};
+    longint live;
+    longint last;
+    live = 60000 * 500 + EPOCHS - 130;
+    choose_offsets(0);
+    pair_layout(live, offsets_default, deltas_default, span_bits);
+    truth.tow_base = int'(positive_mod(-subframe_index(live - offsets_default[0], truth.sf_phase[1]), TOW_WRAP));
+    truth.cache_words.delete();
+    standard_setup();
+    last = live + 260;
+    plan_live(last, 8, 'b0101, 2);
+
+    // a late confirmation whose window closes across the wrap
+    for (int k = 0; k < plan_bit[1].size(); k++)
+      if (plan_bit[1][k] % EPOCHS >= EPOCHS - 60 && plan_bit[1][k] % EPOCHS < EPOCHS - 20 &&
+          span_position(plan_bit[1][k], want_cfg[1].sf_phase, 5) < 3) begin
+        plan_due_epoch[1][k] = plan_bit[1][k] + 49;
+        for (int m = k + 1; m < plan_bit[1].size(); m++)
+          if (plan_due_epoch[1][m] < plan_due_epoch[1][k])
+            plan_due_epoch[1][m] = plan_due_epoch[1][k];
+        break;
+      end
+    start_traffic(live, last);
+    stall_output(live + 100, live + 140);
+    finish_traffic();
+    check_counters("end of wrap");
+    if (replay_cycles_max >= 0)
+      $display("%0t longest replay across the wrap %0d cycles", $realtime, replay_cycles_max);
+  endtask
+
+  task automatic register_map();
+    bit [31:0] value;
+    config_t random_cfg[CHANNELS];
+    bit [11:0] unlisted[14] = '{12'h020, 12'h024, 12'h0fc, 12'h118, 12'h11c, 12'h17c, 12'h180, 12'h194, 12'h1f8,
+                                12'h1f4, 12'h200, 12'h204, 12'h400, 12'hffc};
+    apb_read(ADDR_ID, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID reads %08h", value));
+    apb_read(ADDR_EPOCH, value);
+    if (value[16] !== 1'b0)
+      fail($sformatf("EPOCH reads %08h before any epoch", value));
+    foreach (random_cfg[c]) begin
+      random_cfg[c].p0 = random32();
+      random_cfg[c].p1 = random32();
+      random_cfg[c].p2 = random32();
+      random_cfg[c].t0 = random32() & 32'hffff;
+      random_cfg[c].sf_phase = random_range(0, 5999);
+      random_cfg[c].span_bits = random_range(1, 5);
+      random_cfg[c].prn = random_range(0, 31);
+      random_cfg[c].enable = 0;
+      write_channel(c, random_cfg[c]);
+    end
+    foreach (random_cfg[c]) begin
+      apb_read(channel_address(c, 'h00), value);
+      if (value !== random_cfg[c].p0) fail($sformatf("P0 of ch%0d reads %08h", c, value));
+      apb_read(channel_address(c, 'h04), value);
+      if (value !== random_cfg[c].p1) fail($sformatf("P1 of ch%0d reads %08h", c, value));
+      apb_read(channel_address(c, 'h08), value);
+      if (value !== random_cfg[c].p2) fail($sformatf("P2 of ch%0d reads %08h", c, value));
+      apb_read(channel_address(c, 'h0c), value);
+      if (value[15:0] !== random_cfg[c].t0[15:0]) fail($sformatf("T0 of ch%0d reads %08h", c, value));
+      apb_read(channel_address(c, 'h10), value);
+      if ((value & 32'h9f07_1fff) !== timing_word(random_cfg[c]))
+        fail($sformatf("TIMING of ch%0d reads %08h", c, value));
+      apb_read(channel_address(c, 'h14), value);
+      if (value !== 0) fail($sformatf("COMMIT of ch%0d reads %08h", c, value));
+    end
+
+    // errors: unlisted addresses, read-only registers, TIMING out of range
+    foreach (unlisted[n]) begin
+      apb_read(unlisted[n], value, 1);
+      apb_write(unlisted[n], 32'hffffffff, 1);
+    end
+    for (int n = 0; n < 8; n++)
+      apb_write(12'(4 * n), 32'h5a5a5a5a, 1);
+    apb_read(ADDR_ID, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID reads %08h after a write", value));
+    apb_write(ADDR_EPOCH, 32'h0001_1234, 1);
+    apb_read(ADDR_EPOCH, value);
+    if (value[16] !== 1'b0)
+      fail($sformatf("EPOCH reads %08h after a write", value));
+    for (int n = 0; n < 6; n++) begin
+      config_t bad;
+      int c;
+      c = n % CHANNELS;
+      bad = random_cfg[c];
+      case (n)
+        0: bad.sf_phase = 6000;
+        1: bad.sf_phase = 8191;
+        2: bad.span_bits = 0;
+        3: bad.span_bits = 6;
+        4: bad.span_bits = 7;
+        default: bad.sf_phase = random_range(6000, 8191);
+      endcase
+      apb_write(channel_address(c, 'h10), timing_word(bad), 1);
+      apb_read(channel_address(c, 'h10), value);
+      if ((value & 32'h9f07_1fff) !== timing_word(random_cfg[c]))
+        fail($sformatf("TIMING of ch%0d reads %08h after a refused write", c, value));
+    end
+    apb_write(12'h100, 32'h0, 0);
+    random_cfg[0].p0 = 0;
+    reg_cfg = random_cfg;
+
+    // a commit reads back pending until both domains acknowledge
+    apb_write(channel_address(CHANNELS - 1, 'h14), 1);
+    apb_read(channel_address(CHANNELS - 1, 'h14), value);
+    if (value !== 1)
+      fail($sformatf("COMMIT of the last channel reads %08h right after the commit", value));
+    apb_read(ADDR_STATUS, value);
+    if (value[8 + CHANNELS - 1] !== 1'b1)
+      fail($sformatf("STATUS reads %08h right after a commit of the last channel", value));
+    do
+      apb_read(ADDR_STATUS, value);
+    while (value[8 + CHANNELS - 1]);
+    apb_read(channel_address(CHANNELS - 1, 'h14), value);
+    if (value !== 0)
+      fail($sformatf("COMMIT of the last channel reads %08h after the commit", value));
+    apply_commit(CHANNELS - 1, 0, random_cfg[CHANNELS - 1]);
+  endtask
+
+  task automatic run_apb();
+    int span_bits[CHANNELS] = '{2, 1, 3, 1};
+    longint live;
+    longint last;
+    config_t alternative[CHANNELS];
+    register_map();
+    live = 60000 * 600 + random_range(2000, 50000);
+    absent_percent = 30;
+    choose_offsets();
+    pair_layout(live, offsets_default, deltas_default, span_bits);
+    want_cfg[2].t0 = random_range(60000, 65535);
+    standard_setup();
+    last = live + 240;
+    plan_live(last, 5);
+    monitor_reads = 1;
+    start_traffic(live, last);
+
+    // back-to-back writes and commits while the lanes run
+    for (int round = 0; round < 6; round++) begin
+      int c;
+      bit [CHANNELS-1:0] mask;
+      bit [CHANNELS-1:0] ambiguous;
+      wait_epoch(live + 30 + 30 * round);
+      c = random_range(0, CHANNELS - 1);
+      mask = 0;
+      ambiguous = 0;
+      commit_request = 1;
+      trk_hold = 1;
+      wait (cor_idle && !trk_busy);
+      for (int n = 0; n < 3; n++) begin
+        int d;
+        d = (c + n) % CHANNELS;
+        random_polynomial(d);
+        if (d == 2)
+          want_cfg[2].t0 = random_range(60000, 65535);
+        write_channel(d, want_cfg[d]);
+        apb_write(channel_address(d, 'h14), 1);
+        mask[d] = 1;
+      end
+      // a write behind a commit in flight belongs to that commit or to the next
+      alternative = want_cfg;
+      alternative[c].p0 = random32();
+      apb_write(channel_address(c, 'h00), alternative[c].p0);
+      reg_cfg[c].p0 = alternative[c].p0;
+      ambiguous[c] = 1;
+      // a second commit of a channel whose first has not started
+      alternative[(c + 2) % CHANNELS].p1 = random32() >> 6;
+      want_cfg[(c + 2) % CHANNELS].p1 = alternative[(c + 2) % CHANNELS].p1;
+      apb_write(channel_address((c + 2) % CHANNELS, 'h04), want_cfg[(c + 2) % CHANNELS].p1);
+      apb_write(channel_address((c + 2) % CHANNELS, 'h14), 1);
+      reg_cfg[(c + 2) % CHANNELS].p1 = want_cfg[(c + 2) % CHANNELS].p1;
+      commit_request = 0;
+      trk_hold = 0;
+      reg_cfg[c].p0 = want_cfg[c].p0;
+      commit_channels(mask & ~ambiguous, 0);
+      reg_cfg[c].p0 = want_cfg[c].p0;
+      smp_cfg[c] = want_cfg[c];
+      commit_channels(ambiguous, ambiguous, alternative);
+      want_cfg[c].p0 = alternative[c].p0;
+      reg_cfg[c].p0 = alternative[c].p0;
+    end
+
+    // presetn in mid-traffic with an access in the first cycle after it
+    wait_epoch(live + 215);
+    monitor_reads = 0;
+    reset_in_delivery(BUS);
+    monitor_reads = 1;
+    finish_traffic();
+    check_counters("end of apb");
+  endtask
+
+  task automatic run_decoder();
+    int span_bits[CHANNELS] = '{1, 1, 2, 1};
+    longint live;
+    longint last;
+    longint position;
+    live = 60000 * 700 + random_range(2000, 50000);
+    choose_offsets(-1, 3);
+    offsets_default[1] = random_range(5850, 5900);
+    pair_layout(live, offsets_default, deltas_default, span_bits);
+
+    // a word of a follower with a bit error on the link, so its parity fails
+    position = live + 40;
+    truth.flip_bit(1, bit_first(position, truth.sf_phase[1]) + 60);
+    // a follower word 0 whose preamble is wrong but whose parity holds
+    truth.flip_data(3, subframe_index(live, truth.sf_phase[3]) + 1, 0, 24'h100000);
+    standard_setup();
+    last = live + 240;
+    plan_live(last, 5);
+
+    // a missing confirmation in a follower word
+    for (int k = 0; k < plan_bit[1].size(); k++)
+      if (plan_bit[1][k] > live + 100) begin
+        plan_bit[1].delete(k);
+        plan_value[1].delete(k);
+        plan_due_epoch[1].delete(k);
+        plan_due_delay[1].delete(k);
+        plan_kind[1].delete(k);
+        plan_shift[1].delete(k);
+        break;
+      end
+    start_traffic(live, last);
+    finish_traffic();
+    check_counters("end of decoder");
+  endtask
+
+  task automatic run_powerup();
+    int span_bits[CHANNELS] = '{1, 2, 1, 3};
+    longint live;
+    live = 60000 * 800 + random_range(2000, 50000);
+    wait_running();
+    choose_offsets();
+    pair_layout(live, offsets_default, deltas_default, span_bits);
+    standard_setup();
+    plan_live(live + 80, 5);
+    start_traffic(live, live + 80);
+    finish_traffic();
+    check_counters("end of powerup");
+  endtask
+
+  // watchdog
+
+  realtime watchdog_limit;
+
+  task automatic watchdog();
+    longint seen;
+    realtime since;
+    seen = latest_epoch;
+    since = $realtime;
+    forever begin
+      #(10000.0);
+      if ($realtime > watchdog_limit) begin
+        fail($sformatf("watchdog: run still going at %0t", $realtime));
+        finish_run();
+      end
+      if (latest_epoch != seen || !traffic_on || commit_request || probe_active) begin
+        seen = latest_epoch;
+        since = $realtime;
+      end else if (traffic_on && cor_next <= cor_last && $realtime - since > 300000.0) begin
+        fail($sformatf("watchdog: no lag sum taken for %0t", $realtime - since));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    if (test_name == "workload") begin
+      $display("FIGURE replay_cycles %0d", replay_cycles_max);
+      $display("FIGURE ingest_stalls %0d", ingest_stalls);
+      $display("FIGURE span_latency_epochs %0d", span_latency_max);
+    end
+    $display("%0t test %s seed %0d: %0d spans checked whole (%0d with one possible outcome), %0d predicted bits held to their sign, %0d replay probes, %0d errors",
+             $realtime, test_name, seed, checked_spans, exact_spans, strict_bits, replay_probes, errors);
+    if (errors > 0)
+      $display("BENCH FAIL");
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", smp_period))
+      smp_period = 9.775;
+    random_seed(seed * 7919 + test_name.len() * 104729 + int'(test_name[0]));
+    build_tables();
+    truth = new(random32());
+    nav = new();
+    foreach (ring_tag[c, s])
+      ring_tag[c][s] = -1;
+    watchdog_limit = (test_name == "stops") ? 600000.0 : 4000000.0;
+    fork
+      run_clock(SMP, smp_period);
+      run_clock(MSG, MSG_PERIOD);
+      run_clock(BUS, PCLK_PERIOD);
+      correlator();
+      tracking_link();
+      status_reader();
+      watchdog();
+    join_none
+
+    // power-up from whatever state the flops hold; the powerup run releases every reset at its
+    // minimum length, the others release presetn first
+    #1.0;
+    rst_smp_n = 0;
+    rst_msg_n = 0;
+    presetn = 0;
+    #0.1;
+    settled = 1;
+    if (test_name == "powerup")
+      fork
+        #(SMP_RESET_NS - 0.1) rst_smp_n = 1;
+        #(MSG_RESET_NS - 0.1) rst_msg_n = 1;
+        #(PCLK_RESET_NS - 0.1) presetn = 1;
+      join
+    else
+      fork
+        #(PCLK_RESET_NS - 0.1 + real'(random_range(0, 20))) presetn = 1;
+        #(PCLK_RESET_NS + 30.0 + real'(random_range(0, 40))) rst_msg_n = 1;
+        #(PCLK_RESET_NS + 80.0 + real'(random_range(0, 60))) rst_smp_n = 1;
+      join
+    repeat (4)
+      @(posedge pclk);
+
+    case (test_name)
+      "workload": run_workload();
+      "stops": run_stops();
+      "resets": run_resets();
+      "spans": run_spans();
+      "wrap": run_wrap();
+      "apb": run_apb();
+      "decoder": run_decoder();
+      "powerup": run_powerup();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
