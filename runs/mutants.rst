@@ -2,7 +2,7 @@ Mutants
 =======
 
 ``signoff run signoff/dwo.toml --only lock,design,bench,coverage,mutants`` on
-commit 8d0a2a4 (the RTL of 9beedf7 and the eight bench runs) passed lock,
+commit 279947d (the RTL of 9beedf7 and the eight bench runs) passed lock,
 design, bench and coverage, and failed mutants: 20 of the 30 mutants drawn over
 all modules were caught (bar 85%), and 17 of the 20 in control logic (bar 70%).
 
