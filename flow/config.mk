@@ -47,7 +47,9 @@ export PRE_IO_PLACEMENT_TCL = $(DWO_FLOW)/pins.tcl
 export PRE_DETAIL_PLACE_TCL = $(DWO_FLOW)/padding.tcl
 
 # clock tree, with port delays and repair redone after it
-export CTS_BUF_DISTANCE = 100
+# At 100 um the clk_smp tree was 56 cells deep and 7.6 ns late at ss. Cells
+# up to 800 um apart cut it to 13 levels and 3.3 ns.
+export CTS_BUF_DISTANCE = 800
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 60
 export PRE_CTS_TCL = $(DWO_FLOW)/padding.tcl
@@ -63,3 +65,6 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(DWO_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DWO_FLOW)/antenna.tcl
+
+# final report
+export POST_FINAL_REPORT_TCL = $(DWO_FLOW)/final_checks.tcl

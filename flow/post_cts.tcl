@@ -5,7 +5,6 @@ source $::env(DWO_SDC)
 
 source [file join [file dirname [info script]] padding.tcl]
 estimate_parasitics -placement
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -repair_tns $::env(TNS_END_PERCENT)
+repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,4 +1,4 @@
-# usage: LAYOUT_DEF=X.def [PICTURE=X.png] openroad -no_init -exit scripts/check_floorplan.tcl
+# usage: LAYOUT_DEF=X.def [PICTURE=X.png [PICTURE_SCALE=UM_PER_PIXEL]] openroad -no_init -exit scripts/check_floorplan.tcl
 set delay_line_pattern {*u_delay_line*}
 set store_pattern {*u_msg_store*}
 set sides {
@@ -16,6 +16,7 @@ set halo 4.0
 
 set def_file $::env(LAYOUT_DEF)
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : ""}]
+set picture_scale [expr {[info exists ::env(PICTURE_SCALE)] ? $::env(PICTURE_SCALE) : 2.0}]
 set root [pwd]
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set views [file join [file dirname $def_file] .. .. .. .. views]
@@ -254,7 +255,7 @@ dict for {domain range} $chains {
 verdict [expr {$in_chains + 64 >= $flops}] "$in_chains of $flops scan flops on chains"
 
 if {$picture ne ""} {
-    save_image -resolution 2.0 \
+    save_image -resolution $picture_scale \
         -display_option {Nets/Power false} -display_option {Nets/Ground false} \
         -display_option {Misc/Instances/Names false} $picture
     puts "      picture in $picture"

@@ -44,7 +44,7 @@ step synthesis make synth
 step placement make place
 step early early_checks
 step floorplan make STAGE=3_place check
-step routing make route
+step routing make final
 step flow_results python3 scripts/flow_results.py build/flow
 step equivalence make eqcheck
 

@@ -1,4 +1,4 @@
-# usage: LAYOUT_DEF=X.def openroad -no_init -exit scripts/timing_report.tcl
+# usage: LAYOUT_DEF=X.def [SPEF=X.spef] openroad -no_init -exit scripts/timing_report.tcl
 set lane_update_pattern {*u_lane.accumulator*}
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
@@ -12,9 +12,15 @@ read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $views/$sram_master.lef
 read_def $::env(LAYOUT_DEF)
+set routed [info exists ::env(SPEF)]
+set ::clock_tree_built $routed
 read_sdc $sdc_file
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # slack by path group at ss
 puts "\ngroup              endpoints  failing  wns       tns"

@@ -19,8 +19,10 @@ sdc = ["constraints/idle.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the flow's copy of the LEF, with an antenna gate area on every input
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -33,3 +35,202 @@ reason = "scan flops and chains are stitched by the flow after the floorplan; th
 name = "scan_*"
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# The functional ports keep their budgets in ns in shift mode, since the same
+# outside devices drive and sample them while the tester shifts.
+[[timing.port]]
+name = "cor_*"
+modes = ["shift"]
+input_ns = [0.0, 6.35]
+output_ns = [0.0, 6.35]
+
+[[timing.port]]
+name = "obuf_*"
+modes = ["shift"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "trk_*"
+modes = ["shift"]
+input_ns = [0.0, 12.2]
+output_ns = [0.0, 12.2]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# in shift the tester drives the resets like scan data, past the synchronizers
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "presetn"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.macro_pin]]
+name = ["*.sram.macro/addr0", "*.sram.macro/addr1", "*.sram.macro/wmask0"]
+reason = "The SRAM Liberty limits these pins to 0.04 ns, its smallest table index, which no cell meets. The SDC holds them to 0.75 ns."
+
+# feed at both ends of every met5 strap
+[power]
+sources.VDD = [
+    ["met5", 5.0, 38.08], ["met5", 3115.0, 38.08],
+    ["met5", 5.0, 65.28], ["met5", 3115.0, 65.28],
+    ["met5", 5.0, 92.48], ["met5", 3115.0, 92.48],
+    ["met5", 5.0, 119.68], ["met5", 3115.0, 119.68],
+    ["met5", 5.0, 146.88], ["met5", 3115.0, 146.88],
+    ["met5", 5.0, 174.08], ["met5", 3115.0, 174.08],
+    ["met5", 5.0, 201.28], ["met5", 3115.0, 201.28],
+    ["met5", 5.0, 228.48], ["met5", 3115.0, 228.48],
+    ["met5", 5.0, 255.68], ["met5", 3115.0, 255.68],
+    ["met5", 5.0, 282.88], ["met5", 3115.0, 282.88],
+    ["met5", 5.0, 310.08], ["met5", 3115.0, 310.08],
+    ["met5", 5.0, 337.28], ["met5", 3115.0, 337.28],
+    ["met5", 5.0, 364.48], ["met5", 3115.0, 364.48],
+    ["met5", 5.0, 391.68], ["met5", 3115.0, 391.68],
+    ["met5", 5.0, 418.88], ["met5", 3115.0, 418.88],
+    ["met5", 5.0, 446.08], ["met5", 3115.0, 446.08],
+    ["met5", 5.0, 473.28], ["met5", 3115.0, 473.28],
+    ["met5", 5.0, 500.48], ["met5", 3115.0, 500.48],
+    ["met5", 5.0, 527.68], ["met5", 3115.0, 527.68],
+    ["met5", 5.0, 554.88], ["met5", 3115.0, 554.88],
+    ["met5", 5.0, 582.08], ["met5", 3115.0, 582.08],
+    ["met5", 5.0, 609.28], ["met5", 3115.0, 609.28],
+    ["met5", 5.0, 636.48], ["met5", 3115.0, 636.48],
+    ["met5", 5.0, 663.68], ["met5", 3115.0, 663.68],
+    ["met5", 5.0, 690.88], ["met5", 3115.0, 690.88],
+    ["met5", 5.0, 718.08], ["met5", 3115.0, 718.08],
+    ["met5", 5.0, 745.28], ["met5", 3115.0, 745.28],
+    ["met5", 5.0, 772.48], ["met5", 3115.0, 772.48],
+    ["met5", 5.0, 799.68], ["met5", 3115.0, 799.68],
+    ["met5", 5.0, 826.88], ["met5", 3115.0, 826.88],
+    ["met5", 5.0, 854.08], ["met5", 3115.0, 854.08],
+    ["met5", 5.0, 881.28], ["met5", 3115.0, 881.28],
+    ["met5", 5.0, 908.48], ["met5", 3115.0, 908.48],
+    ["met5", 5.0, 935.68], ["met5", 3115.0, 935.68],
+    ["met5", 5.0, 962.88], ["met5", 3115.0, 962.88],
+    ["met5", 5.0, 990.08], ["met5", 3115.0, 990.08],
+    ["met5", 5.0, 1017.28], ["met5", 3115.0, 1017.28],
+    ["met5", 5.0, 1044.48], ["met5", 3115.0, 1044.48],
+    ["met5", 5.0, 1071.68], ["met5", 3115.0, 1071.68],
+    ["met5", 5.0, 1098.88], ["met5", 3115.0, 1098.88],
+    ["met5", 5.0, 1126.08], ["met5", 3115.0, 1126.08],
+    ["met5", 5.0, 1153.28], ["met5", 3115.0, 1153.28],
+    ["met5", 5.0, 1180.48], ["met5", 3115.0, 1180.48],
+    ["met5", 5.0, 1207.68], ["met5", 3115.0, 1207.68],
+    ["met5", 5.0, 1234.88], ["met5", 3115.0, 1234.88],
+    ["met5", 5.0, 1262.08], ["met5", 3115.0, 1262.08],
+    ["met5", 5.0, 1289.28], ["met5", 3115.0, 1289.28],
+    ["met5", 5.0, 1316.48], ["met5", 3115.0, 1316.48],
+    ["met5", 5.0, 1343.68], ["met5", 3115.0, 1343.68],
+    ["met5", 5.0, 1370.88], ["met5", 3115.0, 1370.88],
+    ["met5", 5.0, 1398.08], ["met5", 3115.0, 1398.08],
+    ["met5", 5.0, 1425.28], ["met5", 3115.0, 1425.28],
+    ["met5", 5.0, 1452.48], ["met5", 3115.0, 1452.48],
+    ["met5", 5.0, 1479.68], ["met5", 3115.0, 1479.68],
+    ["met5", 5.0, 1506.88], ["met5", 3115.0, 1506.88],
+    ["met5", 5.0, 1534.08], ["met5", 3115.0, 1534.08],
+    ["met5", 5.0, 1561.28], ["met5", 3115.0, 1561.28],
+    ["met5", 5.0, 1588.48], ["met5", 3115.0, 1588.48],
+    ["met5", 5.0, 1615.68], ["met5", 3115.0, 1615.68],
+    ["met5", 5.0, 1642.88], ["met5", 3115.0, 1642.88],
+    ["met5", 5.0, 1670.08], ["met5", 3115.0, 1670.08],
+    ["met5", 5.0, 1697.28], ["met5", 3115.0, 1697.28],
+    ["met5", 5.0, 1724.48], ["met5", 3115.0, 1724.48],
+    ["met5", 5.0, 1751.68], ["met5", 3115.0, 1751.68],
+    ["met5", 5.0, 1778.88], ["met5", 3115.0, 1778.88],
+    ["met5", 5.0, 1806.08], ["met5", 3115.0, 1806.08],
+    ["met5", 5.0, 1833.28], ["met5", 3115.0, 1833.28],
+    ["met5", 5.0, 1860.48], ["met5", 3115.0, 1860.48],
+    ["met5", 5.0, 1887.68], ["met5", 3115.0, 1887.68],
+    ["met5", 5.0, 1914.88], ["met5", 3115.0, 1914.88],
+    ["met5", 5.0, 1942.08], ["met5", 3115.0, 1942.08],
+    ["met5", 5.0, 1969.28], ["met5", 3115.0, 1969.28],
+    ["met5", 5.0, 1996.48], ["met5", 3115.0, 1996.48],
+    ["met5", 5.0, 2023.68], ["met5", 3115.0, 2023.68],
+    ["met5", 5.0, 2050.88], ["met5", 3115.0, 2050.88],
+]
+sources.VSS = [
+    ["met5", 5.0, 24.48], ["met5", 3115.0, 24.48],
+    ["met5", 5.0, 51.68], ["met5", 3115.0, 51.68],
+    ["met5", 5.0, 78.88], ["met5", 3115.0, 78.88],
+    ["met5", 5.0, 106.08], ["met5", 3115.0, 106.08],
+    ["met5", 5.0, 133.28], ["met5", 3115.0, 133.28],
+    ["met5", 5.0, 160.48], ["met5", 3115.0, 160.48],
+    ["met5", 5.0, 187.68], ["met5", 3115.0, 187.68],
+    ["met5", 5.0, 214.88], ["met5", 3115.0, 214.88],
+    ["met5", 5.0, 242.08], ["met5", 3115.0, 242.08],
+    ["met5", 5.0, 269.28], ["met5", 3115.0, 269.28],
+    ["met5", 5.0, 296.48], ["met5", 3115.0, 296.48],
+    ["met5", 5.0, 323.68], ["met5", 3115.0, 323.68],
+    ["met5", 5.0, 350.88], ["met5", 3115.0, 350.88],
+    ["met5", 5.0, 378.08], ["met5", 3115.0, 378.08],
+    ["met5", 5.0, 405.28], ["met5", 3115.0, 405.28],
+    ["met5", 5.0, 432.48], ["met5", 3115.0, 432.48],
+    ["met5", 5.0, 459.68], ["met5", 3115.0, 459.68],
+    ["met5", 5.0, 486.88], ["met5", 3115.0, 486.88],
+    ["met5", 5.0, 514.08], ["met5", 3115.0, 514.08],
+    ["met5", 5.0, 541.28], ["met5", 3115.0, 541.28],
+    ["met5", 5.0, 568.48], ["met5", 3115.0, 568.48],
+    ["met5", 5.0, 595.68], ["met5", 3115.0, 595.68],
+    ["met5", 5.0, 622.88], ["met5", 3115.0, 622.88],
+    ["met5", 5.0, 650.08], ["met5", 3115.0, 650.08],
+    ["met5", 5.0, 677.28], ["met5", 3115.0, 677.28],
+    ["met5", 5.0, 704.48], ["met5", 3115.0, 704.48],
+    ["met5", 5.0, 731.68], ["met5", 3115.0, 731.68],
+    ["met5", 5.0, 758.88], ["met5", 3115.0, 758.88],
+    ["met5", 5.0, 786.08], ["met5", 3115.0, 786.08],
+    ["met5", 5.0, 813.28], ["met5", 3115.0, 813.28],
+    ["met5", 5.0, 840.48], ["met5", 3115.0, 840.48],
+    ["met5", 5.0, 867.68], ["met5", 3115.0, 867.68],
+    ["met5", 5.0, 894.88], ["met5", 3115.0, 894.88],
+    ["met5", 5.0, 922.08], ["met5", 3115.0, 922.08],
+    ["met5", 5.0, 949.28], ["met5", 3115.0, 949.28],
+    ["met5", 5.0, 976.48], ["met5", 3115.0, 976.48],
+    ["met5", 5.0, 1003.68], ["met5", 3115.0, 1003.68],
+    ["met5", 5.0, 1030.88], ["met5", 3115.0, 1030.88],
+    ["met5", 5.0, 1058.08], ["met5", 3115.0, 1058.08],
+    ["met5", 5.0, 1085.28], ["met5", 3115.0, 1085.28],
+    ["met5", 5.0, 1112.48], ["met5", 3115.0, 1112.48],
+    ["met5", 5.0, 1139.68], ["met5", 3115.0, 1139.68],
+    ["met5", 5.0, 1166.88], ["met5", 3115.0, 1166.88],
+    ["met5", 5.0, 1194.08], ["met5", 3115.0, 1194.08],
+    ["met5", 5.0, 1221.28], ["met5", 3115.0, 1221.28],
+    ["met5", 5.0, 1248.48], ["met5", 3115.0, 1248.48],
+    ["met5", 5.0, 1275.68], ["met5", 3115.0, 1275.68],
+    ["met5", 5.0, 1302.88], ["met5", 3115.0, 1302.88],
+    ["met5", 5.0, 1330.08], ["met5", 3115.0, 1330.08],
+    ["met5", 5.0, 1357.28], ["met5", 3115.0, 1357.28],
+    ["met5", 5.0, 1384.48], ["met5", 3115.0, 1384.48],
+    ["met5", 5.0, 1411.68], ["met5", 3115.0, 1411.68],
+    ["met5", 5.0, 1438.88], ["met5", 3115.0, 1438.88],
+    ["met5", 5.0, 1466.08], ["met5", 3115.0, 1466.08],
+    ["met5", 5.0, 1493.28], ["met5", 3115.0, 1493.28],
+    ["met5", 5.0, 1520.48], ["met5", 3115.0, 1520.48],
+    ["met5", 5.0, 1547.68], ["met5", 3115.0, 1547.68],
+    ["met5", 5.0, 1574.88], ["met5", 3115.0, 1574.88],
+    ["met5", 5.0, 1602.08], ["met5", 3115.0, 1602.08],
+    ["met5", 5.0, 1629.28], ["met5", 3115.0, 1629.28],
+    ["met5", 5.0, 1656.48], ["met5", 3115.0, 1656.48],
+    ["met5", 5.0, 1683.68], ["met5", 3115.0, 1683.68],
+    ["met5", 5.0, 1710.88], ["met5", 3115.0, 1710.88],
+    ["met5", 5.0, 1738.08], ["met5", 3115.0, 1738.08],
+    ["met5", 5.0, 1765.28], ["met5", 3115.0, 1765.28],
+    ["met5", 5.0, 1792.48], ["met5", 3115.0, 1792.48],
+    ["met5", 5.0, 1819.68], ["met5", 3115.0, 1819.68],
+    ["met5", 5.0, 1846.88], ["met5", 3115.0, 1846.88],
+    ["met5", 5.0, 1874.08], ["met5", 3115.0, 1874.08],
+    ["met5", 5.0, 1901.28], ["met5", 3115.0, 1901.28],
+    ["met5", 5.0, 1928.48], ["met5", 3115.0, 1928.48],
+    ["met5", 5.0, 1955.68], ["met5", 3115.0, 1955.68],
+    ["met5", 5.0, 1982.88], ["met5", 3115.0, 1982.88],
+    ["met5", 5.0, 2010.08], ["met5", 3115.0, 2010.08],
+    ["met5", 5.0, 2037.28], ["met5", 3115.0, 2037.28],
+    ["met5", 5.0, 2064.48], ["met5", 3115.0, 2064.48],
+]
