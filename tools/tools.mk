@@ -24,7 +24,7 @@ ORFS = $(MAKE) -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(NETLIST) DWO_VIEWS=$(VIEWS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth views netlist floorplan place cts grt def check timing clocks eqcheck
+.PHONY: synth views netlist floorplan place cts grt def check timing clocks outside eqcheck
 
 # synthesis
 synth: $(NETLIST)
@@ -76,6 +76,10 @@ timing: def
 clocks: def
 	cd $(DWO_ROOT) && LAYOUT_DEF=$(RESULTS)/$(STAGE).def \
 		$(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_report.tcl
+
+outside: def
+	cd $(DWO_ROOT) && LAYOUT_DEF=$(RESULTS)/$(STAGE).def \
+		$(OPENROAD) -no_init -exit -threads $(THREADS) scripts/target_timing.tcl
 
 # equivalence of the synthesized netlist with the RTL
 EQ := $(BUILD)/eq
