@@ -70,6 +70,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stops",
+      "+test=stops +seed=3",
       "+test=resets",
       "+test=spans",
       "+test=wrap",

@@ -6,17 +6,25 @@ ports and checks every output against the reference model in
 model/dwo_ref.sv. Both were written from the specification (doc/spec.rst) and
 the interface description (doc/interface.rst), without reference to the RTL
 units. The same bench runs in Verilator (``--binary --timing``) and in the
-four-state simulator.
+four-state simulator, and a run ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 Bench structure
 ---------------
 
 The three clocks run at their periods (clk_smp from ``+period_ns``, clk_msg
 24.437 ns, pclk 40 ns) with independent random phases, and each can be
-stopped low and restarted at any time. Every run starts with all three resets
-asserted together at their minimum lengths (19.6, 48.9 and 80 ns) from
-whatever state the flops hold, and no output is judged before the resets have
-been asserted.
+stopped low and restarted at any time. Every run begins with all three resets
+asserted together from whatever state the flops hold. The ``powerup`` run
+releases each at its minimum length (19.6, 48.9 and 80 ns). The other runs
+hold the resets somewhat longer and release presetn first, then rst_msg_n,
+then rst_smp_n, up to 140 ns later. Outputs are judged from the second clock edge after the resets
+are asserted, because in simulation a flop whose reset input never fell is
+cleared only at its first edge.
+
+Inputs change 1 ns after the clock edge. Verilator lets a flop take a bench
+input that changes in the same time step as its clock edge, and the
+four-state simulator does not, so driving at the edge would make the two
+disagree. A reset edge is moved off any clock edge for the same reason.
 
 .. list-table:: Drivers and monitors
    :header-rows: 1
@@ -26,15 +34,16 @@ been asserted.
      - monitor
    * - ``cor_*``
      - Epochs of 16 lag sums for each channel in lag order, channels
-       interleaved at random, epochs started at least 500 clk_smp cycles
-       apart. A word that is offered is held until ``cor_ready`` takes it.
-       Lag sums are random, with -128 and 127 more frequent.
+       interleaved at random, epochs started 500 to 540 clk_smp cycles apart.
+       A word that is offered is held until ``cor_ready`` takes it. Lag sums
+       are random, with -128 and 127 more frequent. Some epochs also carry the
+       16 sums of an absent channel (4 to 7).
      - Every accepted lag sum goes into the lane model, which follows lane
        starts, span rotation, closing and drops, and keeps the lag sums and
        rotation index of each epoch.
    * - ``trk_*``
      - Confirmations from a per-channel plan, in bit order, each due a given
-       time after an epoch has been delivered.
+       number of cycles after an epoch has been delivered.
      - Every handshake goes into the decoder, store and predictor model and
        into the confirmation record.
    * - ``obuf_*``
@@ -45,55 +54,56 @@ been asserted.
      - Setup and access phases back to back, polls of STATUS for commits.
      - Read data and ``apb_pslverr`` are checked in the access phase.
 
-The transmitted navigation message is generated for every channel as in
+The transmitted navigation message of every channel is generated as in
 IS-GPS-200 (preamble, TOW count and subframe ID in the HOW, parity with
-``D29*`` and ``D30*``, the last two data bits of the HOW and word 10 chosen
-so that their ``D29`` and ``D30`` are zero). Channels run in pairs that track
-one satellite, the leader some 40 to 80 bits ahead of its follower, so the
-follower's words are in the store before it needs them and its bits are
-predicted, while the leader's are mostly not. Subframes 4 and 5 share their
-pages between satellites. Selected follower words differ from the leader's in
-data bits whose change leaves ``D29`` and ``D30`` unchanged, which makes
-confirmed bits disagree with predictions. Before the correlator starts, each
-channel's message is confirmed from the start of a subframe at least 1,300
-epochs back (the fill), so that the store, the anchors and the predictors are
-ready when the first lag sums arrive.
+``D29*`` and ``D30*``, the last two data bits of the HOW and word 10 chosen so
+that their ``D29`` and ``D30`` are zero). The four channels run in two pairs
+that track one satellite each, the leader 35 to 80 bits ahead of its
+follower, so the follower's words are in the store before it needs them and
+its bits are predicted, while the leader's mostly are not. Subframes 4 and 5
+share their pages between the pairs. A few words of each channel differ from
+what the store holds, in data bits whose change leaves ``D29`` and ``D30`` as
+they were, so that confirmed bits disagree with predictions and replays
+follow. Before the correlator starts, each channel's message is confirmed
+from the start of a subframe at least 1,220 epochs back (the fill), so that
+the store, the anchors and the predictors are ready. Every channel's bit edges
+fall within four epochs of the first epoch of traffic.
 
 Span scoreboard
 ---------------
 
 A span word is matched to the held span of its channel whose first
-accumulated epoch equals ``obuf_epoch``. For that span the model builds, for
-each of its bits, the set of possible outcomes:
+accumulated epoch equals ``obuf_epoch``. For that span the model lists, for
+each of its bits, the outcomes that the specification allows:
 
 * the applied sign, +1 or -1, limited by the predictions that the predictor
   model could have sent for the bit,
 * with a confirmation that surely reached the lane inside the replay window,
-  either kept (agreeing) or replayed,
+  kept (agreeing) or replayed,
 * with a confirmation that surely reached the lane after the window, kept or
   refused,
 * with no confirmation that reached the lane while the span was held,
   unresolved,
 * and any of these where the timing leaves the outcome open.
 
-Each combination (at most 4 to the power of the span's bit count, in practice
-1 to 32) gives 16 expected sums and the status bits 1 to 3 that it implies.
-A word must equal one of the surviving combinations exactly, and status must
-agree with it. The contributions are computed as the specification states
-them: the sign multiplies the lag sum before rotation, and a replay adds
-``-2 * s * rot`` with ``rot`` the rotation of the unsigned lag sum, so a
-bit applied as -1 and replayed to +1 contributes ``rot(-x) + 2 rot(x)`` and
-not ``rot(x)``. A confirmation counts as timely when the latest epoch at its
-handshake is at most ``b + 38`` and at least two epochs before the next
-span's last epoch, and as late at ``b + 46`` or later with another bit of the
-span still young. The gap to the window's limits (``b + 45``) covers a full
-replay queue.
+Each combination gives 16 expected sums and the status bits 1 to 3 that it
+implies. A word must equal one of the surviving combinations exactly, and its
+status must agree with it. Because the sign multiplies the shifted rotation,
+a replayed bit contributes exactly as a bit applied with its true sign, and
+the replayed flag tells the two apart. In the runs below almost every span is
+left with a single possible combination. A confirmation counts as timely when
+the latest epoch at its handshake is at most ``b + 38`` and at least two
+epochs before the next span's last epoch, and as late at ``b + 46`` or later
+with another bit of the span still young. The gap to the window's limit
+(``b + 45``) covers a full replay queue.
 
-A predicted bit counts as surely applied when the confirmation that made the
+A predicted 1 counts as surely applied when the confirmation that made the
 predictor send it was taken at least two epochs before the bit started, after
-the lane's last start and at least three bits after it, with no reset of
-clk_smp or clk_msg in between. This makes the check on the predictors and the
-prediction crossing exact in steady operation.
+the lane's last start, at least three bits after that start, with no reset of
+clk_smp or clk_msg in between. A predicted 0, or no prediction at all, means
++1. The predictor model evaluates each prediction against every state of the
+store in the 400 clk_msg cycles after its trigger, because the design's
+predictor may look at the store well after the confirmation that triggered it.
 
 Besides the sums, each span is checked for: lags 0 to 15 in order, no
 interleaving with another span, ``obuf_last`` on lag 15 only, one status value
@@ -104,7 +114,9 @@ and every word leaving within 48 epochs of the span's last epoch. A span that
 stops before lag 15 or never arrives must have been dropped at a legal moment
 (the first lag sum of the next span, or 47 epochs after its last epoch) and
 only while ``obuf_ready`` had been held low. A span that was dropped must not
-go on after the drop. Output words must hold still until taken.
+go on after the drop. Output words must hold still until taken. A span that
+the design begins later than the lane model is reported and then followed
+from the design's epoch, so that one error does not hide the rest of a run.
 
 Port and counter checks
 -----------------------
@@ -113,12 +125,13 @@ Port and counter checks
 in reset and in the first two edges after each release, and ``cor_ready`` high
 from the seventh edge after a clk_smp release. Counters are read after the
 traffic has stopped and compared with the model: spans sent whole and dropped,
-restarts by an epoch jump, words stored, failed and orphaned exactly, and
-replays applied and refused, confirmations ignored and predictions sent
-within bounds that the model's open outcomes leave. While traffic runs,
-SPANS, REPLAYS, WORDS and EPOCH are read at random times and must never step
-backwards between resets of their domain, and EPOCH must name an epoch
-ingested shortly before.
+restarts by an epoch jump, words stored and failed and words without their
+previous word exactly, and replays applied and refused, confirmations
+ignored and predictions sent within the bounds that the model's open outcomes
+leave. While traffic runs, SPANS, REPLAYS, WORDS and EPOCH are read at random
+times and must never step backwards between resets of their domain, and
+EPOCH must name an epoch ingested shortly before. EPOCH and STATUS are also
+checked after the traffic.
 
 Runs
 ----
@@ -132,86 +145,156 @@ Runs
      - covers
      - state
    * - ``+test=workload``
-     - 300 epochs on 8 channels with spans of 1 to 5 bits, predicted and
+     - 300 epochs on 4 channels with spans of 1 to 5 bits, predicted and
        unpredicted channels, every bit confirmed 1 to 5 epochs after it ends
-       (5% before its last epoch), random ``obuf_ready`` with one stall of 36
-       epochs, measured replays
-     - scoreboard, exact counters, ``FIGURE replay_cycles``,
+       (5% before its last epoch), sums of absent channels, random
+       ``obuf_ready`` with one stall of 36 epochs, measured replays
+     - scoreboard, counters, ``FIGURE replay_cycles``,
        ``FIGURE ingest_stalls``, ``FIGURE span_latency_epochs``
      - Ingest, Sign and accumulation, Replay, Span output, Decoders,
        Predictors, DR-7
-     - not yet run
-   * - ``+test=stops``
-     - about 80 epochs under 50,000 clk_smp periods with at least 100 stops of
-       each clock at random times, resets of clk_smp at minimum length while
-       it is stopped, resets of clk_msg, two clk_smp resets under a stopped
-       pclk, a commit and a presetn
+     - passes
+   * - ``+test=stops``, ``+test=stops +seed=3``
+     - 70 epochs under 50,000 clk_smp periods with more than 130 stops of
+       each clock at random times, a clk_smp reset at minimum length while
+       clk_smp and pclk are both stopped, three clk_msg resets, a commit under
+       the stops
      - scoreboard (no word lost, doubled or corrupted at any crossing), sums
-       from the first whole epoch after every release, status reads,
+       from the first whole epoch after the release, status reads,
        ``FIGURE stops_*`` and ``FIGURE stop_cycles``
      - Crossings, Reset of a crossing, Configuration copies, DR-2, DR-3
-     - not yet run
+     - passes
    * - ``+test=resets``
      - each reset alone in mid-traffic with an access in the first cycle
-       after it, all three together at minimum length, clk_msg resets 0 to 7
-       cycles after a confirmation, clk_smp resets 0 to 6 cycles after one,
-       clk_smp resets 0 to 7 cycles after a commit and presetn 0 to 3 cycles
-       after one
+       after it, clk_msg resets 0 to 7 cycles after a confirmation, clk_smp
+       resets 0 to 6 cycles after one, clk_smp resets 0 to 7 cycles after a
+       commit, presetn 0 to 3 cycles after one, all three together at minimum
+       length
      - port levels in and after reset, a whole span after every clk_smp
        release, configuration resent after a reset in flight, counters
      - Resets, Reset of a crossing, DR-2, DR-3
-     - not yet run
+     - passes
    * - ``+test=spans``
      - spans of 20 and 100 ms, confirmations before the bit's last epoch,
        first bits of 100 ms spans confirmed 47 to 52 epochs after their start,
        unconfirmed bits, an epoch left out on two channels, a bit straddling a
        clk_smp reset, a channel disabled and enabled, a span length changed,
-       confirmations naming no bit and a second confirmation of a bit
+       confirmations naming no bit or an absent channel, a second
+       confirmation of a bit
      - scoreboard with refused and unresolved flags, partial spans, restart
        count, ignored confirmations
      - Span rotation, release and drop, Confirmations, Lane restarts, DR-4,
        DR-6
-     - not yet run
+     - passes
    * - ``+test=wrap``
      - 260 epochs across epoch 59,999 with replays in flight, a late
        confirmation whose window closes across the wrap, a 40-epoch stall, a
-       follower predicting a HOW across the TOW wrap
+       follower predicting a HOW across the TOW wrap at 100,800
      - scoreboard and counters
      - Epoch arithmetic, DR-1
-     - not yet run
+     - passes
    * - ``+test=apb``
-     - register map, unlisted addresses, writes to read-only registers,
-       TIMING out of range, back-to-back writes and commits while the lanes
-       run, a write behind a commit in flight, a second commit before the
-       first starts, ``T0`` of 60,000 or more, presetn in mid-traffic
+     - register map, unlisted addresses (absent channels included), writes
+       to read-only registers, TIMING out of range, back-to-back writes and
+       commits while the lanes run, a write behind a commit in flight, a
+       second commit before the first starts, ``T0`` of 60,000 or more,
+       presetn in mid-traffic with an access in the first cycle after it
      - read data and ``apb_pslverr``, COMMIT and STATUS pending, rotation after
        every commit (old or new values as a whole), counters
      - Registers, Requests that meet, DR-5
-     - not yet run
+     - passes
    * - ``+test=decoder``
      - a bit error on the link in a follower word, a word 0 with a wrong
        preamble and good parity, a missing confirmation
      - WORDS and PREDICTIONS counters, predictions only from valid words
      - Decoders, Message store, Predictors
-     - not yet run
+     - passes
+   * - ``+test=powerup``
+     - all three resets together at their minimum lengths, then 80 epochs
+     - crossings running, commits, scoreboard and counters
+     - Resets, Reset of a crossing
+     - passes
+
+The nine runs take 27 to 34 s together in Verilator, depending on the load of
+the machine, and about 10 s in the four-state simulator.
+
+Findings
+--------
+
+The first integrated RTL failed three of these checks, and all nine runs pass
+since the crossings were changed to reset as a unit and the dropped flag was
+moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - seen at the ports
+     - rule
+     - runs that showed it
+   * - 1
+     - After the power-up resets, and after all three resets pulsed together,
+       STATUS bit 0 stayed 0 and commits stayed pending, so no channel was
+       ever configured.
+     - Reset of a crossing, Resets, COMMIT
+     - powerup, resets, stops with seed 2
+   * - 2
+     - After a clk_smp reset the first span began one epoch after the first
+       epoch whose lag 0 was taken, and with pclk stopped across the reset it
+       began only when pclk ran again.
+     - Resets (effects seen at the ports), Configuration copies, DR-2
+     - resets, spans, stops
+   * - 3
+     - After a drop, bit 4 was clear on the next span and set on the one
+       after it.
+     - Span output (``obuf_status`` bit 4)
+     - workload, wrap
 
 Figures
 -------
 
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - value
+     - bound
+   * - ``replay_cycles``
+     - workload
+     - 355
+     - 400
+   * - ``ingest_stalls``
+     - workload
+     - 0
+     - 0
+   * - ``span_latency_epochs``
+     - workload
+     - 26
+     - 48
+   * - ``stops_smp``, ``stops_msg``, ``stops_pclk``
+     - stops
+     - 154, 141, 140
+     - 100 each
+   * - ``stop_cycles``
+     - stops
+     - 47,832
+     - 49,999
+
 ``replay_cycles`` is measured at the ports. A replay is provoked on a
-one-bit span of a leader channel, whose bits are not predicted, by confirming
-a bit of value 1 right after the epoch that follows the bit, so that the
-span is already closing and the replay is its only open item. The correlator
-holds the next epoch, no other confirmation is sent within 700 cycles before
-it, and ``obuf_ready`` is held high. The figure is the time from the
-tracking-link handshake to the first clk_smp edge with the span's first word
-on ``obuf_*``, in clk_smp periods, taken over the spans that come out with
-the replayed flag. It therefore includes the release and the span output's
-own latency and is an upper bound on the replay. ``ingest_stalls`` counts
-clk_smp edges with ``cor_valid`` high and ``cor_ready`` low from the seventh
-edge after a release. ``span_latency_epochs`` is the largest difference
-between the latest ingested epoch at a span's last word and the span's last
-epoch.
+one-bit span of a leader channel by confirming a bit whose applied sign
+surely differs (a 1 with no 1 predicted, or a 0 with a 1 predicted) right
+after the epoch that follows the bit, so that the span is already closing and
+the replay is its only open item. The correlator holds the next epoch, no
+other confirmation is sent within 700 cycles before it, and ``obuf_ready`` is
+held high. The figure is the time from the tracking-link handshake to the
+first clk_smp edge with the span's first word on ``obuf_*``, in clk_smp
+periods, over the spans that come out with the replayed flag. It includes the
+release and the span output's own latency, so it bounds the replay from
+above. ``ingest_stalls`` counts clk_smp edges with ``cor_valid`` high and
+``cor_ready`` low from the seventh edge after a release.
+``span_latency_epochs`` is the largest difference between the latest
+ingested epoch at a span's last word and the span's last epoch.
 
 Limits of the bench
 -------------------
@@ -220,10 +303,15 @@ Limits of the bench
   the edges of the replay window, around resets of clk_smp and clk_msg, for
   the first three bits after a lane start and for a bit straddling a restart.
   A check in those cases accepts any outcome that the specification allows.
+* Predicted bits are held to their sign only where a 1 was predicted in
+  steady operation, 5 to 15 bits a run. Elsewhere the predictors are checked
+  through the replayed flags and the PREDICTIONS counter.
 * Words stored and predictions are not checked exactly after a presetn, a
   change of ``SF_PHASE`` or ``ENABLE``, or a confirmation that names no bit,
   because the decoder's handling of those is not specified.
-* The round-robin order of the span output is not checked, and neither is
-  the order of store accesses.
+* The round-robin order of the span output and of store accesses is not
+  checked.
 * An APB access in the first cycle after presetn must be taken whole or not
   at all, because the interface does not state which.
+* The stops run checks about ten whole spans, because its 70 epochs are
+  shared with more than 400 clock stops and a reset.

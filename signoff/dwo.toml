@@ -234,3 +234,35 @@ sources.VSS = [
     ["met5", 5.0, 2037.28], ["met5", 3115.0, 2037.28],
     ["met5", 5.0, 2064.48], ["met5", 3115.0, 2064.48],
 ]
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "the registers never wait, so the APB ready is tied high"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned and the byte address bits are ignored"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pred_fifo.wr_gray", "u_pred_fifo.rd_gray", "u_conf_fifo.wr_gray", "u_conf_fifo.rd_gray", "u_smp_cfg_mirror.src_request", "u_smp_cfg_mirror.dst_acknowledge", "u_msg_cfg_mirror.src_request", "u_msg_cfg_mirror.dst_acknowledge", "u_smp_stat_mirror.src_request", "u_smp_stat_mirror.dst_acknowledge", "u_msg_stat_mirror.src_request", "u_msg_stat_mirror.dst_acknowledge"]
+reason = "Gray pointers of the two FIFOs, and request and acknowledge toggles of the four mirrors"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn", "rst_msg_n", "rst_smp_n"]
+reason = "each raw reset enters its own domain's synchronizer, each partner's release synchronizer in the crossing ends, and the configuration mirrors' presetn monitors"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_cfg_mirror.src_held", "u_msg_cfg_mirror.src_held", "u_smp_stat_mirror.src_held", "u_msg_stat_mirror.src_held"]
+reason = "a mirror's held word is stable until acknowledged and is taken when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pred_fifo.storage", "u_conf_fifo.storage"]
+reason = "a FIFO entry is read only once the synchronized Gray write pointer shows it written, and is not rewritten until the read pointer passes it"

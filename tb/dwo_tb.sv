@@ -726,12 +726,16 @@ module dwo_tb;
     end
   endtask
 
-  // a probe is kept only for a bit that surely got no prediction, so that it surely needs a replay
+  // a probe is kept only for a bit whose applied sign surely differs from the confirmed one
   function automatic void demote_probes();
+    bit [2:0] outcome;
     for (int c = 0; c < CHANNELS; c++)
       if (plan_bit[c].size() > 0)
-        if (plan_kind[c][0] == KIND_PROBE && nav.outcome_of(c, plan_bit[c][0]) != PRED_NONE)
-          plan_kind[c][0] = KIND_NORMAL;
+        if (plan_kind[c][0] == KIND_PROBE) begin
+          outcome = nav.outcome_of(c, plan_bit[c][0]);
+          if (plan_value[c][0] ? outcome[2] : outcome != PRED_ONE)
+            plan_kind[c][0] = KIND_NORMAL;
+        end
   endfunction
 
   function automatic bit probe_due_before(longint epoch);
@@ -1057,7 +1061,7 @@ module dwo_tb;
                      s.first_epoch % EPOCHS));
   endfunction
 
-  // a held span that the design began at a later epoch than the model: report it, then follow the design
+  // a held span that the design began later than the model is reported, then followed from the design's epoch
   function automatic span_rec late_span(int channel, int epoch);
     for (int k = 0; k < span_list[channel].size(); k++) begin
       span_rec s;
@@ -1312,7 +1316,7 @@ module dwo_tb;
     return 1;
   endfunction
 
-  // bit 0 of the result: the lane may have applied +1, bit 1: -1
+  // bit 0 is set if the lane may have applied +1, bit 1 if it may have applied -1
   function automatic bit [1:0] applied_set(span_rec s, longint bit_epoch, bit straddled);
     bit [2:0] outcome;
     outcome = nav.outcome_of(s.channel, bit_epoch);
@@ -1402,7 +1406,6 @@ module dwo_tb;
     int choices;
     int total;
     int sums[4][5][2][LAGS];
-    bit [4:0] expected_low;
     bit dropped;
     s.output_started = 1;
     s.first_word_stamp = stamp_now();
@@ -1823,7 +1826,7 @@ module dwo_tb;
       fail($sformatf("%s: STATUS reads %08h", when, value));
   endtask
 
-  // status mirrors read while they load: old or new value, never a mix
+  // status mirrors read while they load
 
   bit monitor_reads;
   bit [15:0] last_read[4];
@@ -2008,9 +2011,9 @@ module dwo_tb;
         value = truth.tx_bit(c, b);
         if (random_chance(skip_percent))
           continue;
-        if (probe_mask[c] && value && b >= traffic_from[c] + 80 && b + 40 <= last_epoch) begin
+        if (probe_mask[c] && b >= traffic_from[c] + 80 && b + 40 <= last_epoch) begin
           probe_count[c]++;
-          if (probe_count[c] % probe_every == 1) begin
+          if ((probe_count[c] - 1) % probe_every == 0) begin
             push_item(c, b, value, b + 20, 40, KIND_PROBE);
             continue;
           end
@@ -2159,7 +2162,7 @@ module dwo_tb;
       endcase
   endtask
 
-  function automatic void follower_flips(longint live, int channel, int word_ahead_epochs);
+  function automatic void word_flips(longint live, int channel, int word_ahead_epochs);
     longint position;
     longint subframe;
     int word;
@@ -2191,10 +2194,14 @@ module dwo_tb;
     span_bits[3] = random_range(1, 5);
     choose_offsets();
     pair_layout(live, offsets_default, deltas_default, span_bits);
-    follower_flips(live, 1, 60);
-    follower_flips(live, 3, 200);
+    word_flips(live, 1, 60);
+    word_flips(live, 3, 200);
+    word_flips(live, 0, 90);
+    word_flips(live, 2, 90);
+    word_flips(live, 0, 230);
+    word_flips(live, 2, 230);
     standard_setup();
-    plan_live(live + epochs - 1, 5, 'b0101, 2);
+    plan_live(live + epochs - 1, 5, 'b0101, 1);
     start_traffic(live, live + epochs - 1);
     stall_output(live + epochs / 2, live + epochs / 2 + 36);
     finish_traffic();
@@ -2453,7 +2460,7 @@ module dwo_tb;
     standard_setup();
     last = live + 420;
 
-    // late confirmations on 100 ms spans: the first bit of a span confirmed after its window
+    // first bits of some 100 ms spans confirmed after their window
     for (int c = 0; c < CHANNELS; c++) begin
       int late_spans;
       late_spans = 0;
@@ -2587,7 +2594,7 @@ module dwo_tb;
       if (value !== 0) fail($sformatf("COMMIT of ch%0d reads %08h", c, value));
     end
 
-    // errors: unlisted addresses, read-only registers, TIMING out of range
+    // unlisted addresses, read-only registers and TIMING out of range
     foreach (unlisted[n]) begin
       apb_read(unlisted[n], value, 1);
       apb_write(unlisted[n], 32'hffffffff, 1);
