@@ -28,7 +28,7 @@ design).
        subtracts the wrong words.
      - The epoch number is the millisecond of the GPS minute and all epoch
        arithmetic is modulo 60,000 (specification, Epoch arithmetic).
-     - Bench run across the wrap at 59,999 with replays in flight. Not run.
+     - Bench run ``wrap``, across 59,999 with replays in flight. Passes.
    * - DR-2
      - serious
      - After a clk_smp release the first epoch ran on reset defaults while the
@@ -36,8 +36,8 @@ design).
      - The clk_smp and clk_msg copies have no reset of their own domain and
        are cleared only when presetn is seen (specification, Configuration
        copies).
-     - Stop run with pclk stopped across a clk_smp reset, first whole epoch
-       checked after every release. Not run.
+     - Bench run ``stops`` with pclk stopped across a clk_smp reset, first
+       whole epoch checked after every release, and ``resets``. Passes.
    * - DR-3
      - serious
      - A reset changes a Gray pointer and the alive flag together, and the far
@@ -55,28 +55,28 @@ design).
      - A replay is admitted only into a held span whose epochs were all
        accumulated since the lane started. A running replay completes before
        its span is sent (specification, Replay admission).
-     - Lane model; bench runs with late confirmations and a bit straddling a
-       reset. Not run.
+     - Lane model (doc/models.rst), no error; bench run ``spans`` with late
+       confirmations and a bit straddling a reset. Passes.
    * - DR-5
      - serious
      - Back-to-back APB writes changed the mirror's bus inside the load window
        and a polynomial could be applied piecemeal.
      - The mirror source reloads only after the acknowledge, and a channel's
        values are committed together and applied at its next lag 0.
-     - Bench run with back-to-back APB writes and commits. Not run.
+     - Bench run ``apb`` with back-to-back writes and commits while the lanes run. Passes.
    * - DR-6
      - serious
      - A confirmation before the bit's last epoch started a replay that read a
        slot still holding an older epoch.
      - A replay waits until the lane has taken lag 15 of the bit's last epoch.
-     - Lane model; bench run with early confirmations. Not run.
+     - Lane model, no error; bench runs ``spans`` and ``workload`` with early confirmations. Passes.
    * - DR-7
      - serious
      - With ``obuf_ready`` low for 51 epochs a span left 55 epochs after its
        last epoch.
      - A closing span not wholly sent 47 epochs after its last epoch is dropped
        and counted.
-     - Workload with a long stall, ``span_latency_epochs``. Not run.
+     - Bench run ``workload`` with a 36-epoch stall, ``span_latency_epochs`` 26 of 48. Passes.
    * - DR-8
      - serious
      - Input delays written as target insertion plus budget fail sign-off's
@@ -84,30 +84,30 @@ design).
        corner.
      - Every port delay uses ``at_mean_arrival``, and the clock script reports
        the mean arrival against the insertion target.
-     - ``signoff run --early`` in every mode; the clock script. Not run.
+     - ``signoff run --early`` and the whole sign-off run's ``sdc``, ``slack`` and ``clocks`` in every mode; the clock script (runs/r03_clock_route.rst). Passes.
    * - DR-9
      - serious
      - The first accumulator update path came to about 10.5 ns at ss.
      - Lag and bank decoded one-hot a stage earlier and replicated, a 16-to-1
        AND-OR read and own adders per span, 8 ns of cells budgeted.
-     - Placed timing of the lane update path (runs/). Not run.
+     - Placed timing of the lane update path, 7.56 ns arrival with 1.22 ns of slack at ss (runs/r02_four_channels.rst). Passes.
    * - DR-10
      - minor
      - The area estimate per cell is low, and 7 mm2 at 55% allows at most
        1.29 mm2 of cells.
      - The outline is sized from the first synthesis's area with scan flops.
-     - First synthesis area (runs/). Not run.
+     - First synthesis (runs/r00_channel_count.rst): eight channels do not fit, four do. Passes at four channels.
    * - DR-11
      - minor
      - Delay-line read pins lie on three faces and the first column's port 0
        faces the west edge.
      - A 40 um channel at the west edge and read addresses through the gaps.
-     - Global-route congestion at the macro gaps. Not run.
+     - Global route (runs/r03_clock_route.rst): no overflow at the gaps, and detailed routing with no violation. Passes.
    * - DR-12
      - minor
      - The store's port 0 faces the lane band, far from clk_msg logic.
      - A clk_msg strip under the store row holds its arbiter and registers.
-     - Placement picture and store path timing. Not run.
+     - Placement picture and clk_msg timing, +4.3 ns at ss (runs/r03_clock_route.rst). Passes.
    * - R2-1
      - serious
      - The AND of raw resets cleared a running domain's crossing end
@@ -124,19 +124,19 @@ design).
      - Predictions flushed by a clk_smp reset were never sent again.
      - After a flush of the prediction crossing each predictor starts again
        from the bit after its last confirmed one (specification, Predictors).
-     - Stop run. Not run.
+     - Bench run ``stops``. Passes, but the bench holds predictions exactly only for a few bits, so a lost resend would show only in the replay count.
    * - R2-3
      - serious
      - One-bit spans with a stalled output needed a third accumulator bank.
      - An unsent closing span is dropped when the next span needs its bank,
        counted and flagged in the next span (specification, Span rotation).
-     - Bench run with one-bit spans and ``obuf_ready`` held low. Not run.
+     - Bench runs ``workload`` and ``wrap`` with one-bit spans and a long ``obuf_ready`` stall. Passes.
    * - R2-4
      - serious
      - Port budgets counted from the mean arrival pass with a short tree while
        the outside clock arrives at the 4.0 ns target.
      - A second timing run places the outside clock at the target insertion.
-     - Own timing script. Not built yet.
+     - ``scripts/target_timing.tcl`` (runs/r03_clock_route.rst). Fails at ff by up to 2.42 ns of output hold, listed in signoff/pending (``target_insertion_ports``).
    * - R2-5
      - serious
      - Separate synchronizers on one domain's reset released it in different
@@ -152,4 +152,4 @@ design).
      - Starting lanes L cycles after release lost the first whole epoch.
      - The phase is evaluated in ingest's pipeline, so the first epoch whose
        lag 0 is taken after the release is accumulated.
-     - Stop run, first whole epoch after every release. Not run.
+     - Bench runs ``stops`` and ``resets``, first whole epoch after every release. Passes.

@@ -713,3 +713,12 @@ Port delays count from the clock's mean arrival at the port registers
 (``at_mean_arrival``). The clock script reports that arrival at every corner
 beside the insertion target (4.0, 4.5 and 5.0 ns), and a second timing run
 places the outside clock at the target insertion (see Test plan).
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 9beedf7, once the testbench passed every run,
+coverage of lines and branches passed its 90% bar and every serious review
+finding had its test or run (doc/design_review.rst). A later change to a file
+under ``rtl/`` needs a reason from a report, a review or a failing test, named
+in its commit.

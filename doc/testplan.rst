@@ -66,8 +66,10 @@ what the store holds, in data bits whose change leaves ``D29`` and ``D30`` as
 they were, so that confirmed bits disagree with predictions and replays
 follow. Before the correlator starts, each channel's message is confirmed
 from the start of a subframe at least 1,220 epochs back (the fill), so that
-the store, the anchors and the predictors are ready. Every channel's bit edges
-fall within four epochs of the first epoch of traffic.
+the store, the anchors and the predictors are ready. The satellites are drawn
+at random, except that ``+even_prn=N`` places the pairs on satellites ``N``
+and ``N + 1`` in any run. Every channel's bit edges fall within four epochs of
+the first epoch of traffic.
 
 Span scoreboard
 ---------------
@@ -133,6 +135,16 @@ times and must never step backwards between resets of their domain, and
 EPOCH must name an epoch ingested shortly before. EPOCH and STATUS are also
 checked after the traffic.
 
+Two counter checks are made while a reset is held. With rst_smp_n held low
+after the traffic of the ``resets`` run, SPANS must keep the value read just
+before the reset, because the pclk end of the status mirror keeps its last
+delivery, and once the mirror delivers after the release every counter must
+equal the model again (zero spans). Near the end of the ``decoder`` run
+presetn is held from 30 epochs before the end of a word of one channel to 30
+epochs after it. The clk_msg copy of the configuration is cleared by presetn,
+so the decoders stop, and WORDS read after the release must equal WORDS read
+before the hold.
+
 Runs
 ----
 
@@ -171,13 +183,16 @@ Runs
        commit, presetn 0 to 3 cycles after one, all three together at minimum
        length
      - port levels in and after reset, a whole span after every clk_smp
-       release, configuration resent after a reset in flight, counters
+       release, configuration resent after a reset in flight, counters,
+       SPANS held during a long clk_smp reset and zero after it
      - Resets, Reset of a crossing, DR-2, DR-3
      - passes
    * - ``+test=spans``
      - spans of 20 and 100 ms, confirmations before the bit's last epoch,
        first bits of 100 ms spans confirmed 47 to 52 epochs after their start,
-       unconfirmed bits, an epoch left out on two channels, a bit straddling a
+       unconfirmed bits, an epoch left out on two channels, a wrong
+       confirmation 250 cycles after the epoch before each gap, so that the
+       restart may meet its replay in flight, a bit straddling a
        clk_smp reset, a channel disabled and enabled, a span length changed,
        confirmations naming no bit or an absent channel, a second
        confirmation of a bit
@@ -185,6 +200,13 @@ Runs
        count, ignored confirmations
      - Span rotation, release and drop, Confirmations, Lane restarts, DR-4,
        DR-6
+     - passes
+   * - ``+test=spans +span_bits=1555``
+     - as ``spans``, with 100 ms spans on channels 1 to 3, so that lanes 1 and
+       2 take confirmations of every bit of a five-bit span, the fifth
+       included, while the span is open
+     - as ``spans``
+     - Span rotation, release and drop, Confirmations, Replay admission
      - passes
    * - ``+test=wrap``
      - 260 epochs across epoch 59,999 with replays in flight, a late
@@ -205,8 +227,10 @@ Runs
      - passes
    * - ``+test=decoder``
      - a bit error on the link in a follower word, a word 0 with a wrong
-       preamble and good parity, a missing confirmation
-     - WORDS and PREDICTIONS counters, predictions only from valid words
+       preamble and good parity, a missing confirmation, presetn held across
+       the end of a word after epoch 200 of the traffic
+     - WORDS and PREDICTIONS counters, predictions only from valid words,
+       WORDS unchanged across the presetn hold
      - Decoders, Message store, Predictors
      - passes
    * - ``+test=powerup``
@@ -215,8 +239,10 @@ Runs
      - Resets, Reset of a crossing
      - passes
 
-The nine runs take 27 to 34 s together in Verilator, depending on the load of
-the machine, and about 10 s in the four-state simulator.
+The ten runs take about 32 s together in Verilator (about 15 s of wall time
+with four running at once). The four-state simulator has not been run on the
+checks added for held resets, the presetn hold and the five-bit spans of lanes
+1 and 2.
 
 Findings
 --------
@@ -311,6 +337,23 @@ Limits of the bench
   because the decoder's handling of those is not specified.
 * The round-robin order of the span output and of store accesses is not
   checked.
+* No run requires each bit of a stored subframe to arrive predicted, so a
+  prediction that is lost or late in the lane, with the PREDICTIONS counter
+  unchanged, is not caught unless a 1 was predicted in steady operation.
+* A fault in address bit 5 of the store is not seen. It needs two satellites
+  ``2k`` and ``2k + 1`` below 16 whose words of one subframe ID are both held
+  and read, and even with ``+even_prn`` the runs do not produce that.
+* A replay abandoned by a restart or a drop is not seen to happen in any run.
+  The wrong confirmations before the epoch gaps of the ``spans`` runs aim at
+  one, but the bench cannot tell whether the replay was still running.
+* A replay of an open span's bit that the design delays until the span
+  closes is accepted when the confirmation falls in the open part of the
+  replay window, so such a delay is caught only where it pushes the replay
+  past 45 epochs for a timely confirmation.
+* Too-old release is not timed to the epoch, because the confirmation
+  crossing leaves the band of 39 to 45 epochs open.
+* The decoder's handling of a word after a gap that follows a restart is not
+  checked apart from the WORDS counter.
 * An APB access in the first cycle after presetn must be taken whole or not
   at all, because the interface does not state which.
 * The stops run checks about ten whole spans, because its 70 epochs are

@@ -24,7 +24,7 @@ verdict() {
 }
 
 function_checks() {
-  signoff run signoff/dwo.toml --only lock,design,bench,mutants > build/ci_function.log 2>&1
+  signoff run signoff/dwo.toml --only lock,design,bench,coverage,mutants > build/ci_function.log 2>&1
   local status=$?
   tail -25 build/ci_function.log
   [ $status -eq 0 ] && verdict build/ci_function.log
