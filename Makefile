@@ -41,3 +41,11 @@ signoff: final
 early:
 	$(MAKE) STAGE=3_place def
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.def
+
+# the project's own checks beside the sign-off command
+own-checks:
+	$(MAKE) xcheck
+	$(MAKE) STAGE=6_final check
+	$(MAKE) STAGE=6_final clocks
+	$(MAKE) STAGE=6_final outside
+	python3 scripts/flow_results.py build/flow
