@@ -76,7 +76,8 @@
       "+test=wrap",
       "+test=apb",
       "+test=decoder",
-      "+test=powerup"
+      "+test=powerup",
+      "+test=spans +span_bits=1555"
     ]
   },
   "spec": "doc/spec.rst",

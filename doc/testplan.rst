@@ -139,11 +139,10 @@ Two counter checks are made while a reset is held. With rst_smp_n held low
 after the traffic of the ``resets`` run, SPANS must keep the value read just
 before the reset, because the pclk end of the status mirror keeps its last
 delivery, and once the mirror delivers after the release every counter must
-equal the model again (zero spans). Near the end of the ``decoder`` run
-presetn is held from 30 epochs before the end of a word of one channel to 30
-epochs after it. The clk_msg copy of the configuration is cleared by presetn,
-so the decoders stop, and WORDS read after the release must equal WORDS read
-before the hold.
+equal the model again (zero spans). In the ``decoder`` run presetn is held
+from 30 epochs before the end of a word of one channel to 30 epochs after it.
+The clk_msg copy of the configuration is cleared by presetn, so the decoders
+stop, and WORDS read after the release must equal WORDS read before the hold.
 
 Runs
 ----
@@ -227,8 +226,10 @@ Runs
      - passes
    * - ``+test=decoder``
      - a bit error on the link in a follower word, a word 0 with a wrong
-       preamble and good parity, a missing confirmation, presetn held across
-       the end of a word after epoch 200 of the traffic
+       preamble and good parity, a missing confirmation, satellites ``2k`` and
+       ``2k + 1`` (below 16, so both are in macro 0 and differ in address bit
+       5), presetn held across the first word end after epoch 60 of the
+       traffic
      - WORDS and PREDICTIONS counters, predictions only from valid words,
        WORDS unchanged across the presetn hold
      - Decoders, Message store, Predictors
@@ -239,7 +240,7 @@ Runs
      - Resets, Reset of a crossing
      - passes
 
-The ten runs take about 32 s together in Verilator (about 15 s of wall time
+The ten runs take 32 to 37 s together in Verilator (about 15 s of wall time
 with four running at once). The four-state simulator has not been run on the
 checks added for held resets, the presetn hold and the five-bit spans of lanes
 1 and 2.
@@ -340,9 +341,11 @@ Limits of the bench
 * No run requires each bit of a stored subframe to arrive predicted, so a
   prediction that is lost or late in the lane, with the PREDICTIONS counter
   unchanged, is not caught unless a 1 was predicted in steady operation.
-* A fault in address bit 5 of the store is not seen. It needs two satellites
-  ``2k`` and ``2k + 1`` below 16 whose words of one subframe ID are both held
-  and read, and even with ``+even_prn`` the runs do not produce that.
+* A fault in address bit 5 of the store is not seen. The ``decoder`` run
+  places its pairs on satellites ``2k`` and ``2k + 1`` below 16, but their
+  words of one subframe ID are not both held and read during its traffic.
+* The presetn hold leaves the ``decoder`` run with few predictions after it,
+  so the predictors are checked mainly by the other runs.
 * A replay abandoned by a restart or a drop is not seen to happen in any run.
   The wrong confirmations before the epoch gaps of the ``spans`` runs aim at
   one, but the bench cannot tell whether the replay was still running.

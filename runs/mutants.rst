@@ -46,3 +46,33 @@ all modules were caught (bar 85%), and 17 of the 20 in control logic (bar 70%).
    * - 106
      - lane 3 prediction queue condition stuck at 1
      - as for 29
+
+Better tests
+------------
+
+Three checks were added to the bench after this run, each shown on a build of
+the mutated netlist with the one mutant switched on (not yet by the sign-off
+command):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, run
+     - catches
+     - message with the mutant
+   * - SPANS held through a clk_smp reset (``resets``)
+     - 3
+     - ``SPANS read 00000000 in a clk_smp reset, 00000004 before it``
+   * - WORDS unchanged while presetn is held (``decoder``)
+     - 19
+     - ``WORDS went from 00000016 to 00000017 while presetn was held``
+   * - five-bit spans with every bit confirmed while open (``spans +span_bits=1555``)
+     - 24
+     - ``span ch2 epoch 47034 ... match no outcome``
+
+That makes about 23 of 30 over all modules, still under the bar of 26.
+Mutants 1, 2, 18, 20, 26, 27, 29, 93, 106, 110 and 14 still survive. For 29
+and 106 the bench's counters are the same with and without the mutant,
+because a block that predicts nothing still gives the right sums after its
+replays, and the bench does not yet require a prediction where the store
+holds the subframe. The ten runs take 31 to 37 s together in Verilator.

@@ -1904,19 +1904,27 @@ module dwo_tb;
     want_cfg[channel].t0 = random_range(0, EPOCHS - 1);
   endfunction
 
+  int fixed_prns[$];
+
   // pairs of channels on one satellite, the leader ahead of its follower by delta epochs
   function automatic void pair_layout(longint live, int offsets[2], int deltas[2], int span_bits[CHANNELS]);
     int prns[$];
+    int even_prn;
     live_epoch = live;
+    if ($value$plusargs("even_prn=%d", even_prn))
+      fixed_prns = '{even_prn, even_prn + 1};
     for (int p = 0; p < CHANNELS / 2; p++) begin
       int prn;
       longint follower_start;
       longint leader_start;
       int follower_phase;
       int leader_phase;
-      do
-        prn = random_range(0, 31);
-      while (prn inside {prns});
+      if (p < fixed_prns.size())
+        prn = fixed_prns[p];
+      else
+        do
+          prn = random_range(0, 31);
+        while (prn inside {prns});
       prns.push_back(prn);
       // bit edges of every channel fall within four epochs after the live epoch
       offsets[p] = offsets[p] - offsets[p] % BIT_EPOCHS - random_range(0, 4);
@@ -2446,19 +2454,60 @@ module dwo_tb;
     cor_last = latest_epoch + 2;
     finish_traffic();
     check_counters("end of resets");
+    hold_smp_reset_counters();
+  endtask
+
+  // the pclk end of the status mirror keeps its last delivery while clk_smp is held in reset, and the
+  // counters read zero once the mirror delivers after the release
+  task automatic hold_smp_reset_counters();
+    bit [31:0] earlier;
+    bit [31:0] during;
+    monitor_reads = 0;
+    apb_read(ADDR_SPANS, earlier);
+    if (earlier[15:0] == 0)
+      fail("no whole span counted before the held clk_smp reset");
+    off_clock_edges();
+    rst_smp_n = 0;
+    for (int n = 0; n < 3; n++) begin
+      repeat (20)
+        @(posedge pclk);
+      apb_read(ADDR_SPANS, during);
+      if (during != earlier)
+        fail($sformatf("SPANS read %08h in a clk_smp reset, %08h before it", during, earlier));
+    end
+    off_clock_edges();
+    rst_smp_n = 1;
+    check_counters("after a held clk_smp reset");
   endtask
 
   task automatic run_spans();
     int span_bits[CHANNELS] = '{1, 5, 1, 5};
+    longint jump_epoch[CHANNELS] = '{-1, -1, -1, -1};
+    string lengths;
     longint live;
     longint last;
     realtime mark;
+    if ($value$plusargs("span_bits=%s", lengths))
+      for (int c = 0; c < CHANNELS && c < lengths.len(); c++)
+        span_bits[c] = lengths[c] - "0";
     live = 60000 * 400 + random_range(2000, 50000);
     absent_percent = 20;
     choose_offsets();
     pair_layout(live, offsets_default, deltas_default, span_bits);
     standard_setup();
     last = live + 420;
+
+    // an epoch jump on two channels
+    for (int n = 0; n < 2; n++) begin
+      int c;
+      longint skipped;
+      c = 2 * n + 1;
+      skipped = live + 70 + 40 * n;
+      while (starts_bit(skipped, want_cfg[c].sf_phase) || starts_bit(skipped + 1, want_cfg[c].sf_phase))
+        skipped++;
+      skip_epoch[bit_key(c, skipped)] = 1;
+      jump_epoch[c] = skipped;
+    end
 
     // first bits of some 100 ms spans confirmed after their window
     for (int c = 0; c < CHANNELS; c++) begin
@@ -2469,6 +2518,15 @@ module dwo_tb;
         longint due;
         value = truth.tx_bit(c, b);
         due = b + 19 + random_range(1, 5);
+        // the last whole bit before a jump is confirmed wrong late in the epoch before it, so that the
+        // restart may meet its replay in flight
+        if (jump_epoch[c] >= 0 && b + BIT_EPOCHS + 1 > jump_epoch[c] - 60 && b + BIT_EPOCHS <= jump_epoch[c] - 1) begin
+          if (b + 2 * BIT_EPOCHS > jump_epoch[c] - 1)
+            push_item(c, b, !value, jump_epoch[c] - 1, 250, KIND_NORMAL);
+          else
+            push_item(c, b, value, b + 19 + random_range(1, 5), random_range(0, 300), KIND_NORMAL);
+          continue;
+        end
         if (span_bits[c] == 5 && span_position(b, want_cfg[c].sf_phase, 5) == 0 && b > traffic_from[c] + 20 &&
             b + 120 < last && late_spans < 3) begin
           due = b + random_range(47, 52);
@@ -2481,17 +2539,6 @@ module dwo_tb;
       end
     end
     start_traffic(live, last);
-
-    // an epoch jump on two channels
-    for (int n = 0; n < 2; n++) begin
-      int c;
-      longint skipped;
-      c = 2 * n + 1;
-      skipped = live + 70 + 40 * n;
-      while (starts_bit(skipped, want_cfg[c].sf_phase) || starts_bit(skipped + 1, want_cfg[c].sf_phase))
-        skipped++;
-      skip_epoch[bit_key(c, skipped)] = 1;
-    end
 
     // a bit that straddles a clk_smp reset
     wait_epoch(live + 150);
@@ -2723,9 +2770,14 @@ module dwo_tb;
     longint live;
     longint last;
     longint position;
+    longint word_end;
+    int even_prn;
     live = 60000 * 700 + random_range(2000, 50000);
     choose_offsets(-1, 3);
     offsets_default[1] = random_range(5850, 5900);
+    // two satellites of macro 0 that differ only in address bit 5
+    even_prn = 2 * random_range(0, 7);
+    fixed_prns = '{even_prn, even_prn + 1};
     pair_layout(live, offsets_default, deltas_default, span_bits);
 
     // a word of a follower with a bit error on the link, so its parity fails
@@ -2734,7 +2786,8 @@ module dwo_tb;
     // a follower word 0 whose preamble is wrong but whose parity holds
     truth.flip_data(3, subframe_index(live, truth.sf_phase[3]) + 1, 0, 24'h100000);
     standard_setup();
-    last = live + 240;
+    word_end = next_word_end(live + 60);
+    last = word_end + 60 > live + 240 ? word_end + 60 : live + 240;
     plan_live(last, 5);
 
     // a missing confirmation in a follower word
@@ -2749,8 +2802,43 @@ module dwo_tb;
         break;
       end
     start_traffic(live, last);
+    hold_presetn_over_word(word_end);
     finish_traffic();
     check_counters("end of decoder");
+  endtask
+
+  // presetn clears the clk_msg copy of the configuration, so a word that ends while it is held is not
+  // decoded
+  function automatic longint next_word_end(longint from);
+    longint word_end;
+    word_end = -1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      longint boundary;
+      boundary = from + positive_mod(longint'(want_cfg[c].sf_phase) - from, 600);
+      if (word_end < 0 || boundary < word_end)
+        word_end = boundary;
+    end
+    return word_end;
+  endfunction
+
+  task automatic hold_presetn_over_word(longint word_end);
+    bit [31:0] earlier;
+    bit [31:0] later;
+    wait_epoch(word_end - 30);
+    monitor_reads = 0;
+    apb_read(ADDR_WORDS, earlier);
+    off_clock_edges();
+    presetn = 0;
+    wait_epoch(word_end + 30);
+    off_clock_edges();
+    presetn = 1;
+    repeat (100)
+      @(posedge pclk);
+    apb_read(ADDR_WORDS, later);
+    if (later != earlier)
+      fail($sformatf("WORDS went from %08h to %08h while presetn was held", earlier, later));
+    program_all();
+    monitor_reads = 1;
   endtask
 
   task automatic run_powerup();
