@@ -111,3 +111,7 @@ eqcheck: synth
 		"threads: $(THREADS)" \
 		"budget_wall_s: 3600" > $(EQ)/job.yaml
 	cd $(EQ) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -n 1 eqcheck.log; exit $$status
+
+# tool-neutral name for the equivalence step
+.PHONY: equivalence
+equivalence: eqcheck
