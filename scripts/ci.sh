@@ -46,7 +46,7 @@ step early early_checks
 step floorplan make STAGE=3_place check
 step routing make final
 step flow_results python3 scripts/flow_results.py build/flow
-step equivalence make eqcheck
+step equivalence make equivalence
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
