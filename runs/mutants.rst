@@ -70,7 +70,8 @@ command):
      - 24
      - ``span ch2 epoch 47034 ... match no outcome``
 
-That makes about 23 of 30 over all modules, still under the bar of 26.
+A function-only sign-off run on the bench with these checks then caught 22 of
+30 over all modules (73%), still under the bar of 26.
 Mutants 1, 2, 18, 20, 26, 27, 29, 93, 106, 110 and 14 still survive. For 29
 and 106 the bench's counters are the same with and without the mutant,
 because a block that predicts nothing still gives the right sums after its
