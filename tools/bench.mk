@@ -35,3 +35,51 @@ xcheck: $(SIM_BUILD)/files.f
 	cd $(DWO_ROOT) && $(POPPY) sim --timescale 1ns/1ps -f $(SIM_BUILD)/xcheck.f --top dwo_xcheck_tb \
 		> $(SIM_BUILD)/xcheck.log 2>&1; status=$$?; tail -3 $(SIM_BUILD)/xcheck.log; \
 		grep -q "XCHECK PASS" $(SIM_BUILD)/xcheck.log && [ $$status -eq 0 ]
+
+# scan shift through every chain of the routed netlist, on the kit's cell models
+SCAN_BUILD := $(shell readlink -f $(DWO_ROOT)/build)/scan
+SCAN_BAD := $(SCAN_BUILD)/bad
+NETLIST_FINAL ?= $(RESULTS)/6_final.v
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SCAN_DOMAINS := clk_smp=0-15 clk_msg=16-21 pclk=22-23
+SCAN_TIMEOUT := 900
+
+# The flops get a clock-to-output delay of 1 ns and every other cell none, so
+# scan data can't overtake a clock that arrives late through the tree or a
+# clock gate. Callers add +incdir+ of the chain include and the netlist.
+SCAN_SIM = cd $(DWO_ROOT) && timeout $(SCAN_TIMEOUT) $(POPPY) sim --timescale 1ns/1ps --threads 4 --build-threads 4 -nospecify \
+	-DFUNCTIONAL -DUNIT_DELAY=\#1 $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SCAN_BUILD)/sram.v \
+	tests/scan/dwo_scan_tb.sv --top dwo_scan_tb +seed=$(SEED)
+
+$(SCAN_BUILD)/sram.v: $(SRAM_MODEL)
+	mkdir -p $(SCAN_BUILD)
+	sed 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' $< > $@
+
+# The chain include is written whenever every chain shifts, so the simulation
+# still runs where only an ordering rule of the chains fails.
+.PHONY: scan-sim scan-sim-bad
+scan-sim: $(SCAN_BUILD)/sram.v
+	rm -f $(SCAN_BUILD)/scan_chains.svh $(SCAN_BUILD)/scan_sim.log
+	cd $(DWO_ROOT) && python3 scripts/scan_chains.py $(NETLIST_FINAL) --include $(SCAN_BUILD)/scan_chains.svh \
+		--expect $(SCAN_DOMAINS) > $(SCAN_BUILD)/scan_chains.log 2>&1; chains=$$?; \
+		cat $(SCAN_BUILD)/scan_chains.log; test -f $(SCAN_BUILD)/scan_chains.svh || exit 1; \
+		$(SCAN_SIM) +incdir+$(SCAN_BUILD) $(NETLIST_FINAL) > $(SCAN_BUILD)/scan_sim.log 2>&1; sim=$$?; \
+		grep -E '^chain|^SCAN' $(SCAN_BUILD)/scan_sim.log | tail -26; echo "simulator exit $$sim"; \
+		grep -q '^SCAN PASS' $(SCAN_BUILD)/scan_sim.log && [ $$sim -eq 0 ] && [ $$chains -eq 0 ]
+
+# faulty copies of the netlist and of the chain include, each of which must fail
+scan-sim-bad: $(SCAN_BUILD)/sram.v
+	cd $(DWO_ROOT) && python3 scripts/scan_chains.py $(NETLIST_FINAL) --include $(SCAN_BUILD)/scan_chains.svh \
+		> $(SCAN_BUILD)/scan_chains.log 2>&1; test -f $(SCAN_BUILD)/scan_chains.svh
+	cd $(DWO_ROOT) && python3 tests/scan/bad_inputs.py $(NETLIST_FINAL) $(SCAN_BUILD)/scan_chains.svh $(SCAN_BAD)
+	for name in swap cut tie; do \
+		if python3 $(DWO_ROOT)/scripts/scan_chains.py $(SCAN_BAD)/$$name.v > $(SCAN_BAD)/$$name.log 2>&1; then \
+			echo "$$name.v: the chains pass"; exit 1; fi; \
+		echo "$$name.v: $$(grep -v -e '^chain' -e 'synchronizer first stage' $(SCAN_BAD)/$$name.log | head -3)"; \
+	done
+	$(SCAN_SIM) +incdir+$(SCAN_BUILD) $(SCAN_BAD)/tie.v > $(SCAN_BAD)/tie_sim.log 2>&1; \
+		status=$$?; grep -m 2 '^ERROR' $(SCAN_BAD)/tie_sim.log; grep '^SCAN' $(SCAN_BAD)/tie_sim.log; \
+		[ $$status -ne 0 ] && grep -q '^SCAN FAIL' $(SCAN_BAD)/tie_sim.log
+	$(SCAN_SIM) +incdir+$(SCAN_BAD)/length $(NETLIST_FINAL) > $(SCAN_BAD)/length_sim.log 2>&1; \
+		status=$$?; grep -m 2 '^ERROR' $(SCAN_BAD)/length_sim.log; grep '^SCAN' $(SCAN_BAD)/length_sim.log; \
+		[ $$status -ne 0 ] && grep -q '^SCAN FAIL' $(SCAN_BAD)/length_sim.log

@@ -24,7 +24,7 @@ ORFS = $(MAKE) -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(NETLIST) DWO_VIEWS=$(VIEWS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth views netlist floorplan place cts grt def check timing clocks outside eqcheck
+.PHONY: synth views netlist floorplan place cts grt def check timing clocks outside eqcheck handoff-views
 
 # synthesis
 synth: $(NETLIST)
@@ -81,18 +81,21 @@ outside: def
 	cd $(DWO_ROOT) && LAYOUT_DEF=$(RESULTS)/$(STAGE).def \
 		$(OPENROAD) -no_init -exit -threads $(THREADS) scripts/target_timing.tcl
 
-# equivalence of the synthesized netlist with the RTL
+# equivalence with the RTL, of the synthesized netlist (eq) and of the routed
+# one (eq_route)
 EQ := $(BUILD)/eq
-eqcheck: synth
-	mkdir -p $(EQ)/in
-	cp $(NETLIST) $(EQ)/in/net.v
-	rm -rf $(EQ)/in/st && cp -r $(SYNTH)/stages $(EQ)/in/st
-	cd $(RTL_ROOT) && $(GATESYN) ref --top dwo \
-		--lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-		--lib $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
-		-o $(EQ)/in/ref.v $(RTL) > $(EQ)/ref.log 2>&1
-	cp $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(EQ)/in/cells.lib
-	cp $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(EQ)/in/sram.lib
+EQ_ROUTE := $(BUILD)/eq_route
+CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_TT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# job folder, reference, netlist copy, extra job lines
+define eq_job
+	mkdir -p $(1)/in
+	cd $(RTL_ROOT) && $(GATESYN) ref --top dwo --lib $(CELL_LIB) --lib $(SRAM_TT_LIB) $(3) \
+		-o $(1)/in/ref.v $(RTL) > $(1)/ref.log 2>&1
+	cp $(CELL_LIB) $(1)/in/cells.lib
+	cp $(SRAM_TT_LIB) $(1)/in/sram.lib
+	rm -rf $(1)/in/st && cp -r $(SYNTH)/stages $(1)/in/st
 	# The RTL leaves a few reads past the end of an array open, so an x of the
 	# reference may take any value.
 	printf '%s\n' \
@@ -107,11 +110,47 @@ eqcheck: synth
 		"coarse_cells: true" \
 		"clock: ['clk_smp', 'clk_msg', 'pclk']" \
 		"control_rule: off" \
+		$(4) \
 		"hints: ['in/st']" \
 		"threads: $(THREADS)" \
-		"budget_wall_s: 3600" > $(EQ)/job.yaml
-	cd $(EQ) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -n 1 eqcheck.log; exit $$status
+		"budget_wall_s: 3600" > $(1)/job.yaml
+	cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -n 1 eqcheck.log; exit $$status
+endef
+
+eqcheck: synth
+	mkdir -p $(EQ)/in
+	cp $(NETLIST) $(EQ)/in/net.v
+	$(call eq_job,$(EQ),,,)
+
+# The routed netlist drives scan_out from the chains, which the RTL ties low,
+# so both sides drop that port and scan_en is held at 0.
+eqcheck-route: synth
+	mkdir -p $(EQ_ROUTE)/in
+	sed -e '/^module dwo (/,/);/{/^ *scan_out,$$/d}' -e 's/^ output \[23:0\] scan_out;/ wire [23:0] scan_out;/' \
+		$(RESULTS)/6_final.v > $(EQ_ROUTE)/in/net.v
+	! grep -q '^ *output .*scan_out' $(EQ_ROUTE)/in/net.v
+	$(call eq_job,$(EQ_ROUTE),,--remove-port scan_out,"constants: {scan_en: 0}")
+
+# timing views, one corner a session, and the abstract
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+handoff-views:
+	mkdir -p $(HANDOFF)
+	for corner in $(VIEW_CORNERS); do \
+		DWO_VIEW_CORNER=$$corner DWO_RESULTS=$(RESULTS) DWO_HANDOFF=$(HANDOFF) \
+		DWO_SDC=$(DWO_ROOT)/constraints/func.sdc \
+		DWO_VIEW_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
+		$(LAYPNR) -exit -threads $(THREADS) $(DWO_ROOT)/flow/handoff.tcl > $(HANDOFF)/views_$$corner.log 2>&1 || exit 1; \
+		test -s $(HANDOFF)/dwo_$$corner.lib || exit 1; \
+	done
+	test -s $(HANDOFF)/dwo.lef
+	for mode in func idle shift; do \
+		DWO_MODE=$$mode DWO_RESULTS=$(RESULTS) DWO_HANDOFF=$(HANDOFF) DWO_ROOT=$(DWO_ROOT) \
+		DWO_VIEW_LIBS=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+		$(LAYPNR) -exit -threads $(THREADS) $(DWO_ROOT)/flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 || exit 1; \
+		test -s $(HANDOFF)/dwo_$$mode.sdc || exit 1; \
+	done
 
 # tool-neutral name for the equivalence step
-.PHONY: equivalence
-equivalence: eqcheck
+.PHONY: equivalence eqcheck-route
+equivalence: eqcheck eqcheck-route
