@@ -7,6 +7,7 @@ include tools/bench.mk
 SIGNOFF := signoff
 CONFIG := signoff/dwo.toml
 MUTANTS ?= mutants
+PYTHON_EXE ?= python3
 
 .PHONY: all test ci lint model route final handoff signoff early check-layout own-checks
 
@@ -31,6 +32,15 @@ route: grt
 
 final: route
 	$(ORFS) finish
+
+# hand-off views of the routed block: GDS with its pins on the drawing layers,
+# abstract, timing views, netlist, parasitics and constraints by mode
+handoff: final
+	$(MAKE) handoff-views
+	cp $(RESULTS)/6_final.v $(HANDOFF)/dwo.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/dwo.spef
+	$(PYTHON_EXE) scripts/gds_pins.py $(RESULTS)/6_final.gds $(HANDOFF)/dwo.gds
+	ls -l $(HANDOFF)
 
 # sign-off, outside CI: the whole command on the routed block, then the own checks
 signoff: final

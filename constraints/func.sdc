@@ -24,7 +24,11 @@ if {![info exists ::env(DWO_TEST_FREE)]} {
 }
 
 # port environment
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+# The hand-off timing views are written without the driving cell, which the
+# model would otherwise add to every arc from an input port.
+if {![info exists ::env(DWO_VIEW_CORNER)]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # correlator bank, west
