@@ -9,7 +9,7 @@ CONFIG := signoff/dwo.toml
 MUTANTS ?= mutants
 PYTHON_EXE ?= python3
 
-.PHONY: all test ci lint model route final handoff signoff early check-layout own-checks
+.PHONY: all test ci lint model route final handoff signoff early check-layout own-checks crossings
 
 all: final
 
@@ -52,9 +52,20 @@ early:
 	$(MAKE) STAGE=3_place def
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.def
 
+# clock-domain and reset-domain crossings against the specification's tables
+LIBERTY_SS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIBERTY_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+CROSSING_NETLIST ?= $(NETLIST)
+crossings:
+	mkdir -p build/crossing
+	python3 scripts/crossing_list.py $(CROSSING_NETLIST) $(LIBERTY_SS) doc/spec.rst \
+		--liberty $(LIBERTY_SRAM) --report build/crossing/report.txt
+
 # the project's own checks beside the sign-off command
 own-checks:
 	$(MAKE) xcheck
+	$(MAKE) CROSSING_NETLIST=$(RESULTS)/6_final.v crossings
+	$(MAKE) scan-sim
 	$(MAKE) STAGE=6_final check
 	$(MAKE) STAGE=6_final clocks
 	$(MAKE) STAGE=6_final outside

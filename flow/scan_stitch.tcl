@@ -95,9 +95,11 @@ set paired {}
 set unpaired 0
 dict for {domain members} $flops {
     set first_stages {}
+    # the database keeps the brackets of bus bits escaped (first\[0\])
     foreach inst $members {
+        set name [string map {\\ ""} [$inst getName]]
         foreach pattern $sync_first_patterns {
-            if {[string match $pattern [$inst getName]]} { lappend first_stages $inst; break }
+            if {[string match $pattern $name]} { lappend first_stages $inst; break }
         }
     }
     foreach inst $first_stages {

@@ -41,11 +41,13 @@ early_checks() {
 mkdir -p build
 step function function_checks
 step synthesis make synth
+step crossings make crossings
 step placement make place
 step early early_checks
 step floorplan make STAGE=3_place check
 step routing make final
 step flow_results python3 scripts/flow_results.py build/flow
+step scan_shift make scan-sim
 step equivalence make equivalence
 
 echo "ci: $passed passed, $failed failed"
