@@ -544,7 +544,9 @@ not resolved, and the reset-domain crossing check must list these paths.
    * - configuration mirrors, pclk end
      - ``rst_smp_n``, ``rst_msg_n``
      - ``src_ready``, ``src_flushed``, ``src_running``
-     - ``dwo_apb_regs``
+     - ``dwo_apb_regs``, and the source ends of ``u_smp_cfg_mirror`` and
+       ``u_msg_cfg_mirror``, each of which loads its request and held data
+       only when both mirrors are ready
    * - configuration mirror, clk_smp end
      - ``presetn``
      - ``dst_valid``, ``dst_data``
@@ -553,14 +555,14 @@ not resolved, and the reset-domain crossing check must list these paths.
      - ``presetn``
      - ``dst_valid``, ``dst_data``
      - ``dwo_track_in``
-   * - status mirror, clk_msg end
-     - ``presetn``
-     - ``src_ready``
-     - ``dwo_track_in``
    * - status mirrors, pclk end
      - ``rst_smp_n``, ``rst_msg_n``
      - ``dst_valid``, ``dst_data``, ``dst_running``
      - ``dwo_apb_regs`` (status and read data)
+
+The ``src_ready`` of a status mirror's source end returns to that end as its
+load, through ``dwo_track_in`` or the top without a register, so only the
+end's own flops, which share its resets, sample it.
 
 In test mode the partner-release synchronizers are bypassed like the domain's
 own, so every crossing end takes its reset from the two reset ports.
@@ -712,7 +714,20 @@ on each rail with 8 mW in each of the nine macros.
 Port delays count from the clock's mean arrival at the port registers
 (``at_mean_arrival``). The clock script reports that arrival at every corner
 beside the insertion target (4.0, 4.5 and 5.0 ns), and a second timing run
-places the outside clock at the target insertion (see Test plan).
+places the outside clock at the target insertion (see Test plan). The targets
+are given at the slow corner. The chip's tree is built from the same clock
+buffers, so at the fast corner its insertion is taken as the target scaled by
+the ratio of this block's own mean insertion at ff to that at ss (0.41 for
+``clk_smp``, 0.42 for ``clk_msg`` and 0.43 for ``pclk``).
+
+The block's trees are shorter than the targets, so the chip clocks its side
+of a port later than the block's register. The outputs must therefore hold
+past the block's mean arrival by the difference, which is up to 2.9 ns for
+``pclk`` at ss. After the tree, hold repair is given that difference at the
+fast corner as a negative minimum output delay, and the repair's delay cells,
+which scale like the tree, then cover the slow corner too. This constraint
+is used by the layout flow only, and sign-off keeps the 0 ns budget from the
+mean arrival.
 
 RTL freeze
 ----------

@@ -3,6 +3,24 @@
 set ::clock_tree_built 1
 source $::env(DWO_SDC)
 
+# port hold against the chip's clock at the target insertion
+# The chip clocks its side of every port at the target insertion, later than
+# this block's tree, so each output has to hold past the mean arrival by the
+# difference. Hold repair is given that difference at the fast corner, with
+# the target scaled by the tree's own ratio of fast to slow insertion, which
+# also covers the slow corner since the repair's delay cells scale alike.
+# Sign-off keeps the 0 ns budget from the mean arrival.
+set outside_targets {clk_smp 4.0 clk_msg 4.5 pclk 5.0}
+set output_groups {clk_smp {cor_ready obuf_*} clk_msg {trk_ready} pclk {apb_*}}
+foreach {clock patterns} $output_groups {
+    set slow [mean_clock_arrival $clock slow]
+    set fast [mean_clock_arrival $clock fast]
+    set gap [expr {$fast * ([dict get $outside_targets $clock] / $slow - 1.0)}]
+    set outputs [get_ports -filter "direction == output" $patterns]
+    set_output_delay {*}[at_mean_arrival $clock] -min [expr {-$gap}] $outputs
+    utl::info FLW 931 [format "%s outputs hold %.3f ns past the mean arrival at the fast corner" $clock $gap]
+}
+
 source [file join [file dirname [info script]] padding.tcl]
 estimate_parasitics -placement
 repair_timing_helper

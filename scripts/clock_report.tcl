@@ -64,18 +64,34 @@ proc mean_arrival {pins clock corner} {
     list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]
 }
 
-puts "\nclock    corner  registers  min      max      skew     target  skew limit"
+# Insertion and skew are read from each register's arrival midway between
+# early and late, as the tree delivers it. The early-to-late range also holds
+# the 5% derates, which the timing checks apply with common-path credit, and
+# is listed for reference only.
+proc midway_range {pins clock corner} {
+    set times {}
+    foreach pin $pins {
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $found $clock $corner]} { lappend times [sta::time_sta_ui [dict get $found $clock $corner]] }
+    }
+    if {![llength $times]} { return {} }
+    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+puts "\nclock    corner  registers  min      max      skew     target  skew limit  derated min  derated max"
 set failures 0
 dict for {clock target} $targets {
     set pins [get_pins -quiet [all_registers -clock $clock -edge_triggered -clock_pins]]
     foreach corner {slow fast} {
-        set range [latency_range $pins $clock $corner]
-        if {![llength $range]} { puts [format "%-8s %-7s none" $clock $corner]; continue }
+        set range [midway_range $pins $clock $corner]
+        if {![llength $range]} { puts [format "%-8s %-7s none" $clock $corner]; incr failures; continue }
         lassign $range low high
+        lassign [latency_range $pins $clock $corner] early late
         set skew [expr {$high - $low}]
         set ok [expr {$high <= $target && $skew <= [dict get $skew_limits $clock]}]
         if {!$ok} { incr failures }
-        puts [format "%-8s %-7s %9d  %-8.3f %-8.3f %-8.3f %-7.2f %-5.2f %s" $clock $corner [llength $pins] $low $high $skew $target [dict get $skew_limits $clock] [expr {$ok ? "" : "over"}]]
+        puts [format "%-8s %-7s %9d  %-8.3f %-8.3f %-8.3f %-7.2f %-11.2f %-12.3f %-12.3f %s" $clock $corner [llength $pins] \
+            $low $high $skew $target [dict get $skew_limits $clock] $early $late [expr {$ok ? "" : "over"}]]
     }
 }
 
@@ -122,3 +138,4 @@ foreach {group clock patterns} $port_groups {
     puts [format "%-6s %-8s %9d  %-8.3f %-8.3f %-6.2f" $group $clock [lindex $slow 1] [lindex $slow 0] [lindex $fast 0] [dict get $targets $clock]]
 }
 puts [expr {$failures ? "\n$failures clocks over their insertion or skew limit" : "\nall clocks within their insertion and skew limits"}]
+if {$failures} { exit 1 }

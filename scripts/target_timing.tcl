@@ -25,12 +25,13 @@ read_def $::env(LAYOUT_DEF)
 # outside clocks at the target insertion
 # The constraints source the mean-arrival helper themselves, so a copy without
 # that line is read, and each port delay then counts from a virtual clock whose
-# source latency is the target.
+# source latency is the target. The helper is sourced here only for its mean
+# clock arrival.
+source /opt/signoff/sdc.tcl
 proc at_mean_arrival {clock} {
     set outside outside_$clock
     if {![llength [get_clocks -quiet $outside]]} {
         create_clock -name $outside -period [get_property [get_clocks $clock] period]
-        set_clock_latency -source [dict get $::targets $clock] [get_clocks $outside]
     }
     return [list -clock $outside]
 }
@@ -49,6 +50,22 @@ if {[info exists ::env(SPEF)]} {
     estimate_parasitics -placement
 }
 
+# target insertion by corner
+# The targets are given at the slow corner. The chip's tree is built from the
+# same clock buffers, so at the fast corner each target is scaled by the ratio
+# of this block's own mean insertion at the fast corner to that at the slow one.
+set corner_targets {}
+puts "\nclock    mean slow  mean fast  ratio  target slow  target fast"
+foreach {clock target} $targets {
+    set slow [mean_clock_arrival $clock slow]
+    set fast [mean_clock_arrival $clock fast]
+    if {$slow <= 0.0} { error "no clock tree arrival for $clock" }
+    set ratio [expr {$fast / $slow}]
+    dict set corner_targets slow $clock $target
+    dict set corner_targets fast $clock [expr {$target * $ratio}]
+    puts [format "%-8s %-10.3f %-10.3f %-6.3f %-12.2f %.2f" $clock $slow $fast $ratio $target [dict get $corner_targets fast $clock]]
+}
+
 # worst slack of each port group
 puts "\nports  corner  setup in  setup out  hold in  hold out"
 foreach {group patterns} $port_groups {
@@ -56,6 +73,9 @@ foreach {group patterns} $port_groups {
     set inputs [lmap port $ports {expr {[get_property $port direction] eq "input" ? $port : [continue]}}]
     set outputs [lmap port $ports {expr {[get_property $port direction] eq "output" ? $port : [continue]}}]
     foreach corner {slow fast} {
+        dict for {clock latency} [dict get $corner_targets $corner] {
+            set_clock_latency -source $latency [get_clocks outside_$clock]
+        }
         set row [list $group $corner]
         foreach side {max min} {
             foreach ends [list [list -from $inputs] [list -to $outputs]] {
