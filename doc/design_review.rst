@@ -119,6 +119,8 @@ design).
        outputs that a partner reset clears, and their consumers, are listed in
        the specification (Reset of a crossing, Open items).
      - Still open, listed in signoff/pending (``partner_reset_clear``).
+       ``scripts/crossing_list.py`` lists every such path of the netlist
+       against that table and matches it (runs/crossing_list.rst).
    * - R2-2
      - serious
      - Predictions flushed by a clk_smp reset were never sent again.
@@ -135,8 +137,12 @@ design).
      - serious
      - Port budgets counted from the mean arrival pass with a short tree while
        the outside clock arrives at the 4.0 ns target.
-     - A second timing run places the outside clock at the target insertion.
-     - ``scripts/target_timing.tcl`` (runs/r03_clock_route.rst). Fails at ff by up to 2.42 ns of output hold, listed in signoff/pending (``target_insertion_ports``).
+     - A second timing run places the outside clock at the target insertion,
+       and hold repair after the tree is given the outputs against it.
+     - ``scripts/target_timing.tcl``, with the targets scaled to the fast
+       corner by the tree's own ratio. Hold repair after the tree sees the
+       outputs against the target, and every port group meets setup and
+       hold at both corners (runs/r06_port_hold.rst). Passes.
    * - R2-5
      - serious
      - Separate synchronizers on one domain's reset released it in different

@@ -8,3 +8,4 @@ r03b,cc8516c,6_final,0.718,0.000,0.102,0.0986,0,6.490
 r03c,279947d,6_final,1.182,0.000,0.146,0.0985,0,6.490
 r04,7092e19,signoff,1.114,0.000,0.142,,0,6.490
 r05,7092e19,signoff,1.114,0.000,0.142,,0,6.490
+r06,95129a9,6_final,0.462,0.000,0.141,0.0992,0,6.490
