@@ -9,7 +9,7 @@ CONFIG := signoff/dwo.toml
 MUTANTS ?= mutants
 PYTHON_EXE ?= python3
 
-.PHONY: all test ci lint model route final handoff signoff early check-layout own-checks crossings
+.PHONY: all test ci lint model route final handoff signoff early check-layout own-checks crossings flow-results
 
 all: final
 
@@ -45,8 +45,7 @@ handoff: final
 # sign-off, outside CI: the whole command on the routed block, then the own checks
 signoff: final
 	$(MAKE) STAGE=6_final def
-	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) own-checks
+	status=0; $(SIGNOFF) run $(CONFIG) || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 early:
 	$(MAKE) STAGE=3_place def
@@ -62,11 +61,13 @@ crossings:
 		--liberty $(LIBERTY_SRAM) --report build/crossing/report.txt
 
 # the project's own checks beside the sign-off command
+# Every check runs, and the target fails if any one failed.
+OWN_CHECKS := xcheck "CROSSING_NETLIST=$(RESULTS)/6_final.v crossings" scan-sim equivalence \
+	"STAGE=6_final check" "STAGE=6_final clocks" "STAGE=6_final outside" flow-results
 own-checks:
-	$(MAKE) xcheck
-	$(MAKE) CROSSING_NETLIST=$(RESULTS)/6_final.v crossings
-	$(MAKE) scan-sim
-	$(MAKE) STAGE=6_final check
-	$(MAKE) STAGE=6_final clocks
-	$(MAKE) STAGE=6_final outside
+	failed=0; for check in $(OWN_CHECKS); do \
+		$(MAKE) $$check || { echo "FAIL $$check"; failed=$$((failed + 1)); }; \
+	done; echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
+
+flow-results:
 	python3 scripts/flow_results.py build/flow
