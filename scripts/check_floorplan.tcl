@@ -213,7 +213,7 @@ proc next_in_chain {net} {
                 set pin [[$iterm getMTerm] getName]
                 if {$pin eq "SCD"} {
                     lappend found [list scan $inst]
-                } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)} [[$inst getMaster] getName]]} {
+                } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|bufbuf|dlygate|dlymetal|clkdlybuf|dlybuf|inv|clkinv|bufinv)} [[$inst getMaster] getName]]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
                     }
