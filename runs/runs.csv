@@ -9,3 +9,4 @@ r03c,279947d,6_final,1.182,0.000,0.146,0.0985,0,6.490
 r04,7092e19,signoff,1.114,0.000,0.142,,0,6.490
 r05,7092e19,signoff,1.114,0.000,0.142,,0,6.490
 r06,95129a9,6_final,0.462,0.000,0.141,0.0992,0,6.490
+r07,125b6dd,signoff,0.991,0.000,0.105,0.0992,0,6.490
