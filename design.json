@@ -68,7 +68,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +even_prn=6 +same_subframe",
       "+test=stops",
       "+test=stops +seed=3",
       "+test=resets",

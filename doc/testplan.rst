@@ -68,8 +68,11 @@ follow. Before the correlator starts, each channel's message is confirmed
 from the start of a subframe at least 1,220 epochs back (the fill), so that
 the store, the anchors and the predictors are ready. The satellites are drawn
 at random, except that ``+even_prn=N`` places the pairs on satellites ``N``
-and ``N + 1`` in any run. Every channel's bit edges fall within four epochs of
-the first epoch of traffic.
+and ``N + 1`` in any run. With ``+same_subframe`` both pairs stand at the same
+place of a subframe with the same TOW count, in word 2, 3, 5 or 6 of a
+subframe 1 to 3, so the two leaders store the same word of the same ID within
+a few epochs of each other and both followers read it. Every channel's bit
+edges fall within four epochs of the first epoch of traffic.
 
 Span scoreboard
 ---------------
@@ -120,6 +123,26 @@ go on after the drop. Output words must hold still until taken. A span that
 the design begins later than the lane model is reported and then followed
 from the design's epoch, so that one error does not hide the rest of a run.
 
+The release rules are checked when a span's first word is offered. A bit of
+the span for which no confirmation has been taken on the link is unresolved,
+so the span must not be offered while the latest epoch is less than 46 after
+that bit's first epoch, unless the lane has taken the last epoch of the open
+span. The check is skipped after a restart or an enable change of the lane.
+When the counters are read, every held span that the next span or the drop
+timer has passed without being sent is taken as dropped and judged like any
+other drop, so a span that never leaves at the end of a run is not missed.
+
+In the ``spans`` runs the last bit of up to three spans of each channel, whose
+transmitted bit is a 1, is confirmed 14 epochs after its first epoch, while
+the span is open (an open-span probe). No other confirmation is sent from
+that handshake until the span leaves, ``obuf_ready`` is held high, and the
+correlator starts the next epoch at least 600 clk_smp cycles after the
+handshake. Every replay of the span has then ended (see Replay, 400 cycles),
+so the span must be released by the first lag sum of the next span. Its first
+word must be offered within 110 clk_smp cycles of that lag sum: 6 for the
+path to the lane, 16 words for each of the four lanes whose spans may be
+released in the same epoch, and 40 for the lane and the span output.
+
 Port and counter checks
 -----------------------
 
@@ -144,6 +167,13 @@ from 30 epochs before the end of a word of one channel to 30 epochs after it.
 The clk_msg copy of the configuration is cleared by presetn, so the decoders
 stop, and WORDS read after the release must equal WORDS read before the hold.
 
+At the end of the ``powerup`` run pclk is stopped, clk_msg is reset, and the
+next two words of every channel are confirmed at once, in channel order.
+Because a clk_msg reset leaves the clk_msg copy of the configuration and
+nothing is sent again while pclk is stopped, every decoder takes these words,
+and WORDS and PREDICTIONS read after pclk runs again must equal the model
+exactly.
+
 Runs
 ----
 
@@ -155,15 +185,18 @@ Runs
      - checks
      - covers
      - state
-   * - ``+test=workload``
+   * - ``+test=workload +even_prn=6 +same_subframe``
      - 300 epochs on 4 channels with spans of 1 to 5 bits, predicted and
        unpredicted channels, every bit confirmed 1 to 5 epochs after it ends
        (5% before its last epoch), sums of absent channels, random
-       ``obuf_ready`` with one stall of 36 epochs, measured replays
+       ``obuf_ready`` with one stall of 36 epochs, measured replays, the pairs
+       on satellites 6 and 7 (macro 0, differing in address bit 5) at the same
+       place of a subframe 1 to 3
      - scoreboard, counters, ``FIGURE replay_cycles``,
-       ``FIGURE ingest_stalls``, ``FIGURE span_latency_epochs``
+       ``FIGURE ingest_stalls``, ``FIGURE span_latency_epochs``, predictions
+       read from words that both leaders stored
      - Ingest, Sign and accumulation, Replay, Span output, Decoders,
-       Predictors, DR-7
+       Message store, Predictors, DR-7
      - passes
    * - ``+test=stops``, ``+test=stops +seed=3``
      - 70 epochs under 50,000 clk_smp periods with more than 130 stops of
@@ -182,7 +215,8 @@ Runs
        commit, presetn 0 to 3 cycles after one, all three together at minimum
        length
      - port levels in and after reset, a whole span after every clk_smp
-       release, configuration resent after a reset in flight, counters,
+       release and every presetn, configuration resent after a reset in
+       flight, counters,
        SPANS held during a long clk_smp reset and zero after it
      - Resets, Reset of a crossing, DR-2, DR-3
      - passes
@@ -194,9 +228,12 @@ Runs
        restart may meet its replay in flight, a bit straddling a
        clk_smp reset, a channel disabled and enabled, a span length changed,
        confirmations naming no bit or an absent channel, a second
-       confirmation of a bit
+       confirmation of a bit, open-span probes, one of the last two bits of
+       about a third of the longer spans never confirmed
      - scoreboard with refused and unresolved flags, partial spans, restart
-       count, ignored confirmations
+       count, ignored confirmations, release of a span by its first lag sum
+       after an open-span probe, no release before an unconfirmed bit is too
+       old, no drop of a span that was never released
      - Span rotation, release and drop, Confirmations, Lane restarts, DR-4,
        DR-6
      - passes
@@ -235,15 +272,16 @@ Runs
      - Decoders, Message store, Predictors
      - passes
    * - ``+test=powerup``
-     - all three resets together at their minimum lengths, then 80 epochs
-     - crossings running, commits, scoreboard and counters
-     - Resets, Reset of a crossing
+     - all three resets together at their minimum lengths, then 80 epochs,
+       then a clk_msg reset with pclk stopped and the next two words of every
+       channel
+     - crossings running, commits, scoreboard and counters, WORDS and
+       PREDICTIONS exactly after the clk_msg reset
+     - Resets, Reset of a crossing, Configuration copies
      - passes
 
-The ten runs take 32 to 37 s together in Verilator (about 15 s of wall time
-with four running at once). The four-state simulator has not been run on the
-checks added for held resets, the presetn hold and the five-bit spans of lanes
-1 and 2.
+The ten runs take 33 to 37 s together in Verilator (about 14 s of wall time
+with four running at once), as recorded in runs/bench.rst.
 
 Findings
 --------
@@ -341,20 +379,24 @@ Limits of the bench
 * No run requires each bit of a stored subframe to arrive predicted, so a
   prediction that is lost or late in the lane, with the PREDICTIONS counter
   unchanged, is not caught unless a 1 was predicted in steady operation.
-* A fault in address bit 5 of the store is not seen. The ``decoder`` run
-  places its pairs on satellites ``2k`` and ``2k + 1`` below 16, but their
-  words of one subframe ID are not both held and read during its traffic.
+* Address bit 5 of the store is exercised only by the ``workload`` run,
+  whose two satellites share one subframe. In the ``decoder`` run their
+  words of one subframe ID are not both held and read during the traffic.
 * The presetn hold leaves the ``decoder`` run with few predictions after it,
   so the predictors are checked mainly by the other runs.
 * A replay abandoned by a restart or a drop is not seen to happen in any run.
   The wrong confirmations before the epoch gaps of the ``spans`` runs aim at
   one, but the bench cannot tell whether the replay was still running.
 * A replay of an open span's bit that the design delays until the span
-  closes is accepted when the confirmation falls in the open part of the
-  replay window, so such a delay is caught only where it pushes the replay
-  past 45 epochs for a timely confirmation.
-* Too-old release is not timed to the epoch, because the confirmation
-  crossing leaves the band of 39 to 45 epochs open.
+  closes is caught by the open-span probes for the last two bits of a span,
+  and elsewhere only where the delay pushes the replay past 45 epochs for a
+  timely confirmation.
+* A too-old release is held to its epoch from below only, for bits with no
+  confirmation at all. A late release is caught when it comes after the
+  drop time, but not between the too-old epoch and the drop.
+* A stale replay start that meets a cancelled request of the same lane is
+  not provoked, because the cancel must fall in the three cycles between the
+  replay engine's load of the request and its decision.
 * The decoder's handling of a word after a gap that follows a restart is not
   checked apart from the WORDS counter.
 * An APB access in the first cycle after presetn must be taken whole or not

@@ -5,75 +5,113 @@ Mutants
 commit 279947d (the RTL of 9beedf7 and the eight bench runs) passed lock,
 design, bench and coverage, and failed mutants: 20 of the 30 mutants drawn over
 all modules were caught (bar 85%), and 17 of the 20 in control logic (bar 70%).
+Three checks added after that run (SPANS held through a clk_smp reset, WORDS
+unchanged while presetn is held, five-bit spans confirmed while open) raised
+this to 22 of 30.
 
-.. list-table:: Survivors
-   :header-rows: 1
+Most survivors were left because the bench never required a result at the
+moment the specification fixes it. A prediction read from the wrong
+satellite, a replay delayed until its span closes, or a span released two
+epochs early all give the right sums in the end, and the bench accepted them.
+Four checks and three changes of stimulus were written from the
+specification to close these gaps. The RTL was not changed.
 
-   * - mutant
-     - change
-     - what the bench misses
-   * - 1
-     - ``u_replay.replay_slot[0]`` stuck at 1 on abort
-     - no replay is abandoned in the bench
-   * - 2
-     - ``request_tag`` of lane 3 stuck at 0
-     - no stale replay start meets a cancelled request
-   * - 3
-     - status mirror from clk_smp, ``dst_valid`` stuck at 1
-     - counters read over APB are not compared after each change
-   * - 18
-     - store address bit 5 of macro 0 stuck at 0
-     - the satellites in use never differ in that bit
-   * - 19
-     - presetn monitor of the clk_msg configuration stuck at 0
-     - no presetn while clk_msg runs is followed by a check of the decoders
-   * - 20, 110
-     - lane 2 bit-position search for confirmations
-     - confirmations of the open span's later bits on lane 2
-   * - 24, 93
-     - ``bit_started`` and ``new_span`` in lanes 1 and 2
-     - five-bit spans with confirmations of the fifth bit
-   * - 26
-     - a constant of the age check inverted (lane 1)
-     - too-old release of a long span is not timed by the bench
-   * - 27
-     - decoder ``check_follows`` stuck at 1 after restart
-     - a word after a gap that follows a restart
-   * - 29
-     - configuration mirror to clk_msg, request toggle inverted
-     - the bench checks sums with the true signs, so a block that never
-       predicts still passes; predictions are not required
-   * - 106
-     - lane 3 prediction queue condition stuck at 1
-     - as for 29
-
-Better tests
-------------
-
-Three checks were added to the bench after this run, each shown on a build of
-the mutated netlist with the one mutant switched on (not yet by the sign-off
-command):
+New checks
+----------
 
 .. list-table::
    :header-rows: 1
 
-   * - check, run
-     - catches
-     - message with the mutant
-   * - SPANS held through a clk_smp reset (``resets``)
-     - 3
-     - ``SPANS read 00000000 in a clk_smp reset, 00000004 before it``
-   * - WORDS unchanged while presetn is held (``decoder``)
-     - 19
-     - ``WORDS went from 00000016 to 00000017 while presetn was held``
-   * - five-bit spans with every bit confirmed while open (``spans +span_bits=1555``)
-     - 24
-     - ``span ch2 epoch 47034 ... match no outcome``
+   * - check (run)
+     - rule
+     - message with the mutant on
+   * - pairs on satellites 6 and 7 at the same place of one subframe 1 to 3
+       (``workload +even_prn=6 +same_subframe``)
+     - Message store address, Predictors
+     - 18: ``span ch1 epoch 49711 lag 0 status 01000: sums 1260 277 match no
+       outcome``
+   * - a span whose last bit is confirmed while the span is open is offered
+       within 110 cycles of the next span's first lag sum (``spans`` runs)
+     - Replay reads (400 cycles), Span rotation, release and drop (rule 1)
+     - 20: ``span ch2 epoch 47054 sent 364 cycles after the next span began,
+       its last bit 47134 confirmed while open``
+   * - one of the last two bits of some long spans is never confirmed, and a
+       span that the next span or the drop timer passes unsent is judged as
+       a drop (``spans`` runs)
+     - Span rotation, release and drop (rule 2 and the drop)
+     - 26: ``span ch1 epoch 47271 dropped while the output was ready``
+   * - no span offered before its unconfirmed bits are too old (all runs)
+     - Span rotation, release and drop (rule 2)
+     - 30: ``span ch2 epoch 21560 sent at epoch 21574, before its unconfirmed
+       bit 21554 was too old``
+   * - clk_msg reset with pclk stopped, then the next two words of every
+       channel, WORDS and PREDICTIONS exact (``powerup``)
+     - Configuration copies, Resets (rst_msg_n leaves the clk_msg copy)
+     - 29 and 27: ``after a clk_msg reset: 4 words without their previous
+       word, model 6``
 
-A function-only sign-off run on the bench with these checks then caught 22 of
-30 over all modules (73%), still under the bar of 26.
-Mutants 1, 2, 18, 20, 26, 27, 29, 93, 106, 110 and 14 still survive. For 29
-and 106 the bench's counters are the same with and without the mutant,
-because a block that predicts nothing still gives the right sums after its
-replays, and the bench does not yet require a prediction where the store
-holds the subframe. The ten runs take 31 to 37 s together in Verilator.
+Each check was shown to fail on a build of the mutated netlist with only its
+mutant switched on, and the sign-off command then confirmed the catches. For
+mutant 29 the register file's resend after a clk_msg reset repaired the
+clk_msg copy within about 350 ns, before any confirmation reached a decoder,
+so the resets in the ``stops`` and ``resets`` runs could not show it. Stopping
+pclk over the reset removes the resend, and channel 0 then stays disabled in
+clk_msg. Mutant 30 replaced mutant 14, which the proof now finds equivalent.
+The ``resets`` run also waits for a whole span after each presetn instead of
+a fixed 25 epochs, to pay for the new steps.
+
+Result
+------
+
+``signoff run signoff/dwo.toml --only design,bench,coverage,mutants`` with
+these changes passed design, bench and coverage (lines 98.3%, branches
+95.9%). The mutant bars are met. The check failed only because the pending row
+``dwo:mutants`` was still listed ("nothing fails under the pending row
+dwo:mutants: remove the row"), and the row was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+     - bar
+   * - all modules
+     - 22 of 30
+     - 28 of 30 (one more proved equivalent and replaced)
+     - 26
+   * - control logic
+     - 17 of 20
+     - 17 of 20
+     - 14
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reason
+   * - 1
+     - ``u_replay.replay_slot[0]`` stuck at 1 on abort
+     - No output can show it. An abort clears ``replay_valid`` in the same
+       cycle, and the next load writes ``replay_slot`` before it is used.
+   * - 2
+     - ``request_tag`` of lane 3 stuck at 0
+     - Needs a request cancelled in the three cycles between the replay
+       engine's load and its decision, with a new request of the same lane
+       made at once. No run provokes that timing.
+   * - 93
+     - ``new_span`` of lane 1 stuck at 1 for ``open_valid``
+     - Shows only when lane 1 is disabled and then takes confirmations of its
+       discarded open span. The ``spans`` runs disable channel 2 only.
+   * - 106
+     - lane 3 prediction queue takes an epoch every cycle
+     - Corrupts an entry only when the queue is full, which the runs do not
+       reach with a predicted 1 that the bench holds to its sign.
+   * - 110
+     - ``open_valid`` of lane 2 stuck at 0 for one bit position
+     - The open-span probes of lane 2 in the ``spans +span_bits=1555`` run did
+       not meet a replay of the affected position.

@@ -16,6 +16,8 @@ module dwo_tb;
   localparam int BUS = 2;
   localparam int KIND_NORMAL = 0;
   localparam int KIND_PROBE = 1;
+  localparam int KIND_OPEN = 2;
+  localparam int OPEN_BOUND = 6 + 16 * CHANNELS + 40;
   localparam bit [CHANNELS-1:0] ALL_CHANNELS = '1;
   localparam bit [31:0] ID_VALUE = 32'h0d300100 | CHANNELS;
 
@@ -165,6 +167,9 @@ module dwo_tb;
   int span_latency_max;
   int replay_cycles_max = -1;
   int replay_probes;
+  int open_probes;
+  int open_cycles_max = -1;
+  int timed_releases;
 
   function automatic void fail(string message);
     errors++;
@@ -435,6 +440,12 @@ module dwo_tb;
   realtime probe_time;
   longint probe_edge;
 
+  bit open_active;
+  int open_channel;
+  longint open_bit;
+  longint open_edge;
+  longint open_next_edge;
+
   longint stall_from[$];
   longint stall_to[$];
   bit stall_active;
@@ -457,6 +468,7 @@ module dwo_tb;
     end
     model_jumps = 0;
     epoch_valid = 0;
+    open_active = 0;
     nav.flush();
   endfunction
 
@@ -738,6 +750,14 @@ module dwo_tb;
         end
   endfunction
 
+  // an open-span probe still waiting when its bit has ended is sent as an ordinary confirmation
+  function automatic void open_late(longint epoch);
+    for (int c = 0; c < CHANNELS; c++)
+      if (plan_bit[c].size() > 0)
+        if (plan_kind[c][0] == KIND_OPEN && plan_bit[c][0] + 19 <= epoch)
+          plan_kind[c][0] = KIND_NORMAL;
+  endfunction
+
   function automatic bit probe_due_before(longint epoch);
     demote_probes();
     for (int c = 0; c < CHANNELS; c++)
@@ -786,7 +806,9 @@ module dwo_tb;
       cycles = epoch_cycles_min + random_range(0, epoch_cycles_extra);
       if (probe_due_before(epoch + 1))
         cycles = 1600;
-      while (smp_edges - start_edge < cycles)
+      open_late(epoch);
+      while (smp_edges - start_edge < cycles || (open_active && epoch == open_bit + 19 &&
+                                                  smp_edges - open_edge < 600))
         @(posedge clk_smp);
       cor_next = epoch + 1;
       cor_idle = 1;
@@ -832,6 +854,8 @@ module dwo_tb;
     cfg = smp_cfg[channel];
     slot = int'(epoch % RING);
     if (!cfg.enable) begin
+      if (open_active && channel == open_channel)
+        open_active = 0;
       if (lane_open[channel] != null) begin
         lane_open[channel].state = SPAN_DISCARDED;
         lane_open[channel].superseded_epoch = epoch;
@@ -843,6 +867,8 @@ module dwo_tb;
     restart = !lane_started[channel] || lane_restart_pending[channel] || epoch != lane_prev_epoch[channel] + 1;
     if (lane_started[channel] && !lane_restart_pending[channel] && epoch != lane_prev_epoch[channel] + 1)
       model_jumps++;
+    if (restart && open_active && channel == open_channel)
+      open_active = 0;
     if (restart) begin
       if (lane_open[channel] != null) begin
         lane_open[channel].state = SPAN_DISCARDED;
@@ -889,6 +915,8 @@ module dwo_tb;
     epoch_valid = 1;
     if (channel >= CHANNELS)
       return;
+    if (lag == 0 && open_active && channel == open_channel && epoch == open_bit + 20)
+      open_next_edge = smp_edges;
     if (lag == 0) begin
       ring_tag[channel][slot] = epoch;
       ring_mask[channel][slot] = 0;
@@ -925,16 +953,16 @@ module dwo_tb;
     best = -1;
     probe_due = 0;
     for (int c = 0; c < CHANNEL_FIELD; c++)
-      if (plan_bit[c].size() > 0 && plan_kind[c][0] == KIND_PROBE && item_due(c))
+      if (plan_bit[c].size() > 0 && plan_kind[c][0] != KIND_NORMAL && item_due(c))
         probe_due = 1;
     for (int c = 0; c < CHANNEL_FIELD; c++) begin
       if (plan_bit[c].size() == 0 || !item_due(c))
         continue;
-      if (probe_active)
+      if (probe_active || open_active)
         continue;
-      if (probe_due && plan_kind[c][0] != KIND_PROBE)
+      if (probe_due && plan_kind[c][0] == KIND_NORMAL)
         continue;
-      if (plan_kind[c][0] == KIND_PROBE && smp_edges - last_handshake_smp_edge < 700)
+      if (plan_kind[c][0] != KIND_NORMAL && smp_edges - last_handshake_smp_edge < 700)
         continue;
       if (best < 0 || plan_due_epoch[c][0] < plan_due_epoch[best][0] ||
           (plan_due_epoch[c][0] == plan_due_epoch[best][0] && plan_bit[c][0] < plan_bit[best][0]))
@@ -1015,6 +1043,13 @@ module dwo_tb;
       probe_time = $realtime;
       probe_edge = smp_edges;
     end
+    if (kind == KIND_OPEN && !stall_active && latest_epoch <= bit_epoch + 18) begin
+      open_active = 1;
+      open_channel = channel;
+      open_bit = bit_epoch;
+      open_edge = smp_edges;
+      open_next_edge = -1;
+    end
   endfunction
 
   always @(posedge clk_msg)
@@ -1027,7 +1062,7 @@ module dwo_tb;
     #(DRIVE_NS);
     if (stall_active)
       obuf_ready = 0;
-    else if (probe_active || probe_ready_force)
+    else if (probe_active || open_active || probe_ready_force)
       obuf_ready = 1;
     else
       obuf_ready = random_chance(obuf_ready_percent);
@@ -1040,6 +1075,7 @@ module dwo_tb;
   bit [57:0] offer_word;
   realtime offer_time;
   longint offer_edge;
+  longint offer_epoch;
   bit offer_taken;
 
   function automatic bit stalled_during(longint from, longint to);
@@ -1097,6 +1133,7 @@ module dwo_tb;
       if (obuf_valid === 1'b1 && (!offer_valid || offer_taken || word !== offer_word)) begin
         offer_time = $realtime;
         offer_edge = smp_edges;
+        offer_epoch = latest_epoch;
       end
       offer_valid = obuf_valid === 1'b1;
       offer_word = word;
@@ -1104,6 +1141,8 @@ module dwo_tb;
       if (obuf_valid === 1'b1 && probe_active && int'(obuf_channel) == probe_channel && obuf_lag == 0 &&
           obuf_channel < CHANNELS)
         probe_check(int'(obuf_epoch));
+      if (obuf_valid === 1'b1 && open_active && int'(obuf_channel) == open_channel && obuf_lag == 0)
+        open_check(int'(obuf_epoch));
       if (obuf_valid === 1'b1 && obuf_ready)
         take_word(int'(obuf_channel), int'(obuf_lag), int'($signed(obuf_i)), int'($signed(obuf_q)),
                   int'(obuf_epoch), obuf_last, obuf_status);
@@ -1136,6 +1175,37 @@ module dwo_tb;
                probe_channel, probe_bit % EPOCHS, cycles);
     end
   endfunction
+
+  // the span that held the probed bit open is released by the first lag sum of the next span
+  function automatic void open_check(int epoch);
+    span_rec s;
+    int cycles;
+    s = find_span(open_channel, epoch);
+    if (s == null)
+      return;
+    if (open_bit < s.nominal_first || open_bit > s.last_epoch)
+      return;
+    open_active = 0;
+    if (open_next_edge < 0)
+      return;
+    open_probes++;
+    cycles = int'(offer_edge - open_next_edge);
+    if (cycles > open_cycles_max)
+      open_cycles_max = cycles;
+    $display("%0t ch%0d bit %0d confirmed while its span was open: span sent %0d cycles after the next span began",
+             $realtime, open_channel, open_bit % EPOCHS, cycles);
+    if (cycles > OPEN_BOUND)
+      fail($sformatf("span ch%0d epoch %0d sent %0d cycles after the next span began, its last bit %0d confirmed while open",
+                     open_channel, epoch, cycles, open_bit % EPOCHS));
+  endfunction
+
+  always @(posedge clk_smp)
+    if (open_active && stall_active)
+      open_active = 0;
+    else if (open_active && smp_edges - open_edge > 8000) begin
+      fail($sformatf("span of the bit ch%0d %0d confirmed while open not sent", open_channel, open_bit % EPOCHS));
+      open_active = 0;
+    end
 
   always @(posedge clk_smp)
     if (probe_active && smp_edges - probe_edge > 4000) begin
@@ -1394,6 +1464,39 @@ module dwo_tb;
     end
   endfunction
 
+  // a bit with no confirmation yet holds the span until it is too old, unless the open span has ended
+  function automatic void check_release(span_rec s);
+    longint too_old;
+    longint unconfirmed;
+    span_rec next;
+    next = lane_open[s.channel];
+    if (s.history_cleared >= 0 || lane_closing[s.channel] != s || next == null || s.superseded)
+      return;
+    if (enable_state(s.channel, stamp_now()) != 1)
+      return;
+    if (lane_taken_epoch[s.channel] >= next.last_epoch)
+      return;
+    too_old = -1;
+    unconfirmed = -1;
+    for (int n = 0; n < s.span_bits; n++) begin
+      longint b;
+      b = s.nominal_first + BIT_EPOCHS * n;
+      if (b + 19 < s.first_epoch)
+        continue;
+      if (conf_head.exists(bit_key(s.channel, b)))
+        if (conf_stamp[conf_head[bit_key(s.channel, b)]].t < offer_time)
+          continue;
+      too_old = b + 46;
+      unconfirmed = b;
+    end
+    if (too_old < 0)
+      return;
+    timed_releases++;
+    if (offer_epoch < too_old)
+      fail($sformatf("span ch%0d epoch %0d sent at epoch %0d, before its unconfirmed bit %0d was too old",
+                     s.channel, s.first_epoch % EPOCHS, offer_epoch % EPOCHS, unconfirmed % EPOCHS));
+  endfunction
+
   // expected sums of a span for every choice of bit outcomes and configuration
 
   function automatic void start_span(span_rec s, bit [4:0] status);
@@ -1410,6 +1513,7 @@ module dwo_tb;
     s.output_started = 1;
     s.first_word_stamp = stamp_now();
     s.status = status;
+    check_release(s);
 
     if (s.partial_rule != 2 && status[0] != s.partial_rule[0])
       fail($sformatf("span ch%0d epoch %0d partial flag %b, first accumulated epoch %0d nominal %0d",
@@ -1776,6 +1880,12 @@ module dwo_tb;
     repeat (200)
       @(posedge pclk);
     nav.finish_pending(-1);
+    // a span that the next span or the drop timer has passed without it being sent was dropped
+    for (int c = 0; c < CHANNELS; c++)
+      foreach (span_list[c][k])
+        if (span_list[c][k].state == SPAN_HELD && span_list[c][k].closing && span_list[c][k].superseded &&
+            span_list[c][k] != current_span)
+          mark_dropped(span_list[c][k]);
     counter_bounds(replay_low, replay_high, refusal_low, refusal_high, whole, dropped, ignored_low, ignored_high);
 
     apb_read(ADDR_REPLAYS, value);
@@ -1947,6 +2057,12 @@ module dwo_tb;
       truth.tow_shift[2 * p] = int'(subframe_index(follower_start, follower_phase) -
                                    subframe_index(leader_start, leader_phase));
       truth.tow_shift[2 * p + 1] = 0;
+    end
+    // only subframes 1 to 3 are stored by satellite, so the shared subframe is given one of those
+    if ($test$plusargs("same_subframe")) begin
+      longint subframe;
+      subframe = subframe_index(live - offsets[0], want_cfg[1].sf_phase);
+      truth.tow_base += 5 + random_range(0, 2) - truth.tow_of(1, subframe) % 5;
     end
     for (int c = 0; c < CHANNELS; c++) begin
       longint start;
@@ -2145,10 +2261,18 @@ module dwo_tb;
   // follower in the HOW, in word 2 or 3, in word 5 or 6, or about to cross into the next subframe
   task automatic choose_offsets(int first_kind = -1, int second_kind = -1);
     int kinds[2];
+    bit together;
+    together = $test$plusargs("same_subframe");
     kinds[0] = first_kind >= 0 ? first_kind : random_range(0, 3);
     kinds[1] = second_kind >= 0 ? second_kind : random_range(0, 3);
     if (second_kind < 0 && kinds[1] == kinds[0])
       kinds[1] = (kinds[0] + random_range(1, 3)) % 4;
+    // both pairs in word 2, 3, 5 or 6 of one subframe, so that the words of their two satellites are stored
+    // and read together
+    if (together) begin
+      kinds[0] = random_range(1, 2);
+      kinds[1] = kinds[0];
+    end
     for (int p = 0; p < 2; p++)
       case (kinds[p])
         0: begin
@@ -2168,6 +2292,10 @@ module dwo_tb;
           deltas_default[p] = random_range(1550, 1650);
         end
       endcase
+    if (together) begin
+      offsets_default[1] = offsets_default[0];
+      deltas_default[1] = deltas_default[0];
+    end
   endtask
 
   function automatic void word_flips(longint live, int channel, int word_ahead_epochs);
@@ -2418,12 +2546,13 @@ module dwo_tb;
           @(posedge pclk);
         #(random_range(1, 39000) * 0.001);
         monitor_reads = 0;
+        mark = $realtime;
         pulse_reset(BUS, PCLK_RESET_NS);
         commit_request = 0;
         trk_hold = 0;
         program_all();
         monitor_reads = 1;
-        wait_epoch(latest_epoch + 25);
+        wait_first_span_after(mark);
         continue;
       end
       repeat (offset)
@@ -2509,15 +2638,43 @@ module dwo_tb;
       jump_epoch[c] = skipped;
     end
 
-    // first bits of some 100 ms spans confirmed after their window
+    // first bits of some 100 ms spans confirmed after their window, last bits of some spans confirmed while
+    // the span is open, and one of the last two bits of some longer spans never confirmed
     for (int c = 0; c < CHANNELS; c++) begin
       int late_spans;
+      int probes;
+      bit probed;
+      int skipped;
+      longint span_seen;
       late_spans = 0;
+      probes = 0;
+      span_seen = -1;
       for (longint b = traffic_from[c]; b + 25 <= last; b += BIT_EPOCHS) begin
         bit value;
         longint due;
+        int position;
         value = truth.tx_bit(c, b);
         due = b + 19 + random_range(1, 5);
+        position = span_position(b, want_cfg[c].sf_phase, span_bits[c]);
+        // a probed span ends in a 1, which a leader replays, and stays clear of the reset, the jumps and
+        // the configuration changes
+        if (span_first(b, want_cfg[c].sf_phase, span_bits[c]) != span_seen) begin
+          longint first;
+          longint final_epoch;
+          first = span_first(b, want_cfg[c].sf_phase, span_bits[c]);
+          final_epoch = first + BIT_EPOCHS * span_bits[c] - 1;
+          span_seen = first;
+          probed = 0;
+          skipped = -1;
+          if (((final_epoch + 10 <= live + 150) || (c != 3 && first >= live + 220 && final_epoch + 25 <= last)) &&
+              truth.tx_bit(c, final_epoch - 19) &&
+              !(jump_epoch[c] >= first - 60 && jump_epoch[c] <= final_epoch + 60) && probes < 3 &&
+              random_chance(60)) begin
+            probed = 1;
+            probes++;
+          end else if (span_bits[c] > 1 && random_chance(35))
+            skipped = span_bits[c] - random_range(1, 2);
+        end
         // the last whole bit before a jump is confirmed wrong late in the epoch before it, so that the
         // restart may meet its replay in flight
         if (jump_epoch[c] >= 0 && b + BIT_EPOCHS + 1 > jump_epoch[c] - 60 && b + BIT_EPOCHS <= jump_epoch[c] - 1) begin
@@ -2527,6 +2684,12 @@ module dwo_tb;
             push_item(c, b, value, b + 19 + random_range(1, 5), random_range(0, 300), KIND_NORMAL);
           continue;
         end
+        if (probed && position == span_bits[c] - 1) begin
+          push_item(c, b, value, b + 14, random_range(0, 300), KIND_OPEN);
+          continue;
+        end
+        if (position == skipped)
+          continue;
         if (span_bits[c] == 5 && span_position(b, want_cfg[c].sf_phase, 5) == 0 && b > traffic_from[c] + 20 &&
             b + 120 < last && late_spans < 3) begin
           due = b + random_range(47, 52);
@@ -2853,6 +3016,28 @@ module dwo_tb;
     start_traffic(live, live + 80);
     finish_traffic();
     check_counters("end of powerup");
+    words_after_msg_reset();
+    check_counters("after a clk_msg reset");
+  endtask
+
+  // a clk_msg reset leaves the clk_msg copy of the configuration, so every decoder takes the words that
+  // follow at once, with pclk stopped and the registers not sent again
+  task automatic words_after_msg_reset();
+    longint word_start[CHANNELS];
+    trk_hold = 1;
+    wait (!trk_busy);
+    for (int c = 0; c < CHANNELS; c++)
+      word_start[c] = latest_epoch + 20 + positive_mod(longint'(want_cfg[c].sf_phase) - latest_epoch - 20, 600);
+    for (int k = 0; k < 60; k++)
+      for (int c = 0; c < CHANNELS; c++)
+        push_item(c, word_start[c] + BIT_EPOCHS * k, truth.tx_bit(c, word_start[c] + BIT_EPOCHS * k),
+                  latest_epoch - 400 + CHANNELS * k + c, 0, KIND_NORMAL);
+    monitor_reads = 0;
+    hold_clock(BUS);
+    pulse_reset(MSG, MSG_RESET_NS);
+    trk_hold = 0;
+    wait_plan_empty();
+    release_clock(BUS);
   endtask
 
   // watchdog
@@ -2886,8 +3071,9 @@ module dwo_tb;
       $display("FIGURE ingest_stalls %0d", ingest_stalls);
       $display("FIGURE span_latency_epochs %0d", span_latency_max);
     end
-    $display("%0t test %s seed %0d: %0d spans checked whole (%0d with one possible outcome), %0d predicted bits held to their sign, %0d replay probes, %0d errors",
-             $realtime, test_name, seed, checked_spans, exact_spans, strict_bits, replay_probes, errors);
+    $display("%0t test %s seed %0d: %0d spans checked whole (%0d with one possible outcome), %0d predicted bits held to their sign, %0d replay probes, %0d open-span probes (longest %0d cycles), %0d releases timed, %0d errors",
+             $realtime, test_name, seed, checked_spans, exact_spans, strict_bits, replay_probes, open_probes,
+             open_cycles_max, timed_releases, errors);
     if (errors > 0)
       $display("BENCH FAIL");
     else
