@@ -11,3 +11,4 @@ r05,7092e19,signoff,1.114,0.000,0.142,,0,6.490
 r06,95129a9,6_final,0.462,0.000,0.141,0.0992,0,6.490
 r07,125b6dd,signoff,0.991,0.000,0.105,0.0992,0,6.490
 r08,6984a70,signoff,0.991,0.000,0.105,0.0992,0,6.490
+r09,2741b6b,signoff,0.991,0.000,0.105,0.0992,0,6.490
