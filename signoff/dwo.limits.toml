@@ -86,9 +86,10 @@ modes = ["func", "idle"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# outline at RTL freeze: 3,120 by 2,080 um, 55% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6490000
 
 [[goal]]
 figure = "bench_replay_cycles"
