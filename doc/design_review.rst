@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it and worked concrete cases through it. A
-second reading of the plan gave six more cases (R2-1 to R2-6). The table
+second reading of the plan gave six more cases (R2-1 to R2-6), and the
+revised reset of a crossing three more (RV2-1 to RV2-3). The table
 keeps each failing case, its severity, the fix now in the specification or
 the reason for none, and the test or run that covers it with its state.
 
@@ -112,15 +113,15 @@ design).
      - serious
      - The AND of raw resets cleared a running domain's crossing end
        asynchronously, so lanes sampled a confirmation while it changed.
-     - Not fixed. Every sequence that applied partner resets as synchronous
-       flushes was model-checked and failed (deadlock, stale or lost words,
-       doc/models.rst), so each crossing is again reset as a unit, from the
-       partner's reset through a synchronizer in each end's clock. The
-       outputs that a partner reset clears, and their consumers, are listed in
-       the specification (Reset of a crossing, Open items).
-     - Still open, listed in signoff/pending (``partner_reset_clear``).
-       ``scripts/crossing_list.py`` lists every such path of the netlist
-       against that table and matches it (runs/crossing_list.rst).
+     - A partner's reset sets only the first stage of a monitor in each end.
+       The end is cleared on its own edge from the monitor, the state that
+       the partner samples is cleared K own edges into the own reset, and a
+       restart handshake holds an end until its partner has cleared
+       (specification, Reset of a crossing). Two earlier forms, the
+       ``alive`` sequence and the state code, failed in the crossing model
+       (doc/models.rst).
+     - Crossing model with the observer; crossing list with the rule on
+       partner reset paths. Not run.
    * - R2-2
      - serious
      - Predictions flushed by a clk_smp reset were never sent again.
@@ -159,3 +160,41 @@ design).
      - The phase is evaluated in ingest's pipeline, so the first epoch whose
        lag 0 is taken after the release is accumulated.
      - Bench runs ``stops`` and ``resets``, first whole epoch after every release. Passes.
+   * - RV2-1
+     - serious
+     - If a clock may stop only in reset, a clk_smp reset while clk_msg is
+       stopped (write pointer 7, read pointer 5) clears the read pointer and
+       releases the reader, which then delivers entries 0 to 6, five of them
+       twice, and nine stale entries once clk_msg runs again.
+     - Clocks may still stop without a reset. An end that leaves its own
+       reset is held until its partner has cleared since that reset, by a
+       four-phase request and echo, so a stopped partner only delays the
+       start.
+     - Crossing model with stopped clocks; bench stops with and without
+       resets at random phases. Not run.
+   * - RV2-2
+     - serious
+     - A clk_smp reset of three periods against a K of ten lets the clk_smp
+       end release with the read pointer at 5 while the clk_msg end has
+       cleared the write pointer, and the reader takes eleven stale or
+       repeated entries. A mirror destination takes the cleared held word as
+       an all-zero configuration.
+     - Each domain's reset chain releases only K own edges after the port
+       rises, so every assertion runs the K-edge clear. An end leaves its
+       partner's reset only on the partner's request, which the partner
+       raises after its own release.
+     - Bench with each reset at its minimum length and as a short pulse,
+       with assertions on the pointers; model with resets of any length.
+       Not run.
+   * - RV2-3
+     - serious
+     - rst_msg_n asserted 100 ps before a push edge leaves the entry partly
+       written with the Gray pointer already moved. The reader's monitor
+       fires just after the next clk_smp edge, and the replay engine takes
+       the partly written entry on the edge where the clear takes effect.
+     - The monitor's second stage gates ``rd_valid``, ``src_ready`` and the
+       destination's capture from the edge on which it rises. The route of
+       each raw reset to a monitor is bounded (5.0 ns), and K is derived
+       from the periods and that bound.
+     - Model with a write or load cut by an assertion; timing of the bound
+       in every mode; bench assertion. Not run.

@@ -476,108 +476,183 @@ has been acknowledged.
 Reset of a crossing
 ~~~~~~~~~~~~~~~~~~~
 
-Each crossing is reset as a unit, so a reset of either of its two domains
-clears both of its ends. The end in domain X, whose partner is domain Y, is
-reset by the AND of two active-low levels:
+A reset of one domain never changes a flop of another domain, except the
+first stage of a synchronizer or of a partner monitor. Each end of a crossing
+is cleared by its own domain's reset as every other flop of the domain, and by
+its partner's reset only synchronously, on its own clock edge, through a
+monitor. The words that a reset discards stay as in the table above, and a
+clock may stop with or without a reset.
 
-- X's domain reset from X's own ``dwo_reset_sync`` (``rst_smp_sync_n``,
-  ``rst_msg_sync_n`` or ``presetn_sync_n``);
-- the release of Y's raw reset port, from a ``dwo_reset_sync`` in the
-  crossing end that is clocked by X's clock.
+Every end holds one ``dwo_cdc_link``, which watches the partner's reset and
+runs the restart handshake with the partner end. An end in domain X whose
+partner is domain Y has these parts:
 
-Each level is asserted asynchronously by its port and released on the second
-X edge after the port rises. The end is therefore cleared as soon as either
-raw reset is asserted, and it is released on the second X edge after the later
-of the two releases. A reset of X alone releases the end in the same cycle as
-the rest of X. A reset of Y clears the end at once, while the rest of X runs
-on, and the end is released in X's clock. While X's clock is stopped the end
-stays in reset.
-
-The end's reset clears its pointers, their synchronizers, the mirror's request
-and acknowledge toggles and the held data. FIFO storage has no reset.
-``running`` is a flop that is set on the first X edge after the release, so it
-rises on the third X edge after the later raw release, or the fourth if a
-synchronizer's first stage resolves late. ``wr_ready``, ``rd_valid``,
-``src_ready`` and ``dst_valid`` are high only while the end runs.
-
-The two ends are cleared through different paths, so one can be cleared
-slightly before the other. Whatever the other end does in between is discarded
-by its own clear, and a word written then is never read, because the read
-pointer is cleared as well. Words accepted while both ends run arrive once, in
-order and intact, and words in flight at a reset are discarded (see the table
-above).
-
-A mirror's source raises ``src_flushed`` for its first running cycle, and the
-register file then sends every channel again. The destinations of the two
-configuration mirrors also keep a partner-reset monitor (``dwo_reset_monitor``)
-for the configuration copies. Its first stage is set by ``presetn`` and holds
-it while the local clock is stopped. Its second stage drives
-``dst_partner_reset_seen``, changes only on the local clock and has no local
-reset, so a reset of clk_smp or clk_msg alone never clears the copies.
-
-Open items
-^^^^^^^^^^
-
-A reset of Y clears X's crossing end asynchronously to X's clock while X runs.
-The flops of X that sample the end's outputs can therefore see a change inside
-their setup and hold window, go metastable, or take a word whose read address
-is being cleared, so that ``rd_data`` mixes two entries. Each output is
-sampled only by flops of X in the modules listed below, in some cases through
-a few gates, and none reaches a port of the block unregistered. The hazard is
-not resolved, and the reset-domain crossing check must list these paths.
-
-.. list-table:: Outputs cleared by the partner's reset
+.. list-table:: Parts of a crossing end
    :header-rows: 1
 
-   * - crossing end
-     - partner reset
-     - outputs
-     - sampled by
-   * - prediction and confirmation FIFOs, clk_msg end
-     - ``rst_smp_n``
-     - ``wr_ready``, ``wr_running``
-     - ``dwo_pred_collect``, the predictors, ``dwo_track_in`` (``trk_ready``)
-   * - prediction and confirmation FIFOs, clk_smp end
-     - ``rst_msg_n``
-     - ``rd_valid``, ``rd_data``
-     - ``dwo_replay`` and through it the lanes
-   * - configuration mirrors, pclk end
-     - ``rst_smp_n``, ``rst_msg_n``
-     - ``src_ready``, ``src_flushed``, ``src_running``
-     - ``dwo_apb_regs``, and the source ends of ``u_smp_cfg_mirror`` and
-       ``u_msg_cfg_mirror``, each of which loads its request and held data
-       only when both mirrors are ready
-   * - configuration mirror, clk_smp end
-     - ``presetn``
-     - ``dst_valid``, ``dst_data``
-     - ``dwo_phase_eval``
-   * - configuration mirror, clk_msg end
-     - ``presetn``
-     - ``dst_valid``, ``dst_data``
-     - ``dwo_track_in``
-   * - status mirrors, pclk end
-     - ``rst_smp_n``, ``rst_msg_n``
-     - ``dst_valid``, ``dst_data``, ``dst_running``
-     - ``dwo_apb_regs`` (status and read data)
+   * - part
+     - flops
+     - reset
+   * - partner monitor
+     - ``mon_first``, set asynchronously by Y's raw reset port and cleared on
+       each X edge; ``mon_seen`` (its second stage) and ``mon_late``, clocked
+       by X
+     - none from X; ``mon_first`` is set by Y's port
+   * - partner pending
+     - ``pending``, set from ``mon_seen`` and held until Y's request is seen
+       after the monitor has been low for two edges
+     - none
+   * - request and echo synchronizers
+     - two stages each, for Y's ``req`` and Y's ``echo``
+     - none
+   * - handshake and control
+     - ``req``, ``echo``, ``done`` and the end's valid, ready and held flags
+     - X's domain reset, asynchronously
+   * - state that Y samples
+     - Gray pointers and binary pointers, the mirror's request and acknowledge
+       toggles and the held word
+     - never asynchronously; cleared synchronously (see below)
+   * - synchronizers of Y's pointers or toggles
+     - two stages
+     - X's domain reset, asynchronously, and held clear while the end does not
+       run
 
-The ``src_ready`` of a status mirror's source end returns to that end as its
-load, through ``dwo_track_in`` or the top without a register, so only the
-end's own flops, which share its resets, sample it.
+The end's ``hold`` is ``mon_seen OR pending``, and the end runs while
+``done AND NOT hold``. Both are formed from flops of X only, so every output
+of the end (``wr_ready``, ``rd_valid``, ``src_ready``, ``src_flushed``,
+``dst_valid``) changes only on an X edge. ``rd_valid``, ``src_ready`` and
+``dst_valid`` are gated by ``hold`` from the edge on which ``mon_seen``
+rises, and the destination's capture of a held word is gated on the same
+edge.
 
-In test mode the partner-release synchronizers are bypassed like the domain's
-own, so every crossing end takes its reset from the two reset ports.
+Clear by the partner
+^^^^^^^^^^^^^^^^^^^^
+
+``mon_first`` is set while Y's raw reset is low, so a reset of any length is
+caught, also while X's clock is stopped. ``mon_seen`` takes it on the next X
+edge, and from then the end is held. While it is held, the end clears on each
+X edge its pointers and toggles, its synchronizers and its valid and held
+flags. ``pending`` keeps the end held after Y's reset has ended, until Y's
+restart request (below) is seen high, sampled at least one X edge after
+``mon_first`` fell. Y's request was cleared asynchronously by Y's reset, so a
+request seen then was raised after Y's own clear.
+
+Clear by the own domain
+^^^^^^^^^^^^^^^^^^^^^^^
+
+X's domain reset clears the end's control flops (``req``, ``echo``, ``done``,
+valid, ready and held flags) asynchronously, so the end stops writing,
+reading and loading at once. The state that Y samples keeps its value while
+Y may still sample it. It is cleared synchronously on the K-th X edge of the
+reset, the edge on which X's reset synchronizer releases the domain
+(``state_clear`` of ``dwo_reset_sync``). Each domain's ``dwo_reset_sync`` is a
+chain of K flops cleared by the raw port, so the release comes K X edges after
+the port rises, however short the pulse was, and the K-edge clear runs after
+every assertion that reached the chain. FIFO storage has no reset.
+
+Restart
+^^^^^^^
+
+An end that leaves its own reset is held until its partner has cleared since
+that reset. It runs a four-phase request and echo with the partner end:
+
+1. X raises ``req`` once it sees Y's ``echo`` low.
+2. Y, holding since it saw X's reset, sees ``req`` high after its blank, drops
+   ``pending`` and raises ``echo`` one edge later.
+3. X sees ``echo`` high, sets ``done`` and drops ``req``. The end runs.
+4. Y sees ``req`` low and drops ``echo``.
+
+Y answers with ``echo`` only while it is not held, out of its own reset, and
+while ``mon_first`` is low. The last term means that an end whose clock was
+stopped while its partner was reset never answers on its first edge from a
+request held in its synchronizer since before the stop. A stopped partner only
+delays the start: X waits in step 1 or 2 until Y's clock runs. When both
+domains are reset, each end is initiator of its own handshake and answers the
+other one, and it runs once both have completed.
+
+A mirror's source raises ``src_flushed`` in the first cycle in which it runs,
+and the register file then sends every channel again.
+
+Timing of the clear
+^^^^^^^^^^^^^^^^^^^
+
+Let T be X's period, T_P the longest period among X's partners, B the bound on
+the route of a raw reset to each ``mon_first`` (5.0 ns, a max-delay constraint
+in every mode), and M = 1.0 ns for setup, clock-to-output and resolution. The
+first X edge after an assertion can come at once, so the j-th X edge comes at
+least (j - 1) T after it.
+
+- Isolation before the shared state changes. Y's ``mon_seen`` is high after
+  the first Y edge that comes B + M after the assertion, so at most
+  T_P + B + M after it. X's state that Y samples changes on the K-th edge:
+  (K - 1) T > T_P + B + M.
+- No stale echo. Y can raise ``echo`` for a request of before X's reset only
+  on an edge before its ``mon_first`` is set, and drops it on the next edge,
+  at most T_P + B + M after the assertion. X's first request decision, on edge
+  K + 1, uses the echo sampled on edge K - 1: (K - 2) T > T_P + B + M.
+- A write or load cut by an assertion inside the setup window can move a Gray
+  pointer or toggle at the assertion. Y's synchronizer shows it on the second
+  Y edge after it at the earliest, and ``mon_seen`` is high by then when
+  B + M < T_Y for every partner, the shortest being 9.775 ns.
+- Y's request falls within the reset tree's delay of Y's assertion, which is
+  less than one period of any partner, so it is low before X's blank ends.
+
+.. list-table:: K of each domain (B = 5.0 ns, M = 1.0 ns)
+   :header-rows: 1
+
+   * - domain
+     - T
+     - T_P
+     - smallest K with (K - 2) T > T_P + B + M
+     - margin
+   * - clk_smp
+     - 9.775 ns
+     - 40.0 ns (pclk)
+     - 7
+     - 2.9 ns
+   * - clk_msg
+     - 24.437 ns
+     - 40.0 ns (pclk)
+     - 4
+     - 2.9 ns
+   * - pclk
+     - 40.0 ns
+     - 24.437 ns (clk_msg)
+     - 3
+     - 9.6 ns
+
+The second condition is the stronger, and the first holds with one more
+period of margin. The protocol model takes the three orderings as
+preconditions of its rules (doc/models.rst), and the bench asserts that no
+Gray pointer, toggle or held word of a domain changes within K edges of that
+domain's reset assertion.
+
+Test mode
+^^^^^^^^^
+
+In test mode each domain takes its reset port directly, ``state_clear`` is the
+inverted port, and ``mon_first`` is no longer set by the partner's port, so
+scan controls every flop and no port of another domain reaches a flop of the
+domain under test.
+
+The configuration copies
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The destinations of the two configuration mirrors drive ``mon_seen`` of their
+link as ``dst_partner_reset_seen``. It has no local reset, so a reset of
+clk_smp or clk_msg alone never clears the copies.
 
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
 
 The clk_smp and clk_msg copies of the configuration have no reset of their
-own domain. They are cleared in their own clock when the configuration
-crossing sees presetn, so a reset of clk_smp or clk_msg alone leaves them, and
-the lanes resume with their configuration at once, whether or not pclk runs.
-After every flush of a configuration crossing the register file sends every
-channel again. Because every domain is reset at power-up, the first stage of
-each partner-reset synchronizer is set then, and the copies are cleared on the
-first edges of their clock.
+own domain. They are cleared in their own clock while the configuration
+crossing's monitor sees presetn (``dst_partner_reset_seen``), so a reset of
+clk_smp or clk_msg alone leaves them, and the lanes resume with their
+configuration at once, whether or not pclk runs. After every restart of a
+configuration crossing the register file sends every channel again. Because
+every domain is reset at power-up, each monitor's first stage is set then,
+and the copies are cleared on the first edges of their clock.
 
 Clocks, resets and modes
 ------------------------
@@ -611,46 +686,60 @@ Resets
 ~~~~~~
 
 ``rst_smp_n``, ``rst_msg_n`` and ``presetn`` are active low. Each asserts its
-domain asynchronously and is released by the domain's own two-stage
-``dwo_reset_sync``, which is the only source of the release of the domain's
-own reset, so the release reaches every flop of the domain in the same cycle.
-A crossing end also takes the partner's reset, through a synchronizer in its
-own clock (see Reset of a crossing), so a reset of one domain clears both ends
-of each of its crossings. In test mode a multiplexer after each synchronizer
-gives the flops the reset port itself.
+domain asynchronously and is released by the domain's own ``dwo_reset_sync``,
+a chain of K flops, which is the only source of the release of the domain's
+own reset, so the release reaches every flop of the domain in the same cycle,
+K edges of the domain's clock after the port rises. The same chain gives
+``state_clear`` on the release edge, which clears the crossing state that the
+partners sample (see Reset of a crossing). A port also sets the first stage
+of the partner monitor in each crossing end of its partner domains, and
+reaches no other flop outside its domain. In test mode a multiplexer after
+each chain gives the flops the reset port itself.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
      - minimum length
+     - K
      - what it clears
      - what it leaves
    * - ``rst_smp_n``
      - 2 clk_smp periods (19.6 ns); clk_smp may be stopped
-     - ingest, lanes (spans, history, prediction queues), replay queue, span output, both ends of its four crossings, counters of clk_smp
+     - 7 (release 7 clk_smp edges after the port rises)
+     - ingest, lanes (spans, history, prediction queues), replay queue, span
+       output, its ends of the four crossings at once and their shared state
+       on the K-th edge, counters of clk_smp; the partner ends on their own
+       edges
      - delay-line contents (unused until rewritten), the clk_smp configuration copy
    * - ``rst_msg_n``
      - 2 clk_msg periods (48.9 ns)
-     - tracking input, decoders, store validity table, predictors and their anchors, both ends of its four crossings, counters of clk_msg
+     - 4
+     - tracking input, decoders, store validity table, predictors and their
+       anchors, its ends of the four crossings as for clk_smp, counters of
+       clk_msg; the partner ends on their own edges
      - store macro contents (invalid until rewritten), the clk_msg configuration copy
    * - ``presetn``
      - 2 pclk periods (80 ns)
-     - all registers to their reset values, both ends of the four mirrors
+     - 3
+     - all registers to their reset values, its ends of the four mirrors as
+       for clk_smp; the partner ends on their own edges
      - nothing; the clk_smp and clk_msg copies are cleared in their own clocks
 
-The minimum length covers the asynchronous assertion and the synchronizer's
-first stage in each partner. Nothing else needs the clocks to run during a
-reset, because every flop of a domain is cleared asynchronously and each
-crossing end starts again in its own clock after the later of the two
-releases.
+The minimum length covers the asynchronous assertion of the domain and the
+setting of each partner monitor's first stage. Nothing else needs the clocks
+to run during a reset: every control flop of a domain is cleared
+asynchronously, the K-edge clear runs once the clock runs, and each crossing
+end starts again after its restart handshake, which waits for a stopped
+partner. A pulse shorter than the minimum that reaches some of these flops
+and not others is outside this specification.
 
 Effects seen at the ports:
 
 - ``cor_ready``, ``obuf_valid`` and ``trk_ready`` are low in reset and for the
   first cycle after the release (``cor_ready`` and ``trk_ready`` rise at the
-  first edge after the synchronizer releases; ``obuf_valid`` when a span is
-  ready).
+  first edge after the chain releases, K edges after the port rises;
+  ``obuf_valid`` when a span is ready).
 - A clk_smp reset loses the open and closing spans, queued replays and
   predictions held in the lanes. The first span after it is partial and
   starts at the first epoch whose lag 0 is taken after the release. Its sums
