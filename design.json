@@ -4,6 +4,7 @@
     "rtl/dwo_sync.sv",
     "rtl/dwo_reset_sync.sv",
     "rtl/dwo_reset_monitor.sv",
+    "rtl/dwo_cdc_link.sv",
     "rtl/dwo_clock_gate.sv",
     "rtl/dwo_sram_512x32.sv",
     "rtl/dwo_cdc_fifo.sv",

@@ -77,26 +77,31 @@ foreach {clock range} $scan_chains {
 }
 
 # resets
-# The raw resets are asynchronous. Each clears its own dwo_reset_sync and sets
-# the first stage of the dwo_reset_monitor in both partner domains, so its
-# delay is bounded by the fastest clock and its removal is left to those
-# synchronizers. The release to the flops of a domain is timed from the
-# second stage of its synchronizer.
+# The raw resets are asynchronous. Each clears its own domain's reset chain
+# and sets the first stage of the partner monitor in every crossing end of its
+# partner domains, and its removal is left to those flops. The route to each
+# monitor is bounded by 8.0 ns, the bound from which K of each domain is
+# derived, so that a partner end is held before any pointer that a cut write
+# moved shows through its synchronizer. The release to the flops of a domain
+# is timed from the last stage of its chain.
 set_input_delay {*}$smp 0.0 [get_ports rst_smp_n]
 set_input_delay {*}$msg 0.0 [get_ports rst_msg_n]
 set_input_delay {*}$apb 0.0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 9.775 -from [get_ports {rst_smp_n rst_msg_n presetn}]
+set_max_delay -ignore_clock_latency 8.0 -from [get_ports {rst_smp_n rst_msg_n presetn}] \
+    -to [get_pins {*monitor.first*/SET_B *monitor.echo_block*/SET_B}]
 set_false_path -hold -from [get_ports {rst_smp_n rst_msg_n presetn}]
 
 # clock crossings
 # clk_msg to clk_smp carries the predicted-bit and confirmation FIFOs
-# (dwo_cdc_fifo), the alive flags and reset monitors. Bound to one clk_smp
-# period so that a Gray pointer or word never skews past a sampling edge.
+# (dwo_cdc_fifo), their write pointers and words, and the restart request and
+# echo of each crossing end. Bound to one clk_smp period so that a Gray
+# pointer or word never skews past a sampling edge.
 set_max_delay -ignore_clock_latency 9.775 -from [get_clocks clk_msg] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_msg] -to [get_clocks clk_smp]
 
-# clk_smp to clk_msg carries the FIFO read pointers, the clk_smp status mirror
-# acknowledge and alive flags, bounded by one clk_smp period.
+# clk_smp to clk_msg carries the FIFO read pointers and the restart request
+# and echo of the FIFO ends, bounded by one clk_smp period.
 set_max_delay -ignore_clock_latency 9.775 -from [get_clocks clk_smp] -to [get_clocks clk_msg]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_msg]
 

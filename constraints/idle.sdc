@@ -66,14 +66,16 @@ for {set chain [lindex $smp_range 0]} {$chain <= [lindex $smp_range 1]} {incr ch
 set_case_analysis 0 [get_ports {cor_ready obuf_valid obuf_channel[*] obuf_lag[*] obuf_i[*] obuf_q[*] obuf_epoch[*] obuf_last obuf_status[*]}]
 
 # resets
-# rst_msg_n and presetn are asynchronous. Each clears its own dwo_reset_sync
-# and sets the first stage of the dwo_reset_monitor in the partner domain, so
-# its delay is bounded by the faster clock and its removal is left to those
-# synchronizers. The release to the flops of a domain is timed from the
-# second stage of its synchronizer.
+# rst_msg_n and presetn are asynchronous. Each clears its own domain's reset
+# chain and sets the first stage of the partner monitor in the crossing ends
+# of its partner domains, and its removal is left to those flops. The route to
+# each monitor is bounded by 8.0 ns, the bound from which K is derived. The
+# release to the flops of a domain is timed from the last stage of its chain.
 set_input_delay {*}$msg 0.0 [get_ports rst_msg_n]
 set_input_delay {*}$apb 0.0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 24.437 -from [get_ports {rst_msg_n presetn}]
+set_max_delay -ignore_clock_latency 8.0 -from [get_ports {rst_msg_n presetn}] \
+    -to [get_pins {*monitor.first*/SET_B *monitor.echo_block*/SET_B}]
 set_false_path -hold -from [get_ports {rst_msg_n presetn}]
 
 # clock crossings

@@ -78,9 +78,10 @@ set_output_delay {*}$apb -max 16.0 $apb_out
 set_output_delay {*}$apb -min 0.0 $apb_out
 
 # clock crossings
-# The domains stay asynchronous in shift. Functional crossings and the raw
-# resets into the partners' reset monitors are bounded by one 40 ns period,
-# and their hold is left to the synchronizers.
+# The domains stay asynchronous in shift. Functional crossings are bounded by
+# one 40 ns period, and their hold is left to the synchronizers. Test mode
+# cuts every raw reset from the partner monitors, so no port reaches a flop of
+# another domain.
 foreach from {clk_smp clk_msg pclk} {
     foreach to {clk_smp clk_msg pclk} {
         if {$from eq $to} continue

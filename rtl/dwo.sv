@@ -48,29 +48,44 @@ module dwo #(
 );
 
   // domain resets
+  // Each chain is as long as the K of its domain, the number of own edges
+  // by which every partner has isolated its end before the state that it
+  // samples is cleared.
   logic rst_smp_sync_n;
   logic rst_msg_sync_n;
   logic presetn_sync_n;
+  logic smp_state_clear;
+  logic msg_state_clear;
+  logic pclk_state_clear;
 
-  dwo_reset_sync u_rst_smp_sync (
-    .clk        (clk_smp),
-    .rst_n      (rst_smp_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (rst_smp_sync_n)
+  dwo_reset_sync #(
+    .STAGES (8)
+  ) u_rst_smp_sync (
+    .clk         (clk_smp),
+    .rst_n       (rst_smp_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (rst_smp_sync_n),
+    .state_clear (smp_state_clear)
   );
 
-  dwo_reset_sync u_rst_msg_sync (
-    .clk        (clk_msg),
-    .rst_n      (rst_msg_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (rst_msg_sync_n)
+  dwo_reset_sync #(
+    .STAGES (5)
+  ) u_rst_msg_sync (
+    .clk         (clk_msg),
+    .rst_n       (rst_msg_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (rst_msg_sync_n),
+    .state_clear (msg_state_clear)
   );
 
-  dwo_reset_sync u_presetn_sync (
-    .clk        (pclk),
-    .rst_n      (presetn),
-    .test_mode  (test_mode),
-    .rst_sync_n (presetn_sync_n)
+  dwo_reset_sync #(
+    .STAGES (3)
+  ) u_presetn_sync (
+    .clk         (pclk),
+    .rst_n       (presetn),
+    .test_mode   (test_mode),
+    .rst_sync_n  (presetn_sync_n),
+    .state_clear (pclk_state_clear)
   );
 
   // chains are stitched in the layout, so the ports stay unread and low here
@@ -93,6 +108,7 @@ module dwo #(
     .test_mode        (test_mode),
     .wr_clk           (clk_msg),
     .wr_rst_n         (rst_msg_sync_n),
+    .wr_state_clear   (msg_state_clear),
     .wr_partner_rst_n (rst_smp_n),
     .wr_valid         (pred_valid),
     .wr_ready         (pred_ready),
@@ -100,6 +116,7 @@ module dwo #(
     .wr_running       (pred_running),
     .rd_clk           (clk_smp),
     .rd_rst_n         (rst_smp_sync_n),
+    .rd_state_clear   (smp_state_clear),
     .rd_partner_rst_n (rst_msg_n),
     .rd_valid         (pred_smp_valid),
     .rd_ready         (pred_smp_ready),
@@ -124,6 +141,7 @@ module dwo #(
     .test_mode        (test_mode),
     .wr_clk           (clk_msg),
     .wr_rst_n         (rst_msg_sync_n),
+    .wr_state_clear   (msg_state_clear),
     .wr_partner_rst_n (rst_smp_n),
     .wr_valid         (conf_valid),
     .wr_ready         (conf_ready),
@@ -131,6 +149,7 @@ module dwo #(
     .wr_running       (conf_running),
     .rd_clk           (clk_smp),
     .rd_rst_n         (rst_smp_sync_n),
+    .rd_state_clear   (smp_state_clear),
     .rd_partner_rst_n (rst_msg_n),
     .rd_valid         (conf_smp_valid),
     .rd_ready         (conf_smp_ready),
@@ -156,6 +175,7 @@ module dwo #(
     .test_mode              (test_mode),
     .src_clk                (pclk),
     .src_rst_n              (presetn_sync_n),
+    .src_state_clear        (pclk_state_clear),
     .src_partner_rst_n      (rst_smp_n),
     .src_ready              (smp_cfg_ready),
     .src_load               (smp_cfg_load),
@@ -164,6 +184,7 @@ module dwo #(
     .src_running            (smp_cfg_running),
     .dst_clk                (clk_smp),
     .dst_rst_n              (rst_smp_sync_n),
+    .dst_state_clear        (smp_state_clear),
     .dst_partner_rst_n      (presetn),
     .dst_valid              (cfg_smp_valid),
     .dst_take               (cfg_smp_take),
@@ -189,6 +210,7 @@ module dwo #(
     .test_mode              (test_mode),
     .src_clk                (pclk),
     .src_rst_n              (presetn_sync_n),
+    .src_state_clear        (pclk_state_clear),
     .src_partner_rst_n      (rst_msg_n),
     .src_ready              (msg_cfg_ready),
     .src_load               (msg_cfg_load),
@@ -197,6 +219,7 @@ module dwo #(
     .src_running            (msg_cfg_running),
     .dst_clk                (clk_msg),
     .dst_rst_n              (rst_msg_sync_n),
+    .dst_state_clear        (msg_state_clear),
     .dst_partner_rst_n      (presetn),
     .dst_valid              (cfg_msg_valid),
     .dst_take               (cfg_msg_take),
@@ -222,6 +245,7 @@ module dwo #(
     .test_mode              (test_mode),
     .src_clk                (clk_smp),
     .src_rst_n              (rst_smp_sync_n),
+    .src_state_clear        (smp_state_clear),
     .src_partner_rst_n      (presetn),
     .src_ready              (stat_smp_ready),
     .src_load               (stat_smp_load),
@@ -230,6 +254,7 @@ module dwo #(
     .src_running            (stat_smp_running),
     .dst_clk                (pclk),
     .dst_rst_n              (presetn_sync_n),
+    .dst_state_clear        (pclk_state_clear),
     .dst_partner_rst_n      (rst_smp_n),
     .dst_valid              (smp_stat_valid),
     .dst_take               (smp_stat_take),
@@ -253,6 +278,7 @@ module dwo #(
     .test_mode              (test_mode),
     .src_clk                (clk_msg),
     .src_rst_n              (rst_msg_sync_n),
+    .src_state_clear        (msg_state_clear),
     .src_partner_rst_n      (presetn),
     .src_ready              (stat_msg_ready),
     .src_load               (stat_msg_load),
@@ -261,6 +287,7 @@ module dwo #(
     .src_running            (),
     .dst_clk                (pclk),
     .dst_rst_n              (presetn_sync_n),
+    .dst_state_clear        (pclk_state_clear),
     .dst_partner_rst_n      (rst_msg_n),
     .dst_valid              (msg_stat_valid),
     .dst_take               (msg_stat_take),

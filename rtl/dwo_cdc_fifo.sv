@@ -6,6 +6,7 @@ module dwo_cdc_fifo #(
 
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             wr_state_clear,
   input  logic             wr_partner_rst_n,
   input  logic             wr_valid,
   output logic             wr_ready,
@@ -14,6 +15,7 @@ module dwo_cdc_fifo #(
 
   input  logic             rd_clk,
   input  logic             rd_rst_n,
+  input  logic             rd_state_clear,
   input  logic             rd_partner_rst_n,
   output logic             rd_valid,
   input  logic             rd_ready,
@@ -25,45 +27,49 @@ module dwo_cdc_fifo #(
 
   logic [WIDTH-1:0] storage [DEPTH];
 
-  logic          wr_partner_release_n;
-  logic          wr_end_rst_n;
+  logic          wr_req;
+  logic          wr_echo;
+  logic          wr_hold;
+  logic          wr_clear;
   logic [AW:0]   wr_binary;
   logic [AW:0]   wr_gray;
   logic [AW:0]   wr_binary_next;
   logic [AW:0]   rd_gray_at_wr;
   logic          wr_push;
 
-  logic          rd_partner_release_n;
-  logic          rd_end_rst_n;
+  logic          rd_req;
+  logic          rd_echo;
+  logic          rd_hold;
+  logic          rd_clear;
   logic [AW:0]   rd_binary;
   logic [AW:0]   rd_gray;
   logic [AW:0]   rd_binary_next;
   logic [AW:0]   wr_gray_at_rd;
   logic          rd_pop;
 
-  // write end reset
-  dwo_reset_sync wr_partner_release (
-    .clk        (wr_clk),
-    .rst_n      (wr_partner_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (wr_partner_release_n)
+  // write end control
+  dwo_cdc_link wr_link (
+    .clk                (wr_clk),
+    .rst_n              (wr_rst_n),
+    .test_mode          (test_mode),
+    .partner_rst_n      (wr_partner_rst_n),
+    .partner_req        (rd_req),
+    .partner_echo       (rd_echo),
+    .req                (wr_req),
+    .echo               (wr_echo),
+    .hold               (wr_hold),
+    .run                (wr_running),
+    .partner_reset_seen ()
   );
 
-  assign wr_end_rst_n = wr_rst_n & wr_partner_release_n;
+  assign wr_clear = wr_state_clear || wr_hold;
 
-  always_ff @(posedge wr_clk or negedge wr_end_rst_n) begin
-    if (!wr_end_rst_n)
-      wr_running <= 1'b0;
-    else
-      wr_running <= 1'b1;
-  end
-
-  // write end
+  // read pointer synchronizer
   dwo_sync #(
     .WIDTH (AW + 1)
   ) rd_pointer_sync (
     .clk   (wr_clk),
-    .rst_n (wr_end_rst_n),
+    .rst_n (wr_rst_n),
     .d     (rd_gray),
     .q     (rd_gray_at_wr)
   );
@@ -72,8 +78,9 @@ module dwo_cdc_fifo #(
   assign wr_push = wr_valid && wr_ready;
   assign wr_binary_next = wr_binary + 1'b1;
 
-  always_ff @(posedge wr_clk or negedge wr_end_rst_n) begin
-    if (!wr_end_rst_n) begin
+  // the reader samples these, so they are cleared only on this clock
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
       wr_binary <= '0;
       wr_gray <= '0;
     end else if (wr_push) begin
@@ -82,36 +89,34 @@ module dwo_cdc_fifo #(
     end
   end
 
-  // storage has no reset, so a reset of either end never changes an entry
-  // that the other end may take before its own reset arrives
   always_ff @(posedge wr_clk) begin
     if (wr_push)
       storage[wr_binary[AW-1:0]] <= wr_data;
   end
 
-  // read end reset
-  dwo_reset_sync rd_partner_release (
-    .clk        (rd_clk),
-    .rst_n      (rd_partner_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (rd_partner_release_n)
+  // read end control
+  dwo_cdc_link rd_link (
+    .clk                (rd_clk),
+    .rst_n              (rd_rst_n),
+    .test_mode          (test_mode),
+    .partner_rst_n      (rd_partner_rst_n),
+    .partner_req        (wr_req),
+    .partner_echo       (wr_echo),
+    .req                (rd_req),
+    .echo               (rd_echo),
+    .hold               (rd_hold),
+    .run                (rd_running),
+    .partner_reset_seen ()
   );
 
-  assign rd_end_rst_n = rd_rst_n & rd_partner_release_n;
+  assign rd_clear = rd_state_clear || rd_hold;
 
-  always_ff @(posedge rd_clk or negedge rd_end_rst_n) begin
-    if (!rd_end_rst_n)
-      rd_running <= 1'b0;
-    else
-      rd_running <= 1'b1;
-  end
-
-  // read end
+  // write pointer synchronizer
   dwo_sync #(
     .WIDTH (AW + 1)
   ) wr_pointer_sync (
     .clk   (rd_clk),
-    .rst_n (rd_end_rst_n),
+    .rst_n (rd_rst_n),
     .d     (wr_gray),
     .q     (wr_gray_at_rd)
   );
@@ -123,8 +128,8 @@ module dwo_cdc_fifo #(
   // an entry is read only after its write is seen through the pointer sync
   assign rd_data = storage[rd_binary[AW-1:0]];
 
-  always_ff @(posedge rd_clk or negedge rd_end_rst_n) begin
-    if (!rd_end_rst_n) begin
+  always_ff @(posedge rd_clk) begin
+    if (rd_clear) begin
       rd_binary <= '0;
       rd_gray <= '0;
     end else if (rd_pop) begin

@@ -5,6 +5,7 @@ module dwo_cdc_mirror #(
 
   input  logic             src_clk,
   input  logic             src_rst_n,
+  input  logic             src_state_clear,
   input  logic             src_partner_rst_n,
   output logic             src_ready,
   input  logic             src_load,
@@ -14,6 +15,7 @@ module dwo_cdc_mirror #(
 
   input  logic             dst_clk,
   input  logic             dst_rst_n,
+  input  logic             dst_state_clear,
   input  logic             dst_partner_rst_n,
   output logic             dst_valid,
   input  logic             dst_take,
@@ -22,106 +24,112 @@ module dwo_cdc_mirror #(
   output logic             dst_running
 );
 
-  logic             src_partner_release_n;
-  logic             src_end_rst_n;
+  logic             src_req;
+  logic             src_echo;
+  logic             src_hold;
+  logic             src_was_running;
   logic             src_request;
   logic             src_acknowledge_sync;
   logic [WIDTH-1:0] src_held;
 
-  logic             dst_partner_release_n;
-  logic             dst_end_rst_n;
+  logic             dst_req;
+  logic             dst_echo;
+  logic             dst_hold;
   logic             dst_acknowledge;
   logic             dst_request_sync;
   logic             dst_held;
 
-  // source end reset
-  dwo_reset_sync src_partner_release (
-    .clk        (src_clk),
-    .rst_n      (src_partner_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (src_partner_release_n)
+  // source end control
+  dwo_cdc_link src_link (
+    .clk                (src_clk),
+    .rst_n              (src_rst_n),
+    .test_mode          (test_mode),
+    .partner_rst_n      (src_partner_rst_n),
+    .partner_req        (dst_req),
+    .partner_echo       (dst_echo),
+    .req                (src_req),
+    .echo               (src_echo),
+    .hold               (src_hold),
+    .run                (src_running),
+    .partner_reset_seen ()
   );
 
-  assign src_end_rst_n = src_rst_n & src_partner_release_n;
-
   // flushed marks the first running cycle, after which everything is sent again
-  always_ff @(posedge src_clk or negedge src_end_rst_n) begin
-    if (!src_end_rst_n) begin
-      src_running <= 1'b0;
-      src_flushed <= 1'b0;
-    end else begin
-      src_running <= 1'b1;
-      src_flushed <= !src_running;
-    end
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n)
+      src_was_running <= 1'b0;
+    else
+      src_was_running <= src_running;
   end
 
-  // source end
+  assign src_flushed = src_running && !src_was_running;
+
   dwo_sync acknowledge_sync (
     .clk   (src_clk),
-    .rst_n (src_end_rst_n),
+    .rst_n (src_rst_n),
     .d     (dst_acknowledge),
     .q     (src_acknowledge_sync)
   );
 
   assign src_ready = src_running && (src_acknowledge_sync == src_request);
 
-  always_ff @(posedge src_clk or negedge src_end_rst_n) begin
-    if (!src_end_rst_n) begin
+  // the destination samples these, so they are cleared only on this clock
+  always_ff @(posedge src_clk) begin
+    if (src_state_clear) begin
       src_request <= 1'b0;
       src_held <= '0;
+    end else if (src_hold) begin
+      src_request <= 1'b0;
     end else if (src_load && src_ready) begin
       src_request <= ~src_request;
       src_held <= src_data;
     end
   end
 
-  // destination end reset
-  dwo_reset_sync dst_partner_release (
-    .clk        (dst_clk),
-    .rst_n      (dst_partner_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (dst_partner_release_n)
-  );
-
-  assign dst_end_rst_n = dst_rst_n & dst_partner_release_n;
-
-  always_ff @(posedge dst_clk or negedge dst_end_rst_n) begin
-    if (!dst_end_rst_n)
-      dst_running <= 1'b0;
-    else
-      dst_running <= 1'b1;
-  end
-
-  // partner reset level for the configuration copies, which outlive this end's reset
-  dwo_reset_monitor partner_monitor (
+  // destination end control
+  dwo_cdc_link dst_link (
     .clk                (dst_clk),
+    .rst_n              (dst_rst_n),
+    .test_mode          (test_mode),
     .partner_rst_n      (dst_partner_rst_n),
+    .partner_req        (src_req),
+    .partner_echo       (src_echo),
+    .req                (dst_req),
+    .echo               (dst_echo),
+    .hold               (dst_hold),
+    .run                (dst_running),
     .partner_reset_seen (dst_partner_reset_seen)
   );
 
-  // destination end
   dwo_sync request_sync (
     .clk   (dst_clk),
-    .rst_n (dst_end_rst_n),
+    .rst_n (dst_rst_n),
     .d     (src_request),
     .q     (dst_request_sync)
   );
 
   // the held bus is copied two cycles after its toggle
-  always_ff @(posedge dst_clk or negedge dst_end_rst_n) begin
-    if (!dst_end_rst_n) begin
-      dst_acknowledge <= 1'b0;
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
       dst_held <= 1'b0;
       dst_data <= '0;
+    end else if (!dst_running) begin
+      dst_held <= 1'b0;
     end else if (dst_held) begin
-      if (dst_take) begin
+      if (dst_take)
         dst_held <= 1'b0;
-        dst_acknowledge <= ~dst_acknowledge;
-      end
-    end else if (dst_running && (dst_request_sync != dst_acknowledge)) begin
+    end else if (dst_request_sync != dst_acknowledge) begin
       dst_held <= 1'b1;
       dst_data <= src_held;
     end
+  end
+
+  // the source samples the acknowledge, so it is cleared only on this clock
+  always_ff @(posedge dst_clk) begin
+    if (dst_state_clear || dst_hold)
+      dst_acknowledge <= 1'b0;
+    else if (dst_running && dst_held && dst_take)
+      dst_acknowledge <= ~dst_acknowledge;
   end
 
   assign dst_valid = dst_held && dst_running;

@@ -1,24 +1,24 @@
-module dwo_reset_sync (
+module dwo_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic state_clear
 );
 
-  logic first;
-  logic second;
+  logic [STAGES-1:0] chain;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first <= 1'b0;
-      second <= 1'b0;
-    end else begin
-      first <= 1'b1;
-      second <= first;
-    end
+    if (!rst_n)
+      chain <= '0;
+    else
+      chain <= {chain[STAGES-2:0], 1'b1};
   end
 
   // test mode hands the domain its reset port so that scan controls it
-  assign rst_sync_n = test_mode ? rst_n : second;
+  assign rst_sync_n = test_mode ? rst_n : chain[STAGES-1];
+  assign state_clear = test_mode ? !rst_n : (chain[STAGES-2] && !chain[STAGES-1]);
 
 endmodule

@@ -253,9 +253,15 @@ from = ["u_pred_fifo.wr_gray", "u_pred_fifo.rd_gray", "u_conf_fifo.wr_gray", "u_
 reason = "Gray pointers of the two FIFOs, and request and acknowledge toggles of the four mirrors"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_conf_fifo.rd_link.echo", "u_conf_fifo.rd_link.req", "u_conf_fifo.wr_link.echo", "u_conf_fifo.wr_link.req", "u_msg_cfg_mirror.dst_link.echo", "u_msg_cfg_mirror.dst_link.req", "u_msg_cfg_mirror.src_link.echo", "u_msg_cfg_mirror.src_link.req", "u_msg_stat_mirror.dst_link.echo", "u_msg_stat_mirror.dst_link.req", "u_msg_stat_mirror.src_link.echo", "u_msg_stat_mirror.src_link.req", "u_pred_fifo.rd_link.echo", "u_pred_fifo.rd_link.req", "u_pred_fifo.wr_link.echo", "u_pred_fifo.wr_link.req", "u_smp_cfg_mirror.dst_link.echo", "u_smp_cfg_mirror.dst_link.req", "u_smp_cfg_mirror.src_link.echo", "u_smp_cfg_mirror.src_link.req", "u_smp_stat_mirror.dst_link.echo", "u_smp_stat_mirror.dst_link.req", "u_smp_stat_mirror.src_link.echo", "u_smp_stat_mirror.src_link.req"]
+reason = "restart request and echo of each crossing end, single-bit levels that change only after the other side has seen the last change, each taken through two stages"
+
+[[crossing]]
 scheme = "reset"
 from = ["presetn", "rst_msg_n", "rst_smp_n"]
-reason = "each raw reset enters its own domain's synchronizer, each partner's release synchronizer in the crossing ends, and the configuration mirrors' presetn monitors"
+reason = "each raw reset enters its own domain's reset chain, and in every crossing end of its partner domains sets the partner monitor's first stage and its echo block, two flops that each feed one flop of the end's clock. The echo block reaches the end's echo flop through an AND with the end's own pending flag and its synchronized partner request, the two enables that gated_by names."
+gated_by = ["u_pred_fifo.wr_link.pending", "u_pred_fifo.wr_link.req_sync.q", "u_pred_fifo.rd_link.pending", "u_pred_fifo.rd_link.req_sync.q", "u_conf_fifo.wr_link.pending", "u_conf_fifo.wr_link.req_sync.q", "u_conf_fifo.rd_link.pending", "u_conf_fifo.rd_link.req_sync.q", "u_smp_cfg_mirror.src_link.pending", "u_smp_cfg_mirror.src_link.req_sync.q", "u_smp_cfg_mirror.dst_link.pending", "u_smp_cfg_mirror.dst_link.req_sync.q", "u_smp_stat_mirror.src_link.pending", "u_smp_stat_mirror.src_link.req_sync.q", "u_smp_stat_mirror.dst_link.pending", "u_smp_stat_mirror.dst_link.req_sync.q", "u_msg_cfg_mirror.src_link.pending", "u_msg_cfg_mirror.src_link.req_sync.q", "u_msg_cfg_mirror.dst_link.pending", "u_msg_cfg_mirror.dst_link.req_sync.q", "u_msg_stat_mirror.src_link.pending", "u_msg_stat_mirror.src_link.req_sync.q", "u_msg_stat_mirror.dst_link.pending", "u_msg_stat_mirror.dst_link.req_sync.q"]
 
 [[crossing]]
 scheme = "qualified"

@@ -1,0 +1,40 @@
+module dwo_reset_monitor (
+  input  logic clk,
+  input  logic partner_rst_n,
+  input  logic test_mode,
+  output logic echo_blocked,
+  output logic partner_reset_seen
+);
+
+  logic first;
+  logic echo_block;
+  logic set_n;
+
+  // The first stage is the only flop that the partner's port reaches. It
+  // remembers a partner reset while this clock is stopped.
+  assign set_n = partner_rst_n | test_mode;
+
+  always_ff @(posedge clk or negedge set_n) begin
+    if (!set_n)
+      first <= 1'b1;
+    else
+      first <= 1'b0;
+  end
+
+  // A second flop set by the same port blocks this end's echo on its first
+  // edge after a stop, when every other flop still holds its state from
+  // before the partner's reset. Each of the two feeds one flop only.
+  always_ff @(posedge clk or negedge set_n) begin
+    if (!set_n)
+      echo_block <= 1'b1;
+    else
+      echo_block <= 1'b0;
+  end
+
+  assign echo_blocked = echo_block;
+
+  // no reset of this domain, so a local reset never clears a partner event
+  always_ff @(posedge clk)
+    partner_reset_seen <= first;
+
+endmodule
