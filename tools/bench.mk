@@ -83,3 +83,25 @@ scan-sim-bad: $(SCAN_BUILD)/sram.v
 	$(SCAN_SIM) +incdir+$(SCAN_BAD)/length $(NETLIST_FINAL) > $(SCAN_BAD)/length_sim.log 2>&1; \
 		status=$$?; grep -m 2 '^ERROR' $(SCAN_BAD)/length_sim.log; grep '^SCAN' $(SCAN_BAD)/length_sim.log; \
 		[ $$status -ne 0 ] && grep -q '^SCAN FAIL' $(SCAN_BAD)/length_sim.log
+
+# the testbench with the crossing-end checks bound in, over every run of design.json
+CROSSING_SIM := $(SIM_BUILD)/crossing
+BENCH_RUNS := $(shell python3 -c 'import json; d=json.load(open("$(DWO_ROOT)/design.json")); print(" ".join(a.replace(" ", ",") for a in d["bench"]["plusargs"]))')
+.PHONY: crossing-checks
+crossing-checks: $(SIM_BUILD)/files.f
+	mkdir -p $(CROSSING_SIM)
+	{ cat $(SIM_BUILD)/files.f; echo $(DWO_ROOT)/tb/dwo_crossing_checks.sv; } > $(CROSSING_SIM)/files.f
+	cd $(DWO_ROOT) && failed=0; for run in $(BENCH_RUNS); do \
+		log=$(CROSSING_SIM)/$$(echo $$run | tr -c 'a-z0-9=_\n' '_').log; \
+		$(POPPY) sim --timescale 1ns/1ps --threads 4 -f $(CROSSING_SIM)/files.f --top dwo_tb \
+			$$(echo $$run | tr ',' ' ') +period_ns=9.775 > $$log 2>&1; status=$$?; \
+		verdict=$$(grep -E '^CROSSING CHECKS' $$log | tail -1); \
+		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^CROSSING CHECKS PASS' $$log; then \
+			echo "FAIL $$run: $${verdict:-no crossing check verdict} (exit $$status, $$log)"; failed=$$((failed + 1)); \
+		else echo "PASS $$run: $$verdict"; fi; \
+	done; echo "crossing checks: $$failed runs failed"; [ $$failed -eq 0 ]
+
+# one run of the testbench with the crossing-end checks, from a given file list
+.PHONY: crossing-sim
+crossing-sim:
+	cd $(DWO_ROOT) && $(POPPY) sim --timescale 1ns/1ps --threads 4 -f $(FILES) --top dwo_tb $(RUN) +period_ns=9.775 > $(LOG) 2>&1
