@@ -62,7 +62,7 @@ crossings:
 
 # the project's own checks beside the sign-off command
 # Every check runs, and the target fails if any one failed.
-OWN_CHECKS := xcheck "CROSSING_NETLIST=$(RESULTS)/6_final.v crossings" scan-sim equivalence \
+OWN_CHECKS := xcheck crossing-checks "CROSSING_NETLIST=$(RESULTS)/6_final.v crossings" scan-sim equivalence \
 	"STAGE=6_final check" "STAGE=6_final clocks" "STAGE=6_final outside" flow-results
 own-checks:
 	failed=0; for check in $(OWN_CHECKS); do \

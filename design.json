@@ -78,7 +78,8 @@
       "+test=apb",
       "+test=decoder",
       "+test=powerup",
-      "+test=spans +span_bits=1555"
+      "+test=spans +span_bits=1555",
+      "+test=restarts"
     ]
   },
   "spec": "doc/spec.rst",

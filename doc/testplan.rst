@@ -5,8 +5,10 @@ The top-level testbench ``dwo_tb`` (tb/dwo_tb.sv) drives ``dwo`` only at its
 ports and checks every output against the reference model in
 model/dwo_ref.sv. Both were written from the specification (doc/spec.rst) and
 the interface description (doc/interface.rst), without reference to the RTL
-units. The same bench runs in Verilator (``--binary --timing``) and in the
-four-state simulator, and a run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+units. The only exception is the crossing assertions, which reach into the
+RTL by instance and signal name (see Crossing assertions). The same bench runs
+in Verilator (``--binary --timing``) and in the four-state simulator, and a
+run ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 Bench structure
 ---------------
@@ -20,6 +22,15 @@ hold the resets somewhat longer and release presetn first, then rst_msg_n,
 then rst_smp_n, up to 140 ns later. Outputs are judged from the second clock edge after the resets
 are asserted, because in simulation a flop whose reset input never fell is
 cleared only at its first edge.
+
+Each domain is released by the K-th edge of its own clock after its port
+rises, with K = 8 for clk_smp, 5 for clk_msg and 3 for pclk. The bench counts
+these edges itself, whatever the clocks do meanwhile, and every timing check
+after a reset is stated in them. An APB access phase on pclk edge K or earlier
+after presetn rose is reported as a bench fault, except for the one that the
+``resets`` and ``apb`` runs make on edge K on purpose and the status reads,
+whose results are discarded around a presetn. The bench waits for the release
+before it programs the registers again.
 
 Inputs change 1 ns after the clock edge. Verilator lets a flop take a bench
 input that changes in the same time step as its clock edge, and the
@@ -102,6 +113,20 @@ epochs before the next span's last epoch, and as late at ``b + 46`` or later
 with another bit of the span still young. The gap to the window's limit
 (``b + 45``) covers a full replay queue.
 
+A confirmation counts as delivered to the lanes unless a reset of clk_smp or
+clk_msg falls within 14 clk_smp or 4 clk_msg edges after its handshake, or the
+latest such reset was released fewer than 40 clk_smp or 16 clk_msg edges
+before it. The first bound covers the 12 cycles that the specification gives
+the confirmation crossing. The second covers the restart handshake. After a
+clk_msg reset the clk_msg end releases on edge 5, raises its request on edge
+6, the clk_smp end answers within four clk_smp periods (two to synchronize,
+one to drop its pending flag, one to raise the echo), which is before edge 8,
+and the clk_msg end needs three more edges to see the echo, so it runs from
+edge 11. After a clk_smp reset the clk_smp end releases on edge 8 and
+requests on edge 9, the echo comes within four clk_msg periods (about ten
+clk_smp periods) and the end runs from about edge 22. Both leave a margin of
+at least five edges of the slower clock.
+
 A predicted 1 counts as surely applied when the confirmation that made the
 predictor send it was taken at least two epochs before the bit started, after
 the lane's last start, at least three bits after that start, with no reset of
@@ -146,10 +171,35 @@ released in the same epoch, and 40 for the lane and the span output.
 Port and counter checks
 -----------------------
 
-``cor_ready``, ``obuf_valid`` and ``trk_ready`` are checked low at every edge
-in reset and in the first two edges after each release, and ``cor_ready`` high
-from the seventh edge after a clk_smp release. Counters are read after the
-traffic has stopped and compared with the model: spans sent whole and dropped,
+The ports are checked at every edge of their clock against the edge count n
+after the reset port rose, as left by that edge. The release comes at edge K,
+so the ready flops rise at edge K + 1.
+
+.. list-table:: Port checks after a reset
+   :header-rows: 1
+
+   * - port
+     - in reset and after edges 1 to K
+     - after edge K + 1
+   * - ``cor_ready``
+     - low
+     - high until the next reset
+   * - ``obuf_valid``
+     - low
+     - free (a span word when one is ready)
+   * - ``trk_ready``
+     - low
+     - high, because the decoders are idle and the confirmation crossing is
+       not running yet (checked at this edge only)
+   * - APB write
+     - an access phase on edge K is lost (register reads 0)
+     - an access phase on edge K + 1 is taken whole
+
+A lag sum or a confirmation that is offered when its domain's reset falls is
+held, and it must be taken at edge K + 2, the first edge at which its ready is
+high.
+
+Counters are read after the traffic has stopped and compared with the model: spans sent whole and dropped,
 restarts by an epoch jump, words stored and failed and words without their
 previous word exactly, and replays applied and refused, confirmations
 ignored and predictions sent within the bounds that the model's open outcomes
@@ -173,6 +223,80 @@ Because a clk_msg reset leaves the clk_msg copy of the configuration and
 nothing is sent again while pclk is stopped, every decoder takes these words,
 and WORDS and PREDICTIONS read after pclk runs again must equal the model
 exactly.
+
+Crossing assertions
+-------------------
+
+Two assertions watch every end of the six crossings inside the design
+(modules ``crossing_state_check`` and ``crossing_output_check`` in
+tb/dwo_crossing_checks.sv). They name RTL signals through hierarchical
+references, so they are kept out of the bench, which drives and watches the
+ports alone. ``make crossing-checks`` binds them into ``dwo_tb`` and runs
+every run of the list with them, and passes only when each run gives both
+``BENCH PASS`` and ``CROSSING CHECKS PASS``. A renamed signal stops the build
+instead of passing. The runs of the sign-off command use the bench without
+them.
+
+The state that the partner samples changes only at a rising edge of its own
+clock. From the fall of the own domain's reset port to the release edge (the
+K-th own edge after the port rose) it changes only on the release edge or on
+an edge before which the end holds (``hold`` of the end's link), and it is zero
+after the release edge. Because the release edge comes at least K own edges
+after the assertion, this covers the specification's rule that nothing a
+partner samples changes within K edges of the own reset assertion.
+
+The outputs of an end change only at a rising edge of its own clock or at the
+fall of its own reset port, so a partner's reset never reaches them between
+edges. ``rd_data`` is judged only while ``rd_valid`` is high.
+
+.. list-table:: Crossing ends under the assertions
+   :header-rows: 1
+
+   * - end
+     - clock
+     - state that the partner samples
+     - hold
+     - outputs
+   * - ``u_pred_fifo``, ``u_conf_fifo`` write end
+     - clk_msg
+     - ``wr_gray``
+     - ``wr_hold``
+     - ``wr_ready``
+   * - ``u_pred_fifo``, ``u_conf_fifo`` read end
+     - clk_smp
+     - ``rd_gray``
+     - ``rd_hold``
+     - ``rd_valid``, ``rd_data``
+   * - ``u_smp_cfg_mirror``, ``u_msg_cfg_mirror`` source
+     - pclk
+     - ``src_request``, ``src_held``
+     - ``src_hold``
+     - ``src_ready``, ``src_flushed``
+   * - ``u_smp_cfg_mirror`` destination
+     - clk_smp
+     - ``dst_acknowledge``
+     - ``dst_hold``
+     - ``dst_valid``, ``dst_data``
+   * - ``u_msg_cfg_mirror`` destination
+     - clk_msg
+     - ``dst_acknowledge``
+     - ``dst_hold``
+     - ``dst_valid``, ``dst_data``
+   * - ``u_smp_stat_mirror`` source
+     - clk_smp
+     - ``src_request``, ``src_held``
+     - ``src_hold``
+     - ``src_ready``, ``src_flushed``
+   * - ``u_msg_stat_mirror`` source
+     - clk_msg
+     - ``src_request``, ``src_held``
+     - ``src_hold``
+     - ``src_ready``, ``src_flushed``
+   * - ``u_smp_stat_mirror``, ``u_msg_stat_mirror`` destination
+     - pclk
+     - ``dst_acknowledge``
+     - ``dst_hold``
+     - ``dst_valid``, ``dst_data``
 
 Runs
 ----
@@ -209,16 +333,20 @@ Runs
      - Crossings, Reset of a crossing, Configuration copies, DR-2, DR-3
      - passes
    * - ``+test=resets``
-     - each reset alone in mid-traffic with an access in the first cycle
-       after it, clk_msg resets 0 to 7 cycles after a confirmation, clk_smp
-       resets 0 to 6 cycles after one, clk_smp resets 0 to 7 cycles after a
-       commit, presetn 0 to 3 cycles after one, all three together at minimum
-       length
-     - port levels in and after reset, a whole span after every clk_smp
-       release and every presetn, configuration resent after a reset in
-       flight, counters,
-       SPANS held during a long clk_smp reset and zero after it
-     - Resets, Reset of a crossing, DR-2, DR-3
+     - each reset alone in mid-traffic at its minimum length with a transfer
+       in the first cycle after the release: a lag sum held across
+       rst_smp_n (a tail lag, and once the next epoch's lag 0), a
+       confirmation held across rst_msg_n, and APB writes on edge K (lost)
+       and K + 1 (taken) after presetn; clk_msg resets 0 to 7 cycles after a
+       confirmation, clk_smp resets 0 to 6 cycles after one, clk_smp resets 0
+       to 7 cycles after a commit, presetn 0 to 3 cycles after one, all three
+       together at minimum length
+     - port levels in and after reset, held transfers taken at edge K + 2,
+       a whole span after every clk_smp release and every presetn, the first
+       span starting at the lag 0 taken first, configuration resent after a
+       reset in flight, counters, SPANS held during a long clk_smp reset and
+       zero after it, crossing assertions
+     - Resets, Reset of a crossing, DR-2, DR-3, RV2-2
      - passes
    * - ``+test=spans``
      - spans of 20 and 100 ms, confirmations before the bit's last epoch,
@@ -279,9 +407,32 @@ Runs
        PREDICTIONS exactly after the clk_msg reset
      - Resets, Reset of a crossing, Configuration copies
      - passes
+   * - ``+test=restarts``
+     - eight rounds during traffic on spans of 1 and 2 bits, each begun at a
+       random phase: a clock stopped without a reset; a clk_smp reset with
+       clk_msg stopped, clk_smp having been stopped just after a
+       confirmation so that words wait unread; a clk_msg reset with clk_smp
+       stopped; each of the two reset, its partner stopped at a random point
+       of the restart handshake and the domain reset again; both reset with
+       one clock stopped; clk_smp stopped in reset between epochs and started
+       again; presetn with clk_smp stopped
+     - STATUS bit of the reset domain high within 10 us while its partner is
+       still stopped, crossings running after every round, a whole span after
+       every clk_smp reset, scoreboard, counters, crossing assertions
+     - Reset of a crossing (Restart, Clear by the partner), Resets,
+       Configuration copies, RV2-1, RV2-2
+     - passes
 
-The ten runs take 33 to 37 s together in Verilator (about 14 s of wall time
-with four running at once), as recorded in runs/bench.rst.
+The port checks after a reset run in every run, and the crossing assertions
+in every run of ``make crossing-checks``.
+The eleven runs took 34.0 s together in Verilator, one after another, on a
+machine of 15 cores with a load average of about 6 from other work. The ten
+runs before ``restarts`` took 32.8 s of it, against 32.2 s for the bench
+before these changes at a load of about 8.
+
+``+test=spans +span_bits=1555 +seed=5`` is kept as a case outside the list,
+because it adds about 5 s. tests/cases/spans_outcomes.sh builds the bench in
+Verilator (or takes ``BENCH_BINARY``) and passes only on ``BENCH PASS``.
 
 Findings
 --------
@@ -315,6 +466,140 @@ moved.
      - Span output (``obuf_status`` bit 4)
      - workload, wrap
 
+Record of the revised reset
+---------------------------
+
+With the revised reset of the crossings, the bench of commit 4ebd6d6 failed
+every run on the new RTL. All of its errors came from the bench following the
+old reset timing, and none from the RTL.
+
+``cor_ready low outside reset`` fired in every run, because the check still
+expected ``cor_ready`` high from the seventh edge after rst_smp_n rose, while
+the release now comes on edge K. The port checks now follow K (Port and
+counter checks).
+
+The ``resets`` run also had three span errors, for example::
+
+  2099604923 ERROR span ch0 epoch 33894 lag 0 status 00001: sums 123 270 match no outcome (4 outcomes, 0 match the sums alone, first expects 299 -11)
+
+In the presetn part of the commit sweep and after the three resets together,
+the bench programmed the registers right after presetn rose. The first write
+(P0 of channel 0) then had its access phase on pclk edge 3, the last edge of
+the reset, and was lost. The register file sent P0 as 0, and the lane rotated
+channel 0 with a polynomial that the model did not have. The bench now waits
+for the release before it programs the registers, and reports any access
+phase before the release that it did not make on purpose.
+
+``+test=spans +span_bits=1555 +seed=5`` failed in Verilator with
+``model: 8232 outcomes for span ch2 epoch 30620``. The per-bit outcome lists
+were passed by reference as elements of an array of queues, and in Verilator
+each bit's list kept the entries of the bits before it. The five bits of the
+span had 4, 6, 7, 7 and 7 entries instead of 4, 2, 2, 2 and 2, and every
+multi-bit span accepted more outcomes than it should in that simulator. Each
+list is now built in a plain queue and copied. The four-state simulator was
+not affected.
+
+.. list-table:: Errors before and after the bench changes (four-state simulator, seed 1)
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - ``workload +even_prn=6 +same_subframe``
+     - 1
+     - 0
+   * - ``stops``, ``stops +seed=3``
+     - 2, 2
+     - 0, 0
+   * - ``resets``
+     - 19
+     - 0
+   * - ``spans``, ``spans +span_bits=1555``
+     - 2, 2
+     - 0, 0
+   * - ``wrap``, ``apb``, ``decoder``, ``powerup``
+     - 1 each
+     - 0 each
+   * - ``restarts``
+     - (new)
+     - 0
+   * - ``spans +span_bits=1555 +seed=5`` in Verilator
+     - 3, one of them the outcome cap
+     - 0
+
+The "before" column was taken on the RTL as it stood then, whose chains were
+7, 4 and 3 flops long. The specification and the RTL then lengthened them to
+8, 5 and 3, and the "after" column and the K of the bench follow that.
+
+Bad inputs
+~~~~~~~~~~
+
+Each new check was seen failing on a bad input. The previous RTL was exported
+with::
+
+  git archive e4301e9 rtl design.json | tar -x -C build/sim_tb/old
+
+It has no hold, so ``wire wr_hold = 1'b0;`` and ``wire rd_hold = 1'b0;`` were
+added to its FIFO and ``wire src_hold = 1'b0;`` and ``wire dst_hold = 1'b0;``
+to its mirror, before ``endmodule``. The files list of ``make sim-files`` was
+pointed at the export, with the exported ``design.json``'s file list and the
+current bench, and each case was run with the simulator command of
+``make sim`` at three threads, seed 1. The other RTL variants were copies of
+the current rtl/ with one change each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - run
+     - lines that failed
+   * - previous RTL (partner resets clear the ends asynchronously, release
+       after 2 edges)
+     - ``resets``
+     - ``367143289 ERROR u_conf_fifo.wr_gray changed to 0 between its own clock edges``;
+       ``367199963 ERROR u_smp_stat_mirror source changed to 20000000000000000000000000000 on edge 4 after the reset port rose, with the end not holding``;
+       ``367243955 ERROR u_smp_stat_mirror source holds 20000000000000000000000000000 after the release edge``;
+       ``367143289 ERROR u_pred_fifo write end changed to 0 between its own clock edges``;
+       ``367143289 ERROR u_smp_stat_mirror destination data changed between its own clock edges while valid``;
+       ``228475 ERROR cor_ready 1 obuf_valid 0 after edge 3 of 8 after rst_smp_n rose``;
+       ``226564 ERROR trk_ready high after edge 3 of 5 after rst_msg_n rose``;
+       ``367199963 ERROR lag sum held across a clk_smp reset taken at edge 4 after rst_smp_n rose, not 10``
+   * - chains of 9, 6 and 4 flops (release one edge late)
+     - ``resets``
+     - ``287131 ERROR cor_ready low outside reset, after edge 9 after rst_smp_n rose``;
+       ``299878 ERROR trk_ready low at the first edge after the clk_msg release (edge 6 after rst_msg_n rose)``;
+       ``559587946 ERROR confirmation held across a clk_msg reset taken at edge 8 after rst_msg_n rose, not 7``;
+       ``576299800 ERROR P0 written in the first cycle after the presetn release reads 00000000``;
+       ``367243955 ERROR u_conf_fifo.rd_gray holds 9 after the release edge``
+   * - pclk chain of 2 flops
+     - ``resets``
+     - ``576219800 ERROR P1 written on edge 3 after presetn rose, before the release, reads 2468ace0``;
+       ``576098800 ERROR u_smp_stat_mirror.dst_acknowledge changed to 0 on edge 2 after the reset port rose, with the end not holding``
+   * - STATUS bit 0 also waiting for the clk_smp end of ``u_conf_fifo``
+     - ``restarts``
+     - ``190110280 ERROR STATUS bit 0 still low 10 us after a reset whose partner is stopped (STATUS 00000002)``
+   * - bench without the wait for the release in the presetn sweep
+     - ``resets``
+     - ``2207018800 ERROR bench: APB access to 100 on edge 3 after presetn rose, before the release``
+   * - bench of commit 4ebd6d6 in Verilator
+     - tests/cases/spans_outcomes.sh
+     - ``1743150915 ERROR model: 8232 outcomes for span ch2 epoch 30620``, then
+       ``FAIL spans +span_bits=1555 +seed=5``
+
+The crossing assertions also failed in the Verilator build of the previous
+RTL, with the same kinds of lines (``u_conf_fifo write end changed to 0
+between its own clock edges`` at 368337795), so they work in both
+simulators.
+
+Since the assertions moved out of the bench, tests/cases/crossing_checks_bad.sh
+binds them to two broken copies of ``dwo_cdc_fifo`` in the ``resets`` run and
+passes only if both fail. In its run on the current RTL the copy whose write
+pointer its own reset clears at once gave ``559675756 ERROR
+u_pred_fifo.wr_gray changed to 0 between its own clock edges``, and the copy
+whose ``wr_ready`` takes the partner's raw reset gave ``367143289 ERROR
+u_pred_fifo write end changed to 0 between its own clock edges``. CI runs the
+case.
+
 Figures
 -------
 
@@ -339,11 +624,11 @@ Figures
      - 48
    * - ``stops_smp``, ``stops_msg``, ``stops_pclk``
      - stops
-     - 154, 141, 140
+     - 152, 143, 142
      - 100 each
    * - ``stop_cycles``
      - stops
-     - 47,832
+     - 47,837
      - 49,999
 
 ``replay_cycles`` is measured at the ports. A replay is provoked on a
@@ -357,7 +642,7 @@ first clk_smp edge with the span's first word on ``obuf_*``, in clk_smp
 periods, over the spans that come out with the replayed flag. It includes the
 release and the span output's own latency, so it bounds the replay from
 above. ``ingest_stalls`` counts clk_smp edges with ``cor_valid`` high and
-``cor_ready`` low from the seventh edge after a release.
+``cor_ready`` low outside reset, from edge K + 1 after rst_smp_n rose.
 ``span_latency_epochs`` is the largest difference between the latest
 ingested epoch at a span's last word and the span's last epoch.
 
@@ -399,7 +684,20 @@ Limits of the bench
   replay engine's load of the request and its decision.
 * The decoder's handling of a word after a gap that follows a restart is not
   checked apart from the WORDS counter.
-* An APB access in the first cycle after presetn must be taken whole or not
-  at all, because the interface does not state which.
+* The crossing assertions take the end's hold from the RTL, so a hold that
+  is raised too early or dropped too late is caught only through the words
+  at the ports.
+* Resets are driven at their minimum length and longer, never shorter. A
+  pulse below the minimum is outside the specification and is not run.
+* ``trk_ready`` is held high only at edge K + 1 after rst_msg_n rose, because
+  a decoder or a full crossing may lower it later.
+* The restarts run stops a partner at random points of the restart
+  handshake. Whether a round stops it with the request still in the
+  partner's synchronizer, the case that the echo gating on the monitor's
+  first stage is for, is not measured. Words waiting unread in a crossing at
+  a reset were seen in a diagnostic run for the confirmations in most rounds
+  and for the predictions in some.
+* ``+test=spans +span_bits=1555 +seed=5`` is not one of the listed runs and
+  runs only through tests/cases/spans_outcomes.sh.
 * The stops run checks about ten whole spans, because its 70 epochs are
   shared with more than 400 clock stops and a reset.

@@ -40,8 +40,12 @@ early_checks() {
 
 mkdir -p build
 step function function_checks
+step crossing_ends make crossing-checks
+step crossing_ends_bad tests/cases/crossing_checks_bad.sh
+step spans_outcomes tests/cases/spans_outcomes.sh
 step synthesis make synth
 step crossings make crossings
+step crossings_bad tests/cases/crossing_bad.sh
 step placement make place
 step early early_checks
 step floorplan make STAGE=3_place check

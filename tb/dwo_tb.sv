@@ -9,6 +9,9 @@ module dwo_tb;
   localparam real SMP_RESET_NS = 19.6;
   localparam real MSG_RESET_NS = 48.9;
   localparam real PCLK_RESET_NS = 80.0;
+  localparam int SMP_K = 8;
+  localparam int MSG_K = 5;
+  localparam int BUS_K = 3;
   localparam real DRIVE_NS = 1.0;
   localparam int RING = 4096;
   localparam int SMP = 0;
@@ -191,6 +194,7 @@ module dwo_tb;
   function automatic longint bit_key(int channel, longint bit_epoch);
     return (bit_epoch << 3) | longint'(channel);
   endfunction
+
 
   // clocks
 
@@ -518,6 +522,8 @@ module dwo_tb;
 
   // outputs held in reset and in the first cycle after it
 
+  // at the n-th edge after a port rises since_release holds n - 1, and the outputs are seen as edge n - 1
+  // left them. The release comes with edge K, so a ready flop is first seen high when since_release is K + 1.
   int since_release[3];
   bit reset_seen[3];
 
@@ -531,12 +537,12 @@ module dwo_tb;
       reset_seen[SMP] = !rst_smp_n;
     end else begin
       since_release[SMP]++;
-      if (settled && since_release[SMP] <= 2 && (cor_ready !== 1'b0 || obuf_valid !== 1'b0))
-        fail($sformatf("cor_ready %b obuf_valid %b in cycle %0d after clk_smp release",
-                       cor_ready, obuf_valid, since_release[SMP]));
-      if (settled && since_release[SMP] >= 7 && cor_ready !== 1'b1)
-        fail("cor_ready low outside reset");
-      if (settled && since_release[SMP] >= 7 && cor_valid && !cor_ready)
+      if (settled && since_release[SMP] <= SMP_K && (cor_ready !== 1'b0 || obuf_valid !== 1'b0))
+        fail($sformatf("cor_ready %b obuf_valid %b after edge %0d of %0d after rst_smp_n rose",
+                       cor_ready, obuf_valid, since_release[SMP], SMP_K));
+      if (settled && since_release[SMP] > SMP_K && cor_ready !== 1'b1)
+        fail($sformatf("cor_ready low outside reset, after edge %0d after rst_smp_n rose", since_release[SMP]));
+      if (settled && since_release[SMP] > SMP_K && cor_valid && !cor_ready)
         ingest_stalls++;
     end
   end
@@ -552,24 +558,76 @@ module dwo_tb;
       reset_seen[MSG] = !rst_msg_n;
     end else begin
       since_release[MSG]++;
-      if (settled && since_release[MSG] <= 2 && trk_ready !== 1'b0)
-        fail($sformatf("trk_ready high in cycle %0d after clk_msg release", since_release[MSG]));
+      if (settled && since_release[MSG] <= MSG_K && trk_ready !== 1'b0)
+        fail($sformatf("trk_ready high after edge %0d of %0d after rst_msg_n rose", since_release[MSG], MSG_K));
+      // the decoders are idle and the confirmation crossing restarts, so nothing else holds trk_ready low
+      if (settled && since_release[MSG] == MSG_K + 1 && trk_ready !== 1'b1)
+        fail($sformatf("trk_ready low at the first edge after the clk_msg release (edge %0d after rst_msg_n rose)",
+                       MSG_K + 1));
     end
   end
 
   always @(negedge rst_msg_n)
     reset_seen[MSG] = 1;
 
+  // an access phase up to edge K after presetn rose is lost, so the bench makes one only on purpose
+  bit apb_in_reset_allowed;
+  bit apb_any_time;
+  int apb_phase_edge;
+
+  always @(posedge pclk) begin
+    if (!presetn || reset_seen[BUS]) begin
+      since_release[BUS] = 0;
+      reset_seen[BUS] = !presetn;
+    end else
+      since_release[BUS]++;
+    if (settled && apb_psel && apb_penable) begin
+      apb_phase_edge = presetn ? since_release[BUS] + 1 : 0;
+      if (!apb_in_reset_allowed && !apb_any_time && apb_phase_edge <= BUS_K)
+        fail($sformatf("bench: APB access to %03h on edge %0d after presetn rose, before the release",
+                       apb_paddr, apb_phase_edge));
+    end
+  end
+
+  always @(negedge presetn)
+    reset_seen[BUS] = 1;
+
+  // returns just after the K-th own edge since the port rose, however the clock stops meanwhile
+  task automatic wait_released(int domain);
+    bit waiting;
+    do begin
+      case (domain)
+        SMP: begin
+          @(posedge clk_smp);
+          #(DRIVE_NS);
+          waiting = !rst_smp_n || reset_seen[SMP] || since_release[SMP] < SMP_K - 1;
+        end
+        MSG: begin
+          @(posedge clk_msg);
+          #(DRIVE_NS);
+          waiting = !rst_msg_n || reset_seen[MSG] || since_release[MSG] < MSG_K - 1;
+        end
+        default: begin
+          @(posedge pclk);
+          #(DRIVE_NS);
+          waiting = !presetn || reset_seen[BUS] || since_release[BUS] < BUS_K - 1;
+        end
+      endcase
+    end while (waiting);
+  endtask
+
   // APB
 
   realtime apb_done_time = -1.0;
   bit apb_owner;
 
+  // any_time marks the status reader's accesses, which may meet a presetn pulse and are then discarded
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
-                            output bit [31:0] read_data, output bit error);
+                            output bit [31:0] read_data, output bit error, input bit any_time = 0);
     while (apb_owner)
       @(posedge pclk);
     apb_owner = 1;
+    apb_any_time = any_time;
     if ($realtime != apb_done_time) begin
       @(posedge pclk);
       #(DRIVE_NS);
@@ -591,6 +649,7 @@ module dwo_tb;
     apb_psel = 0;
     apb_penable = 0;
     apb_done_time = $realtime;
+    apb_any_time = 0;
     apb_owner = 0;
   endtask
 
@@ -602,9 +661,10 @@ module dwo_tb;
       fail($sformatf("write of %08h to %03h gave pslverr %b", data, address, error));
   endtask
 
-  task automatic apb_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 0);
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 0,
+                          input bit any_time = 0);
     bit error;
-    apb_access(0, address, 0, data, error);
+    apb_access(0, address, 0, data, error, any_time);
     if (error !== expect_error)
       fail($sformatf("read of %03h gave pslverr %b", address, error));
     if (expect_error && data !== 0)
@@ -1506,7 +1566,7 @@ module dwo_tb;
     int groups[2];
     int group_total;
     int codes[5][$];
-    int choices;
+    int found[$];
     int total;
     int sums[4][5][2][LAGS];
     bit dropped;
@@ -1608,9 +1668,13 @@ module dwo_tb;
         end
       end
 
+    // each bit's list is built in a plain queue and copied, because in Verilator a ref to an element of
+    // codes kept the entries of the bits before it and multiplied the outcomes of long spans
     total = 1 << group_total;
     for (int n = 0; n < bit_count; n++) begin
-      bit_codes(s, bits[n], straddles[n], codes[n]);
+      found.delete();
+      bit_codes(s, bits[n], straddles[n], found);
+      codes[n] = found;
       total *= codes[n].size();
     end
     if (total > 8192) begin
@@ -1939,6 +2003,7 @@ module dwo_tb;
   // status mirrors read while they load
 
   bit monitor_reads;
+  bit reader_parked;
   bit [15:0] last_read[4];
   int last_read_resets[4];
   bit have_read[4];
@@ -1964,14 +2029,16 @@ module dwo_tb;
     bit [11:0] address[4] = '{ADDR_SPANS, ADDR_REPLAYS, ADDR_WORDS, ADDR_EPOCH};
     int domain[4] = '{SMP, SMP, MSG, SMP};
     forever begin
+      reader_parked = 1;
       wait (monitor_reads);
+      reader_parked = 0;
       for (int n = 0; n < 4; n++) begin
         int resets;
         bit [15:0] step;
         resets = resets_of(domain[n]) + resets_of(BUS);
         if ($realtime - last_reset_time(domain[n]) < 30000.0 || $realtime - last_reset_time(BUS) < 30000.0)
           resets = -1;
-        apb_read(address[n], value);
+        apb_read(address[n], value, 0, 1);
         if (resets < 0 || resets != resets_of(domain[n]) + resets_of(BUS) || !presetn) begin
           have_read[n] = 0;
           continue;
@@ -2215,42 +2282,86 @@ module dwo_tb;
 
   // directed pieces
 
-  task automatic reset_in_delivery(int domain);
+  // each reset alone at its minimum length, with a transfer in the first cycle after the release that the
+  // port can take: edge K + 2 for a held lag sum or confirmation, edge K + 1 for an APB access phase
+  task automatic reset_in_delivery(int domain, bit at_lag0 = 0);
     bit [31:0] value;
     bit error;
+    int edges;
     case (domain)
       SMP: begin
-        wait (!cor_idle && cor_valid);
-        #(random_range(1, 9000) * 0.001);
+        // the lag sum offered when the reset falls is held across it, a tail lag or the next epoch's lag 0
+        if (at_lag0) begin
+          cor_pause = 1;
+          wait (cor_idle);
+          @(posedge clk_smp);
+          #(DRIVE_NS + random_range(1, 7500) * 0.001);
+        end else
+          do begin
+            @(posedge clk_smp);
+            #(DRIVE_NS + random_range(1, 7500) * 0.001);
+          end while (cor_idle || !cor_valid);
         probe_ready_force = 1;
         pulse_reset(SMP, SMP_RESET_NS);
-        repeat (4)
+        cor_pause = 0;
+        edges = 0;
+        do begin
           @(posedge clk_smp);
+          edges++;
+        end while (!(cor_valid && cor_ready === 1'b1) && edges < 100);
+        if (edges != SMP_K + 2)
+          fail($sformatf("lag sum held across a clk_smp reset taken at edge %0d after rst_smp_n rose, not %0d",
+                         edges, SMP_K + 2));
         probe_ready_force = 0;
       end
       MSG: begin
-        wait (trk_busy);
-        #(0.5);
+        do begin
+          @(posedge clk_msg);
+          #(DRIVE_NS + random_range(500, 20000) * 0.001);
+        end while (!trk_busy);
         pulse_reset(MSG, MSG_RESET_NS);
+        edges = 0;
+        do begin
+          @(posedge clk_msg);
+          edges++;
+        end while (!(trk_valid && trk_ready === 1'b1) && edges < 100);
+        if (edges != MSG_K + 2)
+          fail($sformatf("confirmation held across a clk_msg reset taken at edge %0d after rst_msg_n rose, not %0d",
+                         edges, MSG_K + 2));
       end
       default: begin
+        // a write on the K-th edge is lost, one on the next edge is taken whole
+        wait (reader_parked && !apb_owner);
+        apb_in_reset_allowed = 1;
         pulse_reset(BUS, PCLK_RESET_NS);
         apb_done_time = -1.0;
-        apb_access(0, ADDR_ID, 0, value, error);
-        if (value !== ID_VALUE && value !== 0)
-          fail($sformatf("ID read in the first cycle after presetn returned %08h", value));
+        apb_access(1, channel_address(1, 'h04), 32'h2468ace0, value, error);
+        apb_in_reset_allowed = 0;
+        if (apb_phase_edge != BUS_K)
+          fail($sformatf("bench: write meant for edge %0d after presetn rose went on edge %0d", BUS_K,
+                         apb_phase_edge));
+        apb_read(channel_address(1, 'h04), value);
+        if (value !== 0)
+          fail($sformatf("P1 written on edge %0d after presetn rose, before the release, reads %08h", BUS_K, value));
+        pulse_reset(BUS, PCLK_RESET_NS);
+        @(posedge pclk);
+        #(DRIVE_NS);
+        apb_done_time = -1.0;
         apb_access(1, channel_address(0, 'h00), 32'h13572468, value, error);
+        if (apb_phase_edge != BUS_K + 1)
+          fail($sformatf("bench: write meant for edge %0d after presetn rose went on edge %0d", BUS_K + 1,
+                         apb_phase_edge));
+        if (error !== 1'b0)
+          fail("write of P0 in the first cycle after the presetn release gave pslverr");
+        apb_read(ADDR_ID, value);
+        if (value !== ID_VALUE)
+          fail($sformatf("ID read just after the presetn release returned %08h", value));
         apb_read(channel_address(0, 'h00), value);
-        if (value !== 32'h13572468 && value !== 0)
-          fail($sformatf("P0 written in the first cycle after presetn reads %08h", value));
+        if (value !== 32'h13572468)
+          fail($sformatf("P0 written in the first cycle after the presetn release reads %08h", value));
         program_all();
       end
     endcase
-  endtask
-
-  task automatic after_smp_reset_setup();
-    repeat (300)
-      @(posedge clk_msg);
   endtask
 
   // runs
@@ -2473,6 +2584,156 @@ module dwo_tb;
       fail("no whole span after a clk_smp reset");
   endtask
 
+  task automatic wait_status_bit(int index, string when);
+    bit [31:0] status;
+    realtime started;
+    started = $realtime;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      if ($realtime - started > 10000.0) begin
+        fail($sformatf("STATUS bit %0d still low 10 us %s (STATUS %08h)", index, when, status));
+        break;
+      end
+    end while (!status[index]);
+  endtask
+
+  function automatic int other_domain(int domain);
+    return domain == SMP ? MSG : SMP;
+  endfunction
+
+  // one stop or reset sequence a round, each begun at a random phase of the clocks
+  task automatic run_restarts();
+    int span_bits[CHANNELS] = '{1, 1, 1, 2};
+    int rounds;
+    longint live;
+    realtime mark;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 8;
+    live = 60000 * 900 + random_range(2000, 50000);
+    choose_offsets(1);
+    offsets_default[0] = random_range(1240, 1280);
+    deltas_default[0] = random_range(690, 730);
+    pair_layout(live, offsets_default, deltas_default, span_bits);
+    fill_start[2] = traffic_from[2];
+    fill_start[3] = traffic_from[3];
+    standard_setup();
+    plan_live(live + 600, 5);
+    monitor_reads = 1;
+    start_traffic(live, live + 600);
+    wait_epoch(live + 3);
+
+    for (int round = 0; round < rounds; round++) begin
+      int domain;
+      bit smp_reset;
+      domain = random_range(SMP, MSG);
+      smp_reset = 1;
+      mark = $realtime;
+      #(random_range(0, 40000) * 0.001);
+      case (round % 8)
+        // a clock stopped without a reset, its partners running on
+        0: begin
+          domain = random_range(SMP, BUS);
+          $display("%0t round %0d: clock %0d stopped without a reset", $realtime, round, domain);
+          hold_clock(domain);
+          #(random_range(200, 3000) * 1.0);
+          release_clock(domain);
+          smp_reset = 0;
+        end
+        // a reset with its partner stopped, the pclk crossings of the reset domain starting meanwhile. clk_smp
+        // is stopped first, just after a confirmation, so that the words it causes wait unread.
+        1, 2: begin
+          int taken;
+          domain = round % 2 == 1 ? SMP : MSG;
+          $display("%0t round %0d: reset of domain %0d with its partner stopped", $realtime, round, domain);
+          taken = conf_channel.size();
+          wait (conf_channel.size() > taken);
+          hold_clock(SMP);
+          #(random_range(100000, 400000) * 0.001);
+          if (domain == SMP) begin
+            hold_clock(MSG);
+            pulse_reset(SMP, SMP_RESET_NS);
+            #(random_range(0, 200000) * 0.001);
+            release_clock(SMP);
+          end else
+            pulse_reset(MSG, MSG_RESET_NS);
+          wait_released(domain);
+          wait_status_bit(domain, "after a reset whose partner is stopped");
+          #(random_range(0, 2000) * 1.0);
+          release_clock(other_domain(domain));
+          smp_reset = domain == SMP;
+        end
+        // the partner stopped at a random point of the restart handshake, then the end reset again
+        3, 4: begin
+          domain = round % 2 == 1 ? SMP : MSG;
+          $display("%0t round %0d: domain %0d reset twice, its partner stopped between", $realtime, round, domain);
+          pulse_reset(domain, domain == SMP ? SMP_RESET_NS : MSG_RESET_NS);
+          #(random_range(0, 500000) * 0.001);
+          hold_clock(other_domain(domain));
+          #(random_range(0, 100000) * 0.001);
+          pulse_reset(domain, domain == SMP ? SMP_RESET_NS : MSG_RESET_NS);
+          #(random_range(100, 2000) * 1.0);
+          release_clock(other_domain(domain));
+          smp_reset = domain == SMP;
+        end
+        // both domains reset together, one of them with its clock stopped
+        5: begin
+          $display("%0t round %0d: both domains reset, clock %0d stopped", $realtime, round, domain);
+          hold_clock(domain);
+          fork
+            pulse_reset(SMP, SMP_RESET_NS);
+            pulse_reset(MSG, MSG_RESET_NS);
+          join
+          #(random_range(0, 2000) * 1.0);
+          release_clock(domain);
+        end
+        // clk_smp stopped in reset between epochs and started again, as between occultations
+        6: begin
+          $display("%0t round %0d: clk_smp stopped in reset", $realtime, round);
+          cor_pause = 1;
+          wait (cor_idle);
+          #(random_range(0, 9000) * 0.001);
+          off_clock_edges();
+          rst_smp_n = 0;
+          #(random_range(0, 20000) * 0.001);
+          hold_clock(SMP);
+          #(random_range(500, 3000) * 1.0);
+          release_clock(SMP);
+          #(smp_period * random_range(2, 5) + random_range(0, 9000) * 0.001);
+          off_clock_edges();
+          rst_smp_n = 1;
+          cor_pause = 0;
+        end
+        // presetn while clk_smp is stopped between epochs, whose copy of the configuration clears once it runs
+        default: begin
+          $display("%0t round %0d: presetn with clk_smp stopped", $realtime, round);
+          cor_pause = 1;
+          wait (cor_idle);
+          monitor_reads = 0;
+          hold_clock(SMP);
+          #(random_range(0, 40000) * 0.001);
+          pulse_reset(BUS, PCLK_RESET_NS);
+          wait_released(BUS);
+          #(random_range(0, 2000) * 1.0);
+          release_clock(SMP);
+          repeat (4)
+            @(posedge clk_smp);
+          program_all();
+          monitor_reads = 1;
+          cor_pause = 0;
+        end
+      endcase
+      wait_running();
+      if (smp_reset)
+        wait_first_span_after(mark);
+      else
+        wait_epoch(latest_epoch + 3);
+    end
+
+    cor_last = latest_epoch + 2;
+    finish_traffic();
+    check_counters("end of restarts");
+  endtask
+
   task automatic run_resets();
     int span_bits[CHANNELS] = '{1, 1, 1, 1};
     int sweeps;
@@ -2492,6 +2753,9 @@ module dwo_tb;
     // each reset alone, with an access in the first cycle after it
     mark = $realtime;
     reset_in_delivery(SMP);
+    wait_first_span_after(mark);
+    mark = $realtime;
+    reset_in_delivery(SMP, 1);
     wait_first_span_after(mark);
     reset_in_delivery(MSG);
     wait_epoch(latest_epoch + 4);
@@ -2550,6 +2814,7 @@ module dwo_tb;
         pulse_reset(BUS, PCLK_RESET_NS);
         commit_request = 0;
         trk_hold = 0;
+        wait_released(BUS);
         program_all();
         monitor_reads = 1;
         wait_first_span_after(mark);
@@ -2576,6 +2841,7 @@ module dwo_tb;
       pulse_reset(MSG, MSG_RESET_NS);
       pulse_reset(BUS, PCLK_RESET_NS);
     join
+    wait_released(BUS);
     program_all();
     monitor_reads = 1;
     wait_first_span_after(mark);
@@ -3137,6 +3403,7 @@ module dwo_tb;
       "apb": run_apb();
       "decoder": run_decoder();
       "powerup": run_powerup();
+      "restarts": run_restarts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

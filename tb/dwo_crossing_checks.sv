@@ -1,0 +1,223 @@
+// Checks on the crossing ends, which reach into the design by name. They are
+// bound into the testbench only by `make crossing-checks`, because the bench
+// itself drives and watches the ports alone.
+
+// state of a crossing end that its partner samples. From the own reset assertion to the release edge (the K-th
+// own edge after the port rose) it may change only on the release edge or while the end holds.
+module crossing_state_check #(
+  parameter string NAME = "",
+  parameter int WIDTH = 1,
+  parameter int K = 2
+) (
+  input logic             enable,
+  input logic             clk,
+  input logic             rst_n,
+  input logic             hold,
+  input logic [WIDTH-1:0] state
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  realtime rise_time = -1.0;
+  int edges_after_rise;
+  bit window;
+  bit release_edge;
+  bit hold_before;
+  int errors;
+
+  function automatic void report(string message);
+    errors++;
+    if (errors <= 5)
+      $display("%0t ERROR %s %s", $realtime, NAME, message);
+  endfunction
+
+  always @(negedge rst_n) begin
+    window = 1;
+    edges_after_rise = 0;
+  end
+
+  always @(posedge clk) begin
+    rise_time = $realtime;
+    hold_before = hold === 1'b1;
+    release_edge = 0;
+    if (window && rst_n === 1'b1) begin
+      edges_after_rise++;
+      release_edge = edges_after_rise == K;
+    end
+  end
+
+  always @(state)
+    if (enable) begin
+      if ($realtime != rise_time)
+        report($sformatf("changed to %0h between its own clock edges", state));
+      else if (window && !release_edge && !hold_before)
+        report($sformatf("changed to %0h on edge %0d after the reset port %s, with the end not holding", state,
+                         edges_after_rise, rst_n === 1'b1 ? "rose" : "fell"));
+    end
+
+  always @(negedge clk)
+    if (window && release_edge) begin
+      if (enable && state !== '0)
+        report($sformatf("holds %0h after the release edge", state));
+      window = 0;
+    end
+endmodule
+
+// outputs of a crossing end, which a partner's reset must not reach between its own edges
+module crossing_output_check #(
+  parameter string NAME = "",
+  parameter int WIDTH = 1,
+  parameter int DATA_WIDTH = 1
+) (
+  input logic                  enable,
+  input logic                  clk,
+  input logic                  rst_n,
+  input logic [WIDTH-1:0]      outputs,
+  input logic                  data_valid,
+  input logic [DATA_WIDTH-1:0] data
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  realtime rise_time = -1.0;
+  realtime assert_time = -1.0;
+  int errors;
+
+  function automatic void report(string message);
+    errors++;
+    if (errors <= 5)
+      $display("%0t ERROR %s %s", $realtime, NAME, message);
+  endfunction
+
+  always @(posedge clk)
+    rise_time = $realtime;
+
+  always @(negedge rst_n)
+    assert_time = $realtime;
+
+  always @(outputs)
+    if (enable && $realtime != rise_time && $realtime != assert_time)
+      report($sformatf("changed to %b between its own clock edges", outputs));
+
+  always @(data)
+    if (enable && data_valid === 1'b1 && $realtime != rise_time && $realtime != assert_time)
+      report("data changed between its own clock edges while valid");
+endmodule
+
+module dwo_crossing_checks;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int SMP_K = 8;
+  localparam int MSG_K = 5;
+  localparam int BUS_K = 3;
+
+
+  crossing_state_check #(.NAME("u_pred_fifo.wr_gray"), .WIDTH(4), .K(MSG_K)) pred_write_state (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_msg), .rst_n(dwo_tb.rst_msg_n), .hold(dwo_tb.dut.u_pred_fifo.wr_hold),
+    .state(dwo_tb.dut.u_pred_fifo.wr_gray));
+  crossing_state_check #(.NAME("u_pred_fifo.rd_gray"), .WIDTH(4), .K(SMP_K)) pred_read_state (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_smp), .rst_n(dwo_tb.rst_smp_n), .hold(dwo_tb.dut.u_pred_fifo.rd_hold),
+    .state(dwo_tb.dut.u_pred_fifo.rd_gray));
+  crossing_state_check #(.NAME("u_conf_fifo.wr_gray"), .WIDTH(4), .K(MSG_K)) conf_write_state (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_msg), .rst_n(dwo_tb.rst_msg_n), .hold(dwo_tb.dut.u_conf_fifo.wr_hold),
+    .state(dwo_tb.dut.u_conf_fifo.wr_gray));
+  crossing_state_check #(.NAME("u_conf_fifo.rd_gray"), .WIDTH(4), .K(SMP_K)) conf_read_state (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_smp), .rst_n(dwo_tb.rst_smp_n), .hold(dwo_tb.dut.u_conf_fifo.rd_hold),
+    .state(dwo_tb.dut.u_conf_fifo.rd_gray));
+  crossing_state_check #(.NAME("u_smp_cfg_mirror source"), .WIDTH(133), .K(BUS_K)) smp_cfg_source_state (
+    .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .rst_n(dwo_tb.presetn), .hold(dwo_tb.dut.u_smp_cfg_mirror.src_hold),
+    .state({dwo_tb.dut.u_smp_cfg_mirror.src_request, dwo_tb.dut.u_smp_cfg_mirror.src_held}));
+  crossing_state_check #(.NAME("u_smp_cfg_mirror.dst_acknowledge"), .WIDTH(1), .K(SMP_K)) smp_cfg_destination_state (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_smp), .rst_n(dwo_tb.rst_smp_n), .hold(dwo_tb.dut.u_smp_cfg_mirror.dst_hold),
+    .state(dwo_tb.dut.u_smp_cfg_mirror.dst_acknowledge));
+  crossing_state_check #(.NAME("u_msg_cfg_mirror source"), .WIDTH(23), .K(BUS_K)) msg_cfg_source_state (
+    .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .rst_n(dwo_tb.presetn), .hold(dwo_tb.dut.u_msg_cfg_mirror.src_hold),
+    .state({dwo_tb.dut.u_msg_cfg_mirror.src_request, dwo_tb.dut.u_msg_cfg_mirror.src_held}));
+  crossing_state_check #(.NAME("u_msg_cfg_mirror.dst_acknowledge"), .WIDTH(1), .K(MSG_K)) msg_cfg_destination_state (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_msg), .rst_n(dwo_tb.rst_msg_n), .hold(dwo_tb.dut.u_msg_cfg_mirror.dst_hold),
+    .state(dwo_tb.dut.u_msg_cfg_mirror.dst_acknowledge));
+  crossing_state_check #(.NAME("u_smp_stat_mirror source"), .WIDTH(114), .K(SMP_K)) smp_stat_source_state (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_smp), .rst_n(dwo_tb.rst_smp_n), .hold(dwo_tb.dut.u_smp_stat_mirror.src_hold),
+    .state({dwo_tb.dut.u_smp_stat_mirror.src_request, dwo_tb.dut.u_smp_stat_mirror.src_held}));
+  crossing_state_check #(.NAME("u_smp_stat_mirror.dst_acknowledge"), .WIDTH(1), .K(BUS_K)) smp_stat_destination_state (
+    .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .rst_n(dwo_tb.presetn), .hold(dwo_tb.dut.u_smp_stat_mirror.dst_hold),
+    .state(dwo_tb.dut.u_smp_stat_mirror.dst_acknowledge));
+  crossing_state_check #(.NAME("u_msg_stat_mirror source"), .WIDTH(65), .K(MSG_K)) msg_stat_source_state (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_msg), .rst_n(dwo_tb.rst_msg_n), .hold(dwo_tb.dut.u_msg_stat_mirror.src_hold),
+    .state({dwo_tb.dut.u_msg_stat_mirror.src_request, dwo_tb.dut.u_msg_stat_mirror.src_held}));
+  crossing_state_check #(.NAME("u_msg_stat_mirror.dst_acknowledge"), .WIDTH(1), .K(BUS_K)) msg_stat_destination_state (
+    .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .rst_n(dwo_tb.presetn), .hold(dwo_tb.dut.u_msg_stat_mirror.dst_hold),
+    .state(dwo_tb.dut.u_msg_stat_mirror.dst_acknowledge));
+
+  crossing_output_check #(.NAME("u_pred_fifo write end"), .WIDTH(1), .DATA_WIDTH(1)) pred_write_outputs (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_msg), .rst_n(dwo_tb.rst_msg_n), .outputs(dwo_tb.dut.u_pred_fifo.wr_ready), .data_valid(1'b0),
+    .data(1'b0));
+  crossing_output_check #(.NAME("u_pred_fifo read end"), .WIDTH(1), .DATA_WIDTH(20)) pred_read_outputs (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_smp), .rst_n(dwo_tb.rst_smp_n), .outputs(dwo_tb.dut.u_pred_fifo.rd_valid),
+    .data_valid(dwo_tb.dut.u_pred_fifo.rd_valid), .data(dwo_tb.dut.u_pred_fifo.rd_data));
+  crossing_output_check #(.NAME("u_conf_fifo write end"), .WIDTH(1), .DATA_WIDTH(1)) conf_write_outputs (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_msg), .rst_n(dwo_tb.rst_msg_n), .outputs(dwo_tb.dut.u_conf_fifo.wr_ready), .data_valid(1'b0),
+    .data(1'b0));
+  crossing_output_check #(.NAME("u_conf_fifo read end"), .WIDTH(1), .DATA_WIDTH(20)) conf_read_outputs (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_smp), .rst_n(dwo_tb.rst_smp_n), .outputs(dwo_tb.dut.u_conf_fifo.rd_valid),
+    .data_valid(dwo_tb.dut.u_conf_fifo.rd_valid), .data(dwo_tb.dut.u_conf_fifo.rd_data));
+  crossing_output_check #(.NAME("u_smp_cfg_mirror source"), .WIDTH(2), .DATA_WIDTH(1)) smp_cfg_source_outputs (
+    .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .rst_n(dwo_tb.presetn),
+    .outputs({dwo_tb.dut.u_smp_cfg_mirror.src_ready, dwo_tb.dut.u_smp_cfg_mirror.src_flushed}), .data_valid(1'b0), .data(1'b0));
+  crossing_output_check #(.NAME("u_smp_cfg_mirror destination"), .WIDTH(1), .DATA_WIDTH(132))
+    smp_cfg_destination_outputs (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_smp), .rst_n(dwo_tb.rst_smp_n), .outputs(dwo_tb.dut.u_smp_cfg_mirror.dst_valid),
+    .data_valid(1'b1), .data(dwo_tb.dut.u_smp_cfg_mirror.dst_data));
+  crossing_output_check #(.NAME("u_msg_cfg_mirror source"), .WIDTH(2), .DATA_WIDTH(1)) msg_cfg_source_outputs (
+    .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .rst_n(dwo_tb.presetn),
+    .outputs({dwo_tb.dut.u_msg_cfg_mirror.src_ready, dwo_tb.dut.u_msg_cfg_mirror.src_flushed}), .data_valid(1'b0), .data(1'b0));
+  crossing_output_check #(.NAME("u_msg_cfg_mirror destination"), .WIDTH(1), .DATA_WIDTH(22))
+    msg_cfg_destination_outputs (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_msg), .rst_n(dwo_tb.rst_msg_n), .outputs(dwo_tb.dut.u_msg_cfg_mirror.dst_valid),
+    .data_valid(1'b1), .data(dwo_tb.dut.u_msg_cfg_mirror.dst_data));
+  crossing_output_check #(.NAME("u_smp_stat_mirror source"), .WIDTH(2), .DATA_WIDTH(1)) smp_stat_source_outputs (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_smp), .rst_n(dwo_tb.rst_smp_n),
+    .outputs({dwo_tb.dut.u_smp_stat_mirror.src_ready, dwo_tb.dut.u_smp_stat_mirror.src_flushed}), .data_valid(1'b0), .data(1'b0));
+  crossing_output_check #(.NAME("u_smp_stat_mirror destination"), .WIDTH(1), .DATA_WIDTH(113))
+    smp_stat_destination_outputs (
+    .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .rst_n(dwo_tb.presetn), .outputs(dwo_tb.dut.u_smp_stat_mirror.dst_valid),
+    .data_valid(1'b1), .data(dwo_tb.dut.u_smp_stat_mirror.dst_data));
+  crossing_output_check #(.NAME("u_msg_stat_mirror source"), .WIDTH(2), .DATA_WIDTH(1)) msg_stat_source_outputs (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_msg), .rst_n(dwo_tb.rst_msg_n),
+    .outputs({dwo_tb.dut.u_msg_stat_mirror.src_ready, dwo_tb.dut.u_msg_stat_mirror.src_flushed}), .data_valid(1'b0), .data(1'b0));
+  crossing_output_check #(.NAME("u_msg_stat_mirror destination"), .WIDTH(1), .DATA_WIDTH(64))
+    msg_stat_destination_outputs (
+    .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .rst_n(dwo_tb.presetn), .outputs(dwo_tb.dut.u_msg_stat_mirror.dst_valid),
+    .data_valid(1'b1), .data(dwo_tb.dut.u_msg_stat_mirror.dst_data));
+
+  final begin
+    automatic int errors = pred_write_state.errors +
+        pred_read_state.errors +
+        conf_write_state.errors +
+        conf_read_state.errors +
+        smp_cfg_source_state.errors +
+        smp_cfg_destination_state.errors +
+        msg_cfg_source_state.errors +
+        msg_cfg_destination_state.errors +
+        smp_stat_source_state.errors +
+        smp_stat_destination_state.errors +
+        msg_stat_source_state.errors +
+        msg_stat_destination_state.errors +
+        pred_write_outputs.errors +
+        pred_read_outputs.errors +
+        conf_write_outputs.errors +
+        conf_read_outputs.errors +
+        smp_cfg_source_outputs.errors +
+        smp_cfg_destination_outputs.errors +
+        msg_cfg_source_outputs.errors +
+        msg_cfg_destination_outputs.errors +
+        smp_stat_source_outputs.errors +
+        smp_stat_destination_outputs.errors +
+        msg_stat_source_outputs.errors +
+        msg_stat_destination_outputs.errors;
+    $display("CROSSING CHECKS %s, %0d errors", errors == 0 ? "PASS" : "FAIL", errors);
+  end
+endmodule
+
+bind dwo_tb dwo_crossing_checks crossing_checks ();
