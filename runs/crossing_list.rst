@@ -1,21 +1,26 @@
 Crossing list
 =============
 
-``scripts/crossing_list.py`` lists the clock-domain and reset-domain crossings
-of a flat gate-level netlist of ``dwo`` and compares them with two tables of
-the specification (doc/spec.rst), the Crossings table and the table of outputs
-cleared by the partner's reset. It reads the cell functions from the Liberty
-files at run time and needs nothing beyond the Python standard library.
+``scripts/crossing_list.py`` lists the clock-domain crossings of a flat
+gate-level netlist of ``dwo`` and every path by which a reset port reaches a
+flop of another domain. It compares them with three tables of the
+specification: the Crossings table, the reset table under Resets and the
+table of partner resets at the crossing ends under Reset of a crossing. It
+reads the cell functions from the Liberty files at run time and needs nothing
+beyond the Python standard library.
 
 Method
 ------
+
+Clock domains
+~~~~~~~~~~~~~
 
 Every flop, latch, clock gate and macro port takes the domain of the clock
 port that its clock pin reaches through buffers, inverters and clock gates.
 The backward cone of every data pin is then traced through combinational cells
 to its launching flops and input ports, whose domains are taken from the port
-tables of doc/interface.rst. A data pin with a launch point in another domain
-is a crossing, and it is accepted in one of two forms:
+tables of the interface description. A data pin with a launch point in another
+domain is a crossing, and it is accepted in one of two forms:
 
 - a synchronizer first stage, which is a flop fed by the launching flop
   through buffers only and which drives exactly one flop of its own domain,
@@ -26,255 +31,269 @@ is a crossing, and it is accepted in one of two forms:
   stage or is fed by one (the mirror's request toggle and held flag, or the
   FIFO's read pointer).
 
-Any other crossing is reported as unlisted. An instance with one-bit
-synchronizers both ways is taken as a mirror, and one with equal multi-bit
-synchronizers both ways as a pointer FIFO of 2^(n-1) entries. Each instance
-must match exactly one row of the Crossings table by direction and kind, and
-every row must be matched. The instance name only decides between two rows of
-the same direction and kind.
+Any other crossing is reported as unlisted. A synchronizer whose two stages
+have no reset is a restart handshake synchronizer (the request and echo of
+``dwo_cdc_link``). Every crossing instance that has them must have two in
+each direction. They count neither for the kind nor as qualifiers, because
+the run state that they feed would otherwise qualify every capture of the
+instance. An instance with one-bit synchronizers both ways is taken as a
+mirror, and one with equal multi-bit synchronizers both ways as a pointer FIFO
+of 2^(n-1) entries. Each instance must match exactly one row of the Crossings
+table by direction and kind, and every row must be matched. The instance name
+only decides between two rows of the same direction and kind.
 
-The asynchronous set and reset pins are traced back to the reset ports, through
-the reset synchronizers. The port that alone clears most flops of a domain is
-that domain's own reset. A flop that is also cleared by another reset port
-belongs to a crossing end, named by its instance and domain. A reset-domain
-crossing is a flop of the same domain that samples such a flop, directly or
-through logic, and is not itself cleared by that partner reset. The ends that
-are sampled outside their own instance must each be listed in the reset table
-with their partner reset, and each sampling module must be named there
-(``dwo_replay`` stands for the instance ``u_replay``). Every row must be found.
-A partner-cleared flop that reaches a functional output port through logic is
-also reported.
+Resets
+~~~~~~
 
-The script exits 1 on any difference, on a file or table it cannot read, on a
-cell that the Liberty files lack and on a flop without a clock domain. The
-last line is ``CROSSINGS MATCH``, ``CROSSINGS DIFFER`` or
+The asynchronous set and reset pins are traced back to the reset ports,
+through the reset chains. The port that alone clears most flops of a domain is
+that domain's own reset, and that domain is the port's own domain. Every
+reset must be the own reset of one domain, and the reset table must name that
+domain's clock in its minimum length.
+
+A reset port must reach no flop outside its own domain except the first stage
+of a synchronizer or of a partner monitor. The script reports a reset path
+for every flop of another domain whose asynchronous pin the port reaches, and
+for every data pin of such a flop that it reaches through combinational logic,
+unless the flop is a first stage. A first stage is a flop whose asynchronous
+pin the port reaches through logic alone, not through another flop, and whose
+data pins are fed by no flop of its own domain that the same port clears,
+itself included. A flop that samples the raw port through logic on its data
+pin and drives a single flop of its own domain is a first stage as well. Each
+line names the port, its domain, the pin, the flop and the route (from the
+port, or through the flops of a reset chain). A reset port in the data cone of
+a flop of its own domain is accepted, because ``state_clear`` is the inverted
+port in test mode.
+
+Every first stage must have its row in the table of partner resets at the
+crossing ends, with its domain, its reset and its crossing (the row of the
+Crossings table that its instance matches). The reset must be the own reset
+of the end's partner domain. Every row must name such a flop, every end of a
+matched crossing must have one, and no first stage may reach an output port
+without a register.
+
+The script exits 1 on any reset path or difference, on a file or table it
+cannot read, on a cell that the Liberty files lack and on a flop without a
+clock domain. The last line is ``CROSSINGS MATCH``, ``CROSSINGS DIFFER`` or
 ``CROSSINGS NOT CHECKED``.
 
-Run
----
+Changes for the revised reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The run used the synthesized netlist build/flow/synth/dwo.v at commit
-979b28e. The RTL has not changed since 9beedf7, from which the netlist was
-built.
+The earlier version followed the scheme in which every crossing end was
+cleared by its own release and a synchronized copy of the partner's raw
+reset. It collected the flops cleared by both resets into crossing ends, listed
+the flops of the same domain outside the instance that sampled them, checked
+that every flop of an end was cleared by both ends' resets, and compared the
+ends with the table of outputs cleared by the partner's reset. All of this is
+removed. The specification no longer has that table, and under the new rule
+any such flop is a reset path in itself. The report of a reset port in any
+data cone is narrowed to ports of another domain. The handshake synchronizers
+are counted apart from the pointer and toggle synchronizers, because every
+end of the revised RTL has a request and an echo synchronizer.
+
+Runs
+----
+
+Both runs checked against build/xl/spec2.rst, the specification of the working
+tree with the table of partner resets at the crossing ends inserted under
+Clear by the partner. The Crossings table is the same in that copy and at
+e4301e9, so the clock-domain part of the old netlist is compared with the
+table it was built for.
 
 .. code-block:: sh
 
-   python3 scripts/crossing_list.py build/flow/synth/dwo.v \
+   python3 scripts/crossing_list.py NETLIST \
        $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-       doc/spec.rst \
+       build/xl/spec2.rst \
        --liberty $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
-       --report build/crossing/synth_report.txt
+       --interface doc/interface.rst --report build/xl/REPORT.txt
 
-The netlist holds 75,000 cells and 18,141 flops, latches and clock gates
-(12,580 in clk_smp, 4,433 in clk_msg and 1,128 in pclk), together with 18
-macro ports. Port 1 of each store macro has its clock tied low and is left out.
-The own resets come out as ``rst_smp_n``, ``rst_msg_n`` and ``presetn``, as
-the specification has them. The run takes 3.0 s and 180 MB. The routed
-netlist (6_final.v, 92,413 cells with scan flops) takes 4.5 s and gives the
-same two lists. The scan paths there stay within one domain.
+.. list-table::
+   :header-rows: 1
 
-Clock-domain crossings
-----------------------
+   * - RTL
+     - script
+     - specification
+     - reset paths
+     - differences
+     - exit, last line
+     - time
+   * - e4301e9
+     - 4ebd6d6
+     - e4301e9
+     - not checked
+     - 0
+     - 0, ``CROSSINGS MATCH``
+     - 4.7 s
+   * - e4301e9
+     - revised
+     - build/xl/spec2.rst
+     - 780
+     - 26
+     - 1, ``CROSSINGS DIFFER``
+     - 4.5 s
+   * - working tree on top of 4ebd6d6
+     - 4ebd6d6
+     - working tree
+     - not checked
+     - not checked
+     - 1, ``CROSSINGS NOT CHECKED``
+     - 0.2 s
+   * - working tree on top of 4ebd6d6
+     - revised
+     - build/xl/spec2.rst
+     - 0
+     - 0
+     - 0, ``CROSSINGS MATCH``
+     - 5.0 s
 
-Every crossing in the netlist ends in a synchronizer or in a qualified
-capture, and no crossing is unlisted. The six crossing instances match the six
-rows of the Crossings table one to one.
+Each run of the revised script took 4 to 5 s of wall time and 240 MB. The
+earlier script stops on the working tree's specification with
+``no table of outputs cleared by the partner's reset``.
+
+Old RTL
+~~~~~~~
+
+The netlist of e4301e9 (RTL as frozen at 9beedf7) was synthesized in a
+worktree of its own. The synthesis script fixes its own thread count, so the
+run was held to two cores with taskset. It took 31 s.
+
+.. code-block:: sh
+
+   git -C /work/main worktree add /var/cache/dwo/build/xl/old e4301e9
+   mkdir -p /var/cache/dwo/build/xl/old_build
+   cd /var/cache/dwo/build/xl/old && ln -sfn /var/cache/dwo/build/xl/old_build build
+   taskset -c 0,1 make -f tools/tools.mk synth THREADS=2
+   cp build/flow/synth/dwo.v /var/cache/dwo/build/xl/old_dwo.v
+
+The netlist has 75,000 cells and 18,141 flops, latches and clock gates
+(12,580 in clk_smp, 4,433 in clk_msg and 1,128 in pclk). The six crossings
+match the Crossings table as before, with 4 + 4 and 1 + 1 synchronizer bits
+and no handshake synchronizers. The run fails for the new rule:
+
+.. code-block:: text
+
+   reset path: reset port rst_smp_n of clk_smp reaches RESET_B of u_conf_fifo.rd_pointer_sync.first[0] (clk_msg) from the port and through u_conf_fifo.wr_partner_release.second
+   reset path: reset port presetn of pclk reaches RESET_B of u_smp_cfg_mirror.dst_data[0] (clk_smp) from the port and through u_smp_cfg_mirror.dst_partner_release.second
+   reset path: reset port rst_smp_n of clk_smp reaches RESET_B of u_pred_fifo.wr_partner_release.second (clk_msg) from the port, and is no first stage because it is fed by u_pred_fifo.wr_partner_release.first, which rst_smp_n also clears
+   mismatch: partner reset row "predicted bits, clk_msg end" (u_pred_fifo.wr_link.monitor.first): no such flop in the netlist
+   mismatch: first stage u_smp_cfg_mirror.partner_monitor.first (clk_smp, pin SET_B, reached by presetn) has no row in the partner reset table
+   780 reset paths into other domains
+   26 differences from the specification
+   CROSSINGS DIFFER
+
+The 780 paths are the 768 flops of the twelve crossing ends that the old RTL
+cleared through the AND of the own release and the partner's release chain
+(``wr_partner_release`` and the like), and the second stages of those twelve
+chains. The route from the port is the test-mode multiplexer of each chain.
+The chains' first stages and the partner monitors of the two configuration
+destinations are first stages, and only the table differs on them: the twelve
+link monitors of the rows do not exist, and the fourteen first stages have no
+row.
+
+New RTL
+~~~~~~~
+
+The netlist is the routed netlist of layout run r10 (6_final.v, sha256
+fa5c930e6a77), made from commit 6e62591, as ``make own-checks`` reads it. It
+has 93,448 cells and 18,255 flops, latches and clock gates (12,620 in
+clk_smp, 4,470 in clk_msg and 1,165 in pclk), together with 18 macro ports.
+
+.. code-block:: text
+
+   no reset port reaches a flop of another domain beyond a first stage
+   every crossing of the netlist has its row, and every row is found
+   run time 7.9 s
+   CROSSINGS MATCH
 
 .. list-table::
    :header-rows: 1
 
    * - crossing
      - instance
-     - from
-     - to
-     - kind found
-     - synchronizer bits (forward, back)
+     - from, to
+     - synchronizer bits
+     - handshake bits
      - synchronizer flops
      - qualified bits
      - qualified by
    * - predicted bits
      - ``u_pred_fifo``
-     - clk_msg
-     - clk_smp
-     - pointer FIFO, 8 entries
-     - 4, 4
-     - 16
+     - clk_msg, clk_smp
+     - 4 + 4
+     - 2 + 2
+     - 24
      - 20 (from 160 storage flops)
      - ``rd_binary[2:0]``
    * - confirmations
      - ``u_conf_fifo``
-     - clk_msg
-     - clk_smp
-     - pointer FIFO, 8 entries
-     - 4, 4
-     - 16
+     - clk_msg, clk_smp
+     - 4 + 4
+     - 2 + 2
+     - 24
      - 20 (from 160 storage flops)
      - ``rd_binary[2:0]``
    * - configuration
      - ``u_smp_cfg_mirror``
-     - pclk
-     - clk_smp
-     - mirror
-     - 1, 1
-     - 4
+     - pclk, clk_smp
+     - 1 + 1
+     - 2 + 2
+     - 12
      - 132
      - ``request_sync.q``, ``dst_held``, ``dst_data``
    * - configuration
      - ``u_msg_cfg_mirror``
-     - pclk
-     - clk_msg
-     - mirror
-     - 1, 1
-     - 4
+     - pclk, clk_msg
+     - 1 + 1
+     - 2 + 2
+     - 12
      - 22
      - ``request_sync.q``, ``dst_held``, ``dst_data``
    * - status
      - ``u_smp_stat_mirror``
-     - clk_smp
-     - pclk
-     - mirror
-     - 1, 1
-     - 4
+     - clk_smp, pclk
+     - 1 + 1
+     - 2 + 2
+     - 12
      - 113
      - ``request_sync.q``, ``dst_held``, ``dst_data``
    * - status
      - ``u_msg_stat_mirror``
-     - clk_msg
-     - pclk
-     - mirror
-     - 1, 1
-     - 4
+     - clk_msg, pclk
+     - 1 + 1
+     - 2 + 2
+     - 12
      - 64
      - ``request_sync.q``, ``dst_held``, ``dst_data``
 
-The FIFO words are captured outside the FIFO, by ``lane_pred_*`` and
-``lane_conf_*`` in ``u_replay``, which load ``rd_data`` on every clk_smp edge.
-While a FIFO is empty these 40 flops can therefore sample the entry that is
-being written. Their value is used only with ``lane_pred_valid`` or
-``lane_conf_valid``, which follow the synchronized write pointer. The script
-accepts this as a capture qualified by the read pointer.
+A foreign reset port reaches 24 flops, the ``SET_B`` of each link's
+``monitor.first`` and ``monitor.echo_block``, and they match the 24 rows of
+the table. Every other flop is cleared by its own domain's reset or by none.
+Each ``first`` is sampled by its monitor's ``partner_reset_seen`` alone, and
+each ``echo_block`` by the link's ``echo`` alone. The echo can go metastable
+when a partner reset is asserted close to an edge of its clock. It is sampled
+only by the partner end's echo synchronizer, and the script lists this
+sampler without judging it.
 
-Reset-domain crossings
-----------------------
-
-The table lists each crossing end whose partner-cleared flops are sampled by
-flops of the same domain outside the instance, with the number of sampling
-flops per module.
-
-.. list-table::
-   :header-rows: 1
-
-   * - crossing end
-     - domain
-     - partner reset
-     - partner-cleared flops that are sampled
-     - sampled by (flops)
-   * - ``u_pred_fifo``
-     - clk_msg
-     - ``rst_smp_n``
-     - ``wr_gray``, ``wr_running``, ``rd_pointer_sync.q``
-     - ``u_pred_collect`` (23), ``g_channel[0..3].u_predictor`` (221 each),
-       ``u_track_in`` (16)
-   * - ``u_conf_fifo``
-     - clk_msg
-     - ``rst_smp_n``
-     - ``wr_gray``, ``wr_running``, ``rd_pointer_sync.q``
-     - ``u_track_in`` (1)
-   * - ``u_pred_fifo``, ``u_conf_fifo``
-     - clk_smp
-     - ``rst_msg_n``
-     - ``rd_binary``, ``rd_gray``, ``rd_running``, ``wr_pointer_sync.q``
-     - ``u_replay`` (21 for each FIFO)
-   * - ``u_smp_cfg_mirror``
-     - pclk
-     - ``rst_smp_n``
-     - ``src_running``, ``src_flushed``, ``src_request``, ``acknowledge_sync.q``
-     - ``u_apb_regs`` (17), ``u_msg_cfg_mirror`` (23)
-   * - ``u_msg_cfg_mirror``
-     - pclk
-     - ``rst_msg_n``
-     - ``src_running``, ``src_flushed``, ``src_request``, ``acknowledge_sync.q``
-     - ``u_apb_regs`` (17), ``u_smp_cfg_mirror`` (133)
-   * - ``u_smp_cfg_mirror``
-     - clk_smp
-     - ``presetn``
-     - ``dst_data``, ``dst_held``, ``dst_running``
-     - ``u_phase_eval`` (521)
-   * - ``u_msg_cfg_mirror``
-     - clk_msg
-     - ``presetn``
-     - ``dst_data``, ``dst_held``, ``dst_running``
-     - ``u_track_in`` (80)
-   * - ``u_smp_stat_mirror``
-     - pclk
-     - ``rst_smp_n``
-     - ``dst_data``, ``dst_held``, ``dst_running``
-     - ``u_apb_regs`` (114)
-   * - ``u_msg_stat_mirror``
-     - pclk
-     - ``rst_msg_n``
-     - ``dst_data``, ``dst_held``, ``dst_running``
-     - ``u_apb_regs`` (65)
-
-The source ends of the two status mirrors (``u_smp_stat_mirror`` in clk_smp
-and ``u_msg_stat_mirror`` in clk_msg, both cleared by ``presetn``) are sampled
-only by their own flops. Inside the instances, the FIFO storage samples the
-partner-cleared write pointer, and each configuration mirror's
-``partner_monitor.partner_reset_seen`` samples the monitor's first stage. The
-full pair list is in build/crossing/synth_report.txt. No partner-cleared flop
-reaches a functional output port.
-
-Differences from the specification
-----------------------------------
-
-The first run ended in ``CROSSINGS DIFFER`` with three differences, all in
-the reset table. The Crossings table matched.
-
-.. code-block:: text
-
-   mismatch: crossing end u_msg_cfg_mirror (pclk) is sampled by u_smp_cfg_mirror, which the reset table does not list (dwo_apb_regs)
-   mismatch: crossing end u_smp_cfg_mirror (pclk) is sampled by u_msg_cfg_mirror, which the reset table does not list (dwo_apb_regs)
-   mismatch: reset table row "status mirror, clk_msg end": no flop outside u_msg_stat_mirror samples a partner-cleared output of its clk_msg end
-
-The first two are one path seen from both mirrors. In ``dwo_apb_regs`` the
-load of each configuration mirror is gated by the other mirror's
-``src_ready`` and ``src_running`` (``start``, ``smp_cfg_load`` and
-``msg_cfg_load``). A ``rst_msg_n`` assertion therefore reaches the enables of
-``u_smp_cfg_mirror.src_request`` and of its 132 ``src_held`` flops
-asynchronously to pclk, and these flops are not cleared by ``rst_msg_n``. The
-same holds for ``u_msg_cfg_mirror`` with ``rst_smp_n``. The pairs in the
-report are:
-
-.. code-block:: text
-
-   u_msg_cfg_mirror.src_running -> u_smp_cfg_mirror.src_held (rst_msg_n)  x132
-   u_msg_cfg_mirror.src_running -> u_smp_cfg_mirror.src_request (rst_msg_n)
-   u_smp_cfg_mirror.src_running -> u_msg_cfg_mirror.src_held (rst_smp_n)  x22
-   u_smp_cfg_mirror.src_running -> u_msg_cfg_mirror.src_request (rst_smp_n)
-
-This is the hazard of the open item ``partner_reset_clear`` reaching one more
-set of flops, and the RTL was left as it is. The reset table of the
-specification (Reset of a crossing, Open items) now names the source ends of
-both configuration mirrors beside ``dwo_apb_regs``.
-
-The third difference was a row without a path. The status mirror's
-``src_ready`` passes through ``dwo_track_in`` as a wire
-(``assign stat_load = stat_ready``) and returns as the mirror's own
-``src_load``. The only flops that sample it are ``src_request`` and
-``src_held`` of the same end, which share its resets. The clk_smp status
-mirror is built the same way (``assign stat_smp_load = stat_smp_ready`` in
-``dwo``). The row was dropped, and a sentence under the table says why.
-
-The script reads literal instance names (``u_smp_cfg_mirror``) in the
-"sampled by" column as well as module names. With these changes both the
-synthesized netlist and the routed one end in ``CROSSINGS MATCH`` (exit 0).
+An earlier version of this RTL took ``first`` into the echo term as well, so
+that one first stage fed two flops. The script passed it, because it accepts
+a first stage whose samplers it lists, and the sign-off command's crossings
+check failed it (stage 1 must feed one flip-flop). The echo block, a second
+flop set by the same port, was added for that.
 
 Bad inputs
 ----------
 
-``tests/cases/crossing_bad.sh`` runs six cases and passes only if each one
-exits 1 with the expected line. The two spec copies are written to
-build/crossing. The script took 11.7 s.
+``tests/cases/crossing_bad.sh`` runs ten cases and passes only if each one
+exits 1 with the expected line. It takes the netlist, the specification and
+the output folder from NETLIST, SPEC and BUILD. It fails on the
+specification of the working tree until the table of partner resets is in it,
+because the edited copies need that table.
+
+.. code-block:: sh
+
+   NETLIST=build/xl/new2_dwo.v SPEC=build/xl/spec2.rst BUILD=build/xl/bad2 tests/cases/crossing_bad.sh
 
 .. list-table::
    :header-rows: 1
@@ -284,52 +303,70 @@ build/crossing. The script took 11.7 s.
      - result
    * - row removed
      - spec copy without the row status, clk_msg to pclk
-     - exit 1, ``crossing u_msg_stat_mirror (clk_msg to pclk, mirror) is in
-       the netlist but has no row in the specification``
+     - ``crossing u_msg_stat_mirror (clk_msg to pclk, mirror) is in the
+       netlist but has no row in the specification``
    * - domains swapped
      - spec copy with predicted bits given as clk_smp to clk_msg
-     - exit 1, ``specification row "predicted bits" (clk_smp to clk_msg,
-       Gray-pointer FIFO, 8 entries) is not found in the netlist``, and
-       ``u_pred_fifo`` has no row
+     - ``specification row "predicted bits" (clk_smp to clk_msg, Gray-pointer
+       FIFO, 8 entries) is not found in the netlist``
    * - direct path through a gate
      - tests/cases/crossing_bad_direct.v, a clk_msg flop into a NAND with a
        clk_smp flop, into a clk_smp flop
-     - exit 1, ``unlisted crossing into u_ingest.ready (clk_smp, pin D) from
-       u_track_in.flag``
+     - ``unlisted crossing into u_ingest.ready (clk_smp, pin D) from
+       u_track_in.flag: launched in u_track_in, which has no synchronizer in
+       this direction``
    * - single-flop capture
      - the same netlist, a clk_smp flop fed straight from the clk_msg flop and
        driving a gate
-     - exit 1, ``unlisted crossing into u_ingest.taken (clk_smp, pin D) from
-       u_track_in.flag: single-flop capture that drives logic``
+     - ``unlisted crossing into u_ingest.taken (clk_smp, pin D) from
+       u_track_in.flag: single-flop capture that drives logic _1_``
    * - no clock domain
      - tests/cases/crossing_bad_clock.v, a flop clocked from ``cor_lag[0]``
-     - exit 1, ``register u_ingest.ready has no clock domain``,
+     - ``register u_ingest.ready has no clock domain``,
        ``CROSSINGS NOT CHECKED``
    * - missing macro Liberty
      - the design without the SRAM Liberty file
-     - exit 1, ``cells unknown to the Liberty files:
+     - ``cells unknown to the Liberty files:
        sky130_sram_2kbyte_1rw1r_32x512_8 (9)``
+   * - partner reset on a control flop
+     - netlist copy whose ``u_pred_fifo.wr_link.done`` takes its
+       ``RESET_B`` from the net that sets ``u_pred_fifo.wr_link.monitor.first``
+     - ``reset port rst_smp_n of clk_smp reaches RESET_B of
+       u_pred_fifo.wr_link.done (clk_msg) from the port, and is no first stage
+       because it holds its own value``
+   * - partner reset on a data pin
+     - netlist copy whose ``u_pred_fifo.wr_link.seen_late`` samples
+       ``rst_smp_n``
+     - ``reset port rst_smp_n of clk_smp reaches D of
+       u_pred_fifo.wr_link.seen_late (clk_msg) through combinational logic``
+   * - no partner reset table
+     - spec copy without the table of partner resets
+     - ``no table of partner resets at the crossing ends``,
+       ``CROSSINGS NOT CHECKED``
+   * - wrong first stage
+     - spec copy naming ``monitor.partner_reset_seen`` for the status pclk end
+       of ``u_smp_stat_mirror``
+     - ``the flop is not a first stage that a reset of another domain
+       reaches``, and ``monitor.first`` has no row
 
-Two edited copies of the synthesized netlist were also checked by hand. With
-the reset of ``u_pred_fifo.rd_binary[0]`` taken from ``rst_smp_n`` alone, the
-script reports that the flop is not cleared by both ends' resets. With
-``u_smp_cfg_mirror.request_sync.first`` bypassed, it reports both
-synchronizer flops and the 132 ``dst_data`` flops as unlisted, and the
-configuration row as not found.
+All ten cases pass, in 29.1 s. In each of the two netlist copies the reset
+path is the only line that fails. With the reset path check taken out of a
+copy of the script, the two partner-reset cases fail and the script reports
+``2 of 10 bad-input cases not caught``.
 
 Not checked
 -----------
 
-The script checks structure only. It does not check that the pointers are
-Gray coded, that a launching flop is glitch-free or that the held word is
-stable until acknowledged, and it does not estimate metastability (MTBF) or
-the delay between the synchronizer stages. A pointer FIFO is recognized by its
+The script checks structure only. It does not check that the pointers are Gray
+coded, that a launching flop is glitch-free or that the held word is stable
+until acknowledged, and it does not estimate metastability (MTBF) or the delay
+between the synchronizer stages. A pointer FIFO is recognized by its
 synchronizer widths, so the entry count is derived from the pointer width and
 the storage is not counted against it. The width and discard columns of the
-Crossings table and the output names of the reset table are not compared,
-because the flattened netlist has no module ports. The sampling modules are
-matched by the ``u_`` instance naming, and "through it the lanes" is not
-traced through ``u_replay``'s registers. Reset-domain crossings from a
-domain's own reset into flops without reset (the configuration copies) are
-outside this list, as are the test-mode paths (``test_mode``, ``scan_en`` and
-the scan chains).
+Crossings table are not compared, because the flattened netlist has no module
+ports. The K column of the reset table is not compared with the length of each
+reset chain, and the bound on the route of a raw reset to each monitor is a
+constraint that the script does not see. The flops that sample a first stage
+are listed but not judged. Reset-domain crossings from a domain's own reset
+into flops without reset (the configuration copies) are outside this list, as
+are the test-mode paths (``test_mode``, ``scan_en`` and the scan chains).

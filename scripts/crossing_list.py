@@ -742,6 +742,11 @@ class Design:
                 loads.append(('port', net, None))
         return loads
 
+    def functional_loads(self, register):
+        loads = self.forward_loads(self.pin_nets(register, register.outputs))
+        return [load for load in loads if load[0] != 'register'
+                or load[2] not in self.netlist.instances[load[1]].model.scan_pins]
+
 
 # clock-domain crossings
 
@@ -749,6 +754,7 @@ class Unit:
     def __init__(self, path):
         self.path = path
         self.syncs = defaultdict(list)
+        self.handshakes = defaultdict(list)
         self.captures = []
         self.launches = set()
         self.qualifiers = set()
@@ -760,10 +766,10 @@ class Unit:
         self.row = None
 
     def sync_flops(self):
-        return sum(2 * len(syncs) for syncs in self.syncs.values())
+        return sum(2 * len(syncs) for syncs in list(self.syncs.values()) + list(self.handshakes.values()))
 
 
-def find_crossings(design):
+def find_crossings(design, roots):
     registers = design.registers
     crossing_pins = []
     scan_crossings = []
@@ -779,7 +785,7 @@ def find_crossings(design):
                     foreign = sorted(label for label in labels
                                      if label in design.clocks and label != register.domain)
                     for label in sorted(labels):
-                        if label in design.clocks:
+                        if label in design.clocks or label.startswith('reset port '):
                             continue
                         if label.startswith('static '):
                             static_pins[label.split()[1]] += 1
@@ -799,9 +805,7 @@ def find_crossings(design):
         others = [other for other in register.data_pins if other != pin]
         if launch is None or launch.domain == register.domain or others or register.kind != 'flop':
             continue
-        loads = design.forward_loads(design.pin_nets(register, register.outputs))
-        functional = [load for load in loads if load[0] != 'register'
-                      or load[2] not in design.netlist.instances[load[1]].model.scan_pins]
+        functional = design.functional_loads(register)
         seconds = [design.register_of[load[1]][0] for load in functional if load[0] == 'register']
         if len(functional) == 1 and len(seconds) == 1 and seconds[0].domain == register.domain \
                 and seconds[0].kind == 'flop':
@@ -817,10 +821,12 @@ def find_crossings(design):
                 names.add(f'port {design.netlist.net_names[key]}')
         rejected[register.index] = 'single-flop capture that drives ' + (', '.join(sorted(names)) or 'nothing')
 
+    # the restart handshake synchronizers are the ones without a reset
     for index, (launch, second) in firsts.items():
         register = registers[index]
         unit = units.setdefault(register.path, Unit(register.path))
-        unit.syncs[(launch.domain, register.domain)].append((launch, register, second))
+        syncs = unit.handshakes if not roots[index] and not roots[second.index] else unit.syncs
+        syncs[(launch.domain, register.domain)].append((launch, register, second))
 
     # qualified buses
     # a FIFO word is captured outside the FIFO, so the qualifier is looked for in the launching instance
@@ -891,8 +897,12 @@ def classify_unit(unit):
     reverse = (unit.direction[1], unit.direction[0])
     forward = unit.syncs.get(unit.direction, [])
     backward = unit.syncs.get(reverse, [])
-    if set(unit.syncs) - {unit.direction, reverse}:
+    handshakes = [len(unit.handshakes.get(pair, [])) for pair in (unit.direction, reverse)]
+    if set(unit.syncs) - {unit.direction, reverse} or set(unit.handshakes) - {unit.direction, reverse}:
         unit.problem = 'synchronizers toward a third domain'
+    elif unit.handshakes and handshakes != [2, 2]:
+        unit.problem = (f'unreset handshake synchronizers of {handshakes[0]} and {handshakes[1]} bits, '
+                        'not a request and an echo each way')
     elif not backward:
         unit.problem = 'no synchronizer back to the source'
     elif len(forward) == 1 and len(backward) == 1:
@@ -910,21 +920,9 @@ def describe_kind(kind, entries):
     return kind or '?'
 
 
-# reset-domain crossings
+# resets
 
-class ResetEnd:
-    def __init__(self, path, domain):
-        self.path = path
-        self.domain = domain
-        self.registers = set()
-        self.partners = set()
-        self.cleared = set()
-        self.samplers = defaultdict(set)
-        self.pairs = []
-        self.ports = set()
-
-
-def find_reset_crossings(design):
+def find_resets(design):
     registers = design.registers
     memo = {}
     roots = {}
@@ -972,56 +970,106 @@ def find_reset_crossings(design):
     for reset, count in owners.items():
         if count > 1:
             problems.append(f'{reset} is the own reset of {count} domains')
+    return own, roots, problems
 
-    ends = {}
-    end_of = {}
-    for register in registers:
-        if register.domain not in own:
-            continue
-        partners = {root for root in roots[register.index] if root in design.resets} - {own[register.domain]}
-        if partners:
-            key = (register.path, register.domain)
-            end = ends.setdefault(key, ResetEnd(*key))
-            end.registers.add(register.index)
-            end.partners |= partners
-            end_of[register.index] = end
 
-    source_memo = {}
+class FirstStage:
+    def __init__(self, register, reset, pins):
+        self.register = register
+        self.reset = reset
+        self.pins = pins
+        self.samplers = set()
+        self.ports = set()
+        self.row = None
 
-    def source_leaf(net):
-        register = design.output_register.get(net)
-        if register is not None and register.index in end_of:
-            return design.intern([register.index])
-        return EMPTY
 
-    for register in registers:
-        if register.domain not in own:
-            continue
-        own_roots = roots[register.index]
+def check_reset_paths(design, own, roots):
+    registers = design.registers
+    home = {reset: domain for domain, reset in own.items()}
+    firsts = []
+    paths = []
+
+    def fed_by_stage(register, reset):
         for net in design.pin_nets(register, register.data_pins):
-            for index in design.cone(net, source_memo, source_leaf):
-                launch = registers[index]
-                if launch.domain != register.domain:
-                    continue
-                partners = (roots[index] - own_roots) - {own[register.domain]}
-                if not partners:
-                    continue
-                end = end_of[index]
-                end.pairs.append((launch, register, partners))
-                if register.path != end.path:
-                    end.cleared.add(index)
-                    end.samplers[register.path].add(register.index)
+            for kind, key in design.sources(net):
+                if kind == 'register' and registers[key].domain == register.domain and reset in roots[key]:
+                    return registers[key]
+        return None
 
-    for net in design.output_port_nets:
-        port = design.netlist.port_bits[design.netlist.net_names[net]][0]
-        if design.port_domains.get(port) is None:
+    for register in registers:
+        domain = register.domain
+        if domain in (None, 'inactive'):
             continue
-        for index in design.cone(net, source_memo, source_leaf):
-            end = end_of[index]
-            end.ports.add(design.netlist.net_names[net])
-            end.cleared.add(index)
 
-    return own, roots, ends, problems
+        # asynchronous pins
+        direct = defaultdict(set)
+        through = defaultdict(set)
+        for pin in register.async_pins:
+            for net in register.instance.pins.get(pin, []):
+                for kind, key in design.sources(net):
+                    if kind == 'port' and key in home:
+                        direct[key].add(pin)
+                    elif kind == 'register':
+                        for reset in roots[key]:
+                            if reset in home:
+                                through[reset].add((pin, registers[key].name))
+        for reset in sorted(set(direct) | set(through)):
+            if home[reset] == domain:
+                continue
+            stage = fed_by_stage(register, reset)
+            if reset in direct and reset not in through and stage is None and register.kind == 'flop':
+                firsts.append(FirstStage(register, reset, sorted(direct[reset])))
+                continue
+            pins = sorted(direct[reset] | {pin for pin, name in through[reset]})
+            routes = []
+            if reset in direct:
+                routes.append('from the port')
+            if through[reset]:
+                routes.append('through ' + group_names([name for pin, name in through[reset]], 3))
+            route = ' and '.join(routes)
+            if stage is register and not through[reset]:
+                route += ', and is no first stage because it holds its own value'
+            elif stage is not None and not through[reset]:
+                route += f', and is no first stage because it is fed by {stage.name}, which {reset} also clears'
+            paths.append(f'reset port {reset} of {home[reset]} reaches {"/".join(pins)} of {register.name} '
+                         f'({domain}) {route}')
+
+        # data pins, through logic
+        for pin in register.data_pins:
+            for net in register.instance.pins.get(pin, []):
+                for label in sorted(design.labels(net)):
+                    if not label.startswith('reset port '):
+                        continue
+                    reset = label.split()[2]
+                    if reset not in home or home[reset] == domain:
+                        continue
+                    if design.sources(net) == {('port', reset)} and register.kind == 'flop' \
+                            and len(register.data_pins) == 1:
+                        loads = design.functional_loads(register)
+                        seconds = [load for load in loads if load[0] == 'register'
+                                   and design.register_of[load[1]][0].domain == domain]
+                        if len(loads) == 1 and len(seconds) == 1:
+                            firsts.append(FirstStage(register, reset, [pin]))
+                            continue
+                    paths.append(f'reset port {reset} of {home[reset]} reaches {pin} of {register.name} '
+                                 f'({domain}) through combinational logic')
+
+    # what samples each first stage
+    of_register = defaultdict(list)
+    for first in firsts:
+        of_register[first.register.index].append(first)
+    for register in registers:
+        for net in design.pin_nets(register, register.data_pins):
+            for kind, key in design.sources(net):
+                if kind == 'register' and key != register.index:
+                    for first in of_register.get(key, []):
+                        first.samplers.add(register.name)
+    for net in design.output_port_nets:
+        for kind, key in design.sources(net):
+            if kind == 'register':
+                for first in of_register.get(key, []):
+                    first.ports.add(design.netlist.net_names[net])
+    return firsts, paths
 
 
 # specification
@@ -1135,29 +1183,25 @@ def read_spec(path):
         rows.append({'number': number, 'name': plain(row[name_column]), 'pair': tuple(pair), 'kind': kind,
                      'entries': int(entries.group(1)) if entries else None, 'text': kind_text, 'unit': None})
 
-    partner_table = table_with(lambda table: table['title'].lower().startswith('outputs cleared by the partner'),
-                               "outputs cleared by the partner's reset")
+    partner_table = table_with(lambda table: table['title'].lower().startswith('partner resets at the crossing ends'),
+                               'partner resets at the crossing ends')
     end_column = column(partner_table, 'crossing end', path)
     reset_column = column(partner_table, 'partner reset', path)
-    output_column = column(partner_table, 'outputs', path)
-    sampler_column = column(partner_table, 'sampled by', path)
+    flop_column = column(partner_table, 'first stage', path)
     partner_rows = []
     for row in partner_table['rows']:
         text = plain(row[end_column])
         match = re.match(r'(.*),\s*(\S+)\s+end$', text)
         if not match or match.group(2) not in clocks:
             raise InputError(f'{path}: cannot read crossing end "{text}"')
-        partners = set(literals(row[reset_column]))
-        if not partners or partners - set(resets):
+        partners = literals(row[reset_column])
+        if len(partners) != 1 or partners[0] not in resets:
             raise InputError(f'{path}: crossing end "{text}" has partner reset "{row[reset_column]}"')
-        sampled = re.sub(r'\([^)]*\)', '', row[sampler_column])
-        stems = [name[4:] if name.startswith('dwo_') else name[2:] if name.startswith('u_') else name
-                 for name in literals(sampled)]
-        stems += [word[:-1] if word.endswith('s') else word
-                  for word in re.findall(r'\bthe\s+([a-z_]+)', re.sub(r'``[^`]*``', '', sampled))]
-        partner_rows.append({'text': text, 'words': match.group(1), 'domain': match.group(2),
-                             'partners': partners, 'outputs': plain(row[output_column]),
-                             'sampled': plain(row[sampler_column]), 'stems': stems, 'ends': []})
+        flops = literals(row[flop_column])
+        if len(flops) != 1:
+            raise InputError(f'{path}: crossing end "{text}" has first stage "{row[flop_column]}"')
+        partner_rows.append({'text': text, 'name': match.group(1).strip(), 'domain': match.group(2),
+                             'reset': partners[0], 'flop': flops[0]})
     return clocks, resets, rows, partner_rows
 
 
@@ -1177,11 +1221,6 @@ def read_interface(path, clocks):
 
 
 # comparison
-
-def shared_stem(first, second, length=5):
-    common = os.path.commonprefix([first.lower(), second.lower()])
-    return len(common) >= min(length, len(first), len(second))
-
 
 def abbreviates(short, word):
     short, word = short.lower(), word.lower()
@@ -1234,7 +1273,7 @@ def match_units(units, rows, mismatches):
                               f'{row["text"]}) is not found in the netlist')
 
 
-def match_reset_ends(ends, rows, partner_rows, own, resets, mismatches):
+def match_resets(own, resets, mismatches):
     for domain, reset in own.items():
         named = [clock for clock in own if re.search(rf'\b{re.escape(clock)}\b', resets.get(reset, ''))]
         if named and named != [domain]:
@@ -1244,71 +1283,57 @@ def match_reset_ends(ends, rows, partner_rows, own, resets, mismatches):
         if reset not in own.values():
             mismatches.append(f'reset {reset} is the own reset of no domain in the netlist')
 
-    for partner_row in partner_rows:
-        kinds = {'fifo'} if 'fifo' in partner_row['words'].lower() else \
-            {'mirror'} if 'mirror' in partner_row['words'].lower() else {'fifo', 'mirror'}
-        words = [word for word in re.findall(r'[a-z]+', partner_row['words'].lower()) if len(word) >= 5]
-        for row in rows:
-            if row['kind'] not in kinds or row['unit'] is None:
-                continue
-            if not any(shared_stem(word, name) for word in words for name in re.findall(r'[a-z]+', row['name'].lower())):
-                continue
-            if partner_row['domain'] in row['pair']:
-                partner_row['ends'].append((row['unit'].path, partner_row['domain']))
-        if not partner_row['ends']:
-            mismatches.append(f'reset table row "{partner_row["text"]}" names no crossing end of the netlist')
 
-    listed = {}
-    for partner_row in partner_rows:
-        for key in partner_row['ends']:
-            listed[key] = partner_row
-
-    for key, end in sorted(ends.items()):
-        if not end.samplers and not end.ports:
+def match_first_stages(design, firsts, units, partner_rows, own, mismatches):
+    found = {(first.register.name, first.reset): first for first in firsts}
+    names = {register.name for register in design.registers}
+    for row in partner_rows:
+        label = f'partner reset row "{row["text"]}" ({row["flop"]})'
+        first = found.get((row['flop'], row['reset']))
+        if first is None:
+            others = sorted(stage.reset for stage in firsts if stage.register.name == row['flop'])
+            if others:
+                mismatches.append(f'{label}: the flop is reached by {", ".join(others)}, '
+                                  f'the table gives {row["reset"]}')
+            elif row['flop'] in names:
+                mismatches.append(f'{label}: the flop is not a first stage that a reset of another domain reaches')
+            else:
+                mismatches.append(f'{label}: no such flop in the netlist')
             continue
-        partner_row = listed.get(key)
-        partners = ', '.join(sorted(end.partners))
-        if partner_row is None:
-            mismatches.append(f'crossing end {end.path} ({end.domain}, partner reset {partners}) has outputs '
-                              f'sampled by {", ".join(sorted(end.samplers))} and is not in the reset table')
+        first.row = row
+        register = first.register
+        if register.domain != row['domain']:
+            mismatches.append(f'{label}: the flop is clocked by {register.domain}')
+        unit = units.get(register.path)
+        if unit is None or unit.row is None:
+            mismatches.append(f'{label}: {register.path} matches no row of the Crossings table')
             continue
-        if not end.partners <= partner_row['partners']:
-            mismatches.append(f'crossing end {end.path} ({end.domain}) is cleared by {partners}, the reset table '
-                              f'gives {", ".join(sorted(partner_row["partners"]))}')
-        for path in sorted(end.samplers):
-            last = path.split('.')[-1]
-            if not any(last == f'u_{stem}' for stem in partner_row['stems']):
-                mismatches.append(f'crossing end {end.path} ({end.domain}) is sampled by {path}, which the reset '
-                                  f'table does not list ({partner_row["sampled"]})')
-        for port in sorted(end.ports):
-            mismatches.append(f'crossing end {end.path} ({end.domain}) reaches port {port} unregistered')
+        if unit.row['name'].lower() != row['name'].lower() or row['domain'] not in unit.row['pair']:
+            mismatches.append(f'{label}: {register.path} is the crossing "{unit.row["name"]}" '
+                              f'({unit.row["pair"][0]} to {unit.row["pair"][1]})')
+        partner = [domain for domain in unit.direction if domain != register.domain]
+        if partner and own.get(partner[0]) != row['reset']:
+            mismatches.append(f'{label}: the partner of this end is {partner[0]}, whose own reset is '
+                              f'{own.get(partner[0], "unknown")}')
 
-    for partner_row in partner_rows:
-        found = [ends.get(key) for key in partner_row['ends']]
-        missing = [key for key, end in zip(partner_row['ends'], found) if end is None or not end.samplers]
-        for path, domain in missing:
-            mismatches.append(f'reset table row "{partner_row["text"]}": no flop outside {path} samples a '
-                              f'partner-cleared output of its {domain} end')
-        seen = set().union(*[end.partners for end in found if end is not None])
-        if partner_row['ends'] and seen != partner_row['partners']:
-            mismatches.append(f'reset table row "{partner_row["text"]}" gives '
-                              f'{", ".join(sorted(partner_row["partners"]))}, the netlist clears the ends with '
-                              f'{", ".join(sorted(seen)) or "no partner reset"}')
+    for first in firsts:
+        register = first.register
+        if first.row is None:
+            mismatches.append(f'first stage {register.name} ({register.domain}, pin {"/".join(first.pins)}, '
+                              f'reached by {first.reset}) has no row in the partner reset table')
+        for port in sorted(first.ports):
+            mismatches.append(f'first stage {register.name} (reached by {first.reset}) reaches port {port} '
+                              'unregistered')
 
-
-def check_end_resets(design, units, own, roots, mismatches):
     for unit in sorted(units.values(), key=lambda unit: unit.path):
         if unit.direction is None:
             continue
         for domain, partner in (unit.direction, unit.direction[::-1]):
-            expected = {own.get(domain), own.get(partner)}
-            for register in design.registers:
-                if register.path != unit.path or register.domain != domain:
-                    continue
-                found = roots[register.index]
-                if own.get(domain) in found and found != expected:
-                    mismatches.append(f'{register.name} ({domain} end of {unit.path}) is cleared by '
-                                      f'{", ".join(sorted(found))}, not by both ends\' resets')
+            reset = own.get(partner)
+            if not any(first.register.path == unit.path and first.register.domain == domain
+                       and first.reset == reset for first in firsts):
+                mismatches.append(f'crossing end {unit.path} ({domain}) has no first stage that its partner\'s '
+                                  f'reset {reset} reaches')
 
 
 # report
@@ -1366,8 +1391,9 @@ def run(args):
         print('CROSSINGS NOT CHECKED')
         return 1
 
-    units, unlisted, scan_crossings, odd_sources, static_pins = find_crossings(design)
-    own, roots, ends, reset_problems = find_reset_crossings(design)
+    own, roots, reset_problems = find_resets(design)
+    units, unlisted, scan_crossings, odd_sources, static_pins = find_crossings(design, roots)
+    firsts, paths = check_reset_paths(design, own, roots)
 
     mismatches = []
     match_units(units, rows, mismatches)
@@ -1388,8 +1414,8 @@ def run(args):
     for register, pin, label in odd_sources:
         mismatches.append(f'{label} reaches {register.name} (pin {pin})')
     mismatches += reset_problems
-    check_end_resets(design, units, own, roots, mismatches)
-    match_reset_ends(ends, rows, partner_rows, own, resets, mismatches)
+    match_resets(own, resets, mismatches)
+    match_first_stages(design, firsts, units, partner_rows, own, mismatches)
     elapsed = time.time() - start
 
     # summary
@@ -1409,54 +1435,54 @@ def run(args):
     for unit in sorted(units.values(), key=lambda unit: (unit.row['number'] if unit.row else 99, unit.path)):
         if unit.direction is None:
             continue
-        forward = len(unit.syncs.get(unit.direction, []))
-        backward = len(unit.syncs.get((unit.direction[1], unit.direction[0]), []))
+        reverse = (unit.direction[1], unit.direction[0])
+        counts = [f'{len(syncs.get(unit.direction, []))} + {len(syncs.get(reverse, []))}'
+                  for syncs in (unit.syncs, unit.handshakes)]
         table.append([unit.row['name'] if unit.row else '(none)', unit.path, unit.direction[0], unit.direction[1],
                       describe_kind(unit.kind, unit.entries) if unit.kind else unit.problem,
-                      f'{forward} + {backward}', unit.sync_flops(), len(unit.captures), len(unit.launches),
+                      counts[0], counts[1], unit.sync_flops(), len(unit.captures), len(unit.launches),
                       group_names([design.registers[index].name for index in unit.qualifiers], 3)])
-    out += table_lines(['crossing', 'instance', 'from', 'to', 'kind', 'sync bits', 'sync flops',
+    out += table_lines(['crossing', 'instance', 'from', 'to', 'kind', 'sync bits', 'handshake bits', 'sync flops',
                         'qualified bits', 'launch flops', 'qualified by'], table)
     out.append('')
-    out.append('reset-domain crossings (partner-cleared flops sampled by flops of the own domain)')
+    out.append('first stages reached by the reset of another domain')
     table = []
-    for key, end in sorted(ends.items()):
-        if not end.samplers and not end.ports:
-            continue
-        table.append([end.path, end.domain, ', '.join(sorted(end.partners)), len(end.cleared),
-                      ', '.join(f'{path} ({len(flops)})' for path, flops in sorted(end.samplers.items()))
-                      + (', ports ' + ', '.join(sorted(end.ports)) if end.ports else '')])
-    out += table_lines(['crossing end', 'domain', 'partner reset', 'cleared flops sampled',
-                        'sampled by (flops)'], table)
-    quiet = [f'{end.path} ({end.domain}, {", ".join(sorted(end.partners))})'
-             for key, end in sorted(ends.items()) if not end.samplers and not end.ports]
-    if quiet:
-        out.append('')
-        out.append('partner-cleared ends sampled only inside their crossing: ' + '; '.join(quiet))
+    for first in sorted(firsts, key=lambda first: first.register.name):
+        register = first.register
+        table.append([register.path, register.domain, first.reset, register.name, '/'.join(first.pins),
+                      group_names(first.samplers, 3) + (', ports ' + ', '.join(sorted(first.ports))
+                                                       if first.ports else '')])
+    out += table_lines(['crossing end', 'domain', 'partner reset', 'first stage', 'pin', 'sampled by'], table)
     out.append('')
+    if paths:
+        out.append(f'{len(paths)} reset paths into other domains')
+        out += [f'reset path: {line}' for line in paths]
+    else:
+        out.append('no reset port reaches a flop of another domain beyond a first stage')
     if mismatches:
         out.append(f'{len(mismatches)} differences from the specification')
         out += [f'mismatch: {line}' for line in mismatches]
     else:
         out.append('every crossing of the netlist has its row, and every row is found')
     out.append(f'run time {elapsed:.1f} s')
-    out.append('CROSSINGS DIFFER' if mismatches else 'CROSSINGS MATCH')
+    out.append('CROSSINGS DIFFER' if mismatches or paths else 'CROSSINGS MATCH')
     print('\n'.join(out))
 
     if args.report:
-        write_report(args.report, design, units, unlisted, ends, out)
-    return 1 if mismatches else 0
+        write_report(args.report, design, units, unlisted, firsts, out)
+    return 1 if mismatches or paths else 0
 
 
-def write_report(path, design, units, unlisted, ends, summary):
+def write_report(path, design, units, unlisted, firsts, summary):
     registers = design.registers
     lines = list(summary[:-1])
     lines.append('')
     lines.append('synchronizers (launch -> first -> second)')
     for unit in sorted(units.values(), key=lambda unit: unit.path):
-        for (source, target), syncs in sorted(unit.syncs.items()):
-            for launch, first, second in sorted(syncs, key=lambda sync: sync[1].name):
-                lines.append(f'  {source} -> {target}  {launch.name} -> {first.name} -> {second.name}')
+        for label, group in (('', unit.syncs), (' handshake', unit.handshakes)):
+            for (source, target), syncs in sorted(group.items()):
+                for launch, first, second in sorted(syncs, key=lambda sync: sync[1].name):
+                    lines.append(f'  {source} -> {target}{label}  {launch.name} -> {first.name} -> {second.name}')
     lines.append('')
     lines.append('qualified captures (capture <- launches, qualified by)')
     for unit in sorted(units.values(), key=lambda unit: unit.path):
@@ -1473,14 +1499,10 @@ def write_report(path, design, units, unlisted, ends, summary):
         for register, pin, names, reason in unlisted:
             lines.append(f'  {register.name}.{pin} <- {group_names(names, 6)}: {reason}')
     lines.append('')
-    lines.append('reset-domain crossings (partner-cleared flop -> sampling flop, partner reset)')
-    for key, end in sorted(ends.items()):
-        lines.append(f'  end {end.path} {end.domain}: {len(end.registers)} flops cleared by '
-                     f'{", ".join(sorted(end.partners))}')
-        pairs = Counter((base_name(launch.name), base_name(sampler.name), ', '.join(sorted(partners)))
-                        for launch, sampler, partners in end.pairs)
-        for (launch, sampler, partners), count in sorted(pairs.items()):
-            lines.append(f'    {launch} -> {sampler} ({partners}){f"  x{count}" if count > 1 else ""}')
+    lines.append('first stages reached by the reset of another domain (flop, pin, reset: sampling flops)')
+    for first in sorted(firsts, key=lambda first: first.register.name):
+        lines.append(f'  {first.register.name} {"/".join(first.pins)} {first.reset}: '
+                     f'{", ".join(sorted(first.samplers)) or "nothing"}')
     lines.append(summary[-1])
     with open(path, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')

@@ -7,18 +7,20 @@ cd "$(dirname "$0")/../.."
 liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 netlist=${NETLIST:-build/flow/synth/dwo.v}
-build=build/crossing
+spec=${SPEC:-doc/spec.rst}
+build=${BUILD:-build/crossing}
 mkdir -p $build
 
-for file in "$liberty" "$sram" "$netlist" doc/spec.rst; do
+for file in "$liberty" "$sram" "$netlist" "$spec"; do
   if [ ! -f "$file" ]; then
     echo "FAIL missing $file"
     exit 1
   fi
 done
 
-# spec copies with one crossing row removed and one row's domains swapped
-python3 - doc/spec.rst $build <<'EOF' || exit 1
+# spec copies
+python3 - "$spec" $build <<'EOF' || exit 1
+import re
 import sys
 
 spec, build = sys.argv[1], sys.argv[2]
@@ -31,41 +33,96 @@ row = ('   * - status\n'
        '     - the load in flight\n')
 swapped = ('   * - predicted bits\n'
            '     - clk_msg, clk_smp\n')
-for old in (row, swapped):
+flop = '``u_smp_stat_mirror.dst_link.monitor.first``'
+for old in (row, swapped, flop):
     if text.count(old) != 1:
-        sys.exit(f'the crossing row to edit is not found once in {spec}')
+        sys.exit(f'the text to edit ({old.strip()[:40]}) is not found once in {spec}')
+table = re.search(r'\n\.\. list-table:: Partner resets at the crossing ends\n(?:\n|   .*\n)*', text)
+if not table:
+    sys.exit(f'the partner reset table is not found in {spec}')
 
 open(f'{build}/spec_row_removed.rst', 'w').write(text.replace(row, ''))
 open(f'{build}/spec_domains_swapped.rst', 'w').write(
     text.replace(swapped, swapped.replace('clk_msg, clk_smp', 'clk_smp, clk_msg')))
+open(f'{build}/spec_no_partner_table.rst', 'w').write(text[:table.start()] + '\n' + text[table.end():])
+open(f'{build}/spec_wrong_first_stage.rst', 'w').write(
+    text.replace(flop, flop.replace('monitor.first', 'monitor.partner_reset_seen')))
+EOF
+
+# Netlist copies in which rst_smp_n reaches clk_msg flops of u_pred_fifo: the
+# asynchronous reset of wr_link.done is taken from the net that sets the
+# monitor's first stage, and wr_link.seen_late samples the port itself.
+python3 - "$netlist" $build <<'EOF' || exit 1
+import re
+import sys
+
+netlist, build = sys.argv[1], sys.argv[2]
+text = open(netlist).read()
+
+
+def cell(name):
+    found = list(re.finditer(r'\\' + re.escape(name) + r'\$\S*\s*\([^;]*;', text))
+    if len(found) != 1:
+        sys.exit(f'cell {name} is not found once in {netlist}')
+    return found[0]
+
+
+def rewire(text, match, pin, net):
+    body, count = re.subn(r'\.' + pin + r'\(([^()]|\([^()]*\))*\)', f'.{pin}({net})', match.group(0))
+    if count != 1:
+        sys.exit(f'pin {pin} is not found once on {match.group(0)[:60]}')
+    return text[:match.start()] + body + text[match.end():]
+
+
+monitor = cell('u_pred_fifo.wr_link.monitor.first')
+set_net = re.search(r'\.SET_B\(([^()]*)\)', monitor.group(0))
+if not set_net:
+    sys.exit('the monitor has no SET_B connection')
+open(f'{build}/netlist_partner_async.v', 'w').write(
+    rewire(text, cell('u_pred_fifo.wr_link.done'), 'RESET_B', set_net.group(1).strip()))
+open(f'{build}/netlist_partner_data.v', 'w').write(
+    rewire(text, cell('u_pred_fifo.wr_link.seen_late'), 'D', 'rst_smp_n'))
 EOF
 
 failures=0
+cases=0
 expect() {
   local name=$1 pattern=$2
   shift 2
+  cases=$((cases + 1))
   python3 scripts/crossing_list.py "$@" --interface doc/interface.rst > $build/bad_$name.log 2>&1
   local status=$?
-  if [ $status -eq 1 ] && grep -q -- "$pattern" $build/bad_$name.log; then
-    echo "PASS $name (exit $status): $(grep -m1 -- "$pattern" $build/bad_$name.log)"
+  if [ $status -eq 1 ] && grep -qF -- "$pattern" $build/bad_$name.log; then
+    echo "PASS $name (exit $status): $(grep -m1 -F -- "$pattern" $build/bad_$name.log)"
   else
     echo "FAIL $name (exit $status, expected 1 and \"$pattern\"), see $build/bad_$name.log"
     failures=$((failures + 1))
   fi
 }
 
+# crossings
 expect row_removed 'u_msg_stat_mirror (clk_msg to pclk, mirror) is in the netlist but has no row' \
   "$netlist" "$liberty" $build/spec_row_removed.rst --liberty "$sram"
 expect domains_swapped 'row "predicted bits" (clk_smp to clk_msg' \
   "$netlist" "$liberty" $build/spec_domains_swapped.rst --liberty "$sram"
-expect direct_path 'unlisted crossing into u_ingest.ready' \
-  tests/cases/crossing_bad_direct.v "$liberty" doc/spec.rst
-expect single_flop 'unlisted crossing into u_ingest.taken' \
-  tests/cases/crossing_bad_direct.v "$liberty" doc/spec.rst
+expect direct_path 'unlisted crossing into u_ingest.ready (clk_smp, pin D) from u_track_in.flag: launched in u_track_in' \
+  tests/cases/crossing_bad_direct.v "$liberty" "$spec"
+expect single_flop 'unlisted crossing into u_ingest.taken (clk_smp, pin D) from u_track_in.flag: single-flop capture' \
+  tests/cases/crossing_bad_direct.v "$liberty" "$spec"
 expect no_domain 'has no clock domain' \
-  tests/cases/crossing_bad_clock.v "$liberty" doc/spec.rst
+  tests/cases/crossing_bad_clock.v "$liberty" "$spec"
 expect missing_macro_lib 'cells unknown to the Liberty files: sky130_sram' \
-  "$netlist" "$liberty" doc/spec.rst
+  "$netlist" "$liberty" "$spec"
 
-echo "$failures of 6 bad-input cases not caught"
+# partner resets
+expect partner_async 'reset path: reset port rst_smp_n of clk_smp reaches RESET_B of u_pred_fifo.wr_link.done (clk_msg) from the port' \
+  $build/netlist_partner_async.v "$liberty" "$spec" --liberty "$sram"
+expect partner_data 'reset path: reset port rst_smp_n of clk_smp reaches D of u_pred_fifo.wr_link.seen_late (clk_msg) through combinational logic' \
+  $build/netlist_partner_data.v "$liberty" "$spec" --liberty "$sram"
+expect no_partner_table 'no table of partner resets at the crossing ends' \
+  "$netlist" "$liberty" $build/spec_no_partner_table.rst --liberty "$sram"
+expect wrong_first_stage '(u_smp_stat_mirror.dst_link.monitor.partner_reset_seen): the flop is not a first stage' \
+  "$netlist" "$liberty" $build/spec_wrong_first_stage.rst --liberty "$sram"
+
+echo "$failures of $cases bad-input cases not caught"
 [ $failures -eq 0 ]
