@@ -27,7 +27,7 @@ which is tied high, and ``scan_out`` before the chains are stitched.
    * - ``cor_ready``
      - out
      - 1
-     - high outside reset from the first edge after release
+     - high outside reset from the first edge after the domain's release, which comes 8 clk_smp edges after ``rst_smp_n`` rises
    * - ``cor_channel``
      - in
      - 3
@@ -159,11 +159,11 @@ which is tied high, and ``scan_out`` before the chains are stitched.
    * - ``rst_smp_n``, ``rst_msg_n``, ``presetn``
      - in
      - 1 each
-     - asynchronous resets, active low
+     - asynchronous resets, active low, each released K edges of its own clock after it rises (8, 5 and 3); the route of each to the partner monitors is bounded by 8.0 ns
    * - ``test_mode``
      - in
      - 1
-     - reset ports drive the domains directly
+     - reset ports drive the domains directly, and no reset port reaches a flop of another domain
    * - ``scan_en``
      - in
      - 1
@@ -196,7 +196,7 @@ recently delivered by its mirror.
    * - 0x004
      - STATUS
      - RO
-     - 0 clk_smp crossings running, 1 clk_msg crossings running, 15:8 commit pending by channel
+     - 0 clk_smp crossings running, 1 clk_msg crossings running (both ends of the domain's configuration and status mirrors have completed their restart handshake and no partner reset is seen), 15:8 commit pending by channel
    * - 0x008
      - EPOCH
      - RO

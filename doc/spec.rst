@@ -494,12 +494,13 @@ partner is domain Y has these parts:
      - flops
      - reset
    * - partner monitor
-     - ``mon_first``, set asynchronously by Y's raw reset port and cleared on
-       each X edge; ``mon_seen`` (its second stage) and ``mon_late``, clocked
-       by X
-     - none from X; ``mon_first`` is set by Y's port
+     - ``first`` and ``echo_block`` of ``dwo_reset_monitor``, both set
+       asynchronously by Y's raw reset port and cleared on each X edge;
+       ``partner_reset_seen`` (the second stage of ``first``) and
+       ``seen_late``, clocked by X
+     - none from X; ``first`` and ``echo_block`` are set by Y's port
    * - partner pending
-     - ``pending``, set from ``mon_seen`` and held until Y's request is seen
+     - ``pending``, set from ``partner_reset_seen`` and held until Y's request is seen
        after the monitor has been low for two edges
      - none
    * - request and echo synchronizers
@@ -513,29 +514,111 @@ partner is domain Y has these parts:
        toggles and the held word
      - never asynchronously; cleared synchronously (see below)
    * - synchronizers of Y's pointers or toggles
-     - two stages
-     - X's domain reset, asynchronously, and held clear while the end does not
-       run
+     - two stages (``dwo_sync``)
+     - X's domain reset, asynchronously
 
-The end's ``hold`` is ``mon_seen OR pending``, and the end runs while
+The end's ``hold`` is ``partner_reset_seen OR pending``, and the end runs while
 ``done AND NOT hold``. Both are formed from flops of X only, so every output
 of the end (``wr_ready``, ``rd_valid``, ``src_ready``, ``src_flushed``,
 ``dst_valid``) changes only on an X edge. ``rd_valid``, ``src_ready`` and
-``dst_valid`` are gated by ``hold`` from the edge on which ``mon_seen``
+``dst_valid`` are gated by ``hold`` from the edge on which ``partner_reset_seen``
 rises, and the destination's capture of a held word is gated on the same
 edge.
 
 Clear by the partner
 ^^^^^^^^^^^^^^^^^^^^
 
-``mon_first`` is set while Y's raw reset is low, so a reset of any length is
-caught, also while X's clock is stopped. ``mon_seen`` takes it on the next X
+The monitor's ``first`` is set while Y's raw reset is low, so a reset of any
+length is caught, also while X's clock is stopped. ``partner_reset_seen`` takes it on the next X
 edge, and from then the end is held. While it is held, the end clears on each
-X edge its pointers and toggles, its synchronizers and its valid and held
-flags. ``pending`` keeps the end held after Y's reset has ended, until Y's
+X edge its pointers and toggles and its valid and held flags. Its
+synchronizers keep sampling, so they show the partner's cleared pointers and
+toggles before the end runs again. ``pending`` keeps the end held after Y's reset has ended, until Y's
 restart request (below) is seen high, sampled at least one X edge after
-``mon_first`` fell. Y's request was cleared asynchronously by Y's reset, so a
+the monitor's ``first`` fell. Y's request was cleared asynchronously by Y's reset, so a
 request seen then was raised after Y's own clear.
+
+The partner's reset port reaches two flops of each crossing end, the first
+stage of the end's partner monitor and its echo block.
+
+.. list-table:: Partner resets at the crossing ends
+   :header-rows: 1
+
+   * - crossing end
+     - partner reset
+     - first stage
+   * - predicted bits, clk_msg end
+     - ``rst_smp_n``
+     - ``u_pred_fifo.wr_link.monitor.first``
+   * - predicted bits, clk_smp end
+     - ``rst_msg_n``
+     - ``u_pred_fifo.rd_link.monitor.first``
+   * - confirmations, clk_msg end
+     - ``rst_smp_n``
+     - ``u_conf_fifo.wr_link.monitor.first``
+   * - confirmations, clk_smp end
+     - ``rst_msg_n``
+     - ``u_conf_fifo.rd_link.monitor.first``
+   * - configuration, pclk end
+     - ``rst_smp_n``
+     - ``u_smp_cfg_mirror.src_link.monitor.first``
+   * - configuration, clk_smp end
+     - ``presetn``
+     - ``u_smp_cfg_mirror.dst_link.monitor.first``
+   * - configuration, pclk end
+     - ``rst_msg_n``
+     - ``u_msg_cfg_mirror.src_link.monitor.first``
+   * - configuration, clk_msg end
+     - ``presetn``
+     - ``u_msg_cfg_mirror.dst_link.monitor.first``
+   * - status, clk_smp end
+     - ``presetn``
+     - ``u_smp_stat_mirror.src_link.monitor.first``
+   * - status, pclk end
+     - ``rst_smp_n``
+     - ``u_smp_stat_mirror.dst_link.monitor.first``
+   * - status, clk_msg end
+     - ``presetn``
+     - ``u_msg_stat_mirror.src_link.monitor.first``
+   * - status, pclk end
+     - ``rst_msg_n``
+     - ``u_msg_stat_mirror.dst_link.monitor.first``
+   * - predicted bits, clk_msg end
+     - ``rst_smp_n``
+     - ``u_pred_fifo.wr_link.monitor.echo_block``
+   * - predicted bits, clk_smp end
+     - ``rst_msg_n``
+     - ``u_pred_fifo.rd_link.monitor.echo_block``
+   * - confirmations, clk_msg end
+     - ``rst_smp_n``
+     - ``u_conf_fifo.wr_link.monitor.echo_block``
+   * - confirmations, clk_smp end
+     - ``rst_msg_n``
+     - ``u_conf_fifo.rd_link.monitor.echo_block``
+   * - configuration, pclk end
+     - ``rst_smp_n``
+     - ``u_smp_cfg_mirror.src_link.monitor.echo_block``
+   * - configuration, clk_smp end
+     - ``presetn``
+     - ``u_smp_cfg_mirror.dst_link.monitor.echo_block``
+   * - configuration, pclk end
+     - ``rst_msg_n``
+     - ``u_msg_cfg_mirror.src_link.monitor.echo_block``
+   * - configuration, clk_msg end
+     - ``presetn``
+     - ``u_msg_cfg_mirror.dst_link.monitor.echo_block``
+   * - status, clk_smp end
+     - ``presetn``
+     - ``u_smp_stat_mirror.src_link.monitor.echo_block``
+   * - status, pclk end
+     - ``rst_smp_n``
+     - ``u_smp_stat_mirror.dst_link.monitor.echo_block``
+   * - status, clk_msg end
+     - ``presetn``
+     - ``u_msg_stat_mirror.src_link.monitor.echo_block``
+   * - status, pclk end
+     - ``rst_msg_n``
+     - ``u_msg_stat_mirror.dst_link.monitor.echo_block``
 
 Clear by the own domain
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -563,9 +646,13 @@ that reset. It runs a four-phase request and echo with the partner end:
 4. Y sees ``req`` low and drops ``echo``.
 
 Y answers with ``echo`` only while it is not held, out of its own reset, and
-while ``mon_first`` is low. The last term means that an end whose clock was
-stopped while its partner was reset never answers on its first edge from a
-request held in its synchronizer since before the stop. A stopped partner only
+while its monitor's ``echo_block`` is low. The last term means that an end
+whose clock was stopped while its partner was reset never answers on its
+first edge from a request held in its synchronizer since before the stop.
+``echo_block`` is a flop of its own, set by the same port as ``first``,
+because each flop that a partner's port sets must feed exactly one flop of
+the end's clock (``first`` feeds ``partner_reset_seen``, ``echo_block``
+feeds ``echo``). A stopped partner only
 delays the start: X waits in step 1 or 2 until Y's clock runs. When both
 domains are reset, each end is initiator of its own handshake and answers the
 other one, and it runs once both have completed.
@@ -577,27 +664,30 @@ Timing of the clear
 ^^^^^^^^^^^^^^^^^^^
 
 Let T be X's period, T_P the longest period among X's partners, B the bound on
-the route of a raw reset to each ``mon_first`` (5.0 ns, a max-delay constraint
-in every mode), and M = 1.0 ns for setup, clock-to-output and resolution. The
+the route of a raw reset to each monitor's first stage, and M = 1.0 ns for
+setup, clock-to-output and resolution. B is a max-delay constraint of 8.0 ns
+in the ``func`` and ``idle`` modes. It counts, like every port delay of the
+block, from the clock's mean arrival at the port registers (about 3.4 ns at
+ss), so the route itself is shorter than B. The
 first X edge after an assertion can come at once, so the j-th X edge comes at
 least (j - 1) T after it.
 
-- Isolation before the shared state changes. Y's ``mon_seen`` is high after
+- Isolation before the shared state changes. Y's ``partner_reset_seen`` is high after
   the first Y edge that comes B + M after the assertion, so at most
   T_P + B + M after it. X's state that Y samples changes on the K-th edge:
   (K - 1) T > T_P + B + M.
 - No stale echo. Y can raise ``echo`` for a request of before X's reset only
-  on an edge before its ``mon_first`` is set, and drops it on the next edge,
+  on an edge before its monitor's ``echo_block`` is set, and drops it on the next edge,
   at most T_P + B + M after the assertion. X's first request decision, on edge
   K + 1, uses the echo sampled on edge K - 1: (K - 2) T > T_P + B + M.
 - A write or load cut by an assertion inside the setup window can move a Gray
   pointer or toggle at the assertion. Y's synchronizer shows it on the second
-  Y edge after it at the earliest, and ``mon_seen`` is high by then when
+  Y edge after it at the earliest, and ``partner_reset_seen`` is high by then when
   B + M < T_Y for every partner, the shortest being 9.775 ns.
 - Y's request falls within the reset tree's delay of Y's assertion, which is
   less than one period of any partner, so it is low before X's blank ends.
 
-.. list-table:: K of each domain (B = 5.0 ns, M = 1.0 ns)
+.. list-table:: K of each domain (B = 8.0 ns, M = 1.0 ns)
    :header-rows: 1
 
    * - domain
@@ -608,21 +698,22 @@ least (j - 1) T after it.
    * - clk_smp
      - 9.775 ns
      - 40.0 ns (pclk)
-     - 7
-     - 2.9 ns
+     - 8
+     - 9.7 ns
    * - clk_msg
      - 24.437 ns
      - 40.0 ns (pclk)
-     - 4
-     - 2.9 ns
+     - 5
+     - 24.3 ns
    * - pclk
      - 40.0 ns
      - 24.437 ns (clk_msg)
      - 3
-     - 9.6 ns
+     - 6.6 ns
 
 The second condition is the stronger, and the first holds with one more
-period of margin. The protocol model takes the three orderings as
+period of margin. B + M = 9.0 ns is below the shortest partner period, 9.775
+ns, as the third condition needs. The protocol model takes the three orderings as
 preconditions of its rules (doc/models.rst), and the bench asserts that no
 Gray pointer, toggle or held word of a domain changes within K edges of that
 domain's reset assertion.
@@ -631,24 +722,18 @@ Test mode
 ^^^^^^^^^
 
 In test mode each domain takes its reset port directly, ``state_clear`` is the
-inverted port, and ``mon_first`` is no longer set by the partner's port, so
+inverted port, and neither flop of the monitor is set by the partner's port, so
 scan controls every flop and no port of another domain reaches a flop of the
 domain under test.
-
-The configuration copies
-^^^^^^^^^^^^^^^^^^^^^^^^
-
-The destinations of the two configuration mirrors drive ``mon_seen`` of their
-link as ``dst_partner_reset_seen``. It has no local reset, so a reset of
-clk_smp or clk_msg alone never clears the copies.
 
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
 
 The clk_smp and clk_msg copies of the configuration have no reset of their
 own domain. They are cleared in their own clock while the configuration
-crossing's monitor sees presetn (``dst_partner_reset_seen``), so a reset of
-clk_smp or clk_msg alone leaves them, and the lanes resume with their
+crossing's monitor sees presetn (``dst_partner_reset_seen``, the
+``partner_reset_seen`` of the destination's link). It has no local reset, so
+a reset of clk_smp or clk_msg alone leaves them, and the lanes resume with their
 configuration at once, whether or not pclk runs. After every restart of a
 configuration crossing the register file sends every channel again. Because
 every domain is reset at power-up, each monitor's first stage is set then,
@@ -706,7 +791,7 @@ each chain gives the flops the reset port itself.
      - what it leaves
    * - ``rst_smp_n``
      - 2 clk_smp periods (19.6 ns); clk_smp may be stopped
-     - 7 (release 7 clk_smp edges after the port rises)
+     - 8 (release 8 clk_smp edges after the port rises)
      - ingest, lanes (spans, history, prediction queues), replay queue, span
        output, its ends of the four crossings at once and their shared state
        on the K-th edge, counters of clk_smp; the partner ends on their own
@@ -714,7 +799,7 @@ each chain gives the flops the reset port itself.
      - delay-line contents (unused until rewritten), the clk_smp configuration copy
    * - ``rst_msg_n``
      - 2 clk_msg periods (48.9 ns)
-     - 4
+     - 5
      - tracking input, decoders, store validity table, predictors and their
        anchors, its ends of the four crossings as for clk_smp, counters of
        clk_msg; the partner ends on their own edges
