@@ -58,6 +58,10 @@ export POST_CTS_TCL = $(DWO_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
+# Repair aims 10% under the 0.75 ns slew limit, because the routed
+# extraction of sign-off put one net of the phase evaluator at 0.752 ns where
+# the flow's estimate had it under the limit.
+export SLEW_MARGIN = 10
 
 # routing: signals and clocks on met1 to met4, met5 for the grid
 export MIN_ROUTING_LAYER = met1
