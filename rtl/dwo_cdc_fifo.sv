@@ -66,7 +66,8 @@ module dwo_cdc_fifo #(
 
   // read pointer synchronizer
   dwo_sync #(
-    .WIDTH (AW + 1)
+    .WIDTH  (AW + 1),
+    .STAGES (3)
   ) rd_pointer_sync (
     .clk   (wr_clk),
     .rst_n (wr_rst_n),
@@ -113,7 +114,8 @@ module dwo_cdc_fifo #(
 
   // write pointer synchronizer
   dwo_sync #(
-    .WIDTH (AW + 1)
+    .WIDTH  (AW + 1),
+    .STAGES (3)
   ) wr_pointer_sync (
     .clk   (rd_clk),
     .rst_n (rd_rst_n),

@@ -64,7 +64,9 @@ module dwo_cdc_mirror #(
 
   assign src_flushed = src_running && !src_was_running;
 
-  dwo_sync acknowledge_sync (
+  dwo_sync #(
+    .STAGES (3)
+  ) acknowledge_sync (
     .clk   (src_clk),
     .rst_n (src_rst_n),
     .d     (dst_acknowledge),
@@ -101,14 +103,16 @@ module dwo_cdc_mirror #(
     .partner_reset_seen (dst_partner_reset_seen)
   );
 
-  dwo_sync request_sync (
+  dwo_sync #(
+    .STAGES (3)
+  ) request_sync (
     .clk   (dst_clk),
     .rst_n (dst_rst_n),
     .d     (src_request),
     .q     (dst_request_sync)
   );
 
-  // the held bus is copied two cycles after its toggle
+  // the held bus is copied three cycles after its toggle
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       dst_held <= 1'b0;

@@ -33,8 +33,14 @@ module dwo_reset_monitor (
 
   assign echo_blocked = echo_block;
 
-  // no reset of this domain, so a local reset never clears a partner event
-  always_ff @(posedge clk)
-    partner_reset_seen <= first;
+  // The first stage changes at any time after the partner's port falls, so it
+  // is taken through two more flops before it holds the end. Neither has a
+  // reset of this domain, so a local reset never clears a partner event.
+  logic middle;
+
+  always_ff @(posedge clk) begin
+    middle <= first;
+    partner_reset_seen <= middle;
+  end
 
 endmodule

@@ -1,5 +1,5 @@
 module dwo_reset_sync #(
-  parameter int STAGES = 2
+  parameter int STAGES = 3
 ) (
   input  logic clk,
   input  logic rst_n,

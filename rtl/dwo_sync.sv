@@ -1,5 +1,6 @@
 module dwo_sync #(
   parameter int WIDTH = 1,
+  parameter int STAGES = 2,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
@@ -9,15 +10,32 @@ module dwo_sync #(
 );
 
   logic [WIDTH-1:0] first;
+  logic [WIDTH-1:0] middle;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       first <= RESET_VALUE;
-      q <= RESET_VALUE;
-    end else begin
+    else
       first <= d;
-      q <= first;
+  end
+
+  // a third stage where the partner's monitor takes two edges to hold its end
+  if (STAGES == 3) begin : g_middle
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        middle <= RESET_VALUE;
+      else
+        middle <= first;
     end
+  end else begin : g_direct
+    assign middle = first;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      q <= RESET_VALUE;
+    else
+      q <= middle;
   end
 
 endmodule
