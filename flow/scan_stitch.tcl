@@ -3,6 +3,7 @@ set chains {clk_smp {0 15} clk_msg {16 21} pclk {22 23}}
 set scan_in_port scan_in
 set scan_out_port scan_out
 set sync_first_patterns {*.first$* {*.first\[*}}
+set sync_middle_patterns {*.middle$* {*.middle\[*}}
 set scan_cells {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*}
 set row_bin 20.0
 
@@ -88,38 +89,57 @@ foreach domain [dict keys $flops] {
 }
 
 # Each synchronizer's first stage is chained straight into its second stage,
-# so the first stage still drives nothing but the next flop and never ends a
-# chain. A first stage without a lone successor shifts its own data input.
+# and a middle stage on into its last one, so no stage but the last drives
+# anything but the next flop, and none ends a chain. A first stage without a
+# lone successor shifts its own data input.
+proc lone_successor {inst members} {
+    set loads {}
+    set q [[$inst findITerm Q] getNet]
+    if {$q ne "NULL"} {
+        foreach iterm [$q getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+    }
+    set next [lindex $loads 0]
+    if {[llength $loads] == 1 && [[$next getMTerm] getName] eq "D" && [lsearch -exact $members [$next getInst]] >= 0} {
+        return [$next getInst]
+    }
+    return ""
+}
+
+proc matches_any {inst patterns} {
+    # the database keeps the brackets of bus bits escaped (first\[0\])
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
 set units {}
 set paired {}
 set unpaired 0
 dict for {domain members} $flops {
-    set first_stages {}
-    # the database keeps the brackets of bus bits escaped (first\[0\])
-    foreach inst $members {
-        set name [string map {\\ ""} [$inst getName]]
-        foreach pattern $sync_first_patterns {
-            if {[string match $pattern $name]} { lappend first_stages $inst; break }
-        }
-    }
+    set first_stages [lmap inst $members {expr {[matches_any $inst $sync_first_patterns] ? $inst : [continue]}}]
     foreach inst $first_stages {
-        set loads {}
-        set q [[$inst findITerm Q] getNet]
-        if {$q ne "NULL"} {
-            foreach iterm [$q getITerms] {
-                if {[$iterm isInputSignal]} { lappend loads $iterm }
-            }
-        }
-        set next [lindex $loads 0]
-        if {[llength $loads] == 1 && [[$next getMTerm] getName] eq "D" && [lsearch -exact $members [$next getInst]] >= 0} {
-            dict set paired $inst [$next getInst]
-            dict set paired [$next getInst] $inst
-            dict lappend units $domain [list $inst [$next getInst]]
-        } else {
+        set next [lone_successor $inst $members]
+        if {$next eq ""} {
             [$inst findITerm SCD] connect [[$inst findITerm D] getNet]
             dict set paired $inst {}
             incr unpaired
+            continue
         }
+        set unit [list $inst $next]
+        while {[matches_any $next $sync_middle_patterns]} {
+            set next [lone_successor $next $members]
+            if {$next eq ""} {
+                utl::warn FLW 925 "middle stage [[lindex $unit end] getName] has no lone successor"
+                break
+            }
+            lappend unit $next
+        }
+        foreach stage $unit { dict set paired $stage $unit }
+        dict lappend units $domain $unit
     }
     foreach inst $members {
         if {![dict exists $paired $inst]} { dict lappend units $domain [list $inst] }

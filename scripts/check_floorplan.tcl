@@ -8,7 +8,7 @@ set sides {
     bottom {clk_smp clk_msg pclk rst_smp_n rst_msg_n presetn test_mode scan_en scan_in* scan_out*}
 }
 set chains {clk_smp {0 15} clk_msg {16 21} pclk {22 23}}
-set sync_first_patterns {*.first$* {*.first\[*}}
+set sync_stage_patterns {*.first$* {*.first\[*} *.middle$* {*.middle\[*}}
 
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set target_utilization 0.55
@@ -245,11 +245,11 @@ dict for {domain range} $chains {
         }
         incr in_chains $length
         set tail_sync 0
-        foreach pattern $sync_first_patterns {
+        foreach pattern $sync_stage_patterns {
             if {$last_inst ne "" && [string match $pattern [$last_inst getName]]} { set tail_sync 1 }
         }
         verdict [expr {$end eq [list port "scan_out\[$port\]"] && $foreign == 0 && !$tail_sync && $length > 0}] \
-            "chain $port ($domain): $length flops, $foreign of another domain, ends at [lindex $end 1][expr {$tail_sync ? ", on a first stage" : ""}]"
+            "chain $port ($domain): $length flops, $foreign of another domain, ends at [lindex $end 1][expr {$tail_sync ? ", on a synchronizer stage" : ""}]"
     }
 }
 verdict [expr {$in_chains + 64 >= $flops}] "$in_chains of $flops scan flops on chains"

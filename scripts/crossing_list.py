@@ -830,10 +830,25 @@ def find_crossings(design, roots):
 
     # qualified buses
     # a FIFO word is captured outside the FIFO, so the qualifier is looked for in the launching instance
+    # a synchronizer of three stages qualifies through its last one
+    def last_stage(second):
+        stage, passed = second, set()
+        while True:
+            functional = design.functional_loads(stage)
+            following = [design.register_of[load[1]][0] for load in functional if load[0] == 'register']
+            if len(functional) != 1 or len(following) != 1:
+                return stage
+            after = following[0]
+            if after.domain != stage.domain or after.kind != 'flop' or after.index in passed \
+                    or len(after.data_pins) != 1:
+                return stage
+            passed.add(stage.index)
+            stage = after
+
     seconds_by_end = defaultdict(set)
     for unit in units.values():
         for (source, target), syncs in unit.syncs.items():
-            seconds_by_end[(unit.path, target)].update(second.index for launch, first, second in syncs)
+            seconds_by_end[(unit.path, target)].update(last_stage(second).index for launch, first, second in syncs)
 
     qualifier_cache = {}
 

@@ -21,6 +21,7 @@ INVERTER = re.compile(r"(inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATE = re.compile(r"(sdlclkp|dlclkp)_\d+$")
 SCAN_FLOP = re.compile(r"(s|se)df\w*_\d+$")
 FIRST_STAGE = re.compile(r"\.first(\$|\[)")
+MIDDLE_STAGE = re.compile(r"\.middle(\$|\[)")
 MAX_DEPTH = 64
 
 TOKEN = re.compile(
@@ -368,14 +369,17 @@ def trace(design, expected):
 
         if complete and FIRST_STAGE.search(tail):
             errors.append(f"chain {index}: ends on the synchronizer first stage {tail}")
+        if complete and MIDDLE_STAGE.search(tail):
+            errors.append(f"chain {index}: ends on the synchronizer middle stage {tail}")
         for position, name in enumerate(members[:-1]):
-            if not FIRST_STAGE.search(name):
+            stage = "first" if FIRST_STAGE.search(name) else "middle" if MIDDLE_STAGE.search(name) else None
+            if stage is None:
                 continue
             following = flops[members[position + 1]]
             source, _ = design.source(following.pins.get("D", "undriven"))
             if not (source[0] == "pin" and source[1].name == name):
-                errors.append(f"chain {index}: synchronizer first stage {name} is followed by "
-                              f"{following.name}, which is not its second stage")
+                errors.append(f"chain {index}: synchronizer {stage} stage {name} is followed by "
+                              f"{following.name}, which is not its next stage")
 
         parity = (sum(inversion[name] for name in members) + out_inversions) % 2
         chains.append({"index": index, "length": len(members), "domain": chain_domain,
