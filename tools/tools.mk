@@ -73,12 +73,14 @@ timing: def
 	cd $(DWO_ROOT) && LAYOUT_DEF=$(RESULTS)/$(STAGE).def \
 		$(OPENROAD) -no_init -exit -threads $(THREADS) scripts/timing_report.tcl
 
+# a routed stage is read with its extracted parasitics, any other with estimates
+STAGE_SPEF = $(wildcard $(RESULTS)/$(STAGE).spef)
 clocks: def
-	cd $(DWO_ROOT) && LAYOUT_DEF=$(RESULTS)/$(STAGE).def \
+	cd $(DWO_ROOT) && LAYOUT_DEF=$(RESULTS)/$(STAGE).def $(if $(STAGE_SPEF),SPEF_SLOW=$(STAGE_SPEF) SPEF_FAST=$(STAGE_SPEF)) \
 		$(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_report.tcl
 
 outside: def
-	cd $(DWO_ROOT) && LAYOUT_DEF=$(RESULTS)/$(STAGE).def \
+	cd $(DWO_ROOT) && LAYOUT_DEF=$(RESULTS)/$(STAGE).def $(if $(STAGE_SPEF),SPEF=$(STAGE_SPEF)) \
 		$(OPENROAD) -no_init -exit -threads $(THREADS) scripts/target_timing.tcl
 
 # equivalence with the RTL, of the synthesized netlist (eq) and of the routed
