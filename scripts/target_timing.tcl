@@ -1,10 +1,12 @@
 # usage: LAYOUT_DEF=X.def [SPEF=X.spef] openroad -no_init -exit scripts/target_timing.tcl
+# The scan inputs are left out, since functional mode holds scan_en low.
 set targets {clk_smp 4.0 clk_msg 4.5 pclk 5.0}
 set port_groups {
     cor  {cor_*}
     obuf {obuf_*}
     trk  {trk_*}
     apb  {apb_*}
+    scan {scan_out*}
 }
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
@@ -67,6 +69,9 @@ foreach {clock target} $targets {
 }
 
 # worst slack of each port group
+# Every port of a group that has inputs or outputs must have a path, and no
+# slack may be negative.
+set failures 0
 puts "\nports  corner  setup in  setup out  hold in  hold out"
 foreach {group patterns} $port_groups {
     set ports [get_ports $patterns]
@@ -78,11 +83,26 @@ foreach {group patterns} $port_groups {
         }
         set row [list $group $corner]
         foreach side {max min} {
-            foreach ends [list [list -from $inputs] [list -to $outputs]] {
+            foreach {kind ends} [list in [list -from $inputs] out [list -to $outputs]] {
+                set members [expr {$kind eq "in" ? $inputs : $outputs}]
+                if {![llength $members]} { lappend row "-"; continue }
                 set paths [find_timing_paths {*}$ends -path_delay $side -corner $corner -group_path_count 1]
-                lappend row [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "-"}]
+                if {![llength $paths]} {
+                    lappend row "none"
+                    incr failures
+                    continue
+                }
+                set slack [get_property [lindex $paths 0] slack]
+                lappend row [format %.3f $slack]
+                if {$slack < 0.0} { incr failures }
             }
         }
         puts [format "%-6s %-7s %-9s %-10s %-8s %s" {*}$row]
     }
 }
+
+if {$failures} {
+    puts "FAIL port timing against the target insertion: $failures negative or missing"
+    exit 1
+}
+puts "PASS port timing against the target insertion, every slack positive"
