@@ -80,12 +80,13 @@ set_false_path -hold -from [get_ports {rst_msg_n presetn}]
 
 # clock crossings
 # pclk to clk_msg carries the configuration mirror (dwo_cdc_mirror), whose
-# held bus is qualified by a synchronized toggle, bounded by one clk_msg period.
+# held bus is qualified by a synchronized toggle, and the restart request and
+# echo of its ends, bounded by one clk_msg period.
 set_max_delay -ignore_clock_latency 24.437 -from [get_clocks pclk] -to [get_clocks clk_msg]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_msg]
 
-# clk_msg to pclk carries the status mirror and the configuration acknowledge,
-# bounded by one clk_msg period.
+# clk_msg to pclk carries the status mirror, the configuration acknowledge and
+# the restart request and echo of the mirror ends, bounded by one clk_msg period.
 set_max_delay -ignore_clock_latency 24.437 -from [get_clocks clk_msg] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_msg] -to [get_clocks pclk]
 

@@ -1,67 +1,129 @@
 Reset and clock-stop sequence
 =============================
 
-This page is for the chip's clock controller. The block has three
-asynchronous clocks (``clk_smp``, ``clk_msg``, ``pclk``) and one active-low
-asynchronous reset for each (``rst_smp_n``, ``rst_msg_n``, ``presetn``). Any
-domain may be stopped, reset and restarted while the others run. The sequences
-below keep every word at the crossings, except those that a reset discards by
-design (doc/spec.rst, Crossings).
+The block has three asynchronous clocks and one active-low asynchronous reset
+for each, and any domain may be stopped, reset and restarted while the others
+run. Every word that a crossing accepts while both of its ends run arrives
+once, and a reset discards only the words in flight at its crossings (the
+specification, Crossings). The chip's clock controller is designed from this
+page, and the testbench's powerup, resets, stops and restarts runs follow it.
+
+.. list-table:: Times per domain
+   :header-rows: 1
+
+   * - domain
+     - reset
+     - period
+     - minimum reset
+     - release after the port rises
+     - first transfer
+   * - ``clk_smp``
+     - ``rst_smp_n``
+     - 9.775 ns
+     - 19.6 ns, no edge needed
+     - edge 8, at most 78.2 ns
+     - ``cor_ready`` rises on edge 9, first lag sum taken on edge 10
+   * - ``clk_msg``
+     - ``rst_msg_n``
+     - 24.437 ns
+     - 48.9 ns, no edge needed
+     - edge 5, at most 122.2 ns
+     - ``trk_ready`` rises on edge 6, first bit taken on edge 7
+   * - ``pclk``
+     - ``presetn``
+     - 40.0 ns
+     - 80.0 ns, no edge needed
+     - edge 3, at most 120.0 ns
+     - APB access phase on edge 4 or later (one on edge 3 is lost)
+
+Edges are rising edges of the domain's own clock after its reset port rose,
+and the times assume that the clock runs. The minimum length is a time at the
+port, for which the clock need not run, and the edges of the release are
+counted once it runs (the specification, Resets).
+
+A crossing runs again at most 5 (T_1 + T_2) + 2 D after the later of its
+two domains' releases, with both clocks running at periods T_1 and T_2, where
+D is the route bound of its request and echo (9.775 ns where clk_smp is an
+end, 24.437 ns between clk_msg and pclk). The handshake takes four edges of
+each end (the specification, Restart), and one more on each side covers a
+synchronizer that resolves late. This gives 191 ns for clk_smp with clk_msg,
+269 ns for clk_smp with pclk and 372 ns for clk_msg with pclk. STATUS bit 0
+is high once the pclk ends of both mirrors between pclk and clk_smp run, and
+bit 1 likewise for clk_msg (the interface description, Registers). The FIFOs
+between clk_msg and clk_smp have no STATUS bit.
 
 Power-up
 --------
 
-1. Hold all three resets low from power-up. Start ``clk_msg`` and ``pclk``.
-2. Keep each reset low for at least its minimum length with its clock
-   running: 2 periods of ``clk_smp`` (19.6 ns), of ``clk_msg`` (48.9 ns) and
-   of ``pclk`` (80 ns).
-3. Release the resets in any order. Each domain leaves reset two edges of its
-   own clock after its reset rises.
-4. Program each channel's P0, P1, P2, T0 and TIMING over APB and write its
-   COMMIT register. STATUS bit 0 shows that the clk_smp crossings run, bit 1
-   the clk_msg crossings, and bits 11:8 the commits still pending.
+1. Hold all three resets low from power-up, each for at least its minimum
+   length. The clocks may start at any time.
+2. Release the resets in any order. Each domain leaves reset on edge K of its
+   own clock (table).
+3. From pclk edge 4 on, program each channel's P0, P1, P2, T0 and TIMING over
+   APB and write its COMMIT register. A commit is held until the configuration
+   crossings run, within 372 ns of the later release, and STATUS bits 11:8
+   show the commits still pending.
 
-``clk_smp`` may stay stopped with ``rst_smp_n`` low at power-up (the ``idle``
-mode). The configuration reaches the lanes once the domain runs.
+``clk_smp`` may stay stopped with ``rst_smp_n`` low from power-up (the
+``idle`` mode). Its crossings start once it runs, and the configuration then
+reaches the lanes.
 
 Stopping clk_smp between occultations
 -------------------------------------
 
 1. Let the last span leave on ``obuf_*`` (``obuf_valid`` low), or accept that
-   held spans are lost.
-2. Pull ``rst_smp_n`` low. The domain is cleared at once. ``cor_ready`` falls
-   asynchronously, so the correlator bank must not rely on a transfer in that
-   cycle.
-3. Stop ``clk_smp``. The block is now in the ``idle`` mode. ``clk_msg`` and
-   ``pclk`` run on, decoding confirmed bits into the message store.
+   the spans still held are lost.
+2. Pull ``rst_smp_n`` low. The domain is cleared at once, and ``cor_ready``
+   and ``obuf_valid`` fall asynchronously, so neither neighbour may count on a
+   transfer in that cycle.
+3. Stop ``clk_smp`` low, before or after the assertion. The block is then in
+   the ``idle`` mode, and ``clk_msg`` and ``pclk`` run on.
 
 Restarting clk_smp
 ------------------
 
-1. Start ``clk_smp`` with ``rst_smp_n`` still low, and let it run for at least
-   2 periods.
-2. Raise ``rst_smp_n``. ``cor_ready`` rises at the third ``clk_smp`` edge after
-   the release (two for the synchronizer, one for the ready flop).
+1. Start ``clk_smp`` with ``rst_smp_n`` low, or raise ``rst_smp_n`` first and
+   start the clock later. The reset must have been low for at least 19.6 ns.
+2. ``cor_ready`` rises on edge 9 after the port rose, and the first lag sum is
+   taken on edge 10.
 3. Resume the correlator bank at any point of an epoch. The lanes start at the
    first epoch whose lag 0 is taken after the release, with the configuration
-   they held before the reset. No lead time beyond the ingest pipeline is needed,
-   so the plan's L is zero cycles from the first accepted lag 0, and the first
-   span after the restart carries the partial flag.
-4. Predictions resume within three bits, once the predictors see the
-   prediction crossing run again.
+   that they held before the reset, and the first span carries the partial
+   flag.
+4. With ``clk_msg`` and ``pclk`` running, the predicted-bit and confirmation
+   FIFOs run again within 191 ns of the release, and STATUS bit 0 is high
+   again within 269 ns.
 
 Stopping a clock without a reset
 --------------------------------
 
-Any clock may simply stop and restart. Its domain keeps its state. A crossing
-whose partner is stopped holds its words, and its far end waits. The APB
-registers never wait, and a status read returns the last value delivered, with
-STATUS bit 0 or 1 low while that domain's crossings are not running.
+Any clock may stop low and restart without a reset, at any phase. Its domain
+keeps its state. A crossing whose partner is stopped keeps its words, and its
+far end waits. The APB registers never wait, and a status read returns the
+last value delivered. STATUS bits 0 and 1 stay high across such a stop, so
+they do not show a stopped clock.
 
-Resetting clk_msg or pclk alone
--------------------------------
+Resetting one domain while the others run
+-----------------------------------------
 
-``rst_msg_n`` clears the decoders, predictors and the store's validity, so
-predictions stop until a subframe's HOW has been decoded again (up to 6 s).
-``presetn`` returns the registers to reset values, which disables every
-channel in all domains. Program and commit the channels again after it.
+A reset of any length from the minimum up, in any phase of traffic, clears its
+own domain and holds the partner ends of its crossings from their second or
+third edge after the assertion. A word that a partner end accepts on those
+edges is discarded with the words in flight. The ends resume once the reset
+domain has been released and has answered their handshake. A partner whose
+clock is stopped meanwhile only delays that start.
+
+- ``rst_msg_n`` clears the decoders, predictors and the store's validity, so
+  predictions stop until a subframe's HOW has been decoded again (up to 6 s).
+  Confirmations in flight to the lanes are lost.
+- ``presetn`` returns the registers to their reset values, which disables
+  every channel in all domains. Program and commit the channels again from
+  pclk edge 4 after the release.
+
+Recovery
+--------
+
+The raw resets must come from glitch-free flops of the clock controller. If
+a reset pulse was shorter than its minimum, or a crossing does not run within
+its bound once both clocks run (STATUS bit 0 or 1 low), reset both domains of
+that crossing together for at least their minimum lengths.

@@ -1,12 +1,18 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by
-reviewers who had no part in it and worked concrete cases through it. A
+The plan was reviewed against the requirements before design work began,
+independently of the design and by working concrete cases through it. A
 second reading of the plan gave six more cases (R2-1 to R2-6), and the
-revised reset of a crossing three more (RV2-1 to RV2-3). The table
-keeps each failing case, its severity, the fix now in the specification or
-the reason for none, and the test or run that covers it with its state.
+revised reset of a crossing three more (RV2-1 to RV2-3). Once the detail of
+that revision was settled in the specification, a review given only the
+requirements, the specification's crossing sections and the change worked
+resets at every phase of a transfer, overlapping and short resets, stopped
+clocks, power-up with clk_smp stopped, shift mode and every clock pairing
+through it, edge by edge and in simulations of its own, and gave eight more
+(RV2-4 to RV2-11). The table keeps each failing case, its severity, the fix
+now in the specification or the reason for none, and the test or run that
+covers it with its state.
 
 States: *passes* (the named test or run passes on the current design),
 *fails* (it runs and fails, and the miss is listed in signoff/pending),
@@ -170,8 +176,10 @@ design).
        reset is held until its partner has cleared since that reset, by a
        four-phase request and echo, so a stopped partner only delays the
        start.
-     - Crossing model with stopped clocks; bench stops with and without
-       resets at random phases. Not run.
+     - Bench runs ``stops`` and ``restarts`` (clocks stopped with and without
+       resets at random phases, partners stopped inside the handshake) with
+       the crossing assertions (``make crossing-checks``). Passes. Crossing
+       model with stopped clocks: see Protocol models.
    * - RV2-2
      - serious
      - A clk_smp reset of three periods against a K of ten lets the clk_smp
@@ -180,21 +188,104 @@ design).
        repeated entries. A mirror destination takes the cleared held word as
        an all-zero configuration.
      - Each domain's reset chain releases only K own edges after the port
-       rises, so every assertion runs the K-edge clear. An end leaves its
-       partner's reset only on the partner's request, which the partner
-       raises after its own release.
-     - Bench with each reset at its minimum length and as a short pulse,
-       with assertions on the pointers; model with resets of any length.
-       Not run.
+       rises, so every assertion of at least the minimum length runs the
+       K-edge clear. An end leaves its partner's reset only on the partner's
+       request, which the partner raises after its own release.
+     - Bench run ``resets`` with each reset at its minimum length, alone and
+       in mid-traffic, with an access in the first cycle after the release,
+       and the crossing assertions on the pointers. Passes. Pulses shorter
+       than the minimum are outside the specification (RV2-6) and are not
+       run.
    * - RV2-3
      - serious
      - rst_msg_n asserted 100 ps before a push edge leaves the entry partly
        written with the Gray pointer already moved. The reader's monitor
        fires just after the next clk_smp edge, and the replay engine takes
        the partly written entry on the edge where the clear takes effect.
-     - The monitor's second stage gates ``rd_valid``, ``src_ready`` and the
-       destination's capture from the edge on which it rises. The route of
-       each raw reset to a monitor is bounded (5.0 ns), and K is derived
+     - The monitor gates ``rd_valid``, ``src_ready`` and the destination's
+       capture from the edge on which ``partner_reset_seen`` rises. The route
+       of each raw reset to a monitor is bounded (8.0 ns), and K is derived
        from the periods and that bound.
-     - Model with a write or load cut by an assertion; timing of the bound
-       in every mode; bench assertion. Not run.
+     - Timing of the bound in ``func`` and ``idle`` at both corners (sign-off
+       slack). Crossing model with a write or load cut by an assertion: see
+       Protocol models. The bench cannot cut a write inside the setup
+       window.
+   * - RV2-4
+     - serious
+     - ``first`` is set at any time after the partner's port falls, so
+       ``partner_reset_seen``, which took it on the next edge, could go
+       metastable and fan out to ``hold``, the pointer clears, ``pending``,
+       the echo and the clear of the configuration copy, which then resolve
+       differently on the next edge.
+     - A second stage (``middle``) between ``first`` and
+       ``partner_reset_seen``, and three stages in the pointer and toggle
+       synchronizers, so that a pointer or toggle moved by a cut write still
+       shows only after the end holds (Timing of the clear).
+     - Sign-off crossings and the crossing list on the routed netlist;
+       ``make crossing-checks``. Passes. Crossing model with the added
+       stages: see Protocol models.
+   * - RV2-5
+     - weakness
+     - ``pending`` holds itself and has no reset. Flipped to 1 by an upset,
+       it holds the clk_smp end of the predicted-bit FIFO for good, and a
+       clk_smp reset does not recover it, since the clk_msg end is done and
+       never requests.
+     - Recovery on the Reset and clock-stop sequence: a crossing that does
+       not run within its bound is recovered by resetting both of its
+       domains together.
+     - Not tested. Upsets are not simulated.
+   * - RV2-6
+     - weakness
+     - A pulse shorter than the minimum, or a glitch, that reaches a reset
+       chain and not a monitor lets an end clear a pointer under a running
+       reader (9 repeated words in a simulation of the review), and one that
+       reaches only a monitor leaves the crossing waiting for a request that
+       never comes.
+     - The margins hold only for resets of at least the minimum length that
+       reach every flop. The raw resets come from glitch-free flops, and
+       after a shorter pulse both domains are reset (Timing of the clear,
+       Reset and clock-stop sequence).
+     - Not tested. The bench drives every reset at its minimum length or
+       longer.
+   * - RV2-7
+     - text
+     - The restart bound of 5 (T_1 + T_2) left out the routes of the request
+       and the echo. A simulation of the review measured 320.0 ns for
+       clk_msg with pclk against the 322 ns given.
+     - 5 (T_1 + T_2) + 2 D: 191, 269 and 372 ns.
+     - Not run. The ``restarts`` run checks only that STATUS is high within
+       10 us.
+   * - RV2-8
+     - text
+     - The stale-echo condition named edge K - 1 and left out the echo's
+       route. With it, (K - 2) T > T_P + B + M fails for every domain.
+     - (K - 1) T > T_P + B + M + D, met by K of 8, 5 and 3 with margins of
+       9.65, 24.3 and 22.1 ns.
+     - Derivation only (Timing of the clear).
+   * - RV2-9
+     - text
+     - The fourth condition claimed that a partner's old request is low
+       before the blank ends, which is false for short pulses because the
+       chain's assertion is not timed and the request travels its route.
+     - The reason it is harmless is given instead: an end requests only
+       while ``done`` is low and has changed no shared state since its last
+       clear.
+     - Derivation only.
+   * - RV2-10
+     - text
+     - The sequence page said that a reset holds the partner ends from their
+       next edge. A transfer on the edge on which ``partner_reset_seen``
+       rises, or on the next one, is still accepted and then discarded.
+     - The page says the second or third edge, and that such a word is
+       discarded with the words in flight.
+     - Bench run ``resets`` (scoreboard discards by the table). Passes.
+   * - RV2-11
+     - text
+     - Smaller mismatches: an end runs before its partner's handshake has
+       completed; both ends held clear their state before edge K; a port
+       also sets the echo block; four conditions, not three; citations by
+       file name; ``dwo_reset_sync`` defaulted to two stages, whose
+       ``state_clear`` would come from the first stage.
+     - Text of Reset of a crossing and Resets corrected; the default is
+       three stages.
+     - None needed.

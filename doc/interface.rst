@@ -196,7 +196,7 @@ recently delivered by its mirror.
    * - 0x004
      - STATUS
      - RO
-     - 0 clk_smp crossings running, 1 clk_msg crossings running (both ends of the domain's configuration and status mirrors have completed their restart handshake and no partner reset is seen), 15:8 commit pending by channel
+     - 0 clk_smp crossings running, 1 clk_msg crossings running (the pclk ends of the domain's configuration and status mirrors run, each having completed its restart handshake and seeing no partner reset), 15:8 commit pending by channel
    * - 0x008
      - EPOCH
      - RO

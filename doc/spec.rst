@@ -13,7 +13,7 @@ that disagrees with the sign that a lane applied starts a replay that corrects
 the sums. Final span sums leave on the east edge.
 
 The block is one level, ``dwo``, implemented flat on sky130hd. Ports and
-registers are given in the interface description (doc/interface.rst). The
+registers are given in the interface description. The
 checks on this specification are listed in the test plan at the end.
 
 Sizes
@@ -496,8 +496,8 @@ partner is domain Y has these parts:
    * - partner monitor
      - ``first`` and ``echo_block`` of ``dwo_reset_monitor``, both set
        asynchronously by Y's raw reset port and cleared on each X edge;
-       ``partner_reset_seen`` (the second stage of ``first``) and
-       ``seen_late``, clocked by X
+       ``middle`` and ``partner_reset_seen`` (the second and third stages of
+       ``first``) and ``seen_late``, clocked by X
      - none from X; ``first`` and ``echo_block`` are set by Y's port
    * - partner pending
      - ``pending``, set from ``partner_reset_seen`` and held until Y's request is seen
@@ -514,7 +514,8 @@ partner is domain Y has these parts:
        toggles and the held word
      - never asynchronously; cleared synchronously (see below)
    * - synchronizers of Y's pointers or toggles
-     - two stages (``dwo_sync``)
+     - three stages (``dwo_sync`` with ``STAGES`` 3), one more than the
+       request and echo synchronizers, since the monitor takes two edges
      - X's domain reset, asynchronously
 
 The end's ``hold`` is ``partner_reset_seen OR pending``, and the end runs while
@@ -529,8 +530,11 @@ Clear by the partner
 ^^^^^^^^^^^^^^^^^^^^
 
 The monitor's ``first`` is set while Y's raw reset is low, so a reset of any
-length is caught, also while X's clock is stopped. ``partner_reset_seen`` takes it on the next X
-edge, and from then the end is held. While it is held, the end clears on each
+length is caught, also while X's clock is stopped. Because ``first`` changes
+at any time after Y's port falls, it is taken through ``middle`` before
+``partner_reset_seen`` holds the end, so the flop that may go metastable
+drives one flop only. The end is held from the second X edge after ``first``
+is set. While it is held, the end clears on each
 X edge its pointers and toggles and its valid and held flags. Its
 synchronizers keep sampling, so they show the partner's cleared pointers and
 toggles before the end runs again. ``pending`` keeps the end held after Y's reset has ended, until Y's
@@ -626,12 +630,14 @@ Clear by the own domain
 X's domain reset clears the end's control flops (``req``, ``echo``, ``done``,
 valid, ready and held flags) asynchronously, so the end stops writing,
 reading and loading at once. The state that Y samples keeps its value while
-Y may still sample it. It is cleared synchronously on the K-th X edge of the
-reset, the edge on which X's reset synchronizer releases the domain
+Y may still sample it. It is cleared synchronously on the K-th X edge after
+the port rises, the edge on which X's reset synchronizer releases the domain
 (``state_clear`` of ``dwo_reset_sync``). Each domain's ``dwo_reset_sync`` is a
-chain of K flops cleared by the raw port, so the release comes K X edges after
-the port rises, however short the pulse was, and the K-edge clear runs after
-every assertion that reached the chain. FIFO storage has no reset.
+chain of K flops cleared by the raw port, so for every reset of at least the
+minimum length the release comes K X edges after the port rises and the
+K-edge clear follows. While both ends are held, either end also clears its
+state on its own edges before that, which no running partner can see. FIFO
+storage has no reset.
 
 Restart
 ^^^^^^^
@@ -655,7 +661,9 @@ the end's clock (``first`` feeds ``partner_reset_seen``, ``echo_block``
 feeds ``echo``). A stopped partner only
 delays the start: X waits in step 1 or 2 until Y's clock runs. When both
 domains are reset, each end is initiator of its own handshake and answers the
-other one, and it runs once both have completed.
+other one. An end runs once its own handshake has completed and it has seen
+its partner's request, which may come before the partner's own handshake has
+completed. The partner cannot transfer until it runs, so nothing is lost.
 
 A mirror's source raises ``src_flushed`` in the first cycle in which it runs,
 and the register file then sends every channel again.
@@ -663,60 +671,80 @@ and the register file then sends every channel again.
 Timing of the clear
 ^^^^^^^^^^^^^^^^^^^
 
-Let T be X's period, T_P the longest period among X's partners, B the bound on
-the route of a raw reset to each monitor's first stage, and M = 1.0 ns for
-setup, clock-to-output and resolution. B is a max-delay constraint of 8.0 ns
-in the ``func`` and ``idle`` modes. It counts, like every port delay of the
-block, from the clock's mean arrival at the port registers (about 3.4 ns at
-ss), so the route itself is shorter than B. The
-first X edge after an assertion can come at once, so the j-th X edge comes at
-least (j - 1) T after it.
+Let T be X's period, T_Y the period of a partner Y and T_P the longest
+partner period, B the bound on the route of a raw reset to each monitor's
+first stage, D the bound on the route of a request or echo between the ends,
+and M = 1.0 ns for setup, clock-to-output and resolution. B is a max-delay
+constraint of 8.0 ns in the ``func`` and ``idle`` modes, and D is the crossing
+bound of the pair (one clk_smp period, 9.775 ns, where clk_smp is an end, and
+one clk_msg period, 24.437 ns, between clk_msg and pclk). Both count, like
+every port delay of the block, from the clock's mean arrival at the port
+registers, so the routes themselves are shorter. The first X edge after an
+assertion or a release can come at once, so the j-th X edge after it comes at
+least (j - 1) T later.
 
-- Isolation before the shared state changes. Y's ``partner_reset_seen`` is high after
-  the first Y edge that comes B + M after the assertion, so at most
-  T_P + B + M after it. X's state that Y samples changes on the K-th edge:
-  (K - 1) T > T_P + B + M.
+- Isolation before the shared state changes. Y's ``partner_reset_seen`` is
+  high after the second Y edge that comes B + M after X's assertion. X's
+  state that Y samples changes on X's K-th edge after the port rises, and Y's
+  three-stage synchronizer shows the change after the third Y edge from it,
+  so Y holds first whenever (K - 1) T > B + M, which every K of at least 2
+  meets.
 - No stale echo. Y can raise ``echo`` for a request of before X's reset only
-  on an edge before its monitor's ``echo_block`` is set, and drops it on the next edge,
-  at most T_P + B + M after the assertion. X's first request decision, on edge
-  K + 1, uses the echo sampled on edge K - 1: (K - 2) T > T_P + B + M.
+  on an edge before its ``echo_block`` is set, and drops it on the next edge,
+  at most T_P + B + M after the assertion. The echo reaches X's echo
+  synchronizer within D. A stale echo taken by that synchronizer on X's K-th
+  edge would set ``done`` on edge K + 2, with the request of edge K + 1
+  unanswered, so it must have fallen by then: (K - 1) T > T_P + B + M + D.
 - A write or load cut by an assertion inside the setup window can move a Gray
-  pointer or toggle at the assertion. Y's synchronizer shows it on the second
-  Y edge after it at the earliest, and ``partner_reset_seen`` is high by then when
-  B + M < T_Y for every partner, the shortest being 9.775 ns.
-- Y's request falls within the reset tree's delay of Y's assertion, which is
-  less than one period of any partner, so it is low before X's blank ends.
+  pointer or toggle at the assertion. Y's three-stage synchronizer shows it
+  after the third Y edge from it at the earliest, and ``partner_reset_seen``
+  is high by then when B + M < T_Y for every partner, the shortest being
+  9.775 ns.
+- A request of Y from before Y's own reset may still be seen by X after X's
+  blank, because the assertion of Y's chain is not timed and the request
+  travels D. It does no harm: an end raises ``req`` only while ``done`` is
+  low, and until ``done`` is set it has not changed its pointers, toggles or
+  held word since its last clear.
 
 .. list-table:: K of each domain (B = 8.0 ns, M = 1.0 ns)
    :header-rows: 1
 
    * - domain
      - T
-     - T_P
-     - smallest K with (K - 2) T > T_P + B + M
+     - T_P, D
+     - smallest K with (K - 1) T > T_P + B + M + D
      - margin
    * - clk_smp
      - 9.775 ns
-     - 40.0 ns (pclk)
+     - 40.0 ns (pclk), 9.775 ns
      - 8
-     - 9.7 ns
+     - 9.65 ns
    * - clk_msg
      - 24.437 ns
-     - 40.0 ns (pclk)
+     - 40.0 ns (pclk), 24.437 ns
      - 5
      - 24.3 ns
    * - pclk
      - 40.0 ns
-     - 24.437 ns (clk_msg)
+     - 24.437 ns (clk_msg), 24.437 ns
      - 3
-     - 6.6 ns
+     - 22.1 ns
 
-The second condition is the stronger, and the first holds with one more
-period of margin. B + M = 9.0 ns is below the shortest partner period, 9.775
-ns, as the third condition needs. The protocol model takes the three orderings as
-preconditions of its rules (doc/models.rst), and the bench asserts that no
-Gray pointer, toggle or held word of a domain changes within K edges of that
-domain's reset assertion.
+The second condition is the one that sets K. B + M = 9.0 ns is below the
+shortest partner period, 9.775 ns, as the third condition needs. The protocol
+model takes the orderings of the first three conditions as preconditions of
+its rules (Protocol models, Crossing model). The testbench asserts that the
+state that a partner samples changes, from the own reset's assertion to the
+release edge, only on the release edge or on an edge on which the end holds
+(Testbench, Crossing assertions).
+
+The margins are for resets of at least the minimum length that reach every
+flop of the chain and every monitor. A shorter pulse, or a glitch that
+reaches the chain and not a monitor or the other way round, can leave an end
+running beside a cleared partner or waiting for a request that never comes.
+The raw resets must therefore come from glitch-free flops of the clock
+controller, and after a pulse shorter than the minimum both domains of every
+crossing of that reset are reset again (Reset and clock-stop sequence).
 
 Test mode
 ^^^^^^^^^
@@ -777,8 +805,8 @@ own reset, so the release reaches every flop of the domain in the same cycle,
 K edges of the domain's clock after the port rises. The same chain gives
 ``state_clear`` on the release edge, which clears the crossing state that the
 partners sample (see Reset of a crossing). A port also sets the first stage
-of the partner monitor in each crossing end of its partner domains, and
-reaches no other flop outside its domain. In test mode a multiplexer after
+and the echo block of the partner monitor in each crossing end of its partner
+domains, and reaches no other flop outside its domain. In test mode a multiplexer after
 each chain gives the flops the reset port itself.
 
 .. list-table::
@@ -895,19 +923,24 @@ the ratio of this block's own mean insertion at ff to that at ss (0.41 for
 ``clk_smp``, 0.42 for ``clk_msg`` and 0.43 for ``pclk``).
 
 The block's trees are shorter than the targets, so the chip clocks its side
-of a port later than the block's register. The outputs must therefore hold
-past the block's mean arrival by the difference, which is up to 2.9 ns for
-``pclk`` at ss. After the tree, hold repair is given that difference at the
-fast corner as a negative minimum output delay, and the repair's delay cells,
-which scale like the tree, then cover the slow corner too. This constraint
-is used by the layout flow only, and sign-off keeps the 0 ns budget from the
-mean arrival.
+of a port later than the block's register. The outputs, ``scan_out`` among
+them, must therefore hold past the block's mean arrival by the difference,
+which is up to 3.3 ns for ``pclk`` at ss. After the tree, hold repair is
+given that difference at the fast corner as a negative minimum output delay,
+and the repair's delay cells, which scale like the tree, then cover the slow
+corner too. The inputs have less time than their budgets by the same
+difference, so each input's maximum delay is raised by the difference at the
+slow corner, once after the tree and again after global routing, whose
+parasitics put the tree's arrival close to its extracted value (the
+placement estimate of the clk_smp tree was about 0.45 ns late). These
+constraints are used by the layout flow only, and sign-off keeps the budgets
+from the mean arrival.
 
 RTL freeze
 ----------
 
 The RTL was frozen at commit 9beedf7, once the testbench passed every run,
 coverage of lines and branches passed its 90% bar and every serious review
-finding had its test or run (doc/design_review.rst). A later change to a file
+finding had its test or run (Design review). A later change to a file
 under ``rtl/`` needs a reason from a report, a review or a failing test, named
 in its commit.
