@@ -749,10 +749,12 @@ crossing of that reset are reset again (Reset and clock-stop sequence).
 Test mode
 ^^^^^^^^^
 
-In test mode each domain takes its reset port directly, ``state_clear`` is the
-inverted port, and neither flop of the monitor is set by the partner's port, so
-scan controls every flop and no port of another domain reaches a flop of the
-domain under test.
+In test mode each domain takes its reset port directly, and neither flop of
+the monitor is set by the partner's port, so scan controls every flop and no
+port of another domain reaches a flop of the domain under test.
+``state_clear`` comes from the reset chain in every mode, and the chain's
+flops are on the scan chains, so a raw reset port reaches no data pin in
+any mode.
 
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~

@@ -17,8 +17,10 @@ module dwo_reset_sync #(
       chain <= {chain[STAGES-2:0], 1'b1};
   end
 
-  // test mode hands the domain its reset port so that scan controls it
+  // Test mode hands the domain its reset port so that scan controls it. The
+  // clear of the shared state comes from the chain in every mode, whose flops
+  // scan controls, so the port reaches no data pin of the domain.
   assign rst_sync_n = test_mode ? rst_n : chain[STAGES-1];
-  assign state_clear = test_mode ? !rst_n : (chain[STAGES-2] && !chain[STAGES-1]);
+  assign state_clear = chain[STAGES-2] && !chain[STAGES-1];
 
 endmodule
