@@ -272,3 +272,56 @@ reason = "a mirror's held word is stable until acknowledged and is taken when th
 scheme = "qualified"
 from = ["u_pred_fifo.storage", "u_conf_fifo.storage"]
 reason = "a FIFO entry is read only once the synchronized Gray write pointer shows it written, and is not rewritten until the read pointer passes it"
+
+# faults
+# The two crossing faults read the floorplan of the patched netlist in place
+# of the routed DEF, because the crossings need no placement.
+[[fault]]
+patch = "tests/faults/request_sync_one_stage.patch"
+build = "tests/faults/floorplan_def.sh"
+fails = "crossings:synchroniser/u_pred_fifo.wr_gray"
+release = true
+
+[[fault]]
+patch = "tests/faults/ingest_raw_reset.patch"
+build = "tests/faults/floorplan_def.sh"
+fails = "crossings:reset/presetn"
+release = true
+
+[[fault]]
+patch = "tests/faults/lane_drops_lag.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/crossing_row_removed.patch"
+command = "make crossings"
+says = "CROSSINGS DIFFER"
+
+# The layout checks run with -o def, so that make does not write the DEF
+# again from the database over the edited one.
+[[fault]]
+name = "macro_turned"
+build = "python3 tests/faults/turn_macro.py build/flow/results/sky130hd/dwo/base/6_final.def 'u_delay_line.g_macro[1].sram.macro' FS"
+command = "make -o def THREADS=4 STAGE=6_final check"
+says = "FAIL  delay line: lower row N, upper row FS"
+
+[[fault]]
+name = "clock_tree_inverter_weak"
+build = "python3 tests/faults/resize_cell.py build/flow/results/sky130hd/dwo/base/6_final.def clkbuf_1_0_0_clk_smp 1"
+command = "make -o def THREADS=4 STAGE=6_final clocks"
+says = "clocks over their insertion or skew limit"
+needs = ["build/flow/results/sky130hd/dwo/base/6_final.spef"]
+
+[[fault]]
+name = "gate_test_enable_tied"
+build = "python3 tests/faults/tie_pin.py build/flow/results/sky130hd/dwo/base/6_final.v 'g_lane[3].u_clock_gate.gate' SCE 0"
+command = "make scan-sim"
+says = "SCAN FAIL"
+needs = ["build/flow/results/sky130hd/dwo/base/6_final.v"]
+
+[[fault]]
+name = "scan_input_tied"
+build = "tests/faults/tie_scan_input.sh"
+command = "make scan-sim"
+says = "comes from constant 1'b0"
+needs = ["build/flow/results/sky130hd/dwo/base/6_final.v"]
