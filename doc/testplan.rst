@@ -340,13 +340,18 @@ Runs
        and K + 1 (taken) after presetn; clk_msg resets 0 to 7 cycles after a
        confirmation, clk_smp resets 0 to 6 cycles after one, clk_smp resets 0
        to 7 cycles after a commit, presetn 0 to 3 cycles after one, all three
-       together at minimum length
+       together at minimum length, channel 1 leading channel 0 so that the
+       bits of lane 0 are predicted, and at the end a clk_msg reset with
+       ``test_mode`` high and ``scan_en`` low, left through a functional
+       clk_msg reset
      - port levels in and after reset, held transfers taken at edge K + 2,
        a whole span after every clk_smp release and every presetn, the first
        span starting at the lag 0 taken first, configuration resent after a
        reset in flight, counters, SPANS held during a long clk_smp reset and
-       zero after it, crossing assertions
-     - Resets, Reset of a crossing, DR-2, DR-3, RV2-2
+       zero after it, STATUS bit 1 high in every read after the test-mode
+       reset, crossing assertions
+     - Resets, Reset of a crossing (Test mode), Sign and accumulation,
+       Predictors, DR-2, DR-3, RV2-2
      - passes
    * - ``+test=spans``
      - spans of 20 and 100 ms, confirmations before the bit's last epoch,
@@ -645,6 +650,45 @@ above. ``ingest_stalls`` counts clk_smp edges with ``cor_valid`` high and
 ``cor_ready`` low outside reset, from edge K + 1 after rst_smp_n rose.
 ``span_latency_epochs`` is the largest difference between the latest
 ingested epoch at a span's last word and the span's last epoch.
+
+Mutation check
+--------------
+
+The mutation check of sign-off runs the listed runs on faulty copies of the
+synthesized design. The ``all`` draw catches 27 of 30 mutants (90%, against
+a bar of 85%) and the control draw 17 of 20, with two equivalent (bar 70%).
+Two of the ``all`` draw are caught in the ``resets`` run. Lane 0 has
+predicted bits there, so a predictor that sends a wrong bit on channel 0
+makes the lane apply the wrong sign to a bit whose prediction is 0, and the
+span comes out with a replay that no allowed outcome has. A partner monitor
+that takes rst_msg_n in test mode lowers STATUS bit 1 after the test-mode
+reset.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``u_replay.replay_slot[0]`` stuck at 1 on an abort
+     - equivalent, because the slot is read only with ``replay_valid``, and
+       every cycle that raises it loads a new slot
+   * - ``request_tag`` of lane 3 stuck at 0
+     - observable, but only through a stale replay start (see below)
+   * - ``dst_valid`` of the clk_smp status mirror stuck at 1
+     - not observable at the ports. The registers then copy the mirror's
+       word every cycle. That word changes only on a capture, and the only
+       difference is a word captured on the edge on which the end starts to
+       hold, which the registers then show. A load that arrived one cycle
+       earlier would show the same word.
+   * - control: ``new_span`` of lane 1 stuck at 1 for ``open_valid``
+     - not provoked. A restart opens a new span in the same cycle as the
+       discard, and a disabled channel ignores its confirmations first.
+   * - control: ``ahead`` test of predictor 2 stuck at 0
+     - channel 2 leads its pair in every run, so its few predictions fall in
+       the fill or carry no 1 in steady operation
+   * - control: ``pred0_valid`` of lane 3 stuck at 1
+     - not provoked. The lane keeps re-placing its last prediction, and this
+       is caught only where a full queue then loses a predicted 1.
 
 Limits of the bench
 -------------------

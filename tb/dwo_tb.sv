@@ -550,8 +550,17 @@ module dwo_tb;
   always @(negedge rst_smp_n)
     reset_seen[SMP] = 1;
 
+  // in test mode the port itself releases the domain, so the K-edge checks wait for the next reset outside it
+  bit msg_direct_release;
+
+  always @(negedge rst_msg_n)
+    msg_direct_release = test_mode;
+
   always @(posedge clk_msg) begin
-    if (!rst_msg_n || reset_seen[MSG]) begin
+    if (msg_direct_release) begin
+      since_release[MSG] = MSG_K + 2;
+      reset_seen[MSG] = 0;
+    end else if (!rst_msg_n || reset_seen[MSG]) begin
       if (settled && msg_edges > 0 && trk_ready !== 1'b0)
         fail("trk_ready high in clk_msg reset");
       since_release[MSG] = 0;
@@ -2083,8 +2092,10 @@ module dwo_tb;
 
   int fixed_prns[$];
 
-  // pairs of channels on one satellite, the leader ahead of its follower by delta epochs
-  function automatic void pair_layout(longint live, int offsets[2], int deltas[2], int span_bits[CHANNELS]);
+  // pairs of channels on one satellite, the leader ahead of its follower by delta epochs; the leader of
+  // pair p is channel 2p, or 2p + 1 where odd_leaders[p] is set
+  function automatic void pair_layout(longint live, int offsets[2], int deltas[2], int span_bits[CHANNELS],
+                                      bit [1:0] odd_leaders = 2'b00);
     int prns[$];
     int even_prn;
     live_epoch = live;
@@ -2112,7 +2123,7 @@ module dwo_tb;
       leader_phase = int'(positive_mod(leader_start, SUBFRAME_EPOCHS));
       for (int m = 0; m < 2; m++) begin
         int c;
-        c = 2 * p + 1 - m;
+        c = odd_leaders[p] ? 2 * p + m : 2 * p + 1 - m;
         want_cfg[c].sf_phase = m == 0 ? follower_phase : leader_phase;
         want_cfg[c].prn = prn;
         want_cfg[c].span_bits = span_bits[c];
@@ -2121,15 +2132,15 @@ module dwo_tb;
         truth.sf_phase[c] = want_cfg[c].sf_phase;
         truth.prn[c] = prn;
       end
-      truth.tow_shift[2 * p] = int'(subframe_index(follower_start, follower_phase) -
-                                   subframe_index(leader_start, leader_phase));
-      truth.tow_shift[2 * p + 1] = 0;
+      truth.tow_shift[2 * p + odd_leaders[p]] = int'(subframe_index(follower_start, follower_phase) -
+                                                    subframe_index(leader_start, leader_phase));
+      truth.tow_shift[2 * p + 1 - odd_leaders[p]] = 0;
     end
     // only subframes 1 to 3 are stored by satellite, so the shared subframe is given one of those
     if ($test$plusargs("same_subframe")) begin
       longint subframe;
-      subframe = subframe_index(live - offsets[0], want_cfg[1].sf_phase);
-      truth.tow_base += 5 + random_range(0, 2) - truth.tow_of(1, subframe) % 5;
+      subframe = subframe_index(live - offsets[0], want_cfg[1 - odd_leaders[0]].sf_phase);
+      truth.tow_base += 5 + random_range(0, 2) - truth.tow_of(1 - odd_leaders[0], subframe) % 5;
     end
     for (int c = 0; c < CHANNELS; c++) begin
       longint start;
@@ -2743,7 +2754,7 @@ module dwo_tb;
       sweeps = 8;
     live = 60000 * 300 + random_range(2000, 50000);
     choose_offsets();
-    pair_layout(live, offsets_default, deltas_default, span_bits);
+    pair_layout(live, offsets_default, deltas_default, span_bits, 2'b01);
     standard_setup();
     plan_live(live + 900, 5);
     monitor_reads = 1;
@@ -2850,6 +2861,7 @@ module dwo_tb;
     finish_traffic();
     check_counters("end of resets");
     hold_smp_reset_counters();
+    msg_reset_in_test_mode();
   endtask
 
   // the pclk end of the status mirror keeps its last delivery while clk_smp is held in reset, and the
@@ -2873,6 +2885,43 @@ module dwo_tb;
     off_clock_edges();
     rst_smp_n = 1;
     check_counters("after a held clk_smp reset");
+  endtask
+
+  // in test mode no partner monitor takes rst_msg_n, so the pclk ends of the clk_msg crossings keep running
+  task automatic msg_reset_in_test_mode();
+    bit [31:0] value;
+    int polls;
+    monitor_reads = 0;
+    trk_hold = 1;
+    wait (!trk_busy);
+    apb_read(ADDR_STATUS, value);
+    if (!value[1])
+      fail($sformatf("STATUS reads %08h before the clk_msg reset in test mode", value));
+    off_clock_edges();
+    test_mode = 1;
+    repeat (4)
+      @(posedge pclk);
+    pulse_reset(MSG, MSG_RESET_NS);
+    for (int n = 0; n < 12; n++) begin
+      apb_read(ADDR_STATUS, value);
+      if (!value[1])
+        fail($sformatf("STATUS reads %08h after a clk_msg reset in test mode, read %0d after it", value, n));
+    end
+
+    // leave test mode through a functional reset of clk_msg
+    off_clock_edges();
+    test_mode = 0;
+    repeat (4)
+      @(posedge pclk);
+    pulse_reset(MSG, MSG_RESET_NS);
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, value);
+      polls++;
+    end while (!value[1] && polls < 200);
+    if (!value[1])
+      fail($sformatf("STATUS reads %08h after the clk_msg reset that ends test mode", value));
+    trk_hold = 0;
   endtask
 
   task automatic run_spans();
