@@ -148,7 +148,7 @@ handoff-views:
 	test -s $(HANDOFF)/dwo.lef
 	for mode in func idle shift; do \
 		DWO_MODE=$$mode DWO_RESULTS=$(RESULTS) DWO_HANDOFF=$(HANDOFF) DWO_ROOT=$(DWO_ROOT) \
-		DWO_VIEW_LIBS=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+		DWO_VIEW_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
 		$(LAYPNR) -exit -threads $(THREADS) $(DWO_ROOT)/flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 || exit 1; \
 		test -s $(HANDOFF)/dwo_$$mode.sdc || exit 1; \
 	done
