@@ -932,11 +932,12 @@ given that difference at the fast corner as a negative minimum output delay,
 and the repair's delay cells, which scale like the tree, then cover the slow
 corner too. The inputs have less time than their budgets by the same
 difference, so each input's maximum delay is raised by the difference at the
-slow corner, once after the tree and again after global routing, whose
-parasitics put the tree's arrival close to its extracted value (the
-placement estimate of the clk_smp tree was about 0.45 ns late). These
-constraints are used by the layout flow only, and sign-off keeps the budgets
-from the mean arrival.
+slow corner, once after the tree and again after global routing. Both
+estimates put the tree later than extraction does, so the gap that repair
+sees is smaller than the real one (for clk_smp in r13, 0.49 ns after the
+tree, 0.32 ns after global routing and 0.67 ns extracted), and the port
+check on the extracted parasitics decides. These constraints are used by the
+layout flow only, and sign-off keeps the budgets from the mean arrival.
 
 RTL freeze
 ----------
