@@ -195,16 +195,20 @@ row.
 New RTL
 ~~~~~~~
 
-The netlist is the routed netlist of layout run r10 (6_final.v, sha256
-fa5c930e6a77), made from commit 6e62591, as ``make own-checks`` reads it. It
-has 93,448 cells and 18,255 flops, latches and clock gates (12,620 in
-clk_smp, 4,470 in clk_msg and 1,165 in pclk), together with 18 macro ports.
+The netlist is the routed netlist of r13 (6_final.v, sha256 aeba2533316a),
+made by ``make signoff`` from a clean clone of a7d9bcd, as its own checks
+read it. It has 92,843 cells and 18,291 flops, latches and clock gates
+(12,634 in clk_smp, 4,484 in clk_msg and 1,173 in pclk), together with 18
+macro ports. The pointer and toggle synchronizers have three stages, and the
+script qualifies a capture through the last one. ``test_mode`` is no longer
+among the static inputs of the data cones, since ``state_clear`` now comes
+from the reset chain alone.
 
 .. code-block:: text
 
    no reset port reaches a flop of another domain beyond a first stage
    every crossing of the netlist has its row, and every row is found
-   run time 7.9 s
+   run time 8.7 s
    CROSSINGS MATCH
 
 .. list-table::

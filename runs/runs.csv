@@ -1,14 +1,18 @@
-run,commit,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (mm2)
-r00,a959680,synthesis,-0.48,,,,,3.401
-r01a,a959680,3_place,0.172,0.000,,0.0987,,7.798
-r01b,a959680,3_place,-1.158,-1.158,,0.0989,,6.998
-r02,6dd5f6f,3_place,0.541,0.000,0.413,0.0991,,6.490
-r03a,6dd5f6f,4_cts,-1.957,,,0.0991,,6.490
-r03b,cc8516c,6_final,0.718,0.000,0.102,0.0986,0,6.490
-r03c,279947d,6_final,1.182,0.000,0.146,0.0985,0,6.490
-r04,7092e19,signoff,1.114,0.000,0.142,,0,6.490
-r05,7092e19,signoff,1.114,0.000,0.142,,0,6.490
-r06,95129a9,6_final,0.462,0.000,0.141,0.0992,0,6.490
-r07,125b6dd,signoff,0.991,0.000,0.105,0.0992,0,6.490
-r08,6984a70,signoff,0.991,0.000,0.105,0.0992,0,6.490
-r09,2741b6b,signoff,0.991,0.000,0.105,0.0992,0,6.490
+run,commit,stage reached,WNS (ns),TNS (ns),hold (ns),global placement density overflow,global route overflow (tracks over adjusted capacity),global route edges short of tracks,DRC count,area (mm2)
+r00,a959680,synthesis,-0.48,,,,not run,not run,,3.401
+r01a,a959680,3_place,0.172,0.000,,0.0987,not run,not run,,7.798
+r01b,a959680,3_place,-1.158,-1.158,,0.0989,not run,not run,,6.998
+r02,6dd5f6f,3_place,0.541,0.000,0.413,0.0991,not run,not run,,6.490
+r03a,6dd5f6f,4_cts,-1.957,,,0.0991,not run,not run,,6.490
+r03b,cc8516c,6_final,0.718,0.000,0.102,0.0986,not recorded,not recorded,0,6.490
+r03c,279947d,6_final,1.182,0.000,0.146,0.0985,3731,0,0,6.490
+r04,7092e19,signoff,1.114,0.000,0.142,,not recorded,not recorded,0,6.490
+r05,7092e19,signoff,1.114,0.000,0.142,,not recorded,not recorded,0,6.490
+r06,95129a9,6_final,0.462,0.000,0.141,0.0992,not recorded,not recorded,0,6.490
+r07,125b6dd,signoff,0.991,0.000,0.105,0.0992,3030,0,0,6.490
+r08,6984a70,signoff,0.991,0.000,0.105,0.0992,3030,0,0,6.490
+r09,2741b6b,signoff,0.991,0.000,0.105,0.0992,3030,0,0,6.490
+r10,6e62591,6_final,0.528,0.000,0.136,0.0999,8094,0,0,6.490
+r11,661ad3c,6_final,0.579,0.000,0.140,0.0999,8483,0,0,6.490
+r12,a7d9bcd,6_final,0.376,0.000,0.138,0.0997,2835,0,0,6.490
+r13,a7d9bcd,signoff,1.041,0.000,0.114,0.0997,2835,0,0,6.490
