@@ -2,14 +2,16 @@ Protocol models
 ===============
 
 Two Murphi models check the protocols of the block. ``model/crossing.m``
-follows the RTL of the Gray-pointer FIFO crossing flop by flop under
-independent resets and clock stops, and ``model/lane.m`` covers the lane's update
-pipeline with its tables and the replay engine. Both are run by rumur, and
-``make model`` (``model/model.mk``) builds them into ``build/model``,
+follows the RTL of one clock-domain crossing flop by flop, a Gray-pointer FIFO
+or a mirror with its two ``dwo_cdc_link`` ends, under independent resets and
+clock stops. ``model/lane.m`` covers the lane's update pipeline with its
+tables and the replay engine. Both are run by rumur, and ``make model``
+(``model/model.mk``) builds them into ``build/model`` (``MODEL_BUILD``),
 compiles the verifiers with ``cc -std=c11 -O2 -mcx16``, runs them on four
-threads and fails if any check fails. The target runs outside CI.
+threads (``MODEL_THREADS``) and fails if any check fails. The target runs
+outside CI.
 
-.. list-table:: Results (four threads)
+.. list-table:: Results, ``make -f model/model.mk model MODEL_THREADS=4``
    :header-rows: 1
 
    * - run
@@ -17,33 +19,91 @@ threads and fails if any check fails. The target runs outside CI.
      - states
      - rules fired
      - time
+     - result
    * - ``crossing``
-     - two entries, 2-bit Gray pointers, 2-bit tags
-     - 171,672
-     - 1,331,452
-     - 86 s (three threads)
+     - FIFO of two entries, clk_msg (K = 5) to clk_smp (K = 8)
+     - 808,455
+     - 6,143,010
+     - 107 s
+     - no error
+   * - ``crossing_mirror``
+     - mirror, pclk (K = 3) to clk_smp (K = 8)
+     - 1,573,568
+     - 12,188,668
+     - 148 s
+     - no error
+   * - ``crossing_status``
+     - mirror, clk_smp (K = 8) to pclk (K = 3)
+     - 1,688,868
+     - 13,032,760
+     - 176 s
+     - no error
+   * - ``crossing_power_up``
+     - as ``crossing``, every flop without a reset at any value at power-up,
+       one clock rate
+     - 2,182,431
+     - 12,502,101
+     - 174 s
+     - no error
+   * - ``crossing_mirror_power_up``
+     - as ``crossing_mirror``, as above
+     - 1,980,891
+     - 12,862,322
+     - 98 s
+     - no error
+   * - ``crossing_traces``
+     - as ``crossing``, guided by the earlier counterexamples
+     - 252
+     - 299
+     - 0 s
+     - no error, every trace replayed
+   * - ``crossing_unit_reset``
+     - as ``crossing``, reset as in the previous RTL, one thread
+     - 68
+     - 290
+     - 0 s
+     - output changed off its own clock edge, as required
+   * - ``crossing_no_echo_block``
+     - as ``crossing``, echo not blocked, one thread
+     - 210,224
+     - 1,262,189
+     - 89 s
+     - word lost without a reset, as required
    * - ``lane``
      - one lane, 2 lags, bits of 2 epochs, spans of 1 bit
      - 1,440,323
      - 13,606,832
-     - 24 s
+     - 28 s
+     - no error
    * - ``lane_two_bits``
      - as ``lane`` with spans of 2 bits
      - 6,615,851
      - 75,838,152
-     - 145 s
+     - 192 s
+     - no error
 
-The whole target takes about three minutes. The counterexamples kept in
-``model/traces/`` were produced by changing the constants named at the head
-of each trace.
+Times are those that each verifier reports, on a machine shared with other
+jobs. The whole target takes about 18 minutes, and each run can be made on its
+own by naming its log, for example ``make -f model/model.mk
+build/model/crossing_mirror.log``. The crossing runs after ``crossing`` are
+variants written into the build folder by setting the constants of
+``model/crossing.m`` named in ``model/model.mk``, and a variant fails if a
+constant is not found. The two runs that must fail pass only if the verifier
+stops with the named error, so a run with no error, another error or a crash
+fails. They search on one thread, which finds the same trace on every run, and
+write it beside their log. The counterexamples kept in ``model/traces/`` name
+the constants of their run on their first line.
 
 Crossing model
 --------------
 
-The model holds one ``dwo_cdc_fifo`` of two entries, with the clk_msg end
-writing and the clk_smp end reading. With its default constants it follows
-the RTL as built, in which the crossing is reset as a unit. Each end has these
-registers:
+The model holds one crossing between two domains, each with its raw reset,
+its ``dwo_reset_sync`` chain of K flops and one end of the crossing with its
+``dwo_cdc_link``. Side 0 writes or loads and side 1 reads or takes. With
+``MIRROR`` false the crossing is a ``dwo_cdc_fifo`` of two entries with 2-bit
+Gray pointers, and with ``MIRROR`` true it is a ``dwo_cdc_mirror``. The K of
+each side is set by ``SOURCE_STAGES`` and ``DESTINATION_STAGES`` as in
+``dwo`` (clk_smp 8, clk_msg 5, pclk 3). Each end has these registers:
 
 .. list-table:: Registers of one end
    :header-rows: 1
@@ -51,168 +111,242 @@ registers:
    * - register
      - RTL
      - reset
-   * - raw reset
-     - ``rst_msg_n`` or ``rst_smp_n``
+   * - ``reset``
+     - raw reset port (``rst_msg_n``, ``rst_smp_n`` or ``presetn``) asserted
      - port
-   * - ``release_first``, ``release_second``
-     - the domain's ``dwo_reset_sync``
-     - 0, by the end's own raw reset
-   * - ``partner_first``, ``partner_second``
-     - ``wr_partner_release`` or ``rd_partner_release`` (``dwo_reset_sync``)
-     - 0, by the partner's raw reset
-   * - ``run``
-     - ``wr_running`` or ``rd_running``
-     - 0
+   * - ``chain``
+     - ``chain`` of the domain's ``dwo_reset_sync``, as the count of ones
+       shifted in
+     - 0, by the own port
+   * - ``first``, ``echo_block``
+     - ``monitor.first``, ``monitor.echo_block``
+     - set by the partner's port
+   * - ``seen``, ``seen_late``, ``pending``
+     - ``partner_reset_seen``, ``seen_late``, ``pending``
+     - none
+   * - ``req_first``, ``req_sync``, ``echo_first``, ``echo_sync``
+     - ``req_sync`` and ``echo_sync`` (``dwo_sync``)
+     - none
+   * - ``req``, ``echo``, ``done``
+     - ``req``, ``echo``, ``done``
+     - 0, by the own domain reset
    * - ``pointer``
-     - ``wr_binary`` or ``rd_binary``
-     - 0
-   * - ``pointer_first``, ``pointer_sync``
-     - pointer synchronizer (``dwo_sync``)
-     - 0
+     - ``wr_binary`` or ``rd_binary`` (the Gray pointer is derived), or
+       ``src_request`` or ``dst_acknowledge``
+     - none, cleared on ``state_clear`` or ``hold``
+   * - ``sync_first``, ``sync``
+     - ``rd_pointer_sync`` or ``wr_pointer_sync``, or ``acknowledge_sync`` or
+       ``request_sync``
+     - 0, by the own domain reset
+   * - ``was_running``
+     - ``src_was_running``
+     - 0, by the own domain reset
+   * - ``holding``, ``data``
+     - ``dst_held``, ``dst_data``
+     - 0, by the own domain reset
 
-The end is in reset while either second stage is 0, and ``run`` is set on its
-first edge after that. The Gray pointer is derived from the binary one,
-because the two registers always load together. Storage has no reset and
-holds a tag for each entry. ``wr_ready`` and ``rd_valid`` are formed as in the
-RTL. The model also keeps the registers of the former ``alive`` sequence and
-of the partner-reset monitor, which act only in the variants below.
+Storage has no reset and holds a tag for each entry. The mirror's held word
+(``src_held``) is a tag, ``CLEARED`` or ``CORRUPT``, and is cleared only on
+``state_clear``. ``state_clear`` is true while the chain holds K - 1 ones and
+the port is released, so the state that the partner samples is cleared on the
+K-th edge after the port rises, and the control flops and synchronizers leave
+reset after that edge. ``hold``, ``run`` and every end output (``wr_ready``,
+``rd_valid``, ``rd_data``, ``src_ready``, ``src_flushed``, ``dst_valid``,
+``dst_data``, ``dst_partner_reset_seen`` and the running flags) are formed as
+in the RTL. The tags of outstanding words are renamed in their order of
+writing, and the destination forgets a word once it is taken or dropped, as
+nothing reads it before the next capture.
 
-Each end's clock edge is one rule, so any interleaving of the two clocks is
+Each clock edge is one rule, so any interleaving of the two clocks is
 explored, and a stopped clock is one whose edges do not fire. A raw reset can
-be asserted at any moment until the model decides that resets have ended.
-The reset tree then clears each end in a step of its own, in either order.
-The partner can take any number of edges before its clear, and the end itself
-one. The raw reset is released only after both clears, and each synchronizer
-that it reset leaves reset two of its own edges later. A bit that changed
-since the receiving clock last sampled it can be taken at its new or its
-previous value, bit by bit, which covers the pointer synchronizers. A
-synchronizer that resolves its release one edge late is covered by placing
-the release step after that edge.
+be asserted and released at any moment until the model decides that resets
+have ended, with either clock stopped, also at power-up. The start state has
+both ports asserted, the monitors' first stages set and the flops without a
+reset at 0, or at every value with ``POWER_UP_FREE``.
 
-The checks are:
+A bit of the partner that changed since an end's last edge can be taken at
+its new or its previous value on that edge, bit by bit, which covers the
+synchronizers of the pointers, toggles, ``req`` and ``echo``. A rule that
+lets the sampling windows pass ends this for every bit. The first stage of a
+monitor and its echo block are set at the assertion of the partner's port,
+and each of ``partner_reset_seen`` and ``echo`` can miss them on the end's
+next edge only, and only while the port is asserted.
 
-- every word read is still outstanding, and every older word that it passes
-  over may be dropped, so nothing is read twice or out of order;
-- a word may be dropped only if it was written while the reader was not
-  running or a raw reset was asserted, or if a reset was asserted after it;
-- no entry is read that was never written, was already read, or was written
-  before the reader last stopped (a stale word);
+The reset tree's clear of the control flops and synchronizers is part of the
+assertion. An assertion can also cut an own edge that was writing or loading
+(``cut``). The cut edge leaves the Gray pointer or the toggle at its old or its
+new value and the storage entry or held word ``CORRUPT``.
+
+The resets can end once the sampling windows have passed. One rule then
+releases the asserted ports and runs rounds of edges, with the reading side
+taking every valid word and nothing new written or loaded, until both ends
+run with every word that may not be dropped delivered, for at most 64 rounds.
+The settled state is stored and the rounds are not, and a state that has not
+settled goes on by a rule of its own. A round has one edge of each clock, or
+three edges of one clock and one of the other, and each of these three rates
+is tried (``SCHEDULES``).
+
+Assumptions
+~~~~~~~~~~~
+
+The model takes the timing of the clear (specification, Reset of a
+crossing) as these orderings:
+
+.. list-table:: Orderings
+   :header-rows: 1
+
+   * - ordering
+     - condition in the specification
+     - how the model holds it
+   * - the partner is isolated before the state that it samples changes
+     - route bound B of the raw reset to the monitors and K isolation,
+       (K - 1) T > T_P + B + M
+     - precondition of the K-th edge of an own reset: the partner's
+       ``partner_reset_seen`` or ``pending`` is high, or its first stage is
+       set, which its next edge takes
+   * - no stale echo is seen rising from edge K - 1 on
+     - (K - 2) T > T_P + B + M
+     - precondition of edge K - 1: an echo that has risen is not taken at its
+       old value
+   * - a cut write is seen by the partner only after its monitor
+     - B + M < T_Y
+     - a monitor set is missed by one partner edge at most
+   * - a reset pulse outlasts a sampling window
+     - minimum length (specification, Resets)
+     - a monitor set is missed only while the port is asserted
+
+The first two are preconditions of the edge rules. They remove no state in
+the runs above, because ``crossing`` and ``crossing_mirror`` explore the same
+number of states without them. In the model they follow from the first stage
+being set at the assertion and from the length of the pulse, so the margins
+of K are not exercised here.
+
+Checks
+~~~~~~
+
+For the FIFO:
+
+- every word read is outstanding, and every older word that it passes over
+  may be dropped, so nothing is read twice or out of order;
+- a word may be dropped only if a raw reset was asserted after it was written,
+  or if it was written while a raw reset was asserted or while the writer's
+  monitor held a partner reset in its first stage;
+- no entry is read that was never written, was already read, was written
+  before the writer last cleared its pointer (a stale word), or was left
+  corrupt by a cut write;
 - no entry is read before a reader edge has passed since its write;
-- the writer never has more than four words outstanding;
-- from every state, once resets end and both clocks run, both ends reach
-  ``running`` with every word that may not be dropped delivered (liveness).
+- the writer never has more than four words outstanding.
+
+For the mirror:
+
+- a word taken is the load in flight, never a cut or cleared held word, and
+  is taken once;
+- a new load while one is in flight comes only after a reset has dropped the
+  one in flight and the source has flushed since;
+- a held word captured as it changes is never valid, which holds because the
+  destination's monitor rises on the same edge.
+
+For both:
+
+- the observer: in a domain out of its own reset, every output of its end
+  changes only on that domain's clock edge, and not at the partner's reset,
+  release or edge;
+- liveness: from every state, once the resets have ended and both clocks
+  run, a state can be reached in which both ends run and every word that may
+  not be dropped has arrived (for the mirror, or has been dropped by a reset
+  after which the source flushed).
 
 .. list-table:: Constants
    :header-rows: 1
 
    * - constant
      - default
-     - when true
+     - meaning
+   * - ``MIRROR``
+     - false
+     - ``dwo_cdc_mirror`` in place of ``dwo_cdc_fifo``
+   * - ``SOURCE_STAGES``, ``DESTINATION_STAGES``
+     - 5, 8
+     - K of side 0 and side 1
+   * - ``POWER_UP_FREE``
+     - false
+     - every start state with the flops that have no reset (``seen``,
+       ``seen_late``, ``pending``, the handshake synchronizers and the pointer
+       or toggle) at any value
+   * - ``ROUNDS``, ``SPEED``
+     - 64, 3
+     - rounds of edges run at most within the rule that ends the resets, and
+       edges of the faster clock in a round
+   * - ``SCHEDULES``
+     - 3
+     - clock rates tried after the resets end, 1 for equal rates only
+   * - ``TRACES``
+     - false
+     - guided runs of the earlier counterexamples
+   * - ``ECHO_BLOCK``
+     - true
+     - the echo looks at the monitor's ``echo_block``
    * - ``UNIT_RESET``
-     - true
-     - both ends are reset by either raw reset, and an end runs whenever it is
-       out of reset
-   * - ``SPLIT_RELEASE``
-     - true
-     - with ``UNIT_RESET``, an end is released by the AND of its domain's
-       synchronizer and its synchronizer of the partner's raw reset, as in the
-       RTL, and otherwise by one synchronizer of both raw resets
-   * - ``RUNNING_REGISTERED``
-     - true
-     - with ``UNIT_RESET``, ``running`` is a flop set on the first edge after
-       the release, as in the RTL
-   * - ``FIRST_SPEC``
      - false
-     - the ``alive`` sequence as first specified, with no monitor check in
-       ``IDLE`` and ``READY`` and no block of ``running``
-   * - ``ALIVE_SYNC_RESET``
-     - true
-     - the partner-alive synchronizer resets to 1
-   * - ``MONITOR_UNTIL_RELEASE``
-     - false
-     - the monitor is also set by the partner's synchronized reset
-   * - ``ALIVE_FIRST_UNRESET``
-     - false
-     - the first stage of the partner-alive synchronizer has no reset
-   * - ``IDLE_REMEMBERS_LOW``
-     - false
-     - ``IDLE`` keeps a partner ``alive`` of 0 that came while a partner reset
-       was seen
-   * - ``STATE_CODE``
-     - false
-     - each end sends the two-bit state code described below in place of
-       ``alive`` (used with ``UNIT_RESET`` false)
+     - the reset of the previous RTL, in which either raw reset clears both
+       ends at once, each end leaving reset two edges after the later release
 
-The constants from ``FIRST_SPEC`` on select the sequences that the unit reset
-replaced. With ``UNIT_RESET`` false each end is reset only by its own raw
-reset and runs the ``alive`` sequence or the state code.
+Previous reset
+~~~~~~~~~~~~~~
 
-Unit reset
+In the previous RTL each end was reset by its domain's reset and by a
+``dwo_reset_sync`` of the partner's raw reset, so the partner's port cleared
+the end, its pointers and its running flag asynchronously. The model of that
+scheme passed without the observer. With ``UNIT_RESET`` the observer fails
+(``traces/crossing_unit_reset_observer.txt``, written again by ``make -f
+model/model.mk build/model/crossing_unit_reset.log``). Both ports are
+released, and the clk_msg end runs from its third edge. ``rst_smp_n`` is then
+asserted, and ``wr_running`` and ``wr_ready`` fall at once, at a time unrelated
+to clk_msg, so the clk_msg logic that samples them can see them change inside
+its setup window.
+
+Echo block
 ~~~~~~~~~~
 
-The model finds no error with the defaults, liveness included. It was also run
-with each of the two constants of the built RTL cleared:
-
-.. list-table:: Unit reset, three threads
-   :header-rows: 1
-
-   * - ``SPLIT_RELEASE``
-     - ``RUNNING_REGISTERED``
-     - states
-     - rules fired
-     - result
-   * - true
-     - true
-     - 171,672
-     - 1,331,452
-     - no error
-   * - true
-     - false
-     - 176,784
-     - 1,366,452
-     - no error
-   * - false
-     - true
-     - 112,368
-     - 918,556
-     - no error
-   * - false
-     - false
-     - 115,640
-     - 941,732
-     - no error
-
-The two forms of the release are equivalent. In both, an end is cleared when
-either raw reset is asserted and is released on the second of its own edges
-after the later of the two releases. With two synchronizers the first stages
-sample different raw resets, so a late resolution of either is just another
-order of a release step and the edges, which the model explores in any case.
-The separate form gains only that a reset of the end's own domain releases
-the end in the same cycle as the rest of that domain. Registering ``running``
-delays each start by one edge and changes no result.
-
-The model does not cover the open hazard of the unit reset. A partner's reset
-clears an end while that end's domain runs, and the flops of that domain which
-sample the end's outputs (``trk_ready``, the lanes' take of a confirmation or
-prediction, the status in the registers) lie outside the model. A clear is
-also a single step, so no sample is ever taken while it is under way. The
-specification lists these paths as an open item.
+With ``ECHO_BLOCK`` false a word is lost without a reset
+(``traces/crossing_no_echo_block_lost_word.txt``, written again by ``make
+-f model/model.mk build/model/crossing_no_echo_block.log``). The clk_msg end
+has left its reset and requests, and the clk_smp end, still counting its
+chain, has seen the request. ``rst_msg_n`` is asserted inside the setup window
+of the clk_smp edge that ends the chain, so ``partner_reset_seen`` misses it,
+and clk_smp then stops. The clk_msg end is released and counts four of its
+five edges. On the next clk_smp edge the end answers the request from before
+the reset with ``echo``, while its monitor rises. The clk_msg end completes its
+handshake on that echo, runs and writes a word, which the clk_smp end discards
+because it is held by the reset that it has just seen. The echo block, set by
+the same port, stops the echo on that edge.
 
 Sequences that failed
 ~~~~~~~~~~~~~~~~~~~~~
 
+The traces below were found by earlier versions of the model, on the restart
+sequences tried before the unit reset, and the constants named with them are
+those of these versions. Each is
+replayed against the current RTL by ``crossing_traces``: the run takes the
+resets and edges of each trace in order, with every choice of sampling,
+writes and reads, and then lets the resets end. An own edge that the earlier
+model took between a raw reset and the reset tree's clear comes just before
+the assertion. Every trace is replayed to its end with no error, and both ends
+then run with every word delivered.
+
 Before the unit reset, each end was reset only by its own domain and ran the
-``alive`` sequence of the former ``dwo_cdc_alive``. That sequence (``UNIT_RESET`` false)
-deadlocks after both resets (``traces/crossing_release_deadlock.txt``). Both
-raw resets are released. The clk_msg end leaves reset, its monitor clears
-because ``rst_smp_n`` is high, and its synchronizer shows the clk_smp end's
-``alive`` at 0, because that end is still held by its reset synchronizer. The
-clk_msg end raises ``alive`` and waits in ``READY`` for a 1. The clk_smp end
-then leaves reset with its partner-alive synchronizer at 1, samples the
-clk_msg end's 1 and waits in ``IDLE`` for a 0 that never comes. The monitor
-cannot help, because it watches the raw reset, which ended before the clk_smp
-end could sample. The same holds with the ends swapped, for example at
-power-up with one clock stopped until its reset is released.
+``alive`` sequence of the former ``dwo_cdc_alive``. That sequence deadlocks
+after both resets (``traces/crossing_release_deadlock.txt``). Both raw resets
+are released. The clk_msg end leaves reset, its monitor clears because
+``rst_smp_n`` is high, and its synchronizer shows the clk_smp end's ``alive``
+at 0, because that end is still held by its reset synchronizer. The clk_msg
+end raises ``alive`` and waits in ``READY`` for a 1. The clk_smp end then
+leaves reset with its partner-alive synchronizer at 1, samples the clk_msg
+end's 1 and waits in ``IDLE`` for a 0 that never comes. The monitor cannot
+help, because it watches the raw reset, which ended before the clk_smp end
+could sample. The same holds with the ends swapped, for example at power-up
+with one clock stopped until its reset is released. Replayed, both ends run
+after the restart handshake.
 
 .. list-table:: Changes to the alive sequence
    :header-rows: 1
@@ -235,14 +369,19 @@ With all three, the clk_smp end in ``READY`` misses the clk_msg end's second
 reset for one edge, raises ``alive`` and drops it again. The clk_msg end
 catches the pulse, runs for one cycle and flushes on the fall, so both ends
 wait in ``WAIT`` for the other's 1. An ``alive`` level cannot show whether the
-partner has flushed since this end's reset.
+partner has flushed since this end's reset. Replayed, the clk_smp end is held
+by its monitor and ``pending`` until the clk_msg end's new request, and both
+run.
 
 With ``FIRST_SPEC`` and the synchronizer reset to 1 the power-up deadlock is
-found (``traces/crossing_power_up_deadlock.txt``). With a reset value of 0 the
-first error is a stale read (``traces/crossing_stale_read.txt``). The clk_smp
-end flushes on the monitor, runs again on the clk_msg end's ``alive`` of 1
-before the reset tree has cleared that end, and reads the word written in the
-clk_msg edge just before the clear.
+found (``traces/crossing_power_up_deadlock.txt``), which has the events of the
+release deadlock and replays as it does. With a reset value of 0 the first
+error is a stale read (``traces/crossing_stale_read.txt``). The clk_smp end
+flushes on the monitor, runs again on the clk_msg end's ``alive`` of 1 before
+the reset tree has cleared that end, and reads the word written in the clk_msg
+edge just before the clear. Replayed, the word is never read, because the
+clk_smp end is held by its monitor before the write shows through its pointer
+synchronizer.
 
 A two-bit state code in place of ``alive`` was tried next (``STATE_CODE``).
 Each end drives its code to the partner in the Gray order ``IDLE`` (00),
@@ -330,17 +469,21 @@ step that no longer matches the partner. If the partner's clock is stopped at
 the assertion, this step comes after the reset end has left its own reset,
 which cannot tell it from a start that answers its own code. Both ends then
 run one step apart, and a ``DROP`` that belongs to the older pairing ends the
-newer one with a word in flight.
+newer one with a word in flight. Replayed, the four sequences end with both
+ends running. In the current RTL an end answers only a request seen after its
+monitor has been low for two edges, and its echo block covers the first edge
+after a stop, so no answer belongs to an older pairing.
 
 Bench runs
 ~~~~~~~~~~
 
-A sweep bench (``build/xfix/tb_sweep.sv``) holds one FIFO crossing and one
-mirror. It asserts both raw resets together and releases them in either order
-at every offset up to a span, with and without the late side's clock stopped
-until 200 ns plus the offset after the release. It then requires all four
-ends to run within 3 µs and every word written afterwards to arrive in order
-within a drain time of 600 ns.
+These runs were made on the RTL of the ``alive`` sequence, of the state code
+and of the unit reset. A sweep bench (``build/xfix/tb_sweep.sv``) holds one
+FIFO crossing and one mirror. It asserts both raw resets together and releases
+them in either order at every offset up to a span, with and without the late
+side's clock stopped until 200 ns plus the offset after the release. It then
+requires all four ends to run within 3 µs and every word written afterwards to
+arrive in order within a drain time of 600 ns.
 
 .. list-table:: Sweep, 800 cases (clk_msg and clk_smp periods, offsets 0 to 50 ns in steps of 0.25 ns)
    :header-rows: 1
@@ -393,16 +536,29 @@ with seeds 1 to 200 at the six pairings of the three clock periods.
 Left out
 ~~~~~~~~
 
-- The mirror crossings (``dwo_cdc_mirror``) are not modeled. They take the
-  same end reset, and the benches above cover them.
 - Depth 8 and the real widths are replaced by two entries, the smallest depth
-  at which the writer can find the crossing full while the reader reads.
+  at which the writer can find the crossing full while the reader reads, and
+  by tags for the words.
+- Clock periods and delays are not modeled. Every ordering of edges is
+  allowed, which includes orders that the real clocks cannot produce, and the
+  timing of the clear enters only as the orderings above.
+- The reset tree is one step. Pulses of a control flop within the tree's skew,
+  and a pulse shorter than the minimum length, are not modeled.
 - Metastability inside the local logic after an asynchronous clear is not
-  modeled, only the synchronizers.
-- Clock periods are not modeled. Every ordering of edges is allowed, which
-  includes orders that the real clocks and reset tree cannot produce.
+  modeled, only the synchronizers and the monitor's stages.
+- The model follows the RTL of a7d9bcd less one stage on each side: its
+  monitor takes ``first`` into ``partner_reset_seen`` directly and its pointer
+  and toggle synchronizers have two stages, where the RTL has the ``middle``
+  stage and three (design review, RV2-4). Both paths are one edge longer in
+  the RTL, so the end still holds one edge before a moved pointer or toggle
+  shows, but the added stages themselves were not run in the model.
+- Liveness is checked on the three clock rates above, and with one rate in
+  the power-up runs.
 - Test mode, in which each domain takes its reset port directly and the
-  partner-release synchronizers are not bypassed, is not modeled.
+  monitors are not set by the partners' ports, is not modeled.
+- Each run holds one crossing. The logic outside the ends that samples their
+  outputs, the configuration copies cleared by ``dst_partner_reset_seen`` and
+  the resend of every channel after ``src_flushed`` are not modeled.
 
 Lane model
 ----------
