@@ -61,3 +61,18 @@ and 85% of control (17 of 20); 75,089 synthesized cells, 92,899 placed,
 
 CI (``.ci/run`` in a clean clone of fd0a244 with an empty HOME) passed all
 14 steps in 36.7 minutes.
+
+``signoff run signoff/dwo.toml --release`` then applied the release bars on
+the same build, in 35 minutes, with the two release-only faults among the
+eight:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1802 s
+   PASS  faults       8 of 8 items passed, 283 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dwo: 31 passed; not applicable: frozen, rebuilt, levels
+
+fd0a244 is tagged ``v1.0``. ``make handoff`` was then run in the same clone;
+its views are those that doc/integration.rst describes for r13, since the
+layout is the same.

@@ -16,3 +16,4 @@ r10,6e62591,6_final,0.528,0.000,0.136,0.0999,8094,0,0,6.490
 r11,661ad3c,6_final,0.579,0.000,0.140,0.0999,8483,0,0,6.490
 r12,a7d9bcd,6_final,0.376,0.000,0.138,0.0997,2835,0,0,6.490
 r13,a7d9bcd,signoff,1.041,0.000,0.114,0.0997,2835,0,0,6.490
+r14,fd0a244,release,1.041,0.000,0.114,0.0997,2835,0,0,6.490
