@@ -494,11 +494,12 @@ partner is domain Y has these parts:
      - flops
      - reset
    * - partner monitor
-     - ``first`` and ``echo_block`` of ``dwo_reset_monitor``, both set
-       asynchronously by Y's raw reset port and cleared on each X edge;
-       ``middle`` and ``partner_reset_seen`` (the second and third stages of
-       ``first``) and ``seen_late``, clocked by X
-     - none from X; ``first`` and ``echo_block`` are set by Y's port
+     - ``first``, ``echo_block`` and ``echo_block_first`` of
+       ``dwo_reset_monitor``, all three set asynchronously by Y's raw reset
+       port and cleared on each X edge; ``middle`` and ``partner_reset_seen``
+       (the second and third stages of ``first``), ``echo_block_late`` (the
+       second stage of ``echo_block_first``) and ``seen_late``, clocked by X
+     - none from X; the three are set by Y's port
    * - partner pending
      - ``pending``, set from ``partner_reset_seen`` and held until Y's request is seen
        after the monitor has been low for two edges
@@ -512,7 +513,8 @@ partner is domain Y has these parts:
    * - state that Y samples
      - Gray pointers and binary pointers, the mirror's request and acknowledge
        toggles and the held word
-     - never asynchronously; cleared synchronously (see below)
+     - never asynchronously; pointers and toggles cleared synchronously (see
+       below), the held word never cleared
    * - synchronizers of Y's pointers or toggles
      - three stages (``dwo_sync`` with ``STAGES`` 3), one more than the
        request and echo synchronizers, since the monitor takes two edges
@@ -542,8 +544,8 @@ restart request (below) is seen high, sampled at least one X edge after
 the monitor's ``first`` fell. Y's request was cleared asynchronously by Y's reset, so a
 request seen then was raised after Y's own clear.
 
-The partner's reset port reaches two flops of each crossing end, the first
-stage of the end's partner monitor and its echo block.
+The partner's reset port reaches three flops of each crossing end, the first
+stage of the end's partner monitor and the two flops of its echo block.
 
 .. list-table:: Partner resets at the crossing ends
    :header-rows: 1
@@ -623,6 +625,42 @@ stage of the end's partner monitor and its echo block.
    * - status, pclk end
      - ``rst_msg_n``
      - ``u_msg_stat_mirror.dst_link.monitor.echo_block``
+   * - predicted bits, clk_msg end
+     - ``rst_smp_n``
+     - ``u_pred_fifo.wr_link.monitor.echo_block_first``
+   * - predicted bits, clk_smp end
+     - ``rst_msg_n``
+     - ``u_pred_fifo.rd_link.monitor.echo_block_first``
+   * - confirmations, clk_msg end
+     - ``rst_smp_n``
+     - ``u_conf_fifo.wr_link.monitor.echo_block_first``
+   * - confirmations, clk_smp end
+     - ``rst_msg_n``
+     - ``u_conf_fifo.rd_link.monitor.echo_block_first``
+   * - configuration, pclk end
+     - ``rst_smp_n``
+     - ``u_smp_cfg_mirror.src_link.monitor.echo_block_first``
+   * - configuration, clk_smp end
+     - ``presetn``
+     - ``u_smp_cfg_mirror.dst_link.monitor.echo_block_first``
+   * - configuration, pclk end
+     - ``rst_msg_n``
+     - ``u_msg_cfg_mirror.src_link.monitor.echo_block_first``
+   * - configuration, clk_msg end
+     - ``presetn``
+     - ``u_msg_cfg_mirror.dst_link.monitor.echo_block_first``
+   * - status, clk_smp end
+     - ``presetn``
+     - ``u_smp_stat_mirror.src_link.monitor.echo_block_first``
+   * - status, pclk end
+     - ``rst_smp_n``
+     - ``u_smp_stat_mirror.dst_link.monitor.echo_block_first``
+   * - status, clk_msg end
+     - ``presetn``
+     - ``u_msg_stat_mirror.src_link.monitor.echo_block_first``
+   * - status, pclk end
+     - ``rst_msg_n``
+     - ``u_msg_stat_mirror.dst_link.monitor.echo_block_first``
 
 Clear by the own domain
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -630,14 +668,21 @@ Clear by the own domain
 X's domain reset clears the end's control flops (``req``, ``echo``, ``done``,
 valid, ready and held flags) asynchronously, so the end stops writing,
 reading and loading at once. The state that Y samples keeps its value while
-Y may still sample it. It is cleared synchronously on the K-th X edge after
-the port rises, the edge on which X's reset synchronizer releases the domain
+Y may still sample it. Pointers and toggles are cleared synchronously on the
+K-th X edge after the port rises, the edge on which X's reset synchronizer releases the domain
 (``state_clear`` of ``dwo_reset_sync``). Each domain's ``dwo_reset_sync`` is a
 chain of K flops cleared by the raw port, so for every reset of at least the
 minimum length the release comes K X edges after the port rises and the
 K-edge clear follows. While both ends are held, either end also clears its
 state on its own edges before that, which no running partner can see. FIFO
-storage has no reset.
+storage has no reset, and a mirror's held word is never cleared. A
+destination whose clock was stopped with a load's toggle in its
+synchronizer takes the held word on its first edge after the stop, before its
+monitor holds it, so a cleared word would be delivered for one cycle in place
+of the load (Protocol models, Held word). Keeping the word delivers the load
+that was in flight, which the reset may discard but may also deliver. The
+source sends every channel again after its restart (``src_flushed``), so the
+kept word is never taken as new.
 
 Restart
 ^^^^^^^
@@ -653,12 +698,17 @@ that reset. It runs a four-phase request and echo with the partner end:
 
 Y answers with ``echo`` only while it is not held, out of its own reset, and
 while its monitor's ``echo_block`` is low. The last term means that an end
-whose clock was stopped while its partner was reset never answers on its
-first edge from a request held in its synchronizer since before the stop.
-``echo_block`` is a flop of its own, set by the same port as ``first``,
-because each flop that a partner's port sets must feed exactly one flop of
-the end's clock (``first`` feeds ``partner_reset_seen``, ``echo_block``
-feeds ``echo``). A stopped partner only
+whose clock was stopped while its partner was reset never answers from a
+request held in its synchronizer since before the stop. If the partner's
+port was released during the stop, ``middle`` takes ``first`` on the first
+edge and ``partner_reset_seen`` rises only on the second, so the block must
+cover both edges. ``echo_block`` and ``echo_block_first`` are set by the
+same port as ``first``, and ``echo_block_late`` takes ``echo_block_first``
+one edge later, so the echo is blocked by ``echo_block`` on the first edge
+after the release and by ``echo_block_late`` on the second. Each flop that a
+partner's port sets feeds exactly one flop of the end's clock (``first``
+feeds ``middle``, ``echo_block`` feeds ``echo``, ``echo_block_first`` feeds
+``echo_block_late``). A stopped partner only
 delays the start: X waits in step 1 or 2 until Y's clock runs. When both
 domains are reset, each end is initiator of its own handshake and answers the
 other one. An end runs once its own handshake has completed and it has seen
@@ -704,7 +754,7 @@ least (j - 1) T later.
   blank, because the assertion of Y's chain is not timed and the request
   travels D. It does no harm: an end raises ``req`` only while ``done`` is
   low, and until ``done`` is set it has not changed its pointers, toggles or
-  held word since its last clear.
+  held word since its reset.
 
 .. list-table:: K of each domain (B = 8.0 ns, M = 1.0 ns)
    :header-rows: 1

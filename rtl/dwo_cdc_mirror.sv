@@ -75,17 +75,20 @@ module dwo_cdc_mirror #(
 
   assign src_ready = src_running && (src_acknowledge_sync == src_request);
 
-  // the destination samples these, so they are cleared only on this clock
+  // The destination samples these, so they change only on this clock. The
+  // held word is kept through a reset, because a destination whose clock was
+  // stopped with a load's toggle in its synchronizer takes the word on its
+  // first edge, before its monitor holds it.
   always_ff @(posedge src_clk) begin
-    if (src_state_clear) begin
+    if (src_state_clear || src_hold)
       src_request <= 1'b0;
-      src_held <= '0;
-    end else if (src_hold) begin
-      src_request <= 1'b0;
-    end else if (src_load && src_ready) begin
+    else if (src_load && src_ready)
       src_request <= ~src_request;
+  end
+
+  always_ff @(posedge src_clk) begin
+    if (src_load && src_ready)
       src_held <= src_data;
-    end
   end
 
   // destination end control

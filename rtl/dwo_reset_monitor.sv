@@ -10,8 +10,7 @@ module dwo_reset_monitor (
   logic echo_block;
   logic set_n;
 
-  // The first stage is the only flop that the partner's port reaches. It
-  // remembers a partner reset while this clock is stopped.
+  // The first stage remembers a partner reset while this clock is stopped.
   assign set_n = partner_rst_n | test_mode;
 
   always_ff @(posedge clk or negedge set_n) begin
@@ -21,9 +20,11 @@ module dwo_reset_monitor (
       first <= 1'b0;
   end
 
-  // A second flop set by the same port blocks this end's echo on its first
-  // edge after a stop, when every other flop still holds its state from
-  // before the partner's reset. Each of the two feeds one flop only.
+  // A second flop set by the same port blocks this end's echo while the
+  // request synchronizer may still hold a request from before the partner's
+  // reset. After a release during a stop the monitor output rises only on
+  // the second edge, so a third flop, taken through one more stage, keeps
+  // the block for that edge. Each flop that the port sets feeds one flop.
   always_ff @(posedge clk or negedge set_n) begin
     if (!set_n)
       echo_block <= 1'b1;
@@ -31,7 +32,20 @@ module dwo_reset_monitor (
       echo_block <= 1'b0;
   end
 
-  assign echo_blocked = echo_block;
+  logic echo_block_first;
+  logic echo_block_late;
+
+  always_ff @(posedge clk or negedge set_n) begin
+    if (!set_n)
+      echo_block_first <= 1'b1;
+    else
+      echo_block_first <= 1'b0;
+  end
+
+  always_ff @(posedge clk)
+    echo_block_late <= echo_block_first;
+
+  assign echo_blocked = echo_block || echo_block_late;
 
   // The first stage changes at any time after the partner's port falls, so it
   // is taken through two more flops before it holds the end. Neither has a

@@ -260,7 +260,7 @@ reason = "restart request and echo of each crossing end, single-bit levels that 
 [[crossing]]
 scheme = "reset"
 from = ["presetn", "rst_msg_n", "rst_smp_n"]
-reason = "each raw reset enters its own domain's reset chain, and in every crossing end of its partner domains sets the partner monitor's first stage and its echo block, two flops that each feed one flop of the end's clock. The echo block reaches the end's echo flop through an AND with the end's own pending flag and its synchronized partner request, the two enables that gated_by names."
+reason = "each raw reset enters its own domain's reset chain, and in every crossing end of its partner domains sets the partner monitor's first stage and the two flops of its echo block, each of which feeds one flop of the end's clock. The echo block reaches the end's echo flop through an AND with the end's own pending flag and its synchronized partner request, the two enables that gated_by names; its second flop is taken through one more stage, which keeps the block for the second edge after a release."
 gated_by = ["u_pred_fifo.wr_link.pending", "u_pred_fifo.wr_link.req_sync.q", "u_pred_fifo.rd_link.pending", "u_pred_fifo.rd_link.req_sync.q", "u_conf_fifo.wr_link.pending", "u_conf_fifo.wr_link.req_sync.q", "u_conf_fifo.rd_link.pending", "u_conf_fifo.rd_link.req_sync.q", "u_smp_cfg_mirror.src_link.pending", "u_smp_cfg_mirror.src_link.req_sync.q", "u_smp_cfg_mirror.dst_link.pending", "u_smp_cfg_mirror.dst_link.req_sync.q", "u_smp_stat_mirror.src_link.pending", "u_smp_stat_mirror.src_link.req_sync.q", "u_smp_stat_mirror.dst_link.pending", "u_smp_stat_mirror.dst_link.req_sync.q", "u_msg_cfg_mirror.src_link.pending", "u_msg_cfg_mirror.src_link.req_sync.q", "u_msg_cfg_mirror.dst_link.pending", "u_msg_cfg_mirror.dst_link.req_sync.q", "u_msg_stat_mirror.src_link.pending", "u_msg_stat_mirror.src_link.req_sync.q", "u_msg_stat_mirror.dst_link.pending", "u_msg_stat_mirror.dst_link.req_sync.q"]
 
 [[crossing]]
