@@ -17,7 +17,10 @@ The three clocks run at their periods (clk_smp from ``+period_ns``, clk_msg
 24.437 ns, pclk 40 ns) with independent random phases, and each can be
 stopped low and restarted at any time. Every run begins with all three resets
 asserted together from whatever state the flops hold. The ``powerup`` run
-releases each at its minimum length (19.6, 48.9 and 80 ns). The other runs
+releases each at its minimum length (19.6, 48.9 and 80 ns). The ``sequence``
+run releases them in the order given by ``+release_order`` (table below), each
+port rising once the domain before it has been released, and with ``+idle``
+keeps clk_smp stopped from power-up. The other runs
 hold the resets somewhat longer and release presetn first, then rst_msg_n,
 then rst_smp_n, up to 140 ns later. Outputs are judged from the second clock edge after the resets
 are asserted, because in simulation a flop whose reset input never fell is
@@ -241,7 +244,8 @@ The state that the partner samples changes only at a rising edge of its own
 clock. From the fall of the own domain's reset port to the release edge (the
 K-th own edge after the port rose) it changes only on the release edge or on
 an edge before which the end holds (``hold`` of the end's link), and it is zero
-after the release edge. Because the release edge comes at least K own edges
+after the release edge, except a mirror's held word, which the specification
+keeps through a reset. Because the release edge comes at least K own edges
 after the assertion, this covers the specification's rule that nothing a
 partner samples changes within K edges of the own reset assertion.
 
@@ -297,6 +301,63 @@ edges. ``rd_data`` is judged only while ``rd_valid`` is high.
      - ``dst_acknowledge``
      - ``dst_hold``
      - ``dst_valid``, ``dst_data``
+
+Restarts held to their bounds
+-----------------------------
+
+The ``sequence`` and ``echo_block`` runs check the restart bounds of the
+reset and clock-stop sequence at the ports. The bench notes the time of each
+domain's release edge (the K-th own edge after the port rose) and of each
+clock start after a stop.
+
+STATUS bits 0 and 1 are polled back to back from before the later release of
+the pair. The read data of an access is loaded on the pclk edge that takes the
+setup phase, from STATUS as the edge before it left it, so each poll shows
+STATUS at a known pclk edge, and back-to-back polls see every second edge. The
+time from the later release to the first edge at which a poll shows the bit
+high is therefore at most one pclk period (40 ns) above the true time. It is
+held to the bound as measured, 269 ns for bit 0 and 372 ns for bit 1, so a
+design within 40 ns of a bound may fail the check but never passes it wrongly.
+
+The FIFOs between clk_msg and clk_smp have no STATUS bit. A confirmation
+counts as delivered once both domains have been released and both clocks have
+run for 191 ns since the later release or clock start, because a word that a
+crossing takes while both ends run must arrive. This replaces, in these two
+runs only, the margin of 40 clk_smp and 16 clk_msg edges after a release (Span
+scoreboard), which is about 390 ns and would excuse a word lost at the
+restart. To use the bound, the tracking link is held after the reset, and the
+next confirmation is taken on the first clk_msg edge at or after the bound.
+Its span must then be checked whole, with the confirmation judged as
+delivered. A confirmation left waiting for ``trk_ready`` for 50 us is
+reported as a stalled crossing in these runs.
+
+.. list-table:: Release orders of the ``sequence`` run
+   :header-rows: 1
+
+   * - ``+release_order``
+     - order
+   * - 0
+     - rst_smp_n, rst_msg_n, presetn (as ``powerup``)
+   * - 1
+     - presetn, rst_msg_n, rst_smp_n (as the other runs)
+   * - 2
+     - rst_smp_n, presetn, rst_msg_n
+   * - 3
+     - rst_msg_n, rst_smp_n, presetn
+   * - 4
+     - rst_msg_n, presetn, rst_smp_n
+   * - 5
+     - presetn, rst_smp_n, rst_msg_n
+
+With ``+idle``, rst_smp_n rises at its place in the order while clk_smp is
+stopped, or stays low until after the commits when it comes last, so both ways
+of starting clk_smp are run.
+
+``make crossing-checks`` and the case scripts also bind a counter of the clk_smp
+edges on which an end's echo is blocked while its synchronized partner request
+is high and its monitor output, ``seen_late`` and ``pending`` are low, which
+is the case that the echo block is for. It is printed at the end of the run as
+``ECHO BLOCK HITS`` for the four clk_smp ends whose partner is clk_msg or pclk.
 
 Runs
 ----
@@ -427,6 +488,42 @@ Runs
      - Reset of a crossing (Restart, Clear by the partner), Resets,
        Configuration copies, RV2-1, RV2-2
      - passes
+   * - ``+test=sequence +release_order=N``, with or without ``+idle``
+     - power-up in release order N, with clk_smp stopped from power-up
+       (``+idle``) while the channels are programmed and committed; about 100
+       epochs on spans of 1 and 2 bits; clk_smp, clk_msg and pclk each stopped
+       without a reset; a clk_msg reset with the tracking link held to the
+       FIFOs' bound; the correlator stopped at the end of a span of channel 0,
+       then run into the next span of every channel with every bit confirmed;
+       rst_smp_n low and clk_smp stopped before or after it; the next
+       occultation begun with the tail of an epoch, clk_smp started with
+       rst_smp_n low or after it rose
+     - STATUS bit 0 or 1 against 269 and 372 ns after each later release,
+       confirmations held as delivered 191 ns after the FIFOs' later release,
+       commits pending with STATUS bit 0 low and bit 1 high while clk_smp is
+       stopped from power-up, STATUS bits 0 and 1 high in every read during a
+       stop without a reset, the open span kept with ``obuf_valid`` low, every
+       span up to the last wanted one sent whole before rst_smp_n falls,
+       ``cor_ready`` and ``obuf_valid`` low at once after the assertion, STATUS
+       bit 0 low and bit 1 high in the idle mode, the first lag sum taken on
+       edge 10, a whole span after the restart, ``FIGURE restart_*``
+     - Reset and clock-stop sequence (Power-up, Stopping clk_smp between
+       occultations, Restarting clk_smp, Stopping a clock without a reset),
+       Reset of a crossing (Restart), Resets, Modes
+     - passes
+   * - ``+test=echo_block``
+     - twelve rounds in mid-traffic on spans of 1 bit: a clk_msg reset, then a
+       second one with clk_smp stopped at once, after 1 to 6 clk_smp edges
+       from the clk_msg ends' request; clk_msg runs four of its five release
+       edges, clk_smp gives one edge (rounds 0 to 5) or two (rounds 6 to 11),
+       clk_msg runs on alone for 1.5 us and is offered two confirmations,
+       then clk_smp runs again with the tracking link held to the FIFOs'
+       bound
+     - confirmations held as delivered 191 ns after clk_smp ran again, two of
+       them in each round, no stalled crossing, scoreboard, counters, echo
+       block hits with the crossing assertions bound in
+     - Reset of a crossing (Restart), Protocol models (Echo block)
+     - passes
 
 The port checks after a reset run in every run, and the crossing assertions
 in every run of ``make crossing-checks``.
@@ -438,6 +535,18 @@ before these changes at a load of about 8.
 ``+test=spans +span_bits=1555 +seed=5`` is kept as a case outside the list,
 because it adds about 5 s. tests/cases/spans_outcomes.sh builds the bench in
 Verilator (or takes ``BENCH_BINARY``) and passes only on ``BENCH PASS``.
+
+The ``sequence`` and ``echo_block`` runs are not in the list either.
+tests/cases/sequence_runs.sh runs ``sequence`` for the six release orders at
+seed 1 and, with ``+idle``, at seed 2, in Verilator (or with
+``BENCH_BINARY``, honouring ``SIM_BUILD``), and passes only if all twelve give
+``BENCH PASS``. The twelve runs took 21 s. tests/cases/echo_block.sh runs
+``echo_block`` in the four-state simulator with the crossing assertions bound
+in, as ``make crossing-sim`` does, and passes only on ``BENCH PASS``,
+``CROSSING CHECKS PASS`` and echo block hits at both FIFO read ends. It then
+runs it on a copy of ``dwo_cdc_link`` whose echo ignores the echo block, which
+must end in ``BENCH FAIL`` with a confirmation lost or a crossing stalled. It
+took 5 s.
 
 Findings
 --------
@@ -470,6 +579,46 @@ moved.
        after it.
      - Span output (``obuf_status`` bit 4)
      - workload, wrap
+
+Findings of the sequence and echo_block runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset and clock-stop sequence begins the stop of clk_smp between
+occultations with "let the last span leave on ``obuf_*`` (``obuf_valid``
+low)". A span is closed only by the first lag sum of the next span
+(specification, Span rotation, release and drop), so when the correlator
+stops at the end of a span, that span stays open and never leaves, while
+``obuf_valid`` is low. The ``sequence`` run shows this before it goes on::
+
+  462886208 correlator stopped after epoch 41337: obuf_valid 0, span ch0 epoch 41318 held open with every bit confirmed
+
+Followed as written, with rst_smp_n pulled once ``obuf_valid`` is low, the
+last span of three channels was lost (a copy of the bench without the epochs
+that follow, ``+release_order=0``, four-state simulator)::
+
+  659286048 ERROR span ch0 epoch 41318, the last of the occultation, not sent whole 20000 cycles after its bits were confirmed
+  659286048 ERROR span ch1 epoch 41318, the last of the occultation, not sent whole 20000 cycles after its bits were confirmed
+  659286048 ERROR span ch3 epoch 41334, the last of the occultation, not sent whole 20000 cycles after its bits were confirmed
+
+What the specification requires is that the correlator delivers at least the
+first epoch of the next span of every channel and that every bit of the last
+span is confirmed (or 46 epochs pass). The last span then leaves, and the one
+that the extra epoch opened is lost at the reset. The run does this, and the
+page is unchanged.
+
+With the monitor of commit 00a8496, whose echo block lasts one edge, the
+``echo_block`` rounds in which clk_smp gives two edges before clk_msg runs on
+alone lost confirmations. On the second edge the end answers, with ``echo``,
+the request that its synchronizer has held since before the reset, while its
+``partner_reset_seen`` only rises with that edge. The clk_msg end completes
+its handshake on the echo and runs, and the clk_smp end then waits in
+``pending`` for a request that never comes::
+
+  849977629 ERROR span ch1 epoch 28643 lag 0 status 00010: sums -321 -710 match no outcome (1 outcomes, 0 match the sums alone, first expects 321 710)
+  1234285961 ERROR span of ch1 bit 28643, confirmed at the FIFOs' restart bound, not checked whole
+
+The monitor that also blocks the echo on the edge after the echo block clears
+(``echo_block_late``) passes every round at seeds 1 to 5.
 
 Record of the revised reset
 ---------------------------
@@ -605,6 +754,65 @@ whose ``wr_ready`` takes the partner's raw reset gave ``367143289 ERROR
 u_pred_fifo write end changed to 0 between its own clock edges``. CI runs the
 case.
 
+Each check of the ``sequence`` and ``echo_block`` runs was seen failing on a
+copy of one file, placed in the file list in place of the original, in the
+four-state simulator at seed 1 with the crossing assertions bound in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - run
+     - lines that failed
+   * - ``dwo_cdc_link`` whose echo ignores the echo block (tests/cases/echo_block.sh)
+     - ``echo_block``
+     - ``423272019 ERROR span ch3 epoch 28561 lag 0 status 00010: sums -506 -223 match no outcome (1 outcomes, 0 match the sums alone, first expects 506 223)``;
+       ``1234285961 ERROR span of ch3 bit 28561, confirmed at the FIFOs' restart bound, not checked whole``
+   * - ``dwo_reset_monitor`` of commit 00a8496
+     - ``echo_block``
+     - as under Findings, in rounds 8 and 9 only
+   * - request and echo synchronizers of three stages
+     - ``sequence +release_order=0``
+     - ``810000 ERROR STATUS bit 0 high 280.0 ns after the later release at power-up, bound 269 ns``
+   * - STATUS bit 0 tied low
+     - ``sequence +release_order=1``
+     - ``20210000 ERROR STATUS bits 01 still low 20 us at power-up (STATUS 00000002)``
+   * - STATUS bit 0 tied high
+     - ``sequence +release_order=1``
+     - ``653583000 ERROR STATUS reads 00000003 in the idle mode``
+   * - commit pending cleared once clk_msg has acknowledged
+     - ``sequence +release_order=4 +idle``
+     - ``4050000 ERROR STATUS reads 00000002 with clk_smp stopped from power-up and every channel committed``
+   * - commit pending never cleared
+     - ``sequence +release_order=1 +idle``
+     - ``27330000 ERROR commits still pending 20 us after clk_smp started (STATUS 00000f03)``
+   * - ingest's port flops without their asynchronous reset
+     - ``sequence +release_order=0``
+     - ``549521220 ERROR cor_ready 1 obuf_valid 0 just after rst_smp_n fell``
+   * - clk_smp reset chain of 9 flops
+     - ``sequence +release_order=1``
+     - ``655493760 ERROR first lag sum after clk_smp started taken at edge 11 after rst_smp_n rose, not 10``
+   * - confirmation FIFO never read
+     - ``sequence +release_order=0``
+     - ``385665104 ERROR confirmation for ch3 offered 50 us without trk_ready``
+   * - bench with a FIFO bound of 40 ns
+     - ``sequence +release_order=0``
+     - ``225319632 ERROR span ch0 epoch 41258 lag 0 status 00011: sums -27 -169 match no outcome (1 outcomes, 1 match the sums alone, first expects -27 -169)``;
+       ``549511344 ERROR span of ch0 bit 41258, confirmed at the FIFOs' restart bound, not checked whole``
+   * - bench that never holds a confirmation by the bound
+     - ``echo_block +rounds=2``
+     - ``25604743 ERROR bench: a confirmation after the FIFOs' bound is not held as delivered``;
+       ``425605927 ERROR round 0: 0 confirmations held as delivered within 400 us after clk_smp ran again``
+   * - bench that pulses rst_smp_n during the stop of clk_smp
+     - ``sequence +release_order=0``
+     - ``34490000 ERROR STATUS reads 00000002 with clk_smp stopped without a reset``
+   * - bench that looks for the open span one span early
+     - ``sequence +release_order=1``
+     - ``460320416 ERROR span ch0 epoch 20055 sent while it was still open``
+   * - bench without the epochs after the occultation
+     - ``sequence +release_order=0``
+     - as under Findings
+
 Figures
 -------
 
@@ -635,6 +843,18 @@ Figures
      - stops
      - 47,837
      - 49,999
+   * - ``restart_smp_pclk_ns``
+     - sequence, worst of twelve
+     - 200.0
+     - 269
+   * - ``restart_msg_pclk_ns``
+     - sequence, worst of twelve
+     - 280.0
+     - 372
+   * - ``restart_fifo_ns``
+     - sequence, each run
+     - 195.5
+     - 191 or more
 
 ``replay_cycles`` is measured at the ports. A replay is provoked on a
 one-bit span of a leader channel by confirming a bit whose applied sign
@@ -650,6 +870,17 @@ above. ``ingest_stalls`` counts clk_smp edges with ``cor_valid`` high and
 ``cor_ready`` low outside reset, from edge K + 1 after rst_smp_n rose.
 ``span_latency_epochs`` is the largest difference between the latest
 ingested epoch at a span's last word and the span's last epoch.
+
+The ``restart_*`` figures come from the twelve runs of
+tests/cases/sequence_runs.sh in Verilator and are not in the sign-off list.
+``restart_smp_pclk_ns`` and ``restart_msg_pclk_ns`` are the largest times from
+the later release to the first poll that shows STATUS bit 0 or 1 high, over
+power-up, the clk_msg reset and the restart of clk_smp, each at most 40 ns
+above the true time (see Restarts held to their bounds). Both worst cases are
+power-ups with presetn released last. ``restart_fifo_ns`` is the time from the
+FIFOs' later release to the confirmation taken on the first clk_msg edge at
+or after 191 ns, which reached its lane. Because the release comes on a clk_msg
+edge, it is always eight clk_msg periods.
 
 Mutation check
 --------------
@@ -736,11 +967,26 @@ Limits of the bench
 * ``trk_ready`` is held high only at edge K + 1 after rst_msg_n rose, because
   a decoder or a full crossing may lower it later.
 * The restarts run stops a partner at random points of the restart
-  handshake. Whether a round stops it with the request still in the
-  partner's synchronizer, the case that the echo gating on the monitor's
-  first stage is for, is not measured. Words waiting unread in a crossing at
-  a reset were seen in a diagnostic run for the confirmations in most rounds
-  and for the predictions in some.
+  handshake. Words waiting unread in a crossing at a reset were seen in a
+  diagnostic run for the confirmations in most rounds and for the predictions
+  in some. The case that the echo block is for is made on purpose only by the
+  ``echo_block`` run, at the FIFOs' clk_smp ends, and shown by the echo block
+  hits. Every other run of the list, ``restarts`` included, gives no hit. The
+  mirrors' ends and the clk_msg ends of the FIFOs are not driven into it.
+* The ``echo_block`` run has no predictions, because it fills no message
+  history, so a predicted bit lost by ``u_pred_fifo`` in the sequence is not
+  seen. Only the confirmations are checked.
+* The FIFOs' bound of 191 ns is checked after a clk_msg reset and after
+  clk_smp runs again in the ``echo_block`` rounds. After a clk_smp release the
+  lanes start only with the next lag 0, so a confirmation at the bound is
+  ignored by the lane and shows nothing.
+* The restart times are measured only to within one pclk period, and a
+  crossing that restarts within 40 ns of its bound fails the check.
+* Of the reset and clock-stop sequence, the steps under Recovery (a reset
+  shorter than its minimum, a crossing that does not run within its bound)
+  are not run, and neither is a power-up with clk_msg or pclk starting late.
+  The presetn steps of "Resetting one domain while the others run" are run
+  by the ``resets`` and ``apb`` runs, not by ``sequence``.
 * ``+test=spans +span_bits=1555 +seed=5`` is not one of the listed runs and
   runs only through tests/cases/spans_outcomes.sh.
 * The stops run checks about ten whole spans, because its 70 epochs are

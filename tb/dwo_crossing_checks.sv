@@ -3,11 +3,13 @@
 // itself drives and watches the ports alone.
 
 // state of a crossing end that its partner samples. From the own reset assertion to the release edge (the K-th
-// own edge after the port rose) it may change only on the release edge or while the end holds.
+// own edge after the port rose) it may change only on the release edge or while the end holds. A mirror's held
+// word is kept through the reset, so it is not required to be zero after the release edge.
 module crossing_state_check #(
   parameter string NAME = "",
   parameter int WIDTH = 1,
-  parameter int K = 2
+  parameter int K = 2,
+  parameter bit CLEARED = 1'b1
 ) (
   input logic             enable,
   input logic             clk,
@@ -57,7 +59,7 @@ module crossing_state_check #(
 
   always @(negedge clk)
     if (window && release_edge) begin
-      if (enable && state !== '0)
+      if (enable && CLEARED && state !== '0)
         report($sformatf("holds %0h after the release edge", state));
       window = 0;
     end
@@ -104,6 +106,23 @@ module crossing_output_check #(
       report("data changed between its own clock edges while valid");
 endmodule
 
+// edges on which an end's echo block alone held back its echo: the partner's request synchronized and high,
+// the monitor and pending low
+module echo_block_count (
+  input logic clk,
+  input logic blocked,
+  input logic request,
+  input logic seen,
+  input logic seen_late,
+  input logic pending
+);
+  int hits;
+
+  always @(posedge clk)
+    if (blocked === 1'b1 && request === 1'b1 && seen === 1'b0 && seen_late === 1'b0 && pending === 1'b0)
+      hits++;
+endmodule
+
 module dwo_crossing_checks;
   timeunit 1ns;
   timeprecision 1ps;
@@ -125,27 +144,39 @@ module dwo_crossing_checks;
   crossing_state_check #(.NAME("u_conf_fifo.rd_gray"), .WIDTH(4), .K(SMP_K)) conf_read_state (
     .enable(dwo_tb.settled), .clk(dwo_tb.clk_smp), .rst_n(dwo_tb.rst_smp_n), .hold(dwo_tb.dut.u_conf_fifo.rd_hold),
     .state(dwo_tb.dut.u_conf_fifo.rd_gray));
-  crossing_state_check #(.NAME("u_smp_cfg_mirror source"), .WIDTH(133), .K(BUS_K)) smp_cfg_source_state (
+  crossing_state_check #(.NAME("u_smp_cfg_mirror.src_request"), .WIDTH(1), .K(BUS_K)) smp_cfg_request_state (
     .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .rst_n(dwo_tb.presetn), .hold(dwo_tb.dut.u_smp_cfg_mirror.src_hold),
-    .state({dwo_tb.dut.u_smp_cfg_mirror.src_request, dwo_tb.dut.u_smp_cfg_mirror.src_held}));
+    .state(dwo_tb.dut.u_smp_cfg_mirror.src_request));
+  crossing_state_check #(.NAME("u_smp_cfg_mirror.src_held"), .WIDTH(132), .K(BUS_K), .CLEARED(1'b0)) smp_cfg_held_state (
+    .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .rst_n(dwo_tb.presetn), .hold(dwo_tb.dut.u_smp_cfg_mirror.src_hold),
+    .state(dwo_tb.dut.u_smp_cfg_mirror.src_held));
   crossing_state_check #(.NAME("u_smp_cfg_mirror.dst_acknowledge"), .WIDTH(1), .K(SMP_K)) smp_cfg_destination_state (
     .enable(dwo_tb.settled), .clk(dwo_tb.clk_smp), .rst_n(dwo_tb.rst_smp_n), .hold(dwo_tb.dut.u_smp_cfg_mirror.dst_hold),
     .state(dwo_tb.dut.u_smp_cfg_mirror.dst_acknowledge));
-  crossing_state_check #(.NAME("u_msg_cfg_mirror source"), .WIDTH(23), .K(BUS_K)) msg_cfg_source_state (
+  crossing_state_check #(.NAME("u_msg_cfg_mirror.src_request"), .WIDTH(1), .K(BUS_K)) msg_cfg_request_state (
     .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .rst_n(dwo_tb.presetn), .hold(dwo_tb.dut.u_msg_cfg_mirror.src_hold),
-    .state({dwo_tb.dut.u_msg_cfg_mirror.src_request, dwo_tb.dut.u_msg_cfg_mirror.src_held}));
+    .state(dwo_tb.dut.u_msg_cfg_mirror.src_request));
+  crossing_state_check #(.NAME("u_msg_cfg_mirror.src_held"), .WIDTH(22), .K(BUS_K), .CLEARED(1'b0)) msg_cfg_held_state (
+    .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .rst_n(dwo_tb.presetn), .hold(dwo_tb.dut.u_msg_cfg_mirror.src_hold),
+    .state(dwo_tb.dut.u_msg_cfg_mirror.src_held));
   crossing_state_check #(.NAME("u_msg_cfg_mirror.dst_acknowledge"), .WIDTH(1), .K(MSG_K)) msg_cfg_destination_state (
     .enable(dwo_tb.settled), .clk(dwo_tb.clk_msg), .rst_n(dwo_tb.rst_msg_n), .hold(dwo_tb.dut.u_msg_cfg_mirror.dst_hold),
     .state(dwo_tb.dut.u_msg_cfg_mirror.dst_acknowledge));
-  crossing_state_check #(.NAME("u_smp_stat_mirror source"), .WIDTH(114), .K(SMP_K)) smp_stat_source_state (
+  crossing_state_check #(.NAME("u_smp_stat_mirror.src_request"), .WIDTH(1), .K(SMP_K)) smp_stat_request_state (
     .enable(dwo_tb.settled), .clk(dwo_tb.clk_smp), .rst_n(dwo_tb.rst_smp_n), .hold(dwo_tb.dut.u_smp_stat_mirror.src_hold),
-    .state({dwo_tb.dut.u_smp_stat_mirror.src_request, dwo_tb.dut.u_smp_stat_mirror.src_held}));
+    .state(dwo_tb.dut.u_smp_stat_mirror.src_request));
+  crossing_state_check #(.NAME("u_smp_stat_mirror.src_held"), .WIDTH(113), .K(SMP_K), .CLEARED(1'b0)) smp_stat_held_state (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_smp), .rst_n(dwo_tb.rst_smp_n), .hold(dwo_tb.dut.u_smp_stat_mirror.src_hold),
+    .state(dwo_tb.dut.u_smp_stat_mirror.src_held));
   crossing_state_check #(.NAME("u_smp_stat_mirror.dst_acknowledge"), .WIDTH(1), .K(BUS_K)) smp_stat_destination_state (
     .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .rst_n(dwo_tb.presetn), .hold(dwo_tb.dut.u_smp_stat_mirror.dst_hold),
     .state(dwo_tb.dut.u_smp_stat_mirror.dst_acknowledge));
-  crossing_state_check #(.NAME("u_msg_stat_mirror source"), .WIDTH(65), .K(MSG_K)) msg_stat_source_state (
+  crossing_state_check #(.NAME("u_msg_stat_mirror.src_request"), .WIDTH(1), .K(MSG_K)) msg_stat_request_state (
     .enable(dwo_tb.settled), .clk(dwo_tb.clk_msg), .rst_n(dwo_tb.rst_msg_n), .hold(dwo_tb.dut.u_msg_stat_mirror.src_hold),
-    .state({dwo_tb.dut.u_msg_stat_mirror.src_request, dwo_tb.dut.u_msg_stat_mirror.src_held}));
+    .state(dwo_tb.dut.u_msg_stat_mirror.src_request));
+  crossing_state_check #(.NAME("u_msg_stat_mirror.src_held"), .WIDTH(64), .K(MSG_K), .CLEARED(1'b0)) msg_stat_held_state (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_msg), .rst_n(dwo_tb.rst_msg_n), .hold(dwo_tb.dut.u_msg_stat_mirror.src_hold),
+    .state(dwo_tb.dut.u_msg_stat_mirror.src_held));
   crossing_state_check #(.NAME("u_msg_stat_mirror.dst_acknowledge"), .WIDTH(1), .K(BUS_K)) msg_stat_destination_state (
     .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .rst_n(dwo_tb.presetn), .hold(dwo_tb.dut.u_msg_stat_mirror.dst_hold),
     .state(dwo_tb.dut.u_msg_stat_mirror.dst_acknowledge));
@@ -191,18 +222,45 @@ module dwo_crossing_checks;
     .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .rst_n(dwo_tb.presetn), .outputs(dwo_tb.dut.u_msg_stat_mirror.dst_valid),
     .data_valid(1'b1), .data(dwo_tb.dut.u_msg_stat_mirror.dst_data));
 
+  echo_block_count pred_read_echo (
+    .clk(dwo_tb.clk_smp), .blocked(dwo_tb.dut.u_pred_fifo.rd_link.echo_blocked),
+    .request(dwo_tb.dut.u_pred_fifo.rd_link.partner_req_sync), .seen(dwo_tb.dut.u_pred_fifo.rd_link.partner_reset_seen),
+    .seen_late(dwo_tb.dut.u_pred_fifo.rd_link.seen_late), .pending(dwo_tb.dut.u_pred_fifo.rd_link.pending));
+  echo_block_count conf_read_echo (
+    .clk(dwo_tb.clk_smp), .blocked(dwo_tb.dut.u_conf_fifo.rd_link.echo_blocked),
+    .request(dwo_tb.dut.u_conf_fifo.rd_link.partner_req_sync), .seen(dwo_tb.dut.u_conf_fifo.rd_link.partner_reset_seen),
+    .seen_late(dwo_tb.dut.u_conf_fifo.rd_link.seen_late), .pending(dwo_tb.dut.u_conf_fifo.rd_link.pending));
+  echo_block_count smp_cfg_destination_echo (
+    .clk(dwo_tb.clk_smp), .blocked(dwo_tb.dut.u_smp_cfg_mirror.dst_link.echo_blocked),
+    .request(dwo_tb.dut.u_smp_cfg_mirror.dst_link.partner_req_sync),
+    .seen(dwo_tb.dut.u_smp_cfg_mirror.dst_link.partner_reset_seen),
+    .seen_late(dwo_tb.dut.u_smp_cfg_mirror.dst_link.seen_late), .pending(dwo_tb.dut.u_smp_cfg_mirror.dst_link.pending));
+  echo_block_count smp_stat_source_echo (
+    .clk(dwo_tb.clk_smp), .blocked(dwo_tb.dut.u_smp_stat_mirror.src_link.echo_blocked),
+    .request(dwo_tb.dut.u_smp_stat_mirror.src_link.partner_req_sync),
+    .seen(dwo_tb.dut.u_smp_stat_mirror.src_link.partner_reset_seen),
+    .seen_late(dwo_tb.dut.u_smp_stat_mirror.src_link.seen_late), .pending(dwo_tb.dut.u_smp_stat_mirror.src_link.pending));
+
+  final
+    $display("ECHO BLOCK HITS u_pred_fifo read end %0d, u_conf_fifo read end %0d, u_smp_cfg_mirror destination %0d, u_smp_stat_mirror source %0d",
+             pred_read_echo.hits, conf_read_echo.hits, smp_cfg_destination_echo.hits, smp_stat_source_echo.hits);
+
   final begin
     automatic int errors = pred_write_state.errors +
         pred_read_state.errors +
         conf_write_state.errors +
         conf_read_state.errors +
-        smp_cfg_source_state.errors +
+        smp_cfg_request_state.errors +
+        smp_cfg_held_state.errors +
         smp_cfg_destination_state.errors +
-        msg_cfg_source_state.errors +
+        msg_cfg_request_state.errors +
+        msg_cfg_held_state.errors +
         msg_cfg_destination_state.errors +
-        smp_stat_source_state.errors +
+        smp_stat_request_state.errors +
+        smp_stat_held_state.errors +
         smp_stat_destination_state.errors +
-        msg_stat_source_state.errors +
+        msg_stat_request_state.errors +
+        msg_stat_held_state.errors +
         msg_stat_destination_state.errors +
         pred_write_outputs.errors +
         pred_read_outputs.errors +

@@ -13,6 +13,9 @@ module dwo_tb;
   localparam int MSG_K = 5;
   localparam int BUS_K = 3;
   localparam real DRIVE_NS = 1.0;
+  localparam real FIFO_RESTART_NS = 191.0;
+  localparam real SMP_PCLK_RESTART_NS = 269.0;
+  localparam real MSG_PCLK_RESTART_NS = 372.0;
   localparam int RING = 4096;
   localparam int SMP = 0;
   localparam int MSG = 1;
@@ -162,6 +165,7 @@ module dwo_tb;
   bit clock_stopped[3];
   realtime next_edge[3];
   realtime last_edge[3] = '{-1.0, -1.0, -1.0};
+  realtime clock_start[3];
 
   int ingest_stalls;
   int strict_bits;
@@ -206,6 +210,7 @@ module dwo_tb;
         stops[domain]++;
         wait (clock_run[domain]);
         clock_stopped[domain] = 0;
+        clock_start[domain] = $realtime;
       end
       last_edge[domain] = $realtime;
       case (domain)
@@ -285,16 +290,78 @@ module dwo_tb;
     return 0;
   endfunction
 
-  // the confirmation crossing surely ran at the handshake and delivered the word
-  function automatic bit delivery_certain(stamp_t handshake);
+  // release edges as the bench counts them, for the restart bounds of the reset and clock-stop sequence
+  bit released[3];
+  realtime release_time[3];
+  int release_count[3];
+
+  // The sequence and echo_block runs hold a confirmation as delivered once the FIFOs surely run again, 191 ns
+  // of both clocks after the later release or start, because a word taken while both ends run must arrive.
+  bit strict_restart;
+
+  function automatic void count_release(int domain, logic port, int k);
+    if (port !== 1'b1 || released[domain])
+      return;
+    release_count[domain]++;
+    if (release_count[domain] == k) begin
+      released[domain] = 1;
+      release_time[domain] = $realtime;
+    end
+  endfunction
+
+  always @(negedge rst_smp_n) begin
+    released[SMP] = 0;
+    release_count[SMP] = 0;
+  end
+
+  always @(negedge rst_msg_n) begin
+    released[MSG] = 0;
+    release_count[MSG] = 0;
+  end
+
+  always @(negedge presetn) begin
+    released[BUS] = 0;
+    release_count[BUS] = 0;
+  end
+
+  always @(posedge clk_smp)
+    count_release(SMP, rst_smp_n, SMP_K);
+
+  always @(posedge clk_msg)
+    count_release(MSG, rst_msg_n, MSG_K);
+
+  always @(posedge pclk)
+    count_release(BUS, presetn, BUS_K);
+
+  function automatic realtime later_of(realtime a, realtime b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic realtime fifo_since();
+    return later_of(later_of(release_time[SMP], release_time[MSG]), later_of(clock_start[SMP], clock_start[MSG]));
+  endfunction
+
+  // both domains released and both clocks running for the restart bound since the later release or start
+  function automatic bit fifos_surely_run();
+    if (!released[SMP] || !released[MSG])
+      return 0;
+    for (int d = SMP; d <= MSG; d++)
+      if (!clock_run[d] || clock_stopped[d])
+        return 0;
+    return $realtime - fifo_since() >= FIFO_RESTART_NS;
+  endfunction
+
+  // the confirmation crossing surely ran at the handshake and delivered the word. sure replaces the margin of
+  // 40 clk_smp and 16 clk_msg edges after a release.
+  function automatic bit delivery_certain(stamp_t handshake, bit sure);
     for (int r = 0; r < reset_domain.size(); r++) begin
       if (reset_domain[r] == BUS)
         continue;
       if (reset_assert[r].t <= handshake.t) begin
         if (reset_open[r] || reset_release[r].t >= handshake.t)
           return 0;
-        if (handshake.smp_edges - reset_release[r].smp_edges < 40 ||
-            handshake.msg_edges - reset_release[r].msg_edges < 16)
+        if (!sure && (handshake.smp_edges - reset_release[r].smp_edges < 40 ||
+                      handshake.msg_edges - reset_release[r].msg_edges < 16))
           return 0;
       end else if (reset_assert[r].smp_edges < handshake.smp_edges + 14 ||
                    reset_assert[r].msg_edges < handshake.msg_edges + 4)
@@ -410,6 +477,7 @@ module dwo_tb;
   bit cor_idle = 1;
   bit commit_request;
   bit cor_pause;
+  bit cor_tail;
   int cor_gap_percent = 5;
   int epoch_cycles_min = 500;
   int epoch_cycles_extra = 40;
@@ -434,6 +502,7 @@ module dwo_tb;
   bit conf_value[$];
   bit conf_aligned[$];
   stamp_t conf_stamp[$];
+  bit conf_sure[$];
   int conf_next[$];
   int conf_head[longint];
   int conf_tail[longint];
@@ -629,6 +698,11 @@ module dwo_tb;
 
   realtime apb_done_time = -1.0;
   bit apb_owner;
+  realtime pclk_rise;
+  realtime apb_state_time;
+
+  always @(posedge pclk)
+    pclk_rise = $realtime;
 
   // any_time marks the status reader's accesses, which may meet a presetn pulse and are then discarded
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
@@ -642,6 +716,7 @@ module dwo_tb;
       #(DRIVE_NS);
     end
     apb_psel = 1;
+    apb_state_time = pclk_rise;
     apb_penable = 0;
     apb_pwrite = write;
     apb_paddr = address;
@@ -854,12 +929,15 @@ module dwo_tb;
       remaining = 0;
       absent = random_chance(absent_percent) ? random_range(CHANNELS, CHANNEL_FIELD - 1) : -1;
       for (int c = 0; c < CHANNEL_FIELD; c++) begin
-        if (c < CHANNELS)
+        if (c < CHANNELS && cor_tail && channel_in_epoch(c, epoch))
+          next_lag[c] = random_range(1, LAGS - 1);
+        else if (c < CHANNELS)
           next_lag[c] = channel_in_epoch(c, epoch) ? 0 : LAGS;
         else
           next_lag[c] = (c == absent) ? 0 : LAGS;
         remaining += LAGS - next_lag[c];
       end
+      cor_tail = 0;
       while (remaining > 0) begin
         pick = random_range(0, CHANNEL_FIELD - 1);
         while (next_lag[pick] == LAGS)
@@ -1086,6 +1164,7 @@ module dwo_tb;
     conf_value.push_back(value);
     conf_aligned.push_back(aligned);
     conf_stamp.push_back(now);
+    conf_sure.push_back(strict_restart && fifos_surely_run());
     conf_next.push_back(-1);
     last_handshake_smp_edge = smp_edges;
     if (channel >= CHANNELS)
@@ -1124,6 +1203,17 @@ module dwo_tb;
   always @(posedge clk_msg)
     if (settled && trk_valid && trk_ready === 1'b1)
       log_confirmation(int'(trk_channel), trk_abs_bus, trk_bit, trk_aligned_bus, trk_kind_bus);
+
+  // where restarts are held to their bound, a confirmation left waiting for trk_ready shows a stalled crossing
+  realtime trk_offered;
+
+  always @(posedge clk_msg)
+    if (!trk_busy || trk_ready === 1'b1)
+      trk_offered = $realtime;
+    else if (strict_restart && $realtime - trk_offered > 50000.0) begin
+      fail($sformatf("confirmation for ch%0d offered 50 us without trk_ready", trk_channel));
+      trk_offered = $realtime;
+    end
 
   // occultation data buffer
 
@@ -1398,7 +1488,7 @@ module dwo_tb;
     bit old;
     longint admission;
     at = conf_stamp[index];
-    if (!delivery_certain(at))
+    if (!delivery_certain(at, conf_sure[index]))
       return CONF_UNCERTAIN;
     enabled = enable_state(s.channel, at);
     if (enabled == 0)
@@ -1778,7 +1868,7 @@ module dwo_tb;
       while (index >= 0) begin
         $display("    confirmation %b at epoch %0d (%0t), class %0d, delivery %b", conf_value[index],
                  conf_stamp[index].epoch % EPOCHS, conf_stamp[index].t, conf_class(s, b, b < s.first_epoch, index),
-                 delivery_certain(conf_stamp[index]));
+                 delivery_certain(conf_stamp[index], conf_sure[index]));
         index = conf_next[index];
       end
     end
@@ -1888,7 +1978,7 @@ module dwo_tb;
       int cls;
       if (conf_stamp[index].t <= last_smp_reset_time)
         continue;
-      if (!delivery_certain(conf_stamp[index]) || conf_channel[index] >= CHANNELS) begin
+      if (!delivery_certain(conf_stamp[index], conf_sure[index]) || conf_channel[index] >= CHANNELS) begin
         ignored_high++;
         continue;
       end
@@ -3355,6 +3445,543 @@ module dwo_tb;
     release_clock(BUS);
   endtask
 
+  // reset and clock-stop sequence
+
+  function automatic string clock_name(int domain);
+    case (domain)
+      SMP: return "clk_smp";
+      MSG: return "clk_msg";
+      default: return "pclk";
+    endcase
+  endfunction
+
+  // The read data of a poll is loaded on the edge that takes the setup phase, from STATUS as the pclk edge
+  // before it left it (apb_state_time). Polls back to back see every second edge, so a time measured from
+  // them is at most one pclk period above the true one, and it is held to the bound as it is.
+  real restart_worst[2] = '{-1.0, -1.0};
+
+  task automatic measure_restart(bit [1:0] wanted, string when);
+    bit [31:0] status;
+    bit [1:0] seen;
+    realtime started;
+    real bounds[2] = '{SMP_PCLK_RESTART_NS, MSG_PCLK_RESTART_NS};
+    int partners[2] = '{SMP, MSG};
+    started = $realtime;
+    seen = 0;
+    while ((seen & wanted) != wanted) begin
+      apb_read(ADDR_STATUS, status);
+      for (int b = 0; b < 2; b++) begin
+        realtime later;
+        real measured;
+        if (!wanted[b] || seen[b] || !status[b] || !released[partners[b]] || !released[BUS])
+          continue;
+        later = later_of(release_time[partners[b]], release_time[BUS]);
+        if (apb_state_time < later)
+          continue;
+        seen[b] = 1;
+        measured = apb_state_time - later;
+        if (measured > restart_worst[b])
+          restart_worst[b] = measured;
+        $display("%0t STATUS bit %0d high %0.1f ns after the later release %s (bound %0.0f ns)", $realtime, b,
+                 measured, when, bounds[b]);
+        if (measured > bounds[b])
+          fail($sformatf("STATUS bit %0d high %0.1f ns after the later release %s, bound %0.0f ns", b, measured,
+                         when, bounds[b]));
+      end
+      if ((seen & wanted) != wanted && $realtime - started > 20000.0) begin
+        fail($sformatf("STATUS bits %02b still low 20 us %s (STATUS %08h)", wanted & ~seen, when, status));
+        break;
+      end
+    end
+  endtask
+
+  int release_order;
+  bit idle_start;
+  bit powerup_measured;
+
+  // each port rises once the domain before it has left its reset. With +idle clk_smp stays stopped from
+  // power-up, and rst_smp_n stays low until after the commits when it comes last.
+  task automatic sequence_powerup();
+    int order[3];
+    real shortest[3] = '{SMP_RESET_NS, MSG_RESET_NS, PCLK_RESET_NS};
+    case (release_order)
+      0: order = '{SMP, MSG, BUS};
+      1: order = '{BUS, MSG, SMP};
+      2: order = '{SMP, BUS, MSG};
+      3: order = '{MSG, SMP, BUS};
+      4: order = '{MSG, BUS, SMP};
+      default: order = '{BUS, SMP, MSG};
+    endcase
+    $display("%0t power-up: %s, %s, %s released in this order%s", $realtime, clock_name(order[0]),
+             clock_name(order[1]), clock_name(order[2]), idle_start ? ", clk_smp stopped" : "");
+    for (int n = 0; n < 3; n++) begin
+      int d;
+      d = order[n];
+      // the resets were asserted at 1 ns
+      if ($realtime < 1.0 + shortest[d])
+        #(1.0 + shortest[d] - $realtime);
+      if (idle_start && d == SMP && n == 2)
+        break;
+      off_clock_edges();
+      case (d)
+        SMP: rst_smp_n = 1;
+        MSG: rst_msg_n = 1;
+        default: presetn = 1;
+      endcase
+      if (idle_start && d == SMP)
+        continue;
+      wait_released(d);
+      if (d == BUS)
+        fork
+          begin
+            measure_restart({1'b1, !idle_start}, "at power-up");
+            powerup_measured = 1;
+          end
+        join_none
+      #(random_range(0, 100) * 1.0);
+    end
+  endtask
+
+  // clk_smp starts with rst_smp_n low and is then released, or starts after rst_smp_n has risen. With traffic
+  // the correlator offers a lag sum before the release, which must be taken on edge K + 2 after the port rose.
+  task automatic start_smp(bit reset_first, bit traffic);
+    int edges;
+    cor_pause = 0;
+    if (reset_first && !rst_smp_n) begin
+      off_clock_edges();
+      rst_smp_n = 1;
+    end
+    fork
+      if (!rst_smp_n) begin
+        release_clock(SMP);
+        #(smp_period * random_range(2, 6) + random_range(0, 5000) * 0.001);
+        off_clock_edges();
+        rst_smp_n = 1;
+      end else begin
+        #(random_range(20, 500) * 1.0);
+        release_clock(SMP);
+      end
+      if (traffic) begin
+        wait (rst_smp_n);
+        edges = 0;
+        do begin
+          @(posedge clk_smp);
+          edges++;
+        end while (!(cor_valid && cor_ready === 1'b1) && edges < 100);
+        if (edges != SMP_K + 2)
+          fail($sformatf("first lag sum after clk_smp started taken at edge %0d after rst_smp_n rose, not %0d",
+                         edges, SMP_K + 2));
+      end
+    join
+  endtask
+
+  task automatic wait_commits(string when);
+    bit [31:0] status;
+    realtime started;
+    started = $realtime;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      if ($realtime - started > 20000.0) begin
+        fail($sformatf("commits still pending 20 us %s (STATUS %08h)", when, status));
+        break;
+      end
+    end while (status[15:8] != 0);
+  endtask
+
+  // commits wait while clk_smp is stopped, and the configuration reaches the lanes once it runs
+  task automatic idle_commits();
+    bit [31:0] status;
+    for (int c = 0; c < CHANNELS; c++)
+      apb_write(channel_address(c, 'h14), 1);
+    for (int n = 0; n < 3; n++) begin
+      repeat (random_range(10, 40))
+        @(posedge pclk);
+      apb_read(ADDR_STATUS, status);
+      if (status[15:8] != 8'(ALL_CHANNELS) || status[1:0] != 2'b10)
+        fail($sformatf("STATUS reads %08h with clk_smp stopped from power-up and every channel committed", status));
+    end
+    fork
+      measure_restart(2'b01, "of clk_smp after the idle mode");
+      start_smp(0, 0);
+    join
+    wait_commits("after clk_smp started");
+    for (int c = 0; c < CHANNELS; c++)
+      apply_commit(c, 0, want_cfg[c]);
+  endtask
+
+  // a clock stopped without a reset leaves STATUS bits 0 and 1 high, read back to back during the stop
+  task automatic stops_keep_status();
+    bit [31:0] status;
+    realtime stopped;
+    for (int d = SMP; d <= BUS; d++) begin
+      hold_clock(d);
+      stopped = $realtime;
+      if (d == BUS)
+        #(random_range(500, 2000) * 1.0);
+      else
+        while ($realtime - stopped < 2000.0) begin
+          apb_read(ADDR_STATUS, status);
+          if (status[1:0] != 2'b11)
+            fail($sformatf("STATUS reads %08h with %s stopped without a reset", status, clock_name(d)));
+        end
+      release_clock(d);
+      apb_read(ADDR_STATUS, status);
+      if (status[1:0] != 2'b11)
+        fail($sformatf("STATUS reads %08h after %s restarted without a reset", status, clock_name(d)));
+    end
+  endtask
+
+  int fifo_probes[$];
+  real fifo_probe_ns = -1.0;
+
+  // a channel whose next planned confirmation names a bit that has begun and is still young, or -1
+  function automatic int probe_channel_now();
+    for (int c = 0; c < CHANNELS; c++)
+      if (plan_bit[c].size() > 0 && plan_kind[c][0] == KIND_NORMAL && plan_bit[c][0] < latest_epoch &&
+          plan_bit[c][0] + 30 > latest_epoch)
+        return c;
+    return -1;
+  endfunction
+
+  // The FIFOs have no STATUS bit. With the tracking link held, the confirmation of the given channel is taken
+  // on the first clk_msg edge after their bound, where the scoreboard takes it as delivered.
+  task automatic probe_at_bound(int pick, string when);
+    realtime since;
+    int taken;
+    since = fifo_since();
+    do
+      @(posedge clk_msg);
+    while ($realtime + MSG_PERIOD < since + FIFO_RESTART_NS);
+    plan_due_epoch[pick][0] = -1;
+    taken = conf_channel.size();
+    trk_hold = 0;
+    wait (conf_channel.size() > taken);
+    fifo_probes.push_back(taken);
+    if (conf_stamp[taken].t - since > fifo_probe_ns)
+      fifo_probe_ns = conf_stamp[taken].t - since;
+    $display("%0t confirmation ch%0d bit %0d taken %0.1f ns after the FIFOs' later release or start %s", $realtime,
+             conf_channel[taken], conf_bit[taken] % EPOCHS, conf_stamp[taken].t - since, when);
+    if (!conf_sure[taken])
+      fail("bench: a confirmation after the FIFOs' bound is not held as delivered");
+  endtask
+
+  // a clk_msg reset in mid-traffic, after which STATUS bit 1 and the FIFOs restart within their bounds
+  task automatic msg_reset_probe();
+    int pick;
+    do begin
+      wait_epoch(latest_epoch + 1);
+      trk_hold = 1;
+      wait (!trk_busy);
+      pick = probe_channel_now();
+      if (pick < 0)
+        trk_hold = 0;
+    end while (pick < 0);
+    fork
+      measure_restart(2'b10, "of clk_msg");
+      begin
+        off_clock_edges();
+        rst_msg_n = 0;
+        #(MSG_RESET_NS);
+        off_clock_edges();
+        rst_msg_n = 1;
+        wait (released[MSG]);
+        probe_at_bound(pick, "after a clk_msg reset");
+      end
+    join
+  endtask
+
+  function automatic void judge_fifo_probes();
+    if (fifo_probes.size() == 0)
+      fail("no confirmation was taken at the FIFOs' restart bound");
+    foreach (fifo_probes[n]) begin
+      span_rec s;
+      int index;
+      int cls;
+      index = fifo_probes[n];
+      s = span_of_bit(conf_channel[index], conf_bit[index], conf_stamp[index]);
+      if (s == null || s.state != SPAN_DONE || s.failed) begin
+        fail($sformatf("span of ch%0d bit %0d, confirmed at the FIFOs' restart bound, not checked whole",
+                       conf_channel[index], conf_bit[index] % EPOCHS));
+        continue;
+      end
+      cls = conf_class(s, conf_bit[index], conf_bit[index] < s.first_epoch, index);
+      if (cls != CONF_CERTAIN && cls != CONF_LATE)
+        fail($sformatf("confirmation ch%0d bit %0d at the FIFOs' restart bound judged with class %0d, not as delivered",
+                       conf_channel[index], conf_bit[index] % EPOCHS, cls));
+    end
+  endfunction
+
+  // confirmations that the scoreboard takes as delivered only because the restart bound had passed
+  function automatic int bound_held_confirmations();
+    int count;
+    count = 0;
+    for (int index = 0; index < conf_sure.size(); index++)
+      if (conf_sure[index] && !delivery_certain(conf_stamp[index], 0))
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit span_waiting(longint span_end[CHANNELS]);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < span_list[c].size(); k++)
+        if (span_list[c][k].state == SPAN_HELD && span_list[c][k].last_epoch <= span_end[c])
+          return 1;
+    return 0;
+  endfunction
+
+  // The sequence lets the last span leave before rst_smp_n falls. A span is closed only by the first lag sum of
+  // the next one, so with the correlator stopped at the end of a span of channel 0 that span stays open with
+  // obuf_valid low. The correlator therefore runs on into the next span of every channel, and every span up
+  // to the one that holds the occultation's last wanted epoch must then leave whole.
+  task automatic end_occultation(longint span_end[CHANNELS], longint final_epoch);
+    int edges;
+    span_rec open;
+    wait (epoch_done_abs >= cor_last && cor_idle);
+    for (int k = 0; k < plan_bit[0].size(); k++)
+      if (plan_bit[0][k] + BIT_EPOCHS - 1 <= span_end[0])
+        plan_due_epoch[0][k] = -1;
+    do
+      @(posedge clk_msg);
+    while (trk_busy || (plan_bit[0].size() > 0 && plan_bit[0][0] + BIT_EPOCHS - 1 <= span_end[0]));
+    repeat (3000)
+      @(posedge clk_smp);
+    edges = 0;
+    while (obuf_valid === 1'b1 && edges < 2000) begin
+      @(posedge clk_smp);
+      edges++;
+    end
+    open = null;
+    for (int k = 0; k < span_list[0].size(); k++)
+      if (span_list[0][k].last_epoch == span_end[0])
+        open = span_list[0][k];
+    if (open == null)
+      fail($sformatf("model: no span of ch0 ends at epoch %0d", span_end[0] % EPOCHS));
+    else if (open.state != SPAN_HELD || open.output_started)
+      fail($sformatf("span ch0 epoch %0d sent while it was still open", open.first_epoch % EPOCHS));
+    else
+      $display("%0t correlator stopped after epoch %0d: obuf_valid %b, span ch0 epoch %0d held open with every bit confirmed",
+               $realtime, span_end[0] % EPOCHS, obuf_valid, open.first_epoch % EPOCHS);
+
+    cor_last = final_epoch;
+    wait (epoch_done_abs >= cor_last && cor_idle);
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (plan_bit[c].size() > 0 && plan_bit[c][$] + BIT_EPOCHS - 1 > span_end[c]) begin
+        void'(plan_bit[c].pop_back());
+        void'(plan_value[c].pop_back());
+        void'(plan_due_epoch[c].pop_back());
+        void'(plan_due_delay[c].pop_back());
+        void'(plan_kind[c].pop_back());
+        void'(plan_shift[c].pop_back());
+      end
+      for (int k = 0; k < plan_due_epoch[c].size(); k++)
+        plan_due_epoch[c][k] = -1;
+    end
+    wait_plan_empty();
+    edges = 0;
+    while ((obuf_valid === 1'b1 || span_waiting(span_end)) && edges < 20000) begin
+      @(posedge clk_smp);
+      edges++;
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < span_list[c].size(); k++)
+        if (span_list[c][k].last_epoch == span_end[c] && span_list[c][k].state != SPAN_DONE)
+          fail($sformatf("span ch%0d epoch %0d, the last of the occultation, not sent whole %0d cycles after its bits were confirmed",
+                         c, span_list[c][k].first_epoch % EPOCHS, edges));
+        else if (span_list[c][k].last_epoch < span_end[c] && span_list[c][k].state == SPAN_HELD)
+          fail($sformatf("span ch%0d epoch %0d still held at the end of the occultation", c,
+                         span_list[c][k].first_epoch % EPOCHS));
+    $display("%0t every span up to the occultation's last wanted epoch sent, %0d cycles after the last confirmation",
+             $realtime, edges);
+  endtask
+
+  task automatic run_sequence();
+    int span_bits[CHANNELS] = '{1, 1, 2, 1};
+    longint live;
+    longint last;
+    longint span_end[CHANNELS];
+    longint final_epoch;
+    longint resume;
+    realtime mark;
+    bit stop_first;
+    bit [31:0] status;
+    live = 60000 * 1000 + random_range(2000, 50000);
+    choose_offsets();
+    pair_layout(live, offsets_default, deltas_default, span_bits);
+    strict_restart = 1;
+
+    // power-up: program and commit from pclk edge 4 on
+    wait (powerup_measured);
+    for (int c = 0; c < CHANNELS; c++)
+      write_channel(c, want_cfg[c]);
+    if (idle_start)
+      idle_commits();
+    else
+      commit_channels(ALL_CHANNELS);
+
+    // one occultation
+    last = live + 80;
+    final_epoch = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      span_end[c] = span_last(last, want_cfg[c].sf_phase, want_cfg[c].span_bits);
+      if (span_end[c] + 1 > final_epoch)
+        final_epoch = span_end[c] + 1;
+    end
+    plan_live(final_epoch + 25, 5);
+    start_traffic(live, span_end[0]);
+    wait_epoch(live + 6);
+    stops_keep_status();
+    wait_epoch(live + 20);
+    msg_reset_probe();
+    end_occultation(span_end, final_epoch);
+    judge_fifo_probes();
+
+    // clk_smp stopped in reset, before or after the assertion
+    stop_first = release_order < 3;
+    if (stop_first)
+      hold_clock(SMP);
+    if (cor_ready !== 1'b1)
+      fail("cor_ready low before rst_smp_n fell between occultations");
+    off_clock_edges();
+    rst_smp_n = 0;
+    #(0.1);
+    if (cor_ready !== 1'b0 || obuf_valid !== 1'b0)
+      fail($sformatf("cor_ready %b obuf_valid %b just after rst_smp_n fell", cor_ready, obuf_valid));
+    if (!stop_first) begin
+      #(random_range(0, 30000) * 0.001);
+      hold_clock(SMP);
+    end
+    $display("%0t clk_smp stopped %s rst_smp_n fell", $realtime, stop_first ? "before" : "after");
+    for (int n = 0; n < 3; n++) begin
+      repeat (random_range(10, 40))
+        @(posedge pclk);
+      apb_read(ADDR_STATUS, status);
+      if (status[1:0] != 2'b10)
+        fail($sformatf("STATUS reads %08h in the idle mode", status));
+    end
+
+    // the next occultation, its first epoch a tail without lag 0
+    resume = final_epoch + random_range(40, 400);
+    for (int c = 0; c < CHANNELS; c++)
+      for (longint b = bit_first(resume, want_cfg[c].sf_phase) + BIT_EPOCHS; b + 25 <= resume + 60; b += BIT_EPOCHS)
+        push_item(c, b, truth.tx_bit(c, b), b + 19 + random_range(1, 5), random_range(0, 350), KIND_NORMAL);
+    cor_pause = 1;
+    cor_tail = 1;
+    cor_next = resume;
+    cor_last = resume + 60;
+    mark = $realtime;
+    fork
+      measure_restart(2'b01, "of clk_smp");
+      start_smp(release_order % 2, 1);
+    join
+    wait_first_span_after(mark);
+
+    cor_last = latest_epoch + 2;
+    finish_traffic();
+    check_counters("end of sequence");
+    $display("%0t %0d confirmations held as delivered by the FIFOs' restart bound", $realtime,
+             bound_held_confirmations());
+    if (restart_worst[0] < 0.0 || restart_worst[1] < 0.0 || fifo_probe_ns < 0.0)
+      fail("a restart bound was not measured");
+  endtask
+
+  // The echo-block sequence of the crossing model at the FIFOs' clk_smp ends. The second clk_msg reset comes
+  // after a swept number of clk_smp edges from the clk_msg ends' request, a round per offset, and clk_smp
+  // then gives one edge, or two in the second half of the rounds, before clk_msg runs on alone.
+  task automatic run_echo_block();
+    int span_bits[CHANNELS] = '{1, 1, 1, 1};
+    int rounds;
+    longint live;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 12;
+    live = 60000 * 1100 + random_range(2000, 50000);
+    choose_offsets();
+    pair_layout(live, offsets_default, deltas_default, span_bits);
+    strict_restart = 1;
+    standard_setup(0);
+    plan_live(live + 60 + 30 * rounds, 5);
+    start_traffic(live, live + 60 + 30 * rounds);
+    wait_epoch(live + 3);
+
+    for (int round = 0; round < rounds; round++) begin
+      int offset;
+      int edges;
+      int pick;
+      int seen;
+      int held;
+      realtime started;
+      offset = 1 + round % 6;
+      edges = round < rounds / 2 ? 1 : 2;
+      wait_epoch(latest_epoch + 1);
+      #(random_range(0, 40000) * 0.001);
+      pulse_reset(MSG, MSG_RESET_NS);
+      // the clk_msg ends request on the edge after their release
+      repeat (MSG_K + 1)
+        @(posedge clk_msg);
+      repeat (offset)
+        @(posedge clk_smp);
+      #(DRIVE_NS + random_range(0, int'((smp_period - 3.0) * 1000.0)) * 0.001);
+      $display("%0t round %0d: rst_msg_n again and clk_smp stopped after clk_smp edge %0d from the request, then %0d edge%s",
+               $realtime, round, offset, edges, edges > 1 ? "s" : "");
+      clock_run[SMP] = 0;
+      off_clock_edges();
+      rst_msg_n = 0;
+      #(MSG_RESET_NS);
+      off_clock_edges();
+      rst_msg_n = 1;
+
+      // four of the five release edges, then exactly one or two clk_smp edges
+      repeat (MSG_K - 1)
+        @(posedge clk_msg);
+      #(DRIVE_NS);
+      clock_run[SMP] = 1;
+      repeat (edges)
+        @(posedge clk_smp);
+      clock_run[SMP] = 0;
+      wait (clock_stopped[SMP]);
+
+      // clk_msg runs on with confirmations offered, then clk_smp runs again
+      for (int n = 0; n < 2; n++) begin
+        int c;
+        c = random_range(0, CHANNELS - 1);
+        if (plan_bit[c].size() > 0)
+          plan_due_epoch[c][0] = -1;
+      end
+      #(1500.0);
+      trk_hold = 1;
+      wait (!trk_busy);
+      pick = probe_channel_now();
+      seen = conf_channel.size();
+      clock_run[SMP] = 1;
+      wait (!clock_stopped[SMP]);
+      if (pick >= 0)
+        probe_at_bound(pick, "after clk_smp ran again");
+      else
+        trk_hold = 0;
+
+      // two confirmations that the scoreboard holds as delivered
+      held = 0;
+      started = $realtime;
+      while (held < 2 && $realtime - started < 400000.0) begin
+        @(posedge clk_msg);
+        while (seen < conf_channel.size()) begin
+          held += conf_sure[seen];
+          seen++;
+        end
+      end
+      if (held < 2)
+        fail($sformatf("round %0d: %0d confirmations held as delivered within 400 us after clk_smp ran again",
+                       round, held));
+    end
+
+    // the spans of the last round's confirmations close with the next bits
+    cor_last = latest_epoch + 30;
+    finish_traffic();
+    judge_fifo_probes();
+    check_counters("end of echo_block");
+    $display("%0t %0d confirmations held as delivered by the FIFOs' restart bound", $realtime,
+             bound_held_confirmations());
+  endtask
+
   // watchdog
 
   realtime watchdog_limit;
@@ -3386,6 +4013,11 @@ module dwo_tb;
       $display("FIGURE ingest_stalls %0d", ingest_stalls);
       $display("FIGURE span_latency_epochs %0d", span_latency_max);
     end
+    if (test_name == "sequence") begin
+      $display("FIGURE restart_smp_pclk_ns %0.1f", restart_worst[0]);
+      $display("FIGURE restart_msg_pclk_ns %0.1f", restart_worst[1]);
+      $display("FIGURE restart_fifo_ns %0.1f", fifo_probe_ns);
+    end
     $display("%0t test %s seed %0d: %0d spans checked whole (%0d with one possible outcome), %0d predicted bits held to their sign, %0d replay probes, %0d open-span probes (longest %0d cycles), %0d releases timed, %0d errors",
              $realtime, test_name, seed, checked_spans, exact_spans, strict_bits, replay_probes, open_probes,
              open_cycles_max, timed_releases, errors);
@@ -3410,6 +4042,15 @@ module dwo_tb;
     foreach (ring_tag[c, s])
       ring_tag[c][s] = -1;
     watchdog_limit = (test_name == "stops") ? 600000.0 : 4000000.0;
+    if (test_name == "sequence") begin
+      if (!$value$plusargs("release_order=%d", release_order))
+        release_order = 0;
+      if (release_order < 0 || release_order > 5)
+        fail($sformatf("release order %0d, not 0 to 5", release_order));
+      idle_start = $test$plusargs("idle");
+      if (idle_start)
+        clock_run[SMP] = 0;
+    end
     fork
       run_clock(SMP, smp_period);
       run_clock(MSG, MSG_PERIOD);
@@ -3434,6 +4075,8 @@ module dwo_tb;
         #(MSG_RESET_NS - 0.1) rst_msg_n = 1;
         #(PCLK_RESET_NS - 0.1) presetn = 1;
       join
+    else if (test_name == "sequence")
+      sequence_powerup();
     else
       fork
         #(PCLK_RESET_NS - 0.1 + real'(random_range(0, 20))) presetn = 1;
@@ -3453,6 +4096,8 @@ module dwo_tb;
       "decoder": run_decoder();
       "powerup": run_powerup();
       "restarts": run_restarts();
+      "sequence": run_sequence();
+      "echo_block": run_echo_block();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
