@@ -22,53 +22,76 @@ outside CI.
      - result
    * - ``crossing``
      - FIFO of two entries, clk_msg (K = 5) to clk_smp (K = 8)
-     - 808,455
-     - 6,143,010
-     - 107 s
+     - 2,754,015
+     - 20,719,750
+     - 295 s
      - no error
    * - ``crossing_mirror``
      - mirror, pclk (K = 3) to clk_smp (K = 8)
-     - 1,573,568
-     - 12,188,668
-     - 148 s
+     - 5,679,333
+     - 43,645,372
+     - 450 s
      - no error
    * - ``crossing_status``
      - mirror, clk_smp (K = 8) to pclk (K = 3)
-     - 1,688,868
-     - 13,032,760
-     - 176 s
+     - 5,759,280
+     - 44,214,769
+     - 458 s
      - no error
-   * - ``crossing_power_up``
-     - as ``crossing``, every flop without a reset at any value at power-up,
-       one clock rate
-     - 2,182,431
-     - 12,502,101
-     - 174 s
+   * - ``crossing_power_up_source``
+     - as ``crossing``, every flop of the source end without a reset at any value at power-up, one clock rate
+     - 3,255,970
+     - 20,309,259
+     - 290 s
      - no error
-   * - ``crossing_mirror_power_up``
-     - as ``crossing_mirror``, as above
-     - 1,980,891
-     - 12,862,322
-     - 98 s
+   * - ``crossing_power_up_destination``
+     - as above for the destination end
+     - 3,198,466
+     - 19,991,476
+     - 261 s
+     - no error
+   * - ``crossing_mirror_power_up_source``
+     - as ``crossing_mirror``, source end free at power-up
+     - 5,860,141
+     - 38,650,969
+     - 338 s
+     - no error
+   * - ``crossing_mirror_power_up_destination``
+     - as ``crossing_mirror``, destination end free at power-up
+     - 5,828,409
+     - 38,478,401
+     - 294 s
      - no error
    * - ``crossing_traces``
      - as ``crossing``, guided by the earlier counterexamples
-     - 252
-     - 299
+     - 269
+     - 320
      - 0 s
      - no error, every trace replayed
    * - ``crossing_unit_reset``
-     - as ``crossing``, reset as in the previous RTL, one thread
-     - 68
-     - 290
+     - as ``crossing``, reset as in the RTL before revision 2, one thread
+     - 69
+     - 297
      - 0 s
      - output changed off its own clock edge, as required
    * - ``crossing_no_echo_block``
      - as ``crossing``, echo not blocked, one thread
-     - 210,224
-     - 1,262,189
-     - 89 s
+     - 559,486
+     - 3,444,674
+     - 199 s
      - word lost without a reset, as required
+   * - ``crossing_single_echo_block``
+     - as ``crossing``, echo block of one edge as in release 1.0, one thread
+     - 527,845
+     - 3,224,220
+     - 179 s
+     - word lost without a reset, as required
+   * - ``crossing_held_cleared``
+     - as ``crossing_mirror``, held word cleared by the source's reset as in release 1.0, one thread
+     - 405,365
+     - 2,483,454
+     - 114 s
+     - held word captured as it changes, as required
    * - ``lane``
      - one lane, 2 lags, bits of 2 epochs, spans of 1 bit
      - 1,440,323
@@ -82,13 +105,19 @@ outside CI.
      - 192 s
      - no error
 
-Times are those that each verifier reports, on a machine shared with other
-jobs. The whole target takes about 18 minutes, and each run can be made on its
+The crossing runs were made with four threads (one for the runs that must
+fail) on a machine of 15 cores with a load average of 7 to 24 from layout and
+sign-off runs, and the lane runs before the crossing model changed, with the
+same command. Under that load four runs took longer than five minutes, the
+longest 458 s. ``MODEL_THREADS`` is 8 by default.
+
+Times are those that each verifier reports. The whole target took about 45
+minutes at four threads under that load, and each run can be made on its
 own by naming its log, for example ``make -f model/model.mk
 build/model/crossing_mirror.log``. The crossing runs after ``crossing`` are
 variants written into the build folder by setting the constants of
 ``model/crossing.m`` named in ``model/model.mk``, and a variant fails if a
-constant is not found. The two runs that must fail pass only if the verifier
+constant is not found. The four runs that must fail pass only if the verifier
 stops with the named error, so a run with no error, another error or a crash
 fails. They search on one thread, which finds the same trace on every run, and
 write it beside their log. The counterexamples kept in ``model/traces/`` name
@@ -119,10 +148,14 @@ each side is set by ``SOURCE_STAGES`` and ``DESTINATION_STAGES`` as in
        shifted in
      - 0, by the own port
    * - ``first``, ``echo_block``
-     - ``monitor.first``, ``monitor.echo_block``
+     - ``monitor.first``, ``monitor.echo_block`` (also
+       ``monitor.echo_block_first``, which always holds the same value)
      - set by the partner's port
-   * - ``seen``, ``seen_late``, ``pending``
-     - ``partner_reset_seen``, ``seen_late``, ``pending``
+   * - ``middle``, ``seen``, ``seen_late``, ``pending``
+     - ``monitor.middle``, ``partner_reset_seen``, ``seen_late``, ``pending``
+     - none
+   * - ``echo_block_late``
+     - ``monitor.echo_block_late``
      - none
    * - ``req_first``, ``req_sync``, ``echo_first``, ``echo_sync``
      - ``req_sync`` and ``echo_sync`` (``dwo_sync``)
@@ -134,9 +167,9 @@ each side is set by ``SOURCE_STAGES`` and ``DESTINATION_STAGES`` as in
      - ``wr_binary`` or ``rd_binary`` (the Gray pointer is derived), or
        ``src_request`` or ``dst_acknowledge``
      - none, cleared on ``state_clear`` or ``hold``
-   * - ``sync_first``, ``sync``
-     - ``rd_pointer_sync`` or ``wr_pointer_sync``, or ``acknowledge_sync`` or
-       ``request_sync``
+   * - ``sync_first``, ``sync_middle``, ``sync``
+     - the three stages of ``rd_pointer_sync`` or ``wr_pointer_sync``, or of
+       ``acknowledge_sync`` or ``request_sync``
      - 0, by the own domain reset
    * - ``was_running``
      - ``src_was_running``
@@ -146,8 +179,8 @@ each side is set by ``SOURCE_STAGES`` and ``DESTINATION_STAGES`` as in
      - 0, by the own domain reset
 
 Storage has no reset and holds a tag for each entry. The mirror's held word
-(``src_held``) is a tag, ``CLEARED`` or ``CORRUPT``, and is cleared only on
-``state_clear``. ``state_clear`` is true while the chain holds K - 1 ones and
+(``src_held``) is a tag, ``CLEARED`` or ``CORRUPT``. It is kept through a
+reset, and with ``HELD_KEPT`` false it is cleared on ``state_clear``. ``state_clear`` is true while the chain holds K - 1 ones and
 the port is released, so the state that the partner samples is cleared on the
 K-th edge after the port rises, and the control flops and synchronizers leave
 reset after that edge. ``hold``, ``run`` and every end output (``wr_ready``,
@@ -169,8 +202,8 @@ its new or its previous value on that edge, bit by bit, which covers the
 synchronizers of the pointers, toggles, ``req`` and ``echo``. A rule that
 lets the sampling windows pass ends this for every bit. The first stage of a
 monitor and its echo block are set at the assertion of the partner's port,
-and each of ``partner_reset_seen`` and ``echo`` can miss them on the end's
-next edge only, and only while the port is asserted.
+and each of ``middle``, ``echo`` and ``echo_block_late`` can miss them on
+the end's next edge only, and only while the port is asserted.
 
 The reset tree's clear of the control flops and synchronizers is part of the
 assertion. An assertion can also cut an own edge that was writing or loading
@@ -202,10 +235,10 @@ crossing) as these orderings:
      - route bound B of the raw reset to the monitors and K isolation,
        (K - 1) T > T_P + B + M
      - precondition of the K-th edge of an own reset: the partner's
-       ``partner_reset_seen`` or ``pending`` is high, or its first stage is
-       set, which its next edge takes
+       ``partner_reset_seen`` or ``pending`` is high, or its ``first`` or
+       ``middle`` is set, which its next edges take
    * - no stale echo is seen rising from edge K - 1 on
-     - (K - 2) T > T_P + B + M
+     - (K - 1) T > T_P + B + M + D
      - precondition of edge K - 1: an echo that has risen is not taken at its
        old value
    * - a cut write is seen by the partner only after its monitor
@@ -215,11 +248,12 @@ crossing) as these orderings:
      - minimum length (specification, Resets)
      - a monitor set is missed only while the port is asserted
 
-The first two are preconditions of the edge rules. They remove no state in
-the runs above, because ``crossing`` and ``crossing_mirror`` explore the same
-number of states without them. In the model they follow from the first stage
-being set at the assertion and from the length of the pulse, so the margins
-of K are not exercised here.
+The first two are preconditions of the edge rules. Before the middle stages
+were modeled, ``crossing`` and ``crossing_mirror`` explored the same number
+of states without them, so they removed no state; this was not run again on
+the current model. In the model they follow from the first stage being set at
+the assertion and from the length of the pulse, so the margins of K are not
+exercised here.
 
 Checks
 ~~~~~~
@@ -230,7 +264,9 @@ For the FIFO:
   may be dropped, so nothing is read twice or out of order;
 - a word may be dropped only if a raw reset was asserted after it was written,
   or if it was written while a raw reset was asserted or while the writer's
-  monitor held a partner reset in its first stage;
+  monitor held a partner reset in ``first`` or ``middle``, that is on the
+  writer's edges before ``partner_reset_seen`` holds it (the Reset and
+  clock-stop sequence, Resetting one domain while the others run);
 - no entry is read that was never written, was already read, was written
   before the writer last cleared its pointer (a stale word), or was left
   corrupt by a cut write;
@@ -270,9 +306,16 @@ For both:
      - K of side 0 and side 1
    * - ``POWER_UP_FREE``
      - false
-     - every start state with the flops that have no reset (``seen``,
+     - every start state with the flops that have no reset (``middle``, ``seen``,
        ``seen_late``, ``pending``, the handshake synchronizers and the pointer
        or toggle) at any value
+   * - ``POWER_UP_SIDE``
+     - 0
+     - the end whose flops power up free, 0 for the source and 1 for the
+       destination
+   * - ``HELD_KEPT``
+     - true
+     - the source's reset leaves the mirror's held word as it is
    * - ``ROUNDS``, ``SPEED``
      - 64, 3
      - rounds of edges run at most within the rule that ends the resets, and
@@ -286,6 +329,10 @@ For both:
    * - ``ECHO_BLOCK``
      - true
      - the echo looks at the monitor's ``echo_block``
+   * - ``ECHO_BLOCK_LATE``
+     - true
+     - the echo also looks at ``echo_block_late``, which keeps the block for
+       one more edge
    * - ``UNIT_RESET``
      - false
      - the reset of the previous RTL, in which either raw reset clears both
@@ -310,16 +357,45 @@ Echo block
 
 With ``ECHO_BLOCK`` false a word is lost without a reset
 (``traces/crossing_no_echo_block_lost_word.txt``, written again by ``make
--f model/model.mk build/model/crossing_no_echo_block.log``). The clk_msg end
-has left its reset and requests, and the clk_smp end, still counting its
-chain, has seen the request. ``rst_msg_n`` is asserted inside the setup window
-of the clk_smp edge that ends the chain, so ``partner_reset_seen`` misses it,
-and clk_smp then stops. The clk_msg end is released and counts four of its
-five edges. On the next clk_smp edge the end answers the request from before
-the reset with ``echo``, while its monitor rises. The clk_msg end completes its
-handshake on that echo, runs and writes a word, which the clk_smp end discards
-because it is held by the reset that it has just seen. The echo block, set by
-the same port, stops the echo on that edge.
+-f model/model.mk build/model/crossing_no_echo_block.log``), and with
+``ECHO_BLOCK_LATE`` false, which is the monitor of release 1.0, the same
+sequence loses the same word (``traces/crossing_single_echo_block_lost_word.txt``,
+from ``crossing_single_echo_block``). The clk_msg end has left its reset and
+requests, and the clk_smp end, two edges short of its release, has the
+request in its synchronizer. ``rst_msg_n`` is asserted inside the setup
+window of the next clk_smp edge, so ``middle`` misses ``first`` and the
+request synchronizer keeps the request, and clk_smp then stops. The clk_msg
+end is released and counts four of its five edges. The next clk_smp edge
+releases the clk_smp end, clears ``echo_block`` and takes ``first`` into
+``middle``. On the edge after it ``partner_reset_seen`` is still low, and the
+end answers the request from before the reset with ``echo``. The clk_msg end
+completes its handshake on that echo, runs and writes a word. The clk_smp end
+holds from that edge on, discards the word, and then waits for a request
+that the clk_msg end, being done, never raises.
+
+The monitor takes two edges from ``first`` to ``partner_reset_seen``, so after
+a release during a stop the echo must be blocked on two edges. In the first
+model, without ``middle``, one edge was enough, and the single echo block
+passed. Once the stages of the RTL were modeled, ``crossing`` failed with
+this trace, and ``echo_block_late`` was added to the RTL and the model.
+
+Held word
+~~~~~~~~~
+
+With ``HELD_KEPT`` false, the mirror of release 1.0 in which the source's
+reset clears the held word on its K-th edge, a cleared word is captured
+(``traces/crossing_held_cleared_capture.txt``, from
+``crossing_held_cleared``). The source loads a word and toggles its request,
+and the destination's synchronizer takes the toggle. The source's reset is
+then asserted, and the destination's next edge, inside the setup window,
+misses the monitor's ``first`` while the last stage of the synchronizer
+takes the toggle. The source is released and runs its K edges, clearing its
+request and the held word, before the destination's next edge (the
+destination's clock is slow or stopped). On that edge the destination,
+seeing the toggle of the load and not yet holding, captures the cleared
+word, and ``middle`` takes ``first``. The word is valid for one cycle before
+``partner_reset_seen`` rises. With the word kept the destination takes the load that was in flight,
+which a reset may deliver.
 
 Sequences that failed
 ~~~~~~~~~~~~~~~~~~~~~
@@ -546,14 +622,18 @@ Left out
   and a pulse shorter than the minimum length, are not modeled.
 - Metastability inside the local logic after an asynchronous clear is not
   modeled, only the synchronizers and the monitor's stages.
-- The model follows the RTL of a7d9bcd less one stage on each side: its
-  monitor takes ``first`` into ``partner_reset_seen`` directly and its pointer
-  and toggle synchronizers have two stages, where the RTL has the ``middle``
-  stage and three (design review, RV2-4). Both paths are one edge longer in
-  the RTL, so the end still holds one edge before a moved pointer or toggle
-  shows, but the added stages themselves were not run in the model.
+- ``echo_block_first`` is set and cleared with ``echo_block`` and is held as
+  one flop. ``echo_block_late`` starts at 0 and not at every value, because
+  until the first edge after the power-up resets ``echo_block`` blocks the
+  echo whatever it holds, and the state merges ``echo_block_late`` wherever
+  the next edge cannot read it.
 - Liveness is checked on the three clock rates above, and with one rate in
   the power-up runs.
+- The power-up runs free the flops without a reset of one end at a time
+  (``POWER_UP_SIDE``), with those of the other end at 0. With both ends free
+  at once, ``crossing_power_up`` explored 9,624,982 states in 564 s on four
+  threads, past the five minutes that a run may take, so start states in
+  which both ends power up with such flops set are not explored.
 - Test mode, in which each domain takes its reset port directly and the
   monitors are not set by the partners' ports, is not modeled.
 - Each run holds one crossing. The logic outside the ends that samples their

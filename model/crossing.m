@@ -6,7 +6,10 @@ const
   UNIT_RESET: false;
   TRACES: false;
   POWER_UP_FREE: false;
+  POWER_UP_SIDE: 0;
   ECHO_BLOCK: true;
+  ECHO_BLOCK_LATE: true;
+  HELD_KEPT: true;
 
   -- K of the writing or loading side and of the reading or taking side
   SOURCE_STAGES: 5;
@@ -31,8 +34,8 @@ const
   SPEED: 3;
   SCHEDULES: 3;
 
-  POWER_UP_BITS: MIRROR ? 8 : 9;
-  START_COUNT: TRACES ? TRACE_COUNT : (POWER_UP_FREE ? 1 << (2 * POWER_UP_BITS) : 1);
+  POWER_UP_BITS: MIRROR ? 9 : 10;
+  START_COUNT: TRACES ? TRACE_COUNT : (POWER_UP_FREE ? 1 << POWER_UP_BITS : 1);
 
 type
   side_t: 0..1;
@@ -57,6 +60,8 @@ type
     -- dwo_reset_monitor and dwo_cdc_link
     first: boolean;
     echo_block: boolean;
+    echo_block_late: boolean;
+    middle: boolean;
     seen: boolean;
     seen_late: boolean;
     pending: boolean;
@@ -72,6 +77,7 @@ type
     -- binary pointer, or the request or acknowledge toggle, and its partner's synchronizer
     pointer: pointer_t;
     sync_first: pointer_t;
+    sync_middle: pointer_t;
     sync: pointer_t;
 
     -- mirror source and destination
@@ -137,12 +143,12 @@ begin
   return DESTINATION_STAGES;
 end;
 
-function power_up(start: 0..START_COUNT - 1; side: side_t; index: 0..8): boolean;
+function power_up(start: 0..START_COUNT - 1; side: side_t; index: 0..9): boolean;
 begin
-  if TRACES | !POWER_UP_FREE then
+  if TRACES | !POWER_UP_FREE | side != POWER_UP_SIDE then
     return false;
   end;
-  return (start >> (side * POWER_UP_BITS + index)) % 2 = 1;
+  return (start >> index) % 2 = 1;
 end;
 
 function gray(value: pointer_t): pointer_t;
@@ -191,7 +197,7 @@ end;
 -- the partner's outputs are gated, or will be on its next edge
 function isolated(side: side_t): boolean;
 begin
-  return ends[side].first | ends[side].seen | ends[side].pending;
+  return ends[side].first | ends[side].middle | ends[side].seen | ends[side].pending;
 end;
 
 -- end outputs
@@ -667,7 +673,7 @@ begin
   active := end_active(side);
   state_clear := !UNIT_RESET & !ends[side].reset & chain = stages(side) - 1;
   transfer := offer & can_transfer(side);
-  may_drop := ends[0].reset | ends[1].reset | ends[side].first;
+  may_drop := ends[0].reset | ends[1].reset | ends[side].first | ends[side].middle;
   torn := false;
 
   -- partner signals
@@ -691,7 +697,9 @@ begin
     end;
     if state_clear then
       ends[0].pointer := 0;
-      set_held(CLEARED);
+      if !HELD_KEPT then
+        set_held(CLEARED);
+      end;
     elsif hold_now then
       ends[0].pointer := 0;
     elsif transfer then
@@ -763,7 +771,8 @@ begin
 
   -- partner monitor, pending and restart handshake
   if !UNIT_RESET then
-    blocked := ECHO_BLOCK & ends[side].echo_block & !late_block;
+    blocked := ECHO_BLOCK & ((ends[side].echo_block & !late_block)
+                             | (ECHO_BLOCK_LATE & ends[side].echo_block_late));
     if active then
       next_req := !ends[side].done & !ends[side].echo_sync;
       next_echo := ends[side].req_sync & !blocked & !ends[side].seen
@@ -775,8 +784,10 @@ begin
     ends[side].pending := ends[side].seen
                           | (ends[side].pending & !(ends[side].req_sync & !ends[side].seen_late));
     ends[side].seen_late := ends[side].seen;
-    ends[side].seen := ends[side].first & !late_seen;
+    ends[side].seen := ends[side].middle;
+    ends[side].middle := ends[side].first & !late_seen;
     ends[side].first := ends[other].reset;
+    ends[side].echo_block_late := ends[side].echo_block & !late_block;
     ends[side].echo_block := ends[other].reset;
     ends[side].monitor_moved := false;
     ends[side].req_sync := ends[side].req_first;
@@ -793,7 +804,8 @@ begin
 
   -- synchronizer of the partner's pointer or toggle, reset by the own domain
   if active then
-    ends[side].sync := ends[side].sync_first;
+    ends[side].sync := ends[side].sync_middle;
+    ends[side].sync_middle := ends[side].sync_first;
     ends[side].sync_first := sampled_shared;
   end;
 
@@ -829,6 +841,7 @@ begin
   ends[side].done := false;
   ends[side].running := false;
   ends[side].sync_first := 0;
+  ends[side].sync_middle := 0;
   ends[side].sync := 0;
   ends[side].was_running := false;
   ends[side].flushed := false;
@@ -864,12 +877,14 @@ ruleset start: 0..START_COUNT - 1 do
       ends[side].partner_chain := 0;
       ends[side].first := true;
       ends[side].echo_block := true;
+      ends[side].echo_block_late := false;
       ends[side].monitor_moved := false;
       ends[side].req := false;
       ends[side].echo := false;
       ends[side].done := false;
       ends[side].running := false;
       ends[side].sync_first := 0;
+      ends[side].sync_middle := 0;
       ends[side].sync := 0;
       ends[side].moved_shared := 0;
       ends[side].moved_req := false;
@@ -879,19 +894,20 @@ ruleset start: 0..START_COUNT - 1 do
       ends[side].holding := false;
       ends[side].data := CLEARED;
 
-      -- seven link flops and the pointer or toggle
-      ends[side].seen := power_up(start, side, 0);
-      ends[side].seen_late := power_up(start, side, 1);
-      ends[side].pending := power_up(start, side, 2);
-      ends[side].req_first := power_up(start, side, 3);
-      ends[side].req_sync := power_up(start, side, 4);
-      ends[side].echo_first := power_up(start, side, 5);
-      ends[side].echo_sync := power_up(start, side, 6);
+      -- eight link flops and the pointer or toggle
+      ends[side].middle := power_up(start, side, 0);
+      ends[side].seen := power_up(start, side, 1);
+      ends[side].seen_late := power_up(start, side, 2);
+      ends[side].pending := power_up(start, side, 3);
+      ends[side].req_first := power_up(start, side, 4);
+      ends[side].req_sync := power_up(start, side, 5);
+      ends[side].echo_first := power_up(start, side, 6);
+      ends[side].echo_sync := power_up(start, side, 7);
       ends[side].pointer := 0;
-      if power_up(start, side, 7) then
+      if power_up(start, side, 8) then
         ends[side].pointer := 1;
       end;
-      if !MIRROR & power_up(start, side, 8) then
+      if !MIRROR & power_up(start, side, 9) then
         ends[side].pointer := ends[side].pointer + 2;
       end;
     end;
@@ -939,6 +955,14 @@ begin
   for side: side_t do
     if !end_active(1 - side) then
       ends[side].moved_shared := 0;
+    end;
+  end;
+
+  -- The late echo block matters only once the block itself has fallen, or
+  -- where the next edge may miss a block just set.
+  for side: side_t do
+    if !ECHO_BLOCK_LATE | (ends[side].echo_block & !ends[side].monitor_moved) then
+      ends[side].echo_block_late := ECHO_BLOCK_LATE;
     end;
   end;
   if !MIRROR & pending_count = 0 then

@@ -1,10 +1,12 @@
 MODEL_BUILD ?= build/model
-MODEL_THREADS ?= 4
+MODEL_THREADS ?= 8
 MODEL_CFLAGS ?= -std=c11 -O2 -mcx16
 
-CROSSING_RUNS := crossing crossing_mirror crossing_status crossing_power_up \
-                 crossing_mirror_power_up crossing_traces
-CROSSING_FAILS := crossing_unit_reset crossing_no_echo_block
+CROSSING_RUNS := crossing crossing_mirror crossing_status crossing_power_up_source \
+                 crossing_power_up_destination crossing_mirror_power_up_source \
+                 crossing_mirror_power_up_destination crossing_traces
+CROSSING_FAILS := crossing_unit_reset crossing_no_echo_block crossing_single_echo_block \
+                  crossing_held_cleared
 
 .PHONY: model
 
@@ -18,11 +20,15 @@ $(MODEL_BUILD)/lane_two_bits.m: model/lane.m
 # crossing variants, each a set of constants of model/crossing.m
 CONSTANTS_crossing_mirror := MIRROR=true SOURCE_STAGES=3
 CONSTANTS_crossing_status := MIRROR=true SOURCE_STAGES=8 DESTINATION_STAGES=3
-CONSTANTS_crossing_power_up := POWER_UP_FREE=true SCHEDULES=1
-CONSTANTS_crossing_mirror_power_up := MIRROR=true SOURCE_STAGES=3 POWER_UP_FREE=true SCHEDULES=1
+CONSTANTS_crossing_power_up_source := POWER_UP_FREE=true SCHEDULES=1
+CONSTANTS_crossing_power_up_destination := POWER_UP_FREE=true POWER_UP_SIDE=1 SCHEDULES=1
+CONSTANTS_crossing_mirror_power_up_source := MIRROR=true SOURCE_STAGES=3 POWER_UP_FREE=true SCHEDULES=1
+CONSTANTS_crossing_mirror_power_up_destination := MIRROR=true SOURCE_STAGES=3 POWER_UP_FREE=true POWER_UP_SIDE=1 SCHEDULES=1
 CONSTANTS_crossing_traces := TRACES=true
 CONSTANTS_crossing_unit_reset := UNIT_RESET=true
 CONSTANTS_crossing_no_echo_block := ECHO_BLOCK=false
+CONSTANTS_crossing_single_echo_block := ECHO_BLOCK_LATE=false
+CONSTANTS_crossing_held_cleared := MIRROR=true SOURCE_STAGES=3 HELD_KEPT=false
 
 # a variant without constants, or with one that is not found, fails
 $(MODEL_BUILD)/crossing_%.m: model/crossing.m
@@ -65,6 +71,8 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
 # runs that must fail with the named error, and write its trace
 ERROR_crossing_unit_reset := output changed off its own clock edge
 ERROR_crossing_no_echo_block := word lost without a reset
+ERROR_crossing_single_echo_block := word lost without a reset
+ERROR_crossing_held_cleared := held word captured as it changes
 
 $(foreach run,$(CROSSING_FAILS),$(MODEL_BUILD)/$(run).log): $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
 	! $< > $@.tmp 2>&1
