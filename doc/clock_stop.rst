@@ -71,8 +71,11 @@ reaches the lanes.
 Stopping clk_smp between occultations
 -------------------------------------
 
-1. Let the last span leave on ``obuf_*`` (``obuf_valid`` low), or accept that
-   the spans still held are lost.
+1. Deliver at least the first epoch of the next span of every channel, and
+   confirm every bit of the last wanted span (or deliver 46 more epochs). A
+   span closes only at the first lag sum of the next span, so the last span
+   leaves on ``obuf_*`` only then. Wait until it has left. Spans still held at
+   the reset are lost, the one that the extra epoch opened among them.
 2. Pull ``rst_smp_n`` low. The domain is cleared at once, and ``cor_ready``
    and ``obuf_valid`` fall asynchronously, so neither neighbour may count on a
    transfer in that cycle.

@@ -10,7 +10,8 @@ requirements, the specification's crossing sections and the change worked
 resets at every phase of a transfer, overlapping and short resets, stopped
 clocks, power-up with clk_smp stopped, shift mode and every clock pairing
 through it, edge by edge and in simulations of its own, and gave eight more
-(RV2-4 to RV2-11). The table keeps each failing case, its severity, the fix
+(RV2-4 to RV2-11). The crossing model, brought to the stages of the RTL
+afterwards, gave two more (RV2-12 and RV2-13). The table keeps each failing case, its severity, the fix
 now in the specification or the reason for none, and the test or run that
 covers it with its state.
 
@@ -127,7 +128,7 @@ design).
        ``alive`` sequence and the state code, failed in the crossing model
        (doc/models.rst).
      - Crossing model with the observer; crossing list with the rule on
-       partner reset paths. Not run.
+       partner reset paths; sign-off crossings. Passes.
    * - R2-2
      - serious
      - Predictions flushed by a clk_smp reset were never sent again.
@@ -223,7 +224,7 @@ design).
        shows only after the end holds (Timing of the clear).
      - Sign-off crossings and the crossing list on the routed netlist;
        ``make crossing-checks``. Passes. Crossing model with the added
-       stages: see Protocol models.
+       stages (Protocol models), which found RV2-12 and RV2-13. Passes.
    * - RV2-5
      - weakness
      - ``pending`` holds itself and has no reset. Flipped to 1 by an upset,
@@ -289,3 +290,35 @@ design).
      - Text of Reset of a crossing and Resets corrected; the default is
        three stages.
      - None needed.
+   * - RV2-12
+     - serious
+     - The crossing model, once it held the ``middle`` stage of the RTL,
+       lost a word. A clk_msg reset is asserted while the clk_smp end has the
+       clk_msg end's request in its synchronizer, and clk_smp stops. The
+       reset ends during the stop. On the first clk_smp edge the echo block
+       stops the answer and clears, but ``partner_reset_seen`` rises only on
+       the second edge, on which the end answers the request from before the
+       reset. The clk_msg end runs, and the clk_smp end then holds and waits
+       for a request that never comes, so the crossing stalls.
+     - A second flop set by the partner's port, ``echo_block_first``, taken
+       through ``echo_block_late``, blocks the echo on the second edge
+       (specification, Restart).
+     - Crossing model ``crossing`` and the run ``crossing_single_echo_block``,
+       which must fail (Protocol models, Echo block). Bench run
+       ``echo_block`` (tests/cases/echo_block.sh), which fails on the monitor
+       of release 1.0. Passes.
+   * - RV2-13
+     - serious
+     - In the mirror runs of the same model, a destination whose clock was
+       stopped with a load's toggle in its synchronizer took the held word on
+       its first edge after the stop, before its monitor held it, while the
+       source's reset had cleared that word meanwhile. The cleared word was
+       valid for one cycle, so a configuration copy or the status registers
+       could take zeros in place of the load.
+     - The held word is never cleared. A destination then takes the load
+       that was in flight, which a reset may discard or deliver
+       (specification, Clear by the own domain).
+     - Crossing model ``crossing_mirror`` and ``crossing_status``, and the
+       run ``crossing_held_cleared``, which must fail. Crossing assertions
+       on the mirror sources in ``make crossing-checks``. Passes. No bench run
+       stops a destination with a load in its synchronizer on purpose.

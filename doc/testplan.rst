@@ -604,7 +604,7 @@ What the specification requires is that the correlator delivers at least the
 first epoch of the next span of every channel and that every bit of the last
 span is confirmed (or 46 epochs pass). The last span then leaves, and the one
 that the extra epoch opened is lost at the reset. The run does this, and the
-page is unchanged.
+page now states this step so.
 
 With the monitor of commit 00a8496, whose echo block lasts one edge, the
 ``echo_block`` rounds in which clk_smp gives two edges before clk_msg runs on
