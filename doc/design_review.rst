@@ -254,8 +254,10 @@ design).
        and the echo. A simulation of the review measured 320.0 ns for
        clk_msg with pclk against the 322 ns given.
      - 5 (T_1 + T_2) + 2 D: 191, 269 and 372 ns.
-     - Not run. The ``restarts`` run checks only that STATUS is high within
-       10 us.
+     - Bench run ``sequence`` (tests/cases/sequence_runs.sh) holds STATUS
+       bits 0 and 1 to 269 and 372 ns after the later release, read to within
+       one pclk period, and the FIFOs to 191 ns after a clk_msg reset. Passes
+       (worst 200.0 and 280.0 ns).
    * - RV2-8
      - text
      - The stale-echo condition named edge K - 1 and left out the echo's

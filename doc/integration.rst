@@ -21,6 +21,49 @@ of the layout or the views failed. A better testbench then caught 27 of 30 on
 the same layout, and the release run r14 rebuilt the layout from the release
 commit and signed it off (runs/r14_release.rst).
 
+Release 1.1 (r16, commit 0b4e749) replaces release 1.0. Its RTL adds one
+flop set by the partner's reset and one more stage to each of the twelve
+crossing ends and keeps the mirrors' held words through a reset, so the
+netlist was synthesized and laid out afresh on the same floorplan, pins and
+grid. The abstract's outline, pins, layers and keep-out are unchanged. The
+figures below were measured again on r16, and its views were read back
+(runs/readback.rst). Figures elsewhere on this page that name r13 were not
+measured again, and may differ slightly on r16.
+
+.. list-table:: Figures of release 1.1 (r16, extracted)
+   :header-rows: 1
+
+   * - figure
+     - r13 (release 1.0)
+     - r16 (release 1.1)
+   * - insertion at ss, clk_smp / clk_msg / pclk, min to max (ns)
+     - 3.103 to 3.434 / 2.056 to 2.174 / 1.738 to 1.804
+     - 3.131 to 3.378 / 2.195 to 2.325 / 1.752 to 1.804
+   * - skew at ss, clk_smp / clk_msg / pclk (ns)
+     - 0.331 / 0.117 / 0.066
+     - 0.247 / 0.130 / 0.053
+   * - insertion at ff, clk_smp / clk_msg / pclk, min to max (ns)
+     - 1.182 to 1.411 / 0.863 to 0.938 / 0.741 to 0.773
+     - 1.263 to 1.367 / 0.927 to 1.005 / 0.750 to 0.778
+   * - mean arrival at the port registers, ss and ff (ns)
+     - 3.332, 2.132, 1.782 and 1.368, 0.911, 0.763
+     - 3.270, 2.282, 1.778 and 1.334, 0.982, 0.767
+   * - worst port slack against the target insertion (ns)
+     - +0.152 (``obuf_*`` output hold, ff)
+     - +0.199 (``obuf_*`` output hold, ff)
+   * - setup / hold slack, every mode and corner (ns)
+     - +1.041 / +0.114
+     - +0.787 / +0.116
+   * - static IR drop, estimate
+     - 0.574% (10.3 mV)
+     - 0.579% (10.4 mV)
+   * - power in the workload, estimate
+     - 215.1 mW
+     - 216.0 mW
+   * - scan flops on 24 chains
+     - 18,287
+     - 18,311
+
 Abstract
 --------
 

@@ -886,8 +886,9 @@ Mutation check
 --------------
 
 The mutation check of sign-off runs the listed runs on faulty copies of the
-synthesized design. The ``all`` draw catches 27 of 30 mutants (90%, against
-a bar of 85%) and the control draw 17 of 20, with two equivalent (bar 70%).
+synthesized design. In the sign-off run of r15 the ``all`` draw caught 26 of
+30 mutants (86.7%, against a bar of 85%) and the control draw 17 of 20, with
+two equivalent (bar 70%).
 Two of the ``all`` draw are caught in the ``resets`` run. Lane 0 has
 predicted bits there, so a predictor that sends a wrong bit on channel 0
 makes the lane apply the wrong sign to a bit whose prediction is 0, and the
@@ -905,6 +906,13 @@ reset.
        every cycle that raises it loads a new slot
    * - ``request_tag`` of lane 3 stuck at 0
      - observable, but only through a stale replay start (see below)
+   * - ``echo_block_late`` of the pclk end of the clk_smp configuration
+       mirror stuck at 0
+     - not provoked by the listed runs. The echo block's second edge matters
+       only when clk_smp is reset while pclk is stopped with the clk_smp
+       end's request in the pclk end's synchronizer, and the ``echo_block``
+       run, which is not in the list, makes that case only for the FIFOs. A
+       run that makes it for the mirrors is not written yet.
    * - ``dst_valid`` of the clk_smp status mirror stuck at 1
      - not observable at the ports. The registers then copy the mirror's
        word every cycle. That word changes only on a capture, and the only

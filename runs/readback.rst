@@ -330,3 +330,16 @@ the outline were not compared with the GDS. The SRAM paths inside the timing
 views rest on the macros' typical view. The bad-input cases were not run
 again, since neither script changed. The sign-off of r13 failed on the
 mutation check of the testbench, which the read-back does not touch.
+
+Release 1.1
+-----------
+
+The views of r16 (release 1.1, ``make handoff`` in the clean clone of
+0b4e749) were read back with the same scripts and commands, pointed at that
+clone's build/flow/handoff. Both corners gave ``READBACK PASS``, with every
+item of the tables above passing: outline 3,120 by 2,080 um, 871 pin shapes
+of the abstract drawn in the GDS and none extra, 267 pins in each timing view
+with the abstract's directions, every signal pin on one edge, no warning
+reading the budgets, every port timed, and no negative slack against the
+target insertion at ss or at ff. ``gds_pin_list.py`` printed 871 ``pin``
+lines and the outline.

@@ -17,3 +17,5 @@ r11,661ad3c,6_final,0.579,0.000,0.140,0.0999,8483,0,0,6.490
 r12,a7d9bcd,6_final,0.376,0.000,0.138,0.0997,2835,0,0,6.490
 r13,a7d9bcd,signoff,1.041,0.000,0.114,0.0997,2835,0,0,6.490
 r14,fd0a244,release,1.041,0.000,0.114,0.0997,2835,0,0,6.490
+r15,de8781f,signoff,0.787,0.000,0.116,0.0993,1920,0,0,6.490
+r16,0b4e749,release,0.787,0.000,0.116,0.0993,1920,0,0,6.490
