@@ -109,7 +109,10 @@ The crossing runs were made with four threads (one for the runs that must
 fail) on a machine of 15 cores with a load average of 7 to 24 from layout and
 sign-off runs, and the lane runs before the crossing model changed, with the
 same command. Under that load four runs took longer than five minutes, the
-longest 458 s. ``MODEL_THREADS`` is 8 by default.
+longest 458 s. ``MODEL_THREADS`` is 8 by default. At eight threads on the idle
+machine the largest runs took 192 s (``crossing``), 241 s
+(``crossing_mirror``), 274 s (``crossing_status``) and 145 s
+(``crossing_mirror_power_up_source``), with the same states as above.
 
 Times are those that each verifier reports. The whole target took about 45
 minutes at four threads under that load, and each run can be made on its
