@@ -53,7 +53,7 @@ design).
      - Each crossing is reset as a unit: each end takes its own domain's
        release and the partner's reset through a synchronizer in its own clock
        (specification, Reset of a crossing).
-     - Crossing model (doc/models.rst), no error with liveness; bench runs
+     - Crossing model (Protocol models), no error with liveness; bench runs
        ``stops`` and ``powerup``. Passes.
    * - DR-4
      - serious
@@ -63,7 +63,7 @@ design).
      - A replay is admitted only into a held span whose epochs were all
        accumulated since the lane started. A running replay completes before
        its span is sent (specification, Replay admission).
-     - Lane model (doc/models.rst), no error; bench run ``spans`` with late
+     - Lane model (Protocol models), no error; bench run ``spans`` with late
        confirmations and a bit straddling a reset. Passes.
    * - DR-5
      - serious
@@ -126,7 +126,7 @@ design).
        restart handshake holds an end until its partner has cleared
        (specification, Reset of a crossing). Two earlier forms, the
        ``alive`` sequence and the state code, failed in the crossing model
-       (doc/models.rst).
+       (Protocol models).
      - Crossing model with the observer; crossing list with the rule on
        partner reset paths; sign-off crossings. Passes.
    * - R2-2

@@ -2,7 +2,7 @@ DWO interface
 =============
 
 This is what is seen at the ports and registers of ``dwo``. Behaviour behind
-the ports is given in the specification (doc/spec.rst), and each number that a
+the ports is given in the specification, and each number that a
 testbench needs is stated there or here, once. ``CHANNELS`` is 4.
 
 Ports
@@ -303,3 +303,78 @@ Requests that meet
      - the previous value or the new one, never a mix
    * - spans of several lanes ready at once
      - round-robin from the channel after the last served
+
+Decoder restarts and irregular confirmations
+--------------------------------------------
+
+A channel's decoder and predictor start over when clk_msg applies a commit
+that changes the channel's ``SF_PHASE``, ``PRN`` or ``ENABLE``, and when
+presetn clears the clk_msg copy of the configuration, which disables every
+channel. A commit that changes none of the three leaves them running, and so
+does the resend of every channel after a configuration crossing restarts.
+A release of rst_msg_n also starts them over, and clears the validity of every
+stored word as well.
+
+.. list-table:: After a start-over
+   :header-rows: 1
+
+   * - item
+     - outcome
+   * - confirmations of a channel whose ``ENABLE`` is 0 in clk_msg
+     - ignored by the decoder, not counted in WORDS or PREDICTIONS
+   * - the word being collected or checked, and a HOW whose anchor has not
+       been given
+     - dropped without a count
+   * - a store write already requested
+     - completes
+   * - the channel's words after the start-over
+     - none is stored until a word 0 and the HOW after it have been taken;
+       a word 1 to 9 that comes first is discarded and counted in
+       PREDICTIONS 31:16, and so is every later word of its subframe
+   * - words stored before the start-over
+     - stay valid, and predictions read them again
+   * - the channel's predictions
+     - none until the decoder has taken a HOW after the start-over
+
+A commit reaches clk_msg after the COMMIT write's access phase and before the
+channel's commit-pending bit in STATUS reads 0. The clear by presetn takes
+effect on the second or third clk_msg edge after presetn falls and lasts until
+the channel is committed again. A confirmation takes under 100 clk_msg periods
+(2.44 us) on its way into the store, so a confirmation taken on ``trk_*``
+from 100 clk_msg periods before the commit or the clear until it takes effect
+can be handled under the old settings or the new ones. A word or a HOW with a
+confirmation in that time may therefore be stored and may give an anchor, or
+not, and the words of a channel whose ``SF_PHASE`` changes can be counted as
+failing or discarded once more than either setting alone gives. A word that
+is stored always holds the 30 bits that were confirmed for its place under
+one setting.
+
+A confirmation is placed by its epoch only, as under Decoders in the
+specification, so its place does not depend on ``u mod 20``. A word is taken
+only if each confirmation after its bit 0 has an epoch exactly 20 after the
+channel's previous confirmation as the decoder received it. A confirmation
+that names no bit, or a second confirmation of a bit, therefore breaks the
+order:
+
+.. list-table:: Irregular confirmations at the decoder
+   :header-rows: 1
+
+   * - confirmation
+     - outcome
+   * - one that names no bit, or repeats a bit other than bit 0, inside a
+       word (after its bit 0 and before its bit 29)
+     - that word is dropped without a count, and every later word of the
+       subframe is discarded and counted in PREDICTIONS 31:16
+   * - a repeat of a word's bit 0 right after it
+     - the word opens again at the repeat. A word 0 is then taken as usual.
+       Any other word is discarded and counted, and so is every later word
+       of its subframe
+   * - one that names no bit, or repeats a bit, between two words
+     - the next word is discarded and counted unless it is a word 0, and
+       every later word of the subframe likewise
+   * - a missing bit
+     - as for one that names no bit inside the word that misses it
+
+The lanes ignore a confirmation that names no bit and count it (LANE_EVENTS
+15:0), and they ignore a repeated one without a count (the specification,
+Confirmations).

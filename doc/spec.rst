@@ -352,7 +352,10 @@ Decoders
 Each channel has a subframe decoder. It places each confirmed bit by its
 epoch: ``k = (u mod 6000) div 20`` is the bit of the subframe (0 to 299), word
 ``w = k div 30`` and bit ``j = k mod 30`` of the word (``u`` as under Epoch
-arithmetic). A word is taken only if its 30 bits arrive in order with no gap.
+arithmetic). A word is taken only if its 30 bits arrive in order with no gap, that is,
+each confirmation after the word's bit 0 has an epoch exactly 20 after the
+channel's previous confirmation (the interface description, Decoder restarts
+and irregular confirmations).
 Its parity is checked as in IS-GPS-200 (Navstar GPS Space Segment/Navigation
 User Interfaces, section 20.3.5), with ``D29*`` and ``D30*`` from the previous
 word of the same subframe, or 0 for word 0. Data bits are

@@ -3,8 +3,8 @@ DWO test plan
 
 The top-level testbench ``dwo_tb`` (tb/dwo_tb.sv) drives ``dwo`` only at its
 ports and checks every output against the reference model in
-model/dwo_ref.sv. Both were written from the specification (doc/spec.rst) and
-the interface description (doc/interface.rst), without reference to the RTL
+model/dwo_ref.sv. Both were written from the specification and
+the interface description, without reference to the RTL
 units. The only exception is the crossing assertions, which reach into the
 RTL by instance and signal name (see Crossing assertions). The same bench runs
 in Verilator (``--binary --timing``) and in the four-state simulator, and a

@@ -27,7 +27,7 @@ Port hold at the target insertion
 
 ``scripts/target_timing.tcl`` times the ports against the chip's clock at the
 target insertion. With the targets scaled to the fast corner by the tree's own
-ratio (doc/spec.rst, Floorplan and clocking), the previous layout still failed
+ratio (specification, Floorplan and clocking), the previous layout still failed
 output hold on ``apb_*``::
 
   ports  corner  setup in  setup out  hold in  hold out

@@ -77,5 +77,5 @@ fd0a244 is tagged ``v1.0``. ``make handoff`` was then run in the same clone
 (exit 0) and wrote ``dwo.gds``, ``dwo.lef``, ``dwo_ss_100C_1v60.lib``,
 ``dwo_ff_n40C_1v95.lib``, ``dwo.v``, ``dwo.spef`` and ``dwo_func.sdc``,
 ``dwo_idle.sdc`` and ``dwo_shift.sdc``. The abstract and the netlist are byte
-for byte those of r13, whose views doc/integration.rst describes and
+for byte those of r13, whose views the integration notes describe and
 runs/readback.rst reads back.
