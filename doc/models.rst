@@ -7,11 +7,11 @@ or a mirror with its two ``dwo_cdc_link`` ends, under independent resets and
 clock stops. ``model/lane.m`` covers the lane's update pipeline with its
 tables and the replay engine. Both are run by rumur, and ``make model``
 (``model/model.mk``) builds them into ``build/model`` (``MODEL_BUILD``),
-compiles the verifiers with ``cc -std=c11 -O2 -mcx16``, runs them on four
+compiles the verifiers with ``cc -std=c11 -O2 -mcx16``, runs them on eight
 threads (``MODEL_THREADS``) and fails if any check fails. The target runs
 outside CI.
 
-.. list-table:: Results, ``make -f model/model.mk model MODEL_THREADS=4``
+.. list-table:: Results, ``make model`` at eight threads
    :header-rows: 1
 
    * - run
@@ -24,43 +24,43 @@ outside CI.
      - FIFO of two entries, clk_msg (K = 5) to clk_smp (K = 8)
      - 2,754,015
      - 20,719,750
-     - 295 s
+     - 166 s
      - no error
    * - ``crossing_mirror``
      - mirror, pclk (K = 3) to clk_smp (K = 8)
      - 5,679,333
      - 43,645,372
-     - 450 s
+     - 277 s
      - no error
    * - ``crossing_status``
      - mirror, clk_smp (K = 8) to pclk (K = 3)
      - 5,759,280
      - 44,214,769
-     - 458 s
+     - 286 s
      - no error
    * - ``crossing_power_up_source``
      - as ``crossing``, every flop of the source end without a reset at any value at power-up, one clock rate
      - 3,255,970
      - 20,309,259
-     - 290 s
+     - 101 s
      - no error
    * - ``crossing_power_up_destination``
      - as above for the destination end
      - 3,198,466
      - 19,991,476
-     - 261 s
+     - 108 s
      - no error
    * - ``crossing_mirror_power_up_source``
      - as ``crossing_mirror``, source end free at power-up
      - 5,860,141
      - 38,650,969
-     - 338 s
+     - 134 s
      - no error
    * - ``crossing_mirror_power_up_destination``
      - as ``crossing_mirror``, destination end free at power-up
      - 5,828,409
      - 38,478,401
-     - 294 s
+     - 140 s
      - no error
    * - ``crossing_traces``
      - as ``crossing``, guided by the earlier counterexamples
@@ -78,44 +78,40 @@ outside CI.
      - as ``crossing``, echo not blocked, one thread
      - 559,486
      - 3,444,674
-     - 199 s
+     - 241 s
      - word lost without a reset, as required
    * - ``crossing_single_echo_block``
      - as ``crossing``, echo block of one edge as in release 1.0, one thread
      - 527,845
      - 3,224,220
-     - 179 s
+     - 211 s
      - word lost without a reset, as required
    * - ``crossing_held_cleared``
      - as ``crossing_mirror``, held word cleared by the source's reset as in release 1.0, one thread
      - 405,365
      - 2,483,454
-     - 114 s
+     - 134 s
      - held word captured as it changes, as required
    * - ``lane``
      - one lane, 2 lags, bits of 2 epochs, spans of 1 bit
      - 1,440,323
      - 13,606,832
-     - 28 s
+     - 25 s
      - no error
    * - ``lane_two_bits``
      - as ``lane`` with spans of 2 bits
      - 6,615,851
      - 75,838,152
-     - 192 s
+     - 134 s
      - no error
 
-The crossing runs were made with four threads (one for the runs that must
-fail) on a machine of 15 cores with a load average of 7 to 24 from layout and
-sign-off runs, and the lane runs before the crossing model changed, with the
-same command. Under that load four runs took longer than five minutes, the
-longest 458 s. ``MODEL_THREADS`` is 8 by default. At eight threads on the idle
-machine the largest runs took 192 s (``crossing``), 241 s
-(``crossing_mirror``), 274 s (``crossing_status``) and 145 s
-(``crossing_mirror_power_up_source``), with the same states as above.
+The whole ``make model`` ran once, at its default of eight threads (one for
+the runs that must fail), on a machine of 15 cores with a load average of
+about 8 from testbench runs. It took 34.5 minutes, compiling included, and
+its longest run took 286 s (``crossing_status``). Every run gave the result
+in the table.
 
-Times are those that each verifier reports. The whole target took about 45
-minutes at four threads under that load, and each run can be made on its
+Times are those that each verifier reports, and each run can be made on its
 own by naming its log, for example ``make -f model/model.mk
 build/model/crossing_mirror.log``. The crossing runs after ``crossing`` are
 variants written into the build folder by setting the constants of
