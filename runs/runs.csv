@@ -19,3 +19,4 @@ r13,a7d9bcd,signoff,1.041,0.000,0.114,0.0997,2835,0,0,6.490
 r14,fd0a244,release,1.041,0.000,0.114,0.0997,2835,0,0,6.490
 r15,de8781f,signoff,0.787,0.000,0.116,0.0993,1920,0,0,6.490
 r16,0b4e749,release,0.787,0.000,0.116,0.0993,1920,0,0,6.490
+r17,fbfdfff,figures of 6_final,0.209 (flow),,0.110 (flow),0.0993,1920,0,0,6.490

@@ -6,7 +6,7 @@ set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.s
 set width 3120.0
 set height 2080.0
 set targets {clk_smp 4.0 clk_msg 4.5 pclk 5.0}
-set fast_ratios {clk_smp 0.41 clk_msg 0.42 pclk 0.43}
+set fast_ratios {clk_smp 0.408 clk_msg 0.430 pclk 0.432}
 set port_groups {
     cor   {cor_*}
     obuf  {obuf_*}
