@@ -19,8 +19,10 @@ stopped low and restarted at any time. Every run begins with all three resets
 asserted together from whatever state the flops hold. The ``powerup`` run
 releases each at its minimum length (19.6, 48.9 and 80 ns). The ``sequence``
 run releases them in the order given by ``+release_order`` (table below), each
-port rising once the domain before it has been released, and with ``+idle``
-keeps clk_smp stopped from power-up. The other runs
+port rising once the domain before it has been released, and with ``+idle``,
+``+late=msg`` or ``+late=pclk`` keeps that clock stopped until the other two
+domains have been released. The ``recovery`` run releases them as the other
+runs do. The other runs
 hold the resets somewhat longer and release presetn first, then rst_msg_n,
 then rst_smp_n, up to 140 ns later. Outputs are judged from the second clock edge after the resets
 are asserted, because in simulation a flop whose reset input never fell is
@@ -353,6 +355,107 @@ With ``+idle``, rst_smp_n rises at its place in the order while clk_smp is
 stopped, or stays low until after the commits when it comes last, so both ways
 of starting clk_smp are run.
 
+With ``+late=msg`` or ``+late=pclk`` the same is done for clk_msg or pclk,
+which starts only after the other two domains have been released. With clk_msg
+stopped every channel is programmed and committed, and STATUS must read all
+four commits pending, bit 0 high and bit 1 low. Nothing can be read with pclk
+stopped, so with ``+late=pclk`` the channels are programmed once pclk has
+started and presetn has been released. In both cases the restart bounds are
+counted from the later release, which comes only once the late clock runs.
+
+Recovery runs
+-------------
+
+The ``recovery`` run follows the Recovery steps of the reset and clock-stop
+sequence. A fault is made in mid-traffic, and the bench then acts as the clock
+controller. It resets every domain of the crossings concerned together, each
+for exactly its minimum length, with the correlator paused and the tracking
+link held. A reset port belongs to four crossings whose partners are the other
+two domains, so after a short pulse all three domains are reset (the
+specification, Timing of the clear). After an upset of a crossing end's
+``pending`` flop, the two domains of that crossing are reset. Where presetn is
+one of them, every channel is programmed and committed again from pclk edge 4.
+
+.. list-table:: Faults of the ``recovery`` run
+   :header-rows: 1
+
+   * - plusargs
+     - fault
+     - rounds
+   * - ``+pulse=smp``, ``+pulse=msg``, ``+pulse=pclk``
+     - a pulse on rst_smp_n of 18.0, 9.0, 4.0 and 0.3 ns, on rst_msg_n of 45.0,
+       22.0, 10.0 and 0.3 ns, or on presetn of 75.0, 36.0, 15.0 and 0.3 ns, one
+       a round at a random phase
+     - 4
+   * - the same with ``+reach=chain``
+     - a pulse of 0.3 ns, then one of 4.0, 10.0 or 15.0 ns, at the port, with
+       the first stage and echo block of the four partner monitors of that
+       reset held off, so that it reaches the domain's reset chain alone
+     - 2
+   * - the same with ``+reach=monitors``
+     - the four partner monitors of that reset set for the same lengths, while
+       the port stays high
+     - 2
+   * - ``+upset=N``
+     - ``pending`` of crossing end N held at 1 across one edge of its clock
+     - 1
+
+.. list-table:: Crossing ends of ``+upset``
+   :header-rows: 1
+
+   * - N
+     - end
+     - clock
+   * - 0, 1
+     - ``u_pred_fifo`` write end, read end
+     - clk_msg, clk_smp
+   * - 2, 3
+     - ``u_conf_fifo`` write end, read end
+     - clk_msg, clk_smp
+   * - 4, 5
+     - ``u_smp_cfg_mirror`` source, destination
+     - pclk, clk_smp
+   * - 6, 7
+     - ``u_msg_cfg_mirror`` source, destination
+     - pclk, clk_msg
+   * - 8, 9
+     - ``u_smp_stat_mirror`` source, destination
+     - clk_smp, pclk
+   * - 10, 11
+     - ``u_msg_stat_mirror`` source, destination
+     - clk_msg, pclk
+
+After every recovery STATUS bits 0 and 1 are held to 269 and 372 ns after the
+later release, as in Restarts held to their bounds. One confirmation is taken
+on the first clk_msg edge after the FIFOs' bound of 191 ns. The lanes have not
+started again after the clk_smp reset, or presetn has disabled every channel,
+so the lane ignores and counts it (the specification, Confirmations). With the
+tracking link held otherwise, LANE_EVENTS read 60 pclk cycles later must have
+grown by exactly one, which shows that the confirmation crossing ran at its
+bound. The commits must then complete, a whole span must follow, and the
+counters are checked at the end.
+
+In simulation a pulse at the port reaches every flop at once, so after it the
+block must behave as after a reset of the minimum length, and every check
+counts. The tracking link is held from before the pulse, and in the clk_smp
+rounds the correlator is paused as well. LANE_EVENTS must keep its count (zero
+after a clk_smp pulse), so a word that a FIFO delivers again shows there. One
+confirmation of a young bit is then taken. After a clk_smp or presetn pulse
+the lane ignores and counts it, because the lane has not started again or the
+channel is disabled, and after a rst_msg_n pulse the running lane takes it.
+
+Faults inside the design are made by tests/cases/dwo_faults.sv, which reaches
+into the RTL by name and is bound into ``dwo_tb`` by the case scripts only. A
+run that needs it without it fails at once. Between such a fault and the
+recovery's assertion, the bench's findings are printed as ``NOTE`` lines and
+not counted, because they show what the fault does at the ports. The bench
+then reports what the controller sees in 20 us: STATUS polled back to back
+after a commit of every channel with its values unchanged, and EPOCH before
+and after. An ``+upset`` run fails when STATUS bits 0 and 1 both stay high,
+because the Recovery step then gives the controller no reason to act.
+``+no_recovery`` leaves the recovery out, and the bench then goes on with its
+checks from the point where the recovery would have been.
+
 ``make crossing-checks`` and the case scripts also bind a counter of the clk_smp
 edges on which an end's echo is blocked while its synchronized partner request
 is high and its monitor output, ``seen_late`` and ``pending`` are low, which
@@ -488,9 +591,11 @@ Runs
      - Reset of a crossing (Restart, Clear by the partner), Resets,
        Configuration copies, RV2-1, RV2-2
      - passes
-   * - ``+test=sequence +release_order=N``, with or without ``+idle``
+   * - ``+test=sequence +release_order=N``, with or without ``+idle``,
+       ``+late=msg`` or ``+late=pclk``
      - power-up in release order N, with clk_smp stopped from power-up
-       (``+idle``) while the channels are programmed and committed; about 100
+       (``+idle``) while the channels are programmed and committed, or with
+       clk_msg or pclk started after the other domains have been released; about 100
        epochs on spans of 1 and 2 bits; clk_smp, clk_msg and pclk each stopped
        without a reset; a clk_msg reset with the tracking link held to the
        FIFOs' bound; the correlator stopped at the end of a span of channel 0,
@@ -501,7 +606,8 @@ Runs
      - STATUS bit 0 or 1 against 269 and 372 ns after each later release,
        confirmations held as delivered 191 ns after the FIFOs' later release,
        commits pending with STATUS bit 0 low and bit 1 high while clk_smp is
-       stopped from power-up, STATUS bits 0 and 1 high in every read during a
+       stopped from power-up, and with bit 0 high and bit 1 low while clk_msg
+       is, STATUS bits 0 and 1 high in every read during a
        stop without a reset, the open span kept with ``obuf_valid`` low, every
        span up to the last wanted one sent whole before rst_smp_n falls,
        ``cor_ready`` and ``obuf_valid`` low at once after the assertion, STATUS
@@ -510,7 +616,8 @@ Runs
      - Reset and clock-stop sequence (Power-up, Stopping clk_smp between
        occultations, Restarting clk_smp, Stopping a clock without a reset),
        Reset of a crossing (Restart), Resets, Modes
-     - passes
+     - passes (every late start passes, 36 runs at seeds 3 to 5 in the
+       four-state simulator)
    * - ``+test=echo_block``
      - twelve rounds in mid-traffic on spans of 1 bit: a clk_msg reset, then a
        second one with clk_smp stopped at once, after 1 to 6 clk_smp edges
@@ -524,23 +631,61 @@ Runs
        block hits with the crossing assertions bound in
      - Reset of a crossing (Restart), Protocol models (Echo block)
      - passes
+   * - ``+test=recovery +pulse=smp``, ``+pulse=msg``, ``+pulse=pclk``
+     - four pulses below the minimum on one reset port in mid-traffic (see
+       Recovery runs), each followed by the reset of all three domains at
+       their minimum lengths and the channels programmed again
+     - LANE_EVENTS unchanged across the pulse with the tracking link held, a
+       confirmation after the pulse counted or taken as the lane's state
+       requires, STATUS bits 0 and 1 against 269 and 372 ns after the
+       recovery, a confirmation at the FIFOs' bound counted in LANE_EVENTS,
+       commits, a whole span after each recovery, scoreboard, counters
+     - Reset and clock-stop sequence (Recovery), Resets, Timing of the clear,
+       RV2-6
+     - passes, seeds 1 to 6, also with the crossing assertions bound in
+   * - ``+test=recovery +pulse=P +reach=chain``, ``+reach=monitors``
+     - two pulses on one reset that reach the reset chain alone or the partner
+       monitors alone (fault injector), then the recovery as above
+     - what the controller sees (noted, not judged), then as above
+     - Reset and clock-stop sequence (Recovery), RV2-6
+     - passes for every port, seeds 1 to 3
+   * - ``+test=recovery +upset=N``, N from 0 to 11
+     - ``pending`` of one crossing end set to 1 in mid-traffic (fault
+       injector), 20 us of traffic and a commit, then the reset of the two
+       domains of that crossing, then 100 epochs
+     - STATUS bit 0 or 1 low after the upset, then as above, commits and
+       STATUS bits 0 and 1 at the end
+     - Reset and clock-stop sequence (Recovery), RV2-5
+     - fails for N of 0, 1, 2, 3, 5, 7, 8 and 10 (see Findings of the recovery
+       runs), passes for 4, 6, 9 and 11
 
 The port checks after a reset run in every run, and the crossing assertions
 in every run of ``make crossing-checks``.
-The eleven runs took 34.0 s together in Verilator, one after another, on a
-machine of 15 cores with a load average of about 6 from other work. The ten
-runs before ``restarts`` took 32.8 s of it, against 32.2 s for the bench
-before these changes at a load of about 8.
+The sixteen runs took 50.9 s together in Verilator, one after another, on a
+machine of 15 cores with a load average of about 2. The five runs added last,
+the three ``recovery +pulse`` runs and two late starts of ``sequence``, took
+7.5 s of it (1.2 to 2.1 s each), and the eleven before them 43.4 s. Earlier
+the eleven runs took 34.0 s at a load of about 6, so the machine, not the
+bench, accounts for the difference.
 
 ``+test=spans +span_bits=1555 +seed=5`` is kept as a case outside the list,
 because it adds about 5 s. tests/cases/spans_outcomes.sh builds the bench in
 Verilator (or takes ``BENCH_BINARY``) and passes only on ``BENCH PASS``.
 
-The ``sequence`` and ``echo_block`` runs are not in the list either.
-tests/cases/sequence_runs.sh runs ``sequence`` for the six release orders at
-seed 1 and, with ``+idle``, at seed 2, in Verilator (or with
-``BENCH_BINARY``, honouring ``SIM_BUILD``), and passes only if all twelve give
-``BENCH PASS``. The twelve runs took 21 s. tests/cases/echo_block.sh runs
+The ``echo_block`` run and the other orders of ``sequence`` are not in the
+list. tests/cases/sequence_runs.sh runs ``sequence`` for the six release
+orders at seed 1, with ``+idle`` at seed 2, with ``+late=msg`` at seed 3 and
+with ``+late=pclk`` at seed 4, in Verilator (or with ``BENCH_BINARY``,
+honouring ``SIM_BUILD``), and needs ``BENCH PASS`` from all 24. It then runs
+the late starts in the four-state simulator on the two copies of the RTL
+listed under Bad inputs, each of which must end in ``BENCH FAIL`` with the
+line given there. The 26 runs took 54 s after the build.
+tests/cases/recovery_runs.sh runs the three ``+pulse`` runs with the crossing
+assertions bound in, the six ``+reach`` runs, four runs without the recovery
+and four runs on copies of the RTL, in the four-state simulator, in 21 s.
+tests/cases/upset_runs.sh runs the twelve ``+upset`` runs with and without the
+recovery and one on a copy of the RTL, in 39 s. It fails on today's RTL,
+because eight of the ``+upset`` runs fail (Findings of the recovery runs). tests/cases/echo_block.sh runs
 ``echo_block`` in the four-state simulator with the crossing assertions bound
 in, as ``make crossing-sim`` does, and passes only on ``BENCH PASS``,
 ``CROSSING CHECKS PASS`` and echo block hits at both FIFO read ends. It then
@@ -619,6 +764,86 @@ its handshake on the echo and runs, and the clk_smp end then waits in
 
 The monitor that also blocks the echo on the edge after the echo block clears
 (``echo_block_late``) passes every round at seeds 1 to 5.
+
+Findings of the recovery runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset of the two domains of a crossing, or of all three after a short
+pulse, recovered the block from every fault made: in every run the STATUS bits
+came back within their bounds, the confirmation at the FIFOs' bound was
+counted, the commits completed and the spans that followed were whole and
+correct. What fails is the controller's cue. The Recovery step tells it to act
+on a short pulse of its own or on STATUS bit 0 or 1 low, and an upset of
+``pending`` in eight of the twelve ends leaves both bits high. Those eight
+``+upset`` runs therefore fail at seed 1, and so did the four of them (N of 0,
+3, 5 and 8) also run at seeds 2 and 3, with lines such as::
+
+  297144280 ERROR pending of the u_pred_fifo write end (clk_msg) set by an upset: STATUS bits 0 and 1 stayed high for 20 us, so the controller is not told to recover
+  299984280 ERROR pending of the u_smp_cfg_mirror destination (clk_smp) set by an upset: STATUS bits 0 and 1 stayed high for 20 us (commits 0f still pending), so the controller is not told to recover
+
+.. list-table:: An upset of ``pending`` as the controller sees it in 20 us
+   :header-rows: 1
+
+   * - end
+     - STATUS after a commit of every channel
+     - at the ports without the recovery
+   * - ``u_pred_fifo`` write end, read end
+     - 00000003
+     - predicted bits lost: a replayed flag where a 1 was surely predicted,
+       PREDICTIONS below the model
+   * - ``u_conf_fifo`` write end, read end
+     - 00000003
+     - every later confirmation lost, spans whose status and sums match no
+       outcome
+   * - ``u_smp_cfg_mirror`` source
+     - 00000f02
+     - commits never complete
+   * - ``u_smp_cfg_mirror`` destination
+     - 00000f03
+     - commits never complete
+   * - ``u_msg_cfg_mirror`` source
+     - 00000f01
+     - commits never complete
+   * - ``u_msg_cfg_mirror`` destination
+     - 00000f03
+     - commits never complete
+   * - ``u_smp_stat_mirror`` source
+     - 00000003, EPOCH frozen
+     - SPANS, REPLAYS and EPOCH frozen
+   * - ``u_smp_stat_mirror`` destination
+     - 00000002, EPOCH frozen
+     - as for the source
+   * - ``u_msg_stat_mirror`` source
+     - 00000003
+     - WORDS and PREDICTIONS frozen
+   * - ``u_msg_stat_mirror`` destination
+     - 00000001
+     - as for the source
+
+Only the four pclk ends lower a STATUS bit, because the bits are formed from
+the pclk ends' ``run`` alone. The two configuration destinations show only in
+commits that stay pending, which the Recovery step does not name, and the four
+FIFO ends and the two status sources show in nothing that the controller is
+told to read. Either the design must show every end in STATUS, or the page
+must give the controller another cue (a commit still pending, EPOCH that stops
+while the correlator runs) or a periodic reset of both domains. The bench
+follows the page as written and keeps these runs failing.
+
+A pulse that reaches the reset chain and no partner monitor (``+reach=chain``)
+does its harm before any controller can act. About 150 ns after a 10 ns pulse
+on rst_msg_n, a diagnostic trace of the FIFO pointers showed the clk_smp read
+end of ``u_conf_fifo`` take 13 words, whose write pointer had been cleared
+under it: three old confirmations and ten entries of storage never written,
+which the four-state simulator gives as unknown. LANE_EVENTS then reads
+unknown (``read of 014 returned 0000xxxx``). The recovery's clk_smp reset clears
+it, and without the recovery the run fails on the same line at the end. After a
+pulse on rst_smp_n that reaches the chain alone, the read end took three or four
+old confirmations again, which the lanes, not yet started, ignored and counted,
+and nothing failed afterwards without the recovery. A presetn pulse that
+reaches the chain alone showed nothing at the ports. A pulse that reaches the
+monitors alone holds the partner ends for good, as the design review expects.
+For rst_smp_n and rst_msg_n it lowers STATUS bit 0 or 1, but for presetn only
+the commits show it (00000f03).
 
 Record of the revised reset
 ---------------------------
@@ -754,9 +979,15 @@ whose ``wr_ready`` takes the partner's raw reset gave ``367143289 ERROR
 u_pred_fifo write end changed to 0 between its own clock edges``. CI runs the
 case.
 
-Each check of the ``sequence`` and ``echo_block`` runs was seen failing on a
-copy of one file, placed in the file list in place of the original, in the
-four-state simulator at seed 1 with the crossing assertions bound in.
+Each check of the ``sequence``, ``echo_block`` and ``recovery`` runs was seen
+failing on a copy of one file, placed in the file list in place of the
+original, in the four-state simulator at seed 1, with the crossing assertions
+bound in for ``sequence`` and ``echo_block`` and the fault injector for
+``recovery``. The runs with the copies of tests/cases are made again by
+tests/cases/sequence_runs.sh, recovery_runs.sh and upset_runs.sh. Neither
+form of release 1.0 (``dwo_reset_monitor`` and ``dwo_cdc_mirror`` of
+fd0a244) fails the late starts or the ``recovery`` runs, since both faults of
+that release need a clock stopped across a partner's reset.
 
 .. list-table::
    :header-rows: 1
@@ -812,6 +1043,50 @@ four-state simulator at seed 1 with the crossing assertions bound in.
    * - bench without the epochs after the occultation
      - ``sequence +release_order=0``
      - as under Findings
+   * - ``dwo_apb_regs`` whose commit pending clears once clk_smp has
+       taken the commit (tests/cases/commit_pending_smp_only.patch)
+     - ``sequence +late=msg +release_order=0``
+     - ``3979280 ERROR STATUS reads 00000001 with clk_msg stopped from power-up and every channel committed``
+   * - ``dwo_reset_monitor`` whose first stage takes the partner's port on its
+       own clock edge (tests/cases/monitor_first_sampled.patch)
+     - ``sequence +late=pclk +release_order=1``
+     - ``204149949 ERROR commit of 0f still pending (STATUS 00000f03)``
+   * - the same monitor
+     - ``recovery +pulse=smp``
+     - ``158464280 ERROR LANE_EVENTS reads 2 confirmations ignored after the pulse of round 1, 0 expected with none taken since 154863920``
+   * - the same monitor
+     - ``recovery +pulse=msg``
+     - ``374623280 ERROR read of 014 returned 0000xxxx with pslverr 0``;
+       ``374624280 ERROR LANE_EVENTS reads 0 confirmations ignored after the pulse of round 3, 1 expected with none taken since 369676239``
+   * - ``dwo_reset_sync`` whose chain takes its port on the clock edge
+       (tests/cases/reset_chain_sampled.patch)
+     - ``recovery +pulse=pclk``
+     - ``379224280 ERROR LANE_EVENTS reads 1 confirmations ignored after ch0 bit 21185 was confirmed following the pulse of round 3, 2 expected``
+       (the chain missed the 0.3 ns pulse, so the channel stayed enabled and
+       the lane took the confirmation), after port errors such as
+       ``44164507 ERROR cor_ready 1 obuf_valid 0 in clk_smp reset``
+   * - ``dwo_cdc_link`` whose ``pending`` the partner's request never clears
+       (tests/cases/pending_never_cleared.patch)
+     - ``recovery +upset=4``, ``recovery +pulse=smp +reach=monitors``
+     - ``202384280 ERROR commit of 0f still pending (STATUS 00000f00)``, at
+       power-up, as in every run
+   * - recovery left out (``+no_recovery``)
+     - ``recovery +pulse=P +reach=monitors``, each P
+     - ``259432027 ERROR span ch1 epoch 21123 lag 0 status 00011: sums -489 -23 match no outcome (1 outcomes, 0 match the sums alone, first expects 489 23)``
+       (smp); ``212966699 ERROR span ch1 epoch 21123 lag 0 status 00011: sums -360 187 match no outcome`` (msg);
+       ``397263280 ERROR span ch0 epoch 21125 dropped while the output was ready`` (pclk)
+   * - recovery left out
+     - ``recovery +pulse=msg +reach=chain``
+     - ``397543280 ERROR read of 014 returned 0000xxxx with pslverr 0``
+   * - recovery left out
+     - ``recovery +upset=N``, each N
+     - a line besides the one on STATUS, for example
+       ``680875387 ERROR span ch2 epoch 21183 lag 0 status 01000: sums -61 -375 match no outcome`` (N = 0, 1),
+       ``451882363 ERROR span ch2 epoch 21123 lag 0 status 00011: sums -468 654 match no outcome`` (2, 3),
+       ``816144280 ERROR commits still pending 20 us after the upset, not recovered (STATUS 00000f02)`` (4 to 7),
+       ``859144280 ERROR end of recovery: 0 replays applied, model 5 to 5`` (8),
+       ``897024280 ERROR crossings not running (STATUS 00000002)`` (9, 11),
+       ``859384280 ERROR end of recovery: WORDS reads 16 stored 0 failed, model 17 and 0`` (10)
 
 Figures
 -------
@@ -844,11 +1119,11 @@ Figures
      - 47,837
      - 49,999
    * - ``restart_smp_pclk_ns``
-     - sequence, worst of twelve
+     - sequence, worst of 24
      - 200.0
      - 269
    * - ``restart_msg_pclk_ns``
-     - sequence, worst of twelve
+     - sequence, worst of 24
      - 280.0
      - 372
    * - ``restart_fifo_ns``
@@ -871,13 +1146,14 @@ above. ``ingest_stalls`` counts clk_smp edges with ``cor_valid`` high and
 ``span_latency_epochs`` is the largest difference between the latest
 ingested epoch at a span's last word and the span's last epoch.
 
-The ``restart_*`` figures come from the twelve runs of
-tests/cases/sequence_runs.sh in Verilator and are not in the sign-off list.
+The ``restart_*`` figures come from the 24 runs of
+tests/cases/sequence_runs.sh in Verilator, two of which, late starts, are also
+in the sign-off list.
 ``restart_smp_pclk_ns`` and ``restart_msg_pclk_ns`` are the largest times from
 the later release to the first poll that shows STATUS bit 0 or 1 high, over
 power-up, the clk_msg reset and the restart of clk_smp, each at most 40 ns
 above the true time (see Restarts held to their bounds). Both worst cases are
-power-ups with presetn released last. ``restart_fifo_ns`` is the time from the
+power-ups with presetn released last, pclk's late start among them. ``restart_fifo_ns`` is the time from the
 FIFOs' later release to the confirmation taken on the first clk_msg edge at
 or after 191 ns, which reached its lane. Because the release comes on a clk_msg
 edge, it is always eight clk_msg periods.
@@ -970,8 +1246,15 @@ Limits of the bench
 * The crossing assertions take the end's hold from the RTL, so a hold that
   is raised too early or dropped too late is caught only through the words
   at the ports.
-* Resets are driven at their minimum length and longer, never shorter. A
-  pulse below the minimum is outside the specification and is not run.
+* Pulses below the minimum are run only by the ``recovery`` run, four a run
+  on one port. In simulation a pulse at the port reaches every flop at once,
+  so a pulse that reaches some flops and not others is made only by forcing
+  the partner monitors (``+reach``), and only at the first stage and echo
+  block of the four monitors together, never at part of a reset chain.
+* A pulse that reaches the reset chain alone delivers words again within
+  about 150 ns, before any recovery. The bench notes them between the fault
+  and the recovery and does not count them, so a design that delivered more
+  or worse words there would pass as long as the recovery restores it.
 * ``trk_ready`` is held high only at edge K + 1 after rst_msg_n rose, because
   a decoder or a full crossing may lower it later.
 * The restarts run stops a partner at random points of the restart
@@ -990,11 +1273,23 @@ Limits of the bench
   ignored by the lane and shows nothing.
 * The restart times are measured only to within one pclk period, and a
   crossing that restarts within 40 ns of its bound fails the check.
-* Of the reset and clock-stop sequence, the steps under Recovery (a reset
-  shorter than its minimum, a crossing that does not run within its bound)
-  are not run, and neither is a power-up with clk_msg or pclk starting late.
-  The presetn steps of "Resetting one domain while the others run" are run
-  by the ``resets`` and ``apb`` runs, not by ``sequence``.
+* The presetn steps of "Resetting one domain while the others run" are run
+  by the ``resets``, ``apb`` and ``recovery`` runs, not by ``sequence``.
+* An upset is made only in ``pending``, one flop a run, and the runs with
+  faults inside the design need tests/cases/dwo_faults.sv, so they run in the
+  four-state simulator only and are not in the sign-off list. Only the
+  ``+pulse`` runs without ``+reach`` can run on a netlist.
+* After a recovery that resets clk_msg, predictions stop until a subframe's
+  HOW has been decoded again, so the predicted-bit FIFO is not seen to run
+  again after its own recovery. Only its upset without the recovery is seen,
+  through the predicted bits lost.
+* The confirmation at the FIFOs' bound after a recovery is judged by its count
+  in LANE_EVENTS, since the lane ignores it. A confirmation that the FIFO
+  delivered late but before the read, 60 pclk cycles later, would pass.
+* With ``+late=msg`` the commits are written while clk_msg is stopped, so the
+  clk_msg configuration copy is loaded on the first transfers after the
+  start and a copy left uncleared by a monitor that missed presetn is not
+  seen. A run that starts clk_msg late and commits later is not written.
 * ``+test=spans +span_bits=1555 +seed=5`` is not one of the listed runs and
   runs only through tests/cases/spans_outcomes.sh.
 * The stops run checks about ten whole spans, because its 70 epochs are

@@ -45,6 +45,8 @@ step crossing_ends_bad tests/cases/crossing_checks_bad.sh
 step spans_outcomes tests/cases/spans_outcomes.sh
 step echo_block tests/cases/echo_block.sh
 step sequence_runs tests/cases/sequence_runs.sh
+step recovery_runs tests/cases/recovery_runs.sh
+step upset_runs tests/cases/upset_runs.sh
 step synthesis make synth
 step crossings make crossings
 step crossings_bad tests/cases/crossing_bad.sh

@@ -178,7 +178,18 @@ module dwo_tb;
   int open_cycles_max = -1;
   int timed_releases;
 
+  // Between a fault made inside the design and the recovery that follows it, the bench's findings show what
+  // the fault does at the ports. They are printed as notes and not counted.
+  bit fault_window;
+  int window_notes;
+
   function automatic void fail(string message);
+    if (fault_window) begin
+      window_notes++;
+      if (window_notes <= 12)
+        $display("%0t NOTE fault window: %s", $realtime, message);
+      return;
+    end
     errors++;
     if (errors <= 30)
       $display("%0t ERROR %s", $realtime, message);
@@ -729,6 +740,8 @@ module dwo_tb;
     error = apb_pslverr;
     if (apb_pready !== 1'b1)
       fail("apb_pready not high in an access phase");
+    if ($isunknown({apb_prdata, apb_pslverr}))
+      fail($sformatf("read of %03h returned %h with pslverr %b", address, apb_prdata, apb_pslverr));
     #(DRIVE_NS);
     apb_psel = 0;
     apb_penable = 0;
@@ -3497,12 +3510,15 @@ module dwo_tb;
 
   int release_order;
   bit idle_start;
+  int late_clock = -1;
   bit powerup_measured;
 
   // each port rises once the domain before it has left its reset. With +idle clk_smp stays stopped from
-  // power-up, and rst_smp_n stays low until after the commits when it comes last.
+  // power-up, and rst_smp_n stays low until after the commits when it comes last. +late=msg and +late=pclk
+  // start that clock only after the other two domains have been released, in the same way.
   task automatic sequence_powerup();
     int order[3];
+    int late;
     real shortest[3] = '{SMP_RESET_NS, MSG_RESET_NS, PCLK_RESET_NS};
     case (release_order)
       0: order = '{SMP, MSG, BUS};
@@ -3512,15 +3528,17 @@ module dwo_tb;
       4: order = '{MSG, BUS, SMP};
       default: order = '{BUS, SMP, MSG};
     endcase
+    late = idle_start ? SMP : late_clock;
     $display("%0t power-up: %s, %s, %s released in this order%s", $realtime, clock_name(order[0]),
-             clock_name(order[1]), clock_name(order[2]), idle_start ? ", clk_smp stopped" : "");
+             clock_name(order[1]), clock_name(order[2]),
+             late < 0 ? "" : $sformatf(", %s stopped", clock_name(late)));
     for (int n = 0; n < 3; n++) begin
       int d;
       d = order[n];
       // the resets were asserted at 1 ns
       if ($realtime < 1.0 + shortest[d])
         #(1.0 + shortest[d] - $realtime);
-      if (idle_start && d == SMP && n == 2)
+      if (d == late && n == 2)
         break;
       off_clock_edges();
       case (d)
@@ -3528,17 +3546,51 @@ module dwo_tb;
         MSG: rst_msg_n = 1;
         default: presetn = 1;
       endcase
-      if (idle_start && d == SMP)
+      if (d == late)
         continue;
       wait_released(d);
       if (d == BUS)
         fork
           begin
-            measure_restart({1'b1, !idle_start}, "at power-up");
+            measure_restart({late != MSG, late != SMP}, "at power-up");
             powerup_measured = 1;
           end
         join_none
       #(random_range(0, 100) * 1.0);
+    end
+
+    // pclk starts last, and nothing can be read or programmed before it runs
+    if (late == BUS) begin
+      #(random_range(100, 2000) * 1.0);
+      start_late(BUS);
+      wait_released(BUS);
+      fork
+        begin
+          measure_restart(2'b11, "of pclk after a late start");
+          powerup_measured = 1;
+        end
+      join_none
+    end
+  endtask
+
+  // a clock that starts after the other domains have been released, with its port still low (it comes last
+  // in the order) or after the port rose
+  task automatic start_late(int domain);
+    real period;
+    period = domain == MSG ? MSG_PERIOD : PCLK_PERIOD;
+    if ((domain == MSG && !rst_msg_n) || (domain == BUS && !presetn)) begin
+      release_clock(domain);
+      $display("%0t %s started late with its reset low", $realtime, clock_name(domain));
+      #(period * random_range(2, 6) + random_range(0, 5000) * 0.001);
+      off_clock_edges();
+      if (domain == MSG)
+        rst_msg_n = 1;
+      else
+        presetn = 1;
+    end else begin
+      #(random_range(20, 500) * 1.0);
+      release_clock(domain);
+      $display("%0t %s started late after its reset rose", $realtime, clock_name(domain));
     end
   endtask
 
@@ -3605,6 +3657,27 @@ module dwo_tb;
       start_smp(0, 0);
     join
     wait_commits("after clk_smp started");
+    for (int c = 0; c < CHANNELS; c++)
+      apply_commit(c, 0, want_cfg[c]);
+  endtask
+
+  // with clk_msg stopped from power-up the commits wait for the clk_msg configuration crossing
+  task automatic late_msg_commits();
+    bit [31:0] status;
+    for (int c = 0; c < CHANNELS; c++)
+      apb_write(channel_address(c, 'h14), 1);
+    for (int n = 0; n < 3; n++) begin
+      repeat (random_range(10, 40))
+        @(posedge pclk);
+      apb_read(ADDR_STATUS, status);
+      if (status[15:8] != 8'(ALL_CHANNELS) || status[1:0] != 2'b01)
+        fail($sformatf("STATUS reads %08h with clk_msg stopped from power-up and every channel committed", status));
+    end
+    fork
+      measure_restart(2'b10, "of clk_msg after a late start");
+      start_late(MSG);
+    join
+    wait_commits("after clk_msg started");
     for (int c = 0; c < CHANNELS; c++)
       apply_commit(c, 0, want_cfg[c]);
   endtask
@@ -3815,6 +3888,8 @@ module dwo_tb;
       write_channel(c, want_cfg[c]);
     if (idle_start)
       idle_commits();
+    else if (late_clock == MSG)
+      late_msg_commits();
     else
       commit_channels(ALL_CHANNELS);
 
@@ -3982,6 +4057,348 @@ module dwo_tb;
              bound_held_confirmations());
   endtask
 
+  // Recovery steps of the reset and clock-stop sequence
+
+  // the twelve crossing ends, each a dwo_cdc_link with its pending flop, with the end's clock and its partner's
+  localparam int ENDS = 12;
+  string end_name[ENDS] = '{"u_pred_fifo write end", "u_pred_fifo read end", "u_conf_fifo write end",
+                            "u_conf_fifo read end", "u_smp_cfg_mirror source", "u_smp_cfg_mirror destination",
+                            "u_msg_cfg_mirror source", "u_msg_cfg_mirror destination", "u_smp_stat_mirror source",
+                            "u_smp_stat_mirror destination", "u_msg_stat_mirror source",
+                            "u_msg_stat_mirror destination"};
+  int end_clock[ENDS] = '{MSG, SMP, MSG, SMP, BUS, SMP, BUS, MSG, SMP, BUS, MSG, BUS};
+  int end_partner[ENDS] = '{SMP, MSG, SMP, MSG, SMP, BUS, MSG, BUS, BUS, SMP, BUS, MSG};
+
+  // Faults inside the design are made by the injector of tests/cases, bound into the bench, which acts on
+  // these requests and marks itself present.
+  bit injector_bound;
+  int upset_end = -1;
+  int upset_requests;
+  int upset_done;
+  bit [2:0] monitors_masked;
+  bit [2:0] monitors_pulsed;
+  int recovery_probes;
+
+  function automatic string domain_list(bit [2:0] set);
+    string names;
+    names = "";
+    for (int d = SMP; d <= BUS; d++)
+      if (set[d])
+        names = names == "" ? clock_name(d) : {names, " and ", clock_name(d)};
+    return names;
+  endfunction
+
+  // The controller resets every domain of the set together, each for exactly its minimum length. A
+  // confirmation is then taken at the FIFOs' bound. It reaches a lane that has not started again, or a channel
+  // that presetn disabled, so it is ignored and counted, and LANE_EVENTS must show it.
+  task automatic recover(bit [2:0] set, string when);
+    bit [31:0] value;
+    int ignored_before;
+    int pick;
+    bit [1:0] bits;
+    cor_pause = 1;
+    trk_hold = 1;
+    wait (cor_idle && !trk_busy);
+    monitor_reads = 0;
+    wait (reader_parked && !apb_owner);
+    pick = probe_channel_now();
+    for (int c = 0; c < CHANNELS && pick < 0; c++)
+      if (plan_bit[c].size() > 0)
+        pick = c;
+    ignored_before = 0;
+    if (!set[SMP]) begin
+      repeat (60)
+        @(posedge pclk);
+      apb_read(ADDR_LANE_EVENTS, value);
+      ignored_before = value[15:0];
+    end
+
+    fault_window = 0;
+    off_clock_edges();
+    if (set[SMP])
+      rst_smp_n = 0;
+    if (set[MSG])
+      rst_msg_n = 0;
+    if (set[BUS])
+      presetn = 0;
+    $display("%0t recovery %s: %s reset together", $realtime, when, domain_list(set));
+    fork
+      if (set[SMP]) begin
+        #(SMP_RESET_NS);
+        off_clock_edges();
+        rst_smp_n = 1;
+      end
+      if (set[MSG]) begin
+        #(MSG_RESET_NS);
+        off_clock_edges();
+        rst_msg_n = 1;
+      end
+      if (set[BUS]) begin
+        #(PCLK_RESET_NS);
+        off_clock_edges();
+        presetn = 1;
+      end
+    join
+
+    bits = {set[MSG] || set[BUS], set[SMP] || set[BUS]};
+    fork
+      begin
+        if (set[BUS])
+          wait_released(BUS);
+        measure_restart(bits, when);
+      end
+      if ((set[SMP] || set[MSG]) && pick >= 0) begin
+        wait (released[SMP] && released[MSG]);
+        probe_at_bound(pick, when);
+        trk_hold = 1;
+        void'(fifo_probes.pop_back());
+        recovery_probes++;
+      end
+    join
+    if ((set[SMP] || set[MSG]) && pick < 0)
+      fail("bench: no confirmation was left to take at the FIFOs' bound after the recovery");
+    if ((set[SMP] || set[MSG]) && pick >= 0) begin
+      repeat (60)
+        @(posedge pclk);
+      apb_read(ADDR_LANE_EVENTS, value);
+      if (value[15:0] != 16'(ignored_before + 1))
+        fail($sformatf("LANE_EVENTS reads %0d confirmations ignored after the recovery %s, %0d expected with one taken at the FIFOs' bound",
+                       value[15:0], when, ignored_before + 1));
+    end
+
+    // presetn cleared the configuration, which is programmed again from pclk edge 4
+    if (set[BUS])
+      program_all();
+    cor_pause = 0;
+    trk_hold = 0;
+    monitor_reads = 1;
+  endtask
+
+  // What the controller sees of a fault: STATUS polled back to back for 20 us after a commit of every channel
+  // with its values unchanged, and EPOCH before and after.
+  task automatic observe_fault(string what, output bit [1:0] low_bits, output bit [7:0] stuck);
+    bit [31:0] status;
+    bit [31:0] epoch_before;
+    bit [31:0] epoch_after;
+    realtime started;
+    monitor_reads = 0;
+    wait (reader_parked && !apb_owner);
+    apb_read(ADDR_EPOCH, epoch_before);
+    for (int c = 0; c < CHANNELS; c++)
+      apb_write(channel_address(c, 'h14), 1);
+    started = $realtime;
+    low_bits = 0;
+    while ($realtime - started < 20000.0) begin
+      apb_read(ADDR_STATUS, status);
+      low_bits |= ~status[1:0];
+    end
+    stuck = status[15:8];
+    apb_read(ADDR_EPOCH, epoch_after);
+    $display("%0t %s, as the controller sees it: STATUS bits 1:0 low in some read %02b, commits %02h still pending 20 us after they were written (STATUS %08h), EPOCH %08h then %08h, %0d notes",
+             $realtime, what, low_bits, stuck, status, epoch_before, epoch_after, window_notes);
+  endtask
+
+  // A pulse shorter than its minimum, at the port alone or reaching only the chain or only the monitors. The
+  // tracking link is held from before the pulse, so LANE_EVENTS must keep its count (zero after a clk_smp reset),
+  // and a confirmation that a FIFO delivers again shows there.
+  task automatic pulse_round(int domain, int reach, real length, int round, bit recovery);
+    realtime mark;
+    realtime fell;
+    string what;
+    bit [31:0] value;
+    int ignored_before;
+    int ignored_after;
+    bit [1:0] low_bits;
+    bit [7:0] stuck;
+    int pick;
+    int taken;
+    real shortest[3] = '{SMP_RESET_NS, MSG_RESET_NS, PCLK_RESET_NS};
+    wait_epoch(latest_epoch + 2);
+    monitor_reads = 0;
+    trk_hold = 1;
+    cor_pause = domain == SMP;
+    wait (reader_parked && !apb_owner && !trk_busy && (cor_idle || domain != SMP));
+    repeat (60)
+      @(posedge pclk);
+    apb_read(ADDR_LANE_EVENTS, value);
+    ignored_before = value[15:0];
+    #(random_range(0, 40000) * 0.001);
+
+    window_notes = 0;
+    fault_window = reach != 0;
+    off_clock_edges();
+    fell = $realtime;
+    case (reach)
+      0: pulse_reset(domain, length);
+      1: begin
+        monitors_masked[domain] = 1;
+        #(0.01);
+        pulse_reset(domain, length);
+        #(0.01);
+        monitors_masked[domain] = 0;
+      end
+      default: begin
+        monitors_pulsed[domain] = 1;
+        #(length);
+        monitors_pulsed[domain] = 0;
+      end
+    endcase
+    what = $sformatf("round %0d: pulse of %0.2f ns on %s (minimum %0.1f ns) reaching %s", round, $realtime - fell,
+                     domain == SMP ? "rst_smp_n" : domain == MSG ? "rst_msg_n" : "presetn", shortest[domain],
+                     reach == 0 ? "every flop" : reach == 1 ? "the reset chain and no partner monitor" :
+                     "the partner monitors and not the chain");
+    $display("%0t %s", $realtime, what);
+    if (domain == BUS && reach != 2)
+      wait_released(BUS);
+    if (reach != 0)
+      observe_fault(what, low_bits, stuck);
+    else
+      #(random_range(3000, 6000) * 1.0);
+    apb_read(ADDR_LANE_EVENTS, value);
+    ignored_after = (domain == SMP && reach != 2) ? 0 : ignored_before;
+    if (value[15:0] != 16'(ignored_after))
+      fail($sformatf("LANE_EVENTS reads %0d confirmations ignored after the pulse of round %0d, %0d expected with none taken since %0t",
+                     value[15:0], round, ignored_after, fell));
+
+    // One confirmation of a young bit. A lane not started again after clk_smp's reset, or a channel that
+    // presetn disabled, ignores and counts it. After a clk_msg reset the running lane takes it.
+    pick = probe_channel_now();
+    if (reach == 0 && pick >= 0) begin
+      plan_due_epoch[pick][0] = -1;
+      taken = conf_channel.size();
+      trk_hold = 0;
+      wait (conf_channel.size() > taken);
+      trk_hold = 1;
+      repeat (60)
+        @(posedge pclk);
+      apb_read(ADDR_LANE_EVENTS, value);
+      $display("%0t round %0d: ch%0d bit %0d confirmed after the pulse, LANE_EVENTS %0d, %0d before the pulse",
+               $realtime, round, conf_channel[taken], conf_bit[taken] % EPOCHS, value[15:0], ignored_before);
+      if (domain != MSG)
+        ignored_after++;
+      if (value[15:0] != 16'(ignored_after))
+        fail($sformatf("LANE_EVENTS reads %0d confirmations ignored after ch%0d bit %0d was confirmed following the pulse of round %0d, %0d expected",
+                       value[15:0], conf_channel[taken], conf_bit[taken] % EPOCHS, round, ignored_after));
+    end
+    trk_hold = 0;
+
+    mark = $realtime;
+    if (recovery)
+      recover(3'b111, $sformatf("after round %0d", round));
+    else begin
+      fault_window = 0;
+      cor_pause = 0;
+      $display("%0t round %0d: no recovery", $realtime, round);
+      if (domain == BUS && reach != 2) begin
+        wait_released(BUS);
+        program_all();
+      end
+      monitor_reads = 1;
+    end
+    if (recovery)
+      wait_first_span_after(mark);
+    else
+      wait_epoch(latest_epoch + 25);
+  endtask
+
+  // pending of one crossing end set to 1 for one cycle in mid-traffic, as an upset would
+  task automatic upset_round(bit recovery);
+    realtime mark;
+    bit [1:0] low_bits;
+    bit [7:0] stuck;
+    bit [2:0] set;
+    string what;
+    wait_epoch(latest_epoch + 2);
+    #(random_range(0, 40000) * 0.001);
+    window_notes = 0;
+    fault_window = 1;
+    upset_requests++;
+    wait (upset_done == upset_requests);
+    what = $sformatf("pending of the %s (%s) set by an upset", end_name[upset_end], clock_name(end_clock[upset_end]));
+    $display("%0t %s", $realtime, what);
+    observe_fault(what, low_bits, stuck);
+    set = 0;
+    set[end_clock[upset_end]] = 1;
+    set[end_partner[upset_end]] = 1;
+    mark = $realtime;
+    if (recovery)
+      recover(set, "after the upset");
+    else begin
+      fault_window = 0;
+      monitor_reads = 1;
+      $display("%0t no recovery", $realtime);
+    end
+    if (low_bits == 0)
+      fail($sformatf("%s: STATUS bits 0 and 1 stayed high for 20 us%s, so the controller is not told to recover",
+                     what, stuck != 0 ? $sformatf(" (commits %02h still pending)", stuck) : ""));
+    if (recovery && (set[SMP] || set[BUS]))
+      wait_first_span_after(mark);
+    wait_epoch(latest_epoch + 100);
+
+    // every crossing runs again: a commit goes through and STATUS bits 0 and 1 are high
+    for (int c = 0; c < CHANNELS; c++)
+      apb_write(channel_address(c, 'h14), 1);
+    wait_commits($sformatf("after the %s", recovery ? "recovery" : "upset, not recovered"));
+    wait_running();
+  endtask
+
+  task automatic need_injector(string what);
+    if (injector_bound)
+      return;
+    fail($sformatf("%s needs the fault injector bound into the bench, and none is", what));
+    finish_run();
+  endtask
+
+  task automatic run_recovery();
+    int span_bits[CHANNELS] = '{1, 1, 1, 1};
+    real lengths[3][4] = '{'{18.0, 9.0, 4.0, 0.3}, '{45.0, 22.0, 10.0, 0.3}, '{75.0, 36.0, 15.0, 0.3}};
+    string name;
+    int domain;
+    int reach;
+    int rounds;
+    bit recovery;
+    longint live;
+    domain = -1;
+    if ($value$plusargs("pulse=%s", name))
+      domain = name == "smp" ? SMP : name == "msg" ? MSG : name == "pclk" ? BUS : -2;
+    reach = 0;
+    if ($value$plusargs("reach=%s", name))
+      reach = name == "chain" ? 1 : name == "monitors" ? 2 : -1;
+    if (!$value$plusargs("upset=%d", upset_end))
+      upset_end = -1;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = reach == 0 ? 4 : 2;
+    recovery = !$test$plusargs("no_recovery");
+    if (domain < -1 || reach < 0 || upset_end >= ENDS || (domain < 0) == (upset_end < 0) ||
+        (upset_end >= 0 && reach != 0)) begin
+      fail("recovery run needs +pulse=smp, msg or pclk (with +reach=chain or monitors) or +upset=0 to 11");
+      return;
+    end
+    if (reach != 0 || upset_end >= 0)
+      need_injector(upset_end >= 0 ? "+upset" : "+reach");
+
+    live = 60000 * 1200 + random_range(2000, 50000);
+    choose_offsets();
+    pair_layout(live, offsets_default, deltas_default, span_bits);
+    strict_restart = 1;
+    standard_setup(upset_end >= 0);
+    plan_live(live + 600, 5);
+    monitor_reads = 1;
+    start_traffic(live, live + 600);
+    wait_epoch(live + 3);
+
+    if (upset_end >= 0)
+      upset_round(recovery);
+    else
+      for (int round = 0; round < rounds; round++)
+        pulse_round(domain, reach, lengths[domain][reach == 0 ? round % 4 : 3 - round % 4], round, recovery);
+
+    cor_last = latest_epoch + 2;
+    finish_traffic();
+    check_counters("end of recovery");
+    $display("%0t %0d confirmations taken at the FIFOs' bound after a recovery", $realtime, recovery_probes);
+  endtask
+
   // watchdog
 
   realtime watchdog_limit;
@@ -4029,6 +4446,7 @@ module dwo_tb;
   endtask
 
   initial begin
+    string late_name;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -4050,6 +4468,13 @@ module dwo_tb;
       idle_start = $test$plusargs("idle");
       if (idle_start)
         clock_run[SMP] = 0;
+      if ($value$plusargs("late=%s", late_name)) begin
+        late_clock = late_name == "msg" ? MSG : late_name == "pclk" ? BUS : -1;
+        if (late_clock < 0 || idle_start)
+          fail($sformatf("+late=%s, not msg or pclk, or given with +idle", late_name));
+        else
+          clock_run[late_clock] = 0;
+      end
     end
     fork
       run_clock(SMP, smp_period);
@@ -4098,6 +4523,7 @@ module dwo_tb;
       "restarts": run_restarts();
       "sequence": run_sequence();
       "echo_block": run_echo_block();
+      "recovery": run_recovery();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

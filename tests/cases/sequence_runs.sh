@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # the sequence run for each of the six orders in which the resets are released at power-up, at seed 1 with
-# clk_smp running and at seed 2 with clk_smp stopped from power-up, in the Verilator build of the testbench
+# every clock running, at seed 2 with clk_smp stopped from power-up, and at seeds 3 and 4 with clk_msg or pclk
+# starting after the other domains have been released, in the Verilator build of the testbench; then the late
+# starts on bad copies of the RTL in the four-state simulator, each of which must fail with the line given
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -17,7 +19,7 @@ fi
 
 started=$(date +%s)
 failed=0
-for variant in "+seed=1" "+seed=2 +idle"; do
+for variant in "+seed=1" "+seed=2 +idle" "+seed=3 +late=msg" "+seed=4 +late=pclk"; do
   for order in 0 1 2 3 4 5; do
     run="+test=sequence +release_order=$order $variant"
     log=$build/sequence_$(echo "$order $variant" | tr -c 'a-z0-9\n' '_').log
@@ -32,5 +34,26 @@ for variant in "+seed=1" "+seed=2 +idle"; do
     fi
   done
 done
-echo "sequence runs: $failed of 12 failed, $(($(date +%s) - started)) s"
+
+# bad copies, each in place of its file in the simulator's file list
+make -s sim-files SIM_BUILD="$build" > /dev/null || { echo "FAIL the file list does not build"; exit 1; }
+for bad in "commit_pending_smp_only|dwo_apb_regs|+late=msg +release_order=0|with clk_msg stopped from power-up" \
+           "monitor_first_sampled|dwo_reset_monitor|+late=pclk +release_order=1|still pending"; do
+  IFS='|' read -r name file run expected <<< "$bad"
+  mkdir -p "$build/$name"
+  patch -s -o "$build/$name/$file.sv" "rtl/$file.sv" "tests/cases/$name.patch" ||
+    { echo "FAIL $name.patch does not apply"; failed=$((failed + 1)); continue; }
+  { grep -v "/rtl/$file.sv\$" "$build/files.f"; echo "$build/$name/$file.sv"; } > "$build/$name.f"
+  log=$build/sequence_$name.log
+  timeout 600 make -s crossing-sim SIM_BUILD="$build" FILES="$build/$name.f" RUN="+test=sequence $run +seed=1" \
+    LOG="$log" > /dev/null 2>&1
+  if grep -q '^BENCH FAIL' "$log" && grep -q "ERROR.*$expected" "$log"; then
+    echo "PASS $run with $name.patch fails: $(grep -m 1 "ERROR.*$expected" "$log")"
+  else
+    echo "FAIL $run with $name.patch did not fail with ($expected), see $log"
+    grep -E 'ERROR|^BENCH' "$log" | head -5
+    failed=$((failed + 1))
+  fi
+done
+echo "sequence runs: $failed of 26 failed, $(($(date +%s) - started)) s"
 [ $failed -eq 0 ]
