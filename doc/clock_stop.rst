@@ -126,7 +126,19 @@ clock is stopped meanwhile only delays that start.
 Recovery
 --------
 
-The raw resets must come from glitch-free flops of the clock controller. If
-a reset pulse was shorter than its minimum, or a crossing does not run within
-its bound once both clocks run (STATUS bit 0 or 1 low), reset both domains of
-that crossing together for at least their minimum lengths.
+The raw resets must come from glitch-free flops of the clock controller. A
+reset pulse shorter than its minimum can reach a domain's reset chain and not
+the partner monitors, or the reverse, so the domain's crossings can lose or
+repeat words. After such a pulse, reset all three domains together, each for
+at least its minimum length, because every domain has crossings with both
+others. If a crossing does not run within its bound once both clocks run
+(STATUS bit 0 or 1 low), reset both domains of that crossing together for at
+least their minimum lengths, and program and commit the channels again if
+presetn was among them.
+
+Only the pclk ends of the four mirrors lower a STATUS bit when they stop. An
+upset of ``pending`` in any of the other eight crossing ends stops its
+crossing without a sign in STATUS bits 0 and 1. It shows at most as commits
+that stay pending (the configuration mirrors' clk_smp and clk_msg ends) or as
+status registers that stop changing (the status mirrors' clk_smp and clk_msg
+ends), and not at all for the four FIFO ends (the design review, RV2-5).

@@ -16,8 +16,8 @@ now in the specification or the reason for none, and the test or run that
 covers it with its state.
 
 States: *passes* (the named test or run passes on the current design),
-*fails* (it runs and fails, and the miss is listed in signoff/pending),
-*not run* (the test or run does not exist yet, or has not been run on this
+*fails* (it runs and fails, and the miss is listed in tb/pending or
+signoff/pending), *not run* (the test or run does not exist yet, or has not been run on this
 design).
 
 .. list-table::
@@ -195,8 +195,8 @@ design).
      - Bench run ``resets`` with each reset at its minimum length, alone and
        in mid-traffic, with an access in the first cycle after the release,
        and the crossing assertions on the pointers. Passes. Pulses shorter
-       than the minimum are outside the specification (RV2-6) and are not
-       run.
+       than the minimum are outside the specification, and the ``recovery``
+       runs drive them (RV2-6).
    * - RV2-3
      - serious
      - rst_msg_n asserted 100 ps before a push edge leaves the entry partly
@@ -233,8 +233,14 @@ design).
        never requests.
      - Recovery on the Reset and clock-stop sequence: a crossing that does
        not run within its bound is recovered by resetting both of its
-       domains together.
-     - Not tested. Upsets are not simulated.
+       domains together. The recovery runs showed that this recovers every
+       end, but that the controller sees the upset in STATUS only at the
+       four pclk ends of the mirrors. The other eight need a change of the
+       RTL, to be made as a functional ECO on release 1.1 after its own
+       review.
+     - Bench ``recovery +upset=N`` for the twelve ends
+       (tests/cases/upset_runs.sh). Passes at the four pclk ends, fails at
+       the other eight (listed in tb/pending).
    * - RV2-6
      - weakness
      - A pulse shorter than the minimum, or a glitch, that reaches a reset
@@ -244,10 +250,13 @@ design).
        never comes.
      - The margins hold only for resets of at least the minimum length that
        reach every flop. The raw resets come from glitch-free flops, and
-       after a shorter pulse both domains are reset (Timing of the clear,
-       Reset and clock-stop sequence).
-     - Not tested. The bench drives every reset at its minimum length or
-       longer.
+       after a shorter pulse all three domains are reset together (Timing
+       of the clear, Reset and clock-stop sequence, Recovery).
+     - Bench ``recovery +pulse=smp``, ``msg`` and ``pclk``, with pulses that
+       reach the chain or the monitors alone (tests/cases/recovery_runs.sh).
+       Passes. A 10 ns rst_msg_n pulse that reached only the chain made the
+       clk_smp end of ``u_conf_fifo`` take 13 words that were old or never
+       written, and the recovery cleared them.
    * - RV2-7
      - text
      - The restart bound of 5 (T_1 + T_2) left out the routes of the request
