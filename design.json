@@ -79,12 +79,7 @@
       "+test=decoder",
       "+test=powerup",
       "+test=spans +span_bits=1555",
-      "+test=restarts",
-      "+test=recovery +pulse=smp",
-      "+test=recovery +pulse=msg",
-      "+test=recovery +pulse=pclk",
-      "+test=sequence +release_order=1 +late=msg",
-      "+test=sequence +release_order=4 +late=pclk"
+      "+test=restarts"
     ]
   },
   "spec": "doc/spec.rst",

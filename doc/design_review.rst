@@ -16,7 +16,7 @@ now in the specification or the reason for none, and the test or run that
 covers it with its state.
 
 States: *passes* (the named test or run passes on the current design),
-*fails* (it runs and fails, and the miss is listed in tb/pending or
+*fails* (it runs and fails, and the miss is listed in
 signoff/pending), *not run* (the test or run does not exist yet, or has not been run on this
 design).
 
@@ -240,7 +240,7 @@ design).
        review.
      - Bench ``recovery +upset=N`` for the twelve ends
        (tests/cases/upset_runs.sh). Passes at the four pclk ends, fails at
-       the other eight (listed in tb/pending).
+       the other eight (listed in signoff/pending).
    * - RV2-6
      - weakness
      - A pulse shorter than the minimum, or a glitch, that reaches a reset

@@ -661,12 +661,14 @@ Runs
 
 The port checks after a reset run in every run, and the crossing assertions
 in every run of ``make crossing-checks``.
-The sixteen runs took 50.9 s together in Verilator, one after another, on a
-machine of 15 cores with a load average of about 2. The five runs added last,
-the three ``recovery +pulse`` runs and two late starts of ``sequence``, took
-7.5 s of it (1.2 to 2.1 s each), and the eleven before them 43.4 s. Earlier
-the eleven runs took 34.0 s at a load of about 6, so the machine, not the
-bench, accounts for the difference.
+The sign-off command takes at most twelve runs in its list, so the three
+``recovery +pulse`` runs and the two late starts of ``sequence`` stand outside
+it and run in CI through tests/cases/recovery_runs.sh and sequence_runs.sh.
+With them the sixteen runs took 50.9 s together in Verilator, one after
+another, on a machine of 15 cores with a load average of about 2. The five
+took 7.5 s of it (1.2 to 2.1 s each), and the eleven of the list 43.4 s.
+Earlier the eleven runs took 34.0 s at a load of about 6, so the machine, not
+the bench, accounts for the difference.
 
 ``+test=spans +span_bits=1555 +seed=5`` is kept as a case outside the list,
 because it adds about 5 s. tests/cases/spans_outcomes.sh builds the bench in

@@ -27,9 +27,9 @@ simulate() {
   timeout 600 make -s crossing-sim SIM_BUILD="$sim" FILES="$1" RUN="$2" LOG="$3" > /dev/null 2>&1
 }
 
-# ends whose upset the controller is not told of stand in tb/pending as upset_runs.N; such a run must fail with
+# ends whose upset the controller is not told of stand in signoff/pending as upset_runs.N; such a run must fail with
 # that error alone, and a listed end that passes must have its row removed
-pending=${PENDING:-tb/pending}
+pending=${PENDING:-signoff/pending}
 [ -f "$pending" ] || { echo "FAIL $pending is missing"; exit 1; }
 listed=" $(sed -n 's/^upset_runs\.\([0-9][0-9]*\)[[:space:]].*/\1/p' "$pending" | tr '\n' ' ')"
 misses=0
