@@ -79,7 +79,8 @@
       "+test=decoder",
       "+test=powerup",
       "+test=spans +span_bits=1555",
-      "+test=restarts"
+      "+test=restarts",
+      "+test=echo_block +ends=pclk_smp +rounds=4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -230,8 +230,9 @@ exactly.
 Crossing assertions
 -------------------
 
-Two assertions watch every end of the six crossings inside the design
-(modules ``crossing_state_check`` and ``crossing_output_check`` in
+Four assertions watch the ends of the six crossings inside the design
+(modules ``crossing_state_check``, ``crossing_output_check``,
+``crossing_run_check`` and ``mirror_word_check`` in
 tb/dwo_crossing_checks.sv). They name RTL signals through hierarchical
 references, so they are kept out of the bench, which drives and watches the
 ports alone. ``make crossing-checks`` binds them into ``dwo_tb`` and runs
@@ -252,6 +253,16 @@ partner samples changes within K edges of the own reset assertion.
 The outputs of an end change only at a rising edge of its own clock or at the
 fall of its own reset port, so a partner's reset never reaches them between
 edges. ``rd_data`` is judged only while ``rd_valid`` is high.
+
+Every end runs (``run`` of its link) once both of its domains have been
+released, as the bench counts the release edges, and both clocks have run
+for the crossing's restart bound since the later release or clock start
+(191, 269 and 372 ns, Reset and clock-stop sequence). A stall is reported
+once, as ``not running``, until the end runs again. A destination of a mirror
+presents only the source's latest load (``src_load`` with ``src_ready`` on a
+source edge), also after a reset of the source, so a word that a clear of the
+source made up is reported as ``presented``. The check allows the load before
+the latest only when both fall on the same instant.
 
 .. list-table:: Crossing ends under the assertions
    :header-rows: 1
@@ -319,10 +330,19 @@ high is therefore at most one pclk period (40 ns) above the true time. It is
 held to the bound as measured, 269 ns for bit 0 and 372 ns for bit 1, so a
 design within 40 ns of a bound may fail the check but never passes it wrongly.
 
+In the ``echo_block`` run the time counts from the later of the two
+domains' releases and clock starts, because the bound of the reset and
+clock-stop sequence holds with both clocks running. The
+pclk end can still show the bit high before it has seen the partner's reset,
+so a poll counts only after one poll has shown the bit low, and a bit that
+is never seen low within 20 us is reported. That happens only when the pclk
+ends finished their handshake while the other end was stopped, which is the
+fault that the echo block prevents.
+
 The FIFOs between clk_msg and clk_smp have no STATUS bit. A confirmation
 counts as delivered once both domains have been released and both clocks have
 run for 191 ns since the later release or clock start, because a word that a
-crossing takes while both ends run must arrive. This replaces, in these two
+crossing takes while both ends run must arrive. This replaces, in these
 runs only, the margin of 40 clk_smp and 16 clk_msg edges after a release (Span
 scoreboard), which is about 390 ns and would excuse a word lost at the
 restart. To use the bound, the tracking link is held after the reset, and the
@@ -353,11 +373,64 @@ With ``+idle``, rst_smp_n rises at its place in the order while clk_smp is
 stopped, or stays low until after the commits when it comes last, so both ways
 of starting clk_smp are run.
 
-``make crossing-checks`` and the case scripts also bind a counter of the clk_smp
-edges on which an end's echo is blocked while its synchronized partner request
-is high and its monitor output, ``seen_late`` and ``pending`` are low, which
-is the case that the echo block is for. It is printed at the end of the run as
-``ECHO BLOCK HITS`` for the four clk_smp ends whose partner is clk_msg or pclk.
+.. list-table:: Pairs of ends of the ``echo_block`` run
+   :header-rows: 1
+
+   * - ``+ends``
+     - clock stopped
+     - domain reset
+     - ends driven into the case
+     - seen at the ports when the case goes wrong
+   * - ``smp_msg`` (default)
+     - clk_smp
+     - clk_msg
+     - ``u_pred_fifo``, ``u_conf_fifo`` read ends
+     - confirmations lost
+   * - ``msg_smp``
+     - clk_msg
+     - clk_smp
+     - ``u_pred_fifo``, ``u_conf_fifo`` write ends
+     - confirmations lost
+   * - ``pclk_smp``
+     - pclk
+     - clk_smp
+     - ``u_smp_cfg_mirror`` source, ``u_smp_stat_mirror`` destination
+     - STATUS bit 0 low, commits pending, EPOCH stale
+   * - ``smp_pclk``
+     - clk_smp
+     - pclk
+     - ``u_smp_cfg_mirror`` destination, ``u_smp_stat_mirror`` source
+     - commits pending, EPOCH stale
+   * - ``pclk_msg``
+     - pclk
+     - clk_msg
+     - ``u_msg_cfg_mirror`` source, ``u_msg_stat_mirror`` destination
+     - STATUS bit 1 low
+   * - ``msg_pclk``
+     - clk_msg
+     - pclk
+     - ``u_msg_cfg_mirror`` destination, ``u_msg_stat_mirror`` source
+     - commits pending
+
+``+ends=all`` runs the six pairs one after another in the order
+``msg_pclk``, ``smp_pclk``, ``pclk_smp``, ``msg_smp``, ``pclk_msg``,
+``smp_msg``, and a list such as ``+ends=pclk_smp,msg_pclk`` runs those in the
+same order. The stopped clock's one or two edges come right after the
+partner's last release edge but one, so the stopped end's second edge after
+the release, on which only ``echo_block_late`` blocks the echo, falls in the
+partner's handshake in every pair, whether the stopped clock is faster or
+slower than the partner's.
+
+``make crossing-checks`` and the case scripts also bind a counter, at each of
+the twelve ends, of the edges on which the end's echo is blocked while its
+synchronized partner request is high and its monitor output, ``seen_late``
+and ``pending`` are low, which is the case that the echo block is for. It is
+printed at the end of the run as ``ECHO BLOCK HITS``. The edges among them on
+which ``echo_block`` is already low, so that only ``echo_block_late`` holds
+the echo back, are printed as ``ECHO BLOCK LATE HITS``. A third counter,
+``HELD WORD HITS``, counts for each mirror the destination edges that take
+the held word first after the source's port fell and the source ran through
+its release edge, all since the destination's previous edge.
 
 Runs
 ----
@@ -511,18 +584,42 @@ Runs
        occultations, Restarting clk_smp, Stopping a clock without a reset),
        Reset of a crossing (Restart), Resets, Modes
      - passes
-   * - ``+test=echo_block``
-     - twelve rounds in mid-traffic on spans of 1 bit: a clk_msg reset, then a
-       second one with clk_smp stopped at once, after 1 to 6 clk_smp edges
-       from the clk_msg ends' request; clk_msg runs four of its five release
-       edges, clk_smp gives one edge (rounds 0 to 5) or two (rounds 6 to 11),
-       clk_msg runs on alone for 1.5 us and is offered two confirmations,
-       then clk_smp runs again with the tracking link held to the FIFOs'
-       bound
-     - confirmations held as delivered 191 ns after clk_smp ran again, two of
-       them in each round, no stalled crossing, scoreboard, counters, echo
-       block hits with the crossing assertions bound in
-     - Reset of a crossing (Restart), Protocol models (Echo block)
+   * - ``+test=echo_block``, ``+ends=`` one pair or more (table above)
+     - twelve rounds a pair in mid-traffic on spans of 1 bit: a reset of the
+       partner domain, then a second one with the stopped domain's clock
+       stopped at once, after 1 to 6 of its edges from the partner ends'
+       request; the partner runs all but the last of its release edges, the
+       stopped clock gives one edge (rounds 0 to 5) or two (rounds 6 to 11),
+       the partner runs on alone for 1.5 us (clk_msg offered two
+       confirmations), then the stopped clock runs again; rounds with presetn
+       between epochs, followed by the programming of every channel; a new
+       polynomial committed after the pclk rounds; the fill before the
+       traffic for ``msg_pclk``
+     - STATUS bit of each pclk crossing of the reset domain against 269 or
+       372 ns after the later release or start, commits, confirmations held
+       as delivered 191 ns after clk_smp ran again (``smp_msg``), two
+       confirmations held as delivered in each round, a whole span that
+       began on its first epoch after each clk_smp reset, EPOCH naming the
+       latest epoch after each round of the clk_smp status mirror, WORDS not
+       below its value before each ``msg_pclk`` round, no stalled crossing,
+       scoreboard, counters, echo block hits at the pair's two ends with the
+       crossing assertions bound in
+     - Reset of a crossing (Restart), Reset and clock-stop sequence,
+       Protocol models (Echo block), RV2-12
+     - passes
+   * - ``+test=held_word``, ``+mirrors=`` one mirror or more (``msg_stat``,
+       ``smp_stat``, ``smp_cfg``, ``msg_cfg``, all four by default)
+     - two rounds a mirror between epochs (one for ``msg_stat``), after the
+       fill: the destination's clock stopped with one load's toggle in the
+       last stage of its request synchronizer (a COMMIT for a configuration
+       mirror, the source's clock stopped and run for six edges for a status
+       mirror), the source reset at its minimum length and run through its
+       release, then the destination's clock started
+     - EPOCH or WORDS read back as before the reset until the status
+       mirror's STATUS bit is seen low and then high, commits after presetn,
+       scoreboard, counters, held word hits and the destination's words
+       with the crossing assertions bound in
+     - Clear by the own domain, RV2-13
      - passes
 
 The port checks after a reset run in every run, and the crossing assertions
@@ -532,21 +629,50 @@ machine of 15 cores with a load average of about 6 from other work. The ten
 runs before ``restarts`` took 32.8 s of it, against 32.2 s for the bench
 before these changes at a load of about 8.
 
+``+test=echo_block +ends=pclk_smp +rounds=4`` was added as the twelfth run,
+because it is the shortest run that makes the echo block's second edge
+matter at the pclk end of the clk_smp configuration mirror and fails at the
+ports without it. It took 2.1 s in Verilator. At a load average of about 3,
+with a Verilator build running beside it, the eleven runs before it took
+40.6 s and the twelve 42.7 s, so the list is at the sign-off command's 40 s
+for all runs together or above it, depending on the load. ``held_word`` took
+1.8 s and was left out of the list for that reason.
+
 ``+test=spans +span_bits=1555 +seed=5`` is kept as a case outside the list,
 because it adds about 5 s. tests/cases/spans_outcomes.sh builds the bench in
 Verilator (or takes ``BENCH_BINARY``) and passes only on ``BENCH PASS``.
 
-The ``sequence`` and ``echo_block`` runs are not in the list either.
+The ``sequence`` run, the other pairs of ``echo_block`` and ``held_word``
+are not in the list.
 tests/cases/sequence_runs.sh runs ``sequence`` for the six release orders at
 seed 1 and, with ``+idle``, at seed 2, in Verilator (or with
 ``BENCH_BINARY``, honouring ``SIM_BUILD``), and passes only if all twelve give
-``BENCH PASS``. The twelve runs took 21 s. tests/cases/echo_block.sh runs
-``echo_block`` in the four-state simulator with the crossing assertions bound
-in, as ``make crossing-sim`` does, and passes only on ``BENCH PASS``,
-``CROSSING CHECKS PASS`` and echo block hits at both FIFO read ends. It then
-runs it on a copy of ``dwo_cdc_link`` whose echo ignores the echo block, which
-must end in ``BENCH FAIL`` with a confirmation lost or a crossing stalled. It
-took 5 s.
+``BENCH PASS``. The twelve runs took 21 s.
+
+tests/cases/echo_block.sh runs the six pairs of ``echo_block`` in the
+four-state simulator with the crossing assertions bound in, as ``make
+crossing-sim`` does, three at a time, and passes only if each gives ``BENCH
+PASS``, ``CROSSING CHECKS PASS`` and hits and later-stage hits at both of its
+ends. It also runs:
+
+* every pair on the monitor of release 1.0
+  (tests/cases/reset_monitor_1_0.patch), which must fail at the ports with the
+  pair's error of the table of pairs and in the run-bound assertion at one of
+  the pair's ends,
+* ``smp_msg`` on a copy of ``dwo_cdc_link`` whose echo ignores the echo
+  block, which must lose a confirmation,
+* the list's run ``+ends=pclk_smp +rounds=4`` without the crossing
+  assertions and with ``echo_block_late`` of ``u_smp_cfg_mirror.src_link``
+  held at 0 (tests/cases/echo_late_stuck.sv), which must fail with STATUS
+  bit 0 still low,
+* each end's pair with the later stage of that end alone held at 0, which
+  the run-bound assertion must report for that end.
+
+The 26 runs took 31 s. tests/cases/held_word.sh runs ``held_word`` likewise
+and passes only on ``BENCH PASS``, ``CROSSING CHECKS PASS`` and a held word
+hit at each mirror. It then runs each mirror on the mirror of release 1.0
+(tests/cases/cdc_mirror_1_0.patch), which must fail in the word assertion at
+that mirror and, for the two status mirrors, at the ports. It took 4 s.
 
 Findings
 --------
@@ -619,6 +745,86 @@ its handshake on the echo and runs, and the clk_smp end then waits in
 
 The monitor that also blocks the echo on the edge after the echo block clears
 (``echo_block_late``) passes every round at seeds 1 to 5.
+
+Findings of the echo block at every end and of the held word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The current RTL passes the six pairs of the ``echo_block`` run and the
+``held_word`` run at seeds 1 to 4, with the crossing assertions bound in, and
+every end that a pair targets gives later-stage hits (``echo_block_late``
+alone holding the echo back), 6 to 10 in twelve rounds.
+
+The monitor of release 1.0 fails every pair at the ports and in the crossing
+assertions (Bad inputs). To see which ends matter, ``echo_block_late`` of one
+end at a time was held at 0, which is the 1.0 monitor at that end alone. The
+run-bound assertion finds each of the twelve ends stalled, and the bench
+fails at the ports for nine of them.
+
+.. list-table:: One end's ``echo_block_late`` held at 0
+   :header-rows: 1
+
+   * - end
+     - pair
+     - at the ports
+   * - ``u_conf_fifo`` read end, write end
+     - ``smp_msg``, ``msg_smp``
+     - confirmations lost (``match no outcome``)
+   * - ``u_smp_cfg_mirror`` source, ``u_smp_stat_mirror`` destination
+     - ``pclk_smp``
+     - STATUS bit 0 still low, commits pending, EPOCH stale
+   * - ``u_smp_cfg_mirror`` destination
+     - ``smp_pclk``
+     - commits pending
+   * - ``u_smp_stat_mirror`` source
+     - ``smp_pclk``
+     - EPOCH stale
+   * - ``u_msg_cfg_mirror`` source, ``u_msg_stat_mirror`` destination
+     - ``pclk_msg``
+     - STATUS bit 1 still low
+   * - ``u_msg_cfg_mirror`` destination
+     - ``msg_pclk``
+     - commits pending
+   * - ``u_pred_fifo`` read end, write end
+     - ``smp_msg``, ``msg_smp``
+     - ``BENCH PASS``. These pairs confirm no message history, so no
+       prediction is sent, and a stalled prediction crossing shows nothing.
+   * - ``u_msg_stat_mirror`` source
+     - ``msg_pclk``
+     - ``BENCH PASS``. The pclk end, which finished its handshake on the stale
+       echo, takes the source's held word once more after presetn, and the
+       clk_msg counters do not change for the rest of the run, so WORDS reads
+       as before.
+
+With the monitor of release 1.0, rounds 0 to 2 of ``pclk_msg``, in which pclk
+gives one edge, also made the clk_msg destination of ``u_msg_cfg_mirror``
+present a word other than the source's latest load::
+
+  225067699 ERROR u_msg_cfg_mirror destination word presented 5417b, not the latest load d44db
+
+A trace of round 2 shows a word delivered twice. On its first edge after the
+restart the pclk end, not yet holding, both loads a word (``5417b``) and
+answers the clk_msg end's request. The clk_msg end runs and takes the word.
+On the next edges the pclk end holds and its hold clears the request toggle,
+which the clk_msg end, its acknowledge toggled by the take, sees as a new
+load, so it presents ``5417b`` again while the source has loaded ``d44db``.
+No check at the ports sees it, because the repeated word is a channel's
+configuration that the copy already holds.
+
+The mirror of release 1.0, whose source's clear clears the held word, fails
+the ``held_word`` run at every mirror in the word assertion. Only the two
+status mirrors fail at the ports, where EPOCH or WORDS reads 0 between the
+restart of pclk and the mirror's restart. At the configuration mirrors the
+cleared word is channel 0 with every field 0, and presetn clears the
+clk_smp and clk_msg copies one or two edges later in any case, so the lanes
+and decoders end in the same state, and nothing at the ports differs.
+
+A first version of the ``held_word`` run failed at seed 4 with
+``589826901 ERROR span word ch0 epoch 33468 lag 0 matches no held span``. It
+let the correlator go on before it programmed the channels after presetn, and
+the lane took a lag 0 on the second clk_smp edge after the restart, before
+the copy cleared. The bench's model disables the channels at the fall of
+presetn. The correlator now waits until the channels are programmed again,
+in the ``held_word`` run and in the presetn rounds of ``echo_block``.
 
 Record of the revised reset
 ---------------------------
@@ -754,9 +960,12 @@ whose ``wr_ready`` takes the partner's raw reset gave ``367143289 ERROR
 u_pred_fifo write end changed to 0 between its own clock edges``. CI runs the
 case.
 
-Each check of the ``sequence`` and ``echo_block`` runs was seen failing on a
-copy of one file, placed in the file list in place of the original, in the
-four-state simulator at seed 1 with the crossing assertions bound in.
+Each check of the ``sequence``, ``echo_block`` and ``held_word`` runs, and
+each crossing assertion and counter added with the last two, was seen
+failing on a copy of one file, placed in the file list in place of the
+original, or with one flop held by a force (tests/cases/echo_late_stuck.sv),
+in the four-state simulator at seed 1 with the crossing assertions bound in
+unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -771,6 +980,73 @@ four-state simulator at seed 1 with the crossing assertions bound in.
    * - ``dwo_reset_monitor`` of commit 00a8496
      - ``echo_block``
      - as under Findings, in rounds 8 and 9 only
+   * - ``dwo_reset_monitor`` of release 1.0 (tests/cases/reset_monitor_1_0.patch)
+     - ``echo_block +ends=pclk_smp``
+     - ``147883932 ERROR u_smp_cfg_mirror source not running 280.0 ns after the later release or start, bound 269 ns``;
+       ``167644932 ERROR STATUS bit 0 still low 20 us in round 1 of pclk_smp ends (STATUS 00000002)``;
+       ``371164932 ERROR commit of 08 still pending (STATUS 00000802)``;
+       ``515964932 ERROR EPOCH reads 00016f82 in round 1 of pclk_smp ends, latest epoch 28580 (valid 1)``
+   * - the same
+     - ``echo_block +ends=smp_pclk``
+     - ``596704160 ERROR u_smp_stat_mirror source not running 273.7 ns after the later release or start, bound 269 ns``;
+       ``616470880 ERROR STATUS bit 0 never low 20 us in round 7 of smp_pclk ends (STATUS 00000003)``;
+       ``818470880 ERROR commit of 0f still pending (STATUS 00000f03)``
+   * - the same
+     - ``echo_block +ends=pclk_msg``
+     - ``225067699 ERROR u_msg_cfg_mirror destination word presented 5417b, not the latest load d44db``;
+       ``781515329 ERROR STATUS bit 1 still low 20 us in round 7 of pclk_msg ends (STATUS 00000001)``
+   * - the same
+     - ``echo_block +ends=msg_pclk``
+     - ``838770764 ERROR u_msg_cfg_mirror destination not running 391.0 ns after the later release or start, bound 372 ns``;
+       ``1060390880 ERROR commit of 0f still pending (STATUS 00000f03)``
+   * - the same
+     - ``echo_block +ends=msg_smp``
+     - ``1039711896 ERROR u_conf_fifo write end not running 195.5 ns after the later release or start, bound 191 ns``;
+       ``1242392452 ERROR span ch1 epoch 28723 lag 0 status 00010: sums 289 -513 match no outcome (1 outcomes, 0 match the sums alone, first expects -289 513)``
+   * - ``echo_block_late`` of ``u_smp_cfg_mirror.src_link`` held at 0, without
+       the crossing assertions
+     - ``echo_block +ends=pclk_smp +rounds=4``
+     - ``234405236 ERROR STATUS bit 0 still low 20 us in round 1 of pclk_smp ends (STATUS 00000002)``;
+       ``438325236 ERROR commit of 04 still pending (STATUS 00000402)``
+   * - ``echo_block_late`` of ``u_smp_stat_mirror.src_link`` held at 0
+     - ``echo_block +ends=smp_pclk``
+     - ``670070880 ERROR EPOCH reads 00016fd3 in round 7 of smp_pclk ends, latest epoch 28641 (valid 1)``;
+       ``714030880 ERROR STATUS bit 0 high 279.4 ns after the later release or start in round 9 of smp_pclk ends, bound 269 ns``
+   * - ``dwo_cdc_mirror`` of release 1.0 (tests/cases/cdc_mirror_1_0.patch)
+     - ``held_word +mirrors=smp_stat``
+     - ``34507514 ERROR u_smp_stat_mirror destination word presented 0, not the latest load 12eb4000000000000000000000000``;
+       ``34588514 ERROR EPOCH reads 00000000 after the smp reset, before the status mirror ran again, not 00012eb4 as before``
+   * - the same
+     - ``held_word +mirrors=msg_stat``
+     - ``376946500 ERROR u_msg_stat_mirror destination word presented 0, not the latest load 8f00000018``;
+       ``377027500 ERROR WORDS reads 00000000 after the msg reset, before the status mirror ran again, not 00000018 as before``
+   * - the same
+     - ``held_word +mirrors=smp_cfg``, ``+mirrors=msg_cfg``
+     - ``29711638 ERROR u_smp_cfg_mirror destination word presented 0, not the latest load 1273e79aa000076650006152648f6dcfd``;
+       ``29773263 ERROR u_msg_cfg_mirror destination word presented 0, not the latest load 5273e``; ``BENCH PASS``
+       in both (see Findings)
+   * - STATUS bit 1 of the register file tied low
+     - ``held_word +mirrors=msg_stat``
+     - ``496432763 ERROR STATUS bit 1 still low 20 us after the held-word round of msg_stat (STATUS 00000001)``
+   * - register file that never takes the clk_msg status
+     - ``echo_block +ends=msg_pclk +rounds=2``
+     - ``367270880 ERROR bench: WORDS reads 0 before round 0, so the clk_msg status mirror is not checked``
+   * - bench that wants WORDS above its value before the round
+     - ``echo_block +ends=msg_pclk +rounds=1``
+     - ``483070880 ERROR WORDS reads 24 stored in round 0 of msg_pclk ends, 24 before it``
+   * - bench that looks for a span one epoch after its first epoch
+     - ``echo_block +ends=msg_smp +rounds=1``
+     - ``529360340 ERROR no whole span that began on its first epoch after a clk_smp reset``
+   * - bench that gives the destination two edges, so that the toggle stops in
+       the middle stage (tests/cases/held_word.sh requires a hit at each mirror)
+     - ``held_word``
+     - ``HELD WORD HITS u_smp_cfg_mirror 0, u_msg_cfg_mirror 0, u_smp_stat_mirror 0, u_msg_stat_mirror 0``,
+       with ``BENCH PASS``
+   * - ``dwo_reset_monitor`` of release 1.0 (tests/cases/echo_block.sh requires
+       later-stage hits at the pair's two ends)
+     - every pair
+     - ``ECHO BLOCK LATE HITS`` 0 at every end, since that monitor has no
+       later stage
    * - request and echo synchronizers of three stages
      - ``sequence +release_order=0``
      - ``810000 ERROR STATUS bit 0 high 280.0 ns after the later release at power-up, bound 269 ns``
@@ -908,11 +1184,12 @@ reset.
      - observable, but only through a stale replay start (see below)
    * - ``echo_block_late`` of the pclk end of the clk_smp configuration
        mirror stuck at 0
-     - not provoked by the listed runs. The echo block's second edge matters
+     - not provoked by the runs of r15. The echo block's second edge matters
        only when clk_smp is reset while pclk is stopped with the clk_smp
-       end's request in the pclk end's synchronizer, and the ``echo_block``
-       run, which is not in the list, makes that case only for the FIFOs. A
-       run that makes it for the mirrors is not written yet.
+       end's request in the pclk end's synchronizer. The run
+       ``+test=echo_block +ends=pclk_smp +rounds=4``, in the list since,
+       makes that case and fails at the ports with the flop held at 0 in RTL
+       simulation (Bad inputs). A mutation draw has not been run with it.
    * - ``dst_valid`` of the clk_smp status mirror stuck at 1
      - not observable at the ports. The registers then copy the mirror's
        word every cycle. That word changes only on a capture, and the only
@@ -977,17 +1254,33 @@ Limits of the bench
 * The restarts run stops a partner at random points of the restart
   handshake. Words waiting unread in a crossing at a reset were seen in a
   diagnostic run for the confirmations in most rounds and for the predictions
-  in some. The case that the echo block is for is made on purpose only by the
-  ``echo_block`` run, at the FIFOs' clk_smp ends, and shown by the echo block
-  hits. Every other run of the list, ``restarts`` included, gives no hit. The
-  mirrors' ends and the clk_msg ends of the FIFOs are not driven into it.
-* The ``echo_block`` run has no predictions, because it fills no message
-  history, so a predicted bit lost by ``u_pred_fifo`` in the sequence is not
-  seen. Only the confirmations are checked.
+  in some. The case that the echo block's later stage is for is made on
+  purpose only by the ``echo_block`` run, at each pair of ends that
+  ``+ends`` names, and shown by the later-stage hits. Of the other runs of
+  the list, ``resets`` and ``apb`` give a few hits of the first flop at the
+  clk_smp and clk_msg ends of the mirrors from presetn pulses, and none gives
+  a later-stage hit.
+* The ``smp_msg`` and ``msg_smp`` pairs have no predictions, because they
+  fill no message history, so a predicted bit lost by ``u_pred_fifo`` is not
+  seen. A stalled end of that FIFO is found by the run-bound assertion only.
+* A stalled clk_msg end of ``u_msg_stat_mirror`` is found by the run-bound
+  assertion only, because the clk_msg counters do not change while the
+  ``msg_pclk`` rounds run.
 * The FIFOs' bound of 191 ns is checked after a clk_msg reset and after
   clk_smp runs again in the ``echo_block`` rounds. After a clk_smp release the
   lanes start only with the next lag 0, so a confirmation at the bound is
-  ignored by the lane and shows nothing.
+  ignored by the lane and shows nothing. After clk_msg runs again in the
+  ``msg_smp`` rounds, the confirmations are held to their lanes by the next
+  span that begins on its first epoch, not at the bound.
+* The ``held_word`` run stops the destination with the toggle in the last
+  stage of its request synchronizer only, the one case in which the word is
+  presented before the end holds. It reads back WORDS in one round only,
+  because a clk_msg reset leaves WORDS at 0 for the rest of the run. At the
+  configuration mirrors a cleared held word is not seen at the ports (Findings
+  of the echo block at every end and of the held word).
+* The run-bound assertion counts from the release edges and clock starts as
+  the bench notes them, which come no earlier than the true ones, so it may
+  miss a restart that is late by less than the gap.
 * The restart times are measured only to within one pclk period, and a
   crossing that restarts within 40 ns of its bound fails the check.
 * Of the reset and clock-stop sequence, the steps under Recovery (a reset

@@ -107,20 +107,144 @@ module crossing_output_check #(
 endmodule
 
 // edges on which an end's echo block alone held back its echo: the partner's request synchronized and high,
-// the monitor and pending low
+// the monitor and pending low. late_hits counts those on which the first flop of the block was already clear,
+// so that only its later stage held the echo back.
 module echo_block_count (
   input logic clk,
   input logic blocked,
+  input logic first_block,
   input logic request,
   input logic seen,
   input logic seen_late,
   input logic pending
 );
   int hits;
+  int late_hits;
 
   always @(posedge clk)
-    if (blocked === 1'b1 && request === 1'b1 && seen === 1'b0 && seen_late === 1'b0 && pending === 1'b0)
+    if (blocked === 1'b1 && request === 1'b1 && seen === 1'b0 && seen_late === 1'b0 && pending === 1'b0) begin
       hits++;
+      if (first_block === 1'b0)
+        late_hits++;
+    end
+endmodule
+
+// edges on which a mirror's destination takes the held word first after a stop of its clock, during which the
+// source's port fell and the source ran through its release
+module held_word_count #(
+  parameter int K = 2
+) (
+  input logic src_port,
+  input logic src_clk,
+  input logic dst_clk,
+  input logic capture
+);
+  int hits;
+  bit armed;
+  int edges;
+
+  always @(negedge src_port) begin
+    armed = 1;
+    edges = 0;
+  end
+
+  always @(posedge src_clk)
+    if (armed && src_port === 1'b1)
+      edges++;
+
+  always @(posedge dst_clk) begin
+    if (armed && edges >= K && capture === 1'b1)
+      hits++;
+    armed = 0;
+  end
+endmodule
+
+// every word that a mirror's destination presents is the source's latest load, also after a reset of the
+// source, which keeps its held word. A load on the same instant as the take leaves the one before it.
+module mirror_word_check #(
+  parameter string NAME = "",
+  parameter int WIDTH = 1
+) (
+  input logic             enable,
+  input logic             src_clk,
+  input logic             load,
+  input logic [WIDTH-1:0] src_data,
+  input logic             dst_clk,
+  input logic             dst_valid,
+  input logic [WIDTH-1:0] dst_data
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic [WIDTH-1:0] latest;
+  logic [WIDTH-1:0] previous;
+  realtime load_time = -1.0;
+  bit loaded;
+  int errors;
+
+  function automatic void report(string message);
+    errors++;
+    if (errors <= 5)
+      $display("%0t ERROR %s %s", $realtime, NAME, message);
+  endfunction
+
+  always @(posedge src_clk)
+    if (load === 1'b1) begin
+      previous = latest;
+      latest = src_data;
+      load_time = $realtime;
+      loaded = 1;
+    end
+
+  always @(posedge dst_clk)
+    if (enable && dst_valid === 1'b1) begin
+      if (!loaded)
+        report($sformatf("presented %0h before the source loaded a word", dst_data));
+      else if (dst_data !== latest && !(load_time == $realtime && dst_data === previous))
+        report($sformatf("presented %0h, not the latest load %0h", dst_data, latest));
+    end
+endmodule
+
+// a crossing end runs again within the bound of the reset and clock-stop sequence once both of its domains have
+// been released and both clocks have run that long since the later release or start. A stall is reported once.
+module crossing_run_check #(
+  parameter string NAME = "",
+  parameter int OWN = 0,
+  parameter int PARTNER = 1,
+  parameter real BOUND = 191.0
+) (
+  input logic enable,
+  input logic clk,
+  input logic run
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  bit stalled;
+  int errors;
+
+  function automatic realtime later_of(realtime a, realtime b);
+    return a > b ? a : b;
+  endfunction
+
+  always @(posedge clk)
+    if (enable) begin
+      realtime later;
+      bit both;
+      both = dwo_tb.released[OWN] && dwo_tb.released[PARTNER] && dwo_tb.clock_run[OWN] && dwo_tb.clock_run[PARTNER] &&
+             !dwo_tb.clock_stopped[OWN] && !dwo_tb.clock_stopped[PARTNER];
+      later = later_of(later_of(dwo_tb.release_time[OWN], dwo_tb.release_time[PARTNER]),
+                       later_of(dwo_tb.clock_start[OWN], dwo_tb.clock_start[PARTNER]));
+      if (run === 1'b1)
+        stalled = 0;
+      else if (both && $realtime - later > BOUND && !stalled) begin
+        stalled = 1;
+        errors++;
+        if (errors <= 5)
+          $display("%0t ERROR %s not running %0.1f ns after the later release or start, bound %0.0f ns", $realtime,
+                   NAME, $realtime - later, BOUND);
+      end
+    end
 endmodule
 
 module dwo_crossing_checks;
@@ -130,6 +254,12 @@ module dwo_crossing_checks;
   localparam int SMP_K = 8;
   localparam int MSG_K = 5;
   localparam int BUS_K = 3;
+  localparam int SMP = 0;
+  localparam int MSG = 1;
+  localparam int BUS = 2;
+  localparam real FIFO_NS = 191.0;
+  localparam real SMP_BUS_NS = 269.0;
+  localparam real MSG_BUS_NS = 372.0;
 
 
   crossing_state_check #(.NAME("u_pred_fifo.wr_gray"), .WIDTH(4), .K(MSG_K)) pred_write_state (
@@ -222,28 +352,128 @@ module dwo_crossing_checks;
     .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .rst_n(dwo_tb.presetn), .outputs(dwo_tb.dut.u_msg_stat_mirror.dst_valid),
     .data_valid(1'b1), .data(dwo_tb.dut.u_msg_stat_mirror.dst_data));
 
+  crossing_run_check #(.NAME("u_pred_fifo write end"), .OWN(MSG), .PARTNER(SMP), .BOUND(FIFO_NS)) pred_write_run (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_msg), .run(dwo_tb.dut.u_pred_fifo.wr_link.run));
+  crossing_run_check #(.NAME("u_pred_fifo read end"), .OWN(SMP), .PARTNER(MSG), .BOUND(FIFO_NS)) pred_read_run (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_smp), .run(dwo_tb.dut.u_pred_fifo.rd_link.run));
+  crossing_run_check #(.NAME("u_conf_fifo write end"), .OWN(MSG), .PARTNER(SMP), .BOUND(FIFO_NS)) conf_write_run (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_msg), .run(dwo_tb.dut.u_conf_fifo.wr_link.run));
+  crossing_run_check #(.NAME("u_conf_fifo read end"), .OWN(SMP), .PARTNER(MSG), .BOUND(FIFO_NS)) conf_read_run (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_smp), .run(dwo_tb.dut.u_conf_fifo.rd_link.run));
+  crossing_run_check #(.NAME("u_smp_cfg_mirror source"), .OWN(BUS), .PARTNER(SMP), .BOUND(SMP_BUS_NS)) smp_cfg_source_run (
+    .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .run(dwo_tb.dut.u_smp_cfg_mirror.src_link.run));
+  crossing_run_check #(.NAME("u_smp_cfg_mirror destination"), .OWN(SMP), .PARTNER(BUS), .BOUND(SMP_BUS_NS)) smp_cfg_destination_run (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_smp), .run(dwo_tb.dut.u_smp_cfg_mirror.dst_link.run));
+  crossing_run_check #(.NAME("u_msg_cfg_mirror source"), .OWN(BUS), .PARTNER(MSG), .BOUND(MSG_BUS_NS)) msg_cfg_source_run (
+    .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .run(dwo_tb.dut.u_msg_cfg_mirror.src_link.run));
+  crossing_run_check #(.NAME("u_msg_cfg_mirror destination"), .OWN(MSG), .PARTNER(BUS), .BOUND(MSG_BUS_NS)) msg_cfg_destination_run (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_msg), .run(dwo_tb.dut.u_msg_cfg_mirror.dst_link.run));
+  crossing_run_check #(.NAME("u_smp_stat_mirror source"), .OWN(SMP), .PARTNER(BUS), .BOUND(SMP_BUS_NS)) smp_stat_source_run (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_smp), .run(dwo_tb.dut.u_smp_stat_mirror.src_link.run));
+  crossing_run_check #(.NAME("u_smp_stat_mirror destination"), .OWN(BUS), .PARTNER(SMP), .BOUND(SMP_BUS_NS)) smp_stat_destination_run (
+    .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .run(dwo_tb.dut.u_smp_stat_mirror.dst_link.run));
+  crossing_run_check #(.NAME("u_msg_stat_mirror source"), .OWN(MSG), .PARTNER(BUS), .BOUND(MSG_BUS_NS)) msg_stat_source_run (
+    .enable(dwo_tb.settled), .clk(dwo_tb.clk_msg), .run(dwo_tb.dut.u_msg_stat_mirror.src_link.run));
+  crossing_run_check #(.NAME("u_msg_stat_mirror destination"), .OWN(BUS), .PARTNER(MSG), .BOUND(MSG_BUS_NS)) msg_stat_destination_run (
+    .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .run(dwo_tb.dut.u_msg_stat_mirror.dst_link.run));
+
   echo_block_count pred_read_echo (
-    .clk(dwo_tb.clk_smp), .blocked(dwo_tb.dut.u_pred_fifo.rd_link.echo_blocked),
+    .clk(dwo_tb.clk_smp), .blocked(dwo_tb.dut.u_pred_fifo.rd_link.echo_blocked), .first_block(dwo_tb.dut.u_pred_fifo.rd_link.monitor.echo_block),
     .request(dwo_tb.dut.u_pred_fifo.rd_link.partner_req_sync), .seen(dwo_tb.dut.u_pred_fifo.rd_link.partner_reset_seen),
     .seen_late(dwo_tb.dut.u_pred_fifo.rd_link.seen_late), .pending(dwo_tb.dut.u_pred_fifo.rd_link.pending));
   echo_block_count conf_read_echo (
-    .clk(dwo_tb.clk_smp), .blocked(dwo_tb.dut.u_conf_fifo.rd_link.echo_blocked),
+    .clk(dwo_tb.clk_smp), .blocked(dwo_tb.dut.u_conf_fifo.rd_link.echo_blocked), .first_block(dwo_tb.dut.u_conf_fifo.rd_link.monitor.echo_block),
     .request(dwo_tb.dut.u_conf_fifo.rd_link.partner_req_sync), .seen(dwo_tb.dut.u_conf_fifo.rd_link.partner_reset_seen),
     .seen_late(dwo_tb.dut.u_conf_fifo.rd_link.seen_late), .pending(dwo_tb.dut.u_conf_fifo.rd_link.pending));
+  echo_block_count pred_write_echo (
+    .clk(dwo_tb.clk_msg), .blocked(dwo_tb.dut.u_pred_fifo.wr_link.echo_blocked), .first_block(dwo_tb.dut.u_pred_fifo.wr_link.monitor.echo_block),
+    .request(dwo_tb.dut.u_pred_fifo.wr_link.partner_req_sync), .seen(dwo_tb.dut.u_pred_fifo.wr_link.partner_reset_seen),
+    .seen_late(dwo_tb.dut.u_pred_fifo.wr_link.seen_late), .pending(dwo_tb.dut.u_pred_fifo.wr_link.pending));
+  echo_block_count conf_write_echo (
+    .clk(dwo_tb.clk_msg), .blocked(dwo_tb.dut.u_conf_fifo.wr_link.echo_blocked), .first_block(dwo_tb.dut.u_conf_fifo.wr_link.monitor.echo_block),
+    .request(dwo_tb.dut.u_conf_fifo.wr_link.partner_req_sync), .seen(dwo_tb.dut.u_conf_fifo.wr_link.partner_reset_seen),
+    .seen_late(dwo_tb.dut.u_conf_fifo.wr_link.seen_late), .pending(dwo_tb.dut.u_conf_fifo.wr_link.pending));
+  echo_block_count smp_cfg_source_echo (
+    .clk(dwo_tb.pclk), .blocked(dwo_tb.dut.u_smp_cfg_mirror.src_link.echo_blocked), .first_block(dwo_tb.dut.u_smp_cfg_mirror.src_link.monitor.echo_block),
+    .request(dwo_tb.dut.u_smp_cfg_mirror.src_link.partner_req_sync), .seen(dwo_tb.dut.u_smp_cfg_mirror.src_link.partner_reset_seen),
+    .seen_late(dwo_tb.dut.u_smp_cfg_mirror.src_link.seen_late), .pending(dwo_tb.dut.u_smp_cfg_mirror.src_link.pending));
   echo_block_count smp_cfg_destination_echo (
-    .clk(dwo_tb.clk_smp), .blocked(dwo_tb.dut.u_smp_cfg_mirror.dst_link.echo_blocked),
-    .request(dwo_tb.dut.u_smp_cfg_mirror.dst_link.partner_req_sync),
-    .seen(dwo_tb.dut.u_smp_cfg_mirror.dst_link.partner_reset_seen),
+    .clk(dwo_tb.clk_smp), .blocked(dwo_tb.dut.u_smp_cfg_mirror.dst_link.echo_blocked), .first_block(dwo_tb.dut.u_smp_cfg_mirror.dst_link.monitor.echo_block),
+    .request(dwo_tb.dut.u_smp_cfg_mirror.dst_link.partner_req_sync), .seen(dwo_tb.dut.u_smp_cfg_mirror.dst_link.partner_reset_seen),
     .seen_late(dwo_tb.dut.u_smp_cfg_mirror.dst_link.seen_late), .pending(dwo_tb.dut.u_smp_cfg_mirror.dst_link.pending));
+  echo_block_count msg_cfg_source_echo (
+    .clk(dwo_tb.pclk), .blocked(dwo_tb.dut.u_msg_cfg_mirror.src_link.echo_blocked), .first_block(dwo_tb.dut.u_msg_cfg_mirror.src_link.monitor.echo_block),
+    .request(dwo_tb.dut.u_msg_cfg_mirror.src_link.partner_req_sync), .seen(dwo_tb.dut.u_msg_cfg_mirror.src_link.partner_reset_seen),
+    .seen_late(dwo_tb.dut.u_msg_cfg_mirror.src_link.seen_late), .pending(dwo_tb.dut.u_msg_cfg_mirror.src_link.pending));
+  echo_block_count msg_cfg_destination_echo (
+    .clk(dwo_tb.clk_msg), .blocked(dwo_tb.dut.u_msg_cfg_mirror.dst_link.echo_blocked), .first_block(dwo_tb.dut.u_msg_cfg_mirror.dst_link.monitor.echo_block),
+    .request(dwo_tb.dut.u_msg_cfg_mirror.dst_link.partner_req_sync), .seen(dwo_tb.dut.u_msg_cfg_mirror.dst_link.partner_reset_seen),
+    .seen_late(dwo_tb.dut.u_msg_cfg_mirror.dst_link.seen_late), .pending(dwo_tb.dut.u_msg_cfg_mirror.dst_link.pending));
   echo_block_count smp_stat_source_echo (
-    .clk(dwo_tb.clk_smp), .blocked(dwo_tb.dut.u_smp_stat_mirror.src_link.echo_blocked),
-    .request(dwo_tb.dut.u_smp_stat_mirror.src_link.partner_req_sync),
-    .seen(dwo_tb.dut.u_smp_stat_mirror.src_link.partner_reset_seen),
+    .clk(dwo_tb.clk_smp), .blocked(dwo_tb.dut.u_smp_stat_mirror.src_link.echo_blocked), .first_block(dwo_tb.dut.u_smp_stat_mirror.src_link.monitor.echo_block),
+    .request(dwo_tb.dut.u_smp_stat_mirror.src_link.partner_req_sync), .seen(dwo_tb.dut.u_smp_stat_mirror.src_link.partner_reset_seen),
     .seen_late(dwo_tb.dut.u_smp_stat_mirror.src_link.seen_late), .pending(dwo_tb.dut.u_smp_stat_mirror.src_link.pending));
+  echo_block_count smp_stat_destination_echo (
+    .clk(dwo_tb.pclk), .blocked(dwo_tb.dut.u_smp_stat_mirror.dst_link.echo_blocked), .first_block(dwo_tb.dut.u_smp_stat_mirror.dst_link.monitor.echo_block),
+    .request(dwo_tb.dut.u_smp_stat_mirror.dst_link.partner_req_sync), .seen(dwo_tb.dut.u_smp_stat_mirror.dst_link.partner_reset_seen),
+    .seen_late(dwo_tb.dut.u_smp_stat_mirror.dst_link.seen_late), .pending(dwo_tb.dut.u_smp_stat_mirror.dst_link.pending));
+  echo_block_count msg_stat_source_echo (
+    .clk(dwo_tb.clk_msg), .blocked(dwo_tb.dut.u_msg_stat_mirror.src_link.echo_blocked), .first_block(dwo_tb.dut.u_msg_stat_mirror.src_link.monitor.echo_block),
+    .request(dwo_tb.dut.u_msg_stat_mirror.src_link.partner_req_sync), .seen(dwo_tb.dut.u_msg_stat_mirror.src_link.partner_reset_seen),
+    .seen_late(dwo_tb.dut.u_msg_stat_mirror.src_link.seen_late), .pending(dwo_tb.dut.u_msg_stat_mirror.src_link.pending));
+  echo_block_count msg_stat_destination_echo (
+    .clk(dwo_tb.pclk), .blocked(dwo_tb.dut.u_msg_stat_mirror.dst_link.echo_blocked), .first_block(dwo_tb.dut.u_msg_stat_mirror.dst_link.monitor.echo_block),
+    .request(dwo_tb.dut.u_msg_stat_mirror.dst_link.partner_req_sync), .seen(dwo_tb.dut.u_msg_stat_mirror.dst_link.partner_reset_seen),
+    .seen_late(dwo_tb.dut.u_msg_stat_mirror.dst_link.seen_late), .pending(dwo_tb.dut.u_msg_stat_mirror.dst_link.pending));
 
   final
-    $display("ECHO BLOCK HITS u_pred_fifo read end %0d, u_conf_fifo read end %0d, u_smp_cfg_mirror destination %0d, u_smp_stat_mirror source %0d",
-             pred_read_echo.hits, conf_read_echo.hits, smp_cfg_destination_echo.hits, smp_stat_source_echo.hits);
+    $display("ECHO BLOCK HITS u_pred_fifo read end %0d, u_conf_fifo read end %0d, u_pred_fifo write end %0d, u_conf_fifo write end %0d, u_smp_cfg_mirror source %0d, u_smp_cfg_mirror destination %0d, u_msg_cfg_mirror source %0d, u_msg_cfg_mirror destination %0d, u_smp_stat_mirror source %0d, u_smp_stat_mirror destination %0d, u_msg_stat_mirror source %0d, u_msg_stat_mirror destination %0d",
+             pred_read_echo.hits, conf_read_echo.hits, pred_write_echo.hits, conf_write_echo.hits,
+             smp_cfg_source_echo.hits, smp_cfg_destination_echo.hits, msg_cfg_source_echo.hits, msg_cfg_destination_echo.hits,
+             smp_stat_source_echo.hits, smp_stat_destination_echo.hits, msg_stat_source_echo.hits, msg_stat_destination_echo.hits);
+
+  final
+    $display("ECHO BLOCK LATE HITS u_pred_fifo read end %0d, u_conf_fifo read end %0d, u_pred_fifo write end %0d, u_conf_fifo write end %0d, u_smp_cfg_mirror source %0d, u_smp_cfg_mirror destination %0d, u_msg_cfg_mirror source %0d, u_msg_cfg_mirror destination %0d, u_smp_stat_mirror source %0d, u_smp_stat_mirror destination %0d, u_msg_stat_mirror source %0d, u_msg_stat_mirror destination %0d",
+             pred_read_echo.late_hits, conf_read_echo.late_hits, pred_write_echo.late_hits, conf_write_echo.late_hits,
+             smp_cfg_source_echo.late_hits, smp_cfg_destination_echo.late_hits, msg_cfg_source_echo.late_hits, msg_cfg_destination_echo.late_hits,
+             smp_stat_source_echo.late_hits, smp_stat_destination_echo.late_hits, msg_stat_source_echo.late_hits, msg_stat_destination_echo.late_hits);
+
+  held_word_count #(.K(BUS_K)) smp_cfg_held (
+    .src_port(dwo_tb.presetn), .src_clk(dwo_tb.pclk), .dst_clk(dwo_tb.clk_smp),
+    .capture(dwo_tb.dut.u_smp_cfg_mirror.dst_rst_n && dwo_tb.dut.u_smp_cfg_mirror.dst_running && !dwo_tb.dut.u_smp_cfg_mirror.dst_held &&
+             dwo_tb.dut.u_smp_cfg_mirror.dst_request_sync != dwo_tb.dut.u_smp_cfg_mirror.dst_acknowledge));
+  mirror_word_check #(.NAME("u_smp_cfg_mirror destination word"), .WIDTH(132)) smp_cfg_words (
+    .enable(dwo_tb.settled), .src_clk(dwo_tb.pclk), .load(dwo_tb.dut.u_smp_cfg_mirror.src_load && dwo_tb.dut.u_smp_cfg_mirror.src_ready),
+    .src_data(dwo_tb.dut.u_smp_cfg_mirror.src_data), .dst_clk(dwo_tb.clk_smp), .dst_valid(dwo_tb.dut.u_smp_cfg_mirror.dst_valid),
+    .dst_data(dwo_tb.dut.u_smp_cfg_mirror.dst_data));
+  held_word_count #(.K(BUS_K)) msg_cfg_held (
+    .src_port(dwo_tb.presetn), .src_clk(dwo_tb.pclk), .dst_clk(dwo_tb.clk_msg),
+    .capture(dwo_tb.dut.u_msg_cfg_mirror.dst_rst_n && dwo_tb.dut.u_msg_cfg_mirror.dst_running && !dwo_tb.dut.u_msg_cfg_mirror.dst_held &&
+             dwo_tb.dut.u_msg_cfg_mirror.dst_request_sync != dwo_tb.dut.u_msg_cfg_mirror.dst_acknowledge));
+  mirror_word_check #(.NAME("u_msg_cfg_mirror destination word"), .WIDTH(22)) msg_cfg_words (
+    .enable(dwo_tb.settled), .src_clk(dwo_tb.pclk), .load(dwo_tb.dut.u_msg_cfg_mirror.src_load && dwo_tb.dut.u_msg_cfg_mirror.src_ready),
+    .src_data(dwo_tb.dut.u_msg_cfg_mirror.src_data), .dst_clk(dwo_tb.clk_msg), .dst_valid(dwo_tb.dut.u_msg_cfg_mirror.dst_valid),
+    .dst_data(dwo_tb.dut.u_msg_cfg_mirror.dst_data));
+  held_word_count #(.K(SMP_K)) smp_stat_held (
+    .src_port(dwo_tb.rst_smp_n), .src_clk(dwo_tb.clk_smp), .dst_clk(dwo_tb.pclk),
+    .capture(dwo_tb.dut.u_smp_stat_mirror.dst_rst_n && dwo_tb.dut.u_smp_stat_mirror.dst_running && !dwo_tb.dut.u_smp_stat_mirror.dst_held &&
+             dwo_tb.dut.u_smp_stat_mirror.dst_request_sync != dwo_tb.dut.u_smp_stat_mirror.dst_acknowledge));
+  mirror_word_check #(.NAME("u_smp_stat_mirror destination word"), .WIDTH(113)) smp_stat_words (
+    .enable(dwo_tb.settled), .src_clk(dwo_tb.clk_smp), .load(dwo_tb.dut.u_smp_stat_mirror.src_load && dwo_tb.dut.u_smp_stat_mirror.src_ready),
+    .src_data(dwo_tb.dut.u_smp_stat_mirror.src_data), .dst_clk(dwo_tb.pclk), .dst_valid(dwo_tb.dut.u_smp_stat_mirror.dst_valid),
+    .dst_data(dwo_tb.dut.u_smp_stat_mirror.dst_data));
+  held_word_count #(.K(MSG_K)) msg_stat_held (
+    .src_port(dwo_tb.rst_msg_n), .src_clk(dwo_tb.clk_msg), .dst_clk(dwo_tb.pclk),
+    .capture(dwo_tb.dut.u_msg_stat_mirror.dst_rst_n && dwo_tb.dut.u_msg_stat_mirror.dst_running && !dwo_tb.dut.u_msg_stat_mirror.dst_held &&
+             dwo_tb.dut.u_msg_stat_mirror.dst_request_sync != dwo_tb.dut.u_msg_stat_mirror.dst_acknowledge));
+  mirror_word_check #(.NAME("u_msg_stat_mirror destination word"), .WIDTH(64)) msg_stat_words (
+    .enable(dwo_tb.settled), .src_clk(dwo_tb.clk_msg), .load(dwo_tb.dut.u_msg_stat_mirror.src_load && dwo_tb.dut.u_msg_stat_mirror.src_ready),
+    .src_data(dwo_tb.dut.u_msg_stat_mirror.src_data), .dst_clk(dwo_tb.pclk), .dst_valid(dwo_tb.dut.u_msg_stat_mirror.dst_valid),
+    .dst_data(dwo_tb.dut.u_msg_stat_mirror.dst_data));
+
+  final
+    $display("HELD WORD HITS u_smp_cfg_mirror %0d, u_msg_cfg_mirror %0d, u_smp_stat_mirror %0d, u_msg_stat_mirror %0d",
+             smp_cfg_held.hits, msg_cfg_held.hits, smp_stat_held.hits, msg_stat_held.hits);
 
   final begin
     automatic int errors = pred_write_state.errors +
@@ -273,7 +503,23 @@ module dwo_crossing_checks;
         smp_stat_source_outputs.errors +
         smp_stat_destination_outputs.errors +
         msg_stat_source_outputs.errors +
-        msg_stat_destination_outputs.errors;
+        msg_stat_destination_outputs.errors +
+        smp_cfg_words.errors +
+        msg_cfg_words.errors +
+        smp_stat_words.errors +
+        msg_stat_words.errors +
+        pred_write_run.errors +
+        pred_read_run.errors +
+        conf_write_run.errors +
+        conf_read_run.errors +
+        smp_cfg_source_run.errors +
+        smp_cfg_destination_run.errors +
+        msg_cfg_source_run.errors +
+        msg_cfg_destination_run.errors +
+        smp_stat_source_run.errors +
+        smp_stat_destination_run.errors +
+        msg_stat_source_run.errors +
+        msg_stat_destination_run.errors;
     $display("CROSSING CHECKS %s, %0d errors", errors == 0 ? "PASS" : "FAIL", errors);
   end
 endmodule

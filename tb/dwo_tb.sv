@@ -3884,102 +3884,478 @@ module dwo_tb;
       fail("a restart bound was not measured");
   endtask
 
-  // The echo-block sequence of the crossing model at the FIFOs' clk_smp ends. The second clk_msg reset comes
-  // after a swept number of clk_smp edges from the clk_msg ends' request, a round per offset, and clk_smp
-  // then gives one edge, or two in the second half of the rounds, before clk_msg runs on alone.
-  task automatic run_echo_block();
-    int span_bits[CHANNELS] = '{1, 1, 1, 1};
-    int rounds;
-    longint live;
-    if (!$value$plusargs("rounds=%d", rounds))
-      rounds = 12;
-    live = 60000 * 1100 + random_range(2000, 50000);
-    choose_offsets();
-    pair_layout(live, offsets_default, deltas_default, span_bits);
-    strict_restart = 1;
-    standard_setup(0);
-    plan_live(live + 60 + 30 * rounds, 5);
-    start_traffic(live, live + 60 + 30 * rounds);
-    wait_epoch(live + 3);
+  // crossing ends driven into the echo-block case
 
-    for (int round = 0; round < rounds; round++) begin
-      int offset;
-      int edges;
-      int pick;
-      int seen;
-      int held;
-      realtime started;
-      offset = 1 + round % 6;
-      edges = round < rounds / 2 ? 1 : 2;
-      wait_epoch(latest_epoch + 1);
-      #(random_range(0, 40000) * 0.001);
-      pulse_reset(MSG, MSG_RESET_NS);
-      // the clk_msg ends request on the edge after their release
-      repeat (MSG_K + 1)
-        @(posedge clk_msg);
-      repeat (offset)
-        @(posedge clk_smp);
-      #(DRIVE_NS + random_range(0, int'((smp_period - 3.0) * 1000.0)) * 0.001);
-      $display("%0t round %0d: rst_msg_n again and clk_smp stopped after clk_smp edge %0d from the request, then %0d edge%s",
-               $realtime, round, offset, edges, edges > 1 ? "s" : "");
-      clock_run[SMP] = 0;
-      off_clock_edges();
-      rst_msg_n = 0;
-      #(MSG_RESET_NS);
-      off_clock_edges();
-      rst_msg_n = 1;
+  function automatic string short_name(int domain);
+    case (domain)
+      SMP: return "smp";
+      MSG: return "msg";
+      default: return "pclk";
+    endcase
+  endfunction
 
-      // four of the five release edges, then exactly one or two clk_smp edges
-      repeat (MSG_K - 1)
-        @(posedge clk_msg);
-      #(DRIVE_NS);
-      clock_run[SMP] = 1;
-      repeat (edges)
-        @(posedge clk_smp);
-      clock_run[SMP] = 0;
-      wait (clock_stopped[SMP]);
+  function automatic real period_of(int domain);
+    case (domain)
+      SMP: return smp_period;
+      MSG: return MSG_PERIOD;
+      default: return PCLK_PERIOD;
+    endcase
+  endfunction
 
-      // clk_msg runs on with confirmations offered, then clk_smp runs again
+  function automatic real reset_length(int domain);
+    case (domain)
+      SMP: return SMP_RESET_NS;
+      MSG: return MSG_RESET_NS;
+      default: return PCLK_RESET_NS;
+    endcase
+  endfunction
+
+  function automatic int k_of(int domain);
+    case (domain)
+      SMP: return SMP_K;
+      MSG: return MSG_K;
+      default: return BUS_K;
+    endcase
+  endfunction
+
+  task automatic clock_edges(int domain, int count);
+    repeat (count)
+      case (domain)
+        SMP: @(posedge clk_smp);
+        MSG: @(posedge clk_msg);
+        default: @(posedge pclk);
+      endcase
+  endtask
+
+  // a stopped clock runs for exactly count rising edges and stops again
+  task automatic give_edges(int domain, int count);
+    clock_run[domain] = 1;
+    clock_edges(domain, count);
+    clock_run[domain] = 0;
+    wait (clock_stopped[domain]);
+  endtask
+
+  // a name of a comma-separated list
+  function automatic bit listed(string list, string name);
+    int start;
+    start = 0;
+    for (int n = 0; n <= list.len(); n++)
+      if (n == list.len() || list[n] == ",") begin
+        if (list.substr(start, n - 1) == name)
+          return 1;
+        start = n + 1;
+      end
+    return 0;
+  endfunction
+
+  // a span that its lane began on the span's first epoch after the given time, sent whole
+  task automatic wait_nominal_span_after(realtime when);
+    realtime started;
+    bit seen;
+    started = $realtime;
+    do begin
+      @(posedge clk_smp);
+      seen = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        foreach (span_list[c][k])
+          if (span_list[c][k].state == SPAN_DONE && span_list[c][k].lane_stamp.t > when &&
+              span_list[c][k].first_epoch == span_list[c][k].nominal_first)
+            seen = 1;
+    end while (!seen && $realtime - started < 400000.0);
+    if (!seen)
+      fail("no whole span that began on its first epoch after a clk_smp reset");
+  endtask
+
+  // STATUS bit 0 (clk_smp) or 1 (clk_msg), polled back to back until it is seen high after having been seen
+  // low, held to its bound from the later of the pair's releases and clock starts. A poll before the end holds
+  // can still show the bit high, so the first polls count only once the bit has been low.
+  int measures_open;
+
+  task automatic measure_run_again(int index, string when);
+    bit [31:0] status;
+    bit low_seen;
+    int partner;
+    real bound;
+    realtime started;
+    partner = index == 0 ? SMP : MSG;
+    bound = index == 0 ? SMP_PCLK_RESTART_NS : MSG_PCLK_RESTART_NS;
+    started = $realtime;
+    low_seen = 0;
+    forever begin
+      realtime later;
+      apb_read(ADDR_STATUS, status);
+      later = later_of(later_of(release_time[partner], release_time[BUS]),
+                       later_of(clock_start[partner], clock_start[BUS]));
+      if (!status[index])
+        low_seen = 1;
+      else if (low_seen && released[partner] && released[BUS] && apb_state_time >= later) begin
+        real measured;
+        measured = apb_state_time - later;
+        if (measured > restart_worst[index])
+          restart_worst[index] = measured;
+        $display("%0t STATUS bit %0d high %0.1f ns after the later release or start %s (bound %0.0f ns)", $realtime,
+                 index, measured, when, bound);
+        if (measured > bound)
+          fail($sformatf("STATUS bit %0d high %0.1f ns after the later release or start %s, bound %0.0f ns", index,
+                         measured, when, bound));
+        break;
+      end
+      if ($realtime - started > 20000.0) begin
+        fail($sformatf("STATUS bit %0d %s 20 us %s (STATUS %08h)", index, low_seen ? "still low" : "never low",
+                       when, status));
+        break;
+      end
+    end
+  endtask
+
+  // EPOCH is delivered by the clk_smp status mirror and names the latest epoch or the one before it
+  task automatic check_epoch_read(string when);
+    bit [31:0] value;
+    apb_read(ADDR_EPOCH, value);
+    if (value[16] != epoch_valid || (epoch_valid && modulo_difference(latest_epoch, longint'(value[15:0])) > 1))
+      fail($sformatf("EPOCH reads %08h %s, latest epoch %0d (valid %b)", value, when, latest_epoch % EPOCHS,
+                     epoch_valid));
+  endtask
+
+  // The echo-block sequence of the crossing model at the ends of the stopped domain whose partner is the reset
+  // one. The second reset comes after a swept number of the stopped domain's edges from its partner ends'
+  // request, a round per offset, and the stopped clock then gives one edge, or two in the second half of the
+  // rounds, before the partner runs on alone.
+  task automatic echo_round(int stopped, int partner, int round, int offset, int edges);
+    int pick;
+    int seen;
+    int held;
+    realtime started;
+    realtime mark;
+    bit [31:0] words_before;
+    bit early[2];
+    bit late[2];
+    string when;
+    when = $sformatf("in round %0d of %s ends", round, pair_name(stopped, partner));
+
+    // STATUS bits of the reset domain's crossings with pclk, measured at once where the stopped domain is
+    // not an end of them and after its restart where it is
+    for (int b = 0; b < 2; b++) begin
+      int end_domain;
+      end_domain = b == 0 ? SMP : MSG;
+      early[b] = (partner == end_domain || partner == BUS) && stopped != end_domain && stopped != BUS;
+      late[b] = (partner == end_domain || partner == BUS) && (stopped == end_domain || stopped == BUS);
+    end
+
+    wait_epoch(latest_epoch + 1);
+    mark = $realtime;
+    if (stopped == MSG && partner == BUS) begin
+      apb_read(ADDR_WORDS, words_before);
+      if (words_before[15:0] == 0)
+        fail($sformatf("bench: WORDS reads 0 before round %0d, so the clk_msg status mirror is not checked", round));
+    end
+    // presetn disables the lanes once the clk_smp copy clears on its own edges, so between epochs
+    if (partner == BUS) begin
+      cor_pause = 1;
+      wait (cor_idle);
+    end
+    #(random_range(0, 40000) * 0.001);
+    pulse_reset(partner, reset_length(partner));
+    // the partner ends request on the edge after their release
+    clock_edges(partner, k_of(partner) + 1);
+    clock_edges(stopped, offset);
+    #(DRIVE_NS + random_range(0, int'((period_of(stopped) - 3.0) * 1000.0)) * 0.001);
+    $display("%0t round %0d: %s reset again and %s stopped after %s edge %0d from the request, then %0d edge%s",
+             $realtime, round, short_name(partner), clock_name(stopped), short_name(stopped), offset, edges,
+             edges > 1 ? "s" : "");
+    clock_run[stopped] = 0;
+    pulse_reset(partner, reset_length(partner));
+    for (int b = 0; b < 2; b++)
+      if (early[b]) begin
+        measures_open++;
+        fork
+          automatic int index = b;
+          begin
+            if (partner == BUS)
+              wait_released(BUS);
+            measure_run_again(index, when);
+            measures_open--;
+          end
+        join_none
+      end
+
+    // all but the last release edge, then exactly one or two edges of the stopped clock
+    clock_edges(partner, k_of(partner) - 1);
+    #(DRIVE_NS);
+    clock_run[stopped] = 1;
+    clock_edges(stopped, edges);
+    clock_run[stopped] = 0;
+    wait (clock_stopped[stopped]);
+
+    // the partner runs on alone, with confirmations offered where it is clk_msg
+    if (partner == MSG)
       for (int n = 0; n < 2; n++) begin
         int c;
         c = random_range(0, CHANNELS - 1);
         if (plan_bit[c].size() > 0)
           plan_due_epoch[c][0] = -1;
       end
-      #(1500.0);
+    #(1500.0);
+    pick = -1;
+    if (stopped == SMP && partner == MSG) begin
       trk_hold = 1;
       wait (!trk_busy);
       pick = probe_channel_now();
-      seen = conf_channel.size();
-      clock_run[SMP] = 1;
-      wait (!clock_stopped[SMP]);
-      if (pick >= 0)
-        probe_at_bound(pick, "after clk_smp ran again");
-      else
-        trk_hold = 0;
-
-      // two confirmations that the scoreboard holds as delivered
-      held = 0;
-      started = $realtime;
-      while (held < 2 && $realtime - started < 400000.0) begin
-        @(posedge clk_msg);
-        while (seen < conf_channel.size()) begin
-          held += conf_sure[seen];
-          seen++;
-        end
-      end
-      if (held < 2)
-        fail($sformatf("round %0d: %0d confirmations held as delivered within 400 us after clk_smp ran again",
-                       round, held));
     end
+    seen = conf_channel.size();
+    clock_run[stopped] = 1;
+    wait (!clock_stopped[stopped]);
+    if (pick >= 0)
+      probe_at_bound(pick, "after clk_smp ran again");
+    else
+      trk_hold = 0;
+    for (int b = 0; b < 2; b++)
+      if (late[b])
+        measure_run_again(b, when);
+    wait (measures_open == 0);
+
+    // configuration sent again after presetn, or a new polynomial where the configuration crossings restarted
+    if (partner == BUS) begin
+      program_all();
+      cor_pause = 0;
+    end else if (stopped == BUS) begin
+      int c;
+      c = random_range(0, CHANNELS - 1);
+      want_cfg[c].p0 = random32();
+      write_channel(c, want_cfg[c]);
+      commit_channels(CHANNELS'(1) << c);
+    end
+
+    // two confirmations that the scoreboard holds as delivered
+    held = 0;
+    started = $realtime;
+    while (held < 2 && $realtime - started < 400000.0) begin
+      @(posedge clk_msg);
+      while (seen < conf_channel.size()) begin
+        held += conf_sure[seen];
+        seen++;
+      end
+    end
+    if (held < 2)
+      fail($sformatf("round %0d: %0d confirmations held as delivered within 400 us after %s ran again",
+                     round, held, clock_name(stopped)));
+    // after a clk_smp reset the first span is partial, so confirmations are held to their lanes by the next one
+    if (partner == SMP)
+      wait_nominal_span_after(mark);
+
+    // status delivered again where a status mirror restarted
+    if ((stopped == BUS && partner == SMP) || (stopped == SMP && partner == BUS))
+      check_epoch_read(when);
+    if (stopped == MSG && partner == BUS) begin
+      bit [31:0] words;
+      apb_read(ADDR_WORDS, words);
+      if (words[15:0] < words_before[15:0])
+        fail($sformatf("WORDS reads %0d stored %s, %0d before it", words[15:0], when, words_before[15:0]));
+    end
+  endtask
+
+  function automatic string pair_name(int stopped, int partner);
+    return {short_name(stopped), "_", short_name(partner)};
+  endfunction
+
+  // +ends names the pairs (the clk_smp ends whose partner is clk_msg by default), all for the six, in this order
+  task automatic run_echo_block();
+    int span_bits[CHANNELS] = '{1, 1, 1, 1};
+    int stopped_of[6] = '{MSG, SMP, BUS, MSG, BUS, SMP};
+    int partner_of[6] = '{BUS, BUS, SMP, SMP, MSG, MSG};
+    int pairs[$];
+    int rounds;
+    int total;
+    int epochs;
+    bit fill;
+    bit probes;
+    string wanted;
+    longint live;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 12;
+    if (!$value$plusargs("ends=%s", wanted))
+      wanted = "smp_msg";
+    fill = 0;
+    probes = 0;
+    epochs = 60;
+    for (int p = 0; p < 6; p++)
+      if (wanted == "all" || listed(wanted, pair_name(stopped_of[p], partner_of[p]))) begin
+        pairs.push_back(p);
+        // WORDS counts words from the fill, which the clk_msg status mirror must deliver again
+        if (stopped_of[p] == MSG && partner_of[p] == BUS)
+          fill = 1;
+        if (stopped_of[p] == SMP && partner_of[p] == MSG)
+          probes = 1;
+        epochs += (partner_of[p] == MSG ? 30 : 60) * rounds;
+      end
+    if (pairs.size() == 0)
+      fail($sformatf("+ends=%s names no pair of crossing ends", wanted));
+    total = rounds * pairs.size();
+    watchdog_limit = 4000000.0 + 400000.0 * total;
+    live = 60000 * 1100 + random_range(2000, 50000);
+    choose_offsets();
+    pair_layout(live, offsets_default, deltas_default, span_bits);
+    strict_restart = 1;
+    standard_setup(fill);
+    plan_live(live + epochs, 5);
+    start_traffic(live, live + epochs);
+    wait_epoch(live + 3);
+
+    foreach (pairs[p])
+      for (int round = 0; round < rounds; round++)
+        echo_round(stopped_of[pairs[p]], partner_of[pairs[p]], round, 1 + round % 6, round < rounds / 2 ? 1 : 2);
 
     // the spans of the last round's confirmations close with the next bits
     cor_last = latest_epoch + 30;
     finish_traffic();
-    judge_fifo_probes();
+    if (probes)
+      judge_fifo_probes();
     check_counters("end of echo_block");
     $display("%0t %0d confirmations held as delivered by the FIFOs' restart bound", $realtime,
              bound_held_confirmations());
+  endtask
+
+  // a mirror's held word across a reset of its source (design review RV2-13)
+
+  // The destination's clock stops with a load's toggle in the last stage of its request synchronizer, the
+  // source is reset and runs through its release, and the destination's first edge after the stop takes the
+  // held word before its monitor holds it. A status mirror's word reaches the registers, so until the mirror
+  // runs again every read must return what the source produced before the reset.
+  task automatic held_word_round(int source, int destination, int round);
+    bit [31:0] earlier;
+    bit [31:0] value;
+    bit [31:0] status;
+    bit [11:0] address;
+    bit low_seen;
+    bit wrong;
+    int index;
+    int c;
+    realtime mark;
+    realtime started;
+    string name;
+    name = {short_name(destination == BUS ? source : destination), source == BUS ? "_cfg" : "_stat"};
+    index = (source == MSG || destination == MSG) ? 1 : 0;
+    address = source == SMP ? ADDR_EPOCH : ADDR_WORDS;
+
+    // between epochs, with the tracking link held
+    wait_epoch(latest_epoch + 1);
+    mark = $realtime;
+    cor_pause = 1;
+    wait (cor_idle);
+    trk_hold = 1;
+    wait (!trk_busy);
+    if (source == BUS) begin
+      // a commit's load goes out on the edge after the access phase, to the stopped destination
+      c = random_range(0, CHANNELS - 1);
+      want_cfg[c].p0 = random32();
+      write_channel(c, want_cfg[c]);
+      hold_clock(destination);
+      apb_write(channel_address(c, 'h14), 1);
+      @(posedge pclk);
+      #(DRIVE_NS);
+    end else begin
+      // the source stops until the destination has taken its last word, then loads once
+      repeat (200)
+        @(posedge clk_msg);
+      apb_read(address, earlier);
+      if (source == SMP && (!earlier[16] || earlier[15:0] != 16'(latest_epoch % EPOCHS)))
+        fail($sformatf("EPOCH reads %08h before the held-word round, latest epoch %0d", earlier, latest_epoch % EPOCHS));
+      if (source == MSG && earlier[15:0] == 0)
+        fail("bench: WORDS reads 0 before the held-word round, so the read-back is not checked");
+      hold_clock(source);
+      clock_edges(destination, 8);
+      hold_clock(destination);
+      give_edges(source, 6);
+    end
+    give_edges(destination, 3);
+    $display("%0t round %0d: %s stopped with a load in its request synchronizer, %s reset", $realtime, round,
+             name, short_name(source));
+
+    // the source is reset and runs through its release
+    #(random_range(0, 20000) * 0.001);
+    pulse_reset(source, reset_length(source));
+    if (source != BUS)
+      release_clock(source);
+    wait_released(source);
+    clock_edges(source, 2 + random_range(0, 3));
+    #(random_range(0, int'((period_of(destination) - 2.0) * 1000.0)) * 0.001);
+    release_clock(destination);
+
+    // reads until the pclk end of the status mirror runs again
+    if (source != BUS) begin
+      low_seen = 0;
+      wrong = 0;
+      started = $realtime;
+      forever begin
+        apb_read(address, value);
+        if (value != earlier && !wrong) begin
+          wrong = 1;
+          fail($sformatf("%s reads %08h after the %s reset, before the status mirror ran again, not %08h as before",
+                         source == SMP ? "EPOCH" : "WORDS", value, short_name(source), earlier));
+        end
+        apb_read(ADDR_STATUS, status);
+        if (!status[index])
+          low_seen = 1;
+        else if (low_seen)
+          break;
+        if ($realtime - started > 20000.0) begin
+          fail($sformatf("STATUS bit %0d %s 20 us after the held-word round of %s (STATUS %08h)", index,
+                         low_seen ? "still low" : "never low", name, status));
+          break;
+        end
+      end
+    end
+
+    // the clk_smp copy clears on its own edges after presetn, so lag sums wait for the new configuration
+    trk_hold = 0;
+    if (source == BUS)
+      program_all();
+    cor_pause = 0;
+    if (source == SMP)
+      wait_first_span_after(mark);
+    else
+      wait_epoch(latest_epoch + 3);
+  endtask
+
+  // +mirrors names the mirrors by their clk_smp or clk_msg domain and kind, all four by default, in this order
+  task automatic run_held_word();
+    int span_bits[CHANNELS] = '{1, 1, 1, 1};
+    int source_of[4] = '{MSG, SMP, BUS, BUS};
+    int destination_of[4] = '{BUS, BUS, SMP, MSG};
+    string names[4] = '{"msg_stat", "smp_stat", "smp_cfg", "msg_cfg"};
+    int mirrors[$];
+    int rounds;
+    string wanted;
+    longint live;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 2;
+    if (!$value$plusargs("mirrors=%s", wanted))
+      wanted = "all";
+    for (int m = 0; m < 4; m++)
+      if (wanted == "all" || listed(wanted, names[m]))
+        mirrors.push_back(m);
+    if (mirrors.size() == 0)
+      fail($sformatf("+mirrors=%s names no mirror", wanted));
+    watchdog_limit = 4000000.0 + 400000.0 * rounds * mirrors.size();
+    live = 60000 * 1200 + random_range(2000, 50000);
+    choose_offsets();
+    pair_layout(live, offsets_default, deltas_default, span_bits);
+    strict_restart = 1;
+    // the fill stores words, so that WORDS reads more than 0 until the first clk_msg reset
+    standard_setup(mirrors[0] == 0);
+    plan_live(live + 60 + 60 * rounds * mirrors.size(), 5);
+    start_traffic(live, live + 60 + 60 * rounds * mirrors.size());
+    wait_epoch(live + 3);
+
+    foreach (mirrors[m])
+      for (int round = 0; round < rounds; round++)
+        // WORDS is 0 after the first clk_msg reset, so the clk_msg status mirror is read back only once
+        if (round == 0 || mirrors[m] != 0)
+          held_word_round(source_of[mirrors[m]], destination_of[mirrors[m]], round);
+
+    cor_last = latest_epoch + 30;
+    finish_traffic();
+    check_counters("end of held_word");
   endtask
 
   // watchdog
@@ -4098,6 +4474,7 @@ module dwo_tb;
       "restarts": run_restarts();
       "sequence": run_sequence();
       "echo_block": run_echo_block();
+      "held_word": run_held_word();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
