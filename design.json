@@ -79,7 +79,8 @@
       "+test=decoder",
       "+test=powerup",
       "+test=spans +span_bits=1555",
-      "+test=restarts"
+      "+test=restarts",
+      "+test=decoder_restarts"
     ]
   },
   "spec": "doc/spec.rst",

@@ -136,7 +136,9 @@ the lane's last start, at least three bits after that start, with no reset of
 clk_smp or clk_msg in between. A predicted 0, or no prediction at all, means
 +1. The predictor model evaluates each prediction against every state of the
 store in the 400 clk_msg cycles after its trigger, because the design's
-predictor may look at the store well after the confirmation that triggered it.
+predictor may look at the store well after the confirmation that triggered it,
+and against every decoder state that a start-over window leaves open (see
+Decoder checks).
 
 Besides the sums, each span is checked for: lags 0 to 15 in order, no
 interleaving with another span, ``obuf_last`` on lag 15 only, one status value
@@ -203,10 +205,11 @@ held, and it must be taken at edge K + 2, the first edge at which its ready is
 high.
 
 Counters are read after the traffic has stopped and compared with the model: spans sent whole and dropped,
-restarts by an epoch jump, words stored and failed and words without their
-previous word exactly, and replays applied and refused, confirmations
-ignored and predictions sent within the bounds that the model's open outcomes
-leave. While traffic runs, SPANS, REPLAYS, WORDS and EPOCH are read at random
+restarts by an epoch jump, and words stored and failed and words without
+their previous word exactly, except after a start-over window (see Decoder
+checks), and replays applied and refused, confirmations ignored and
+predictions sent within the bounds that the model's open outcomes leave.
+While traffic runs, SPANS, REPLAYS, WORDS and EPOCH are read at random
 times and must never step backwards between resets of their domain, and
 EPOCH must name an epoch ingested shortly before. EPOCH and STATUS are also
 checked after the traffic.
@@ -226,6 +229,56 @@ Because a clk_msg reset leaves the clk_msg copy of the configuration and
 nothing is sent again while pclk is stopped, every decoder takes these words,
 and WORDS and PREDICTIONS read after pclk runs again must equal the model
 exactly.
+
+Decoder checks
+--------------
+
+The decoder model follows the interface description, Decoder restarts and
+irregular confirmations. Every confirmation of an enabled channel goes to the
+decoder at the epoch on ``trk_epoch``, and is placed in the bit that holds that
+epoch, so one that names no bit takes the place of its bit. A confirmation at
+bit 0 opens a word. Each later one continues the word only if its epoch is
+exactly 20 after the channel's previous confirmation, and otherwise drops the
+word without a count. A whole word after word 0 is counted in PREDICTIONS
+31:16 unless its bit 0 came right after bit 29 of the word before and that
+word was taken. A commit that changes ``SF_PHASE``, ``PRN`` or ``ENABLE``, and
+the clear by presetn, start the channel's decoder over: the word in progress
+and the anchor are dropped, and the store keeps its words. The bench takes the
+predictor's start-over to be that of its reset, so it starts again from L + 20
+at the next confirmation L.
+
+A start-over has a window in which a confirmation may be handled under the old
+settings or the new ones. The bench does not see when a commit reaches
+clk_msg, so the window of a commit begins 100 clk_msg edges before the
+channel's first COMMIT write since its last commit, and the tracking link is
+held from the write until pending clears. The window of presetn runs from 100
+clk_msg edges before its fall to the third clk_msg edge after it. Each
+confirmation in a window is handled wholly under one setting, in the order
+taken, so the model follows one decoder state for every split point and
+merges states that agree in all that a later confirmation or prediction
+depends on. The following are then accepted:
+
+* WORDS 15:0, WORDS 31:16 and PREDICTIONS 31:16 between the least and the
+  most that the states give, summed over the channels,
+* for a word that some states wrote and others did not, any content or none
+  in the store, so a prediction that reads it may be a 0, a 1 or absent,
+* for every prediction triggered from 400 clk_msg edges before the
+  start-over, its value or none.
+
+Outside a window there is one state, and the counts are exact.
+
+The store is not read at the ports. A stored word shows in WORDS 15:0 and in
+the predictions read from it, that is, in PREDICTIONS 15:0 and in the sign
+that a lane applies. The span scoreboard holds a bit to +1 where the model has
+no prediction, as after every start-over until a HOW is taken, and to -1 where
+a 1 was surely predicted.
+
+The ``decoder_restarts`` run also checks WORDS and PREDICTIONS at six points
+during the run, each after the tracking link has been held for 500 clk_msg
+edges, so that every confirmation has reached the store and every prediction
+that it triggered has been sent. PREDICTIONS 15:0 is judged there on its step
+since the previous point (since the power-up at the first), which must be 0
+after presetn until the HOW.
 
 Crossing assertions
 -------------------
@@ -465,6 +518,27 @@ Runs
        WORDS unchanged across the presetn hold
      - Decoders, Message store, Predictors
      - passes
+   * - ``+test=decoder_restarts``
+     - 200 epochs on spans of 1 bit, the followers finishing their HOW early
+       in the traffic; a commit of new ``P1`` on every channel and
+       ``SPAN_BITS`` on channel 0; channel 3 disabled and enabled, then its
+       subframe up to its last confirmed bit confirmed again at once;
+       channel 1 moved in ``SF_PHASE`` so that its next bit is bit 27 of word
+       2, then its subframe again, with bit 0 of word 0 confirmed twice.
+       After the traffic each channel goes on at once: a confirmation naming
+       no bit inside a word (channel 0), a repeat inside a word (1), one
+       naming no bit between words and a missing bit (2), a repeat between
+       words and a repeat of a word's bit 0 (3); channel 2 disabled and
+       enabled in mid-word; presetn in mid-word, after which the leaders go
+       on and the followers take word 0 and HOW again; channel 1 disabled
+       right after the last bit of a word
+     - WORDS and PREDICTIONS 31:16 exactly at five points and within the
+       window's set after it, the step of PREDICTIONS 15:0 at each point,
+       +1 applied on every bit with no prediction after a start-over,
+       scoreboard, counters
+     - interface (Decoder restarts and irregular confirmations), Decoders,
+       Predictors
+     - passes
    * - ``+test=powerup``
      - all three resets together at their minimum lengths, then 80 epochs,
        then a clk_msg reset with pclk stopped and the next two words of every
@@ -527,10 +601,16 @@ Runs
 
 The port checks after a reset run in every run, and the crossing assertions
 in every run of ``make crossing-checks``.
-The eleven runs took 34.0 s together in Verilator, one after another, on a
-machine of 15 cores with a load average of about 6 from other work. The ten
-runs before ``restarts`` took 32.8 s of it, against 32.2 s for the bench
-before these changes at a load of about 8.
+The twelve runs took 51.8 s together in Verilator, one after another, on a
+machine of 15 cores with a load average of about 11 from other work, and
+``decoder_restarts`` took 5.1 s of it. Run alone it took 3.9 to 4.2 s,
+against 3.6 to 5.3 s for ``decoder``. At a load of 2 to 5 the same machine
+ran the eleven other runs in 43.3 s, and ``resets``, ``decoder`` and
+``workload`` in 8.1, 3.5 and 4.7 s, against 7.8, 3.7 and 5.2 s for the bench
+before the decoder model changed, so the model did not slow the bench. The
+34.0 s recorded earlier for the eleven runs was taken in other conditions.
+Both measurements are above the 40 s that the sign-off tool asks for all runs
+together, and the list now holds twelve runs, the most that the tool takes.
 
 ``+test=spans +span_bits=1555 +seed=5`` is kept as a case outside the list,
 because it adds about 5 s. tests/cases/spans_outcomes.sh builds the bench in
@@ -813,6 +893,47 @@ four-state simulator at seed 1 with the crossing assertions bound in.
      - ``sequence +release_order=0``
      - as under Findings
 
+Each check of the ``decoder_restarts`` run was seen failing on a copy of one
+RTL file, kept as a patch in tests/cases and placed in the file list in place
+of the original, in the four-state simulator at seed 1.
+tests/cases/decoder_restarts.sh runs the good design and the four copies, and
+passes only if the good run gives ``BENCH PASS`` and each copy ``BENCH FAIL``
+with all of its lines below. CI runs the case, which took 12 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - case
+     - lines that failed
+   * - decoder whose start-over keeps the word in progress and the previous
+       confirmation (decoder_no_start_over.patch)
+     - ``SF_PHASE``, ``ENABLE`` and presetn
+     - ``1280176200 ERROR after the traffic: WORDS reads 15 stored 1 failed, model 15 to 15 and 0 to 0``;
+       ``1469016200 ERROR after ch2 was disabled and enabled: 6 words without their previous word, model 5 to 5``;
+       ``1585456200 ERROR after presetn, before a HOW: 10 words without their previous word, model 7 to 7``
+   * - tracking input that starts the decoders over on every commit
+       (track_in_restart_every_commit.patch)
+     - commit of ``P1`` and ``SPAN_BITS``
+     - ``1280336200 ERROR after the traffic: 5 predictions sent since the last checkpoint, model 8 to 23``;
+       ``1442496200 ERROR after the irregular confirmations: WORDS reads 17 stored 0 failed, model 19 to 19 and 0 to 0``
+   * - decoder that takes every confirmation as following the one before
+       (decoder_ignores_order.patch)
+     - irregular confirmations
+     - ``1442496200 ERROR after the irregular confirmations: WORDS reads 19 stored 2 failed, model 19 to 19 and 0 to 0``;
+       ``1442576200 ERROR after the irregular confirmations: 6 words without their previous word, model 5 to 5``
+   * - predictor that keeps its anchor across a start-over
+       (predictor_keeps_anchor.patch)
+     - ``ENABLE``, ``SF_PHASE`` and presetn
+     - ``793833890 ERROR span ch3 epoch 20287 lag 0 status 00000: sums -26 -640 match no outcome (1 outcomes, 1 match the sums alone, first expects -26 -640)``;
+       ``1061451890 ERROR span ch1 epoch 20330 lag 0 status 00000: sums -77 249 match no outcome (1 outcomes, 1 match the sums alone, first expects -77 249)``;
+       ``1585536200 ERROR after presetn, before a HOW: 122 predictions sent since the last checkpoint, model 0 to 0``
+
+The decoder copy's ``SF_PHASE`` line comes from the word that it finishes with
+bits of both settings, which then fails parity. Had that word passed parity,
+the copy would take it without storing it, and only the ``ENABLE`` and presetn
+lines would show the fault.
+
 Figures
 -------
 
@@ -937,11 +1058,16 @@ Limits of the bench
   the first three bits after a lane start and for a bit straddling a restart.
   A check in those cases accepts any outcome that the specification allows.
 * Predicted bits are held to their sign only where a 1 was predicted in
-  steady operation, 5 to 15 bits a run. Elsewhere the predictors are checked
-  through the replayed flags and the PREDICTIONS counter.
-* Words stored and predictions are not checked exactly after a presetn, a
-  change of ``SF_PHASE`` or ``ENABLE``, or a confirmation that names no bit,
-  because the decoder's handling of those is not specified.
+  steady operation, 5 to 15 bits a run and 0 to 2 in ``decoder_restarts``.
+  Elsewhere the predictors are checked through the replayed flags and the
+  PREDICTIONS counter.
+* Inside a start-over window any outcome listed under Decoder checks is
+  accepted. The other runs of the list put a confirmation in a window only by
+  chance (``resets`` and ``restarts`` at seed 1, whose counters a later clk_msg
+  reset clears), and ``decoder_restarts`` puts one there at its end only.
+* A HOW whose subframe ID is not 1 to 5 still leaves every count and
+  prediction open. No run sends one.
+* A commit that changes ``PRN`` is modelled as a start-over but is not run.
 * The round-robin order of the span output and of store accesses is not
   checked.
 * No run requires each bit of a stored subframe to arrive predicted, so a
@@ -950,8 +1076,10 @@ Limits of the bench
 * Address bit 5 of the store is exercised only by the ``workload`` run,
   whose two satellites share one subframe. In the ``decoder`` run their
   words of one subframe ID are not both held and read during the traffic.
-* The presetn hold leaves the ``decoder`` run with few predictions after it,
-  so the predictors are checked mainly by the other runs.
+* The presetn hold of the ``decoder`` run is followed by no HOW, so that run
+  has no predictions after it. Predictions after a start-over are checked in
+  ``decoder_restarts``, where the channel takes word 0 and HOW again from
+  confirmations of bits already past.
 * A replay abandoned by a restart or a drop is not seen to happen in any run.
   The wrong confirmations before the epoch gaps of the ``spans`` runs aim at
   one, but the bench cannot tell whether the replay was still running.
@@ -965,8 +1093,20 @@ Limits of the bench
 * A stale replay start that meets a cancelled request of the same lane is
   not provoked, because the cancel must fall in the three cycles between the
   replay engine's load of the request and its decision.
-* The decoder's handling of a word after a gap that follows a restart is not
-  checked apart from the WORDS counter.
+* A stored word is seen only through WORDS 15:0 and the predictions read from
+  it. The sign that a lane applies shows it only where a 1 was surely
+  predicted, and elsewhere only the PREDICTIONS count does.
+* The specification has the predictor send every bit from the one after the
+  last that it sent up to L + 60, and the model does so for up to 400 epochs
+  back. The RTL starts again from L + 20 when L is at or after the next bit
+  that it would send, so after a gap of four bits or more in the
+  confirmations of an anchored channel it leaves out bits that the
+  specification sends. This was found by reading the RTL, and no run leaves
+  such a gap. Neither document says where the predictor starts when the first
+  confirmation after a start-over names no bit, and no run makes that case.
+* The ``SF_PHASE`` case of ``decoder_restarts`` shows a decoder that keeps its
+  word in progress only through a word with bits of both settings that fails
+  parity (see Bad inputs).
 * The crossing assertions take the end's hold from the RTL, so a hold that
   is raised too early or dropped too late is caught only through the words
   at the ports.

@@ -295,34 +295,155 @@ package dwo_ref;
 
   // subframe decoders, message store and predictors
 
+  // A confirmation taken up to this many clk_msg edges before a start-over may still be handled under the
+  // settings before it, and one taken up to the third edge after presetn falls may be handled before the clear.
+  localparam int START_OVER_WINDOW = 100;
+  localparam int PRESETN_CLEAR_EDGES = 3;
+
+  // one decoder with its anchor, and the words that it counted since the last clk_msg reset
+  class decoder_state;
+    bit have_last;
+    longint last_epoch;
+    bit collecting;
+    int collect_word;
+    bit collect_follows;
+    bit [29:0] collect_bits;
+    bit taken_last;
+    int taken_word;
+    bit taken_d29;
+    bit taken_d30;
+    bit [23:0] held_word0;
+    int subframe_id;
+    int subframe_page;
+    bit anchor_valid;
+    longint anchor_epoch;
+    int anchor_tow;
+    int anchor_id;
+    int stored_low;
+    int stored_high;
+    int failed_low;
+    int failed_high;
+    int orphaned_low;
+    int orphaned_high;
+    int write_key[$];
+    bit [23:0] write_data[$];
+
+    function decoder_state copy();
+      decoder_state other;
+      other = new();
+      other.have_last = have_last;
+      other.last_epoch = last_epoch;
+      other.collecting = collecting;
+      other.collect_word = collect_word;
+      other.collect_follows = collect_follows;
+      other.collect_bits = collect_bits;
+      other.taken_last = taken_last;
+      other.taken_word = taken_word;
+      other.taken_d29 = taken_d29;
+      other.taken_d30 = taken_d30;
+      other.held_word0 = held_word0;
+      other.subframe_id = subframe_id;
+      other.subframe_page = subframe_page;
+      other.anchor_valid = anchor_valid;
+      other.anchor_epoch = anchor_epoch;
+      other.anchor_tow = anchor_tow;
+      other.anchor_id = anchor_id;
+      other.stored_low = stored_low;
+      other.stored_high = stored_high;
+      other.failed_low = failed_low;
+      other.failed_high = failed_high;
+      other.orphaned_low = orphaned_low;
+      other.orphaned_high = orphaned_high;
+      foreach (write_key[w]) begin
+        other.write_key.push_back(write_key[w]);
+        other.write_data.push_back(write_data[w]);
+      end
+      return other;
+    endfunction
+
+    function void start_over();
+      have_last = 0;
+      collecting = 0;
+      taken_last = 0;
+      anchor_valid = 0;
+    endfunction
+
+    function void clear_writes();
+      write_key.delete();
+      write_data.delete();
+    endfunction
+
+    // equal in everything that a later confirmation or prediction depends on
+    function bit same(decoder_state other);
+      bit chained;
+      if (have_last != other.have_last || (have_last && last_epoch != other.last_epoch))
+        return 0;
+      if (collecting != other.collecting || taken_last != other.taken_last)
+        return 0;
+      if (collecting && (collect_word != other.collect_word || collect_follows != other.collect_follows ||
+                         collect_bits != other.collect_bits))
+        return 0;
+      if (taken_last && taken_word != other.taken_word)
+        return 0;
+      chained = taken_last || (collecting && collect_follows);
+      if (chained && (taken_d29 != other.taken_d29 || taken_d30 != other.taken_d30 ||
+                      held_word0 != other.held_word0 || subframe_id != other.subframe_id ||
+                      subframe_page != other.subframe_page))
+        return 0;
+      if (anchor_valid != other.anchor_valid)
+        return 0;
+      if (anchor_valid && (anchor_epoch != other.anchor_epoch || anchor_tow != other.anchor_tow ||
+                           anchor_id != other.anchor_id))
+        return 0;
+      return 1;
+    endfunction
+
+    function void widen(decoder_state other);
+      stored_low = other.stored_low < stored_low ? other.stored_low : stored_low;
+      stored_high = other.stored_high > stored_high ? other.stored_high : stored_high;
+      failed_low = other.failed_low < failed_low ? other.failed_low : failed_low;
+      failed_high = other.failed_high > failed_high ? other.failed_high : failed_high;
+      orphaned_low = other.orphaned_low < orphaned_low ? other.orphaned_low : orphaned_low;
+      orphaned_high = other.orphaned_high > orphaned_high ? other.orphaned_high : orphaned_high;
+    endfunction
+  endclass
+
+  typedef decoder_state state_list_t[$];
+
+  // a confirmation of the last clk_msg edges, with the decoder states before it and the words it wrote
+  class recent_confirmation;
+    longint msg_edge;
+    longint epoch;
+    bit value;
+    decoder_state prior_states[$];
+    int write_key[$];
+    bit [23:0] write_data[$];
+  endclass
+
   class nav_model;
     int sf_phase[CHANNELS];
     int prn[CHANNELS];
     bit enable[CHANNELS];
 
-    bit assembling[CHANNELS];
-    longint assembly_subframe[CHANNELS];
-    int assembly_word[CHANNELS];
-    int assembly_next[CHANNELS];
-    bit [29:0] assembly_bits[CHANNELS];
+    // every state that a channel's decoder may be in after the open outcomes of its start-over windows
+    decoder_state worlds[CHANNELS][$];
+    recent_confirmation recent[CHANNELS][$];
 
-    bit taken_valid[CHANNELS];
-    longint taken_subframe[CHANNELS];
-    int taken_word[CHANNELS];
-    bit taken_d29[CHANNELS];
-    bit taken_d30[CHANNELS];
-    bit [23:0] held_word0[CHANNELS];
-    int subframe_id[CHANNELS];
-    int subframe_page[CHANNELS];
+    // a start-over whose confirmations may still be handled under the old settings up to late_until
+    bit old_active[CHANNELS];
+    longint late_until[CHANNELS];
+    decoder_state old_worlds[CHANNELS][$];
+    int old_sf_phase[CHANNELS];
+    int old_prn[CHANNELS];
+    bit old_enable[CHANNELS];
 
-    bit anchor_valid[CHANNELS];
-    longint anchor_epoch[CHANNELS];
-    int anchor_tow[CHANNELS];
-    int anchor_id[CHANNELS];
-
+    // store validity; an open word may or may not hold the data, or other data
     bit [23:0] store[int];
+    longint store_since[int];
+    bit store_open[int];
+    int last_write_key[$];
+    bit [23:0] last_write_data[$];
     bit uncertain;
-    bit channel_uncertain[CHANNELS];
 
     bit predictor_started[CHANNELS];
     bit predictor_restart[CHANNELS];
@@ -339,11 +460,10 @@ package dwo_ref;
     bit [2:0] pending_mask[$];
     bit pending_loose[$];
 
-    int words_stored;
-    int words_failed;
-    int words_orphaned;
     int predictions_low;
     int predictions_high;
+    int start_overs;
+    int window_confirmations;
 
     function new();
       clear_all();
@@ -351,19 +471,21 @@ package dwo_ref;
 
     function automatic void clear_all();
       for (int c = 0; c < CHANNELS; c++) begin
-        assembling[c] = 0;
-        taken_valid[c] = 0;
-        anchor_valid[c] = 0;
+        decoder_state fresh;
+        fresh = new();
+        worlds[c].delete();
+        worlds[c].push_back(fresh);
+        recent[c].delete();
+        old_active[c] = 0;
+        old_worlds[c].delete();
         predictor_started[c] = 0;
         predictor_restart[c] = 0;
         predictor_loose[c] = 0;
         last_sent[c] = 0;
-        channel_uncertain[c] = 0;
       end
       store.delete();
-      words_stored = 0;
-      words_failed = 0;
-      words_orphaned = 0;
+      store_since.delete();
+      store_open.delete();
     endfunction
 
     function automatic longint key_of(int channel, longint bit_epoch);
@@ -391,94 +513,313 @@ package dwo_ref;
       predictor_loose[channel] = 0;
     endfunction
 
-    function automatic void write_store(int key, bit [23:0] data);
-      store[key] = data;
-      words_stored++;
+    // words counted by the decoders, from the least to the most that the open outcomes allow
+    function automatic void word_counts(output int stored_low, output int stored_high, output int failed_low,
+                                        output int failed_high, output int orphaned_low, output int orphaned_high);
+      stored_low = 0;
+      stored_high = 0;
+      failed_low = 0;
+      failed_high = 0;
+      orphaned_low = 0;
+      orphaned_high = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        decoder_state range;
+        range = worlds[c][0].copy();
+        for (int n = 0; n < worlds[c].size(); n++)
+          range.widen(worlds[c][n]);
+        stored_low += range.stored_low;
+        stored_high += range.stored_high;
+        failed_low += range.failed_low;
+        failed_high += range.failed_high;
+        orphaned_low += range.orphaned_low;
+        orphaned_high += range.orphaned_high;
+      end
     endfunction
 
-    function automatic void complete_word(int channel, longint subframe, int word, bit [29:0] bits);
+    // store writes
+
+    function automatic void sure_write(int key, bit [23:0] data, longint at_edge);
+      if (!store.exists(key) || store[key] != data)
+        store_since[key] = at_edge;
+      store[key] = data;
+      store_open.delete(key);
+    endfunction
+
+    function automatic void maybe_write(int key, bit [23:0] data);
+      if (!(store.exists(key) && store[key] == data))
+        store_open[key] = 1;
+    endfunction
+
+    // a write that may not have happened after all
+    function automatic void demote(int key, bit [23:0] data, longint from_edge);
+      if (!(store.exists(key) && store[key] == data && store_since[key] < from_edge))
+        store_open[key] = 1;
+    endfunction
+
+    // a word is surely written only if every state that the decoder may now be in wrote it
+    function automatic void apply_writes(state_list_t list, longint at_edge);
+      int count[longint];
+      last_write_key.delete();
+      last_write_data.delete();
+      foreach (list[n]) begin
+        bit seen[longint];
+        for (int w = 0; w < list[n].write_key.size(); w++) begin
+          longint pair;
+          pair = (longint'(list[n].write_key[w]) << 24) | longint'(list[n].write_data[w]);
+          if (seen.exists(pair))
+            continue;
+          seen[pair] = 1;
+          if (!count.exists(pair)) begin
+            count[pair] = 0;
+            last_write_key.push_back(list[n].write_key[w]);
+            last_write_data.push_back(list[n].write_data[w]);
+          end
+          count[pair]++;
+        end
+        list[n].clear_writes();
+      end
+      foreach (last_write_key[w]) begin
+        longint pair;
+        pair = (longint'(last_write_key[w]) << 24) | longint'(last_write_data[w]);
+        if (count[pair] == list.size())
+          sure_write(last_write_key[w], last_write_data[w], at_edge);
+        else
+          maybe_write(last_write_key[w], last_write_data[w]);
+      end
+    endfunction
+
+    function automatic state_list_t merged(state_list_t list);
+      state_list_t result;
+      foreach (list[n]) begin
+        bit found;
+        found = 0;
+        foreach (result[m])
+          if (!found && result[m].same(list[n])) begin
+            result[m].widen(list[n]);
+            found = 1;
+          end
+        if (!found)
+          result.push_back(list[n]);
+      end
+      return result;
+    endfunction
+
+    // the decoder, as under Decoders and Decoder restarts and irregular confirmations
+
+    function automatic void write_word(decoder_state s, int key, bit [23:0] data);
+      s.write_key.push_back(key);
+      s.write_data.push_back(data);
+      s.stored_low++;
+      s.stored_high++;
+    endfunction
+
+    function automatic void check_word(decoder_state s, longint subframe, int word, int phase, int number);
       bit d29_star;
       bit d30_star;
       bit [23:0] data;
       int id;
       int tow;
-      if (word > 0 && !(taken_valid[channel] && taken_subframe[channel] == subframe &&
-                        taken_word[channel] == word - 1)) begin
-        words_orphaned++;
+      if (word > 0 && !s.collect_follows) begin
+        s.orphaned_low++;
+        s.orphaned_high++;
         return;
       end
-      d29_star = (word == 0) ? 1'b0 : taken_d29[channel];
-      d30_star = (word == 0) ? 1'b0 : taken_d30[channel];
-      if (!gps_decode(bits, d29_star, d30_star, data) || (word == 0 && data[23:16] != 8'h8b)) begin
-        words_failed++;
+      d29_star = (word == 0) ? 1'b0 : s.taken_d29;
+      d30_star = (word == 0) ? 1'b0 : s.taken_d30;
+      if (!gps_decode(s.collect_bits, d29_star, d30_star, data) || (word == 0 && data[23:16] != 8'h8b)) begin
+        s.failed_low++;
+        s.failed_high++;
         return;
       end
-      taken_valid[channel] = 1;
-      taken_subframe[channel] = subframe;
-      taken_word[channel] = word;
-      taken_d29[channel] = bits[1];
-      taken_d30[channel] = bits[0];
+      id = int'(data[4:2]);
+      if (word == 1 && (id < 1 || id > 5)) begin
+        uncertain = 1;
+        return;
+      end
+      s.taken_last = 1;
+      s.taken_word = word;
+      s.taken_d29 = s.collect_bits[1];
+      s.taken_d30 = s.collect_bits[0];
       if (word == 0) begin
-        held_word0[channel] = data;
+        s.held_word0 = data;
         return;
       end
       if (word == 1) begin
-        id = int'(data[4:2]);
-        if (id < 1 || id > 5) begin
-          uncertain = 1;
-          return;
-        end
         tow = (int'(data[23:7]) + TOW_WRAP - 1) % TOW_WRAP;
-        subframe_id[channel] = id;
-        subframe_page[channel] = (tow / 5) % 25;
-        write_store(store_key(prn[channel], id, subframe_page[channel], 0), held_word0[channel]);
-        write_store(store_key(prn[channel], id, subframe_page[channel], 1), data);
-        anchor_valid[channel] = 1;
-        anchor_epoch[channel] = subframe * SUBFRAME_EPOCHS + sf_phase[channel];
-        anchor_tow[channel] = tow;
-        anchor_id[channel] = id;
+        s.subframe_id = id;
+        s.subframe_page = (tow / 5) % 25;
+        write_word(s, store_key(number, id, s.subframe_page, 0), s.held_word0);
+        write_word(s, store_key(number, id, s.subframe_page, 1), data);
+        s.anchor_valid = 1;
+        s.anchor_epoch = subframe * SUBFRAME_EPOCHS + phase;
+        s.anchor_tow = tow;
+        s.anchor_id = id;
         return;
       end
-      write_store(store_key(prn[channel], subframe_id[channel], subframe_page[channel], word), data);
+      write_word(s, store_key(number, s.subframe_id, s.subframe_page, word), data);
     endfunction
 
-    function automatic void decode(int channel, longint absolute, bit value);
+    // A confirmation is placed by its epoch alone. A word is taken only if each confirmation after its bit 0
+    // came exactly 20 epochs after the one before it, and a word after word 0 only if its bit 0 came right
+    // after the last bit of the word before it, which was taken.
+    function automatic void take(decoder_state s, longint epoch, bit value, int phase, int number, bit on);
       longint u;
       longint subframe;
       int k;
       int word;
       int position;
-      u = absolute - sf_phase[channel];
-      if (u % BIT_EPOCHS != 0) begin
-        channel_uncertain[channel] = 1;
+      bit contiguous;
+      bit after_taken;
+      if (!on)
         return;
-      end
+      u = epoch - phase;
       subframe = u / SUBFRAME_EPOCHS;
       k = int'((u % SUBFRAME_EPOCHS) / BIT_EPOCHS);
       word = k / 30;
       position = k % 30;
-      if (assembling[channel] && assembly_subframe[channel] == subframe &&
-          assembly_word[channel] == word && assembly_next[channel] == position) begin
-      end else if (position == 0) begin
-        assembling[channel] = 1;
-        assembly_subframe[channel] = subframe;
-        assembly_word[channel] = word;
-        assembly_next[channel] = 0;
-        assembly_bits[channel] = '0;
-      end else begin
-        assembling[channel] = 0;
+      contiguous = s.have_last && epoch == s.last_epoch + BIT_EPOCHS;
+      after_taken = s.taken_last && contiguous && s.taken_word == word - 1;
+      s.taken_last = 0;
+      s.have_last = 1;
+      s.last_epoch = epoch;
+      if (position == 0) begin
+        s.collecting = 1;
+        s.collect_word = word;
+        s.collect_follows = after_taken;
+        s.collect_bits = '0;
+        s.collect_bits[29] = value;
         return;
       end
-      assembly_bits[channel][29 - position] = value;
-      assembly_next[channel]++;
-      if (assembly_next[channel] == 30) begin
-        assembling[channel] = 0;
-        complete_word(channel, subframe, word, assembly_bits[channel]);
+      if (!s.collecting || !contiguous) begin
+        s.collecting = 0;
+        return;
+      end
+      s.collect_bits[29 - position] = value;
+      if (position == 29) begin
+        s.collecting = 0;
+        check_word(s, subframe, word, phase, number);
       end
     endfunction
 
-    // the transmitted bit that the predictor rebuilds from the store
-    function automatic bit [2:0] predict(int channel, longint bit_epoch);
+    function automatic void decode(int channel, longint epoch, bit value, longint at_edge);
+      recent_confirmation entry;
+      state_list_t next;
+      state_list_t next_old;
+      while (recent[channel].size() > 0 && recent[channel][0].msg_edge < at_edge - 2 * START_OVER_WINDOW)
+        void'(recent[channel].pop_front());
+      entry = new();
+      entry.msg_edge = at_edge;
+      entry.epoch = epoch;
+      entry.value = value;
+      for (int n = 0; n < worlds[channel].size(); n++) begin
+        decoder_state s;
+        entry.prior_states.push_back(worlds[channel][n].copy());
+        s = worlds[channel][n].copy();
+        take(s, epoch, value, sf_phase[channel], prn[channel], enable[channel]);
+        next.push_back(s);
+      end
+      // handled before the start-over, which then follows at once
+      if (old_active[channel] && at_edge <= late_until[channel]) begin
+        window_confirmations++;
+        for (int n = 0; n < old_worlds[channel].size(); n++) begin
+          decoder_state s;
+          decoder_state restarted;
+          s = old_worlds[channel][n].copy();
+          take(s, epoch, value, old_sf_phase[channel], old_prn[channel], old_enable[channel]);
+          restarted = s.copy();
+          restarted.start_over();
+          next.push_back(restarted);
+          s.clear_writes();
+          next_old.push_back(s);
+        end
+        old_worlds[channel] = next_old;
+      end else begin
+        old_active[channel] = 0;
+        old_worlds[channel].delete();
+      end
+      apply_writes(next, at_edge);
+      entry.write_key = last_write_key;
+      entry.write_data = last_write_data;
+      recent[channel].push_back(entry);
+      worlds[channel] = merged(next);
+    endfunction
+
+    // A commit that changes SF_PHASE, PRN or ENABLE, or the clear by presetn. The confirmations of the
+    // window may have been handled under the new settings, each from a split point on.
+    function automatic void configure(int channel, bit new_enable, int new_phase, int new_prn, longint window_from,
+                                      longint late_edge, stamp_t stamp);
+      state_list_t next;
+      int first;
+      if (new_enable == enable[channel] && new_phase == sf_phase[channel] && new_prn == prn[channel])
+        return;
+      first = -1;
+      for (int n = 0; n < recent[channel].size(); n++)
+        if (first < 0 && recent[channel][n].msg_edge >= window_from)
+          first = n;
+      start_overs++;
+      if (first >= 0) begin
+        window_confirmations += recent[channel].size() - first;
+        for (int split = first; split < recent[channel].size(); split++) begin
+          state_list_t branch;
+          for (int m = 0; m < recent[channel][split].prior_states.size(); m++) begin
+            decoder_state s;
+            s = recent[channel][split].prior_states[m].copy();
+            s.start_over();
+            branch.push_back(s);
+          end
+          for (int n = split; n < recent[channel].size(); n++)
+            foreach (branch[m]) begin
+              take(branch[m], recent[channel][n].epoch, recent[channel][n].value, new_phase, new_prn, new_enable);
+              for (int w = 0; w < branch[m].write_key.size(); w++)
+                maybe_write(branch[m].write_key[w], branch[m].write_data[w]);
+              branch[m].clear_writes();
+            end
+          foreach (branch[m])
+            next.push_back(branch[m]);
+        end
+        for (int n = first; n < recent[channel].size(); n++)
+          for (int w = 0; w < recent[channel][n].write_key.size(); w++)
+            demote(recent[channel][n].write_key[w], recent[channel][n].write_data[w], window_from);
+      end
+      old_worlds[channel].delete();
+      for (int n = 0; n < worlds[channel].size(); n++) begin
+        decoder_state s;
+        s = worlds[channel][n].copy();
+        s.start_over();
+        next.push_back(s);
+        old_worlds[channel].push_back(worlds[channel][n].copy());
+      end
+      old_active[channel] = late_edge > stamp.msg_edges;
+      late_until[channel] = late_edge;
+      old_sf_phase[channel] = sf_phase[channel];
+      old_prn[channel] = prn[channel];
+      old_enable[channel] = enable[channel];
+      if (!old_active[channel])
+        old_worlds[channel].delete();
+      enable[channel] = new_enable;
+      sf_phase[channel] = new_phase;
+      prn[channel] = new_prn;
+      worlds[channel] = merged(next);
+      recent[channel].delete();
+      predictor_restart[channel] = 1;
+      refresh_pending(stamp);
+    endfunction
+
+    // the predictors
+
+    // 0 not valid, 1 valid, 2 open
+    function automatic int look(int key, output bit [23:0] data);
+      data = 0;
+      if (store_open.exists(key))
+        return 2;
+      if (!store.exists(key))
+        return 0;
+      data = store[key];
+      return 1;
+    endfunction
+
+    // the transmitted bit that the predictor rebuilds from the store under one decoder state
+    function automatic bit [2:0] predict_in(decoder_state s, int number, longint bit_epoch);
       longint difference;
       int n;
       int tow;
@@ -487,49 +828,65 @@ package dwo_ref;
       int k;
       int word;
       int position;
-      int key;
+      int found;
+      int found0;
       bit [23:0] data;
+      bit [23:0] data0;
       bit [29:0] encoded;
       bit d29_star;
       bit d30_star;
-      if (uncertain || channel_uncertain[channel])
-        return PRED_ANY;
-      if (!anchor_valid[channel])
+      if (!s.anchor_valid)
         return PRED_NONE;
-      difference = modulo_difference(bit_epoch, anchor_epoch[channel]);
+      difference = modulo_difference(bit_epoch, s.anchor_epoch);
       if (difference >= 30000)
         return PRED_NONE;
       n = int'(difference / SUBFRAME_EPOCHS);
-      tow = (anchor_tow[channel] + n) % TOW_WRAP;
-      id = (anchor_id[channel] - 1 + n) % 5 + 1;
+      tow = (s.anchor_tow + n) % TOW_WRAP;
+      id = (s.anchor_id - 1 + n) % 5 + 1;
       page = (tow / 5) % 25;
       k = int'((difference % SUBFRAME_EPOCHS) / BIT_EPOCHS);
       word = k / 30;
       position = k % 30;
-      key = store_key(prn[channel], id, page, word);
-      if (word != 1 && !store.exists(key))
+      found = look(store_key(number, id, page, word), data);
+      if (found == 2)
+        return PRED_ANY;
+      if (word != 1 && found == 0)
         return PRED_NONE;
       if (word == 0) begin
-        encoded = gps_encode(store[key], 1'b0, 1'b0);
+        encoded = gps_encode(data, 1'b0, 1'b0);
       end else if (word == 1) begin
-        if (!store.exists(store_key(prn[channel], id, page, 0)) || !store.exists(key))
+        found0 = look(store_key(number, id, page, 0), data0);
+        if (found0 != 1 || found != 1)
           return PRED_ANY;
-        encoded = gps_encode(store[store_key(prn[channel], id, page, 0)], 1'b0, 1'b0);
-        data = {17'((tow + 1) % TOW_WRAP), store[key][6:5], 3'(id), 2'b00};
+        encoded = gps_encode(data0, 1'b0, 1'b0);
+        data = {17'((tow + 1) % TOW_WRAP), data[6:5], 3'(id), 2'b00};
         data = zero_tail(data, encoded[1], encoded[0]);
         encoded = gps_encode(data, encoded[1], encoded[0]);
       end else begin
         d29_star = 0;
         d30_star = 0;
         for (int w = 2; w <= word; w++) begin
-          if (!store.exists(store_key(prn[channel], id, page, w)))
+          if (look(store_key(number, id, page, w), data) != 1)
             return PRED_ANY;
-          encoded = gps_encode(store[store_key(prn[channel], id, page, w)], d29_star, d30_star);
+          encoded = gps_encode(data, d29_star, d30_star);
           d29_star = encoded[1];
           d30_star = encoded[0];
         end
       end
       return encoded[29 - position] ? PRED_ONE : PRED_ZERO;
+    endfunction
+
+    function automatic bit [2:0] predict(int channel, longint bit_epoch);
+      bit [2:0] mask;
+      if (uncertain)
+        return PRED_ANY;
+      mask = 0;
+      for (int n = 0; n < worlds[channel].size(); n++)
+        mask |= predict_in(worlds[channel][n], prn[channel], bit_epoch);
+      if (old_active[channel])
+        for (int n = 0; n < old_worlds[channel].size(); n++)
+          mask |= predict_in(old_worlds[channel][n], old_prn[channel], bit_epoch);
+      return mask;
     endfunction
 
     function automatic void record(int channel, longint bit_epoch, bit [2:0] mask, bit loose, stamp_t stamp);
@@ -560,14 +917,36 @@ package dwo_ref;
       end
     endfunction
 
-    // a confirmed bit taken on the tracking link
-    function automatic void confirm(int channel, longint absolute, bit value, stamp_t stamp);
+    // the predictor may look at the store well after its trigger, so every later state counts too
+    function automatic void refresh_pending(stamp_t stamp);
+      for (int p = 0; p < pending_channel.size(); p++) begin
+        bit [2:0] mask;
+        mask = predict(pending_channel[p], pending_bit[p]);
+        if ((mask | pending_mask[p]) != pending_mask[p]) begin
+          pending_mask[p] |= mask;
+          record(pending_channel[p], pending_bit[p], mask, pending_loose[p], stamp);
+        end
+      end
+    endfunction
+
+    // a confirmation taken on the tracking link, at its own epoch, which need not start a bit
+    function automatic void confirm(int channel, longint epoch, bit value, stamp_t stamp);
+      longint absolute;
       longint first;
       longint last;
       longint from_sure;
       bit [2:0] prior[$];
       bit loose;
+      bit sending;
       finish_pending(stamp.msg_edges);
+      absolute = bit_first(epoch, sf_phase[channel]);
+      sending = enable[channel] ||
+                (old_active[channel] && stamp.msg_edges <= late_until[channel] && old_enable[channel]);
+      if (!sending) begin
+        decode(channel, epoch, value, stamp.msg_edges);
+        refresh_pending(stamp);
+        return;
+      end
       last = absolute + 60;
       if (!predictor_started[channel] || predictor_restart[channel])
         first = absolute + 20;
@@ -578,10 +957,10 @@ package dwo_ref;
         first = last_sent[channel] + 20;
       if (first < absolute - 400)
         first = absolute - 400;
-      loose = predictor_loose[channel] || !enable[channel];
+      loose = predictor_loose[channel] || old_active[channel] || worlds[channel].size() > 1;
       for (longint b = first; b <= last; b += 20)
         prior.push_back(predict(channel, b));
-      decode(channel, absolute, value);
+      decode(channel, epoch, value, stamp.msg_edges);
       for (longint b = first; b <= last; b += 20) begin
         bit [2:0] mask;
         mask = prior.pop_front() | predict(channel, b);
@@ -598,18 +977,11 @@ package dwo_ref;
         last_sent[channel] = last;
       predictor_started[channel] = 1;
       predictor_restart[channel] = 0;
-      for (int p = 0; p < pending_channel.size(); p++) begin
-        bit [2:0] mask;
-        mask = predict(pending_channel[p], pending_bit[p]);
-        if ((mask | pending_mask[p]) != pending_mask[p]) begin
-          pending_mask[p] |= mask;
-          record(pending_channel[p], pending_bit[p], mask, pending_loose[p], stamp);
-        end
-      end
+      refresh_pending(stamp);
     endfunction
 
     function automatic bit [2:0] outcome_of(int channel, longint bit_epoch);
-      if (uncertain || channel_uncertain[channel])
+      if (uncertain)
         return PRED_ANY;
       if (!outcome.exists(key_of(channel, bit_epoch)))
         return PRED_NONE;

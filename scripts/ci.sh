@@ -44,6 +44,7 @@ step crossing_ends make crossing-checks
 step crossing_ends_bad tests/cases/crossing_checks_bad.sh
 step spans_outcomes tests/cases/spans_outcomes.sh
 step echo_block tests/cases/echo_block.sh
+step decoder_restarts tests/cases/decoder_restarts.sh
 step sequence_runs tests/cases/sequence_runs.sh
 step synthesis make synth
 step crossings make crossings

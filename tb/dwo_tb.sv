@@ -414,6 +414,7 @@ module dwo_tb;
   int enable_channel[$];
   stamp_t enable_stamp[$];
   bit enable_value[$];
+  longint commit_first_edge[CHANNELS] = '{default: -1};
 
   function automatic bit [31:0] timing_word(config_t value);
     return {value.enable, 2'b00, 5'(value.prn), 5'b00000, 3'(value.span_bits), 3'b000, 13'(value.sf_phase)};
@@ -554,10 +555,9 @@ module dwo_tb;
         log_enable(c, 0);
       smp_cfg[c] = cleared;
       smp_group[c] = 0;
-      nav.enable[c] = 0;
-      nav.prn[c] = 0;
+      commit_first_edge[c] = -1;
+      nav.configure(c, 0, 0, 0, msg_edges - START_OVER_WINDOW, msg_edges + PRESETN_CLEAR_EDGES, stamp_now());
     end
-    nav.uncertain = 1;
   endfunction
 
   always @(negedge rst_smp_n) begin
@@ -799,6 +799,7 @@ module dwo_tb;
   function automatic void apply_commit(int channel, bit ambiguous, config_t alternative);
     config_t old;
     config_t value;
+    longint window_from;
     old = smp_cfg[channel];
     value = reg_cfg[channel];
     if (value.enable && (!old.enable || value.sf_phase != old.sf_phase || value.span_bits != old.span_bits))
@@ -814,16 +815,20 @@ module dwo_tb;
       smp_alt[channel] = alternative;
     end else
       smp_group[channel] = 0;
-    if (nav.enable[channel] && value.sf_phase != nav.sf_phase[channel])
-      nav.channel_uncertain[channel] = 1;
-    if (nav.enable[channel] && !value.enable)
-      nav.channel_uncertain[channel] = 1;
-    nav.sf_phase[channel] = value.sf_phase;
-    nav.prn[channel] = value.prn;
-    nav.enable[channel] = value.enable;
+    // the commit reached clk_msg after its first COMMIT write, with the tracking link held since
+    window_from = (commit_first_edge[channel] < 0 ? msg_edges : commit_first_edge[channel]) - START_OVER_WINDOW;
+    commit_first_edge[channel] = -1;
+    nav.configure(channel, value.enable, value.sf_phase, value.prn, window_from, msg_edges, stamp_now());
     truth.sf_phase[channel] = value.sf_phase;
     truth.prn[channel] = value.prn;
   endfunction
+
+  // clk_msg edge of the first COMMIT write of each channel since its last commit was applied
+  always @(posedge pclk)
+    if (settled && presetn && apb_psel && apb_penable && apb_pwrite && apb_paddr[11:8] == 4'h1 &&
+        apb_paddr[4:0] == 5'h14 && int'(apb_paddr[7:5]) < CHANNELS)
+      if (commit_first_edge[apb_paddr[7:5]] < 0)
+        commit_first_edge[apb_paddr[7:5]] = msg_edges;
 
   task automatic program_all();
     for (int c = 0; c < CHANNELS; c++)
@@ -1153,6 +1158,13 @@ module dwo_tb;
     end
   endtask
 
+  // the epoch on trk_epoch as an absolute epoch beside the bit that the plan named
+  function automatic longint trk_epoch_abs(longint bit_epoch);
+    longint shift;
+    shift = modulo_difference(longint'(trk_epoch), bit_epoch % EPOCHS);
+    return bit_epoch + (shift >= EPOCHS / 2 ? shift - EPOCHS : shift);
+  endfunction
+
   function automatic void log_confirmation(int channel, longint bit_epoch, bit value, bit aligned, int kind);
     longint key;
     int index;
@@ -1180,10 +1192,7 @@ module dwo_tb;
     if (msg_edges - quiet_msg_edge > 300 && smp_edges - quiet_smp_edge > 600)
       for (int c = 0; c < CHANNELS; c++)
         nav.settle(c);
-    if (aligned)
-      nav.confirm(channel, bit_epoch, value, now);
-    else
-      nav.channel_uncertain[channel] = 1;
+    nav.confirm(channel, trk_epoch_abs(bit_epoch), value, now);
     if (kind == KIND_PROBE && !stall_active) begin
       probe_active = 1;
       probe_channel = channel;
@@ -2021,14 +2030,32 @@ module dwo_tb;
     return 0;
   endfunction
 
-  function automatic bit words_exact();
-    if (nav.uncertain)
-      return 0;
-    foreach (nav.channel_uncertain[c])
-      if (nav.channel_uncertain[c])
-        return 0;
-    return 1;
-  endfunction
+  // WORDS and PREDICTIONS 31:16 against the decoder model, exact outside the start-over windows
+  task automatic check_words(string when);
+    bit [31:0] value;
+    int stored_low;
+    int stored_high;
+    int failed_low;
+    int failed_high;
+    int orphaned_low;
+    int orphaned_high;
+    nav.word_counts(stored_low, stored_high, failed_low, failed_high, orphaned_low, orphaned_high);
+    apb_read(ADDR_WORDS, value);
+    if (!nav.uncertain && (!in_range16(value[15:0], stored_low, stored_high) ||
+                           !in_range16(value[31:16], failed_low, failed_high)))
+      fail($sformatf("%s: WORDS reads %0d stored %0d failed, model %0d to %0d and %0d to %0d", when, value[15:0],
+                     value[31:16], stored_low, stored_high, failed_low, failed_high));
+    $display("%0t %s: words %0d stored %0d failed (model %0d to %0d, %0d to %0d)", $realtime, when, value[15:0],
+             value[31:16], stored_low, stored_high, failed_low, failed_high);
+    apb_read(ADDR_PREDICTIONS, value);
+    if (!nav.uncertain && !in_range16(value[31:16], orphaned_low, orphaned_high))
+      fail($sformatf("%s: %0d words without their previous word, model %0d to %0d", when, value[31:16],
+                     orphaned_low, orphaned_high));
+    $display("%0t %s: %0d words without their previous word (model %0d to %0d)", $realtime, when, value[31:16],
+             orphaned_low, orphaned_high);
+    $display("%0t %s: %0d decoder start-overs, %0d confirmations in their windows", $realtime, when,
+             nav.start_overs, nav.window_confirmations);
+  endtask
 
   task automatic check_counters(string when);
     bit [31:0] value;
@@ -2070,24 +2097,13 @@ module dwo_tb;
     if (value[31:16] != 16'(model_jumps))
       fail($sformatf("%s: %0d restarts by an epoch jump, model %0d", when, value[31:16], model_jumps));
 
-    apb_read(ADDR_WORDS, value);
-    if (words_exact()) begin
-      if (value[15:0] != 16'(nav.words_stored) || value[31:16] != 16'(nav.words_failed))
-        fail($sformatf("%s: WORDS reads %0d stored %0d failed, model %0d and %0d", when, value[15:0], value[31:16],
-                       nav.words_stored, nav.words_failed));
-    end
-    $display("%0t %s: words %0d stored %0d failed", $realtime, when, value[15:0], value[31:16]);
-
+    check_words(when);
     apb_read(ADDR_PREDICTIONS, value);
-    if (words_exact()) begin
-      if (!in_range16(value[15:0], nav.predictions_low, nav.predictions_high))
-        fail($sformatf("%s: %0d predictions sent, model %0d to %0d", when, value[15:0], nav.predictions_low,
-                       nav.predictions_high));
-      if (value[31:16] != 16'(nav.words_orphaned))
-        fail($sformatf("%s: %0d words without their previous word, model %0d", when, value[31:16],
-                       nav.words_orphaned));
-    end
-    $display("%0t %s: predictions %0d sent, %0d words orphaned", $realtime, when, value[15:0], value[31:16]);
+    if (!nav.uncertain && !in_range16(value[15:0], nav.predictions_low, nav.predictions_high))
+      fail($sformatf("%s: %0d predictions sent, model %0d to %0d", when, value[15:0], nav.predictions_low,
+                     nav.predictions_high));
+    $display("%0t %s: predictions %0d sent (model %0d to %0d)", $realtime, when, value[15:0], nav.predictions_low,
+             nav.predictions_high);
 
     apb_read(ADDR_EPOCH, value);
     if (value[16] != epoch_valid || (epoch_valid && value[15:0] != 16'(latest_epoch % EPOCHS)))
@@ -3409,6 +3425,299 @@ module dwo_tb;
     monitor_reads = 1;
   endtask
 
+  // decoder restarts and irregular confirmations
+
+  int prediction_mark;
+  int prediction_mark_low;
+  int prediction_mark_high;
+
+  task automatic wait_msg_quiet(int edges);
+    while (conf_stamp.size() > 0 && msg_edges - conf_stamp[conf_stamp.size() - 1].msg_edges < edges)
+      @(posedge clk_msg);
+  endtask
+
+  // Counters against the model once every confirmation has reached the store and every prediction that it
+  // triggered has been sent. PREDICTIONS 15:0 is judged on its step since the last checkpoint.
+  task automatic checkpoint(string when);
+    bit [31:0] value;
+    int step;
+    trk_hold = 1;
+    wait (!trk_busy);
+    wait_msg_quiet(PREDICT_WINDOW + 100);
+    repeat (100)
+      @(posedge pclk);
+    nav.finish_pending(-1);
+    check_words(when);
+    apb_read(ADDR_PREDICTIONS, value);
+    step = int'(value[15:0] - 16'(prediction_mark));
+    if (step < nav.predictions_low - prediction_mark_low || step > nav.predictions_high - prediction_mark_high)
+      fail($sformatf("%s: %0d predictions sent since the last checkpoint, model %0d to %0d", when, step,
+                     nav.predictions_low - prediction_mark_low, nav.predictions_high - prediction_mark_high));
+    $display("%0t %s: %0d predictions sent since the last checkpoint (model %0d to %0d)", $realtime, when, step,
+             nav.predictions_low - prediction_mark_low, nav.predictions_high - prediction_mark_high);
+    prediction_mark = value[15:0];
+    prediction_mark_low = nav.predictions_low;
+    prediction_mark_high = nav.predictions_high;
+    trk_hold = 0;
+  endtask
+
+  // a commit with no confirmation in the 100 clk_msg periods before it, so that its outcome is exact
+  task automatic quiet_commit(bit [CHANNELS-1:0] mask);
+    trk_hold = 1;
+    wait (!trk_busy);
+    wait_msg_quiet(START_OVER_WINDOW + 10);
+    commit_channels(mask);
+  endtask
+
+  // The channel's subframe up to its last confirmed bit, confirmed again at once between epochs ahead of the
+  // rest of its plan. A decoder that started over takes its word 0 and HOW from them, and the bits of the
+  // plan then follow on.
+  task automatic burst(int channel, bit repeat_first = 0);
+    longint from;
+    longint to;
+    longint bits[$];
+    bit values[$];
+    longint dues[$];
+    int delays[$];
+    int kinds[$];
+    int shifts[$];
+    bit waiting;
+    cor_pause = 1;
+    wait (cor_idle);
+    trk_hold = 1;
+    wait (!trk_busy);
+    to = next_unconfirmed(channel) - BIT_EPOCHS;
+    from = subframe_start_of(channel, to);
+    for (int k = 0; k < plan_bit[channel].size(); k++)
+      if (plan_bit[channel][k] > to) begin
+        bits.push_back(plan_bit[channel][k]);
+        values.push_back(plan_value[channel][k]);
+        dues.push_back(plan_due_epoch[channel][k]);
+        delays.push_back(plan_due_delay[channel][k]);
+        kinds.push_back(plan_kind[channel][k]);
+        shifts.push_back(plan_shift[channel][k]);
+      end
+    clear_channel_plan(channel);
+    for (longint b = from; b <= to; b += BIT_EPOCHS) begin
+      push_item(channel, b, truth.tx_bit(channel, b), -1, 0, KIND_NORMAL);
+      if (repeat_first && b == from)
+        push_item(channel, b, truth.tx_bit(channel, b), -1, 0, KIND_NORMAL);
+    end
+    foreach (bits[k])
+      push_item(channel, bits[k], values[k], dues[k], delays[k], kinds[k], shifts[k]);
+    $display("%0t ch%0d: bits %0d to %0d confirmed at once", $realtime, channel, from % EPOCHS, to % EPOCHS);
+    trk_hold = 0;
+    do begin
+      @(posedge clk_msg);
+      waiting = trk_busy || (plan_bit[channel].size() > 0 && plan_bit[channel][0] <= to);
+    end while (waiting);
+    cor_pause = 0;
+  endtask
+
+  function automatic void clear_channel_plan(int channel);
+    plan_bit[channel].delete();
+    plan_value[channel].delete();
+    plan_due_epoch[channel].delete();
+    plan_due_delay[channel].delete();
+    plan_kind[channel].delete();
+    plan_shift[channel].delete();
+  endfunction
+
+  function automatic longint subframe_start_of(int channel, longint bit_epoch);
+    return want_cfg[channel].sf_phase + SUBFRAME_EPOCHS * subframe_index(bit_epoch, want_cfg[channel].sf_phase);
+  endfunction
+
+  // word and bit of the subframe of a channel's bit
+  function automatic int place_of(int channel, longint bit_epoch);
+    return int'((bit_epoch - subframe_start_of(channel, bit_epoch)) / BIT_EPOCHS);
+  endfunction
+
+  // the last bit of the channel that was confirmed at its own epoch, and the bit after it
+  function automatic longint next_unconfirmed(int channel);
+    longint latest;
+    latest = -1;
+    foreach (conf_channel[n])
+      if (conf_channel[n] == channel && conf_aligned[n] && conf_bit[n] > latest)
+        latest = conf_bit[n];
+    return latest + BIT_EPOCHS;
+  endfunction
+
+  function automatic void push_bit(int channel, longint bit_epoch, int shift = 0);
+    push_item(channel, bit_epoch, truth.tx_bit(channel, bit_epoch), -1, 0, KIND_NORMAL, shift);
+  endfunction
+
+  // bits from..to of a channel, taken at once after what is planned already
+  function automatic void push_bits(int channel, longint from, longint to);
+    for (longint b = from; b <= to; b += BIT_EPOCHS)
+      push_bit(channel, b);
+  endfunction
+
+  // the rest of the current word, two words with an irregular confirmation and ten bits of the next word
+  function automatic longint irregular_words(int channel, longint from);
+    longint word_end;
+    longint second;
+    longint third;
+    if (place_of(channel, from) / 30 > 7)
+      fail($sformatf("bench: ch%0d is in word %0d, too late in its subframe for the irregular confirmations",
+                     channel, place_of(channel, from) / 30));
+    word_end = from + BIT_EPOCHS * (29 - place_of(channel, from) % 30);
+    second = word_end + BIT_EPOCHS;
+    third = second + 30 * BIT_EPOCHS;
+    push_bits(channel, from, word_end);
+    case (channel)
+      // one that names no bit inside a word
+      0: begin
+        push_bits(channel, second, second + 10 * BIT_EPOCHS);
+        push_bit(channel, second + 10 * BIT_EPOCHS, 7);
+        push_bits(channel, second + 11 * BIT_EPOCHS, third + 29 * BIT_EPOCHS);
+      end
+      // a repeat of a bit other than bit 0 inside a word
+      1: begin
+        push_bits(channel, second, second + 15 * BIT_EPOCHS);
+        push_bit(channel, second + 12 * BIT_EPOCHS);
+        push_bits(channel, second + 16 * BIT_EPOCHS, third + 29 * BIT_EPOCHS);
+      end
+      // one that names no bit between two words, then a missing bit
+      2: begin
+        push_bit(channel, word_end, 7);
+        push_bits(channel, second, third + 19 * BIT_EPOCHS);
+        push_bits(channel, third + 21 * BIT_EPOCHS, third + 29 * BIT_EPOCHS);
+      end
+      // a repeat between two words, then a repeat of a word's bit 0 right after it
+      default: begin
+        push_bit(channel, word_end);
+        push_bits(channel, second, third);
+        push_bits(channel, third, third + 29 * BIT_EPOCHS);
+      end
+    endcase
+    push_bits(channel, third + 30 * BIT_EPOCHS, third + 39 * BIT_EPOCHS);
+    return third + 40 * BIT_EPOCHS;
+  endfunction
+
+  task automatic run_decoder_restarts();
+    int span_bits[CHANNELS] = '{1, 1, 1, 1};
+    longint live;
+    longint last;
+    longint start;
+    longint old_subframe;
+    int shift;
+    longint next[CHANNELS];
+    live = 60000 * 500 + random_range(2000, 50000);
+    // both followers finish their HOW early in the traffic, their leaders having stored word 2
+    offsets_default = '{1180, 1180};
+    deltas_default[0] = random_range(760, 1000);
+    deltas_default[1] = random_range(760, 1000);
+    pair_layout(live, offsets_default, deltas_default, span_bits);
+    fill_start[1] = subframe_start_of(1, live);
+    fill_start[3] = subframe_start_of(3, live);
+    standard_setup();
+    last = live + 200;
+    plan_live(last, 5);
+    monitor_reads = 1;
+    start_traffic(live, last);
+
+    // a commit that changes nothing for the decoders
+    wait_epoch(live + 30);
+    for (int c = 0; c < CHANNELS; c++) begin
+      want_cfg[c].p1 = random32() >> random_range(0, 12);
+      write_channel(c, want_cfg[c]);
+    end
+    want_cfg[0].span_bits = 2;
+    write_channel(0, want_cfg[0]);
+    quiet_commit(ALL_CHANNELS);
+
+    // ch3 disabled and enabled again, then its word 0 and HOW confirmed at once
+    wait_epoch(live + 45);
+    want_cfg[3].enable = 0;
+    write_channel(3, want_cfg[3]);
+    quiet_commit('b1000);
+    wait_epoch(live + 55);
+    want_cfg[3].enable = 1;
+    write_channel(3, want_cfg[3]);
+    commit_channels('b1000);
+    wait_epoch(live + 85);
+    burst(3);
+
+    // ch1 moved on in its subframe so that its next bit is bit 27 of word 2, which it finishes under the new
+    // setting with no confirmation between. Then its word 0, with bit 0 confirmed twice, and HOW.
+    wait_epoch(live + 95);
+    trk_hold = 1;
+    wait (!trk_busy);
+    old_subframe = subframe_index(latest_epoch, want_cfg[1].sf_phase);
+    shift = BIT_EPOCHS * (87 - place_of(1, next_unconfirmed(1)));
+    want_cfg[1].sf_phase = int'(positive_mod(want_cfg[1].sf_phase - shift, SUBFRAME_EPOCHS));
+    truth.tow_shift[1] -= int'(subframe_index(latest_epoch, want_cfg[1].sf_phase) - old_subframe);
+    write_channel(1, want_cfg[1]);
+    quiet_commit('b0010);
+    clear_channel_plan(1);
+    for (longint b = next_unconfirmed(1); b + 25 <= last; b += BIT_EPOCHS)
+      push_item(1, b, truth.tx_bit(1, b), b + 19 + random_range(1, 5), random_range(0, 350), KIND_NORMAL);
+    wait_epoch(live + 155);
+    burst(1, 1);
+    finish_traffic();
+    for (int c = 0; c < CHANNELS; c++)
+      $display("%0t ch%0d: %0d decoder states after the traffic", $realtime, c, nav.worlds[c].size());
+    checkpoint("after the traffic");
+
+    // each decoder goes on past the traffic, with irregular confirmations
+    for (int c = 0; c < CHANNELS; c++)
+      next[c] = irregular_words(c, next_unconfirmed(c));
+    wait_plan_empty();
+    checkpoint("after the irregular confirmations");
+
+    // ch2 disabled and enabled again in mid-word, with no confirmation between, then the rest of the word
+    want_cfg[2].enable = 0;
+    write_channel(2, want_cfg[2]);
+    quiet_commit('b0100);
+    want_cfg[2].enable = 1;
+    write_channel(2, want_cfg[2]);
+    quiet_commit('b0100);
+    push_bits(2, next[2], next[2] + 19 * BIT_EPOCHS);
+    wait_plan_empty();
+    checkpoint("after ch2 was disabled and enabled");
+    next[2] += 20 * BIT_EPOCHS;
+
+    // both leaders in mid-word
+    for (int c = 0; c < CHANNELS; c += 2) begin
+      push_bits(c, next[c], next[c] + 9 * BIT_EPOCHS);
+      next[c] += 10 * BIT_EPOCHS;
+    end
+    wait_plan_empty();
+
+    // presetn clears the clk_msg copy in mid-word. The leaders then go on where they stopped, and the
+    // followers take word 0 and HOW again, then the start of word 2, whose predictions read the words stored
+    // before.
+    monitor_reads = 0;
+    trk_hold = 1;
+    wait (!trk_busy);
+    wait_msg_quiet(START_OVER_WINDOW + 10);
+    pulse_reset(BUS, PCLK_RESET_NS);
+    wait_released(BUS);
+    program_all();
+    monitor_reads = 1;
+    for (int c = 0; c < CHANNELS; c += 2)
+      push_bits(c, next[c], next[c] + BIT_EPOCHS * (59 - place_of(c, next[c]) % 30));
+    for (int c = 1; c < CHANNELS; c += 2) begin
+      next[c] = subframe_start_of(c, next[c]);
+      push_bits(c, next[c], next[c] + 58 * BIT_EPOCHS);
+    end
+    wait_plan_empty();
+    checkpoint("after presetn, before a HOW");
+    for (int c = 1; c < CHANNELS; c += 2)
+      push_bits(c, next[c] + 59 * BIT_EPOCHS, next[c] + 69 * BIT_EPOCHS);
+    wait_plan_empty();
+    checkpoint("after presetn and a HOW");
+
+    // ch1 disabled right after the last bit of its word 2, which it may store or not
+    push_bits(1, next[1] + 70 * BIT_EPOCHS, next[1] + 89 * BIT_EPOCHS);
+    wait_plan_empty();
+    want_cfg[1].enable = 0;
+    write_channel(1, want_cfg[1]);
+    commit_channels('b0010);
+    checkpoint("after ch1 was disabled in the window of its last word");
+    check_counters("end of decoder_restarts");
+  endtask
+
   task automatic run_powerup();
     int span_bits[CHANNELS] = '{1, 2, 1, 3};
     longint live;
@@ -4094,6 +4403,7 @@ module dwo_tb;
       "wrap": run_wrap();
       "apb": run_apb();
       "decoder": run_decoder();
+      "decoder_restarts": run_decoder_restarts();
       "powerup": run_powerup();
       "restarts": run_restarts();
       "sequence": run_sequence();
