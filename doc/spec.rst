@@ -409,8 +409,9 @@ Predictors
 
 Each channel has a predictor, which sends the transmitted bits that it expects
 into the prediction crossing, each with the bit's first epoch. After each
-confirmed bit ``L`` of its channel it sends every bit from the one after the
-last that it sent up to ``L + 60`` (three bits ahead). After a flush of the
+confirmed bit ``L`` of its channel it sends every bit up to ``L + 60`` (three
+bits ahead), from the one after the last that it sent, or from ``L + 20``
+when ``L`` is at or past that bit, so bits already confirmed are not sent. After a flush of the
 prediction crossing, or its own reset, it starts again from ``L + 20``, so the
 lanes are refilled within three bits of any clk_smp restart (see Resets).
 

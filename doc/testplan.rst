@@ -1611,6 +1611,17 @@ reset.
 Limits of the bench
 -------------------
 
+* The predictor model sends every bit from the one after the last that it
+  sent up to ``L + 60``. The specification (Predictors) now starts again at
+  ``L + 20`` when ``L`` is at or past the next bit to send, as the RTL does.
+  The two differ only after a gap of four or more bits on an anchored
+  channel, which no run makes, so the model was not changed.
+* ``+test=spans +seed=4``, which is not in the list, fails with ``span ch2
+  epoch 36769 sent 207 cycles after the next span began`` against the bound
+  of 110 cycles of the open-span probe. It fails the same way with the bench
+  before the decoder changes. The cause was not diagnosed, so it is not known
+  whether the bound or the design is wrong.
+
 * Outcomes are open wherever the specification leaves the timing open: near
   the edges of the replay window, around resets of clk_smp and clk_msg, for
   the first three bits after a lane start and for a bit straddling a restart.
