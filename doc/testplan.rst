@@ -1619,8 +1619,13 @@ Limits of the bench
 * ``+test=spans +seed=4``, which is not in the list, fails with ``span ch2
   epoch 36769 sent 207 cycles after the next span began`` against the bound
   of 110 cycles of the open-span probe. It fails the same way with the bench
-  before the decoder changes. The cause was not diagnosed, so it is not known
-  whether the bound or the design is wrong.
+  before the decoder changes. The bound assumes that no replay is running
+  when the span is released, while a replay that is still running then is
+  allowed to complete first (the interface description, Requests that meet),
+  and the bit was confirmed 14 epochs after its first epoch, so its replay can
+  start only after the bit's last epoch. Whether a replay held the span here
+  was not checked, so it is not known whether the bound or the design is
+  wrong.
 
 * Outcomes are open wherever the specification leaves the timing open: near
   the edges of the replay window, around resets of clk_smp and clk_msg, for

@@ -42,6 +42,9 @@ mkdir -p build
 step function function_checks
 step crossing_ends make crossing-checks
 step crossing_ends_bad tests/cases/crossing_checks_bad.sh
+# one Verilator build of the testbench serves the case scripts that run it
+step bench_build make bench-build
+export BENCH_BINARY=$PWD/build/sim/obj/dwo_tb
 step spans_outcomes tests/cases/spans_outcomes.sh
 step echo_block tests/cases/echo_block.sh
 step held_word tests/cases/held_word.sh
