@@ -11,7 +11,8 @@ resets at every phase of a transfer, overlapping and short resets, stopped
 clocks, power-up with clk_smp stopped, shift mode and every clock pairing
 through it, edge by edge and in simulations of its own, and gave eight more
 (RV2-4 to RV2-11). The crossing model, brought to the stages of the RTL
-afterwards, gave two more (RV2-12 and RV2-13). The table keeps each failing case, its severity, the fix
+afterwards, gave two more (RV2-12 and RV2-13), and the review of a first fix of
+RV2-5 one more (RV2-14). The table keeps each failing case, its severity, the fix
 now in the specification or the reason for none, and the test or run that
 covers it with its state.
 
@@ -230,17 +231,26 @@ design).
      - ``pending`` holds itself and has no reset. Flipped to 1 by an upset,
        it holds the clk_smp end of the predicted-bit FIFO for good, and a
        clk_smp reset does not recover it, since the clk_msg end is done and
-       never requests.
+       never requests. An upset of the partner monitor's ``first``,
+       ``middle`` or ``partner_reset_seen`` sets ``pending`` and does the
+       same at every end (review of the first fix, injected at all twelve
+       ends in simulation).
      - Recovery on the Reset and clock-stop sequence: a crossing that does
        not run within its bound is recovered by resetting both of its
        domains together. The recovery runs showed that this recovers every
        end, but that the controller sees the upset in STATUS only at the
        four pclk ends of the mirrors. The other eight need a change of the
-       RTL, to be made as a functional ECO on release 1.1 after its own
-       review.
+       RTL, to be made as a functional ECO on release 1.1. A first fix kept
+       ``pending`` in three flops read through their majority vote. Its
+       review rejected it, because it outvotes an upset of ``pending`` alone
+       while an upset of a monitor flop still stops the crossing unseen.
+       The fix must show a held end to the controller, for example a STATUS
+       bit for each clk_smp and clk_msg end held longer than its restart
+       bound, or let the end recover on its own. It is not designed yet.
      - Bench ``recovery +upset=N`` for the twelve ends
        (tests/cases/upset_runs.sh). Passes at the four pclk ends, fails at
-       the other eight (listed in signoff/pending).
+       the other eight (listed in signoff/pending). Upsets of the monitor
+       flops are not among the project's runs.
    * - RV2-6
      - weakness
      - A pulse shorter than the minimum, or a glitch, that reaches a reset
@@ -316,8 +326,9 @@ design).
        (specification, Restart).
      - Crossing model ``crossing`` and the run ``crossing_single_echo_block``,
        which must fail (Protocol models, Echo block). Bench run
-       ``echo_block`` (tests/cases/echo_block.sh), which fails on the monitor
-       of release 1.0. Passes.
+       ``echo_block`` at all twelve ends (``+ends=``, the pair
+       ``pclk_smp`` in the sign-off list; tests/cases/echo_block.sh), which
+       fails on the monitor of release 1.0 at every pair. Passes.
    * - RV2-13
      - serious
      - In the mirror runs of the same model, a destination whose clock was
@@ -331,5 +342,19 @@ design).
        (specification, Clear by the own domain).
      - Crossing model ``crossing_mirror`` and ``crossing_status``, and the
        run ``crossing_held_cleared``, which must fail. Crossing assertions
-       on the mirror sources in ``make crossing-checks``. Passes. No bench run
-       stops a destination with a load in its synchronizer on purpose.
+       on the mirror sources in ``make crossing-checks``. Bench run
+       ``held_word`` for each mirror (tests/cases/held_word.sh), which fails
+       on the mirror of release 1.0 at every mirror. Passes.
+   * - RV2-14
+     - weakness
+     - Review of the first fix of RV2-5, not analysed further: from a random
+       two-state power-up the crossing assertions reported
+       ``dst_acknowledge changed to 1 on edge 0`` (seed 1) and errors on
+       ``src_request`` and ``src_held`` (seed 2), while the bench passed. The
+       unchanged RTL gives the same. An upset of the last flop of a reset
+       chain resets its domain for one cycle with no partner monitor set, as
+       a pulse that reaches only the chain does (RV2-6), and corrupted words
+       without stopping a crossing.
+     - None yet. The assertions may judge the ends before their first reset
+       has acted, which would make the first case an artefact of the check.
+     - Not run in the project.
