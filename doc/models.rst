@@ -92,6 +92,12 @@ outside CI.
      - 2,483,454
      - 134 s
      - held word captured as it changes, as required
+   * - ``crossing_single_upset``
+     - as ``crossing``, upsets of ``pending``, one thread
+     - 176,132
+     - 1,565,975
+     - 130 s
+     - word lost without a reset, as required
    * - ``lane``
      - one lane, 2 lags, bits of 2 epochs, spans of 1 bit
      - 1,440,323
@@ -116,7 +122,7 @@ own by naming its log, for example ``make -f model/model.mk
 build/model/crossing_mirror.log``. The crossing runs after ``crossing`` are
 variants written into the build folder by setting the constants of
 ``model/crossing.m`` named in ``model/model.mk``, and a variant fails if a
-constant is not found. The four runs that must fail pass only if the verifier
+constant is not found. The five runs that must fail pass only if the verifier
 stops with the named error, so a run with no error, another error or a crash
 fails. They search on one thread, which finds the same trace on every run, and
 write it beside their log. The counterexamples kept in ``model/traces/`` name
@@ -315,6 +321,10 @@ For both:
    * - ``HELD_KEPT``
      - true
      - the source's reset leaves the mirror's held word as it is
+   * - ``UPSET``
+     - false
+     - any edge of an end can be taken after an upset that flips its
+       ``pending`` flop
    * - ``ROUNDS``, ``SPEED``
      - 64, 3
      - rounds of edges run at most within the rule that ends the resets, and
@@ -608,9 +618,36 @@ with seeds 1 to 200 at the six pairings of the three clock periods.
      - 192,599
      - 0
 
+Upsets of pending
+~~~~~~~~~~~~~~~~~
+
+``pending`` has no reset and holds itself, so an upset that sets it after the
+partner has finished its handshake holds the end (design review, RV2-5). With
+``UPSET`` any edge of either end can be taken after an upset, which flips
+``pending`` just before the edge. Until that edge the flop reaches only the
+end's own outputs, which its domain samples on the edge, so taking the upset
+there loses nothing. The upset is allowed wherever the edge is, in every
+phase of the resets and with either clock stopped, and a run can hold any
+number of them. The rounds run after the resets end take none.
+
+``crossing_single_upset`` loses a word and writes
+``traces/crossing_single_upset_lost_word.txt``. Both ends leave reset and
+complete the handshake, and the clk_msg end writes a word. The next clk_smp
+edge finds ``pending`` flipped to 1, so the clk_smp end holds, clears its read
+pointer and drops the word. The hold for good of the design review needs the
+upset after the synchronizer has seen the request fall. It would show as a
+liveness failure, which the verifier checks only after the search, so the
+run stops at the lost word first. A first fix, ``pending`` in three voted
+flops, gave no error with upsets in this model (2,754,015 states in 281 s,
+and the mirror at one clock rate), but its review rejected it, because upsets
+of the monitor's flops, which the model does not flip, hold the end as well.
+
 Left out
 ~~~~~~~~
 
+- Upsets of flops other than ``pending`` (``first``, ``middle``, ``seen``,
+  ``seen_late``, the handshake synchronizers, pointers and toggles) are not
+  modeled.
 - Depth 8 and the real widths are replaced by two entries, the smallest depth
   at which the writer can find the crossing full while the reader reads, and
   by tags for the words.

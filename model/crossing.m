@@ -10,6 +10,7 @@ const
   ECHO_BLOCK: true;
   ECHO_BLOCK_LATE: true;
   HELD_KEPT: true;
+  UPSET: false;
 
   -- K of the writing or loading side and of the reading or taking side
   SOURCE_STAGES: 5;
@@ -1141,17 +1142,36 @@ ruleset side: side_t do
 
 end;
 
+function edge_enabled(side: side_t; late_shared: late_t; late_req: boolean; late_echo: boolean;
+                      late_seen: boolean; late_block: boolean; offer: boolean): boolean;
+begin
+  return !quiet
+         & late_allowed(side, late_shared, late_req, late_echo, late_seen, late_block)
+         & (!offer | can_transfer(side))
+         & allowed(CLOCK_EDGE, side)
+         & edge_allowed(side, late_echo);
+end;
+
 ruleset side: side_t; late_shared: late_t; late_req: boolean; late_echo: boolean;
         late_seen: boolean; late_block: boolean; offer: boolean do
 
   rule "clock edge"
-    !quiet
-    & late_allowed(side, late_shared, late_req, late_echo, late_seen, late_block)
-    & (!offer | can_transfer(side))
-    & allowed(CLOCK_EDGE, side)
-    & edge_allowed(side, late_echo)
+    edge_enabled(side, late_shared, late_req, late_echo, late_seen, late_block, offer)
   ==>
   begin
+    clock_edge(side, late_shared, late_req, late_echo, late_seen, late_block, offer);
+    advance();
+    normalize();
+  end;
+
+  -- An upset of pending is taken on the next edge of its end. Until then it
+  -- reaches only the end's own outputs, which its domain samples on that
+  -- edge.
+  rule "clock edge after an upset of pending"
+    UPSET & edge_enabled(side, late_shared, late_req, late_echo, late_seen, late_block, offer)
+  ==>
+  begin
+    ends[side].pending := !ends[side].pending;
     clock_edge(side, late_shared, late_req, late_echo, late_seen, late_block, offer);
     advance();
     normalize();

@@ -6,7 +6,7 @@ CROSSING_RUNS := crossing crossing_mirror crossing_status crossing_power_up_sour
                  crossing_power_up_destination crossing_mirror_power_up_source \
                  crossing_mirror_power_up_destination crossing_traces
 CROSSING_FAILS := crossing_unit_reset crossing_no_echo_block crossing_single_echo_block \
-                  crossing_held_cleared
+                  crossing_held_cleared crossing_single_upset
 
 .PHONY: model
 
@@ -29,6 +29,7 @@ CONSTANTS_crossing_unit_reset := UNIT_RESET=true
 CONSTANTS_crossing_no_echo_block := ECHO_BLOCK=false
 CONSTANTS_crossing_single_echo_block := ECHO_BLOCK_LATE=false
 CONSTANTS_crossing_held_cleared := MIRROR=true SOURCE_STAGES=3 HELD_KEPT=false
+CONSTANTS_crossing_single_upset := UPSET=true
 
 # a variant without constants, or with one that is not found, fails
 $(MODEL_BUILD)/crossing_%.m: model/crossing.m
@@ -73,6 +74,7 @@ ERROR_crossing_unit_reset := output changed off its own clock edge
 ERROR_crossing_no_echo_block := word lost without a reset
 ERROR_crossing_single_echo_block := word lost without a reset
 ERROR_crossing_held_cleared := held word captured as it changes
+ERROR_crossing_single_upset := word lost without a reset
 
 $(foreach run,$(CROSSING_FAILS),$(MODEL_BUILD)/$(run).log): $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
 	! $< > $@.tmp 2>&1
