@@ -249,8 +249,9 @@ design).
        bound, or let the end recover on its own. It is not designed yet.
      - Bench ``recovery +upset=N`` for the twelve ends
        (tests/cases/upset_runs.sh). Passes at the four pclk ends, fails at
-       the other eight (listed in signoff/pending). Upsets of the monitor
-       flops are not among the project's runs.
+       the other eight (listed in signoff/pending). Crossing model
+       ``crossing_single_upset``, which must fail and loses a word. Upsets of
+       the monitor flops are not among the project's runs.
    * - RV2-6
      - weakness
      - A pulse shorter than the minimum, or a glitch, that reaches a reset

@@ -115,7 +115,9 @@ The whole ``make model`` ran once, at its default of eight threads (one for
 the runs that must fail), on a machine of 15 cores with a load average of
 about 8 from testbench runs. It took 34.5 minutes, compiling included, and
 its longest run took 286 s (``crossing_status``). Every run gave the result
-in the table.
+in the table. ``crossing_single_upset`` was added afterwards and made on its
+own, beside the other four runs that must fail, which gave the same states
+again.
 
 Times are those that each verifier reports, and each run can be made on its
 own by naming its log, for example ``make -f model/model.mk
