@@ -11,12 +11,12 @@ block only through its hand-off views (below). Ports and registers are given
 in the interface description, and the order in which the clock controller
 starts, stops and resets the domains in the Reset and clock-stop sequence.
 
-Every figure on this page comes from the layout of release 1.2 and names the
-run that made it. That layout is the one of release 1.1, since release 1.2
-changes the testbench and the documents only. r17 measured it with the own
-scripts and the sign-off command's power and IR checks, and read the hand-off
-views back as the chip reads them (runs/r17_layout_figures.rst). The figures
-rest on the extracted parasitics of the routed layout.
+Every figure on this page comes from the layout of release 1.1, the current
+release, and names the run that made it. r17 rebuilt that layout from its
+scripts, measured it with the own scripts and the sign-off command's power
+and IR checks, and read the hand-off views back as the chip reads them
+(runs/r17_layout_figures.rst). The figures rest on the extracted parasitics
+of the routed layout.
 
 .. list-table:: Main figures (r17, extracted)
    :header-rows: 1

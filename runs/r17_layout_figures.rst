@@ -1,13 +1,12 @@
 r17: figures of the released layout
 ===================================
 
-Release 1.2 keeps the layout of release 1.1, because it changes the
-testbench and the documents only. The layout was rebuilt by ``make final``
-from an empty build folder at fbfdfff, on a machine of 15 cores, and measured
-with the own scripts, the sign-off command's power and IR checks alone, and
-the read-back of the hand-off views. The integration notes and the README take
-their layout figures from this run. The release run (r18) rebuilds the same
-layout from the release commit and signs it off.
+The layout of release 1.1 was rebuilt by ``make final`` from an empty build
+folder at fbfdfff, whose RTL and layout scripts are those of 1.1, on a
+machine of 15 cores, and measured with the own scripts, the sign-off
+command's power and IR checks alone, and the read-back of the hand-off views.
+The integration notes and the README take their layout figures from this
+run.
 
 The flow gave the results of r16 (``make flow-results``)::
 
@@ -107,5 +106,5 @@ unknown and printed ``SCAN PASS``.
 Not run here
 ------------
 
-DRC, LVS, timing by the sign-off command and the function checks: the
-release run r18 makes them on the same layout.
+DRC, LVS and timing by the sign-off command. The release run r16 made them
+on the same layout.
