@@ -1566,7 +1566,11 @@ Mutation check
 The mutation check of sign-off runs the listed runs on faulty copies of the
 synthesized design. In the sign-off run of r15 the ``all`` draw caught 26 of
 30 mutants (86.7%, against a bar of 85%) and the control draw 17 of 20, with
-two equivalent (bar 70%).
+two equivalent (bar 70%). With the twelfth run of the list, the CI run of
+5961f3d on a clean clone (``signoff run --only lock,design,bench,coverage,mutants``,
+``PASS  mutants  2 of 2 items passed``) caught 27 of 30 (90%) and 17 of 20,
+and ``echo_block_late`` of the pclk end of the clk_smp configuration mirror
+is no longer among the survivors.
 Two of the ``all`` draw are caught in the ``resets`` run. Lane 0 has
 predicted bits there, so a predictor that sends a wrong bit on channel 0
 makes the lane apply the wrong sign to a bit whose prediction is 0, and the
@@ -1591,7 +1595,8 @@ reset.
        end's request in the pclk end's synchronizer. The run
        ``+test=echo_block +ends=pclk_smp +rounds=4``, in the list since,
        makes that case and fails at the ports with the flop held at 0 in RTL
-       simulation (Bad inputs). A mutation draw has not been run with it.
+       simulation (Bad inputs), and the draw of the CI run of 5961f3d caught
+       the mutant.
    * - ``dst_valid`` of the clk_smp status mirror stuck at 1
      - not observable at the ports. The registers then copy the mirror's
        word every cycle. That word changes only on a capture, and the only
