@@ -244,9 +244,19 @@ design).
        ``pending`` in three flops read through their majority vote. Its
        review rejected it, because it outvotes an upset of ``pending`` alone
        while an upset of a monitor flop still stops the crossing unseen.
-       The fix must show a held end to the controller, for example a STATUS
-       bit for each clk_smp and clk_msg end held longer than its restart
-       bound, or let the end recover on its own. It is not designed yet.
+       A second proposal takes the run state of the crossing ends outside
+       pclk into one flop of their domain for each group, brings it to pclk
+       through a two-stage synchronizer and ANDs it into STATUS. Its review,
+       on a patched copy with the bench's bounds moved to 399, 336 and 517
+       ns, saw all 48 upsets (``pending`` and the three monitor flops at
+       every end) in STATUS and recovered, and found the bounds right. It
+       asked for a STATUS bit of its own for the FIFOs, so that bits 0 and
+       1 keep their meaning (the ``restarts`` run, a late clk_msg, test
+       mode), a recovery per bit that also serves bit 1 in the idle mode,
+       rows for the three new level crossings in the specification, the
+       crossing list and the sign-off configuration, and the bench's bounds.
+       The ECO is to follow from that revision: nine flops, a few gates and
+       about 1.4 mm of new wire on the layout of 1.1.
      - Bench ``recovery +upset=N`` for the twelve ends
        (tests/cases/upset_runs.sh). Passes at the four pclk ends, fails at
        the other eight (listed in signoff/pending). Crossing model
