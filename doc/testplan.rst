@@ -1265,10 +1265,10 @@ simulators.
 
 Since the assertions moved out of the bench, tests/cases/crossing_checks_bad.sh
 binds them to two broken copies of ``dwo_cdc_fifo`` in the ``resets`` run and
-passes only if both fail. In its run on the current RTL the copy whose write
-pointer its own reset clears at once gave ``559675756 ERROR
+passes only if both fail. In the CI run of 5961f3d the copy whose write
+pointer its own reset clears at once gave ``574781036 ERROR
 u_pred_fifo.wr_gray changed to 0 between its own clock edges``, and the copy
-whose ``wr_ready`` takes the partner's raw reset gave ``367143289 ERROR
+whose ``wr_ready`` takes the partner's raw reset gave ``369559568 ERROR
 u_pred_fifo write end changed to 0 between its own clock edges``. CI runs the
 case.
 
