@@ -436,10 +436,10 @@ both corners, ending in ``READBACK PASS`` (r17).
 The SRAMs have a typical view only, which the constraints derate by 10% at
 both corners. Every figure that rests on them is an estimate, the block's own
 setup slack among them. The written constraints keep that derate (0.90 and
-1.10 on the SRAM cell), since their sessions read the SRAM view. Flat timing
-of the netlist, parasitics and written constraints against the block's own
-constraints was compared on the views of release 1.0 (same slack in every
-path group) and was not run again on this layout.
+1.10 on the SRAM cell), since their sessions read the SRAM view. Read flat
+at ss with the netlist and the parasitics, they give the same worst slack in
+every path group as the block's own constraints: +0.97 ns setup (a lane's
+clock gate, clk_smp), +1.39 ns on the reset bound and +0.44 ns hold (r17).
 Of the exceptions, the timing views keep only the bounds and
 hold false paths of the crossings from the reset ports, which appear as setup
 arcs of each reset pin to every clock with no hold arcs. An exception with
