@@ -82,8 +82,8 @@ short OpenROAD session, with the kit's Liberty and the SRAM view, and again
 with ``constraints/func.sdc`` in place of the written constraints. The worst
 slack of every path group was the same with both (``report_checks
 -group_path_count 1``): setup +0.97 ns (``g_lane[0].u_clock_gate.gate``,
-clk_smp), +1.39 ns on the 8.0 ns reset bound, +3.97 ns on the reset release
-bound and hold +0.44 ns at ss. The parasitics gave 279 warnings on the 55
+clk_smp), +1.39 ns on the 8.0 ns reset bound, +3.97 ns of recovery at a
+domain release and hold +0.44 ns at ss. The parasitics gave 279 warnings on the 55
 antenna diodes, which the netlist leaves out.
 
 Power and IR
