@@ -71,3 +71,24 @@ own-checks:
 
 flow-results:
 	python3 scripts/flow_results.py build/flow
+
+# Functional ECO on release 1.1. The patches in eco/ are applied to a copy of
+# the project, whose own build link points below build/eco. The copy is
+# refreshed by content, so that an unchanged patch redoes no later step.
+ECO_BUILD := $(shell readlink -f build)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+.PHONY: eco-src eco-synth
+eco-src:
+	rm -rf $(ECO_BUILD)/src.new && mkdir -p $(ECO_BUILD)/src.new $(ECO_BUILD)/work
+	git ls-files -z | grep -zv '^eco/' | xargs -0 cp --parents -t $(ECO_BUILD)/src.new
+	for p in $(ECO_PATCHES); do \
+		patch -d $(ECO_BUILD)/src.new -p1 --no-backup-if-mismatch -s < $$p || exit 1; \
+	done
+	mkdir -p $(ECO_SRC) && rsync -rlc --delete --exclude /build $(ECO_BUILD)/src.new/ $(ECO_SRC)/
+	ln -sfn $(ECO_BUILD)/work $(ECO_SRC)/build
+	rm -rf $(ECO_BUILD)/src.new
+
+# synthesis of the patched RTL, with the same script and constraints as 1.1
+eco-synth: eco-src
+	$(MAKE) -C $(ECO_SRC) -f tools/tools.mk synth
