@@ -47,10 +47,38 @@ D is the route bound of its request and echo (9.775 ns where clk_smp is an
 end, 24.437 ns between clk_msg and pclk). The handshake takes four edges of
 each end (the specification, Restart), and one more on each side covers a
 synchronizer that resolves late. This gives 191 ns for clk_smp with clk_msg,
-269 ns for clk_smp with pclk and 372 ns for clk_msg with pclk. STATUS bit 0
-is high once the pclk ends of both mirrors between pclk and clk_smp run, and
-bit 1 likewise for clk_msg (the interface description, Registers). The FIFOs
-between clk_msg and clk_smp have no STATUS bit.
+269 ns for clk_smp with pclk and 372 ns for clk_msg with pclk.
+
+A STATUS bit is high once every end of its crossings runs (the interface
+description, Registers). An end in clk_smp or clk_msg reaches the bit through
+a flop of its own clock and a two-stage pclk synchronizer, which add one edge
+of the source clock and three pclk edges (two stages and the phase of the
+read) to the crossing's bound. Bit 2 has sources in both clocks, and the
+slower one counts.
+
+.. list-table:: STATUS bits after a release
+   :header-rows: 1
+
+   * - bit
+     - high within
+     - of the later release of
+     - derivation
+   * - 0
+     - 399 ns
+     - clk_smp and pclk
+     - 269 + 9.775 + 3 x 40 ns
+   * - 1
+     - 517 ns
+     - clk_msg and pclk
+     - 372 + 24.437 + 3 x 40 ns
+   * - 2
+     - 336 ns
+     - clk_smp and clk_msg
+     - 191 + 24.437 + 3 x 40 ns
+
+A pclk reset clears the synchronizers of bit 2 as well, so after one the bit
+is high within its bound or three pclk periods after presetn's release,
+whichever is later.
 
 Power-up
 --------
@@ -93,9 +121,8 @@ Restarting clk_smp
    first epoch whose lag 0 is taken after the release, with the configuration
    that they held before the reset, and the first span carries the partial
    flag.
-4. With ``clk_msg`` and ``pclk`` running, the predicted-bit and confirmation
-   FIFOs run again within 191 ns of the release, and STATUS bit 0 is high
-   again within 269 ns.
+4. With ``clk_msg`` and ``pclk`` running, STATUS bits 0 and 2 are high again
+   within their bounds of the release.
 
 Stopping a clock without a reset
 --------------------------------
@@ -103,7 +130,7 @@ Stopping a clock without a reset
 Any clock may stop low and restart without a reset, at any phase. Its domain
 keeps its state. A crossing whose partner is stopped keeps its words, and its
 far end waits. The APB registers never wait, and a status read returns the
-last value delivered. STATUS bits 0 and 1 stay high across such a stop, so
+last value delivered. STATUS bits 0 to 2 stay high across such a stop, so
 they do not show a stopped clock.
 
 Resetting one domain while the others run
@@ -131,14 +158,27 @@ reset pulse shorter than its minimum can reach a domain's reset chain and not
 the partner monitors, or the reverse, so the domain's crossings can lose or
 repeat words. After such a pulse, reset all three domains together, each for
 at least its minimum length, because every domain has crossings with both
-others. If a crossing does not run within its bound once both clocks run
-(STATUS bit 0 or 1 low), reset both domains of that crossing together for at
-least their minimum lengths, and program and commit the channels again if
-presetn was among them.
+others.
 
-Only the pclk ends of the four mirrors lower a STATUS bit when they stop. An
-upset of ``pending`` in any of the other eight crossing ends stops its
-crossing without a sign in STATUS bits 0 and 1. It shows at most as commits
-that stay pending (the configuration mirrors' clk_smp and clk_msg ends) or as
-status registers that stop changing (the status mirrors' clk_smp and clk_msg
-ends), and not at all for the four FIFO ends (the design review, RV2-5).
+Each STATUS bit is watched while the clocks of its two domains run. A bit
+that is low later than its bound after the later release of those domains
+shows a held crossing end, such as one whose ``pending`` or partner monitor
+was upset (the design review, RV2-5). Every one of the twelve ends lowers
+one bit when it is held. Reset the two domains of the bit together, each for
+at least its minimum length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - STATUS bit low
+     - reset together
+   * - 0
+     - ``rst_smp_n`` and ``presetn``
+   * - 1
+     - ``rst_msg_n`` and ``presetn``
+   * - 2
+     - ``rst_smp_n`` and ``rst_msg_n``
+
+Program and commit the channels again when presetn was among the resets. In
+the ``idle`` mode clk_smp is stopped in reset, so bits 0 and 2 read low by
+design and bit 1 alone is watched.

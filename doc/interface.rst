@@ -192,11 +192,11 @@ recently delivered by its mirror.
    * - 0x000
      - ID
      - RO
-     - 31:16 0x0D30, 15:8 version 0x01, 7:0 ``CHANNELS``
+     - 31:16 0x0D30, 15:8 version 0x02, 7:0 ``CHANNELS``
    * - 0x004
      - STATUS
      - RO
-     - 0 clk_smp crossings running, 1 clk_msg crossings running (the pclk ends of the domain's configuration and status mirrors run, each having completed its restart handshake and seeing no partner reset), 15:8 commit pending by channel
+     - 2:0 crossings running (STATUS bits below), 15:8 commit pending by channel
    * - 0x008
      - EPOCH
      - RO
@@ -221,6 +221,24 @@ recently delivered by its mirror.
      - PREDICTIONS
      - RO
      - 15:0 predicted bits sent, 31:16 words discarded for a missing previous word
+
+.. list-table:: STATUS bits
+   :header-rows: 1
+
+   * - bit
+     - high while every end of these crossings runs
+   * - 0
+     - configuration and status mirrors between pclk and clk_smp
+   * - 1
+     - configuration and status mirrors between pclk and clk_msg
+   * - 2
+     - predicted-bit and confirmation FIFOs between clk_msg and clk_smp
+
+An end runs once it has completed its restart handshake, for as long as it
+sees no partner reset. The pclk ends are read directly. The ends in clk_smp
+and clk_msg are seen through the level crossings of the specification
+(Crossings), so a bit follows them a few pclk edges late. The bounds after a
+release are given in the Reset and clock-stop sequence.
 
 Counters are 16 bits, wrap, and are cleared by the reset of the domain that
 counts them (clk_smp for 0x00C to 0x014, clk_msg for 0x018 and 0x01C).

@@ -452,6 +452,26 @@ Crossings
      - Gray-pointer FIFO, 8 entries
      - channel, epoch, bit
      - entries not yet read
+   * - STATUS bit 0
+     - clk_smp, pclk
+     - level, two-stage synchronizer
+     - ``smp_mirror_ends_running`` (clk_smp ends of the mirrors with pclk)
+     - nothing
+   * - STATUS bit 1
+     - clk_msg, pclk
+     - level, two-stage synchronizer
+     - ``msg_mirror_ends_running`` (clk_msg ends of the mirrors with pclk)
+     - nothing
+   * - STATUS bit 2
+     - clk_smp, pclk
+     - level, two-stage synchronizer
+     - ``smp_fifo_ends_running`` (clk_smp ends of both FIFOs)
+     - nothing
+   * - STATUS bit 2
+     - clk_msg, pclk
+     - level, two-stage synchronizer
+     - ``msg_fifo_ends_running`` (clk_msg ends of both FIFOs)
+     - nothing
    * - configuration
      - pclk, clk_smp
      - mirror
@@ -477,6 +497,19 @@ Every word that a crossing accepts while both of its ends run arrives once
 and intact. A mirror's source loads a new value only after the previous load
 has been acknowledged.
 
+The level crossings bring the run state of the FIFO and mirror ends outside
+pclk to STATUS (the interface description, Registers). There is one for each
+of STATUS bits 0 to 2. Bit 2 watches ends in both clk_smp and clk_msg, so its
+crossing has a source flop and a synchronizer in each and takes two rows of
+the table. The three level crossings therefore have four source flops and
+four synchronizers. Each source flop is loaded on every edge of its clock
+with the AND of the run states of its group of ends, and it drives the first
+stage of a two-stage ``dwo_sync`` in pclk with no logic between, so the
+synchronizer never samples a glitch. In pclk the bits of the mirrors are also
+ANDed with the run state of the mirrors' own pclk ends, so a bit is high only
+while every end that it watches runs. A level carries no words, and a reset
+of either side only holds its bit low until the ends run again.
+
 Reset of a crossing
 ~~~~~~~~~~~~~~~~~~~
 
@@ -485,11 +518,13 @@ first stage of a synchronizer or of a partner monitor. Each end of a crossing
 is cleared by its own domain's reset as every other flop of the domain, and by
 its partner's reset only synchronously, on its own clock edge, through a
 monitor. The words that a reset discards stay as in the table above, and a
-clock may stop with or without a reset.
+clock may stop with or without a reset. A level crossing has no monitor. Its
+source flop is cleared by the domain reset of clk_smp or clk_msg and its
+synchronizer by that of pclk, and no partner reset reaches either.
 
-Every end holds one ``dwo_cdc_link``, which watches the partner's reset and
-runs the restart handshake with the partner end. An end in domain X whose
-partner is domain Y has these parts:
+Every end of a FIFO or a mirror holds one ``dwo_cdc_link``, which watches the
+partner's reset and runs the restart handshake with the partner end. An end in
+domain X whose partner is domain Y has these parts:
 
 .. list-table:: Parts of a crossing end
    :header-rows: 1
@@ -805,7 +840,10 @@ Test mode
 
 In test mode each domain takes its reset port directly, and neither flop of
 the monitor is set by the partner's port, so scan controls every flop and no
-port of another domain reaches a flop of the domain under test.
+port of another domain reaches a flop of the domain under test. The ends in
+the domain under test still restart after its reset, so the STATUS bits that
+watch them read low until they run again, while the partner ends keep
+running.
 ``state_clear`` comes from the reset chain in every mode, and the chain's
 flops are on the scan chains, so a raw reset port reaches no data pin in
 any mode.
@@ -878,21 +916,23 @@ each chain gives the flops the reset port itself.
      - 8 (release 8 clk_smp edges after the port rises)
      - ingest, lanes (spans, history, prediction queues), replay queue, span
        output, its ends of the four crossings at once and their shared state
-       on the K-th edge, counters of clk_smp; the partner ends on their own
-       edges
+       on the K-th edge, counters of clk_smp, its two source flops of the
+       level crossings; the partner ends on their own edges
      - delay-line contents (unused until rewritten), the clk_smp configuration copy
    * - ``rst_msg_n``
      - 2 clk_msg periods (48.9 ns)
      - 5
      - tracking input, decoders, store validity table, predictors and their
        anchors, its ends of the four crossings as for clk_smp, counters of
-       clk_msg; the partner ends on their own edges
+       clk_msg, its two source flops of the level crossings; the partner ends
+       on their own edges
      - store macro contents (invalid until rewritten), the clk_msg configuration copy
    * - ``presetn``
      - 2 pclk periods (80 ns)
      - 3
      - all registers to their reset values, its ends of the four mirrors as
-       for clk_smp; the partner ends on their own edges
+       for clk_smp, the four synchronizers of the level crossings; the
+       partner ends on their own edges
      - nothing; the clk_smp and clk_msg copies are cleared in their own clocks
 
 The minimum length covers the asynchronous assertion of the domain and the
@@ -920,6 +960,10 @@ Effects seen at the ports:
 - A pclk reset returns the registers to their reset values (all channels
   disabled), which the clk_smp and clk_msg copies follow. APB reads of
   counters return zero until the status mirrors deliver again.
+- A STATUS bit reads low from a reset of either of its domains until its
+  crossings run again. Bit 2 also reads low for a few pclk edges after a pclk
+  reset, which clears its synchronizers. The bounds are given in the Reset and
+  clock-stop sequence.
 
 Modes
 ~~~~~
@@ -939,6 +983,9 @@ Modes
    * - ``shift``
      - all three at 40 ns, same names
      - ``test_mode`` 1, ``scan_en`` 1
+
+In the ``idle`` mode the clk_smp ends are held in reset, so STATUS bits 0 and 2
+read low.
 
 Full scan is inserted after synthesis. Chains never mix clock domains, hold
 about 1,000 flops each and never end on a synchronizer's first stage. The scan
@@ -1001,3 +1048,8 @@ coverage of lines and branches passed its 90% bar and every serious review
 finding had its test or run (Design review). A later change to a file
 under ``rtl/`` needs a reason from a report, a review or a failing test, named
 in its commit.
+
+Release 1.1 keeps ``rtl/`` as frozen. Its one functional change, the level
+crossings that bring every crossing end to STATUS (Design review, RV2-5), is a
+patch in ``eco/`` that ``make eco-src`` applies to a copy of the project, and
+this specification describes the patched design.

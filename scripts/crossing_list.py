@@ -762,10 +762,14 @@ class Unit:
         self.kind = None
         self.direction = None
         self.entries = None
+        self.stages = None
+        self.chain = []
         self.problem = None
         self.row = None
 
     def sync_flops(self):
+        if self.chain:
+            return len(self.chain)
         return sum(2 * len(syncs) for syncs in list(self.syncs.values()) + list(self.handshakes.values()))
 
 
@@ -831,19 +835,22 @@ def find_crossings(design, roots):
     # qualified buses
     # a FIFO word is captured outside the FIFO, so the qualifier is looked for in the launching instance
     # a synchronizer of three stages qualifies through its last one
-    def last_stage(second):
-        stage, passed = second, set()
+    def later_stages(second):
+        stages = [second]
         while True:
+            stage = stages[-1]
             functional = design.functional_loads(stage)
             following = [design.register_of[load[1]][0] for load in functional if load[0] == 'register']
             if len(functional) != 1 or len(following) != 1:
-                return stage
+                return stages
             after = following[0]
-            if after.domain != stage.domain or after.kind != 'flop' or after.index in passed \
+            if after.domain != stage.domain or after.kind != 'flop' or after in stages \
                     or len(after.data_pins) != 1:
-                return stage
-            passed.add(stage.index)
-            stage = after
+                return stages
+            stages.append(after)
+
+    def last_stage(second):
+        return later_stages(second)[-1]
 
     seconds_by_end = defaultdict(set)
     for unit in units.values():
@@ -899,9 +906,40 @@ def find_crossings(design, roots):
         names = [design.source_name(source) for source in foreign + foreign_ports]
         unlisted.append((register, pin, names, reason or 'launched from several crossings or domains'))
 
+    # levels
+    # Synchronizers that qualify no bus and run no handshake carry a level each.
+    # They are split by synchronizer instance, since one block may hold several.
+    for path in [path for path, unit in units.items() if unit.syncs and not unit.buses and not unit.handshakes]:
+        grouped = units.pop(path)
+        for pair, syncs in grouped.syncs.items():
+            for launch, first, second in syncs:
+                name = base_name(first.name)
+                level_path = name.rsplit('.', 1)[0] if '.' in name else name
+                unit = units.setdefault(level_path, Unit(level_path))
+                unit.syncs[pair].append((launch, first, second))
+                unit.chain = [first] + later_stages(second)
+                unit.stages = len(unit.chain)
     for unit in units.values():
-        classify_unit(unit)
+        if unit.stages is not None:
+            classify_level(unit)
+        else:
+            classify_unit(unit)
     return units, unlisted, scan_crossings, odd_sources, static_pins
+
+
+def classify_level(unit):
+    pairs = list(unit.syncs)
+    launches = {launch.index for syncs in unit.syncs.values() for launch, first, second in syncs}
+    if len(pairs) != 1 or len(unit.syncs[pairs[0]]) != 1:
+        unit.problem = (f'a level synchronizer of {sum(len(syncs) for syncs in unit.syncs.values())} bits '
+                        f'from {len(launches)} flops, not one')
+        return
+    unit.direction = pairs[0]
+    launch = unit.syncs[unit.direction][0][0]
+    if launch.kind != 'flop':
+        unit.problem = f'level launched by {launch.name}, a {launch.kind}, not a flop'
+        return
+    unit.kind = 'level'
 
 
 def classify_unit(unit):
@@ -929,10 +967,16 @@ def classify_unit(unit):
         unit.problem = f'synchronizers of {len(forward)} and {len(backward)} bits'
 
 
-def describe_kind(kind, entries):
+def describe_kind(kind, entries, stages=None):
     if kind == 'fifo':
         return f'pointer FIFO, {entries} entries' if entries else 'pointer FIFO'
+    if kind == 'level':
+        return f'level, {stages} stages' if stages else 'level'
     return kind or '?'
+
+
+def level_source(unit):
+    return unit.syncs[unit.direction][0][0].name
 
 
 # resets
@@ -1157,6 +1201,9 @@ def column(table, name, path):
     raise InputError(f'{path}:{table["line"]}: the table has no column "{name}"')
 
 
+STAGE_WORDS = {'one': 1, 'two': 2, 'three': 3, 'four': 4, '1': 1, '2': 2, '3': 3, '4': 4}
+
+
 def read_spec(path):
     tables = read_list_tables(path)
 
@@ -1182,6 +1229,7 @@ def read_spec(path):
     name_column = 0
     pair_column = column(crossing_table, 'from', path)
     kind_column = column(crossing_table, 'kind', path)
+    width_column = column(crossing_table, 'width', path)
     rows = []
     for number, row in enumerate(crossing_table['rows']):
         pair = [item.strip() for item in plain(row[pair_column]).split(',')]
@@ -1189,14 +1237,28 @@ def read_spec(path):
             raise InputError(f'{path}: crossing "{plain(row[0])}" has domains "{row[pair_column]}"')
         kind_text = plain(row[kind_column])
         entries = re.search(r'(\d+)\s+entries', kind_text)
+        stages = None
+        source = None
         if 'fifo' in kind_text.lower():
             kind = 'fifo'
         elif 'mirror' in kind_text.lower():
             kind = 'mirror'
+        elif 'level' in kind_text.lower():
+            kind = 'level'
+            count = re.search(r'\b(\w+)-stage\b', kind_text.lower())
+            stages = STAGE_WORDS.get(count.group(1)) if count else None
+            if stages is None:
+                raise InputError(f'{path}: level crossing "{plain(row[0])}" gives no stage count in "{kind_text}"')
+            sources = literals(row[width_column])
+            if len(sources) != 1:
+                raise InputError(f'{path}: level crossing "{plain(row[0])}" must name its source flop once '
+                                 f'in "{row[width_column]}"')
+            source = sources[0]
         else:
             raise InputError(f'{path}: crossing "{plain(row[0])}" has an unknown kind "{kind_text}"')
         rows.append({'number': number, 'name': plain(row[name_column]), 'pair': tuple(pair), 'kind': kind,
-                     'entries': int(entries.group(1)) if entries else None, 'text': kind_text, 'unit': None})
+                     'entries': int(entries.group(1)) if entries else None, 'stages': stages, 'source': source,
+                     'text': kind_text, 'unit': None})
 
     partner_table = table_with(lambda table: table['title'].lower().startswith('partner resets at the crossing ends'),
                                'partner resets at the crossing ends')
@@ -1262,7 +1324,8 @@ def match_units(units, rows, mismatches):
         if unit.problem:
             mismatches.append(f'crossing {unit.path}: {unit.problem}')
             continue
-        candidates[unit.path] = [row for row in rows if row['pair'] == unit.direction and row['kind'] == unit.kind]
+        candidates[unit.path] = [row for row in rows if row['pair'] == unit.direction and row['kind'] == unit.kind
+                                 and (unit.kind != 'level' or row['source'] == level_source(unit))]
     for prefer in (True, False):
         for path in sorted(candidates):
             unit = units[path]
@@ -1276,16 +1339,33 @@ def match_units(units, rows, mismatches):
     for path in sorted(candidates):
         unit = units[path]
         if unit.row is None:
+            source = f' from {level_source(unit)}' if unit.kind == 'level' else ''
             mismatches.append(f'crossing {path} ({unit.direction[0]} to {unit.direction[1]}, '
-                              f'{describe_kind(unit.kind, unit.entries)}) is in the netlist but has no row '
-                              'in the specification')
+                              f'{describe_kind(unit.kind, unit.entries, unit.stages)}){source} is in the netlist '
+                              'but has no row in the specification')
         elif unit.kind == 'fifo' and unit.row['entries'] not in (None, unit.entries):
             mismatches.append(f'crossing {path}: {unit.entries} entries from its pointer width, '
                               f'the specification gives {unit.row["entries"]}')
+        elif unit.kind == 'level' and unit.row['stages'] != unit.stages:
+            mismatches.append(f'crossing {path}: a level through {unit.stages} stages, '
+                              f'the specification gives {unit.row["stages"]}')
     for row in rows:
         if row['unit'] is None:
             mismatches.append(f'specification row "{row["name"]}" ({row["pair"][0]} to {row["pair"][1]}, '
                               f'{row["text"]}) is not found in the netlist')
+
+
+def match_levels(units, own, roots, mismatches):
+    for unit in sorted(units.values(), key=lambda unit: unit.path):
+        if unit.kind != 'level':
+            continue
+        source, target = unit.direction
+        launch = unit.syncs[unit.direction][0][0]
+        for register, domain in [(launch, source)] + [(stage, target) for stage in unit.chain]:
+            found = sorted(roots.get(register.index, EMPTY))
+            if found != [own.get(domain)]:
+                mismatches.append(f'level {unit.path}: {register.name} is reset by {", ".join(found) or "nothing"}, '
+                                  f'not by the own reset of {domain} alone')
 
 
 def match_resets(own, resets, mismatches):
@@ -1341,7 +1421,7 @@ def match_first_stages(design, firsts, units, partner_rows, own, mismatches):
                               'unregistered')
 
     for unit in sorted(units.values(), key=lambda unit: unit.path):
-        if unit.direction is None:
+        if unit.direction is None or unit.stages is not None:
             continue
         for domain, partner in (unit.direction, unit.direction[::-1]):
             reset = own.get(partner)
@@ -1429,6 +1509,7 @@ def run(args):
     for register, pin, label in odd_sources:
         mismatches.append(f'{label} reaches {register.name} (pin {pin})')
     mismatches += reset_problems
+    match_levels(units, own, roots, mismatches)
     match_resets(own, resets, mismatches)
     match_first_stages(design, firsts, units, partner_rows, own, mismatches)
     elapsed = time.time() - start
@@ -1454,11 +1535,13 @@ def run(args):
         counts = [f'{len(syncs.get(unit.direction, []))} + {len(syncs.get(reverse, []))}'
                   for syncs in (unit.syncs, unit.handshakes)]
         table.append([unit.row['name'] if unit.row else '(none)', unit.path, unit.direction[0], unit.direction[1],
-                      describe_kind(unit.kind, unit.entries) if unit.kind else unit.problem,
-                      counts[0], counts[1], unit.sync_flops(), len(unit.captures), len(unit.launches),
+                      describe_kind(unit.kind, unit.entries, unit.stages) if unit.kind else unit.problem,
+                      counts[0], counts[1], unit.sync_flops(), len(unit.captures),
+                      1 if unit.kind == 'level' else len(unit.launches),
+                      level_source(unit) if unit.kind == 'level' else
                       group_names([design.registers[index].name for index in unit.qualifiers], 3)])
     out += table_lines(['crossing', 'instance', 'from', 'to', 'kind', 'sync bits', 'handshake bits', 'sync flops',
-                        'qualified bits', 'launch flops', 'qualified by'], table)
+                        'qualified bits', 'launch flops', 'qualified by or level source'], table)
     out.append('')
     out.append('first stages reached by the reset of another domain')
     table = []

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 : "${PDK_ROOT:?PDK_ROOT is not set}"
 liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-netlist=${NETLIST:-build/flow/synth/dwo.v}
+netlist=${NETLIST:-build/eco/work/flow/synth/dwo.v}
 spec=${SPEC:-doc/spec.rst}
 build=${BUILD:-build/crossing}
 mkdir -p $build
@@ -34,7 +34,12 @@ row = ('   * - status\n'
 swapped = ('   * - predicted bits\n'
            '     - clk_msg, clk_smp\n')
 flop = '``u_smp_stat_mirror.dst_link.monitor.first``'
-for old in (row, swapped, flop):
+level = ('   * - STATUS bit 1\n'
+         '     - clk_msg, pclk\n'
+         '     - level, two-stage synchronizer\n'
+         '     - ``msg_mirror_ends_running`` (clk_msg ends of the mirrors with pclk)\n'
+         '     - nothing\n')
+for old in (row, swapped, flop, level):
     if text.count(old) != 1:
         sys.exit(f'the text to edit ({old.strip()[:40]}) is not found once in {spec}')
 table = re.search(r'\n\.\. list-table:: Partner resets at the crossing ends\n(?:\n|   .*\n)*', text)
@@ -47,6 +52,11 @@ open(f'{build}/spec_domains_swapped.rst', 'w').write(
 open(f'{build}/spec_no_partner_table.rst', 'w').write(text[:table.start()] + '\n' + text[table.end():])
 open(f'{build}/spec_wrong_first_stage.rst', 'w').write(
     text.replace(flop, flop.replace('monitor.first', 'monitor.partner_reset_seen')))
+open(f'{build}/spec_level_removed.rst', 'w').write(text.replace(level, ''))
+open(f'{build}/spec_level_no_stages.rst', 'w').write(
+    text.replace(level, level.replace('level, two-stage synchronizer', 'level')))
+open(f'{build}/spec_level_no_source.rst', 'w').write(
+    text.replace(level, level.replace('``msg_mirror_ends_running``', 'msg_mirror_ends_running')))
 EOF
 
 # Netlist copies in which rst_smp_n reaches clk_msg flops of u_pred_fifo: the
@@ -82,6 +92,84 @@ open(f'{build}/netlist_partner_async.v', 'w').write(
     rewire(text, cell('u_pred_fifo.wr_link.done'), 'RESET_B', set_net.group(1).strip()))
 open(f'{build}/netlist_partner_data.v', 'w').write(
     rewire(text, cell('u_pred_fifo.wr_link.seen_late'), 'D', 'rst_smp_n'))
+EOF
+
+# Netlist copies with a broken level crossing of STATUS bit 0. Its synchronizer
+# loses the second stage, gains a third, samples a gate, is reset from clk_smp,
+# or shares its name with the bit 2 synchronizer, and its source becomes a latch.
+python3 - "$netlist" $build <<'EOF' || exit 1
+import re
+import sys
+
+netlist, build = sys.argv[1], sys.argv[2]
+text = open(netlist).read()
+sync = 'u_apb_regs.smp_mirror_ends_sync'
+source = 'smp_mirror_ends_running'
+
+
+def cell(text, name):
+    found = list(re.finditer(r'(?m)^ *(\w+) +\\?' + re.escape(name) + r'\$\S*\s*\([^;]*;', text))
+    if len(found) != 1:
+        sys.exit(f'cell {name} is not found once in {netlist}')
+    return found[0]
+
+
+def pin(match, name):
+    found = re.search(r'\.' + name + r'\(([^()]*)\)', match.group(0))
+    if not found:
+        sys.exit(f'pin {name} is not found on {match.group(0)[:60]}')
+    return found.group(1).strip()
+
+
+def rewire(text, name, pin, net):
+    match = cell(text, name)
+    body, count = re.subn(r'\.' + pin + r'\([^()]*\)', lambda found: f'.{pin}({net})', match.group(0))
+    if count != 1:
+        sys.exit(f'pin {pin} is not found once on {name}')
+    return text[:match.start()] + body + text[match.end():]
+
+
+def add(text, lines):
+    end = text.rindex('endmodule')
+    return text[:end] + lines + text[end:]
+
+
+first = cell(text, f'{sync}.first')
+second = cell(text, f'{sync}.q')
+first_net, second_net = pin(first, 'Q'), pin(second, 'Q')
+clock, reset = pin(second, 'CLK'), pin(second, 'RESET_B')
+
+one_stage = text[:second.start()] + text[second.end():]
+open(f'{build}/netlist_level_one_stage.v', 'w').write(add(one_stage, f'  assign {second_net} = {first_net} ;\n'))
+
+three_stage = rewire(text, f'{sync}.q', 'D', 'level_middle')
+open(f'{build}/netlist_level_three_stage.v', 'w').write(add(three_stage, (
+    '  wire level_middle;\n'
+    f'  sky130_fd_sc_hd__dfrtp_1 \\{sync}.middle$_DFF_PP0_  (\n'
+    f'    .CLK({clock}),\n    .D({first_net} ),\n    .Q(level_middle),\n    .RESET_B({reset})\n  );\n')))
+
+gated = rewire(text, f'{sync}.first', 'D', 'level_gated')
+open(f'{build}/netlist_level_logic.v', 'w').write(add(gated, (
+    '  wire level_gated;\n'
+    '  sky130_fd_sc_hd__and2_1 level_gate (\n'
+    f'    .A({source}),\n    .B(smp_fifo_ends_running),\n    .X(level_gated)\n  );\n')))
+
+source_cell = cell(text, source)
+open(f'{build}/netlist_level_reset.v', 'w').write(
+    rewire(text, f'{sync}.q', 'RESET_B', pin(source_cell, 'RESET_B')))
+
+shared = text
+for stage in ('first', 'q'):
+    old = f'\\u_apb_regs.smp_fifo_ends_sync.{stage}$'
+    if shared.count(old) != 1:
+        sys.exit(f'{old} is not found once in {netlist}')
+    shared = shared.replace(old, f'\\{sync}.{stage}[1]$')
+open(f'{build}/netlist_level_two_bits.v', 'w').write(shared)
+
+if source_cell.group(1) != 'sky130_fd_sc_hd__dfrtp_1':
+    sys.exit(f'{source} is a {source_cell.group(1)}, not a sky130_fd_sc_hd__dfrtp_1')
+latch = source_cell.group(0).replace(source_cell.group(1), 'sky130_fd_sc_hd__dlrtp_1', 1).replace('.CLK(', '.GATE(')
+open(f'{build}/netlist_level_latch.v', 'w').write(text[:source_cell.start()] + latch + text[source_cell.end():])
 EOF
 
 failures=0
@@ -123,6 +211,26 @@ expect no_partner_table 'no table of partner resets at the crossing ends' \
   "$netlist" "$liberty" $build/spec_no_partner_table.rst --liberty "$sram"
 expect wrong_first_stage '(u_smp_stat_mirror.dst_link.monitor.partner_reset_seen): the flop is not a first stage' \
   "$netlist" "$liberty" $build/spec_wrong_first_stage.rst --liberty "$sram"
+
+# levels
+expect level_one_stage 'unlisted crossing into u_apb_regs.smp_mirror_ends_sync.first (pclk, pin D) from smp_mirror_ends_running: single-flop capture' \
+  $build/netlist_level_one_stage.v "$liberty" "$spec" --liberty "$sram"
+expect level_three_stage 'crossing u_apb_regs.smp_mirror_ends_sync: a level through 3 stages, the specification gives 2' \
+  $build/netlist_level_three_stage.v "$liberty" "$spec" --liberty "$sram"
+expect level_logic 'unlisted crossing into u_apb_regs.smp_mirror_ends_sync.first (pclk, pin D) from smp_fifo_ends_running, smp_mirror_ends_running' \
+  $build/netlist_level_logic.v "$liberty" "$spec" --liberty "$sram"
+expect level_reset 'level u_apb_regs.smp_mirror_ends_sync: u_apb_regs.smp_mirror_ends_sync.q is reset by rst_smp_n, not by the own reset of pclk alone' \
+  $build/netlist_level_reset.v "$liberty" "$spec" --liberty "$sram"
+expect level_two_bits 'crossing u_apb_regs.smp_mirror_ends_sync: a level synchronizer of 2 bits from 2 flops, not one' \
+  $build/netlist_level_two_bits.v "$liberty" "$spec" --liberty "$sram"
+expect level_latch 'mismatch: crossing u_apb_regs.smp_mirror_ends_sync: level launched by smp_mirror_ends_running, a latch, not a flop' \
+  $build/netlist_level_latch.v "$liberty" "$spec" --liberty "$sram"
+expect level_removed 'crossing u_apb_regs.msg_mirror_ends_sync (clk_msg to pclk, level, 2 stages) from msg_mirror_ends_running is in the netlist but has no row' \
+  "$netlist" "$liberty" $build/spec_level_removed.rst --liberty "$sram"
+expect level_no_stages 'level crossing "STATUS bit 1" gives no stage count in "level"' \
+  "$netlist" "$liberty" $build/spec_level_no_stages.rst --liberty "$sram"
+expect level_no_source 'level crossing "STATUS bit 1" must name its source flop once' \
+  "$netlist" "$liberty" $build/spec_level_no_source.rst --liberty "$sram"
 
 echo "$failures of $cases bad-input cases not caught"
 [ $failures -eq 0 ]
