@@ -9,7 +9,8 @@ CONFIG := signoff/dwo.toml
 MUTANTS ?= mutants
 PYTHON_EXE ?= python3
 
-.PHONY: all test ci lint model route final handoff signoff early check-layout own-checks crossings flow-results
+.PHONY: all test ci lint model route final handoff signoff signoff-base early check-layout own-checks crossings flow-results \
+	eco own-checks-eco eco-flow-results eco-equivalence
 
 all: final
 
@@ -33,17 +34,24 @@ route: grt
 final: route
 	$(ORFS) finish
 
-# hand-off views of the routed block: GDS with its pins on the drawing layers,
-# abstract, timing views, netlist, parasitics and constraints by mode
-handoff: final
-	$(MAKE) handoff-views
-	cp $(RESULTS)/6_final.v $(HANDOFF)/dwo.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/dwo.spef
-	$(PYTHON_EXE) scripts/gds_pins.py $(RESULTS)/6_final.gds $(HANDOFF)/dwo.gds
+# hand-off views of the released layout, 1.1 with the ECO: GDS with its pins
+# on the drawing layers, abstract, timing views, netlist, parasitics and
+# constraints by mode
+handoff: eco
+	$(MAKE) VARIANT=eco handoff-views
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/dwo.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/dwo.spef
+	$(PYTHON_EXE) scripts/gds_pins.py $(ECO_RESULTS)/6_final.gds $(HANDOFF)/dwo.gds
 	ls -l $(HANDOFF)
 
-# sign-off, outside CI: the whole command on the routed block, then the own checks
-signoff: final
+# sign-off, outside CI: 1.1's layout is rebuilt and the ECO applied to it, then
+# the whole command and the own checks on the ECO's database
+ECO_CONFIG := signoff/dwo_eco.toml
+signoff: eco
+	status=0; $(SIGNOFF) run $(ECO_CONFIG) || status=1; $(MAKE) own-checks-eco || status=1; exit $$status
+
+# 1.1's own sign-off, as released
+signoff-base: final
 	$(MAKE) STAGE=6_final def
 	status=0; $(SIGNOFF) run $(CONFIG) || status=1; $(MAKE) own-checks || status=1; exit $$status
 
@@ -72,13 +80,31 @@ own-checks:
 flow-results:
 	python3 scripts/flow_results.py build/flow
 
+# the same checks on the ECO: the patched copy's RTL and bench, the ECO's
+# routed netlist and database
+OWN_CHECKS_ECO := "-C build/eco/src xcheck" "-C build/eco/src crossing-checks" \
+	"CROSSING_NETLIST=$(ECO_RESULTS)/6_final.v crossings" "VARIANT=eco scan-sim" eco-equivalence \
+	"VARIANT=eco STAGE=6_final check" "VARIANT=eco STAGE=6_final clocks" "VARIANT=eco STAGE=6_final outside" \
+	eco-flow-results
+own-checks-eco: eco
+	failed=0; for check in $(OWN_CHECKS_ECO); do \
+		$(MAKE) $$check || { echo "FAIL $$check"; failed=$$((failed + 1)); }; \
+	done; echo "own checks of the ECO: $$failed failed"; [ $$failed -eq 0 ]
+
+eco-flow-results:
+	python3 scripts/flow_results.py build/flow --variant eco
+
+# the patched RTL against its synthesized netlist and the ECO's routed one
+eco-equivalence: eco-synth
+	$(MAKE) -C $(ECO_SRC) equivalence RESULTS=$(ECO_RESULTS)
+
 # Functional ECO on release 1.1. The patches in eco/ are applied to a copy of
 # the project, whose own build link points below build/eco. The copy is
 # refreshed by content, so that an unchanged patch redoes no later step.
 ECO_BUILD := $(shell readlink -f build)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-.PHONY: eco-src eco-synth
+.PHONY: eco-src eco-synth eco-design
 eco-src:
 	rm -rf $(ECO_BUILD)/src.new && mkdir -p $(ECO_BUILD)/src.new $(ECO_BUILD)/work
 	git ls-files -z | grep -zv '^eco/' | xargs -0 cp --parents -t $(ECO_BUILD)/src.new
@@ -92,3 +118,34 @@ eco-src:
 # synthesis of the patched RTL, with the same script and constraints as 1.1
 eco-synth: eco-src
 	$(MAKE) -C $(ECO_SRC) -f tools/tools.mk synth
+
+# design description of the patched copy for its sign-off configuration: the
+# files that a patch changed are read from the copy, the rest from this tree,
+# so that a fault planted in this tree reaches both configurations
+ECO_DESIGN := $(ECO_BUILD)/design.json
+eco-design: eco-src
+	python3 scripts/eco_design.py $(ECO_SRC) build/eco/src $(ECO_DESIGN)
+
+# The ECO stage: the patch is computed from the patched copy's netlist and
+# 1.1's routed one, and applied to 1.1's routed database. It is redone when
+# the content of an input changes.
+BASE_RESULTS := $(BUILD)/results/sky130hd/dwo/base
+ECO_WORK := $(BUILD)/eco
+ECO_INPUTS := $(ECO_BUILD)/work/flow/synth/dwo.v $(BASE_RESULTS)/6_final.v $(BASE_RESULTS)/6_final.odb \
+	scripts/eco_patch.py flow/eco.tcl flow/config.mk tools/tools.mk
+eco: final eco-synth eco-design
+	mkdir -p $(ECO_WORK)
+	sha256sum $(ECO_INPUTS) > $(ECO_WORK)/inputs.new
+	if cmp -s $(ECO_WORK)/inputs.new $(ECO_WORK)/inputs.sha256 && test -s $(ECO_RESULTS)/6_final.gds; then \
+		echo "ECO inputs unchanged"; \
+	else \
+		rm -f $(ECO_WORK)/inputs.sha256 && \
+		$(MAKE) VARIANT=base STAGE=6_final def && \
+		python3 scripts/eco_patch.py $(ECO_BUILD)/work/flow/synth/dwo.v $(BASE_RESULTS)/6_final.v $(BASE_RESULTS)/6_final.def \
+			$(LIBERTY_SS) $(LIBERTY_SRAM) --inserted 'scan_out*' \
+			--out $(ECO_WORK)/patch.tcl --report $(ECO_WORK)/patch.txt > $(ECO_WORK)/patch.log 2>&1 && \
+		head -3 $(ECO_WORK)/patch.txt && \
+		$(MAKE) -f tools/tools.mk eco-route eco-final ECO_PATCH=$(ECO_WORK)/patch.tcl && \
+		mv $(ECO_WORK)/inputs.new $(ECO_WORK)/inputs.sha256; \
+	fi
+	test -s $(ECO_WORK)/inputs.sha256
