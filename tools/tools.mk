@@ -156,3 +156,25 @@ handoff-views:
 # tool-neutral name for the equivalence step
 .PHONY: equivalence eqcheck-route
 equivalence: eqcheck eqcheck-route
+
+# functional ECO on the routed database of the base variant (flow/eco.tcl),
+# written as the variant eco, then the flow's final report and GDS for it
+ECO_VARIANT := eco
+ECO_RESULTS := $(BUILD)/results/sky130hd/dwo/$(ECO_VARIANT)
+ECO_PATCH ?= $(BUILD)/eco/patch.tcl
+ORFS_ECO = $(MAKE) -C $(BUILD) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(DWO_ROOT)/flow/config.mk WORK_HOME=$(BUILD) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) FLOW_VARIANT=$(ECO_VARIANT) \
+	SYNTH_NETLIST_FILES=$(NETLIST) DWO_VIEWS=$(VIEWS)
+.PHONY: eco-route eco-final
+eco-route:
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) run RUN_SCRIPT=$(DWO_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_START=../$(VARIANT)/6_final ECO_PATCH=$(ECO_PATCH)
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+
+eco-final:
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
+	test -s $(ECO_RESULTS)/6_final.gds
