@@ -98,6 +98,30 @@ outside CI.
      - 1,565,975
      - 130 s
      - word lost without a reset, as required
+   * - ``crossing_status_bit``
+     - STATUS of the clk_msg status mirror, clk_msg (K = 5) to pclk (K = 3), one clock rate
+     - 5,631,022
+     - 37,695,757
+     - 225 s
+     - no error
+   * - ``crossing_status_upset``
+     - as ``crossing_status_bit``, one upset of ``pending`` at the clk_msg end
+     - 5,696,709
+     - 38,027,496
+     - 238 s
+     - no error
+   * - ``crossing_status_pclk_end``
+     - as ``crossing_status_upset``, STATUS of release 1.1, one thread
+     - 5
+     - 4
+     - 0 s
+     - STATUS high with an end down, as required
+   * - ``crossing_status_early_rise``
+     - as ``crossing_status_bit``, the bit kept high from any rise, one thread
+     - 298,871
+     - 1,553,570
+     - 73 s
+     - STATUS fell without a reset, as required
    * - ``lane``
      - one lane, 2 lags, bits of 2 epochs, spans of 1 bit
      - 1,440,323
@@ -117,14 +141,19 @@ about 8 from testbench runs. It took 34.5 minutes, compiling included, and
 its longest run took 286 s (``crossing_status``). Every run gave the result
 in the table. ``crossing_single_upset`` was added afterwards and made on its
 own, beside the other four runs that must fail, which gave the same states
-again.
+again. The four STATUS runs were added later still and were made on their
+own, one at a time. When ``crossing_status_bit`` and ``crossing_status_upset``
+started, the load average was 8 to 9 from other work, and at their end it
+was about 13, their own eight threads included. ``crossing_traces``,
+``crossing_unit_reset`` and ``crossing_single_upset`` were made again with
+the STATUS code in place and gave the states and rules in the table.
 
 Times are those that each verifier reports, and each run can be made on its
 own by naming its log, for example ``make -f model/model.mk
 build/model/crossing_mirror.log``. The crossing runs after ``crossing`` are
 variants written into the build folder by setting the constants of
 ``model/crossing.m`` named in ``model/model.mk``, and a variant fails if a
-constant is not found. The five runs that must fail pass only if the verifier
+constant is not found. The seven runs that must fail pass only if the verifier
 stops with the named error, so a run with no error, another error or a crash
 fails. They search on one thread, which finds the same trace on every run, and
 write it beside their log. The counterexamples kept in ``model/traces/`` name
@@ -327,6 +356,25 @@ For both:
      - false
      - any edge of an end can be taken after an upset that flips its
        ``pending`` flop
+   * - ``UPSET_SIDE``
+     - 2
+     - the end whose edges can take an upset, 2 for either
+   * - ``STATUS``
+     - false
+     - the STATUS bit of a mirror as in the ECO on release 1.1, with one
+       upset at most
+   * - ``STATUS_SIDE``
+     - 1
+     - the end in pclk, which enters the bit directly and clocks the
+       synchronizer
+   * - ``STATUS_ENDS``
+     - true
+     - the other end enters the bit through its flop and synchronizer, false
+       for STATUS as in release 1.1
+   * - ``STATUS_CLEAR_RISE``
+     - true
+     - the bit must stay high only from a rise while neither monitor holds a
+       partner reset in ``first`` or ``middle``, false for any rise
    * - ``ROUNDS``, ``SPEED``
      - 64, 3
      - rounds of edges run at most within the rule that ends the resets, and
@@ -630,7 +678,8 @@ partner has finished its handshake holds the end (design review, RV2-5). With
 end's own outputs, which its domain samples on the edge, so taking the upset
 there loses nothing. The upset is allowed wherever the edge is, in every
 phase of the resets and with either clock stopped, and a run can hold any
-number of them. The rounds run after the resets end take none.
+number of them, except with ``STATUS`` (below). The rounds run after the
+resets end take none.
 
 ``crossing_single_upset`` loses a word and writes
 ``traces/crossing_single_upset_lost_word.txt``. Both ends leave reset and
@@ -644,9 +693,108 @@ flops, gave no error with upsets in this model (2,754,015 states in 281 s,
 and the mirror at one clock rate), but its review rejected it, because upsets
 of the monitor's flops, which the model does not flip, hold the end as well.
 
+STATUS of a mirror
+~~~~~~~~~~~~~~~~~~
+
+With ``STATUS`` the model adds to a mirror the STATUS bit of the functional
+ECO on release 1.1 (design review, RV2-5). The end in pclk, named by
+``STATUS_SIDE``, enters the bit through its running flag, as in release 1.1.
+The running flag of the other end is taken into a flop on that end's own
+edges, and the flop is cleared with the end's control flops. A two-stage
+synchronizer in pclk, cleared with the pclk end, brings it to the bit, which
+is the AND of the two. In the block, bit 0 ANDs the two mirrors between pclk
+and clk_smp, and bit 1 ANDs the two between pclk and clk_msg, so one mirror
+is one term of that AND. With ``STATUS_ENDS`` false the other end is left
+out, which gives STATUS as in release 1.1.
+
+The synchronizer is clocked by the edges of the pclk end. In the RTL both
+are clocked by pclk, so the model needs no third clock. The first stage can
+take a flop that changed after the last pclk edge at its old value, as for
+the other bits that cross. This also covers a runt pulse of the flop when
+an edge meets the reset tree's clear.
+
+The checks are:
+
+- the bound: the bit is never high once the end outside pclk has been down
+  (running low) on one of its own edges and three pclk edges have followed
+  with the end still down, which is the flop's edge, the two stages and the
+  phase;
+- from a rise while neither monitor holds a partner reset in ``first`` or
+  ``middle``, the bit stays high until the next raw reset (checked in the
+  runs without upsets);
+- liveness: once the resets end and both clocks run, a state can be reached
+  in which both ends run and the bit is high or, after an upset, an end is
+  down and the bit is low.
+
+With ``STATUS`` a run takes one upset at most. The upset sets ``pending`` of
+an end that runs, at an edge of that end (``UPSET_SIDE``), and no raw reset
+is asserted or released after it until the resets end. The bound and the
+liveness check together show that a held end brings the bit low within the
+bound, and that it stays low while the end is held. Words are not checked
+from the upset on, because the upset can lose them or deliver them twice.
+In an earlier version of this model the upset held a clk_smp source that had
+a load in flight. Its hold toggled the request back, and the destination
+took the held word a second time.
+
+``crossing_status_bit`` and ``crossing_status_upset`` hold the clk_msg status
+mirror (clk_msg to pclk, K = 5 and 3), which is one term of bit 1, at one
+clock rate. The upset is taken at the clk_msg end. Both pass. The clk_smp
+status mirror (K = 8) was tried only with the first form of the upset rule,
+in which the upset could clear ``pending`` and resets could follow it. With
+upsets at either end and three rates it passed 4,890,000 states in 405 s
+without finishing, and with upsets at the clk_smp end and one rate it passed
+7,340,000 states in 319 s without finishing. The clk_msg mirror with that
+rule did not finish in five minutes either, so the rule was cut to the form
+above.
+
+``crossing_status_pclk_end`` (STATUS of release 1.1) fails the bound at the
+first release and writes ``traces/crossing_status_pclk_end_down.txt``. Both
+ports are released together. The pclk end leaves its reset after three
+edges, completes its handshake and runs, while the clk_msg end, with five
+edges, still waits for the echo through its synchronizer. The bit reads only
+the pclk end, so it is high while the clk_msg end is down. A clk_msg end
+held by an upset is the lasting form of the same miss. The run stops at the
+first error before it reaches that case. With the bound taken out of the
+same variant, the liveness check fails instead (5,704,110 states in 237 s on
+eight threads, made once by hand and not part of ``model/model.mk``). The
+upset holds the clk_msg end just before the resets end, and the bit stays
+high while the end stays held.
+
+With ``STATUS_CLEAR_RISE`` false the bit must stay high from any rise, and
+``crossing_status_early_rise`` fails, which writes
+``traces/crossing_status_early_rise_fell.txt``. No upset is involved. Both
+ends leave reset, and the clk_msg end completes its handshake on the edge on
+which it echoes the request of the pclk end. Its next edge, which puts its
+running flag into the flop, is cut by an assertion of ``rst_msg_n``, so the
+flop is high only until the clear. The next pclk edge falls inside the setup windows of
+both the monitor and the synchronizer. It misses ``first`` and takes the
+flop at its old value, high. The resets then end. The pclk end completes its
+handshake on the echo from before the reset and runs, and the synchronizer
+still shows high, so the bit is high for one pclk period. The next pclk edge
+raises ``partner_reset_seen``, the pclk end holds, and the bit falls until
+the restart completes. The running flag of the pclk end, which is the bit of
+release 1.1, is high in the same period, and the ECO's synchronizer does not
+mask it because it still carries the state from before the reset. A
+controller that polls the bit just after a reset can therefore read the
+crossing as up one pclk period before it restarts. The sequence page and the
+bench should allow for this.
+
 Left out
 ~~~~~~~~
 
+- The FIFO term (bit 2), in which pclk samples both ends of a crossing
+  between clk_msg and clk_smp, needs a third clock and is not modeled. Bit 2
+  is covered by the bench only.
+- STATUS runs hold one mirror, the clk_msg status mirror, at one clock rate.
+  The clk_smp mirrors (K = 8), the configuration mirrors with pclk at the
+  source, and the AND of two mirrors are not run.
+- With ``STATUS``, upsets only set ``pending``, only at the clk_msg end, only
+  while it runs, at most once, and with no reset after them. Upsets at the
+  pclk end, whose running flag enters the bit directly as in release 1.1,
+  upsets that clear ``pending``, and recovery by a reset are not modeled.
+- The bound is counted in edges. The bounds of the sequence in ns, and the
+  three pclk periods after presetn's release before bit 2 may rise, are not
+  checked.
 - Upsets of flops other than ``pending`` (``first``, ``middle``, ``seen``,
   ``seen_late``, the handshake synchronizers, pointers and toggles) are not
   modeled.

@@ -11,6 +11,18 @@ const
   ECHO_BLOCK_LATE: true;
   HELD_KEPT: true;
   UPSET: false;
+  UPSET_SIDE: 2;
+
+  -- STATUS bit of a mirror. The end in pclk (STATUS_SIDE) enters it
+  -- directly, and with STATUS_ENDS the other end enters through a flop in
+  -- its own clock and two stages in pclk.
+  STATUS: false;
+  STATUS_SIDE: 1;
+  STATUS_ENDS: true;
+
+  -- the bit must stay high from a rise with no partner reset in either
+  -- monitor's first two stages, or with false from any rise
+  STATUS_CLEAR_RISE: true;
 
   -- K of the writing or loading side and of the reading or taking side
   SOURCE_STAGES: 5;
@@ -51,6 +63,7 @@ type
   trace_t: 0..TRACE_COUNT;
   step_t: 0..SCRIPT_STEPS;
   event_t: 0..NO_EVENT;
+  since_t: 0..4;
 
   end_t: record
     -- raw reset and dwo_reset_sync
@@ -108,6 +121,17 @@ type
   outputs_t: array [side_t] of output_t;
   ups_t: array [side_t] of boolean;
 
+  -- run state of the end outside pclk as STATUS sees it
+  observer_t: record
+    flop: boolean;
+    first: boolean;
+    seen: boolean;
+    moved: boolean;
+
+    -- 1 once the end has been down on its own edge, then pclk edges since
+    since: since_t;
+  end;
+
 var
   ends: array [side_t] of end_t;
 
@@ -130,6 +154,12 @@ var
   quiet: boolean;
   trace: trace_t;
   step: step_t;
+
+  -- STATUS, the upset taken, and 0, 1 or 2 for the bit high since the last
+  -- reset, low since then, or risen again after it
+  observer: observer_t;
+  upset_taken: boolean;
+  status_rise: 0..2;
 
 -- side 0 writes or loads (the source), side 1 reads or takes (the destination)
 
@@ -302,6 +332,75 @@ begin
   end;
 end;
 
+-- STATUS
+
+-- the pclk synchronizers are out of reset
+function observer_up(): boolean;
+begin
+  return end_active(STATUS_SIDE);
+end;
+
+function status(): boolean;
+begin
+  return running(STATUS_SIDE) & (!STATUS_ENDS | observer.seen);
+end;
+
+-- one pclk edge of the synchronizer
+procedure status_edge(up: boolean; late: boolean);
+begin
+  if up then
+    observer.seen := observer.first;
+    observer.first := observer.flop != (late & observer.moved);
+  end;
+  observer.moved := false;
+  if observer.since > 0 & observer.since < 4 then
+    observer.since := observer.since + 1;
+  end;
+end;
+
+-- the run-state flop takes running on an edge of its end
+procedure status_flop(side: side_t; run_before: boolean);
+begin
+  if STATUS & side != STATUS_SIDE & observer.flop != run_before then
+    observer.flop := run_before;
+    observer.moved := true;
+  end;
+end;
+
+function monitor_busy(side: side_t): boolean;
+begin
+  return ends[side].first | ends[side].middle;
+end;
+
+-- after every step
+procedure status_check();
+begin
+  if STATUS then
+    if running(1 - STATUS_SIDE) | observer.flop then
+      observer.since := 0;
+    elsif observer.first | observer.seen | observer.moved then
+      if observer.since = 0 then
+        observer.since := 1;
+      end;
+    else
+      -- flop and both stages low and settled, so the bound is checked at once
+      observer.since := 4;
+    end;
+    assert observer.since < 4 | !status() "STATUS high with an end down";
+
+    -- with upsets the run checks the bound and liveness only
+    if UPSET then
+      return;
+    end;
+    if !status() then
+      assert status_rise != 2 "STATUS fell without a reset";
+      status_rise := 1;
+    elsif status_rise = 1 & (!STATUS_CLEAR_RISE | !(monitor_busy(0) | monitor_busy(1))) then
+      status_rise := 2;
+    end;
+  end;
+end;
+
 -- Guided runs of earlier counterexamples, with the events of each trace in
 -- order. An own edge that the earlier model took between a raw reset and the
 -- reset tree's clear is taken just before the assertion here.
@@ -408,6 +507,7 @@ begin
     ends[side].moved_req := false;
     ends[side].moved_echo := false;
   end;
+  observer.moved := false;
 end;
 
 function settled(): boolean;
@@ -415,7 +515,8 @@ begin
   return !ends[0].monitor_moved & !ends[1].monitor_moved
          & ends[0].moved_shared = 0 & ends[1].moved_shared = 0
          & !ends[0].moved_req & !ends[1].moved_req
-         & !ends[0].moved_echo & !ends[1].moved_echo;
+         & !ends[0].moved_echo & !ends[1].moved_echo
+         & !observer.moved;
 end;
 
 procedure advance();
@@ -492,6 +593,11 @@ procedure write_word(index: 0..1; may_drop: boolean);
 var
   tag: tag_t;
 begin
+  if upset_taken then
+    undefine storage[index];
+    return;
+  end;
+
   -- words of the writer's previous pointer run can no longer be read
   if restarted then
     discard_pending();
@@ -511,6 +617,12 @@ procedure read_word(index: 0..1);
 var
   position: 0..4;
 begin
+  if upset_taken then
+    discard_pending();
+    undefine storage[index];
+    return;
+  end;
+
   assert !isundefined(storage[index].word) "stale or phantom word read";
   assert storage[index].word != CORRUPT "corrupt word read";
   assert !storage[index].fresh "word read as it is written";
@@ -555,7 +667,7 @@ procedure load_word(may_drop: boolean);
 var
   tag: tag_t;
 begin
-  if loaded then
+  if loaded & !upset_taken then
     assert in_flight_may_drop "load lost without a reset";
     assert flushed_since_load "load lost without a flush";
   end;
@@ -570,6 +682,14 @@ end;
 
 procedure take_word(word: word_t);
 begin
+  if upset_taken then
+    loaded := false;
+    undefine in_flight;
+    in_flight_may_drop := false;
+    flushed_since_load := false;
+    return;
+  end;
+
   assert word != CORRUPT "corrupt word taken";
   assert word != CLEARED "cleared word taken";
   assert loaded "word taken twice or never loaded";
@@ -674,7 +794,8 @@ begin
   active := end_active(side);
   state_clear := !UNIT_RESET & !ends[side].reset & chain = stages(side) - 1;
   transfer := offer & can_transfer(side);
-  may_drop := ends[0].reset | ends[1].reset | ends[side].first | ends[side].middle;
+  may_drop := ends[0].reset | ends[1].reset | ends[side].first | ends[side].middle
+              | upset_taken;
   torn := false;
 
   -- partner signals
@@ -798,10 +919,14 @@ begin
   elsif active then
     ends[side].running := true;
   end;
+  -- run-state flop for STATUS
+  if active then
+    status_flop(side, run_now);
+  end;
 
   -- A word taken as it changes is never valid if the monitor has risen on
   -- the same edge, as after a stop of this clock in the partner's reset.
-  assert !torn | hold(1) "held word captured as it changes";
+  assert !torn | hold(1) | upset_taken "held word captured as it changes";
 
   -- synchronizer of the partner's pointer or toggle, reset by the own domain
   if active then
@@ -848,6 +973,11 @@ begin
   ends[side].flushed := false;
   ends[side].holding := false;
   ends[side].data := CLEARED;
+  status_flop(side, false);
+  if STATUS & side = STATUS_SIDE then
+    observer.first := false;
+    observer.seen := false;
+  end;
 
   -- the unit reset also clears the shared state at once
   if UNIT_RESET then
@@ -926,6 +1056,14 @@ ruleset start: 0..START_COUNT - 1 do
     quiet := false;
     trace := 0;
     step := 0;
+    observer.flop := false;
+    observer.first := false;
+    observer.seen := false;
+    observer.moved := false;
+    observer.since := 0;
+    upset_taken := false;
+    status_rise := 0;
+    status_check();
     if TRACES then
       trace := start + 1;
     end;
@@ -957,6 +1095,10 @@ begin
     if !end_active(1 - side) then
       ends[side].moved_shared := 0;
     end;
+  end;
+
+  if !observer_up() then
+    observer.moved := false;
   end;
 
   -- The late echo block matters only once the block itself has fallen, or
@@ -1034,6 +1176,8 @@ begin
     clear_end(1 - side);
   end;
   observe(before, up, side);
+  status_rise := 0;
+  status_check();
 end;
 
 -- a pulse outlasts the partner's sampling window
@@ -1046,24 +1190,34 @@ begin
   ends[side].reset := false;
   ends[1 - side].monitor_moved := false;
   observe(before, up, side);
+  status_check();
 end;
 
 procedure clock_edge(side: side_t; late_shared: pointer_t; late_req: boolean;
                      late_echo: boolean; late_seen: boolean; late_block: boolean;
-                     offer: boolean);
+                     offer: boolean; late_status: boolean);
 var
   before: outputs_t;
   up: ups_t;
+  synchronizer_up: boolean;
 begin
   record_outputs(before, up);
+  synchronizer_up := observer_up();
   edge(side, late_shared, late_req, late_echo, late_seen, late_block, offer, 0);
   observe(before, up, side);
+  if STATUS & side = STATUS_SIDE then
+    status_edge(synchronizer_up, late_status);
+  end;
+  status_check();
 end;
 
 -- properties
 
 function delivered(): boolean;
 begin
+  if upset_taken then
+    return true;
+  end;
   if MIRROR then
     return !loaded | (in_flight_may_drop & flushed_since_load);
   end;
@@ -1090,6 +1244,7 @@ procedure settle(schedule: 0..2);
 var
   rounds: 0..ROUNDS;
   count: 0..SPEED;
+  synchronizer_up: boolean;
 begin
   for side: side_t do
     if ends[side].reset then
@@ -1097,7 +1252,7 @@ begin
     end;
   end;
   rounds := 0;
-  while rounds < ROUNDS & !live() do
+  while rounds < ROUNDS & !(live() & (!STATUS | status())) do
     for side: side_t do
       count := 1;
       if schedule = side + 1 then
@@ -1105,7 +1260,12 @@ begin
       end;
       for i: 1..SPEED do
         if i <= count & edge_allowed(side, false) then
+          synchronizer_up := observer_up();
           edge(side, 0, false, false, false, false, side = 1 & can_transfer(1), 0);
+          if STATUS & side = STATUS_SIDE then
+            status_edge(synchronizer_up, false);
+          end;
+          status_check();
         end;
       end;
     end;
@@ -1118,7 +1278,7 @@ end;
 ruleset side: side_t; cut: cut_t do
 
   rule "assert raw reset"
-    !quiet & !ends[side].reset & allowed(RESET_ASSERT, side)
+    !quiet & !ends[side].reset & allowed(RESET_ASSERT, side) & !(STATUS & upset_taken)
     & (cut = 0 | can_transfer(side))
   ==>
   begin
@@ -1132,7 +1292,7 @@ end;
 ruleset side: side_t do
 
   rule "release raw reset"
-    !quiet & ends[side].reset & allowed(RESET_RELEASE, side)
+    !quiet & ends[side].reset & allowed(RESET_RELEASE, side) & !(STATUS & upset_taken)
   ==>
   begin
     release_reset(side);
@@ -1152,27 +1312,43 @@ begin
          & edge_allowed(side, late_echo);
 end;
 
+-- the pclk edge may take a run-state flop that has just changed at its old value
+function status_late_allowed(side: side_t; late_status: boolean): boolean;
+begin
+  return !late_status | (STATUS & side = STATUS_SIDE & observer.moved);
+end;
+
 ruleset side: side_t; late_shared: late_t; late_req: boolean; late_echo: boolean;
-        late_seen: boolean; late_block: boolean; offer: boolean do
+        late_seen: boolean; late_block: boolean; offer: boolean; late_status: boolean do
 
   rule "clock edge"
-    edge_enabled(side, late_shared, late_req, late_echo, late_seen, late_block, offer)
+    status_late_allowed(side, late_status)
+    & edge_enabled(side, late_shared, late_req, late_echo, late_seen, late_block, offer)
   ==>
   begin
-    clock_edge(side, late_shared, late_req, late_echo, late_seen, late_block, offer);
+    clock_edge(side, late_shared, late_req, late_echo, late_seen, late_block, offer, late_status);
     advance();
     normalize();
   end;
 
   -- An upset of pending is taken on the next edge of its end. Until then it
   -- reaches only the end's own outputs, which its domain samples on that
-  -- edge.
+  -- edge. With STATUS a run takes one upset at most, which sets pending at
+  -- a running end, and from then on words are not checked, since the upset
+  -- can lose or repeat them. No reset follows it.
   rule "clock edge after an upset of pending"
-    UPSET & edge_enabled(side, late_shared, late_req, late_echo, late_seen, late_block, offer)
+    UPSET & (UPSET_SIDE = 2 | side = UPSET_SIDE)
+    & !(STATUS & (upset_taken | !running(side) | ends[side].pending))
+    & status_late_allowed(side, late_status)
+    & edge_enabled(side, late_shared, late_req, late_echo, late_seen, late_block, offer)
   ==>
   begin
     ends[side].pending := !ends[side].pending;
-    clock_edge(side, late_shared, late_req, late_echo, late_seen, late_block, offer);
+    if STATUS then
+      upset_taken := true;
+      drop_allowed();
+    end;
+    clock_edge(side, late_shared, late_req, late_echo, late_seen, late_block, offer, late_status);
     advance();
     normalize();
   end;
@@ -1199,7 +1375,7 @@ ruleset schedule: 0..SCHEDULES - 1 do
 
   -- a state not settled within the rounds, or at the end of a guided run
   rule "clocks run"
-    quiet & !live()
+    quiet & !(live() & (!STATUS | status()))
   ==>
   begin
     settle(schedule);
@@ -1209,7 +1385,11 @@ ruleset schedule: 0..SCHEDULES - 1 do
 end;
 
 liveness "both ends run and every word arrives once resets end"
-  !quiet | live();
+  !quiet | live() | STATUS;
+
+liveness "STATUS high with both ends running, or low with an end held after an upset"
+  !STATUS | !quiet | (live() & status())
+  | (upset_taken & !status() & !(running(0) & running(1)));
 
 cover "crossing_release_deadlock replayed" replayed(1);
 cover "crossing_stale_read replayed" replayed(2);

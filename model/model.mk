@@ -4,9 +4,11 @@ MODEL_CFLAGS ?= -std=c11 -O2 -mcx16
 
 CROSSING_RUNS := crossing crossing_mirror crossing_status crossing_power_up_source \
                  crossing_power_up_destination crossing_mirror_power_up_source \
-                 crossing_mirror_power_up_destination crossing_traces
+                 crossing_mirror_power_up_destination crossing_traces crossing_status_bit \
+                 crossing_status_upset
 CROSSING_FAILS := crossing_unit_reset crossing_no_echo_block crossing_single_echo_block \
-                  crossing_held_cleared crossing_single_upset
+                  crossing_held_cleared crossing_single_upset crossing_status_pclk_end \
+                  crossing_status_early_rise
 
 .PHONY: model
 
@@ -30,6 +32,11 @@ CONSTANTS_crossing_no_echo_block := ECHO_BLOCK=false
 CONSTANTS_crossing_single_echo_block := ECHO_BLOCK_LATE=false
 CONSTANTS_crossing_held_cleared := MIRROR=true SOURCE_STAGES=3 HELD_KEPT=false
 CONSTANTS_crossing_single_upset := UPSET=true
+CONSTANTS_crossing_status_bit := MIRROR=true SOURCE_STAGES=5 DESTINATION_STAGES=3 STATUS=true \
+  STATUS_SIDE=1 SCHEDULES=1
+CONSTANTS_crossing_status_upset := $(CONSTANTS_crossing_status_bit) UPSET=true UPSET_SIDE=0
+CONSTANTS_crossing_status_pclk_end := $(CONSTANTS_crossing_status_upset) STATUS_ENDS=false
+CONSTANTS_crossing_status_early_rise := $(CONSTANTS_crossing_status_bit) STATUS_CLEAR_RISE=false
 
 # a variant without constants, or with one that is not found, fails
 $(MODEL_BUILD)/crossing_%.m: model/crossing.m
@@ -75,6 +82,8 @@ ERROR_crossing_no_echo_block := word lost without a reset
 ERROR_crossing_single_echo_block := word lost without a reset
 ERROR_crossing_held_cleared := held word captured as it changes
 ERROR_crossing_single_upset := word lost without a reset
+ERROR_crossing_status_pclk_end := STATUS high with an end down
+ERROR_crossing_status_early_rise := STATUS fell without a reset
 
 $(foreach run,$(CROSSING_FAILS),$(MODEL_BUILD)/$(run).log): $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
 	! $< > $@.tmp 2>&1
