@@ -80,6 +80,12 @@ A pclk reset clears the synchronizers of bit 2 as well, so after one the bit
 is high within its bound or three pclk periods after presetn's release,
 whichever is later.
 
+Within its bound after a reset, a bit can read high for one pclk period and
+then fall again until its crossings restart, as the pclk end of a mirror
+finishes a handshake on an echo from before the partner's reset (Protocol
+models, STATUS of a mirror). A bit is therefore taken as settled only once its
+bound has passed.
+
 Power-up
 --------
 
