@@ -24,7 +24,7 @@ verdict() {
 }
 
 function_checks() {
-  signoff run signoff/dwo.toml --only lock,design,bench,coverage,mutants > build/ci_function.log 2>&1
+  signoff run signoff/dwo_eco.toml --only lock,design,bench,coverage,mutants > build/ci_function.log 2>&1
   local status=$?
   tail -25 build/ci_function.log
   [ $status -eq 0 ] && verdict build/ci_function.log
@@ -39,29 +39,37 @@ early_checks() {
 }
 
 mkdir -p build
+# Release 1.2 is 1.1 with the functional ECO of eco/. Its RTL, bench and tests
+# run in the patched copy that make eco-src writes, and its layout is the ECO
+# on 1.1's routed database.
+eco=build/eco/src
+step eco_source make eco-design
 step function function_checks
-step crossing_ends make crossing-checks
-step crossing_ends_bad tests/cases/crossing_checks_bad.sh
+step crossing_ends make -C $eco crossing-checks
+step crossing_ends_bad $eco/tests/cases/crossing_checks_bad.sh
 # one Verilator build of the testbench serves the case scripts that run it
-step bench_build make bench-build
-export BENCH_BINARY=$PWD/build/sim/obj/dwo_tb
-step spans_outcomes tests/cases/spans_outcomes.sh
-step echo_block tests/cases/echo_block.sh
-step held_word tests/cases/held_word.sh
-step decoder_restarts tests/cases/decoder_restarts.sh
-step sequence_runs tests/cases/sequence_runs.sh
-step recovery_runs tests/cases/recovery_runs.sh
-step upset_runs tests/cases/upset_runs.sh
+step bench_build make -C $eco bench-build
+export BENCH_BINARY=$(readlink -f $eco/build)/sim/obj/dwo_tb
+step spans_outcomes $eco/tests/cases/spans_outcomes.sh
+step echo_block $eco/tests/cases/echo_block.sh
+step held_word $eco/tests/cases/held_word.sh
+step decoder_restarts $eco/tests/cases/decoder_restarts.sh
+step sequence_runs $eco/tests/cases/sequence_runs.sh
+step recovery_runs $eco/tests/cases/recovery_runs.sh
+step upset_runs $eco/tests/cases/upset_runs.sh
 step synthesis make synth
-step crossings make crossings
+step eco_synthesis make eco-synth
+step crossings make crossings CROSSING_NETLIST=build/eco/work/flow/synth/dwo.v
 step crossings_bad tests/cases/crossing_bad.sh
 step placement make place
 step early early_checks
 step floorplan make STAGE=3_place check
 step routing make final
 step flow_results python3 scripts/flow_results.py build/flow
-step scan_shift make scan-sim
-step equivalence make equivalence
+step eco make eco
+step eco_flow_results python3 scripts/flow_results.py build/flow --variant eco
+step scan_shift make VARIANT=eco scan-sim
+step equivalence make eco-equivalence
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
