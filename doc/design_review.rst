@@ -11,8 +11,9 @@ resets at every phase of a transfer, overlapping and short resets, stopped
 clocks, power-up with clk_smp stopped, shift mode and every clock pairing
 through it, edge by edge and in simulations of its own, and gave eight more
 (RV2-4 to RV2-11). The crossing model, brought to the stages of the RTL
-afterwards, gave two more (RV2-12 and RV2-13), and the review of a first fix of
-RV2-5 one more (RV2-14). The table keeps each failing case, its severity, the fix
+afterwards, gave two more (RV2-12 and RV2-13), the review of a first fix of
+RV2-5 one more (RV2-14), and the review and model of the ECO that fixed it
+four more (RV2-15 to RV2-18). The table keeps each failing case, its severity, the fix
 now in the specification or the reason for none, and the test or run that
 covers it with its state.
 
@@ -234,34 +235,28 @@ design).
        never requests. An upset of the partner monitor's ``first``,
        ``middle`` or ``partner_reset_seen`` sets ``pending`` and does the
        same at every end (review of the first fix, injected at all twelve
-       ends in simulation).
-     - Recovery on the Reset and clock-stop sequence: a crossing that does
-       not run within its bound is recovered by resetting both of its
-       domains together. The recovery runs showed that this recovers every
-       end, but that the controller sees the upset in STATUS only at the
-       four pclk ends of the mirrors. The other eight need a change of the
-       RTL, to be made as a functional ECO on release 1.1. A first fix kept
-       ``pending`` in three flops read through their majority vote. Its
-       review rejected it, because it outvotes an upset of ``pending`` alone
-       while an upset of a monitor flop still stops the crossing unseen.
-       A second proposal takes the run state of the crossing ends outside
-       pclk into one flop of their domain for each group, brings it to pclk
-       through a two-stage synchronizer and ANDs it into STATUS. Its review,
-       on a patched copy with the bench's bounds moved to 399, 336 and 517
-       ns, saw all 48 upsets (``pending`` and the three monitor flops at
-       every end) in STATUS and recovered, and found the bounds right. It
-       asked for a STATUS bit of its own for the FIFOs, so that bits 0 and
-       1 keep their meaning (the ``restarts`` run, a late clk_msg, test
-       mode), a recovery per bit that also serves bit 1 in the idle mode,
-       rows for the three new level crossings in the specification, the
-       crossing list and the sign-off configuration, and the bench's bounds.
-       The ECO is to follow from that revision: nine flops, a few gates and
-       about 1.4 mm of new wire on the layout of 1.1.
-     - Bench ``recovery +upset=N`` for the twelve ends
-       (tests/cases/upset_runs.sh). Passes at the four pclk ends, fails at
-       the other eight (listed in signoff/pending). Crossing model
-       ``crossing_single_upset``, which must fail and loses a word. Upsets of
-       the monitor flops are not among the project's runs.
+       ends in simulation). In release 1.1 STATUS showed only the four pclk
+       ends of the mirrors, so at the other eight ends the controller never
+       saw the held end.
+     - Fixed by the functional ECO on release 1.1 (eco/). A first form,
+       ``pending`` in three voted flops, was rejected in review, because an
+       upset of a monitor flop still stops the crossing unseen. The ECO takes
+       the run state of the crossing ends outside pclk into one flop of their
+       domain for each group and through a two-stage pclk synchronizer into
+       STATUS: bit 0 for every end of the two mirrors between pclk and
+       clk_smp, bit 1 for those between pclk and clk_msg, and a new bit 2 for
+       the two FIFOs (specification, Crossings; interface description,
+       Registers). Each bit has its bound (399, 517 and 336 ns) and its
+       recovery, a reset of its two domains together (Reset and clock-stop
+       sequence, Recovery). Twelve flops are added, four in clk_smp or
+       clk_msg and eight in pclk.
+     - Bench ``recovery +upset=N +upset_flop=F`` for the twelve ends and the
+       four flops (tests/cases/upset_runs.sh in the patched copy): all 48
+       show in their bit within its bound and recover, and on release 1.1
+       the 32 cases at the eight ends outside pclk fail as they must. The
+       STATUS assertion of the crossing checks. Crossing models
+       ``crossing_status_bit`` and ``crossing_status_upset`` pass, and
+       ``crossing_status_pclk_end`` (1.1's bit) fails as it must. Passes.
    * - RV2-6
      - weakness
      - A pulse shorter than the minimum, or a glitch, that reaches a reset
@@ -369,3 +364,42 @@ design).
      - None yet. The assertions may judge the ends before their first reset
        has acted, which would make the first case an artefact of the check.
      - Not run in the project.
+   * - RV2-15
+     - weakness
+     - Review of the ECO: the crossing list had no kind for a level from one
+       flop through a two-stage synchronizer, so ``make crossings`` on the
+       patched netlist gave ``CROSSINGS DIFFER`` (``no qualified bus``).
+     - scripts/crossing_list.py knows the level kind, and the specification's
+       Crossings table has its four rows.
+     - ``make crossings`` on the patched netlist gives ``CROSSINGS MATCH``;
+       tests/cases/crossing_bad.sh catches 19 of 19 bad inputs, nine of them
+       for levels. Passes.
+   * - RV2-16
+     - weakness
+     - Review of the ECO: after a clk_msg reset in test mode, bits 1 and 2 now
+       fall while the clk_msg ends restart, where the bench's ``resets`` run
+       required bit 1 to stay high.
+     - The fall is true to the ends. The specification, Test mode, says so,
+       and the run now requires bits 1 and 2 to come back within their
+       bounds.
+     - Bench ``resets``. Passes. At the ports the run no longer shows that
+       the pclk ends ignore rst_msg_n in test mode.
+   * - RV2-17
+     - text
+     - Review of the ECO: bit 2 is high three pclk periods after presetn's
+       release when presetn is released last, which a bound of 336 ns after
+       clk_smp and clk_msg alone does not give.
+     - The bound of bit 2 is the later of the two (Reset and clock-stop
+       sequence).
+     - Bench ``sequence +late=pclk`` and the STATUS assertion. Passes.
+   * - RV2-18
+     - weakness
+     - Crossing model of the ECO: with no upset, a mirror's bit can read high
+       for one pclk period after a reset of the other domain and then fall
+       until the crossing restarts, because the pclk end finishes a
+       handshake on an echo from before the reset. 1.1's bit does the same.
+     - A bit counts as settled only once its bound has passed (Reset and
+       clock-stop sequence).
+     - Crossing model ``crossing_status_early_rise``, which fails as it must
+       and keeps the trace. The passing runs check that the bit stays high
+       only from a rise with no partner reset in the monitor.

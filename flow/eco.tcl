@@ -29,6 +29,26 @@ proc patch_net {kind name} {
     return $net
 }
 
+# cells of the start keep their places in legalization, firm ones included
+proc lock_cells {cells} {
+    foreach inst $cells {
+        set status [$inst getPlacementStatus]
+        if {$status ne "FIXED" && $status ne "LOCKED"} {
+            set ::held_status([$inst getName]) $status
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+
+proc unlock_cells {cells} {
+    foreach inst $cells {
+        if {[info exists ::held_status([$inst getName])]} {
+            $inst setPlacementStatus $::held_status([$inst getName])
+        }
+    }
+    array unset ::held_status
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -131,35 +151,39 @@ close $listing
 set start_cells [lmap inst [$block getInsts] {
     expr {[dict exists $start_names [$inst getName]] ? $inst : [continue]}
 }]
-foreach inst $start_cells {
-    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "FIXED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
+lock_cells $start_cells
 source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
-foreach inst $start_cells {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+unlock_cells $start_cells
 
-# slew, load and hold on the new nets, with the flow's margins; the cells of
-# 1.1 keep their sizes, so repair only sizes new cells and adds buffers
+# slew, load and hold on the nets that the ECO touched; the cells and other
+# nets of 1.1 are held, so repair only sizes new cells and buffers new nets
 estimate_parasitics -placement
 set before [llength [$block getInsts]]
 foreach inst $start_cells { $inst setDoNotTouch 1 }
-repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap
-foreach inst $start_cells { $inst setDoNotTouch 0 }
-utl::info FLW 955 "[expr {[llength [$block getInsts]] - $before}] buffers from repair"
-foreach inst $start_cells {
-    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "FIXED"} {
-        $inst setPlacementStatus LOCKED
+foreach inst [$block getInsts] {
+    if {[dict exists $start_names [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
 }
-detailed_placement
-foreach inst $start_cells {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
 }
+# The placement estimate read the new long nets 25% short of the routed
+# extraction, so repair aims well inside the limits.
+repair_design -slew_margin 40 -cap_margin 20
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap
+foreach inst $start_cells { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
+utl::info FLW 955 "[expr {[llength [$block getInsts]] - $before}] buffers from repair"
+lock_cells $start_cells
+detailed_placement
+unlock_cells $start_cells
 
 # wires of every net whose pins changed or moved are routed again
 foreach inst [$block getInsts] {

@@ -527,6 +527,28 @@ def main():
             return None
         return (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
 
+    def load_where(name):
+        # registers and ports of the routed netlist that the flop's output reaches
+        spots = []
+        seen = set()
+        stack = [net for pin, net in new.instances[name][1].items() if pin in library[new.instances[name][0]]["outputs"]]
+        while stack and len(seen) < 2000:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for sink, pin in new.sinks.get(net, []):
+                if new.sequential(sink) or new.is_macro(sink):
+                    if sink in locations:
+                        spots.append(locations[sink])
+                    elif sink in new_registers:
+                        stack.extend(n for p, n in new.instances[sink][1].items() if p in library[new.instances[sink][0]]["outputs"])
+                    continue
+                stack.extend(n for p, n in new.instances[sink][1].items() if p in library[new.instances[sink][0]]["outputs"])
+        if not spots:
+            return None
+        return (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
+
     def resolve(net, where):
         if net in matched:
             return ("old", matched[net])
@@ -575,13 +597,19 @@ def main():
     # new registers: data from their cones, clock, reset and scan enable from a sibling
     registers = {}
     clock_leaves_taken = set()
+    report_leaves = []
     for name in new_registers:
         master, connections = new.instances[name]
         cell = library[master]
         scan_master = re.sub(r"^(" + CELL_PREFIX + r")(e?df)", r"\1s\2", master)
         if scan_master == master or scan_master not in library:
             fail(f"no scan twin for {master} of {name}")
-        where = endpoint_where(name)
+        # synchronizer stages sit at their loads, in the clock that reads them,
+        # and other new registers at their sources
+        if re.search(r"_sync\.(first|middle|q)\$", name):
+            where = load_where(name) or endpoint_where(name)
+        else:
+            where = endpoint_where(name)
         pins = {}
         for pin, net in connections.items():
             if pin in cell["outputs"]:
@@ -607,13 +635,20 @@ def main():
                         leaf = old.instances[sibling][1][pin]
                         if leaf not in leaves and leaf not in clock_leaves_taken:
                             leaves.append(leaf)
-                        if len(leaves) == 5:
+                        if len(leaves) == 8:
                             break
                     if not leaves:
                         fail(f"{name}/{pin}: every clock leaf near it has a new flop")
-                    leaf = min(leaves, key=lambda item: len(old.sinks.get(item, [])))
+                    leaf = min(leaves, key=lambda item: distance_to(old_location(item), where)
+                               + 2.0 * len(old.sinks.get(item, [])))
+                    report_leaves.append(f"  clock {name}: {leaf}, {len(old.sinks.get(leaf, []))} sinks, "
+                                         f"{distance_to(old_location(leaf), where):.0f} um from its buffer")
                     clock_leaves_taken.add(leaf)
                     pins[pin] = ("old", leaf)
+                    # the flop joins the cluster of its leaf, so its clock wire stays short
+                    cluster = [locations[sink] for sink, _ in old.sinks.get(leaf, []) if sink in locations]
+                    if cluster:
+                        where = (sum(x for x, _ in cluster) / len(cluster), sum(y for _, y in cluster) / len(cluster))
                 else:
                     pins[pin] = ("old", old.instances[siblings[0]][1][pin])
             else:
@@ -732,6 +767,7 @@ def main():
         *[f"  new {name} {registers[name][0]}" for name in new_registers],
         f"new cells: {len(cells)}",
         *[f"  cell {name} {master}" for name, (master, pins) in cells.items()],
+        *report_leaves,
         f"nets matched in the routed netlist: {len(matched)}",
         f"chain insertions: {len(scan)}",
         *[f"  after {link[0]}: {' '.join(unit)}" for unit, link in scan],

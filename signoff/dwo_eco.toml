@@ -363,14 +363,16 @@ command = "make VARIANT=eco scan-sim"
 says = "comes from constant 1'b0"
 needs = ["build/flow/results/sky130hd/dwo/eco/6_final.v"]
 
-# targets of the ECO
+# targets of the ECO: its twelve flops and the copied read cones of five
+# APB read-data bits with their repair buffers, the old cones removed, no cell
+# of 1.1 moved or resized, and the nets of those cells rerouted
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 320
 
 [[goal]]
 figure = "cells_removed"
-max = 20
+max = 150
 
 [[goal]]
 figure = "cells_resized"
@@ -382,4 +384,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 600
