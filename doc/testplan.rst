@@ -10,6 +10,17 @@ RTL by instance and signal name (see Crossing assertions). The same bench runs
 in Verilator (``--binary --timing``) and in the four-state simulator, and a
 run ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
+This plan is for release 1.2, which is release 1.1 with a functional ECO. The
+ECO's changes to the RTL and to the bench and case scripts are kept as two
+patches in eco/, and ``make eco-src`` applies both to a copy of the project.
+The bench of release 1.2 is therefore the patched one, and every result of
+release 1.2 below was obtained on the patched copy, where CI also runs the
+bench and the case scripts. The ECO brings every crossing end to STATUS
+(bits 0 to 2, the interface description, STATUS bits), so the bench reads
+bits 2:0 wherever it read bits 1:0 before and holds them to the bounds of the
+reset and clock-stop sequence (STATUS bits after a release). Results that
+were recorded on release 1.1 are marked as such.
+
 Bench structure
 ---------------
 
@@ -214,7 +225,7 @@ predictions sent within the bounds that the model's open outcomes leave.
 While traffic runs, SPANS, REPLAYS, WORDS and EPOCH are read at random
 times and must never step backwards between resets of their domain, and
 EPOCH must name an epoch ingested shortly before. EPOCH and STATUS are also
-checked after the traffic.
+checked after the traffic, STATUS with bits 2:0 high and no commit pending.
 
 Two counter checks are made while a reset is held. With rst_smp_n held low
 after the traffic of the ``resets`` run, SPANS must keep the value read just
@@ -285,16 +296,16 @@ after presetn until the HOW.
 Crossing assertions
 -------------------
 
-Four assertions watch the ends of the six crossings inside the design
-(modules ``crossing_state_check``, ``crossing_output_check``,
-``crossing_run_check`` and ``mirror_word_check`` in
-tb/dwo_crossing_checks.sv). They name RTL signals through hierarchical
-references, so they are kept out of the bench, which drives and watches the
-ports alone. ``make crossing-checks`` binds them into ``dwo_tb`` and runs
-every run of the list with them, and passes only when each run gives both
-``BENCH PASS`` and ``CROSSING CHECKS PASS``. A renamed signal stops the build
-instead of passing. The runs of the sign-off command use the bench without
-them.
+Four assertions watch the ends of the six crossings inside the design (modules
+``crossing_state_check``, ``crossing_output_check``, ``crossing_run_check``
+and ``mirror_word_check`` in tb/dwo_crossing_checks.sv), and a fifth
+(``status_bit_check``) holds each STATUS bit to the ends that it shows. They
+name RTL signals through hierarchical references, so they are kept out of the
+bench, which drives and watches the ports alone. ``make crossing-checks``
+binds them into ``dwo_tb`` and runs every run of the list with them, and
+passes only when each run gives both ``BENCH PASS`` and ``CROSSING CHECKS
+PASS``. A renamed signal stops the build instead of passing. The runs of the
+sign-off command use the bench without them.
 
 The state that the partner samples changes only at a rising edge of its own
 clock. From the fall of the own domain's reset port to the release edge (the
@@ -368,43 +379,84 @@ the latest only when both fall on the same instant.
      - ``dst_hold``
      - ``dst_valid``, ``dst_data``
 
+A fault that the bench forces into the design changes an end's outputs at
+once and holds the end until the recovery. The output check is therefore off
+during the bench's fault window (from just before the fault to the
+recovery's reset, or to the point where the recovery would have been), and
+the run check counts its bound from the end of that window.
+
+Each STATUS bit is held to its four ends (table below). The check applies
+while the clocks of the bit's two domains run and their resets have been
+released, and for bit 2 pclk's as well. If every end of the bit has run for
+the bit's bound with these domains running, a STATUS read must return the bit
+high, and if one end has been held that long, low. Both conditions are taken
+at the pclk edge that loads the read data, and the data is compared in the
+access phase. The errors count in the ``CROSSING CHECKS`` verdict, and the
+numbers of reads held high and low for each bit are printed at the end of the
+run as ``STATUS READS HELD TO THEIR ENDS``.
+
+.. list-table:: STATUS bits under the assertion
+   :header-rows: 1
+
+   * - bit
+     - ends
+     - bound
+   * - 0
+     - ``u_smp_cfg_mirror`` and ``u_smp_stat_mirror``, source and destination
+     - 399 ns
+   * - 1
+     - ``u_msg_cfg_mirror`` and ``u_msg_stat_mirror``, source and destination
+     - 517 ns
+   * - 2
+     - ``u_pred_fifo`` and ``u_conf_fifo``, write and read end
+     - 336 ns
+
 Restarts held to their bounds
 -----------------------------
 
-The ``sequence`` and ``echo_block`` runs check the restart bounds of the
-reset and clock-stop sequence at the ports. The bench notes the time of each
-domain's release edge (the K-th own edge after the port rose) and of each
-clock start after a stop.
+The ``sequence`` and ``echo_block`` runs check the restart bounds of the reset
+and clock-stop sequence at the ports, and the ``recovery`` runs and the
+test-mode step of the ``resets`` run measure STATUS in the same way. The bench
+notes the time of each domain's release edge (the K-th own edge after the port
+rose) and of each clock start after a stop.
 
-STATUS bits 0 and 1 are polled back to back from before the later release of
-the pair. The read data of an access is loaded on the pclk edge that takes the
-setup phase, from STATUS as the edge before it left it, so each poll shows
-STATUS at a known pclk edge, and back-to-back polls see every second edge. The
-time from the later release to the first edge at which a poll shows the bit
-high is therefore at most one pclk period (40 ns) above the true time. It is
-held to the bound as measured, 269 ns for bit 0 and 372 ns for bit 1, so a
-design within 40 ns of a bound may fail the check but never passes it wrongly.
+STATUS bits 0 to 2 are polled back to back from before the later release of
+the bit's two domains. The read data of an access is loaded on the pclk edge
+that takes the setup phase, from STATUS as the edge before it left it, so each
+poll shows STATUS at a known pclk edge, and back-to-back polls see every
+second edge. The time from the later release to the first edge at which a poll
+shows the bit high is therefore at most one pclk period (40 ns) above the true
+time. It is held to the bound as measured, 399 ns for bit 0, 517 ns for bit 1
+and 336 ns for bit 2, so a design within 40 ns of a bound may fail the check
+but never passes it wrongly. Because presetn clears the synchronizers of bit
+2, that bit is held to the later of its bound after the later release of
+clk_smp and clk_msg and 120 ns (three pclk periods) after presetn's release or
+pclk's start, and it is measured only once presetn has been released as well.
 
-In the ``echo_block`` run the time counts from the later of the two
-domains' releases and clock starts, because the bound of the reset and
-clock-stop sequence holds with both clocks running. The
-pclk end can still show the bit high before it has seen the partner's reset,
-so a poll counts only after one poll has shown the bit low, and a bit that
-is never seen low within 20 us is reported. That happens only when the pclk
-ends finished their handshake while the other end was stopped, which is the
-fault that the echo block prevents.
+In the ``echo_block`` run the time counts from the later of the two domains'
+releases and clock starts, because the bound of the reset and clock-stop
+sequence holds with both clocks running. The pclk end can still show the bit
+high before it has seen the partner's reset, so a poll counts only after one
+poll has shown the bit low, and a bit that is never seen low within 20 us is
+reported. That happens only when the pclk ends finished their handshake while
+the other end was stopped, which is the fault that the echo block prevents.
+The run measures every bit that shows an end of the reset domain. Bit 2 is the
+exception to the low poll when pclk was the stopped clock, because the FIFO
+ends restart while pclk is stopped, so the bit may already be high at pclk's
+first edges. It then counts from its first high poll.
 
-The FIFOs between clk_msg and clk_smp have no STATUS bit. A confirmation
+Bit 2 shows the FIFO ends only through a flop and a pclk synchronizer, so the
+words themselves are held to the FIFOs' own restart bound. A confirmation
 counts as delivered once both domains have been released and both clocks have
 run for 191 ns since the later release or clock start, because a word that a
-crossing takes while both ends run must arrive. This replaces, in these
-runs only, the margin of 40 clk_smp and 16 clk_msg edges after a release (Span
+crossing takes while both ends run must arrive. This replaces, in these runs
+only, the margin of 40 clk_smp and 16 clk_msg edges after a release (Span
 scoreboard), which is about 390 ns and would excuse a word lost at the
 restart. To use the bound, the tracking link is held after the reset, and the
 next confirmation is taken on the first clk_msg edge at or after the bound.
 Its span must then be checked whole, with the confirmation judged as
-delivered. A confirmation left waiting for ``trk_ready`` for 50 us is
-reported as a stalled crossing in these runs.
+delivered. A confirmation left waiting for ``trk_ready`` for 50 us is reported
+as a stalled crossing in these runs.
 
 .. list-table:: Release orders of the ``sequence`` run
    :header-rows: 1
@@ -431,7 +483,7 @@ of starting clk_smp are run.
 With ``+late=msg`` or ``+late=pclk`` the same is done for clk_msg or pclk,
 which starts only after the other two domains have been released. With clk_msg
 stopped every channel is programmed and committed, and STATUS must read all
-four commits pending, bit 0 high and bit 1 low. Nothing can be read with pclk
+four commits pending with bits 2:0 at 001. Nothing can be read with pclk
 stopped, so with ``+late=pclk`` the channels are programmed once pclk has
 started and presetn has been released. In both cases the restart bounds are
 counted from the later release, which comes only once the late clock runs.
@@ -504,9 +556,10 @@ controller. It resets every domain of the crossings concerned together, each
 for exactly its minimum length, with the correlator paused and the tracking
 link held. A reset port belongs to four crossings whose partners are the other
 two domains, so after a short pulse all three domains are reset (the
-specification, Timing of the clear). After an upset of a crossing end's
-``pending`` flop, the two domains of that crossing are reset. Where presetn is
-one of them, every channel is programmed and committed again from pclk edge 4.
+specification, Timing of the clear). After an upset, the bench resets the two
+domains of each STATUS bit that fell, by the rule of the Recovery step. Where
+presetn is one of them, every channel is programmed and committed again from
+pclk edge 4.
 
 .. list-table:: Faults of the ``recovery`` run
    :header-rows: 1
@@ -528,8 +581,10 @@ one of them, every channel is programmed and committed again from pclk edge 4.
      - the four partner monitors of that reset set for the same lengths, while
        the port stays high
      - 2
-   * - ``+upset=N``
-     - ``pending`` of crossing end N held at 1 across one edge of its clock
+   * - ``+upset=N +upset_flop=F``
+     - flop F of crossing end N held at 1 across one edge of its clock, where F
+       is ``pending`` (the default) or the partner monitor's ``first``,
+       ``middle`` or ``partner_reset_seen``
      - 1
 
 .. list-table:: Crossing ends of ``+upset``
@@ -538,34 +593,41 @@ one of them, every channel is programmed and committed again from pclk edge 4.
    * - N
      - end
      - clock
+     - STATUS bit
    * - 0, 1
      - ``u_pred_fifo`` write end, read end
      - clk_msg, clk_smp
+     - 2
    * - 2, 3
      - ``u_conf_fifo`` write end, read end
      - clk_msg, clk_smp
+     - 2
    * - 4, 5
      - ``u_smp_cfg_mirror`` source, destination
      - pclk, clk_smp
+     - 0
    * - 6, 7
      - ``u_msg_cfg_mirror`` source, destination
      - pclk, clk_msg
+     - 1
    * - 8, 9
      - ``u_smp_stat_mirror`` source, destination
      - clk_smp, pclk
+     - 0
    * - 10, 11
      - ``u_msg_stat_mirror`` source, destination
      - clk_msg, pclk
+     - 1
 
-After every recovery STATUS bits 0 and 1 are held to 269 and 372 ns after the
-later release, as in Restarts held to their bounds. One confirmation is taken
-on the first clk_msg edge after the FIFOs' bound of 191 ns. The lanes have not
-started again after the clk_smp reset, or presetn has disabled every channel,
-so the lane ignores and counts it (the specification, Confirmations). With the
-tracking link held otherwise, LANE_EVENTS read 60 pclk cycles later must have
-grown by exactly one, which shows that the confirmation crossing ran at its
-bound. The commits must then complete, a whole span must follow, and the
-counters are checked at the end.
+After every recovery STATUS bits 0 to 2 are held to 399, 517 and 336 ns after
+the later release, as in Restarts held to their bounds. One confirmation is
+taken on the first clk_msg edge after the FIFOs' bound of 191 ns. The lanes
+have not started again after the clk_smp reset, or presetn has disabled every
+channel, so the lane ignores and counts it (the specification, Confirmations).
+With the tracking link held otherwise, LANE_EVENTS read 60 pclk cycles later
+must have grown by exactly one, which shows that the confirmation crossing ran
+at its bound. The commits must then complete, a whole span must follow, and
+the counters are checked at the end.
 
 In simulation a pulse at the port reaches every flop at once, so after it the
 block must behave as after a reset of the minimum length, and every check
@@ -580,11 +642,27 @@ Faults inside the design are made by tests/cases/dwo_faults.sv, which reaches
 into the RTL by name and is bound into ``dwo_tb`` by the case scripts only. A
 run that needs it without it fails at once. Between such a fault and the
 recovery's assertion, the bench's findings are printed as ``NOTE`` lines and
-not counted, because they show what the fault does at the ports. The bench
-then reports what the controller sees in 20 us: STATUS polled back to back
-after a commit of every channel with its values unchanged, and EPOCH before
-and after. An ``+upset`` run fails when STATUS bits 0 and 1 both stay high,
-because the Recovery step then gives the controller no reason to act.
+not counted, because they show what the fault does at the ports. After a
+``+reach`` pulse the bench then reports what the controller sees in 20 us:
+STATUS polled back to back after a commit of every channel with its values
+unchanged, and EPOCH before and after.
+
+An ``+upset`` run reads STATUS bits 2:0 high just before the upset and then
+polls STATUS back to back for 20 us, as the controller would. The run fails
+when the bit of the upset end (table above) does not fall in that time,
+because the Recovery step then gives the controller no reason to act, and also
+when the bit falls before the upset or later than its bound after it, when any
+other bit falls, or when the fault injector made no upset. The bench then
+resets the domains that the rule of each fallen bit names, and only those.
+After the recovery the run checks the restart bounds and the confirmation at
+the FIFOs' bound as above and waits for the next whole span. After 100 more
+epochs every channel is committed, and the commits must complete with STATUS
+bits 2:0 high. The line that the bench prints for the 20 us gives the bits
+that fell and the time of the end's own bit, for example (from
+tests/cases/upset_runs.sh)::
+
+  PASS +upset=7 +upset_flop=middle: STATUS bits fell 010 in 20 us, bit 1 145.3 ns after the upset (bound 517 ns)
+
 ``+no_recovery`` leaves the recovery out, and the bench then goes on with its
 checks from the point where the recovery would have been.
 
@@ -638,10 +716,11 @@ Runs
        a whole span after every clk_smp release and every presetn, the first
        span starting at the lag 0 taken first, configuration resent after a
        reset in flight, counters, SPANS held during a long clk_smp reset and
-       zero after it, STATUS bit 1 high in every read after the test-mode
-       reset, crossing assertions
+       zero after it, STATUS bits 1 and 2 low and then high again within 517
+       and 336 ns after the test-mode reset and after the reset that ends test
+       mode, crossing assertions
      - Resets, Reset of a crossing (Test mode), Sign and accumulation,
-       Predictors, DR-2, DR-3, RV2-2
+       Predictors, DR-2, DR-3, RV2-2, RV2-16
      - passes
    * - ``+test=spans``
      - spans of 20 and 100 ms, confirmations before the bit's last epoch,
@@ -680,7 +759,8 @@ Runs
        commits while the lanes run, a write behind a commit in flight, a
        second commit before the first starts, ``T0`` of 60,000 or more,
        presetn in mid-traffic with an access in the first cycle after it
-     - read data and ``apb_pslverr``, COMMIT and STATUS pending, rotation after
+     - read data (ID version 0x02) and ``apb_pslverr``, COMMIT and STATUS
+       pending, rotation after
        every commit (old or new values as a whole), counters
      - Registers, Requests that meet, DR-5
      - passes
@@ -750,21 +830,22 @@ Runs
        rst_smp_n low and clk_smp stopped before or after it; the next
        occultation begun with the tail of an epoch, clk_smp started with
        rst_smp_n low or after it rose
-     - STATUS bit 0 or 1 against 269 and 372 ns after each later release,
-       confirmations held as delivered 191 ns after the FIFOs' later release,
-       commits pending with STATUS bit 0 low and bit 1 high while clk_smp is
-       stopped from power-up, and with bit 0 high and bit 1 low while clk_msg
-       is, STATUS bits 0 and 1 high in every read during a
-       stop without a reset, the open span kept with ``obuf_valid`` low, every
+     - STATUS bits 0 to 2 against 399, 517 and 336 ns after each later
+       release (bit 2 also 120 ns after presetn's), confirmations held as
+       delivered 191 ns after the FIFOs' later release, commits pending with
+       STATUS bits 2:0 at 010 while clk_smp is stopped from power-up, and at
+       001 while clk_msg is, STATUS bits 2:0 high in every read during a stop
+       without a reset, the open span kept with ``obuf_valid`` low, every
        span up to the last wanted one sent whole before rst_smp_n falls,
-       ``cor_ready`` and ``obuf_valid`` low at once after the assertion, STATUS
-       bit 0 low and bit 1 high in the idle mode, the first lag sum taken on
+       ``cor_ready`` and ``obuf_valid`` low at once after the assertion,
+       STATUS bits 2:0 at 010 in the idle mode, the first lag sum taken on
        edge 10, a whole span after the restart, ``FIGURE restart_*``
      - Reset and clock-stop sequence (Power-up, Stopping clk_smp between
-       occultations, Restarting clk_smp, Stopping a clock without a reset),
-       Reset of a crossing (Restart), Resets, Modes
-     - passes (every late start passes, 36 runs at seeds 3 to 5 in the
-       four-state simulator)
+       occultations, Restarting clk_smp, Stopping a clock without a reset,
+       STATUS bits after a release), Reset of a crossing (Restart), Resets,
+       Modes, RV2-17
+     - passes (tests/cases/sequence_runs.sh). On release 1.1 every late start
+       also passed in 36 runs at seeds 3 to 5 in the four-state simulator.
    * - ``+test=echo_block``, ``+ends=`` one pair or more (table above)
      - twelve rounds a pair in mid-traffic on spans of 1 bit: a reset of the
        partner domain, then a second one with the stopped domain's clock
@@ -776,8 +857,8 @@ Runs
        between epochs, followed by the programming of every channel; a new
        polynomial committed after the pclk rounds; the fill before the
        traffic for ``msg_pclk``
-     - STATUS bit of each pclk crossing of the reset domain against 269 or
-       372 ns after the later release or start, commits, confirmations held
+     - STATUS bits that show an end of the reset domain against 399, 517 or
+       336 ns after the later release or start, commits, confirmations held
        as delivered 191 ns after clk_smp ran again (``smp_msg``), two
        confirmations held as delivered in each round, a whole span that
        began on its first epoch after each clk_smp reset, EPOCH naming the
@@ -808,30 +889,65 @@ Runs
        their minimum lengths and the channels programmed again
      - LANE_EVENTS unchanged across the pulse with the tracking link held, a
        confirmation after the pulse counted or taken as the lane's state
-       requires, STATUS bits 0 and 1 against 269 and 372 ns after the
+       requires, STATUS bits 0 to 2 against 399, 517 and 336 ns after the
        recovery, a confirmation at the FIFOs' bound counted in LANE_EVENTS,
-       commits, a whole span after each recovery, scoreboard, counters
+       commits, a whole span after each recovery, scoreboard, counters,
+       crossing assertions
      - Reset and clock-stop sequence (Recovery), Resets, Timing of the clear,
        RV2-6
-     - passes, seeds 1 to 6, also with the crossing assertions bound in
+     - passes (tests/cases/recovery_runs.sh). On release 1.1 it passed at
+       seeds 1 to 6.
    * - ``+test=recovery +pulse=P +reach=chain``, ``+reach=monitors``
      - two pulses on one reset that reach the reset chain alone or the partner
        monitors alone (fault injector), then the recovery as above
      - what the controller sees (noted, not judged), then as above
      - Reset and clock-stop sequence (Recovery), RV2-6
-     - passes for every port, seeds 1 to 3
-   * - ``+test=recovery +upset=N``, N from 0 to 11
-     - ``pending`` of one crossing end set to 1 in mid-traffic (fault
-       injector), 20 us of traffic and a commit, then the reset of the two
-       domains of that crossing, then 100 epochs
-     - STATUS bit 0 or 1 low after the upset, then as above, commits and
-       STATUS bits 0 and 1 at the end
-     - Reset and clock-stop sequence (Recovery), RV2-5
-     - fails for N of 0, 1, 2, 3, 5, 7, 8 and 10 (see Findings of the recovery
-       runs), passes for 4, 6, 9 and 11
+     - passes for every port (tests/cases/recovery_runs.sh). On release 1.1
+       it passed at seeds 1 to 3.
+   * - ``+test=recovery +upset=N +upset_flop=F``, N from 0 to 11, F each of
+       ``pending``, ``first``, ``middle`` and ``partner_reset_seen``
+     - one flop of one crossing end set to 1 in mid-traffic (fault
+       injector), 20 us of traffic with STATUS polled, then the reset of the
+       two domains of each bit that fell, then 100 epochs and a commit
+     - STATUS bits 2:0 high before the upset, the end's own bit low within
+       its bound after it and no other bit low, then as above, commits and
+       STATUS bits 2:0 high at the end, crossing assertions
+     - Reset and clock-stop sequence (Recovery, STATUS bits after a release),
+       RV2-5
+     - passes, all 48 (tests/cases/upset_runs.sh). On release 1.1 the 32 runs
+       at the ends outside pclk fail, as they must (see Findings of the
+       recovery runs).
 
 The port checks after a reset run in every run, and the crossing assertions
 in every run of ``make crossing-checks``.
+
+.. list-table:: Results of release 1.2 on the patched copy
+   :header-rows: 1
+
+   * - run or case
+     - result
+   * - the twelve runs of the sign-off list
+     - ``BENCH PASS`` in each, 66 s in all
+   * - ``make crossing-checks``
+     - ``crossing checks: 0 runs failed``
+   * - tests/cases/crossing_checks_bad.sh
+     - ``0 of 4 bad copies not caught``
+   * - tests/cases/upset_runs.sh
+     - ``upset runs: 0 of 93 failed, 71 s``
+   * - tests/cases/sequence_runs.sh
+     - ``sequence runs: 0 of 26 failed, 86 s``
+   * - tests/cases/recovery_runs.sh
+     - ``recovery runs: 0 of 17 failed, 23 s``
+   * - tests/cases/echo_block.sh, held_word.sh, decoder_restarts.sh,
+       spans_outcomes.sh
+     - pass
+   * - tests/cases/dwo_xcheck_tb.sv
+     - ``XCHECK PASS``
+
+The twelve runs of the list take 66 s on release 1.2, over the 40 s that the
+sign-off command asks for all runs together. The times in the rest of this
+section were taken on release 1.1.
+
 The sign-off command takes at most twelve runs in its list, so the three
 ``recovery +pulse`` runs and the two late starts of ``sequence`` stand outside
 it and run in CI through tests/cases/recovery_runs.sh and sequence_runs.sh.
@@ -871,15 +987,32 @@ with ``+late=pclk`` at seed 4, in Verilator (or with ``BENCH_BINARY``,
 honouring ``SIM_BUILD``), and needs ``BENCH PASS`` from all 24. It then runs
 the late starts in the four-state simulator on the two copies of the RTL
 listed under Bad inputs, each of which must end in ``BENCH FAIL`` with the
-line given there. The 26 runs took 54 s after the build.
-tests/cases/recovery_runs.sh runs the three ``+pulse`` runs with the crossing
-assertions bound in, the six ``+reach`` runs, four runs without the recovery
-and four runs on copies of the RTL, in the four-state simulator, in 21 s.
-tests/cases/upset_runs.sh runs the twelve ``+upset`` runs with and without the
-recovery and one on a copy of the RTL, in 39 s. The eight ``+upset`` runs that
-fail on today's RTL stand in signoff/pending as ``upset_runs.N``, and the
-script passes only if exactly those fail, each with the one error that its
-row gives (Findings of the recovery runs).
+line given there. On release 1.2 the copy of
+tests/cases/monitor_first_sampled.patch can fail earlier, with a STATUS read
+that returns X, and the script accepts that line as well. The 26 runs took
+54 s after the build on release 1.1.
+
+tests/cases/recovery_runs.sh runs the three ``+pulse`` runs and the six
+``+reach`` runs with the crossing assertions bound in, four runs without the
+recovery and four runs on copies of the RTL, in the four-state simulator. It
+took 21 s on release 1.1.
+
+tests/cases/upset_runs.sh runs 93 runs in the four-state simulator, three at a
+time:
+
+* the 48 ``+upset`` runs (twelve ends, four flops) with the crossing
+  assertions bound in, each of which must give ``BENCH PASS`` and ``CROSSING
+  CHECKS PASS``,
+* an upset of ``pending`` at each of the twelve ends without the recovery,
+  each of which must fail on a line other than the one on STATUS, so that the
+  fault is seen to last,
+* ``+upset=4`` with tests/cases/pending_never_cleared.patch, which must fail,
+* the 32 runs at the ends outside pclk (N of 0, 1, 2, 3, 5, 7, 8 and 10, each
+  flop) on release 1.1, each of which must fail with ``not told to recover``.
+
+Release 1.1 is made from tests/cases/status_ends_1_1.patch, which is the
+reverse of the ECO's RTL patch. The script no longer reads a list of
+expected misses.
 
 tests/cases/echo_block.sh runs the six pairs of ``echo_block`` in the
 four-state simulator with the crossing assertions bound in, as ``make
@@ -981,20 +1114,21 @@ The monitor that also blocks the echo on the edge after the echo block clears
 Findings of the recovery runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reset of the two domains of a crossing, or of all three after a short
-pulse, recovered the block from every fault made: in every run the STATUS bits
-came back within their bounds, the confirmation at the FIFOs' bound was
-counted, the commits completed and the spans that followed were whole and
-correct. What fails is the controller's cue. The Recovery step tells it to act
-on a short pulse of its own or on STATUS bit 0 or 1 low, and an upset of
-``pending`` in eight of the twelve ends leaves both bits high. Those eight
-``+upset`` runs therefore fail at seed 1, and so did the four of them (N of 0,
-3, 5 and 8) also run at seeds 2 and 3, with lines such as::
+On release 1.1 the reset of the two domains of a crossing, or of all three
+after a short pulse, recovered the block from every fault made: in every run
+the STATUS bits came back within their bounds, the confirmation at the FIFOs'
+bound was counted, the commits completed and the spans that followed were
+whole and correct. What failed was the controller's cue. The Recovery step of
+that release told it to act on a short pulse of its own or on STATUS bit 0 or
+1 low, and an upset of ``pending`` in eight of the twelve ends left both bits
+high. Those eight ``+upset`` runs of the bench of release 1.1 failed at seed
+1, and so did the four of them (N of 0, 3, 5 and 8) also run at seeds 2 and
+3, with lines such as::
 
   297144280 ERROR pending of the u_pred_fifo write end (clk_msg) set by an upset: STATUS bits 0 and 1 stayed high for 20 us, so the controller is not told to recover
   299984280 ERROR pending of the u_smp_cfg_mirror destination (clk_smp) set by an upset: STATUS bits 0 and 1 stayed high for 20 us (commits 0f still pending), so the controller is not told to recover
 
-.. list-table:: An upset of ``pending`` as the controller sees it in 20 us
+.. list-table:: An upset of ``pending`` as the controller sees it in 20 us, release 1.1
    :header-rows: 1
 
    * - end
@@ -1033,38 +1167,55 @@ on a short pulse of its own or on STATUS bit 0 or 1 low, and an upset of
      - 00000001
      - as for the source
 
-Only the four pclk ends lower a STATUS bit, because the bits are formed from
-the pclk ends' ``run`` alone. The two configuration destinations show only in
-commits that stay pending, which the Recovery step does not name, and the four
-FIFO ends and the two status sources show in nothing that the controller is
-told to read. Either the design must show every end in STATUS, or the page
-must give the controller another cue (a commit still pending, EPOCH that stops
-while the correlator runs) or a periodic reset of both domains. The bench
-follows the page as written and keeps these runs failing.
+In release 1.1 only the four pclk ends lowered a STATUS bit, because the bits
+were formed from the pclk ends' ``run`` alone. The two configuration
+destinations showed only in commits that stayed pending, which the Recovery
+step does not name, and the four FIFO ends and the two status sources showed
+in nothing that the controller is told to read. The review of a first fix
+found that an upset of the partner monitor's ``first``, ``middle`` or
+``partner_reset_seen`` holds an end in the same way (the design review,
+RV2-5).
 
-A pulse that reaches the reset chain and no partner monitor (``+reach=chain``)
-does its harm before any controller can act. About 150 ns after a 10 ns pulse
-on rst_msg_n, a diagnostic trace of the FIFO pointers showed the clk_smp read
-end of ``u_conf_fifo`` take 13 words, whose write pointer had been cleared
-under it: three old confirmations and ten entries of storage never written,
-which the four-state simulator gives as unknown. LANE_EVENTS then reads
-unknown (``read of 014 returned 0000xxxx``). The recovery's clk_smp reset clears
-it, and without the recovery the run fails on the same line at the end. After a
-pulse on rst_smp_n that reaches the chain alone, the read end took three or four
-old confirmations again, which the lanes, not yet started, ignored and counted,
-and nothing failed afterwards without the recovery. A presetn pulse that
-reaches the chain alone showed nothing at the ports. A pulse that reaches the
-monitors alone holds the partner ends for good, as the design review expects.
-For rst_smp_n and rst_msg_n it lowers STATUS bit 0 or 1, but for presetn only
-the commits show it (00000f03).
+The ECO of release 1.2 brings the run state of every end outside pclk to
+STATUS, the mirrors' ends to bits 0 and 1 and the FIFOs' ends to the new
+bit 2, and the Recovery step resets the two domains of the bit that fell.
+On the patched copy every one of the 48 upsets lowers its end's bit within
+the bit's bound and no other bit, and the recovery by that bit's rule alone
+restores the block. Without the recovery the upset of ``pending`` lasts at
+each of the twelve ends. The same 32 upsets at the eight ends outside pclk
+still fail on release 1.1, for example::
+
+  PASS +upset=0 +upset_flop=pending fails on release 1.1: STATUS bit 2 did not fall in 20 us (0 before the upset), so the controller is not told to recover
+
+The line is that of tests/cases/upset_runs.sh, which passes when the run on
+release 1.1 fails.
+
+The following was seen on release 1.1. A pulse that reaches the reset chain
+and no partner monitor (``+reach=chain``) does its harm before any controller
+can act. About 150 ns after a 10 ns pulse on rst_msg_n, a diagnostic trace of
+the FIFO pointers showed the clk_smp read end of ``u_conf_fifo`` take 13
+words, whose write pointer had been cleared under it: three old confirmations
+and ten entries of storage never written, which the four-state simulator gives
+as unknown. LANE_EVENTS then reads unknown (``read of 014 returned
+0000xxxx``). The recovery's clk_smp reset clears it, and without the recovery
+the run fails on the same line at the end. After a pulse on rst_smp_n that
+reaches the chain alone, the read end took three or four old confirmations
+again, which the lanes, not yet started, ignored and counted, and nothing
+failed afterwards without the recovery. A presetn pulse that reaches the chain
+alone showed nothing at the ports. A pulse that reaches the monitors alone
+holds the partner ends for good, as the design review expects. For rst_smp_n
+and rst_msg_n it lowers STATUS bit 0 or 1, but for presetn only the commits
+show it (00000f03).
 
 Findings of the echo block at every end and of the held word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The current RTL passes the six pairs of the ``echo_block`` run and the
+Release 1.1 passes the six pairs of the ``echo_block`` run and the
 ``held_word`` run at seeds 1 to 4, with the crossing assertions bound in, and
 every end that a pair targets gives later-stage hits (``echo_block_late``
-alone holding the echo back), 6 to 10 in twelve rounds.
+alone holding the echo back), 6 to 10 in twelve rounds. On release 1.2
+tests/cases/echo_block.sh and held_word.sh pass. The findings below were made
+on releases 1.0 and 1.1.
 
 The monitor of release 1.0 fails every pair at the ports and in the crossing
 assertions (Bad inputs). To see which ends matter, ``echo_block_late`` of one
@@ -1206,8 +1357,14 @@ The "before" column was taken on the RTL as it stood then, whose chains were
 Bad inputs
 ~~~~~~~~~~
 
-Each new check was seen failing on a bad input. The previous RTL was exported
-with::
+Each new check was seen failing on a bad input. The lines in the tables of
+this section were recorded with the bench of release 1.1, whose STATUS checks
+read bits 1:0 against 269 and 372 ns, except the table of the checks that the
+ECO added. The case scripts run their own bad copies again on
+release 1.2 and pass there (Runs). For the other rows no line of release 1.2
+is recorded.
+
+The previous RTL was exported with::
 
   git archive e4301e9 rtl design.json | tar -x -C build/sim_tb/old
 
@@ -1263,10 +1420,12 @@ RTL, with the same kinds of lines (``u_conf_fifo write end changed to 0
 between its own clock edges`` at 368337795), so they work in both
 simulators.
 
-Since the assertions moved out of the bench, tests/cases/crossing_checks_bad.sh
-binds them to two broken copies of ``dwo_cdc_fifo`` in the ``resets`` run and
-passes only if both fail. In the CI run of 5961f3d the copy whose write
-pointer its own reset clears at once gave ``574781036 ERROR
+Since the assertions moved out of the bench,
+tests/cases/crossing_checks_bad.sh binds them to two broken copies of
+``dwo_cdc_fifo`` in the ``resets`` run and passes only if both fail. On
+release 1.2 it adds the two copies of the STATUS assertion (Bad inputs of the
+checks of release 1.2) and passes only if all four fail. In the CI run of 5961f3d the copy whose
+write pointer its own reset clears at once gave ``574781036 ERROR
 u_pred_fifo.wr_gray changed to 0 between its own clock edges``, and the copy
 whose ``wr_ready`` takes the partner's raw reset gave ``369559568 ERROR
 u_pred_fifo write end changed to 0 between its own clock edges``. CI runs the
@@ -1449,6 +1608,42 @@ clock stopped across a partner's reset.
        ``897024280 ERROR crossings not running (STATUS 00000002)`` (9, 11),
        ``859384280 ERROR end of recovery: WORDS reads 16 stored 0 failed, model 17 and 0`` (10)
 
+The checks that the ECO added were seen failing on the patched copy in the
+four-state simulator, the first two rows with the crossing assertions bound
+in and the others without them. The case scripts make each of these runs
+again, except those on the two bad copies of the bench.
+
+.. list-table:: Bad inputs of the checks of release 1.2
+   :header-rows: 1
+
+   * - bad input
+     - run
+     - lines that failed
+   * - register file whose bit 2 leaves out the clk_msg ends of the FIFOs
+       (tests/cases/status_fifo_msg_left_out.patch), so that the bit reads
+       high with the write end of ``u_pred_fifo`` held
+     - ``recovery +upset=0``
+     - ``ERROR STATUS bit 2 read 00000007, with the u_pred_fifo write end held for 345.3 ns, bound 336 ns``
+   * - RTL of release 1.1 (tests/cases/status_ends_1_1.patch), whose bit 2
+       reads 0 while the FIFOs run
+     - ``apb``
+     - ``ERROR STATUS bit 2 read 00000803, with every end running for 8003.8 ns, bound 336 ns``
+   * - the same
+     - ``recovery +upset=N +upset_flop=F``, N of 0, 1, 2, 3, 5, 7, 8 and 10,
+       each F (32 runs)
+     - ``not told to recover`` in each, as under Findings of the recovery runs
+   * - recovery left out
+     - ``recovery +upset=N +no_recovery``, each N
+     - a line other than the one on STATUS in each
+   * - ``dwo_cdc_link`` whose ``pending`` the partner's request never clears
+       (tests/cases/pending_never_cleared.patch)
+     - ``recovery +upset=4``
+     - ``BENCH FAIL`` with a commit still pending, a STATUS bit still low or
+       an end not running
+   * - two bad copies of the bench
+     - tests/cases/upset_runs.sh
+     - ``upset runs: 32 of 93 failed``
+
 Each check of the ``decoder_restarts`` run was seen failing on a copy of one
 RTL file, kept as a patch in tests/cases and placed in the file list in place
 of the original, in the four-state simulator at seed 1.
@@ -1522,12 +1717,16 @@ Figures
      - 49,999
    * - ``restart_smp_pclk_ns``
      - sequence, worst of 24
-     - 200.0
-     - 269
+     - not recorded
+     - 399
    * - ``restart_msg_pclk_ns``
      - sequence, worst of 24
-     - 280.0
-     - 372
+     - not recorded
+     - 517
+   * - ``restart_smp_msg_ns``
+     - sequence, worst of 24
+     - not recorded
+     - 336
    * - ``restart_fifo_ns``
      - sequence, each run
      - 195.5
@@ -1549,16 +1748,21 @@ above. ``ingest_stalls`` counts clk_smp edges with ``cor_valid`` high and
 ingested epoch at a span's last word and the span's last epoch.
 
 The ``restart_*`` figures come from the 24 runs of
-tests/cases/sequence_runs.sh in Verilator, two of which, late starts, are also
-in the sign-off list.
-``restart_smp_pclk_ns`` and ``restart_msg_pclk_ns`` are the largest times from
-the later release to the first poll that shows STATUS bit 0 or 1 high, over
+tests/cases/sequence_runs.sh in Verilator. ``restart_smp_pclk_ns``,
+``restart_msg_pclk_ns`` and ``restart_smp_msg_ns`` are the largest times from
+the later release to the first poll that shows STATUS bit 0, 1 or 2 high, over
 power-up, the clk_msg reset and the restart of clk_smp, each at most 40 ns
-above the true time (see Restarts held to their bounds). Both worst cases are
-power-ups with presetn released last, pclk's late start among them. ``restart_fifo_ns`` is the time from the
-FIFOs' later release to the confirmation taken on the first clk_msg edge at
-or after 191 ns, which reached its lane. Because the release comes on a clk_msg
-edge, it is always eight clk_msg periods.
+above the true time (see Restarts held to their bounds). ``restart_fifo_ns``
+is the time from the FIFOs' later release to the confirmation taken on the
+first clk_msg edge at or after 191 ns, which reached its lane. Because the
+release comes on a clk_msg edge, it is always eight clk_msg periods.
+
+The three STATUS figures of release 1.2 were not recorded. Every run of the
+script passes, and a run fails on any time above its bound, so each value lies
+within its bound. On release 1.1 the first two were 200.0 and 280.0 ns against
+bounds of 269 and 372 ns, both from power-ups with presetn released last,
+pclk's late start among them. The other figures were recorded on release 1.1,
+and the ECO changes nothing on their paths.
 
 Mutation check
 --------------
@@ -1577,6 +1781,11 @@ makes the lane apply the wrong sign to a bit whose prediction is 0, and the
 span comes out with a replay that no allowed outcome has. A partner monitor
 that takes rst_msg_n in test mode lowers STATUS bit 1 after the test-mode
 reset.
+
+These draws were made on release 1.1, and no result of the mutation check on
+release 1.2 is recorded in this plan. On release 1.2 bits 1 and 2 fall after
+the test-mode reset in any case, so the second of these mutants is no longer
+shown by that fall (Limits of the bench).
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1711,10 +1920,14 @@ Limits of the bench
   a later-stage hit.
 * The ``smp_msg`` and ``msg_smp`` pairs have no predictions, because they
   fill no message history, so a predicted bit lost by ``u_pred_fifo`` is not
-  seen. A stalled end of that FIFO is found by the run-bound assertion only.
-* A stalled clk_msg end of ``u_msg_stat_mirror`` is found by the run-bound
-  assertion only, because the clk_msg counters do not change while the
-  ``msg_pclk`` rounds run.
+  seen. On release 1.1 a stalled end of that FIFO was found by the run-bound
+  assertion only. On release 1.2 it lowers STATUS bit 2, which the run
+  measures after these rounds, but no run with such a stall is recorded on
+  release 1.2.
+* On release 1.1 a stalled clk_msg end of ``u_msg_stat_mirror`` was found by
+  the run-bound assertion only, because the clk_msg counters do not change
+  while the ``msg_pclk`` rounds run. On release 1.2 it lowers STATUS bit 1,
+  with the same caveat as above.
 * The FIFOs' bound of 191 ns is checked after a clk_msg reset and after
   clk_smp runs again in the ``echo_block`` rounds. After a clk_smp release the
   lanes start only with the next lag 0, so a confirmation at the bound is
@@ -1734,14 +1947,16 @@ Limits of the bench
   crossing that restarts within 40 ns of its bound fails the check.
 * The presetn steps of "Resetting one domain while the others run" are run
   by the ``resets``, ``apb`` and ``recovery`` runs, not by ``sequence``.
-* An upset is made only in ``pending``, one flop a run, and the runs with
-  faults inside the design need tests/cases/dwo_faults.sv, so they run in the
-  four-state simulator only and are not in the sign-off list. Only the
-  ``+pulse`` runs without ``+reach`` can run on a netlist.
+* An upset is made only in ``pending`` or in a stage of the end's partner
+  monitor, one flop a run, and the runs with faults inside the design need
+  tests/cases/dwo_faults.sv, so they run in the four-state simulator only and
+  are not in the sign-off list. Only the ``+pulse`` runs without ``+reach``
+  can run on a netlist.
 * After a recovery that resets clk_msg, predictions stop until a subframe's
-  HOW has been decoded again, so the predicted-bit FIFO is not seen to run
-  again after its own recovery. Only its upset without the recovery is seen,
-  through the predicted bits lost.
+  HOW has been decoded again, so the predicted-bit FIFO is not seen to carry
+  a word again after its own recovery, and only STATUS bit 2 shows that its
+  ends run. Its upset without the recovery is seen through the predicted bits
+  lost.
 * The confirmation at the FIFOs' bound after a recovery is judged by its count
   in LANE_EVENTS, since the lane ignores it. A confirmation that the FIFO
   delivered late but before the read, 60 pclk cycles later, would pass.
@@ -1753,3 +1968,21 @@ Limits of the bench
   runs only through tests/cases/spans_outcomes.sh.
 * The stops run checks about ten whole spans, because its 70 epochs are
   shared with more than 400 clock stops and a reset.
+* The STATUS assertion requires a bit low only where an end has been held for
+  the bit's bound, which only the ``+upset`` and ``+reach`` runs make. In the
+  runs of the list it counts no low read.
+* After the clk_msg reset in test mode, bits 1 and 2 fall while the clk_msg
+  ends restart (the design review, RV2-16), and the ``resets`` run requires
+  them to come back within their bounds. The run therefore no longer shows at
+  the ports that the pclk ends ignore rst_msg_n in test mode.
+* The run and output checks of the crossing assertions are off during the
+  bench's fault window, so they do not see what a fault does to the ends
+  before the recovery.
+* Resetting one domain alone still recovers 16 of the 48 upset cases. The
+  rule that resets both domains of the bit is therefore held by the way the
+  bench builds the set of resets from the fallen bits and by the check that no
+  other bit fell, not by a run that fails when only one domain is reset.
+* tests/cases/status_ends_1_1.patch is the reverse of the ECO's RTL patch and
+  must be made again whenever that patch changes.
+* The twelve runs of the sign-off list take 66 s on release 1.2, against the
+  40 s that the sign-off command asks for.
