@@ -85,9 +85,22 @@ def judge(build, variant):
     reports = build / "reports" / PLATFORM / DESIGN / variant
     failures = {}
 
-    route_json = logs / "5_2_route.json"
-    router = number(read_json(route_json), "detailedroute__route__drc_errors", route_json)
-    markers = drc_markers(reports / "5_route_drc.rpt")
+    eco_log = logs / "6_0_eco.log"
+    if variant == "eco" or eco_log.exists():
+        # the ECO stage routes in a session of its own, whose last detailed
+        # route gives the count
+        try:
+            counts = re.findall(r"Number of violations = (\d+)", eco_log.read_text())
+        except FileNotFoundError:
+            raise ReportError(f"{eco_log} is missing")
+        if not counts:
+            raise ReportError(f"{eco_log} has no count of router violations")
+        router = int(counts[-1])
+        markers = drc_markers(reports / "eco_route_drc.rpt")
+    else:
+        route_json = logs / "5_2_route.json"
+        router = number(read_json(route_json), "detailedroute__route__drc_errors", route_json)
+        markers = drc_markers(reports / "5_route_drc.rpt")
     if router or markers:
         failures["flow:drc"] = f"router DRC: {max(router, markers)} violations"
 
