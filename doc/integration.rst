@@ -11,26 +11,26 @@ block only through its hand-off views (below). Ports and registers are given
 in the interface description, and the order in which the clock controller
 starts, stops and resets the domains in the Reset and clock-stop sequence.
 
-Every figure on this page comes from the layout of release 1.1, the current
-release, and names the run that made it. r17 rebuilt that layout from its
-scripts, measured it with the own scripts and the sign-off command's power
-and IR checks, and read the hand-off views back as the chip reads them
-(runs/r17_layout_figures.rst). The figures rest on the extracted parasitics
-of the routed layout.
+Every figure on this page comes from the layout of release 1.2 and names the
+run that made it. That layout is the routed layout of release 1.1 with the
+functional ECO that fixes RV2-5 of the design review (``make eco``). r20
+measured it with the own scripts and the sign-off command's power and IR
+checks, and read its hand-off views back as the chip reads them. The figures
+rest on the extracted parasitics of the ECO's layout.
 
-.. list-table:: Main figures (r17, extracted)
+.. list-table:: Main figures (r20, extracted)
    :header-rows: 1
 
    * - figure
      - value
    * - insertion at ss, clk_smp / clk_msg / pclk, min to max (ns)
-     - 3.131 to 3.378 / 2.195 to 2.325 / 1.752 to 1.804
+     - 3.131 to 3.378 / 2.197 to 2.326 / 1.759 to 1.840
    * - skew at ss, clk_smp / clk_msg / pclk (ns)
-     - 0.247 / 0.130 / 0.053
+     - 0.247 / 0.128 / 0.081
    * - insertion at ff, clk_smp / clk_msg / pclk, min to max (ns)
-     - 1.263 to 1.367 / 0.927 to 1.005 / 0.750 to 0.778
+     - 1.263 to 1.367 / 0.930 to 1.005 / 0.755 to 0.794
    * - mean arrival at the port registers, ss and ff (ns)
-     - 3.270, 2.282, 1.778 and 1.334, 0.982, 0.767
+     - 3.270, 2.284, 1.792 and 1.334, 0.983, 0.774
    * - worst port slack against the target insertion (ns)
      - +0.199 (``obuf_*`` output hold, ff)
    * - static IR drop, estimate
@@ -38,7 +38,7 @@ of the routed layout.
    * - power in the workload, estimate
      - 216.0 mW
    * - scan flops on 24 chains
-     - 18,311
+     - 18,323
 
 Abstract
 --------
@@ -48,9 +48,11 @@ them carries the pin wires and the ends of the met5 straps, so the chip may
 abut the outline. The abstract obstructs nwell, pwell, li1 and met1 to met5
 over the whole outline. That outline is the keep-out that the chip must
 respect, and no wire of the chip may cross the block on any layer, met5
-included. The chip reaches the block only through the pins below.
+included. The chip reaches the block only through the pins below. The ECO
+moved no pin, and the abstract written from its layout is identical to that
+of release 1.1.
 
-.. list-table:: Pins of the abstract (r17)
+.. list-table:: Pins of the abstract (r20)
    :header-rows: 1
 
    * - edge
@@ -93,7 +95,7 @@ included. The chip reaches the block only through the pins below.
 A met2 pin is 0.14 by 0.485 um and a met3 pin 0.8 by 0.3 um, each on the
 outline. The abstract carries the antenna gate and metal areas of each signal
 pin for the chip's antenna check. Inside, signals are routed on met1 to met4
-and the clock trees on met3 and met4 (floorplan check, r17). The supply grid
+and the clock trees on met3 and met4 (floorplan check, r20). The supply grid
 has met1 rails, met4 straps of 1.6 um at a pitch of 27.14 um and met5 straps
 of 1.6 um at a pitch of 27.2 um, which run east and west across the whole
 block. The macros' met4 rings join the met5 straps.
@@ -124,10 +126,10 @@ whole path from the chip's supply to the cells, and the drops of the
 levels add. The block's own drop was computed with a source at the centre of
 every feed shape (x 5 and 3,115 um), so the rest of the limit is left to the
 chip's grid up to the strap ends. The figures below come from the sign-off
-command's power and IR checks, run alone on the layout (r17). The current is
-the power over 1.8 V.
+command's power and IR checks, run alone on the ECO's layout (r20). The
+current is the power over 1.8 V.
 
-.. list-table:: Power figures (r17, estimates)
+.. list-table:: Power figures (r20, estimates)
    :header-rows: 1
 
    * - figure
@@ -179,10 +181,13 @@ the same clock buffers.
 The block's own trees are shorter than the targets and within their skew
 limits (0.6, 0.7 and 0.8 ns). The own check reads them on the extracted
 parasitics of the routed layout, as the views do. The figures include the
-``buf_2`` driver that the constraints put on each clock port. Both ends of
-``clk_smp`` and the earliest pin of ``clk_msg`` are SRAM clock pins.
+``buf_2`` driver that the constraints put on each clock port. At ss the
+earliest pin of ``clk_smp`` and of ``clk_msg`` is an SRAM clock pin. The
+twelve flops of the ECO (two on ``clk_smp``, two on ``clk_msg`` and eight on
+``pclk``) joined existing leaves, and only ``pclk`` moved by more than 3 ps.
+Its latest register arrives 36 ps later at ss than in release 1.1.
 
-.. list-table:: Insertion at the registers, min to max, and skew (ns, r17, extracted)
+.. list-table:: Insertion at the registers, min to max, and skew (ns, r20, extracted)
    :header-rows: 1
 
    * - clock
@@ -190,30 +195,30 @@ parasitics of the routed layout, as the views do. The figures include the
      - ss
      - ff
    * - ``clk_smp``
-     - 12,650
+     - 12,652
      - 3.131 to 3.378, 0.247
      - 1.263 to 1.367, 0.104
    * - ``clk_msg``
-     - 4,498
-     - 2.195 to 2.325, 0.130
-     - 0.927 to 1.005, 0.078
+     - 4,500
+     - 2.197 to 2.326, 0.128
+     - 0.930 to 1.005, 0.075
    * - ``pclk``
-     - 1,181
-     - 1.752 to 1.804, 0.053
-     - 0.750 to 0.778, 0.028
+     - 1,189
+     - 1.759 to 1.840, 0.081
+     - 0.755 to 0.794, 0.039
 
 Port budgets
 ~~~~~~~~~~~~
 
 The port budgets are the input and output delays of the block's functional
 constraints. Inside the block they count from the block's own mean clock
-arrival at the port registers, which is 3.270, 2.282 and 1.778 ns at ss and
-1.334, 0.982 and 0.767 ns at ff with extracted parasitics (r17). At the chip
+arrival at the port registers, which is 3.270, 2.284 and 1.792 ns at ss and
+1.334, 0.983 and 0.774 ns at ff with extracted parasitics (r20). At the chip
 they count from the chip's clock edge at its registers, with that edge at the
 target insertion of the corner and the block's clock pins at 0 ns. The views
 were timed so at both corners, and every minimum delay is 0 ns.
 
-.. list-table:: Budgets and worst slack of the views (r17)
+.. list-table:: Budgets and worst slack of the views (r20)
    :header-rows: 1
 
    * - ports
@@ -234,20 +239,20 @@ were timed so at both corners, and every minimum delay is 0 ns.
    * - ``trk_*``
      - ``clk_msg``
      - 12.2 ns
-     - +4.292 / +8.853 ns (input)
-     - +1.901 / +0.625 ns (output)
+     - +4.257 / +8.841 ns (input)
+     - +1.902 / +0.626 ns (output)
    * - ``apb_*``
      - ``pclk``
      - 16.0 ns
-     - +10.435 / +18.647 ns (input)
-     - +3.287 / +0.844 ns (output)
+     - +10.198 / +18.472 ns (input)
+     - +3.329 / +0.864 ns (output)
    * - ``scan_in``, ``scan_out``
      - the chain's clock
      - 40% of its period
-     - +1.927 / +4.133 ns (input)
+     - +1.928 / +4.133 ns (input)
      - +0.797 / +0.282 ns (output)
 
-Every port of r17 meets its budget at both corners against the target
+Every port of r20 meets its budget at both corners against the target
 insertion, in the views and in the extracted layout alike.
 
 The chip's clock latency at its registers, less that at the block's clock
@@ -257,7 +262,7 @@ spends input hold and output setup slack. With the slacks of the views for
 each direction this gives the window below, rounded inwards to 10 ps, which
 holds for this layout only.
 
-.. list-table:: Allowed chip latency at its registers after the block's clock pin (ns, r17)
+.. list-table:: Allowed chip latency at its registers after the block's clock pin (ns, r20)
    :header-rows: 1
 
    * - ports
@@ -270,19 +275,19 @@ holds for this layout only.
      - 1.59 to 4.68
      - 0.74 to 1.82
    * - ``trk_*``
-     - 1.00 to 6.40
+     - 1.01 to 6.40
      - 0.53 to 2.56
    * - ``apb_*``
-     - 1.04 to 8.28
-     - 0.57 to 3.00
+     - 1.06 to 8.32
+     - 0.58 to 3.02
 
 The raw resets carry no budget. In the constraints each has an input delay of
 0 ns, a bound of one clk_smp period (9.775 ns) from the port into the block,
 a tighter bound of 8.0 ns on its route to the partner monitors and no hold
 check. The timing views keep the first bound as setup arcs to every clock,
-with +3.731 ns at ss and +7.232 ns at ff against the target insertion. The
-second is met inside the block by +1.391 ns at ss and +5.373 ns at ff on all
-36 set pins of the monitors (r17, extracted) and is not in the views.
+with +3.713 ns at ss and +7.225 ns at ff against the target insertion. The
+second is met inside the block by +1.391 ns at ss and +5.372 ns at ff on all
+36 set pins of the monitors (r20, extracted) and is not in the views.
 
 Resets and modes
 ----------------
@@ -341,14 +346,14 @@ resetting one domain while the others run.
 Test
 ----
 
-Full scan has 18,311 flops on 24 chains (r17), which never mix clock domains
+Full scan has 18,323 flops on 24 chains (r20), which never mix clock domains
 and never end on a synchronizer's first stage. In ``shift`` mode all three
 clocks run at 40 ns, and the tester drives the resets like scan data.
 ``scan_en`` shifts the chains and enables the lane clock gates. ``test_mode``
 hands each domain its reset port past the reset chain and stops the partner
 ports from reaching the monitors, so that scan controls every flop.
 
-.. list-table:: Scan chains (routed netlist, r17)
+.. list-table:: Scan chains (netlist of the ECO's layout, r20)
    :header-rows: 1
 
    * - chains
@@ -357,41 +362,42 @@ ports from reaching the monitors, so that scan controls every flop.
      - ports
    * - 0 to 15
      - ``clk_smp``
-     - 789 (chains 4 and 12), 790 (the others)
+     - 789 (chains 4 and 12), 791 (chains 10 and 15), 790 (the others)
      - ``scan_in[15:0]``, ``scan_out[15:0]``
    * - 16 to 21
      - ``clk_msg``
-     - 748 (chains 17 and 20), 749 (the others)
+     - 750 (chain 16), 748 (chain 20), 749 (the others)
      - ``scan_in[21:16]``, ``scan_out[21:16]``
    * - 22 and 23
      - ``pclk``
-     - 591, 590
+     - 591, 598
      - ``scan_in[23:22]``, ``scan_out[23:22]``
 
 The scan shift simulation traced every chain in the hand-off netlist and
-shifted data through all of them at gate level, and 19,857 bits compared with
-no mismatch or unknown (r17). It does not cover capture (``scan_en`` low in
+shifted data through all of them at gate level, and 19,917 bits compared with
+no mismatch or unknown (r20). It does not cover capture (``scan_en`` low in
 test mode), a reset asserted in test mode, the block with ``test_mode`` low,
 or any real delay, so the shift timing rests on the ``shift`` constraints
 alone (Scan shift simulation, Not checked).
 
 The scan outputs hold by at least +0.797 ns at ss and +0.282 ns at ff for a
-chip register clocked at the target insertion (r17), so the chip needs no
+chip register clocked at the target insertion (r20), so the chip needs no
 delay of its own on them.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views in build/flow/handoff after the routed
-layout. The target ``handoff-views`` writes each timing view from the routed
-database and the flow's extracted parasitics in a session of its own a corner
+``make handoff`` writes the views in build/flow/handoff after the ECO's
+layout (variant ``eco``). The target ``handoff-views`` writes each timing
+view from the routed database and the flow's extracted parasitics in a
+session of its own a corner
 (flow/handoff.tcl), the abstract in the ss session, and the constraints of
 each mode in a session of their own (flow/handoff_sdc.tcl). The netlist and
 the parasitics are copies of the flow's, and ``scripts/gds_pins.py`` makes
 the GDS. The views were read back by the chip's tools with
 ``scripts/readback_views.tcl``, which found the abstract, the GDS and both
 timing views in agreement on every pin and every port within its budget at
-both corners, ending in ``READBACK PASS`` (r17).
+both corners, ending in ``READBACK PASS`` (r20).
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +408,7 @@ both corners, ending in ``READBACK PASS`` (r17).
      - caveats
    * - ``dwo.gds``
      - GDS merge, DRC and LVS
-     - the flow's GDS of the routed layout, with every pin shape copied from
+     - the flow's GDS of the ECO's layout, with every pin shape copied from
        the pin datatype (16) to the drawing datatype (20)
      - labels on datatype 5
    * - ``dwo.lef``
@@ -420,7 +426,7 @@ both corners, ending in ``READBACK PASS`` (r17).
      - the routed netlist with the scan chains stitched
      - ``scan_out`` comes from the chains where the RTL ties it low, so an
        equivalence check with the RTL drops it and holds ``scan_en`` at 0.
-       The 55 antenna diodes of the layout are left out.
+       The 57 antenna diodes of the layout are left out.
    * - ``dwo.spef``
      - flat timing
      - the flow's extraction of the routed layout
@@ -439,7 +445,7 @@ setup slack among them. The written constraints keep that derate (0.90 and
 1.10 on the SRAM cell), since their sessions read the SRAM view. Read flat
 at ss with the netlist and the parasitics, they give the same worst slack in
 every path group as the block's own constraints: +0.97 ns setup (a lane's
-clock gate, clk_smp), +1.39 ns on the reset bound and +0.44 ns hold (r17).
+clock gate, clk_smp), +1.39 ns on the reset bound and +0.44 ns hold (r20).
 Of the exceptions, the timing views keep only the bounds and
 hold false paths of the crossings from the reset ports, which appear as setup
 arcs of each reset pin to every clock with no hold arcs. An exception with
@@ -447,4 +453,4 @@ arcs of each reset pin to every clock with no hold arcs. An exception with
 timed there as a plain path. ``test_mode`` and ``scan_en`` are held at 0 and
 have no arcs. The clock-tree-path values of the timing views leave out the
 clock port's driver and are read at zero input slew, so at ss they lie 0.13 to
-0.33 ns below the extracted insertion above (r17).
+0.33 ns below the extracted insertion above (r20).
