@@ -208,6 +208,51 @@ while {[check_antennas] && $rounds < 3} {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
     incr rounds
 }
+# Last violations, from the extracted wires: the placement estimate missed a
+# few routed nets of the ECO (0.82 ns of slew on one against 0.75), so they
+# are repaired once more and routed again, with 1.1's cells and nets held.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set before_names {}
+foreach inst [$block getInsts] {
+    dict set before_names [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+foreach inst $start_cells { $inst setDoNotTouch 1 }
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+repair_design -slew_margin $::env(SLEW_MARGIN)
+foreach inst $start_cells { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
+lock_cells $start_cells
+detailed_placement
+unlock_cells $start_cells
+set rerouted {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_names $name] && [dict get $before_names $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set rerouted [$net getName] $net }
+    }
+}
+dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::info FLW 957 "[dict size $rerouted] nets routed again after the repair on extracted wires"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas -ratio_margin 30
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    incr rounds
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
