@@ -20,3 +20,6 @@ r14,fd0a244,release,1.041,0.000,0.114,0.0997,2835,0,0,6.490
 r15,de8781f,signoff,0.787,0.000,0.116,0.0993,1920,0,0,6.490
 r16,0b4e749,release,0.787,0.000,0.116,0.0993,1920,0,0,6.490
 r17,fbfdfff,figures of 6_final,0.209 (flow),,0.110 (flow),0.0993,1920,0,0,6.490
+r19,1dd6079,ECO on 1.1 (partial sign-off),0.787,0.000,0.116,,,,0,6.490
+r20,758a608,figures of the ECO's 6_final,0.208 (flow),,0.110 (flow),,,,0,6.490
+r21,1dd6079,ECO whole sign-off (stopped in faults),0.787,0.000,0.116,,,,0,6.490
