@@ -23,3 +23,4 @@ r17,fbfdfff,figures of 6_final,0.209 (flow),,0.110 (flow),0.0993,1920,0,0,6.490
 r19,1dd6079,ECO on 1.1 (partial sign-off),0.787,0.000,0.116,,,,0,6.490
 r20,758a608,figures of the ECO's 6_final,0.208 (flow),,0.110 (flow),,,,0,6.490
 r21,1dd6079,ECO whole sign-off (stopped in faults),0.787,0.000,0.116,,,,0,6.490
+r22,258d042,ECO whole sign-off with --record (SIGNOFF PASS),0.787,0.000,0.116,,,,0,6.490
