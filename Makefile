@@ -44,6 +44,22 @@ handoff: eco
 	$(PYTHON_EXE) scripts/gds_pins.py $(ECO_RESULTS)/6_final.gds $(HANDOFF)/dwo.gds
 	ls -l $(HANDOFF)
 
+# flat timing of the hand-off netlist and parasitics, one corner a session, with
+# the written constraints of func and with the project's own (scripts/flat_timing.tcl)
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p $(BUILD)/flat_timing
+	for sdc in $(HANDOFF)/dwo_func.sdc constraints/func.sdc; do \
+		for corner in ss_100C_1v60 ff_n40C_1v95; do \
+			log=$(BUILD)/flat_timing/$$(basename $$sdc .sdc)_$$corner.log; \
+			echo "== $$sdc $$corner"; \
+			NETLIST=$(HANDOFF)/dwo.v SPEF=$(HANDOFF)/dwo.spef SDC=$$sdc LIB_CORNER=$$corner \
+				$(OPENROAD) -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl > $$log 2>&1; \
+			status=$$?; grep -E '^(set pins|reset bound|worst|PASS|FAIL)' $$log; \
+			[ $$status -eq 0 ] || exit 1; \
+		done; \
+	done
+
 # sign-off, outside CI: 1.1's layout is rebuilt and the ECO applied to it, then
 # the whole command and the own checks on the ECO's database
 ECO_CONFIG := signoff/dwo_eco.toml
