@@ -13,12 +13,14 @@ starts, stops and resets the domains in the Reset and clock-stop sequence.
 
 Every figure on this page comes from the layout of release 1.2 and names the
 run that made it. That layout is the routed layout of release 1.1 with the
-functional ECO that fixes RV2-5 of the design review (``make eco``). r20
+functional ECO that fixes RV2-5 of the design review (``make eco``). r23
 measured it with the own scripts and the sign-off command's power and IR
-checks, and read its hand-off views back as the chip reads them. The figures
-rest on the extracted parasitics of the ECO's layout.
+checks, and read its hand-off views back as the chip reads them. The layout
+that r23 measured has the same DEF, netlist, parasitics and database, byte
+for byte, as the one that the release run of r23 built from a clean checkout.
+The figures rest on the extracted parasitics of the ECO's layout.
 
-.. list-table:: Main figures (r20, extracted)
+.. list-table:: Main figures (r23, extracted)
    :header-rows: 1
 
    * - figure
@@ -52,7 +54,7 @@ included. The chip reaches the block only through the pins below. The ECO
 moved no pin, and the abstract written from its layout is identical to that
 of release 1.1.
 
-.. list-table:: Pins of the abstract (r20)
+.. list-table:: Pins of the abstract (r23)
    :header-rows: 1
 
    * - edge
@@ -95,7 +97,7 @@ of release 1.1.
 A met2 pin is 0.14 by 0.485 um and a met3 pin 0.8 by 0.3 um, each on the
 outline. The abstract carries the antenna gate and metal areas of each signal
 pin for the chip's antenna check. Inside, signals are routed on met1 to met4
-and the clock trees on met3 and met4 (floorplan check, r20). The supply grid
+and the clock trees on met3 and met4 (floorplan check, r23). The supply grid
 has met1 rails, met4 straps of 1.6 um at a pitch of 27.14 um and met5 straps
 of 1.6 um at a pitch of 27.2 um, which run east and west across the whole
 block. The macros' met4 rings join the met5 straps.
@@ -126,10 +128,11 @@ whole path from the chip's supply to the cells, and the drops of the
 levels add. The block's own drop was computed with a source at the centre of
 every feed shape (x 5 and 3,115 um), so the rest of the limit is left to the
 chip's grid up to the strap ends. The figures below come from the sign-off
-command's power and IR checks, run alone on the ECO's layout (r20). The
+command's power and IR checks in the whole sign-off run of the ECO's layout
+(r22), on the same layout as r23. The
 current is the power over 1.8 V.
 
-.. list-table:: Power figures (r20, estimates)
+.. list-table:: Power figures (r22, estimates)
    :header-rows: 1
 
    * - figure
@@ -187,7 +190,7 @@ twelve flops of the ECO (two on ``clk_smp``, two on ``clk_msg`` and eight on
 ``pclk``) joined existing leaves, and only ``pclk`` moved by more than 3 ps.
 Its latest register arrives 36 ps later at ss than in release 1.1.
 
-.. list-table:: Insertion at the registers, min to max, and skew (ns, r20, extracted)
+.. list-table:: Insertion at the registers, min to max, and skew (ns, r23, extracted)
    :header-rows: 1
 
    * - clock
@@ -213,12 +216,12 @@ Port budgets
 The port budgets are the input and output delays of the block's functional
 constraints. Inside the block they count from the block's own mean clock
 arrival at the port registers, which is 3.270, 2.284 and 1.792 ns at ss and
-1.334, 0.983 and 0.774 ns at ff with extracted parasitics (r20). At the chip
+1.334, 0.983 and 0.774 ns at ff with extracted parasitics (r23). At the chip
 they count from the chip's clock edge at its registers, with that edge at the
 target insertion of the corner and the block's clock pins at 0 ns. The views
 were timed so at both corners, and every minimum delay is 0 ns.
 
-.. list-table:: Budgets and worst slack of the views (r20)
+.. list-table:: Budgets and worst slack of the views (r23)
    :header-rows: 1
 
    * - ports
@@ -252,7 +255,7 @@ were timed so at both corners, and every minimum delay is 0 ns.
      - +1.928 / +4.133 ns (input)
      - +0.797 / +0.282 ns (output)
 
-Every port of r20 meets its budget at both corners against the target
+Every port of r23 meets its budget at both corners against the target
 insertion, in the views and in the extracted layout alike.
 
 The chip's clock latency at its registers, less that at the block's clock
@@ -262,7 +265,7 @@ spends input hold and output setup slack. With the slacks of the views for
 each direction this gives the window below, rounded inwards to 10 ps, which
 holds for this layout only.
 
-.. list-table:: Allowed chip latency at its registers after the block's clock pin (ns, r20)
+.. list-table:: Allowed chip latency at its registers after the block's clock pin (ns, r23)
    :header-rows: 1
 
    * - ports
@@ -287,7 +290,7 @@ a tighter bound of 8.0 ns on its route to the partner monitors and no hold
 check. The timing views keep the first bound as setup arcs to every clock,
 with +3.713 ns at ss and +7.225 ns at ff against the target insertion. The
 second is met inside the block by +1.391 ns at ss and +5.372 ns at ff on all
-36 set pins of the monitors (r20, extracted) and is not in the views.
+36 set pins of the monitors (r23, extracted) and is not in the views.
 
 Resets and modes
 ----------------
@@ -346,14 +349,14 @@ resetting one domain while the others run.
 Test
 ----
 
-Full scan has 18,323 flops on 24 chains (r20), which never mix clock domains
+Full scan has 18,323 flops on 24 chains (r23), which never mix clock domains
 and never end on a synchronizer's first stage. In ``shift`` mode all three
 clocks run at 40 ns, and the tester drives the resets like scan data.
 ``scan_en`` shifts the chains and enables the lane clock gates. ``test_mode``
 hands each domain its reset port past the reset chain and stops the partner
 ports from reaching the monitors, so that scan controls every flop.
 
-.. list-table:: Scan chains (netlist of the ECO's layout, r20)
+.. list-table:: Scan chains (netlist of the ECO's layout, r23)
    :header-rows: 1
 
    * - chains
@@ -375,13 +378,13 @@ ports from reaching the monitors, so that scan controls every flop.
 
 The scan shift simulation traced every chain in the hand-off netlist and
 shifted data through all of them at gate level, and 19,917 bits compared with
-no mismatch or unknown (r20). It does not cover capture (``scan_en`` low in
+no mismatch or unknown (r23). It does not cover capture (``scan_en`` low in
 test mode), a reset asserted in test mode, the block with ``test_mode`` low,
 or any real delay, so the shift timing rests on the ``shift`` constraints
 alone (Scan shift simulation, Not checked).
 
 The scan outputs hold by at least +0.797 ns at ss and +0.282 ns at ff for a
-chip register clocked at the target insertion (r20), so the chip needs no
+chip register clocked at the target insertion (r23), so the chip needs no
 delay of its own on them.
 
 Hand-off views
@@ -397,7 +400,7 @@ the parasitics are copies of the flow's, and ``scripts/gds_pins.py`` makes
 the GDS. The views were read back by the chip's tools with
 ``scripts/readback_views.tcl``, which found the abstract, the GDS and both
 timing views in agreement on every pin and every port within its budget at
-both corners, ending in ``READBACK PASS`` (r20).
+both corners, ending in ``READBACK PASS`` (r23).
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +448,7 @@ setup slack among them. The written constraints keep that derate (0.90 and
 1.10 on the SRAM cell), since their sessions read the SRAM view. Read flat
 at ss with the netlist and the parasitics, they give the same worst slack in
 every path group as the block's own constraints: +0.97 ns setup (a lane's
-clock gate, clk_smp), +1.39 ns on the reset bound and +0.44 ns hold (r20).
+clock gate, clk_smp), +1.39 ns on the reset bound and +0.44 ns hold (r23).
 Of the exceptions, the timing views keep only the bounds and
 hold false paths of the crossings from the reset ports, which appear as setup
 arcs of each reset pin to every clock with no hold arcs. An exception with
@@ -453,4 +456,4 @@ arcs of each reset pin to every clock with no hold arcs. An exception with
 timed there as a plain path. ``test_mode`` and ``scan_en`` are held at 0 and
 have no arcs. The clock-tree-path values of the timing views leave out the
 clock port's driver and are read at zero input slew, so at ss they lie 0.13 to
-0.33 ns below the extracted insertion above (r20).
+0.33 ns below the extracted insertion above (r23).

@@ -24,3 +24,4 @@ r19,1dd6079,ECO on 1.1 (partial sign-off),0.787,0.000,0.116,,,,0,6.490
 r20,758a608,figures of the ECO's 6_final,0.208 (flow),,0.110 (flow),,,,0,6.490
 r21,1dd6079,ECO whole sign-off (stopped in faults),0.787,0.000,0.116,,,,0,6.490
 r22,258d042,ECO whole sign-off with --record (SIGNOFF PASS),0.787,0.000,0.116,,,,0,6.490
+r23,f10ce2c,release 1.2 (SIGNOFF PASS with --release),0.787,0.000,0.116,,,,0,6.490
