@@ -9,7 +9,7 @@ CONFIG := signoff/dwo.toml
 MUTANTS ?= mutants
 PYTHON_EXE ?= python3
 
-.PHONY: all test ci lint model route final handoff signoff signoff-base early check-layout own-checks crossings flow-results \
+.PHONY: all test ci lint model route final handoff signoff early check-layout own-checks crossings flow-results \
 	eco own-checks-eco eco-flow-results eco-equivalence
 
 all: final
@@ -27,12 +27,18 @@ lint: $(SIM_BUILD)/files.f
 model:
 	$(MAKE) -f model/model.mk model
 
-# layout to the routed database and GDS
+# layout to the routed database and GDS, of release 1.3 (VARIANT v13) unless
+# VARIANT names another
 route: grt
 	$(ORFS) route
 
 final: route
 	$(ORFS) finish
+
+# release 1.1's layout from its frozen RTL, the base of release 1.2
+.PHONY: base-final
+base-final:
+	$(MAKE) VARIANT=base final
 
 # hand-off views of the released layout, 1.1 with the ECO: GDS with its pins
 # on the drawing layers, abstract, timing views, netlist, parasitics and
@@ -60,16 +66,23 @@ flat-timing:
 		done; \
 	done
 
-# sign-off, outside CI: 1.1's layout is rebuilt and the ECO applied to it, then
-# the whole command and the own checks on the ECO's database
-ECO_CONFIG := signoff/dwo_eco.toml
-signoff: eco
-	status=0; $(SIGNOFF) run $(ECO_CONFIG) || status=1; $(MAKE) own-checks-eco || status=1; exit $$status
-
-# 1.1's own sign-off, as released
-signoff-base: final
+# sign-off of release 1.3, outside CI: the layout from synthesis, then the
+# whole command and the own checks
+signoff: final
 	$(MAKE) STAGE=6_final def
 	status=0; $(SIGNOFF) run $(CONFIG) || status=1; $(MAKE) own-checks || status=1; exit $$status
+
+# release 1.2 from its frozen sources: 1.1's layout rebuilt and the ECO applied
+# to it, the rebuild check against the released files, then the whole command
+# and the own checks on the ECO's database
+ECO_CONFIG := signoff/dwo_eco.toml
+.PHONY: signoff-1.2 rebuild-check-1.2
+signoff-1.2: rebuild-check-1.2
+	status=0; $(SIGNOFF) run $(ECO_CONFIG) || status=1; $(MAKE) own-checks-eco || status=1; exit $$status
+
+rebuild-check-1.2: eco
+	$(MAKE) VARIANT=eco STAGE=6_final def
+	cd $(ECO_RESULTS) && sha256sum -c $(DWO_ROOT)/release/1.2.sha256
 
 early:
 	$(MAKE) STAGE=3_place def
@@ -94,11 +107,12 @@ own-checks:
 	done; echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
 
 flow-results:
-	python3 scripts/flow_results.py build/flow
+	python3 scripts/flow_results.py build/flow --variant $(VARIANT)
 
 # the same checks on the ECO: the patched copy's RTL and bench, the ECO's
 # routed netlist and database
-OWN_CHECKS_ECO := "-C build/eco/src xcheck" "-C build/eco/src crossing-checks" \
+OWN_CHECKS_ECO := "-C build/eco/src VARIANT=base RTL_ROOT=$(ECO_SRC) xcheck" \
+	"-C build/eco/src VARIANT=base RTL_ROOT=$(ECO_SRC) crossing-checks" \
 	"CROSSING_NETLIST=$(ECO_RESULTS)/6_final.v crossings" "VARIANT=eco scan-sim" eco-equivalence \
 	"VARIANT=eco STAGE=6_final check" "VARIANT=eco STAGE=6_final clocks" "VARIANT=eco STAGE=6_final outside" \
 	eco-flow-results
@@ -112,18 +126,24 @@ eco-flow-results:
 
 # the patched RTL against its synthesized netlist and the ECO's routed one
 eco-equivalence: eco-synth
-	$(MAKE) -C $(ECO_SRC) equivalence RESULTS=$(ECO_RESULTS)
+	$(ECO_MAKE) equivalence RESULTS=$(ECO_RESULTS)
 
-# Functional ECO on release 1.1. The patches in eco/ are applied to a copy of
-# the project, whose own build link points below build/eco. The copy is
+# Functional ECO on release 1.1. A copy of the project takes release 1.1's
+# frozen RTL and design description in place of the work tree's, and the
+# patches in eco/ are applied to it; its own build link points below
+# build/eco. The bench, tests and scripts are the work tree's. The copy is
 # refreshed by content, so that an unchanged patch redoes no later step.
 ECO_BUILD := $(shell readlink -f build)/eco
 ECO_SRC := $(ECO_BUILD)/src
+ECO_MAKE := $(MAKE) -C $(ECO_SRC) VARIANT=base RTL_ROOT=$(ECO_SRC)
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+RELEASE_BASE := release/1.1
 .PHONY: eco-src eco-synth eco-design
 eco-src:
 	rm -rf $(ECO_BUILD)/src.new && mkdir -p $(ECO_BUILD)/src.new $(ECO_BUILD)/work
-	git ls-files -z | grep -zv '^eco/' | xargs -0 cp --parents -t $(ECO_BUILD)/src.new
+	git ls-files -z | grep -zv -e '^eco/' -e '^rtl/' | xargs -0 cp --parents -t $(ECO_BUILD)/src.new
+	cp -r $(RELEASE_BASE)/rtl $(ECO_BUILD)/src.new/rtl
+	cp $(RELEASE_BASE)/design.json $(ECO_BUILD)/src.new/design.json
 	for p in $(ECO_PATCHES); do \
 		patch -d $(ECO_BUILD)/src.new -p1 --no-backup-if-mismatch -s < $$p || exit 1; \
 	done
@@ -133,14 +153,15 @@ eco-src:
 
 # synthesis of the patched RTL, with the same script and constraints as 1.1
 eco-synth: eco-src
-	$(MAKE) -C $(ECO_SRC) -f tools/tools.mk synth
+	$(ECO_MAKE) -f tools/tools.mk synth
 
 # design description of the patched copy for its sign-off configuration: the
-# files that a patch changed are read from the copy, the rest from this tree,
-# so that a fault planted in this tree reaches both configurations
+# sources that a patch changed are read from the copy, the rest from release
+# 1.1's frozen RTL, and the bench from this tree, so that a fault planted in
+# either reaches the configuration
 ECO_DESIGN := $(ECO_BUILD)/design.json
 eco-design: eco-src
-	python3 scripts/eco_design.py $(ECO_SRC) build/eco/src $(ECO_DESIGN)
+	python3 scripts/eco_design.py $(ECO_SRC) build/eco/src $(RELEASE_BASE) $(ECO_DESIGN)
 
 # The ECO stage: the patch is computed from the patched copy's netlist and
 # 1.1's routed one, and applied to 1.1's routed database. It is redone when
@@ -149,7 +170,7 @@ BASE_RESULTS := $(BUILD)/results/sky130hd/dwo/base
 ECO_WORK := $(BUILD)/eco
 ECO_INPUTS := $(ECO_BUILD)/work/flow/synth/dwo.v $(BASE_RESULTS)/6_final.v $(BASE_RESULTS)/6_final.odb \
 	scripts/eco_patch.py flow/eco.tcl flow/config.mk tools/tools.mk
-eco: final eco-synth eco-design
+eco: base-final eco-synth eco-design
 	mkdir -p $(ECO_WORK)
 	sha256sum $(ECO_INPUTS) > $(ECO_WORK)/inputs.new
 	if cmp -s $(ECO_WORK)/inputs.new $(ECO_WORK)/inputs.sha256 && test -s $(ECO_RESULTS)/6_final.gds; then \
@@ -161,7 +182,7 @@ eco: final eco-synth eco-design
 			$(LIBERTY_SS) $(LIBERTY_SRAM) --inserted 'scan_out*' \
 			--out $(ECO_WORK)/patch.tcl --report $(ECO_WORK)/patch.txt > $(ECO_WORK)/patch.log 2>&1 && \
 		head -3 $(ECO_WORK)/patch.txt && \
-		$(MAKE) -f tools/tools.mk eco-route eco-final ECO_PATCH=$(ECO_WORK)/patch.tcl && \
+		$(MAKE) -f tools/tools.mk VARIANT=base eco-route eco-final ECO_PATCH=$(ECO_WORK)/patch.tcl && \
 		mv $(ECO_WORK)/inputs.new $(ECO_WORK)/inputs.sha256; \
 	fi
 	test -s $(ECO_WORK)/inputs.sha256

@@ -199,6 +199,7 @@ module dwo #(
   logic [21:0] msg_cfg_data;
   logic        msg_cfg_flushed;
   logic        msg_cfg_running;
+  logic        cfg_msg_running;
   logic        cfg_msg_valid;
   logic        cfg_msg_take;
   logic [21:0] cfg_msg_data;
@@ -225,7 +226,7 @@ module dwo #(
     .dst_take               (cfg_msg_take),
     .dst_data               (cfg_msg_data),
     .dst_partner_reset_seen (cfg_msg_clear),
-    .dst_running            ()
+    .dst_running            (cfg_msg_running)
   );
 
   // status from clk_smp, clk_smp to pclk
@@ -271,6 +272,7 @@ module dwo #(
   logic        msg_stat_take;
   logic [63:0] msg_stat_data;
   logic        msg_stat_running;
+  logic        stat_msg_running;
 
   dwo_cdc_mirror #(
     .WIDTH (64)
@@ -284,7 +286,7 @@ module dwo #(
     .src_load               (stat_msg_load),
     .src_data               (stat_msg_data),
     .src_flushed            (),
-    .src_running            (),
+    .src_running            (stat_msg_running),
     .dst_clk                (pclk),
     .dst_rst_n              (presetn_sync_n),
     .dst_state_clear        (pclk_state_clear),
@@ -295,6 +297,36 @@ module dwo #(
     .dst_partner_reset_seen (),
     .dst_running            (msg_stat_running)
   );
+
+  // Run states of the crossing ends outside pclk, for STATUS. Each group is
+  // taken into one flop of its own domain, so that a pclk synchronizer in the
+  // registers samples a single flop: the clk_smp and the clk_msg ends of the
+  // domain's configuration and status mirrors (bits 0 and 1), and the clk_smp
+  // and the clk_msg ends of the two FIFOs (bit 2).
+  logic smp_mirror_ends_running;
+  logic smp_fifo_ends_running;
+  logic msg_mirror_ends_running;
+  logic msg_fifo_ends_running;
+
+  always_ff @(posedge clk_smp or negedge rst_smp_sync_n) begin
+    if (!rst_smp_sync_n) begin
+      smp_mirror_ends_running <= 1'b0;
+      smp_fifo_ends_running <= 1'b0;
+    end else begin
+      smp_mirror_ends_running <= cfg_smp_running && stat_smp_running;
+      smp_fifo_ends_running <= pred_smp_running && conf_smp_running;
+    end
+  end
+
+  always_ff @(posedge clk_msg or negedge rst_msg_sync_n) begin
+    if (!rst_msg_sync_n) begin
+      msg_mirror_ends_running <= 1'b0;
+      msg_fifo_ends_running <= 1'b0;
+    end else begin
+      msg_mirror_ends_running <= cfg_msg_running && stat_msg_running;
+      msg_fifo_ends_running <= pred_running && conf_running;
+    end
+  end
 
   // registers
   dwo_apb_regs #(
@@ -327,7 +359,11 @@ module dwo #(
     .msg_stat_valid   (msg_stat_valid),
     .msg_stat_take    (msg_stat_take),
     .msg_stat_data    (msg_stat_data),
-    .msg_stat_running (msg_stat_running)
+    .msg_stat_running (msg_stat_running),
+    .smp_mirror_ends_running (smp_mirror_ends_running),
+    .smp_fifo_ends_running   (smp_fifo_ends_running),
+    .msg_mirror_ends_running (msg_mirror_ends_running),
+    .msg_fifo_ends_running   (msg_fifo_ends_running)
   );
 
   // tracking input

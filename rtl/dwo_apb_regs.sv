@@ -33,7 +33,14 @@ module dwo_apb_regs #(
   input  logic         msg_stat_valid,
   output logic         msg_stat_take,
   input  logic [63:0]  msg_stat_data,
-  input  logic         msg_stat_running
+  input  logic         msg_stat_running,
+
+  // run states of the crossing ends outside pclk, each from one flop of its
+  // own domain
+  input  logic         smp_mirror_ends_running,
+  input  logic         smp_fifo_ends_running,
+  input  logic         msg_mirror_ends_running,
+  input  logic         msg_fifo_ends_running
 );
 
   localparam int CW = $clog2(CHANNELS);
@@ -54,6 +61,40 @@ module dwo_apb_regs #(
   logic [CHANNELS-1:0][2:0]  span_bits;
   logic [CHANNELS-1:0][4:0]  prn;
   logic [CHANNELS-1:0]       enable;
+
+  // run states of the crossing ends outside pclk, through two stages
+  logic smp_mirror_ends_seen;
+  logic smp_fifo_ends_seen;
+  logic msg_mirror_ends_seen;
+  logic msg_fifo_ends_seen;
+
+  dwo_sync smp_mirror_ends_sync (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (smp_mirror_ends_running),
+    .q     (smp_mirror_ends_seen)
+  );
+
+  dwo_sync smp_fifo_ends_sync (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (smp_fifo_ends_running),
+    .q     (smp_fifo_ends_seen)
+  );
+
+  dwo_sync msg_mirror_ends_sync (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (msg_mirror_ends_running),
+    .q     (msg_mirror_ends_seen)
+  );
+
+  dwo_sync msg_fifo_ends_sync (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (msg_fifo_ends_running),
+    .q     (msg_fifo_ends_seen)
+  );
 
   // delivered status
   logic [112:0] smp_status;
@@ -109,10 +150,11 @@ module dwo_apb_regs #(
     read_value = '0;
     if (global_access) begin
       case (global_word)
-        3'd0: read_value = {16'h0D30, 8'h01, 8'(CHANNELS)};
-        3'd1: read_value = {16'd0, 8'(commit_pending), 6'd0,
-                            msg_cfg_running && msg_stat_running,
-                            smp_cfg_running && smp_stat_running};
+        3'd0: read_value = {16'h0D30, 8'h02, 8'(CHANNELS)};
+        3'd1: read_value = {16'd0, 8'(commit_pending), 5'd0,
+                            smp_fifo_ends_seen && msg_fifo_ends_seen,
+                            msg_cfg_running && msg_stat_running && msg_mirror_ends_seen,
+                            smp_cfg_running && smp_stat_running && smp_mirror_ends_seen};
         3'd2: read_value = {15'd0, smp_status[112:96]};
         3'd3: read_value = smp_status[31:0];
         3'd4: read_value = smp_status[63:32];

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """usage: flow_results.py BUILD_DIR [--variant NAME]
 
-A row of signoff/pending under flow:drc, flow:unrouted, flow:unconstrained,
-flow:setup_slack or flow:hold_slack lets that failure stand.
+A row of tb/pending under flow_drc, flow_unrouted, flow_unconstrained,
+flow_setup_slack or flow_hold_slack lets that failure stand.
 """
 
 import argparse
@@ -14,7 +14,7 @@ from pathlib import Path
 PLATFORM = "sky130hd"
 DESIGN = "dwo"
 ROOT = Path(__file__).resolve().parent.parent
-PENDING = ROOT / "signoff" / "pending"
+PENDING = ROOT / "tb" / "pending"
 
 
 class ReportError(Exception):
@@ -75,7 +75,7 @@ def pending_keys():
     keys = {}
     for line in PENDING.read_text().splitlines():
         fields = line.split(None, 1)
-        if fields and re.fullmatch(r"flow:[a-z_]+", fields[0]):
+        if fields and re.fullmatch(r"flow_[a-z_]+", fields[0]):
             keys[fields[0]] = fields[1] if len(fields) > 1 else ""
     return keys
 
@@ -102,15 +102,15 @@ def judge(build, variant):
         router = number(read_json(route_json), "detailedroute__route__drc_errors", route_json)
         markers = drc_markers(reports / "5_route_drc.rpt")
     if router or markers:
-        failures["flow:drc"] = f"router DRC: {max(router, markers)} violations"
+        failures["flow_drc"] = f"router DRC: {max(router, markers)} violations"
 
     sections = check_sections(reports / "6_checks.rpt")
     unrouted = sections["unrouted nets"]
     if unrouted["count"]:
-        failures["flow:unrouted"] = f"{unrouted['count']} unrouted nets, first {unrouted['names'][0]}"
+        failures["flow_unrouted"] = f"{unrouted['count']} unrouted nets, first {unrouted['names'][0]}"
     unconstrained = sections["unconstrained endpoints"]
     if unconstrained["count"]:
-        failures["flow:unconstrained"] = (
+        failures["flow_unconstrained"] = (
             f"{unconstrained['count']} unconstrained endpoints, first {unconstrained['names'][0]}")
 
     final_json = logs / "6_report.json"
@@ -119,10 +119,10 @@ def judge(build, variant):
     hold = number(final, "finish__timing__hold__ws", final_json)
     if setup < 0:
         tns = number(final, "finish__timing__setup__tns", final_json)
-        failures["flow:setup_slack"] = f"routed setup WNS {setup:.3f} ns, TNS {tns:.3f} ns"
+        failures["flow_setup_slack"] = f"routed setup WNS {setup:.3f} ns, TNS {tns:.3f} ns"
     if hold < 0:
         tns = number(final, "finish__timing__hold__tns", final_json)
-        failures["flow:hold_slack"] = f"routed hold WNS {hold:.3f} ns, TNS {tns:.3f} ns"
+        failures["flow_hold_slack"] = f"routed hold WNS {hold:.3f} ns, TNS {tns:.3f} ns"
 
     summary = (f"router DRC {max(router, markers)}, unrouted {unrouted['count']}, "
                f"unconstrained {unconstrained['count']}, setup WNS {setup:.3f} ns, hold WNS {hold:.3f} ns")
@@ -148,7 +148,7 @@ def main():
         print("FAIL flow results: " + "; ".join(open_items))
         return 1
     if stale:
-        print(f"FAIL flow results: signoff/pending lists {', '.join(stale)}, which no longer fails")
+        print(f"FAIL flow results: tb/pending lists {', '.join(stale)}, which no longer fails")
         return 1
     waived = f" (pending: {', '.join(failures)})" if failures else ""
     print(f"PASS flow results: {summary}{waived}")

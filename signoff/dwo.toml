@@ -1,11 +1,13 @@
+# Release 1.3: the work tree's RTL and the locked bench, synthesized and laid
+# out from scratch as the flow variant v13 on release 1.2's floorplan
 include = "signoff/dwo.limits.toml"
 design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/synth/dwo.v"
-def = "build/flow/results/sky130hd/dwo/base/6_final.def"
-gds = "build/flow/results/sky130hd/dwo/base/6_final.gds"
+synth = "build/flow/synth_v13/dwo.v"
+def = "build/flow/results/sky130hd/dwo/v13/6_final.def"
+gds = "build/flow/results/sky130hd/dwo/v13/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -264,6 +266,11 @@ reason = "each raw reset enters its own domain's reset chain, and in every cross
 gated_by = ["u_pred_fifo.wr_link.pending", "u_pred_fifo.wr_link.req_sync.q", "u_pred_fifo.rd_link.pending", "u_pred_fifo.rd_link.req_sync.q", "u_conf_fifo.wr_link.pending", "u_conf_fifo.wr_link.req_sync.q", "u_conf_fifo.rd_link.pending", "u_conf_fifo.rd_link.req_sync.q", "u_smp_cfg_mirror.src_link.pending", "u_smp_cfg_mirror.src_link.req_sync.q", "u_smp_cfg_mirror.dst_link.pending", "u_smp_cfg_mirror.dst_link.req_sync.q", "u_smp_stat_mirror.src_link.pending", "u_smp_stat_mirror.src_link.req_sync.q", "u_smp_stat_mirror.dst_link.pending", "u_smp_stat_mirror.dst_link.req_sync.q", "u_msg_cfg_mirror.src_link.pending", "u_msg_cfg_mirror.src_link.req_sync.q", "u_msg_cfg_mirror.dst_link.pending", "u_msg_cfg_mirror.dst_link.req_sync.q", "u_msg_stat_mirror.src_link.pending", "u_msg_stat_mirror.src_link.req_sync.q", "u_msg_stat_mirror.dst_link.pending", "u_msg_stat_mirror.dst_link.req_sync.q"]
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["smp_mirror_ends_running", "smp_fifo_ends_running", "msg_mirror_ends_running", "msg_fifo_ends_running"]
+reason = "run states of the crossing ends outside pclk for STATUS bits 0 to 2, each a level from one flop of clk_smp or clk_msg with no logic before its two-stage pclk synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_smp_cfg_mirror.src_held", "u_msg_cfg_mirror.src_held", "u_smp_stat_mirror.src_held", "u_msg_stat_mirror.src_held"]
 reason = "a mirror's held word is stable until acknowledged and is taken when the synchronized request toggle changes"
@@ -274,8 +281,8 @@ from = ["u_pred_fifo.storage", "u_conf_fifo.storage"]
 reason = "a FIFO entry is read only once the synchronized Gray write pointer shows it written, and is not rewritten until the read pointer passes it"
 
 # faults
-# The two crossing faults read the floorplan of the patched netlist in place
-# of the routed DEF, because the crossings need no placement.
+# The two crossing faults read the floorplan of the synthesized netlist in
+# place of the routed DEF, because the crossings need no placement.
 [[fault]]
 patch = "tests/faults/request_sync_one_stage.patch"
 build = "tests/faults/floorplan_def.sh"
@@ -301,27 +308,33 @@ says = "CROSSINGS DIFFER"
 # again from the database over the edited one.
 [[fault]]
 name = "macro_turned"
-build = "python3 tests/faults/turn_macro.py build/flow/results/sky130hd/dwo/base/6_final.def 'u_delay_line.g_macro[1].sram.macro' FS"
+build = "python3 tests/faults/turn_macro.py build/flow/results/sky130hd/dwo/v13/6_final.def 'u_delay_line.g_macro[1].sram.macro' FS"
 command = "make -o def THREADS=4 STAGE=6_final check"
 says = "FAIL  delay line: lower row N, upper row FS"
 
 [[fault]]
 name = "clock_tree_inverter_weak"
-build = "python3 tests/faults/resize_cell.py build/flow/results/sky130hd/dwo/base/6_final.def clkbuf_1_0_0_clk_smp 1"
+build = "python3 tests/faults/resize_cell.py build/flow/results/sky130hd/dwo/v13/6_final.def clkbuf_1_0_0_clk_smp 1"
 command = "make -o def THREADS=4 STAGE=6_final clocks"
 says = "clocks over their insertion or skew limit"
-needs = ["build/flow/results/sky130hd/dwo/base/6_final.spef"]
+needs = ["build/flow/results/sky130hd/dwo/v13/6_final.spef"]
 
 [[fault]]
 name = "gate_test_enable_tied"
-build = "python3 tests/faults/tie_pin.py build/flow/results/sky130hd/dwo/base/6_final.v 'g_lane[3].u_clock_gate.gate' SCE 0"
+build = "python3 tests/faults/tie_pin.py build/flow/results/sky130hd/dwo/v13/6_final.v 'g_lane[3].u_clock_gate.gate' SCE 0"
 command = "make scan-sim"
 says = "SCAN FAIL"
-needs = ["build/flow/results/sky130hd/dwo/base/6_final.v"]
+needs = ["build/flow/results/sky130hd/dwo/v13/6_final.v"]
 
 [[fault]]
 name = "scan_input_tied"
 build = "tests/faults/tie_scan_input.sh"
 command = "make scan-sim"
 says = "comes from constant 1'b0"
-needs = ["build/flow/results/sky130hd/dwo/base/6_final.v"]
+needs = ["build/flow/results/sky130hd/dwo/v13/6_final.v"]
+
+# workload power of release 1.3: at most 165 mW, of which 72 mW are the fixed
+# allowances of the nine SRAMs, so the design's own part is at most 93 mW
+[[goal]]
+figure = "power_mw"
+max = 165

@@ -1,5 +1,6 @@
-# Release 1.1 with the functional ECO of eco/: the patched copy's RTL and
-# bench, its synthesized netlist and the ECO's routed database
+# Release 1.2: release 1.1's frozen RTL with the functional ECO of eco/, the
+# locked bench, the patched copy's synthesized netlist and the ECO's routed
+# database
 include = "signoff/dwo.limits.toml"
 name = "dwo-eco"
 design = "build/eco/design.json"
@@ -314,19 +315,19 @@ reason = "a FIFO entry is read only once the synchronized Gray write pointer sho
 # The two crossing faults read the floorplan of the patched copy's netlist in
 # place of the ECO's routed DEF, because the crossings need no placement.
 [[fault]]
-patch = "tests/faults/request_sync_one_stage.patch"
+patch = "tests/faults/release_1_1/request_sync_one_stage.patch"
 build = "tests/faults/eco_floorplan_def.sh"
 fails = "crossings:synchroniser/u_pred_fifo.wr_gray"
 release = true
 
 [[fault]]
-patch = "tests/faults/ingest_raw_reset.patch"
+patch = "tests/faults/release_1_1/ingest_raw_reset.patch"
 build = "tests/faults/eco_floorplan_def.sh"
 fails = "crossings:reset/presetn"
 release = true
 
 [[fault]]
-patch = "tests/faults/lane_drops_lag.patch"
+patch = "tests/faults/release_1_1/lane_drops_lag.patch"
 fails = "bench"
 
 [[fault]]

@@ -9,13 +9,20 @@ LAYPNR := /usr/local/bin/laypnr
 EQCHECK := eqcheck
 OPENROAD := openroad
 
-# RTL_ROOT may name an exported commit in place of the work tree
+# Variants: v13 is release 1.3 from the work tree's RTL, base is release
+# 1.1's layout from its frozen RTL in release/1.1, and eco is release 1.2,
+# the ECO on base. RTL_ROOT may name another copy of the sources.
+VARIANT ?= v13
+ifeq ($(VARIANT),v13)
 RTL_ROOT ?= $(DWO_ROOT)
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RTL_ROOT)/design.json"))["files"]))')
+SYNTH := $(BUILD)/synth_v13
+else
+RTL_ROOT ?= $(DWO_ROOT)/release/1.1
 SYNTH := $(BUILD)/synth
+endif
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RTL_ROOT)/design.json"))["files"]))')
 NETLIST := $(SYNTH)/dwo.v
 VIEWS := $(BUILD)/views
-VARIANT ?= base
 RESULTS := $(BUILD)/results/sky130hd/dwo/$(VARIANT)
 
 ORFS = $(MAKE) -C $(BUILD) -f $(FLOW_HOME)/Makefile \

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 : "${PDK_ROOT:?PDK_ROOT is not set}"
 liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-netlist=${NETLIST:-build/eco/work/flow/synth/dwo.v}
+netlist=${NETLIST:-build/flow/synth_v13/dwo.v}
 spec=${SPEC:-doc/spec.rst}
 build=${BUILD:-build/crossing}
 mkdir -p $build

@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # the crossing-end checks must fail on two broken copies of the FIFO: one whose
 # write pointer is cleared at once by its own reset, and one whose wr_ready
-# takes the partner's raw reset
+# takes the partner's raw reset; and the STATUS checks on registers whose bit 2
+# leaves out the clk_msg ends of the FIFOs, with an upset holding one of them,
+# and on the registers of release 1.1, whose bit 2 reads 0 while the FIFOs run
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -28,8 +30,39 @@ run_case() {
   return 1
 }
 
+# a patch of tests/cases on the RTL, the run, and the error that the checks must give
+patch_case() {
+  local name=$1 run=$2 expected=$3 copy=$build/$1 files
+  rm -rf "$copy"
+  mkdir -p "$copy/rtl"
+  files=$(sed -n 's|^+++ b/||p' "tests/cases/$name.patch")
+  for file in $files; do
+    cp "$file" "$copy/$file"
+  done
+  if [ -z "$files" ] || ! patch -s -p1 -d "$copy" < "tests/cases/$name.patch"; then
+    echo "FAIL case $name: the patch does not apply"
+    return 1
+  fi
+  cp build/sim/files.f "$build/$name.f"
+  for file in $files; do
+    grep -v "/$file\$" "$build/$name.f" > "$build/$name.f.new"
+    echo "$copy/$file" >> "$build/$name.f.new"
+    mv "$build/$name.f.new" "$build/$name.f"
+  done
+  { echo "$PWD/tests/cases/dwo_faults.sv"; echo "$PWD/tb/dwo_crossing_checks.sv"; } >> "$build/$name.f"
+  make -s crossing-sim FILES="$build/$name.f" RUN="$run" LOG="$build/$name.log" > /dev/null 2>&1
+  if grep -q '^CROSSING CHECKS FAIL' "$build/$name.log" && grep -q "ERROR $expected" "$build/$name.log"; then
+    echo "PASS case $name: $(grep -m1 "ERROR $expected" "$build/$name.log")"
+    return 0
+  fi
+  echo "FAIL case $name: the checks did not fail with \"$expected\" ($(grep -E '^CROSSING CHECKS' "$build/$name.log" || echo no verdict))"
+  return 1
+}
+
 failed=0
 run_case async_pointer '/the reader samples these/{n;s/always_ff @(posedge wr_clk) begin/always_ff @(posedge wr_clk or negedge wr_rst_n) begin/;n;s/if (wr_clear) begin/if (!wr_rst_n || wr_clear) begin/}' || failed=$((failed + 1))
 run_case raw_ready 's/assign wr_ready = wr_running \&\& /assign wr_ready = wr_running \&\& wr_partner_rst_n \&\& /' || failed=$((failed + 1))
-echo "$failed of 2 bad copies not caught"
+patch_case status_fifo_msg_left_out "+test=recovery +upset=0" 'STATUS bit 2 read .* with the u_pred_fifo write end held' || failed=$((failed + 1))
+patch_case status_ends_1_1 "+test=apb" 'STATUS bit 2 read .* with every end running' || failed=$((failed + 1))
+echo "$failed of 4 bad copies not caught"
 [ $failed -eq 0 ]

@@ -1,5 +1,23 @@
 // Faults inside the design for the recovery run. It reaches into the RTL by name, so only the case scripts
 // bind it into dwo_tb, which drives the ports alone.
+
+// pending of a link, or a stage of its partner monitor, by +upset_flop
+`define UPSET_FORCE(link) \
+  case (dwo_tb.upset_flop) \
+    0: force link.pending = 1'b1; \
+    1: force link.monitor.first = 1'b1; \
+    2: force link.monitor.middle = 1'b1; \
+    default: force link.monitor.partner_reset_seen = 1'b1; \
+  endcase
+
+`define UPSET_RELEASE(link) \
+  case (dwo_tb.upset_flop) \
+    0: release link.pending; \
+    1: release link.monitor.first; \
+    2: release link.monitor.middle; \
+    default: release link.monitor.partner_reset_seen; \
+  endcase
+
 module dwo_faults;
   timeunit 1ns;
   timeprecision 1ps;
@@ -98,40 +116,41 @@ module dwo_faults;
   endtask
 
   // The flop is held at 1 across one edge of its clock and then left to itself. Since the partner's request
-  // is low while both ends run, it keeps the 1.
+  // is low while both ends run, pending keeps the 1, and a monitor stage passes it on to pending.
   task automatic upset(int index);
     own_edge(index);
     #(1.0);
+    dwo_tb.upset_time = $realtime;
     case (index)
-      0: force dwo_tb.dut.u_pred_fifo.wr_link.pending = 1'b1;
-      1: force dwo_tb.dut.u_pred_fifo.rd_link.pending = 1'b1;
-      2: force dwo_tb.dut.u_conf_fifo.wr_link.pending = 1'b1;
-      3: force dwo_tb.dut.u_conf_fifo.rd_link.pending = 1'b1;
-      4: force dwo_tb.dut.u_smp_cfg_mirror.src_link.pending = 1'b1;
-      5: force dwo_tb.dut.u_smp_cfg_mirror.dst_link.pending = 1'b1;
-      6: force dwo_tb.dut.u_msg_cfg_mirror.src_link.pending = 1'b1;
-      7: force dwo_tb.dut.u_msg_cfg_mirror.dst_link.pending = 1'b1;
-      8: force dwo_tb.dut.u_smp_stat_mirror.src_link.pending = 1'b1;
-      9: force dwo_tb.dut.u_smp_stat_mirror.dst_link.pending = 1'b1;
-      10: force dwo_tb.dut.u_msg_stat_mirror.src_link.pending = 1'b1;
-      11: force dwo_tb.dut.u_msg_stat_mirror.dst_link.pending = 1'b1;
+      0: `UPSET_FORCE(dwo_tb.dut.u_pred_fifo.wr_link)
+      1: `UPSET_FORCE(dwo_tb.dut.u_pred_fifo.rd_link)
+      2: `UPSET_FORCE(dwo_tb.dut.u_conf_fifo.wr_link)
+      3: `UPSET_FORCE(dwo_tb.dut.u_conf_fifo.rd_link)
+      4: `UPSET_FORCE(dwo_tb.dut.u_smp_cfg_mirror.src_link)
+      5: `UPSET_FORCE(dwo_tb.dut.u_smp_cfg_mirror.dst_link)
+      6: `UPSET_FORCE(dwo_tb.dut.u_msg_cfg_mirror.src_link)
+      7: `UPSET_FORCE(dwo_tb.dut.u_msg_cfg_mirror.dst_link)
+      8: `UPSET_FORCE(dwo_tb.dut.u_smp_stat_mirror.src_link)
+      9: `UPSET_FORCE(dwo_tb.dut.u_smp_stat_mirror.dst_link)
+      10: `UPSET_FORCE(dwo_tb.dut.u_msg_stat_mirror.src_link)
+      11: `UPSET_FORCE(dwo_tb.dut.u_msg_stat_mirror.dst_link)
       default: ;
     endcase
     own_edge(index);
     #(0.5);
     case (index)
-      0: release dwo_tb.dut.u_pred_fifo.wr_link.pending;
-      1: release dwo_tb.dut.u_pred_fifo.rd_link.pending;
-      2: release dwo_tb.dut.u_conf_fifo.wr_link.pending;
-      3: release dwo_tb.dut.u_conf_fifo.rd_link.pending;
-      4: release dwo_tb.dut.u_smp_cfg_mirror.src_link.pending;
-      5: release dwo_tb.dut.u_smp_cfg_mirror.dst_link.pending;
-      6: release dwo_tb.dut.u_msg_cfg_mirror.src_link.pending;
-      7: release dwo_tb.dut.u_msg_cfg_mirror.dst_link.pending;
-      8: release dwo_tb.dut.u_smp_stat_mirror.src_link.pending;
-      9: release dwo_tb.dut.u_smp_stat_mirror.dst_link.pending;
-      10: release dwo_tb.dut.u_msg_stat_mirror.src_link.pending;
-      11: release dwo_tb.dut.u_msg_stat_mirror.dst_link.pending;
+      0: `UPSET_RELEASE(dwo_tb.dut.u_pred_fifo.wr_link)
+      1: `UPSET_RELEASE(dwo_tb.dut.u_pred_fifo.rd_link)
+      2: `UPSET_RELEASE(dwo_tb.dut.u_conf_fifo.wr_link)
+      3: `UPSET_RELEASE(dwo_tb.dut.u_conf_fifo.rd_link)
+      4: `UPSET_RELEASE(dwo_tb.dut.u_smp_cfg_mirror.src_link)
+      5: `UPSET_RELEASE(dwo_tb.dut.u_smp_cfg_mirror.dst_link)
+      6: `UPSET_RELEASE(dwo_tb.dut.u_msg_cfg_mirror.src_link)
+      7: `UPSET_RELEASE(dwo_tb.dut.u_msg_cfg_mirror.dst_link)
+      8: `UPSET_RELEASE(dwo_tb.dut.u_smp_stat_mirror.src_link)
+      9: `UPSET_RELEASE(dwo_tb.dut.u_smp_stat_mirror.dst_link)
+      10: `UPSET_RELEASE(dwo_tb.dut.u_msg_stat_mirror.src_link)
+      11: `UPSET_RELEASE(dwo_tb.dut.u_msg_stat_mirror.dst_link)
       default: ;
     endcase
   endtask
@@ -142,5 +161,8 @@ module dwo_faults;
       dwo_tb.upset_done = dwo_tb.upset_requests;
     end
 endmodule
+
+`undef UPSET_FORCE
+`undef UPSET_RELEASE
 
 bind dwo_tb dwo_faults faults ();

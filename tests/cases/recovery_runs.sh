@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # the recovery run for pulses shorter than the minimum on each reset, at the port and reaching only the reset chain
-# or only the partner monitors, each followed by the reset of all three domains; the same without the recovery
-# where the fault lasts; and bad copies of the RTL, each of which must fail with the line given
+# or only the partner monitors, each followed by the reset of all three domains and each with the crossing-end
+# checks bound in; the same without the recovery where the fault lasts; and bad copies of the RTL, each of which
+# must fail with the line given
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -14,6 +15,7 @@ make -s sim-files SIM_BUILD="$sim" > /dev/null || { echo "FAIL the file list doe
 
 { cat "$sim/files.f"; echo "$PWD/tb/dwo_crossing_checks.sv"; } > "$build/checks.f"
 { cat "$sim/files.f"; echo "$PWD/tests/cases/dwo_faults.sv"; } > "$build/faults.f"
+{ cat "$build/faults.f"; echo "$PWD/tb/dwo_crossing_checks.sv"; } > "$build/faults_checks.f"
 
 started=$(date +%s)
 failed=0
@@ -35,7 +37,7 @@ must_pass() {
   simulate "$list" "$args" "$log"
   local status=$?
   if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" &&
-     { [ "$list" != "$build/checks.f" ] || grep -q '^CROSSING CHECKS PASS' "$log"; }; then
+     { ! grep -q '/dwo_crossing_checks.sv$' "$list" || grep -q '^CROSSING CHECKS PASS' "$log"; }; then
     echo "PASS $args"
   else
     echo "FAIL $args (exit $status), see $log"
@@ -70,7 +72,7 @@ bad_list() {
 for domain in smp msg pclk; do
   must_pass "$build/checks.f" "+test=recovery +pulse=$domain"
   for reach in chain monitors; do
-    must_pass "$build/faults.f" "+test=recovery +pulse=$domain +reach=$reach"
+    must_pass "$build/faults_checks.f" "+test=recovery +pulse=$domain +reach=$reach"
   done
 done
 

@@ -38,7 +38,7 @@ done
 # bad copies, each in place of its file in the simulator's file list
 make -s sim-files SIM_BUILD="$build" > /dev/null || { echo "FAIL the file list does not build"; exit 1; }
 for bad in "commit_pending_smp_only|dwo_apb_regs|+late=msg +release_order=0|with clk_msg stopped from power-up" \
-           "monitor_first_sampled|dwo_reset_monitor|+late=pclk +release_order=1|still pending"; do
+           "monitor_first_sampled|dwo_reset_monitor|+late=pclk +release_order=1|still pending|read of 004 returned [0-9a-f]*X"; do
   IFS='|' read -r name file run expected <<< "$bad"
   mkdir -p "$build/$name"
   patch -s -o "$build/$name/$file.sv" "rtl/$file.sv" "tests/cases/$name.patch" ||
@@ -47,8 +47,8 @@ for bad in "commit_pending_smp_only|dwo_apb_regs|+late=msg +release_order=0|with
   log=$build/sequence_$name.log
   timeout 600 make -s crossing-sim SIM_BUILD="$build" FILES="$build/$name.f" RUN="+test=sequence $run +seed=1" \
     LOG="$log" > /dev/null 2>&1
-  if grep -q '^BENCH FAIL' "$log" && grep -q "ERROR.*$expected" "$log"; then
-    echo "PASS $run with $name.patch fails: $(grep -m 1 "ERROR.*$expected" "$log")"
+  if grep -q '^BENCH FAIL' "$log" && grep -Eq "ERROR.*($expected)" "$log"; then
+    echo "PASS $run with $name.patch fails: $(grep -Em 1 "ERROR.*($expected)" "$log")"
   else
     echo "FAIL $run with $name.patch did not fail with ($expected), see $log"
     grep -E 'ERROR|^BENCH' "$log" | head -5

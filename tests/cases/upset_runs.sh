@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# the recovery run for an upset of pending in each of the twelve crossing ends: with the recovery the run must
-# pass, which needs the upset to show in STATUS bits 0 or 1; without it the run must fail on some other line;
-# and with a pending flop that the partner's request never clears it must fail
+# the recovery run for an upset of pending, or of a partner monitor stage, in each of the twelve crossing ends:
+# with the crossing-end checks bound in every run must pass, which needs the end's STATUS bit to fall within its
+# bound and the recovery of that bit alone; without the recovery the fault must last; with a pending flop that
+# the partner's request never clears it must fail; and on the registers of release 1.1 an upset in any of the
+# eight ends outside pclk must fail because STATUS does not tell the controller to recover
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -12,68 +14,120 @@ build=$sim/upsets
 mkdir -p "$build"
 make -s sim-files SIM_BUILD="$sim" > /dev/null || { echo "FAIL the file list does not build"; exit 1; }
 
-{ cat "$sim/files.f"; echo "$PWD/tests/cases/dwo_faults.sv"; } > "$build/faults.f"
+faults=$PWD/tests/cases/dwo_faults.sv
+checks=$PWD/tb/dwo_crossing_checks.sv
+{ cat "$sim/files.f"; echo "$faults"; } > "$build/faults.f"
+{ cat "$sim/files.f"; echo "$faults"; echo "$checks"; } > "$build/checks.f"
+
+# bad copies of whole RTL files, each in place of its file in the list
+bad_copy() {
+  local name=$1 copy=$build/$1 files list
+  rm -rf "$copy"
+  mkdir -p "$copy/rtl"
+  files=$(sed -n 's|^+++ b/||p' "tests/cases/$name.patch")
+  for file in $files; do
+    cp "$file" "$copy/$file"
+  done
+  [ -n "$files" ] && patch -s -p1 -d "$copy" < "tests/cases/$name.patch" || return 1
+  list=$(cat "$sim/files.f")
+  for file in $files; do
+    list=$(echo "$list" | sed "s|^.*/$file\$|$copy/$file|")
+  done
+  { echo "$list"; echo "$faults"; } > "$build/$name.f"
+}
 mkdir -p "$build/pending_never_cleared"
 patch -s -o "$build/pending_never_cleared/dwo_cdc_link.sv" rtl/dwo_cdc_link.sv tests/cases/pending_never_cleared.patch ||
   { echo "FAIL pending_never_cleared.patch does not apply"; exit 1; }
-{ grep -v '/rtl/dwo_cdc_link.sv$' "$sim/files.f"; echo "$build/pending_never_cleared/dwo_cdc_link.sv";
-  echo "$PWD/tests/cases/dwo_faults.sv"; } > "$build/pending_never_cleared.f"
+{ grep -v '/rtl/dwo_cdc_link.sv$' "$sim/files.f"; echo "$build/pending_never_cleared/dwo_cdc_link.sv"; echo "$faults"; } \
+  > "$build/pending_never_cleared.f"
+bad_copy status_ends_1_1 || { echo "FAIL status_ends_1_1.patch does not apply to rtl/"; exit 1; }
 
 started=$(date +%s)
 failed=0
+runs=0
 unseen='not told to recover'
+flops="pending first middle partner_reset_seen"
+outside="0 1 2 3 5 7 8 10"
 
-simulate() {
-  timeout 600 make -s crossing-sim SIM_BUILD="$sim" FILES="$1" RUN="$2" LOG="$3" > /dev/null 2>&1
+# runs of "name|file list|plusargs", three at a time
+run_all() {
+  local running=0 name files args
+  for job in "$@"; do
+    IFS='|' read -r name files args <<< "$job"
+    rm -f "$build/$name.log" "$build/$name.exit"
+    (
+      timeout 600 make -s crossing-sim SIM_BUILD="$sim" FILES="$files" RUN="+test=recovery $args" \
+        LOG="$build/$name.log" > /dev/null 2>&1
+      echo $? > "$build/$name.exit"
+    ) &
+    running=$((running + 1))
+    if [ $running -ge 3 ]; then
+      wait -n
+      running=$((running - 1))
+    fi
+  done
+  wait
 }
 
-# ends whose upset the controller is not told of stand in signoff/pending as upset_runs.N; such a run must fail with
-# that error alone, and a listed end that passes must have its row removed
-pending=${PENDING:-signoff/pending}
-[ -f "$pending" ] || { echo "FAIL $pending is missing"; exit 1; }
-listed=" $(sed -n 's/^upset_runs\.\([0-9][0-9]*\)[[:space:]].*/\1/p' "$pending" | tr '\n' ' ')"
-misses=0
-
+jobs=()
 for end in 0 1 2 3 4 5 6 7 8 9 10 11; do
-  log=$build/upset_$end.log
-  simulate "$build/faults.f" "+test=recovery +upset=$end" "$log"
-  status=$?
-  if [[ "$listed" == *" $end "* ]]; then
-    errors=$(grep -c ERROR "$log")
-    if grep -q '^BENCH FAIL' "$log" && [ "$errors" -eq 1 ] && grep -q "ERROR.*$unseen" "$log"; then
-      echo "MISS +upset=$end, listed in $pending: $(grep -m 1 ERROR "$log" | sed 's/^[0-9]* //')"
-      misses=$((misses + 1))
-    elif grep -q '^BENCH PASS' "$log"; then
-      echo "FAIL +upset=$end passes, so its row upset_runs.$end must be removed from $pending"
-      failed=$((failed + 1))
+  for flop in $flops; do
+    jobs+=("upset_${end}_$flop|$build/checks.f|+upset=$end +upset_flop=$flop")
+  done
+  jobs+=("upset_${end}_not_recovered|$build/faults.f|+upset=$end +no_recovery")
+done
+for end in $outside; do
+  for flop in $flops; do
+    jobs+=("release_1_1_${end}_$flop|$build/status_ends_1_1.f|+upset=$end +upset_flop=$flop")
+  done
+done
+jobs+=("pending_never_cleared|$build/pending_never_cleared.f|+upset=4")
+run_all "${jobs[@]}"
+
+# patched RTL: every upset is seen and recovered, with the crossing-end checks passing
+for end in 0 1 2 3 4 5 6 7 8 9 10 11; do
+  for flop in $flops; do
+    log=$build/upset_${end}_$flop.log
+    status=$(cat "$build/upset_${end}_$flop.exit" 2> /dev/null || echo none)
+    runs=$((runs + 1))
+    if [ "$status" = 0 ] && grep -q '^BENCH PASS' "$log" && grep -q '^CROSSING CHECKS PASS' "$log"; then
+      echo "PASS +upset=$end +upset_flop=$flop: $(grep -m 1 'as the controller sees it' "$log" | sed 's/^.*sees it: //')"
     else
-      echo "FAIL +upset=$end (exit $status) fails otherwise than its row in $pending says, see $log"
-      grep -E 'ERROR|^BENCH' "$log" | head -4
+      echo "FAIL +upset=$end +upset_flop=$flop (exit $status), see $log"
+      grep -E 'ERROR|^BENCH|^CROSSING' "$log" | head -4
       failed=$((failed + 1))
     fi
-  elif [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log"; then
-    echo "PASS +upset=$end: $(grep -m 1 'as the controller sees it' "$log" | sed 's/^[0-9]* //')"
-  else
-    echo "FAIL +upset=$end (exit $status), see $log"
-    grep -E 'ERROR|^BENCH' "$log" | head -4
-    failed=$((failed + 1))
-  fi
+  done
 
   # the fault must last past the point where the recovery would have been
   log=$build/upset_${end}_not_recovered.log
-  simulate "$build/faults.f" "+test=recovery +upset=$end +no_recovery" "$log"
-  status=$?
+  runs=$((runs + 1))
   lasting=$(grep ERROR "$log" | grep -v "$unseen" | head -1)
   if grep -q '^BENCH FAIL' "$log" && [ -n "$lasting" ]; then
     echo "PASS +upset=$end without the recovery fails: $lasting"
   else
-    echo "FAIL +upset=$end without the recovery shows nothing after the upset (exit $status), see $log"
+    echo "FAIL +upset=$end without the recovery shows nothing after the upset, see $log"
     failed=$((failed + 1))
   fi
 done
 
+# release 1.1: the ends outside pclk are held without a sign in STATUS
+for end in $outside; do
+  for flop in $flops; do
+    log=$build/release_1_1_${end}_$flop.log
+    runs=$((runs + 1))
+    if grep -q '^BENCH FAIL' "$log" && grep -q "ERROR.*$unseen" "$log"; then
+      echo "PASS +upset=$end +upset_flop=$flop fails on release 1.1: $(grep -m 1 "ERROR.*$unseen" "$log" | sed 's/^.*set by an upset: //')"
+    else
+      echo "FAIL +upset=$end +upset_flop=$flop on release 1.1 did not fail with \"$unseen\", see $log"
+      grep -E 'ERROR|^BENCH' "$log" | head -4
+      failed=$((failed + 1))
+    fi
+  done
+done
+
 log=$build/pending_never_cleared.log
-simulate "$build/pending_never_cleared.f" "+test=recovery +upset=4" "$log"
+runs=$((runs + 1))
 if grep -q '^BENCH FAIL' "$log" && grep -Eq 'ERROR.*(still pending|still low|not running)' "$log"; then
   echo "PASS +upset=4 with a pending flop that the partner's request never clears fails: $(grep -Em 1 'ERROR.*(still pending|still low|not running)' "$log")"
 else
@@ -81,5 +135,5 @@ else
   failed=$((failed + 1))
 fi
 
-echo "upset runs: $failed of 25 failed, $misses listed misses, $(($(date +%s) - started)) s"
+echo "upset runs: $failed of $runs failed, $(($(date +%s) - started)) s"
 [ $failed -eq 0 ]

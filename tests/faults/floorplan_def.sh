@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-results=build/flow/results/sky130hd/dwo/base
+results=build/flow/results/sky130hd/dwo/v13
 make THREADS=4 floorplan
 make STAGE=2_floorplan def
 cp $results/2_floorplan.def $results/6_final.def

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-netlist=build/flow/results/sky130hd/dwo/${VARIANT:-base}/6_final.v
+netlist=build/flow/results/sky130hd/dwo/${VARIANT:-v13}/6_final.v
 scan=build/scan
 mkdir -p $scan
 
