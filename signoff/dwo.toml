@@ -333,8 +333,13 @@ command = "make scan-sim"
 says = "comes from constant 1'b0"
 needs = ["build/flow/results/sky130hd/dwo/v13/6_final.v"]
 
-# workload power of release 1.3: at most 165 mW, of which 72 mW are the fixed
-# allowances of the nine SRAMs, so the design's own part is at most 93 mW
+# workload power of release 1.3, and the part of it that the design controls,
+# without the fixed allowance of 8 mW for each of the nine SRAMs
 [[goal]]
 figure = "power_mw"
 max = 165
+
+[[goal]]
+figure = "design_power_mw"
+value = "power_mw - 72"
+max = 93

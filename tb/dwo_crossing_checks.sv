@@ -97,8 +97,9 @@ module crossing_output_check #(
   always @(negedge rst_n)
     assert_time = $realtime;
 
+  // a fault forced into the design changes the outputs at once, so the fault window is left out
   always @(outputs)
-    if (enable && $realtime != rise_time && $realtime != assert_time)
+    if (enable && !dwo_tb.fault_window && $realtime != rise_time && $realtime != assert_time)
       report($sformatf("changed to %b between its own clock edges", outputs));
 
   always @(data)
@@ -207,6 +208,8 @@ endmodule
 
 // a crossing end runs again within the bound of the reset and clock-stop sequence once both of its domains have
 // been released and both clocks have run that long since the later release or start. A stall is reported once.
+// A fault that the bench forces into the design holds the end until the recovery, so the bound then runs from
+// the end of the fault window.
 module crossing_run_check #(
   parameter string NAME = "",
   parameter int OWN = 0,
@@ -221,6 +224,7 @@ module crossing_run_check #(
   timeprecision 1ps;
 
   bit stalled;
+  realtime window_end = -1.0;
   int errors;
 
   function automatic realtime later_of(realtime a, realtime b);
@@ -235,6 +239,9 @@ module crossing_run_check #(
              !dwo_tb.clock_stopped[OWN] && !dwo_tb.clock_stopped[PARTNER];
       later = later_of(later_of(dwo_tb.release_time[OWN], dwo_tb.release_time[PARTNER]),
                        later_of(dwo_tb.clock_start[OWN], dwo_tb.clock_start[PARTNER]));
+      if (dwo_tb.fault_window)
+        window_end = $realtime;
+      later = later_of(later, window_end);
       if (run === 1'b1)
         stalled = 0;
       else if (both && $realtime - later > BOUND && !stalled) begin
@@ -245,6 +252,96 @@ module crossing_run_check #(
                    NAME, $realtime - later, BOUND);
       end
     end
+endmodule
+
+// A STATUS read returns a bit high once every end of its crossings has run for the bit's bound, and low once one
+// of them has been held that long, with the clocks of the bit's domains and pclk running and their resets
+// released throughout. Each condition is taken as it stands at the edge that samples the setup phase, where
+// the read data is loaded, and the data is compared at the access phase.
+module status_bit_check #(
+  parameter string NAME = "",
+  parameter int INDEX = 0,
+  parameter real BOUND = 399.0,
+  parameter string END_0 = "",
+  parameter string END_1 = "",
+  parameter string END_2 = "",
+  parameter string END_3 = ""
+) (
+  input logic            enable,
+  input logic            domains_running,
+  input logic [3:0]      running,
+  input logic            pclk,
+  input logic            psel,
+  input logic            penable,
+  input logic            pwrite,
+  input logic [11:0]     paddr,
+  input logic [31:0]     prdata
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int ENDS = 4;
+  string end_name[ENDS] = '{END_0, END_1, END_2, END_3};
+
+  bit all_now;
+  realtime all_since;
+  bit held_now[ENDS];
+  realtime held_since[ENDS];
+  bit reading;
+  bit want_high;
+  int want_low;
+  real lasted;
+  int highs;
+  int lows;
+  int errors;
+
+  function automatic void report(string message);
+    errors++;
+    if (errors <= 5)
+      $display("%0t ERROR %s %s", $realtime, NAME, message);
+  endfunction
+
+  always @(running or domains_running) begin
+    bit now;
+    now = domains_running === 1'b1 && &running === 1'b1;
+    if (now && !all_now)
+      all_since = $realtime;
+    all_now = now;
+    for (int e = 0; e < ENDS; e++) begin
+      now = domains_running === 1'b1 && running[e] === 1'b0;
+      if (now && !held_now[e])
+        held_since[e] = $realtime;
+      held_now[e] = now;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (reading && psel === 1'b1 && penable === 1'b1) begin
+      reading = 0;
+      if (want_high) begin
+        highs++;
+        if (prdata[INDEX] !== 1'b1)
+          report($sformatf("read %08h, with every end running for %0.1f ns, bound %0.0f ns", prdata, lasted, BOUND));
+      end
+      if (want_low >= 0) begin
+        lows++;
+        if (prdata[INDEX] !== 1'b0)
+          report($sformatf("read %08h, with the %s held for %0.1f ns, bound %0.0f ns", prdata, end_name[want_low],
+                           lasted, BOUND));
+      end
+    end
+    if (enable && psel === 1'b1 && penable === 1'b0 && pwrite === 1'b0 && paddr === 12'h004) begin
+      reading = 1;
+      want_high = all_now && $realtime - all_since >= BOUND;
+      lasted = $realtime - all_since;
+      want_low = -1;
+      for (int e = 0; e < ENDS; e++)
+        if (held_now[e] && $realtime - held_since[e] >= BOUND && want_low < 0) begin
+          want_low = e;
+          lasted = $realtime - held_since[e];
+        end
+    end
+  end
 endmodule
 
 module dwo_crossing_checks;
@@ -260,6 +357,9 @@ module dwo_crossing_checks;
   localparam real FIFO_NS = 191.0;
   localparam real SMP_BUS_NS = 269.0;
   localparam real MSG_BUS_NS = 372.0;
+  localparam real SMP_STATUS_NS = 399.0;
+  localparam real MSG_STATUS_NS = 517.0;
+  localparam real FIFO_STATUS_NS = 336.0;
 
 
   crossing_state_check #(.NAME("u_pred_fifo.wr_gray"), .WIDTH(4), .K(MSG_K)) pred_write_state (
@@ -376,6 +476,43 @@ module dwo_crossing_checks;
     .enable(dwo_tb.settled), .clk(dwo_tb.clk_msg), .run(dwo_tb.dut.u_msg_stat_mirror.src_link.run));
   crossing_run_check #(.NAME("u_msg_stat_mirror destination"), .OWN(BUS), .PARTNER(MSG), .BOUND(MSG_BUS_NS)) msg_stat_destination_run (
     .enable(dwo_tb.settled), .clk(dwo_tb.pclk), .run(dwo_tb.dut.u_msg_stat_mirror.dst_link.run));
+
+  // STATUS bits against the run states of their ends
+  status_bit_check #(.NAME("STATUS bit 0"), .INDEX(0), .BOUND(SMP_STATUS_NS),
+    .END_0("u_smp_cfg_mirror source"), .END_1("u_smp_cfg_mirror destination"), .END_2("u_smp_stat_mirror source"),
+    .END_3("u_smp_stat_mirror destination")) status_smp (
+    .enable(dwo_tb.settled),
+    .domains_running(dwo_tb.released[SMP] && dwo_tb.released[BUS] && dwo_tb.clock_run[SMP] && !dwo_tb.clock_stopped[SMP] &&
+                     dwo_tb.clock_run[BUS] && !dwo_tb.clock_stopped[BUS]),
+    .running({dwo_tb.dut.u_smp_stat_mirror.dst_link.run, dwo_tb.dut.u_smp_stat_mirror.src_link.run,
+              dwo_tb.dut.u_smp_cfg_mirror.dst_link.run, dwo_tb.dut.u_smp_cfg_mirror.src_link.run}),
+    .pclk(dwo_tb.pclk), .psel(dwo_tb.apb_psel), .penable(dwo_tb.apb_penable), .pwrite(dwo_tb.apb_pwrite),
+    .paddr(dwo_tb.apb_paddr), .prdata(dwo_tb.apb_prdata));
+  status_bit_check #(.NAME("STATUS bit 1"), .INDEX(1), .BOUND(MSG_STATUS_NS),
+    .END_0("u_msg_cfg_mirror source"), .END_1("u_msg_cfg_mirror destination"), .END_2("u_msg_stat_mirror source"),
+    .END_3("u_msg_stat_mirror destination")) status_msg (
+    .enable(dwo_tb.settled),
+    .domains_running(dwo_tb.released[MSG] && dwo_tb.released[BUS] && dwo_tb.clock_run[MSG] && !dwo_tb.clock_stopped[MSG] &&
+                     dwo_tb.clock_run[BUS] && !dwo_tb.clock_stopped[BUS]),
+    .running({dwo_tb.dut.u_msg_stat_mirror.dst_link.run, dwo_tb.dut.u_msg_stat_mirror.src_link.run,
+              dwo_tb.dut.u_msg_cfg_mirror.dst_link.run, dwo_tb.dut.u_msg_cfg_mirror.src_link.run}),
+    .pclk(dwo_tb.pclk), .psel(dwo_tb.apb_psel), .penable(dwo_tb.apb_penable), .pwrite(dwo_tb.apb_pwrite),
+    .paddr(dwo_tb.apb_paddr), .prdata(dwo_tb.apb_prdata));
+  status_bit_check #(.NAME("STATUS bit 2"), .INDEX(2), .BOUND(FIFO_STATUS_NS),
+    .END_0("u_pred_fifo write end"), .END_1("u_pred_fifo read end"), .END_2("u_conf_fifo write end"),
+    .END_3("u_conf_fifo read end")) status_fifo (
+    .enable(dwo_tb.settled),
+    .domains_running(dwo_tb.released[SMP] && dwo_tb.released[MSG] && dwo_tb.released[BUS] && dwo_tb.clock_run[SMP] &&
+                     !dwo_tb.clock_stopped[SMP] && dwo_tb.clock_run[MSG] && !dwo_tb.clock_stopped[MSG] &&
+                     dwo_tb.clock_run[BUS] && !dwo_tb.clock_stopped[BUS]),
+    .running({dwo_tb.dut.u_conf_fifo.rd_link.run, dwo_tb.dut.u_conf_fifo.wr_link.run,
+              dwo_tb.dut.u_pred_fifo.rd_link.run, dwo_tb.dut.u_pred_fifo.wr_link.run}),
+    .pclk(dwo_tb.pclk), .psel(dwo_tb.apb_psel), .penable(dwo_tb.apb_penable), .pwrite(dwo_tb.apb_pwrite),
+    .paddr(dwo_tb.apb_paddr), .prdata(dwo_tb.apb_prdata));
+
+  final
+    $display("STATUS READS HELD TO THEIR ENDS bit 0 %0d high %0d low, bit 1 %0d high %0d low, bit 2 %0d high %0d low",
+             status_smp.highs, status_smp.lows, status_msg.highs, status_msg.lows, status_fifo.highs, status_fifo.lows);
 
   echo_block_count pred_read_echo (
     .clk(dwo_tb.clk_smp), .blocked(dwo_tb.dut.u_pred_fifo.rd_link.echo_blocked), .first_block(dwo_tb.dut.u_pred_fifo.rd_link.monitor.echo_block),
@@ -519,7 +656,10 @@ module dwo_crossing_checks;
         smp_stat_source_run.errors +
         smp_stat_destination_run.errors +
         msg_stat_source_run.errors +
-        msg_stat_destination_run.errors;
+        msg_stat_destination_run.errors +
+        status_smp.errors +
+        status_msg.errors +
+        status_fifo.errors;
     $display("CROSSING CHECKS %s, %0d errors", errors == 0 ? "PASS" : "FAIL", errors);
   end
 endmodule

@@ -14,8 +14,10 @@ module dwo_tb;
   localparam int BUS_K = 3;
   localparam real DRIVE_NS = 1.0;
   localparam real FIFO_RESTART_NS = 191.0;
-  localparam real SMP_PCLK_RESTART_NS = 269.0;
-  localparam real MSG_PCLK_RESTART_NS = 372.0;
+  localparam real SMP_STATUS_NS = 399.0;
+  localparam real MSG_STATUS_NS = 517.0;
+  localparam real FIFO_STATUS_NS = 336.0;
+  localparam real BUS_STATUS_NS = 3 * PCLK_PERIOD;
   localparam int RING = 4096;
   localparam int SMP = 0;
   localparam int MSG = 1;
@@ -25,7 +27,7 @@ module dwo_tb;
   localparam int KIND_OPEN = 2;
   localparam int OPEN_BOUND = 6 + 16 * CHANNELS + 40;
   localparam bit [CHANNELS-1:0] ALL_CHANNELS = '1;
-  localparam bit [31:0] ID_VALUE = 32'h0d300100 | CHANNELS;
+  localparam bit [31:0] ID_VALUE = 32'h0d300200 | CHANNELS;
 
   localparam bit [11:0] ADDR_ID = 12'h000;
   localparam bit [11:0] ADDR_STATUS = 12'h004;
@@ -859,7 +861,7 @@ module dwo_tb;
         fail($sformatf("crossings not running (STATUS %08h)", status));
         break;
       end
-    end while (status[1:0] != 2'b11);
+    end while (status[2:0] != 3'b111);
   endtask
 
   // correlator bank
@@ -2124,7 +2126,7 @@ module dwo_tb;
                      latest_epoch % EPOCHS));
 
     apb_read(ADDR_STATUS, value);
-    if (value[15:8] != 0 || value[1:0] != 2'b11)
+    if (value[15:8] != 0 || value[2:0] != 3'b111)
       fail($sformatf("%s: STATUS reads %08h", when, value));
   endtask
 
@@ -3006,40 +3008,34 @@ module dwo_tb;
     check_counters("after a held clk_smp reset");
   endtask
 
-  // in test mode no partner monitor takes rst_msg_n, so the pclk ends of the clk_msg crossings keep running
+  // In test mode no partner monitor takes rst_msg_n, so only the clk_msg ends restart, against partner ends
+  // that kept running. Bits 1 and 2 show those ends and must be high again within their bounds.
   task automatic msg_reset_in_test_mode();
     bit [31:0] value;
-    int polls;
     monitor_reads = 0;
     trk_hold = 1;
     wait (!trk_busy);
     apb_read(ADDR_STATUS, value);
-    if (!value[1])
+    if (value[2:0] != 3'b111)
       fail($sformatf("STATUS reads %08h before the clk_msg reset in test mode", value));
     off_clock_edges();
     test_mode = 1;
     repeat (4)
       @(posedge pclk);
-    pulse_reset(MSG, MSG_RESET_NS);
-    for (int n = 0; n < 12; n++) begin
-      apb_read(ADDR_STATUS, value);
-      if (!value[1])
-        fail($sformatf("STATUS reads %08h after a clk_msg reset in test mode, read %0d after it", value, n));
-    end
+    fork
+      measure_run_again(3'b110, "after a clk_msg reset in test mode");
+      pulse_reset(MSG, MSG_RESET_NS);
+    join
 
     // leave test mode through a functional reset of clk_msg
     off_clock_edges();
     test_mode = 0;
     repeat (4)
       @(posedge pclk);
-    pulse_reset(MSG, MSG_RESET_NS);
-    polls = 0;
-    do begin
-      apb_read(ADDR_STATUS, value);
-      polls++;
-    end while (!value[1] && polls < 200);
-    if (!value[1])
-      fail($sformatf("STATUS reads %08h after the clk_msg reset that ends test mode", value));
+    fork
+      measure_run_again(3'b110, "after the clk_msg reset that ends test mode");
+      pulse_reset(MSG, MSG_RESET_NS);
+    join
     trk_hold = 0;
   endtask
 
@@ -3777,41 +3773,72 @@ module dwo_tb;
     endcase
   endfunction
 
+  // STATUS bits and the two domains whose crossing ends each one shows
+  int status_domains[3][2] = '{'{SMP, BUS}, '{MSG, BUS}, '{SMP, MSG}};
+  real status_bound[3] = '{SMP_STATUS_NS, MSG_STATUS_NS, FIFO_STATUS_NS};
+
+  // presetn resets the synchronizers of bit 2, so that bit waits for pclk as well
+  function automatic bit status_released(int index);
+    return released[status_domains[index][0]] && released[status_domains[index][1]] && released[BUS];
+  endfunction
+
+  function automatic realtime status_since(int index, bit starts);
+    realtime since;
+    int first;
+    int second;
+    first = status_domains[index][0];
+    second = status_domains[index][1];
+    since = later_of(release_time[first], release_time[second]);
+    if (starts)
+      since = later_of(since, later_of(clock_start[first], clock_start[second]));
+    return since;
+  endfunction
+
+  // the bound from status_since, which for bit 2 reaches at least three pclk periods past presetn's release
+  function automatic real status_allowed(int index, realtime since, bit starts);
+    realtime bus;
+    if (index != 2)
+      return status_bound[index];
+    bus = starts ? later_of(release_time[BUS], clock_start[BUS]) : release_time[BUS];
+    return bus + BUS_STATUS_NS - since > FIFO_STATUS_NS ? bus + BUS_STATUS_NS - since : FIFO_STATUS_NS;
+  endfunction
+
   // The read data of a poll is loaded on the edge that takes the setup phase, from STATUS as the pclk edge
   // before it left it (apb_state_time). Polls back to back see every second edge, so a time measured from
   // them is at most one pclk period above the true one, and it is held to the bound as it is.
-  real restart_worst[2] = '{-1.0, -1.0};
+  real restart_worst[3] = '{-1.0, -1.0, -1.0};
 
-  task automatic measure_restart(bit [1:0] wanted, string when);
+  task automatic measure_restart(bit [2:0] wanted, string when);
     bit [31:0] status;
-    bit [1:0] seen;
+    bit [2:0] seen;
     realtime started;
-    real bounds[2] = '{SMP_PCLK_RESTART_NS, MSG_PCLK_RESTART_NS};
-    int partners[2] = '{SMP, MSG};
     started = $realtime;
     seen = 0;
     while ((seen & wanted) != wanted) begin
       apb_read(ADDR_STATUS, status);
-      for (int b = 0; b < 2; b++) begin
+      for (int b = 0; b < 3; b++) begin
         realtime later;
         real measured;
-        if (!wanted[b] || seen[b] || !status[b] || !released[partners[b]] || !released[BUS])
+        real allowed;
+        if (!wanted[b] || seen[b] || !status[b] || !status_released(b))
           continue;
-        later = later_of(release_time[partners[b]], release_time[BUS]);
+        later = status_since(b, 0);
         if (apb_state_time < later)
           continue;
         seen[b] = 1;
         measured = apb_state_time - later;
+        allowed = status_allowed(b, later, 0);
         if (measured > restart_worst[b])
           restart_worst[b] = measured;
         $display("%0t STATUS bit %0d high %0.1f ns after the later release %s (bound %0.0f ns)", $realtime, b,
-                 measured, when, bounds[b]);
-        if (measured > bounds[b])
+                 measured, when, allowed);
+        // edge times carry 1 ps of rounding, so a poll exactly on the bound can land just past it
+        if (measured > allowed + 0.001)
           fail($sformatf("STATUS bit %0d high %0.1f ns after the later release %s, bound %0.0f ns", b, measured,
-                         when, bounds[b]));
+                         when, allowed));
       end
       if ((seen & wanted) != wanted && $realtime - started > 20000.0) begin
-        fail($sformatf("STATUS bits %02b still low 20 us %s (STATUS %08h)", wanted & ~seen, when, status));
+        fail($sformatf("STATUS bits %03b still low 20 us %s (STATUS %08h)", wanted & ~seen, when, status));
         break;
       end
     end
@@ -3861,7 +3888,7 @@ module dwo_tb;
       if (d == BUS)
         fork
           begin
-            measure_restart({late != MSG, late != SMP}, "at power-up");
+            measure_restart({late != SMP && late != MSG, late != MSG, late != SMP}, "at power-up");
             powerup_measured = 1;
           end
         join_none
@@ -3875,7 +3902,7 @@ module dwo_tb;
       wait_released(BUS);
       fork
         begin
-          measure_restart(2'b11, "of pclk after a late start");
+          measure_restart(3'b111, "of pclk after a late start");
           powerup_measured = 1;
         end
       join_none
@@ -3958,11 +3985,11 @@ module dwo_tb;
       repeat (random_range(10, 40))
         @(posedge pclk);
       apb_read(ADDR_STATUS, status);
-      if (status[15:8] != 8'(ALL_CHANNELS) || status[1:0] != 2'b10)
+      if (status[15:8] != 8'(ALL_CHANNELS) || status[2:0] != 3'b010)
         fail($sformatf("STATUS reads %08h with clk_smp stopped from power-up and every channel committed", status));
     end
     fork
-      measure_restart(2'b01, "of clk_smp after the idle mode");
+      measure_restart(3'b101, "of clk_smp after the idle mode");
       start_smp(0, 0);
     join
     wait_commits("after clk_smp started");
@@ -3979,11 +4006,11 @@ module dwo_tb;
       repeat (random_range(10, 40))
         @(posedge pclk);
       apb_read(ADDR_STATUS, status);
-      if (status[15:8] != 8'(ALL_CHANNELS) || status[1:0] != 2'b01)
+      if (status[15:8] != 8'(ALL_CHANNELS) || status[2:0] != 3'b001)
         fail($sformatf("STATUS reads %08h with clk_msg stopped from power-up and every channel committed", status));
     end
     fork
-      measure_restart(2'b10, "of clk_msg after a late start");
+      measure_restart(3'b110, "of clk_msg after a late start");
       start_late(MSG);
     join
     wait_commits("after clk_msg started");
@@ -3991,7 +4018,7 @@ module dwo_tb;
       apply_commit(c, 0, want_cfg[c]);
   endtask
 
-  // a clock stopped without a reset leaves STATUS bits 0 and 1 high, read back to back during the stop
+  // a clock stopped without a reset leaves STATUS bits 2:0 high, read back to back during the stop
   task automatic stops_keep_status();
     bit [31:0] status;
     realtime stopped;
@@ -4003,12 +4030,12 @@ module dwo_tb;
       else
         while ($realtime - stopped < 2000.0) begin
           apb_read(ADDR_STATUS, status);
-          if (status[1:0] != 2'b11)
+          if (status[2:0] != 3'b111)
             fail($sformatf("STATUS reads %08h with %s stopped without a reset", status, clock_name(d)));
         end
       release_clock(d);
       apb_read(ADDR_STATUS, status);
-      if (status[1:0] != 2'b11)
+      if (status[2:0] != 3'b111)
         fail($sformatf("STATUS reads %08h after %s restarted without a reset", status, clock_name(d)));
     end
   endtask
@@ -4025,8 +4052,8 @@ module dwo_tb;
     return -1;
   endfunction
 
-  // The FIFOs have no STATUS bit. With the tracking link held, the confirmation of the given channel is taken
-  // on the first clk_msg edge after their bound, where the scoreboard takes it as delivered.
+  // With the tracking link held, the confirmation of the given channel is taken on the first clk_msg edge after
+  // the FIFOs' restart bound, where the scoreboard takes it as delivered.
   task automatic probe_at_bound(int pick, string when);
     realtime since;
     int taken;
@@ -4047,7 +4074,7 @@ module dwo_tb;
       fail("bench: a confirmation after the FIFOs' bound is not held as delivered");
   endtask
 
-  // a clk_msg reset in mid-traffic, after which STATUS bit 1 and the FIFOs restart within their bounds
+  // a clk_msg reset in mid-traffic, after which STATUS bits 1 and 2 and the FIFOs restart within their bounds
   task automatic msg_reset_probe();
     int pick;
     do begin
@@ -4059,7 +4086,7 @@ module dwo_tb;
         trk_hold = 0;
     end while (pick < 0);
     fork
-      measure_restart(2'b10, "of clk_msg");
+      measure_restart(3'b110, "of clk_msg");
       begin
         off_clock_edges();
         rst_msg_n = 0;
@@ -4239,7 +4266,7 @@ module dwo_tb;
       repeat (random_range(10, 40))
         @(posedge pclk);
       apb_read(ADDR_STATUS, status);
-      if (status[1:0] != 2'b10)
+      if (status[2:0] != 3'b010)
         fail($sformatf("STATUS reads %08h in the idle mode", status));
     end
 
@@ -4254,7 +4281,7 @@ module dwo_tb;
     cor_last = resume + 60;
     mark = $realtime;
     fork
-      measure_restart(2'b01, "of clk_smp");
+      measure_restart(3'b101, "of clk_smp");
       start_smp(release_order % 2, 1);
     join
     wait_first_span_after(mark);
@@ -4264,7 +4291,7 @@ module dwo_tb;
     check_counters("end of sequence");
     $display("%0t %0d confirmations held as delivered by the FIFOs' restart bound", $realtime,
              bound_held_confirmations());
-    if (restart_worst[0] < 0.0 || restart_worst[1] < 0.0 || fifo_probe_ns < 0.0)
+    if (restart_worst[0] < 0.0 || restart_worst[1] < 0.0 || restart_worst[2] < 0.0 || fifo_probe_ns < 0.0)
       fail("a restart bound was not measured");
   endtask
 
@@ -4350,43 +4377,51 @@ module dwo_tb;
       fail("no whole span that began on its first epoch after a clk_smp reset");
   endtask
 
-  // STATUS bit 0 (clk_smp) or 1 (clk_msg), polled back to back until it is seen high after having been seen
-  // low, held to its bound from the later of the pair's releases and clock starts. A poll before the end holds
-  // can still show the bit high, so the first polls count only once the bit has been low.
+  // STATUS bits polled back to back until each is seen high after having been seen low, held to its bound from
+  // the later of its domains' releases and clock starts. A poll before the end holds can still show a bit
+  // high, so the first polls count only once the bit has been low. A bit left out of low_first counts at its
+  // first high poll, for a bit that may have recovered while pclk was stopped.
   int measures_open;
 
-  task automatic measure_run_again(int index, string when);
+  task automatic measure_run_again(bit [2:0] wanted, string when, bit [2:0] low_first = 3'b111);
     bit [31:0] status;
-    bit low_seen;
-    int partner;
-    real bound;
+    bit [2:0] low_seen;
+    bit [2:0] seen;
     realtime started;
-    partner = index == 0 ? SMP : MSG;
-    bound = index == 0 ? SMP_PCLK_RESTART_NS : MSG_PCLK_RESTART_NS;
     started = $realtime;
-    low_seen = 0;
-    forever begin
-      realtime later;
+    low_seen = ~low_first;
+    seen = 0;
+    while ((seen & wanted) != wanted) begin
       apb_read(ADDR_STATUS, status);
-      later = later_of(later_of(release_time[partner], release_time[BUS]),
-                       later_of(clock_start[partner], clock_start[BUS]));
-      if (!status[index])
-        low_seen = 1;
-      else if (low_seen && released[partner] && released[BUS] && apb_state_time >= later) begin
+      for (int b = 0; b < 3; b++) begin
+        realtime later;
         real measured;
+        real bound;
+        if (!wanted[b] || seen[b])
+          continue;
+        if (!status[b]) begin
+          low_seen[b] = 1;
+          continue;
+        end
+        later = status_since(b, 1);
+        if (!low_seen[b] || !status_released(b) || apb_state_time < later)
+          continue;
+        seen[b] = 1;
         measured = apb_state_time - later;
-        if (measured > restart_worst[index])
-          restart_worst[index] = measured;
+        bound = status_allowed(b, later, 1);
+        if (measured > restart_worst[b])
+          restart_worst[b] = measured;
         $display("%0t STATUS bit %0d high %0.1f ns after the later release or start %s (bound %0.0f ns)", $realtime,
-                 index, measured, when, bound);
-        if (measured > bound)
-          fail($sformatf("STATUS bit %0d high %0.1f ns after the later release or start %s, bound %0.0f ns", index,
+                 b, measured, when, bound);
+        if (measured > bound + 0.001)
+          fail($sformatf("STATUS bit %0d high %0.1f ns after the later release or start %s, bound %0.0f ns", b,
                          measured, when, bound));
-        break;
       end
-      if ($realtime - started > 20000.0) begin
-        fail($sformatf("STATUS bit %0d %s 20 us %s (STATUS %08h)", index, low_seen ? "still low" : "never low",
-                       when, status));
+      if ((seen & wanted) != wanted && $realtime - started > 20000.0) begin
+        for (int b = 0; b < 3; b++)
+          if (wanted[b] && !seen[b])
+            fail($sformatf("STATUS bit %0d %s 20 us %s (STATUS %08h)", b, low_seen[b] ? "still low" : "never low",
+                           when, status));
         break;
       end
     end
@@ -4412,18 +4447,20 @@ module dwo_tb;
     realtime started;
     realtime mark;
     bit [31:0] words_before;
-    bit early[2];
-    bit late[2];
+    bit [2:0] early;
+    bit [2:0] late;
     string when;
     when = $sformatf("in round %0d of %s ends", round, pair_name(stopped, partner));
 
-    // STATUS bits of the reset domain's crossings with pclk, measured at once where the stopped domain is
-    // not an end of them and after its restart where it is
-    for (int b = 0; b < 2; b++) begin
-      int end_domain;
-      end_domain = b == 0 ? SMP : MSG;
-      early[b] = (partner == end_domain || partner == BUS) && stopped != end_domain && stopped != BUS;
-      late[b] = (partner == end_domain || partner == BUS) && (stopped == end_domain || stopped == BUS);
+    // STATUS bits of the reset domain's crossings, measured at once where the stopped domain is not an end of
+    // them and after its restart where it is. pclk carries the synchronizers of every bit.
+    for (int b = 0; b < 3; b++) begin
+      bit shown;
+      bit stopped_end;
+      shown = partner == status_domains[b][0] || partner == status_domains[b][1];
+      stopped_end = stopped == status_domains[b][0] || stopped == status_domains[b][1] || stopped == BUS;
+      early[b] = shown && !stopped_end;
+      late[b] = shown && stopped_end;
     end
 
     wait_epoch(latest_epoch + 1);
@@ -4449,19 +4486,17 @@ module dwo_tb;
              edges > 1 ? "s" : "");
     clock_run[stopped] = 0;
     pulse_reset(partner, reset_length(partner));
-    for (int b = 0; b < 2; b++)
-      if (early[b]) begin
-        measures_open++;
-        fork
-          automatic int index = b;
-          begin
-            if (partner == BUS)
-              wait_released(BUS);
-            measure_run_again(index, when);
-            measures_open--;
-          end
-        join_none
-      end
+    if (early != 0) begin
+      measures_open++;
+      fork
+        begin
+          if (partner == BUS)
+            wait_released(BUS);
+          measure_run_again(early, when);
+          measures_open--;
+        end
+      join_none
+    end
 
     // all but the last release edge, then exactly one or two edges of the stopped clock
     clock_edges(partner, k_of(partner) - 1);
@@ -4489,13 +4524,15 @@ module dwo_tb;
     seen = conf_channel.size();
     clock_run[stopped] = 1;
     wait (!clock_stopped[stopped]);
-    if (pick >= 0)
-      probe_at_bound(pick, "after clk_smp ran again");
-    else
-      trk_hold = 0;
-    for (int b = 0; b < 2; b++)
-      if (late[b])
-        measure_run_again(b, when);
+    fork
+      if (pick >= 0)
+        probe_at_bound(pick, "after clk_smp ran again");
+      else
+        trk_hold = 0;
+      // the FIFO ends restart while pclk is stopped, so bit 2 may be high at pclk's first edges
+      if (late != 0)
+        measure_run_again(late, when, stopped == BUS ? 3'b011 : 3'b111);
+    join
     wait (measures_open == 0);
 
     // configuration sent again after presetn, or a new polynomial where the configuration crossings restarted
@@ -4610,13 +4647,20 @@ module dwo_tb;
                             "u_msg_stat_mirror destination"};
   int end_clock[ENDS] = '{MSG, SMP, MSG, SMP, BUS, SMP, BUS, MSG, SMP, BUS, MSG, BUS};
   int end_partner[ENDS] = '{SMP, MSG, SMP, MSG, SMP, BUS, MSG, BUS, BUS, SMP, BUS, MSG};
+  int end_bit[ENDS] = '{2, 2, 2, 2, 0, 0, 1, 1, 0, 0, 1, 1};
+
+  // flops of an end that an upset leaves holding it: the link's pending and its partner monitor's stages
+  localparam int UPSET_FLOPS = 4;
+  string upset_flop_name[UPSET_FLOPS] = '{"pending", "first", "middle", "partner_reset_seen"};
 
   // Faults inside the design are made by the injector of tests/cases, bound into the bench, which acts on
   // these requests and marks itself present.
   bit injector_bound;
   int upset_end = -1;
+  int upset_flop;
   int upset_requests;
   int upset_done;
+  realtime upset_time = -1.0;
   bit [2:0] monitors_masked;
   bit [2:0] monitors_pulsed;
   int recovery_probes;
@@ -4637,7 +4681,7 @@ module dwo_tb;
     bit [31:0] value;
     int ignored_before;
     int pick;
-    bit [1:0] bits;
+    bit [2:0] bits;
     cor_pause = 1;
     trk_hold = 1;
     wait (cor_idle && !trk_busy);
@@ -4682,7 +4726,7 @@ module dwo_tb;
       end
     join
 
-    bits = {set[MSG] || set[BUS], set[SMP] || set[BUS]};
+    bits = {set[SMP] || set[MSG] || set[BUS], set[MSG] || set[BUS], set[SMP] || set[BUS]};
     fork
       begin
         if (set[BUS])
@@ -4718,7 +4762,7 @@ module dwo_tb;
 
   // What the controller sees of a fault: STATUS polled back to back for 20 us after a commit of every channel
   // with its values unchanged, and EPOCH before and after.
-  task automatic observe_fault(string what, output bit [1:0] low_bits, output bit [7:0] stuck);
+  task automatic observe_fault(string what, output bit [2:0] low_bits, output bit [7:0] stuck);
     bit [31:0] status;
     bit [31:0] epoch_before;
     bit [31:0] epoch_after;
@@ -4732,11 +4776,11 @@ module dwo_tb;
     low_bits = 0;
     while ($realtime - started < 20000.0) begin
       apb_read(ADDR_STATUS, status);
-      low_bits |= ~status[1:0];
+      low_bits |= ~status[2:0];
     end
     stuck = status[15:8];
     apb_read(ADDR_EPOCH, epoch_after);
-    $display("%0t %s, as the controller sees it: STATUS bits 1:0 low in some read %02b, commits %02h still pending 20 us after they were written (STATUS %08h), EPOCH %08h then %08h, %0d notes",
+    $display("%0t %s, as the controller sees it: STATUS bits 2:0 low in some read %03b, commits %02h still pending 20 us after they were written (STATUS %08h), EPOCH %08h then %08h, %0d notes",
              $realtime, what, low_bits, stuck, status, epoch_before, epoch_after, window_notes);
   endtask
 
@@ -4750,7 +4794,7 @@ module dwo_tb;
     bit [31:0] value;
     int ignored_before;
     int ignored_after;
-    bit [1:0] low_bits;
+    bit [2:0] low_bits;
     bit [7:0] stuck;
     int pick;
     int taken;
@@ -4843,41 +4887,85 @@ module dwo_tb;
       wait_epoch(latest_epoch + 25);
   endtask
 
-  // pending of one crossing end set to 1 for one cycle in mid-traffic, as an upset would
+  // One flop of a crossing end set to 1 for one cycle in mid-traffic, as an upset would, which holds the end.
+  // STATUS is polled back to back from the upset on, as the controller would. The bit that shows the end must
+  // fall within its bound and no other bit may fall, and the controller then resets the two domains that the
+  // rule of each fallen bit names.
   task automatic upset_round(bit recovery);
     realtime mark;
-    bit [1:0] low_bits;
-    bit [7:0] stuck;
+    realtime started;
+    bit [31:0] status;
+    bit [2:0] high_before;
+    bit [2:0] fell;
+    real fell_after[3];
     bit [2:0] set;
+    bit made;
+    int shown;
     string what;
     wait_epoch(latest_epoch + 2);
     #(random_range(0, 40000) * 0.001);
+    monitor_reads = 0;
+    wait (reader_parked && !apb_owner);
+    apb_read(ADDR_STATUS, status);
+    high_before = status[2:0];
+    if (high_before != 3'b111)
+      fail($sformatf("STATUS reads %08h before the upset", status));
+
     window_notes = 0;
     fault_window = 1;
+    shown = end_bit[upset_end];
+    what = $sformatf("%s of the %s (%s) set by an upset", upset_flop_name[upset_flop], end_name[upset_end],
+                     clock_name(end_clock[upset_end]));
+    upset_time = -1.0;
     upset_requests++;
-    wait (upset_done == upset_requests);
-    what = $sformatf("pending of the %s (%s) set by an upset", end_name[upset_end], clock_name(end_clock[upset_end]));
-    $display("%0t %s", $realtime, what);
-    observe_fault(what, low_bits, stuck);
+    fell = 0;
+    fell_after = '{-1.0, -1.0, -1.0};
+    started = $realtime;
+    while ($realtime - started < 20000.0) begin
+      apb_read(ADDR_STATUS, status);
+      for (int b = 0; b < 3; b++)
+        if (high_before[b] && !status[b] && !fell[b]) begin
+          fell[b] = 1;
+          fell_after[b] = upset_time < 0.0 || apb_state_time < upset_time ? -1.0 : apb_state_time - upset_time;
+        end
+    end
+    made = upset_done == upset_requests && upset_time >= 0.0;
+    $display("%0t %s, as the controller sees it: STATUS bits fell %03b in 20 us, bit %0d %0.1f ns after the upset (bound %0.0f ns), %0d notes",
+             $realtime, what, fell, shown, fell_after[shown], status_bound[shown], window_notes);
+
     set = 0;
-    set[end_clock[upset_end]] = 1;
-    set[end_partner[upset_end]] = 1;
+    for (int b = 0; b < 3; b++)
+      if (fell[b]) begin
+        set[status_domains[b][0]] = 1;
+        set[status_domains[b][1]] = 1;
+      end
     mark = $realtime;
-    if (recovery)
+    if (recovery && set != 0) begin
+      $display("%0t recovery by the rule of STATUS bits %03b", $realtime, fell);
       recover(set, "after the upset");
-    else begin
+    end else begin
       fault_window = 0;
       monitor_reads = 1;
       $display("%0t no recovery", $realtime);
     end
-    if (low_bits == 0)
-      fail($sformatf("%s: STATUS bits 0 and 1 stayed high for 20 us%s, so the controller is not told to recover",
-                     what, stuck != 0 ? $sformatf(" (commits %02h still pending)", stuck) : ""));
-    if (recovery && (set[SMP] || set[BUS]))
+    if (!made)
+      fail("bench: the injector made no upset");
+    if (!fell[shown])
+      fail($sformatf("%s: STATUS bit %0d did not fall in 20 us (%b before the upset), so the controller is not told to recover",
+                     what, shown, high_before[shown]));
+    else if (fell_after[shown] < 0.0)
+      fail($sformatf("%s: STATUS bit %0d fell before the upset", what, shown));
+    else if (fell_after[shown] > status_bound[shown] + 0.001)
+      fail($sformatf("%s: STATUS bit %0d low %0.1f ns after the upset, bound %0.0f ns", what, shown,
+                     fell_after[shown], status_bound[shown]));
+    for (int b = 0; b < 3; b++)
+      if (fell[b] && b != shown)
+        fail($sformatf("%s: STATUS bit %0d fell as well, so the recovery resets %s", what, b, domain_list(set)));
+    if (recovery && set != 0)
       wait_first_span_after(mark);
     wait_epoch(latest_epoch + 100);
 
-    // every crossing runs again: a commit goes through and STATUS bits 0 and 1 are high
+    // every crossing runs again: a commit goes through and STATUS bits 2:0 are high
     for (int c = 0; c < CHANNELS; c++)
       apb_write(channel_address(c, 'h14), 1);
     wait_commits($sformatf("after the %s", recovery ? "recovery" : "upset, not recovered"));
@@ -4908,12 +4996,20 @@ module dwo_tb;
       reach = name == "chain" ? 1 : name == "monitors" ? 2 : -1;
     if (!$value$plusargs("upset=%d", upset_end))
       upset_end = -1;
+    upset_flop = 0;
+    if ($value$plusargs("upset_flop=%s", name)) begin
+      upset_flop = -1;
+      for (int f = 0; f < UPSET_FLOPS; f++)
+        if (name == upset_flop_name[f])
+          upset_flop = f;
+    end
     if (!$value$plusargs("rounds=%d", rounds))
       rounds = reach == 0 ? 4 : 2;
     recovery = !$test$plusargs("no_recovery");
     if (domain < -1 || reach < 0 || upset_end >= ENDS || (domain < 0) == (upset_end < 0) ||
-        (upset_end >= 0 && reach != 0)) begin
-      fail("recovery run needs +pulse=smp, msg or pclk (with +reach=chain or monitors) or +upset=0 to 11");
+        (upset_end >= 0 && reach != 0) || upset_flop < 0) begin
+      fail({"recovery run needs +pulse=smp, msg or pclk (with +reach=chain or monitors) or +upset=0 to 11 ",
+            "(with +upset_flop=pending, first, middle or partner_reset_seen)"});
       return;
     end
     if (reach != 0 || upset_end >= 0)
@@ -5118,6 +5214,7 @@ module dwo_tb;
     if (test_name == "sequence") begin
       $display("FIGURE restart_smp_pclk_ns %0.1f", restart_worst[0]);
       $display("FIGURE restart_msg_pclk_ns %0.1f", restart_worst[1]);
+      $display("FIGURE restart_smp_msg_ns %0.1f", restart_worst[2]);
       $display("FIGURE restart_fifo_ns %0.1f", fifo_probe_ns);
     end
     $display("%0t test %s seed %0d: %0d spans checked whole (%0d with one possible outcome), %0d predicted bits held to their sign, %0d replay probes, %0d open-span probes (longest %0d cycles), %0d releases timed, %0d errors",
