@@ -1040,6 +1040,101 @@ tree, 0.32 ns after global routing and 0.67 ns extracted), and the port
 check on the extracted parasitics decides. These constraints are used by the
 layout flow only, and sign-off keeps the budgets from the mean arrival.
 
+Power
+-----
+
+Release 1.3 lowers the workload power of release 1.2 without a change of
+function, ports, outline or timing targets. The figure is the sign-off power
+check's ``power_mw`` on the bench's workload run at tt 1.8 V, which adds a
+fixed allowance of 8 mW for each of the nine macros to the power of the
+netlist. Release 1.2 drew 216.0 mW, 144.0 mW of it in the netlist (r22). The
+goals are 165 mW in all and 93 mW without the allowances.
+
+Most of the block waits. Four channels take 64 lag sums a millisecond
+against 102,300 clk_smp edges, and a replay, a span or a prediction comes a
+few times a second. In 1.2 every lane's gate is open while its channel is
+enabled, and no other register or macro port has a gate, so every clock pin
+takes every edge. The breakdown of r22's power by domain, unit and bank is
+runs/r24_power_breakdown.rst. The macros' Liberty charges the same internal
+power for each edge of ``clk0`` and ``clk1`` whatever ``csb0``, ``csb1`` and
+``web0`` are, so only a stopped macro clock saves power there.
+
+Clock gates
+~~~~~~~~~~~
+
+Each measure gates a bank exactly in the cycles in which one of its
+registers may load, so the function is that of 1.2 by construction: a gate's
+enable is the OR of the load conditions of the registers behind it, formed
+from registers of the gate's own domain, and the registers keep their load
+conditions. The table gives the predicted saving, from the power of the
+gated cells in r22 (runs/r24_power_breakdown.rst) and the share of edges that
+still pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - gates
+     - enable
+     - power in r22
+     - predicted saving
+   * - delay-line macro ports
+     - 12, one on ``clk0`` and one on ``clk1`` of each macro
+     - the port's chip select, asserted
+     - 34.0 mW
+     - 33 mW
+   * - lane accumulators, 2 banks of 16 lags, I and Q
+     - 4 in each lane, below the lane gate
+     - a write of that bank (``p4_valid`` and ``p4_bank``, registered as
+       ``p5_write``)
+     - 20.2 mW
+     - 19 mW
+   * - lane slot history, 48 entries
+     - 1 in each lane, below the lane gate
+     - a lag 0 sum in the input register (``head``)
+     - 5.1 mW
+     - 4.9 mW
+   * - message-store macro port 0
+     - 3, one a macro (port 1 is tied off and never clocked)
+     - the access register's chip select, asserted
+     - 3.4 mW
+     - 3.3 mW
+   * - message-store word-valid table, 1,460 flops
+     - 1
+     - a write access (``access_valid`` and ``access_write``)
+     - 2.8 mW
+     - 2.7 mW
+
+The five measures predict 63 mW, about 153 mW in all and 81 mW in the
+netlist, less the power of the 36 new gates (about 0.5 mW). The lane's own
+gate and the other units' banks stay as they are unless the first layout
+misses a goal. Narrowing the lane gate to the cycles with an event needs
+every register of the lane that follows ``latest_epoch`` (the span ages) to
+load on its own, so it is held back.
+
+Every gate is the kit's integrated gate with a test enable
+(``sky130_fd_sc_hd__sdlclkp_1`` behind ``dwo_clock_gate``), with
+``scan_en`` on its test enable as in the lane gates. In shift every gate is
+open, and in capture each gate follows its functional enable, so the chains
+shift through every flop. A gate's latch holds the enable through the high
+phase, so the enable must settle before the rising edge at the gate. Each
+enable here is a register of the gate's own domain, or at most two levels of
+logic from registers of it (a chip select's decode), and sign-off times it as
+a clock-gating check in every mode at both corners.
+
+Asynchronous resets reach the gated registers without a clock edge, so a
+reset with a gate closed clears its bank as before. The enables are cleared
+by the same reset, so a gate is closed after every reset until its bank has
+work. A clock stop stops the gate's input, and at restart the gate opens only
+on an enable formed after the restart.
+
+A macro port's gate passes exactly the edges at which the port's chip
+select is low, so the macro sees the same accesses as in 1.2. The gate adds
+its delay to the macro's clock pin. The tree builder balances the gated pins
+against the free ones, and the delay line's read registers, which take the
+read data after the falling edge, are checked for setup once the tree is
+built.
+
 RTL freeze
 ----------
 
