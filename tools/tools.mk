@@ -11,14 +11,15 @@ OPENROAD := openroad
 
 # Variants: v13 is release 1.3 from the work tree's RTL, base is release
 # 1.1's layout from its frozen RTL in release/1.1, and eco is release 1.2,
-# the ECO on base. RTL_ROOT may name another copy of the sources.
+# the ECO on base. Any other name is a trial of the work tree's RTL beside
+# v13. RTL_ROOT may name another copy of the sources.
 VARIANT ?= v13
-ifeq ($(VARIANT),v13)
-RTL_ROOT ?= $(DWO_ROOT)
-SYNTH := $(BUILD)/synth_v13
-else
+ifneq ($(filter base eco,$(VARIANT)),)
 RTL_ROOT ?= $(DWO_ROOT)/release/1.1
 SYNTH := $(BUILD)/synth
+else
+RTL_ROOT ?= $(DWO_ROOT)
+SYNTH := $(BUILD)/synth_$(VARIANT)
 endif
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RTL_ROOT)/design.json"))["files"]))')
 NETLIST := $(SYNTH)/dwo.v
