@@ -4,10 +4,13 @@ include = "signoff/dwo.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+variant = "v13"
+
 [files]
-synth = "build/flow/synth_v13/dwo.v"
-def = "build/flow/results/sky130hd/dwo/v13/6_final.def"
-gds = "build/flow/results/sky130hd/dwo/v13/6_final.gds"
+synth = "build/flow/synth_$variant/dwo.v"
+def = "build/flow/results/sky130hd/dwo/$variant/6_final.def"
+gds = "build/flow/results/sky130hd/dwo/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -308,30 +311,30 @@ says = "CROSSINGS DIFFER"
 # again from the database over the edited one.
 [[fault]]
 name = "macro_turned"
-build = "python3 tests/faults/turn_macro.py build/flow/results/sky130hd/dwo/v13/6_final.def 'u_delay_line.g_macro[1].sram.macro' FS"
+build = "python3 tests/faults/turn_macro.py build/flow/results/sky130hd/dwo/$variant/6_final.def 'u_delay_line.g_macro[1].sram.macro' FS"
 command = "make -o def THREADS=4 STAGE=6_final check"
 says = "FAIL  delay line: lower row N, upper row FS"
 
 [[fault]]
 name = "clock_tree_inverter_weak"
-build = "python3 tests/faults/resize_cell.py build/flow/results/sky130hd/dwo/v13/6_final.def clkbuf_1_0_0_clk_smp 1"
+build = "python3 tests/faults/resize_cell.py build/flow/results/sky130hd/dwo/$variant/6_final.def clkbuf_1_0_0_clk_smp 1"
 command = "make -o def THREADS=4 STAGE=6_final clocks"
 says = "clocks over their insertion or skew limit"
-needs = ["build/flow/results/sky130hd/dwo/v13/6_final.spef"]
+needs = ["build/flow/results/sky130hd/dwo/$variant/6_final.spef"]
 
 [[fault]]
 name = "gate_test_enable_tied"
-build = "python3 tests/faults/tie_pin.py build/flow/results/sky130hd/dwo/v13/6_final.v 'g_lane[3].u_clock_gate.gate' SCE 0"
+build = "python3 tests/faults/tie_pin.py build/flow/results/sky130hd/dwo/$variant/6_final.v 'g_lane[3].u_clock_gate.gate' SCE 0"
 command = "make scan-sim"
 says = "SCAN FAIL"
-needs = ["build/flow/results/sky130hd/dwo/v13/6_final.v"]
+needs = ["build/flow/results/sky130hd/dwo/$variant/6_final.v"]
 
 [[fault]]
 name = "scan_input_tied"
 build = "tests/faults/tie_scan_input.sh"
 command = "make scan-sim"
 says = "comes from constant 1'b0"
-needs = ["build/flow/results/sky130hd/dwo/v13/6_final.v"]
+needs = ["build/flow/results/sky130hd/dwo/$variant/6_final.v"]
 
 # workload power of release 1.3, and the part of it that the design controls,
 # without the fixed allowance of 8 mW for each of the nine SRAMs
