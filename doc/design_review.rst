@@ -13,13 +13,18 @@ through it, edge by edge and in simulations of its own, and gave eight more
 (RV2-4 to RV2-11). The crossing model, brought to the stages of the RTL
 afterwards, gave two more (RV2-12 and RV2-13), the review of a first fix of
 RV2-5 one more (RV2-14), and the review and model of the ECO that fixed it
-four more (RV2-15 to RV2-18). The table keeps each failing case, its severity, the fix
+four more (RV2-15 to RV2-18). The power plan of release 1.3 (the
+specification, Power) was reviewed before its RTL was committed, by working
+gates closed at every arrival, clock stops and resets, enable timing, scan
+and the clock tree through it with 1.2's RTL and r22's layout and power,
+which gave seven more (P-1 to P-7), and working P-1 on the store's unused
+port gave one more (P-8). The table keeps each failing case, its severity, the fix
 now in the specification or the reason for none, and the test or run that
 covers it with its state.
 
 States: *passes* (the named test or run passes on the current design),
 *fails* (it runs and fails, and the miss is listed in
-signoff/pending), *not run* (the test or run does not exist yet, or has not been run on this
+tb/pending), *not run* (the test or run does not exist yet, or has not been run on this
 design).
 
 .. list-table::
@@ -403,3 +408,83 @@ design).
      - Crossing model ``crossing_status_early_rise``, which fails as it must
        and keeps the trace. The passing runs check that the bit stays high
        only from a rise with no partner reset in the monitor.
+   * - P-1
+     - serious
+     - Power plan: a macro keeps its select in a flop loaded on each rising
+       edge, and the word line is on while the clock is low and that flop
+       is set. A gate that passes only selected edges leaves the last row's
+       word line on after every access, for example port 1's after the last
+       read of a replay, until that port's next access, and a later write of
+       the same row through port 0 meets a row that the other port holds
+       open, which 1.2 never produces. The fault was reasoned from the kit's
+       macro netlist and not simulated.
+     - A port's gate also passes the edge after each access and every edge
+       in reset (Power).
+     - Structure of the RTL (``write_after``, ``read_after`` and
+       ``port_after`` in every macro's enable). No simulation of the macro's
+       netlist was run.
+   * - P-2
+     - text
+     - Power plan: the rule that every enable is a register or two levels
+       from one is false for the delay line's write select, which is decoded
+       through the slot arithmetic (about 8 ns at ss, 1.2 ns to spare at the
+       macro's select pin in r22), and the gate's setup and earlier clock
+       take part of that margin.
+     - The rule names that path, and its gating check is read on every
+       layout.
+     - Sign-off ``slack`` on the 1.3 layout, every mode and corner.
+   * - P-3
+     - weakness
+     - Power plan: bank gates below the lane gate put two gates and a deeper
+       tree in the lane's path, which uses up the lane gate's enable slack
+       (0.79 ns at ss in r22) or, hung at the leaves, pushes the accumulators
+       toward 4.6 ns against the 4.0 ns insertion limit.
+     - The bank gates sit beside the lane gate on ``clk_smp``. Their enables
+       imply the lane's.
+     - The project's clock report and sign-off ``clocks`` and ``slack`` on
+       the 1.3 layout.
+   * - P-4
+     - text
+     - Power plan: "at restart the gate opens only on an enable formed after
+       the restart" is wrong. A lag sum registered at the edge before a stop
+       writes the delay line on the first edge after the restart, through a
+       gate whose latch held the enable through the stop.
+     - The rule says that the first edge after a restart passes exactly when
+       the enable held through the stop is high, as in 1.2.
+     - Bench ``stops`` and ``restarts`` (clk_smp stopped at random phases,
+       including right after a lag sum).
+   * - P-5
+     - text
+     - Power plan: the saving was put at 63 mW from the gated cells alone.
+       Recomputed, it is 64.8 mW, and the clock buffers below the lane
+       banks' gates (about 13 mW in r22) follow them, for 138 to 144 mW in
+       all. The plan argued from flight rates, while the goal is measured on
+       the workload run, whose ingest is busy in about one cycle in ten.
+     - The figures and the workload's rate are restated (Power).
+     - Sign-off ``power`` on the 1.3 layout.
+   * - P-6
+     - text
+     - Power plan: the breakdown that the plan cites was not in the
+       project.
+     - runs/r24_power_breakdown.rst, with its generator.
+     - The record and scripts/power_breakdown.py.
+   * - P-7
+     - text
+     - Power plan: the requirements ask for full scan with a clock gate per
+       lane, and the plan adds 40 gates without saying how that holds.
+     - Each lane keeps its gate. Every added gate is the same cell with
+       ``scan_en`` on its test enable, so shift reaches every flop (Power).
+     - Floorplan and scan check (18,331 scan flops on chains) and
+       ``make scan-sim`` on the 1.3 layout.
+   * - P-8
+     - serious
+     - From P-1: the message store's port 1 is never selected, and in 1.2
+       its clock is tied low, so its select flop keeps its power-up state.
+       If that state is set, row 0's port-1 word line is on in each store
+       macro from power-up, while port 0 writes that row. Reasoned, not
+       simulated.
+     - Port 1 of each store macro is clocked in reset and on the edge after
+       it, with its select deasserted (Power). Release 1.2 keeps the tied
+       clock.
+     - Structure of the RTL (``u_idle_gate`` on every store macro's
+       ``clk1``). No simulation of the macro's netlist was run.

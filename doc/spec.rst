@@ -1050,25 +1050,25 @@ fixed allowance of 8 mW for each of the nine macros to the power of the
 netlist. Release 1.2 drew 216.0 mW, 144.0 mW of it in the netlist (r22). The
 goals are 165 mW in all and 93 mW without the allowances.
 
-Most of the block waits. Four channels take 64 lag sums a millisecond
-against 102,300 clk_smp edges, and a replay, a span or a prediction comes a
-few times a second. In 1.2 every lane's gate is open while its channel is
-enabled, and no other register or macro port has a gate, so every clock pin
-takes every edge. The breakdown of r22's power by domain, unit and bank is
+Most of the block waits. In flight four channels take 64 lag sums a
+millisecond against 102,300 clk_smp edges, and a replay, a span or a
+prediction comes a few times a second. The workload run is denser, with a
+lag sum in about one cycle in ten, but still leaves most registers idle in
+most cycles. In 1.2 every lane's gate is open while its channel is enabled,
+and no other register or macro port has a gate, so every clock pin takes
+every edge. The breakdown of r22's power by domain, unit and bank is
 runs/r24_power_breakdown.rst. The macros' Liberty charges the same internal
-power for each edge of ``clk0`` and ``clk1`` whatever ``csb0``, ``csb1`` and
-``web0`` are, so only a stopped macro clock saves power there.
+power for each edge of ``clk0`` and ``clk1`` (13.8 pJ) whatever ``csb0``,
+``csb1`` and ``web0`` are, so only a stopped macro clock saves power there.
 
 Clock gates
 ~~~~~~~~~~~
 
-Each measure gates a bank exactly in the cycles in which one of its
-registers may load, so the function is that of 1.2 by construction: a gate's
-enable is the OR of the load conditions of the registers behind it, formed
-from registers of the gate's own domain, and the registers keep their load
-conditions. The table gives the predicted saving, from the power of the
-gated cells in r22 (runs/r24_power_breakdown.rst) and the share of edges that
-still pass.
+Each measure gates a bank in the cycles in which none of its registers can
+load, so the function is that of 1.2 by construction: a gate's enable covers
+every load condition of the registers behind it, and the registers keep
+their load conditions. The table gives the power of the gated cells in r22
+and the predicted saving on the workload run.
 
 .. list-table::
    :header-rows: 1
@@ -1080,60 +1080,80 @@ still pass.
      - predicted saving
    * - delay-line macro ports
      - 12, one on ``clk0`` and one on ``clk1`` of each macro
-     - the port's chip select, asserted
+     - the port's select, the select of the cycle before, and reset
      - 34.0 mW
      - 33 mW
    * - lane accumulators, 2 banks of 16 lags, I and Q
-     - 4 in each lane, below the lane gate
-     - a write of that bank (``p4_valid`` and ``p4_bank``, registered as
-       ``p5_write``)
+     - 4 in each lane
+     - a write of that bank (``p5_written``, registered beside ``p5_write``)
      - 20.2 mW
-     - 19 mW
+     - 19.8 mW
    * - lane slot history, 48 entries
-     - 1 in each lane, below the lane gate
+     - 1 in each lane
      - a lag 0 sum in the input register (``head``)
      - 5.1 mW
-     - 4.9 mW
-   * - message-store macro port 0
-     - 3, one a macro (port 1 is tied off and never clocked)
-     - the access register's chip select, asserted
+     - 5.0 mW
+   * - message-store macros
+     - 6, one on each port of each macro
+     - port 0: the access's select, the select of the cycle before, and
+       reset; port 1: reset and the edge after it
      - 3.4 mW
-     - 3.3 mW
+     - 3.4 mW
    * - message-store word-valid table, 1,460 flops
      - 1
      - a write access (``access_valid`` and ``access_write``)
      - 2.8 mW
-     - 2.7 mW
+     - 2.8 mW
 
-The five measures predict 63 mW, about 153 mW in all and 81 mW in the
-netlist, less the power of the 36 new gates (about 0.5 mW). The lane's own
-gate and the other units' banks stay as they are unless the first layout
-misses a goal. Narrowing the lane gate to the cycles with an event needs
-every register of the lane that follows ``latest_epoch`` (the span ages) to
-load on its own, so it is held back.
+The clock buffers below the lane banks' gates drew about 13 mW in r22 and
+follow them. The five measures predict 64 mW and the buffers most of their
+13 mW, about 140 to 150 mW in all and 70 to 80 mW in the netlist, less the
+power of the 40 new gates (under 0.5 mW). The lane's own gate and the other
+units' banks stay as they are unless the first layout misses a goal.
+Narrowing the lane gate to the cycles with an event needs every register of
+the lane that follows ``latest_epoch`` (the span ages) to load on its own, so
+it is held back.
 
 Every gate is the kit's integrated gate with a test enable
 (``sky130_fd_sc_hd__sdlclkp_1`` behind ``dwo_clock_gate``), with
 ``scan_en`` on its test enable as in the lane gates. In shift every gate is
 open, and in capture each gate follows its functional enable, so the chains
-shift through every flop. A gate's latch holds the enable through the high
-phase, so the enable must settle before the rising edge at the gate. Each
-enable here is a register of the gate's own domain, or at most two levels of
-logic from registers of it (a chip select's decode), and sign-off times it as
-a clock-gating check in every mode at both corners.
+shift through every flop. Each lane keeps its one gate, which the
+requirements ask for, and the bank gates of a lane sit beside it on
+``clk_smp``, not below it, so that every flop is one gate from its clock's
+root. Each bank enable implies the lane's enable, which covers ``in_valid``
+and every bit of ``p5_write``.
+
+A gate's latch holds the enable through the high phase, so the enable must
+settle before the rising edge at the gate, which the tree places ahead of
+its sinks. Sign-off times it as a clock-gating check in every mode at both
+corners. Most enables come from registers of the gate's domain through a
+gate or two. The delay line's write select is the deepest, decoded from the
+ingest register through the slot arithmetic (about 8 ns at ss in r22, with
+1.2 ns to spare at the macro's select pin), and its gating check is read on
+every layout.
+
+Each macro holds its select in a flop of its own that is loaded on every
+rising edge and keeps the row's word line on while the clock is low. In 1.2
+the edge after an access always clears it. A port's gate therefore also
+passes the edge after each access and every edge in reset, with the select
+deasserted, and the macro ends each access as in 1.2. The message store's
+port 1, which is never selected, is clocked in reset and on the edge after
+it for the same reason, where in 1.2 its clock was tied low and its select
+flop kept its power-up state.
 
 Asynchronous resets reach the gated registers without a clock edge, so a
-reset with a gate closed clears its bank as before. The enables are cleared
-by the same reset, so a gate is closed after every reset until its bank has
-work. A clock stop stops the gate's input, and at restart the gate opens only
-on an enable formed after the restart.
+reset with a gate closed clears its bank as before. The enables of the
+register banks are cleared by the same reset. A clock stop holds each gate's
+latch open with the enable of the last cycle, so the first edge after a
+restart passes exactly when that enable is high, as that edge would have
+been taken in 1.2.
 
-A macro port's gate passes exactly the edges at which the port's chip
-select is low, so the macro sees the same accesses as in 1.2. The gate adds
-its delay to the macro's clock pin. The tree builder balances the gated pins
-against the free ones, and the delay line's read registers, which take the
-read data after the falling edge, are checked for setup once the tree is
-built.
+A macro port's gate adds its delay to the macro's clock pin. The macros'
+pins are the earliest sinks of their trees in r23, so the added delay does
+not widen the skew, and the delay line's read registers, which take the
+read data after the falling edge, had 2.7 ns to spare at ss in r22. Both are
+read on every layout.
 
 RTL freeze
 ----------
@@ -1144,7 +1164,9 @@ finding had its test or run (Design review). A later change to a file
 under ``rtl/`` needs a reason from a report, a review or a failing test, named
 in its commit.
 
-Release 1.1 keeps ``rtl/`` as frozen. Its one functional change, the level
-crossings that bring every crossing end to STATUS (Design review, RV2-5), is a
-patch in ``eco/`` that ``make eco-src`` applies to a copy of the project, and
-this specification describes the patched design.
+Release 1.2 is release 1.1 with one functional change, the level crossings
+that bring every crossing end to STATUS (Design review, RV2-5), made as an
+ECO on 1.1's routed layout. Release 1.1's RTL is kept in ``release/1.1``,
+and ``make eco-src`` applies the patch in ``eco/`` to a copy of it, so that
+make rebuilds release 1.2 unchanged. ``rtl/`` holds 1.2's RTL with the clock
+gates of release 1.3 (Power), and this specification describes that design.

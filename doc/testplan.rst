@@ -10,16 +10,16 @@ RTL by instance and signal name (see Crossing assertions). The same bench runs
 in Verilator (``--binary --timing``) and in the four-state simulator, and a
 run ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
-This plan is for release 1.2, which is release 1.1 with a functional ECO. The
-ECO's changes to the RTL and to the bench and case scripts are kept as two
-patches in eco/, and ``make eco-src`` applies both to a copy of the project.
-The bench of release 1.2 is therefore the patched one, and every result of
-release 1.2 below was obtained on the patched copy, where CI also runs the
-bench and the case scripts. The ECO brings every crossing end to STATUS
-(bits 0 to 2, the interface description, STATUS bits), so the bench reads
-bits 2:0 wherever it read bits 1:0 before and holds them to the bounds of the
-reset and clock-stop sequence (STATUS bits after a release). Results that
-were recorded on release 1.1 are marked as such.
+The bench is locked at release 1.2's: it is release 1.1's bench with the
+changes of 1.2's ECO, which brings every crossing end to STATUS (bits 0 to 2,
+the interface description, STATUS bits), so the bench reads bits 2:0 wherever
+it read bits 1:0 before and holds them to the bounds of the reset and
+clock-stop sequence (STATUS bits after a release). Release 1.3 adds clock
+gates without a change of function (the specification, Power) and runs the
+same bench unchanged, as does release 1.2, rebuilt from its frozen sources.
+Results below were obtained on release 1.2 unless they name release 1.3, and
+results that were recorded on release 1.1 are marked as such. Open items of
+the bench and of the design stand in tb/pending.
 
 Bench structure
 ---------------

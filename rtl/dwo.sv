@@ -508,6 +508,7 @@ module dwo #(
   ) u_msg_store (
     .clk             (clk_msg),
     .rst_n           (rst_msg_sync_n),
+    .test_enable     (scan_en),
     .write_request   (store_write_request),
     .write_macro     (store_write_macro),
     .write_address   (store_write_address),
@@ -646,6 +647,7 @@ module dwo #(
   dwo_delay_line u_delay_line (
     .clk           (clk_smp),
     .rst_n         (rst_smp_sync_n),
+    .test_enable   (scan_en),
     .write_valid   (take_valid),
     .write_epoch   (take_epoch),
     .write_channel (take_channel),
@@ -740,7 +742,9 @@ module dwo #(
       .CHANNEL (lane)
     ) u_lane (
       .clk                 (lane_clock[lane]),
+      .ungated_clk         (clk_smp),
       .rst_n               (rst_smp_sync_n),
+      .test_enable         (scan_en),
       .clock_enable        (lane_clock_enable[lane]),
       .enabled             (channel_enabled[lane]),
       .sum_valid           (sum_valid),

@@ -1,6 +1,7 @@
 module dwo_delay_line (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   input  logic             write_valid,
   input  logic [15:0]      write_epoch,
@@ -46,17 +47,56 @@ module dwo_delay_line (
     write_data = {write_q, write_i, write_q, write_i};
   end
 
+  // Each port's clock passes only the edges at which it is selected and the
+  // one edge after them, because the macro draws its clock power on every
+  // edge whatever its select says. The macro keeps its select in a flop that
+  // holds the word line on while the clock stays low, so the unselected edge
+  // after an access, and every edge in reset, must pass to clear it.
   for (genvar index = 0; index < 6; index++) begin : g_macro
+    logic write_select;
+    logic read_select;
+    logic write_after;
+    logic read_after;
+    logic write_clk;
+    logic read_clk;
+
+    assign write_select = write_valid && write_macro == 3'(index);
+    assign read_select = read_valid && read_macro == 3'(index);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_after <= 1'b1;
+        read_after <= 1'b1;
+      end else begin
+        write_after <= write_select;
+        read_after <= read_select;
+      end
+    end
+
+    dwo_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_select || write_after),
+      .test_enable (test_enable),
+      .gated_clk   (write_clk)
+    );
+
+    dwo_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_select || read_after),
+      .test_enable (test_enable),
+      .gated_clk   (read_clk)
+    );
+
     dwo_sram_512x32 sram (
-      .clk0   (clk),
-      .csb0   (!(write_valid && write_macro == 3'(index))),
+      .clk0   (write_clk),
+      .csb0   (!write_select),
       .web0   (1'b0),
       .wmask0 (write_mask),
       .addr0  (write_address),
       .din0   (write_data),
       .dout0  (),
-      .clk1   (clk),
-      .csb1   (!(read_valid && read_macro == 3'(index))),
+      .clk1   (read_clk),
+      .csb1   (!read_select),
       .addr1  (read_address),
       .dout1  (macro_dout[index])
     );

@@ -2,7 +2,9 @@ module dwo_lane #(
   parameter int CHANNEL = 0
 ) (
   input  logic        clk,
+  input  logic        ungated_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   output logic        clock_enable,
   input  logic        enabled,
 
@@ -780,6 +782,7 @@ module dwo_lane #(
   // write enables per bank in two copies (I and Q), read selects in four
   // copies (I low, I high, Q low, Q high) to keep the update within a cycle
   logic [1:0][1:0][15:0] p5_write;
+  logic [1:0]            p5_written;
   logic [1:0][3:0][15:0] p5_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -788,12 +791,14 @@ module dwo_lane #(
       p5_delta_i <= '0;
       p5_delta_q <= '0;
       p5_write <= '0;
+      p5_written <= '0;
       p5_select <= '0;
     end else begin
       p5_complete <= p4_valid && p4_replay && p4_last;
       p5_delta_i <= p4_negate ? -scaled_i : scaled_i;
       p5_delta_q <= p4_negate ? -scaled_q : scaled_q;
       for (int bank = 0; bank < 2; bank++) begin
+        p5_written[bank] <= p4_valid && p4_bank == 1'(bank);
         for (int copy = 0; copy < 2; copy++)
           p5_write[bank][copy] <= p4_valid && p4_bank == 1'(bank) ? lag_select : 16'd0;
         for (int copy = 0; copy < 4; copy++) begin
@@ -852,24 +857,72 @@ module dwo_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      accumulator_i <= '0;
-      accumulator_q <= '0;
-    end else begin
-      for (int bank = 0; bank < 2; bank++) begin
-        for (int lag = 0; lag < 16; lag++) begin
+  // Each bank's I and Q accumulators are clocked only in the cycles that
+  // write the bank. Their gates and the history's sit beside the lane's gate,
+  // not below it, so that every flop is one gate from the root. Each enable
+  // implies the lane's.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic clk_i;
+    logic clk_q;
+
+    dwo_clock_gate u_gate_i (
+      .clk         (ungated_clk),
+      .enable      (p5_written[bank]),
+      .test_enable (test_enable),
+      .gated_clk   (clk_i)
+    );
+
+    dwo_clock_gate u_gate_q (
+      .clk         (ungated_clk),
+      .enable      (p5_written[bank]),
+      .test_enable (test_enable),
+      .gated_clk   (clk_q)
+    );
+
+    logic [15:0][17:0] sums_i;
+    logic [15:0][17:0] sums_q;
+
+    always_ff @(posedge clk_i or negedge rst_n) begin
+      if (!rst_n)
+        sums_i <= '0;
+      else
+        for (int lag = 0; lag < 16; lag++)
           if (p5_write[bank][0][lag])
-            accumulator_i[bank][lag] <= update_i[bank];
-          if (p5_write[bank][1][lag])
-            accumulator_q[bank][lag] <= update_q[bank];
-        end
-      end
+            sums_i[lag] <= update_i[bank];
     end
+
+    always_ff @(posedge clk_q or negedge rst_n) begin
+      if (!rst_n)
+        sums_q <= '0;
+      else
+        for (int lag = 0; lag < 16; lag++)
+          if (p5_write[bank][1][lag])
+            sums_q[lag] <= update_q[bank];
+    end
+
+    assign accumulator_i[bank] = sums_i;
+    assign accumulator_q[bank] = sums_q;
   end
 
   assign out_i = read_i[closing_bank];
   assign out_q = read_q[closing_bank];
+
+  // slot history, clocked only when a lag 0 sum is in the input register
+  logic history_clk;
+
+  dwo_clock_gate u_history_gate (
+    .clk         (ungated_clk),
+    .enable      (head),
+    .test_enable (test_enable),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n)
+      history <= '0;
+    else if (take_head)
+      history[head_slot] <= head_index;
+  end
 
   // control state
 
@@ -911,7 +964,6 @@ module dwo_lane #(
       bit_want <= '0;
       bit_accumulated <= '0;
       bit_complete <= '0;
-      history <= '0;
       queue_valid <= '0;
       queue_epoch <= '0;
       queue_bit <= '0;
@@ -1091,7 +1143,6 @@ module dwo_lane #(
         current_span_last <= head_span_last;
         current_bank <= new_span ? new_bank : open_bank;
         current_overwrite <= new_span;
-        history[head_slot] <= head_index;
         if (bit_init)
           current_value <= predicted_value;
       end

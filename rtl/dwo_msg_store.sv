@@ -3,6 +3,7 @@ module dwo_msg_store #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
 
   input  logic [CHANNELS-1:0]       write_request,
   input  logic [CHANNELS-1:0][1:0]  write_macro,
@@ -119,17 +120,57 @@ module dwo_msg_store #(
     end
   end
 
-  // macros
+  // Each macro's port 0 is clocked on its own accesses and the one edge after
+  // them, and in reset, so that the macro's select flop is cleared behind
+  // every access. Port 1 is never selected and is clocked only in reset and
+  // the edge after it, for the same reason.
+  logic sweep;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sweep <= 1'b1;
+    else
+      sweep <= 1'b0;
+  end
+
   for (genvar m = 0; m < 3; m++) begin : g_macro
+    logic port_select;
+    logic port_after;
+    logic port_clk;
+    logic idle_clk;
+
+    assign port_select = access_valid && access_macro == 2'(m);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        port_after <= 1'b1;
+      else
+        port_after <= port_select;
+    end
+
+    dwo_clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (port_select || port_after),
+      .test_enable (test_enable),
+      .gated_clk   (port_clk)
+    );
+
+    dwo_clock_gate u_idle_gate (
+      .clk         (clk),
+      .enable      (sweep),
+      .test_enable (test_enable),
+      .gated_clk   (idle_clk)
+    );
+
     dwo_sram_512x32 sram (
-      .clk0   (clk),
-      .csb0   (!(access_valid && (access_macro == 2'(m)))),
+      .clk0   (port_clk),
+      .csb0   (!port_select),
       .web0   (!access_write),
       .wmask0 (4'b1111),
       .addr0  (access_address),
       .din0   ({8'd0, access_data}),
       .dout0  (dout[m]),
-      .clk1   (1'b0),
+      .clk1   (idle_clk),
       .csb1   (1'b1),
       .addr1  (9'd0),
       .dout1  ()
@@ -150,7 +191,6 @@ module dwo_msg_store #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_valid <= '0;
       return_valid <= 1'b0;
       return_macro <= '0;
       return_channel <= '0;
@@ -160,9 +200,27 @@ module dwo_msg_store #(
       return_macro <= access_macro;
       return_channel <= access_channel;
       return_word_valid <= word_valid[word_index];
-      if (access_valid && access_write)
-        word_valid[word_index] <= 1'b1;
     end
+  end
+
+  // the table is clocked only on write accesses
+  logic table_write;
+  logic table_clk;
+
+  assign table_write = access_valid && access_write;
+
+  dwo_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_write),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n)
+      word_valid <= '0;
+    else if (table_write)
+      word_valid[word_index] <= 1'b1;
   end
 
   // read data arrives after the falling edge and is taken at the next rising edge
