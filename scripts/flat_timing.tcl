@@ -24,6 +24,10 @@ read_lef $views/$sram_master.lef
 read_verilog $::env(NETLIST)
 link_design dwo
 set ::clock_tree_built 1
+# Read the parasitics before the constraints, so that at_mean_arrival picks
+# its reference register from the extracted arrival, and again after them,
+# as sign-off does. Read after, the pick rests on a netlist without wires.
+read_spef $::env(SPEF)
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 
