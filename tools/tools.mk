@@ -142,7 +142,7 @@ eqcheck-route: synth
 	$(call eq_job,$(EQ_ROUTE),,--remove-port scan_out,"constants: {scan_en: 0}")
 
 # timing views, one corner a session, and the abstract
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff/$(VARIANT)
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
 handoff-views:
 	mkdir -p $(HANDOFF)
