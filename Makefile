@@ -40,15 +40,28 @@ final: route
 base-final:
 	$(MAKE) VARIANT=base final
 
-# hand-off views of the released layout, 1.1 with the ECO: GDS with its pins
+# hand-off views of release 1.3's layout in build/flow/handoff/v13, and of
+# release 1.2's, the ECO on 1.1, in build/flow/handoff/eco: GDS with its pins
 # on the drawing layers, abstract, timing views, netlist, parasitics and
 # constraints by mode
-handoff: eco
-	$(MAKE) VARIANT=eco handoff-views
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/dwo.v
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/dwo.spef
-	$(PYTHON_EXE) scripts/gds_pins.py $(ECO_RESULTS)/6_final.gds $(HANDOFF)/dwo.gds
+.PHONY: handoff-1.2 handoff-copy drop-in
+handoff: final
+	$(MAKE) STAGE=6_final def
+	$(MAKE) handoff-copy
+
+handoff-1.2: eco
+	$(MAKE) VARIANT=eco handoff-copy
+
+handoff-copy: handoff-views
+	cp $(RESULTS)/6_final.v $(HANDOFF)/dwo.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/dwo.spef
+	$(PYTHON_EXE) scripts/gds_pins.py $(RESULTS)/6_final.gds $(HANDOFF)/dwo.gds
 	ls -l $(HANDOFF)
+
+# release 1.3 drops in for 1.2: the same abstract pins and macro places as
+# release/1.2.pins, written from r23's views
+drop-in:
+	python3 scripts/drop_in_check.py check release/1.2.pins $(HANDOFF)/dwo.lef $(RESULTS)/6_final.def
 
 # flat timing of the hand-off netlist and parasitics, one corner a session, with
 # the written constraints of func and with the project's own (scripts/flat_timing.tcl)
@@ -100,7 +113,7 @@ crossings:
 # the project's own checks beside the sign-off command
 # Every check runs, and the target fails if any one failed.
 OWN_CHECKS := xcheck crossing-checks "CROSSING_NETLIST=$(RESULTS)/6_final.v crossings" scan-sim equivalence \
-	"STAGE=6_final check" "STAGE=6_final clocks" "STAGE=6_final outside" flow-results
+	"STAGE=6_final check" "STAGE=6_final clocks" "STAGE=6_final outside" flow-results handoff drop-in
 own-checks:
 	failed=0; for check in $(OWN_CHECKS); do \
 		$(MAKE) $$check || { echo "FAIL $$check"; failed=$$((failed + 1)); }; \

@@ -45,6 +45,10 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DWO_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DWO_FLOW)/pins.tcl
 export PRE_DETAIL_PLACE_TCL = $(DWO_FLOW)/padding.tcl
+# release 1.3 keeps its port buffers through repair; 1.1's layout stays as built
+ifeq ($(filter base eco,$(FLOW_VARIANT)),)
+export POST_GLOBAL_PLACE_TCL = $(DWO_FLOW)/port_buffers.tcl
+endif
 
 # clock tree, with port delays and repair redone after it
 # At 100 um the clk_smp tree was 56 cells deep and 7.6 ns late at ss. Cells
