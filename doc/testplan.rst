@@ -180,8 +180,11 @@ transmitted bit is a 1, is confirmed 14 epochs after its first epoch, while
 the span is open (an open-span probe). No other confirmation is sent from
 that handshake until the span leaves, ``obuf_ready`` is held high, and the
 correlator starts the next epoch at least 600 clk_smp cycles after the
-handshake. Every replay of the span has then ended (see Replay, 400 cycles),
-so the span must be released by the first lag sum of the next span. Its first
+handshake. The bench takes every replay of the span to have ended by then
+(see Replay, 400 cycles), so the span must be released by the first lag sum
+of the next span. That premise does not hold when the bit's last lag sum
+comes after the handshake or another lane's replay runs first (Limits of the
+bench, r25). Its first
 word must be offered within 110 clk_smp cycles of that lag sum: 6 for the
 path to the lane, 16 words for each of the four lanes whose spans may be
 released in the same epoch, and 40 for the lane and the span output.
@@ -1835,13 +1838,24 @@ Limits of the bench
 * ``+test=spans +seed=4``, which is not in the list, fails with ``span ch2
   epoch 36769 sent 207 cycles after the next span began`` against the bound
   of 110 cycles of the open-span probe. It fails the same way with the bench
-  before the decoder changes. The bound assumes that no replay is running
-  when the span is released, while a replay that is still running then is
-  allowed to complete first (the interface description, Requests that meet),
-  and the bit was confirmed 14 epochs after its first epoch, so its replay can
-  start only after the bit's last epoch. Whether a replay held the span here
-  was not checked, so it is not known whether the bound or the design is
-  wrong.
+  before the decoder changes. The replay of the probed bit can start only
+  after the lane has taken the bit's last lag sum, five epochs after the
+  handshake, so the 600 cycles that the correlator waits after the handshake
+  do not cover it. In that run a wrong confirmation of channel 0, sent before
+  the handshake for a bit that ends in the same epoch, was replayed first,
+  and the replay of channel 2 was still running when its next span began.
+  The span was released as that replay ended, which the specification allows
+  (r25). The bound that holds counts 400 cycles for the probed bit's own
+  replay and for each of the three replays of other lanes that can be ahead
+  of it, from the bit's last lag sum, and then the 110 cycles, 1,710 cycles
+  in all. A bound that wide would no longer catch a replay held back until
+  the span closes (705 cycles in r25), so the probe keeps its 110 cycles only
+  if the correlator holds the next epoch for 1,600 cycles after the bit's
+  last lag sum. The bench is locked, so the run still fails and stays in
+  tb/pending. ``tests/cases/open_span_replay.sh`` repeats it with a trace of
+  lane 2, the replay engine and the span output, checks that only the
+  replays held the span, and fails on a copy of the lane that holds the
+  replay back until the span closes.
 
 * Outcomes are open wherever the specification leaves the timing open: near
   the edges of the replay window, around resets of clk_smp and clk_msg, for
