@@ -8,6 +8,10 @@ BENCH_FILES := $(shell python3 -c 'import json; d=json.load(open("$(DWO_ROOT)/de
 TEST ?= workload
 SEED ?= 1
 
+# Runs of the same file list share one compiled image through the cache,
+# which recompiles when a file's content changes.
+SIM_CACHE := $(SIM_BUILD)/cache
+
 # the macro model prints every access unless VERBOSE is 0
 $(SIM_BUILD)/sram.v: $(SRAM_MODEL)
 	mkdir -p $(SIM_BUILD)
@@ -18,13 +22,26 @@ $(SIM_BUILD)/files.f: $(SIM_BUILD)/sram.v $(DWO_ROOT)/design.json
 
 .PHONY: sim sim-files xcheck bench-build
 sim: $(SIM_BUILD)/files.f
-	cd $(DWO_ROOT) && $(POPPY) sim --timescale 1ns/1ps --threads 4 -f $(SIM_BUILD)/files.f --top dwo_tb \
+	mkdir -p $(SIM_CACHE)
+	cd $(DWO_ROOT) && $(POPPY) sim --cache $(SIM_CACHE) --timescale 1ns/1ps --threads 4 -f $(SIM_BUILD)/files.f --top dwo_tb \
 		+test=$(TEST) +seed=$(SEED) +period_ns=9.775 > $(SIM_BUILD)/$(TEST)_$(SEED).log 2>&1; \
-		status=$$?; tail -3 $(SIM_BUILD)/$(TEST)_$(SEED).log; exit $$status
+		status=$$?; tail -3 $(SIM_BUILD)/$(TEST)_$(SEED).log; \
+		[ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_BUILD)/$(TEST)_$(SEED).log
 
-bench-build: $(SIM_BUILD)/files.f
+# The testbench's main initial block becomes one coroutine of some 230,000
+# lines, which can't be split and took 35 minutes to compile at -Os. Generated
+# files over 4 MB are compiled with the flags and header of the slow code
+# (-O0) instead, in about 80 s, and the design's code keeps -Os.
+$(SIM_BUILD)/large.mk: $(DWO_ROOT)/tools/bench.mk
+	mkdir -p $(SIM_BUILD)
+	printf '%s\n' 'LARGE := $$(patsubst %.cpp,%.o,$$(shell find . -maxdepth 1 -name "*.cpp" -size +4M))' \
+		'$$(LARGE): private OPT_FAST := $$(OPT_SLOW)' '$$(LARGE): private VK_PCH_I_FAST := $$(VK_PCH_I_SLOW)' \
+		'$$(LARGE): $$(VK_PCH_H).slow.gch' > $@
+
+bench-build: $(SIM_BUILD)/files.f $(SIM_BUILD)/large.mk
 	cd $(SIM_BUILD) && $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-		-j 4 --build-jobs 4 --top-module dwo_tb -Mdir obj -f $(SIM_BUILD)/files.f -o dwo_tb > build.log 2>&1
+		-j 4 --build-jobs 4 -MAKEFLAGS "-f $(SIM_BUILD)/large.mk" --top-module dwo_tb -Mdir obj \
+		-f $(SIM_BUILD)/files.f -o dwo_tb > build.log 2>&1
 
 sim-files: $(SIM_BUILD)/files.f
 
@@ -89,11 +106,11 @@ CROSSING_SIM := $(SIM_BUILD)/crossing
 BENCH_RUNS := $(shell python3 -c 'import json; d=json.load(open("$(DWO_ROOT)/design.json")); print(" ".join(a.replace(" ", ",") for a in d["bench"]["plusargs"]))')
 .PHONY: crossing-checks
 crossing-checks: $(SIM_BUILD)/files.f
-	mkdir -p $(CROSSING_SIM)
+	mkdir -p $(CROSSING_SIM) $(SIM_CACHE)
 	{ cat $(SIM_BUILD)/files.f; echo $(DWO_ROOT)/tb/dwo_crossing_checks.sv; } > $(CROSSING_SIM)/files.f
 	cd $(DWO_ROOT) && failed=0; for run in $(BENCH_RUNS); do \
 		log=$(CROSSING_SIM)/$$(echo $$run | tr -c 'a-z0-9=_\n' '_').log; \
-		$(POPPY) sim --timescale 1ns/1ps --threads 4 -f $(CROSSING_SIM)/files.f --top dwo_tb \
+		$(POPPY) sim --cache $(SIM_CACHE) --timescale 1ns/1ps --threads 4 -f $(CROSSING_SIM)/files.f --top dwo_tb \
 			$$(echo $$run | tr ',' ' ') +period_ns=9.775 > $$log 2>&1; status=$$?; \
 		verdict=$$(grep -E '^CROSSING CHECKS' $$log | tail -1); \
 		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^CROSSING CHECKS PASS' $$log; then \
@@ -104,4 +121,5 @@ crossing-checks: $(SIM_BUILD)/files.f
 # one run of the testbench with the crossing-end checks, from a given file list
 .PHONY: crossing-sim
 crossing-sim:
-	cd $(DWO_ROOT) && $(POPPY) sim --timescale 1ns/1ps --threads 4 -f $(FILES) --top dwo_tb $(RUN) +period_ns=9.775 > $(LOG) 2>&1
+	mkdir -p $(SIM_CACHE)
+	cd $(DWO_ROOT) && $(POPPY) sim --cache $(SIM_CACHE) --timescale 1ns/1ps --threads 4 -f $(FILES) --top dwo_tb $(RUN) +period_ns=9.775 > $(LOG) 2>&1
