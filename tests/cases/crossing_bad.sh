@@ -172,20 +172,22 @@ latch = source_cell.group(0).replace(source_cell.group(1), 'sky130_fd_sc_hd__dlr
 open(f'{build}/netlist_level_latch.v', 'w').write(text[:source_cell.start()] + latch + text[source_cell.end():])
 EOF
 
-failures=0
-cases=0
+# cases run three at a time, and are judged in order once all have ended
+names=()
+patterns=()
 expect() {
   local name=$1 pattern=$2
   shift 2
-  cases=$((cases + 1))
-  python3 scripts/crossing_list.py "$@" --interface doc/interface.rst > $build/bad_$name.log 2>&1
-  local status=$?
-  if [ $status -eq 1 ] && grep -qF -- "$pattern" $build/bad_$name.log; then
-    echo "PASS $name (exit $status): $(grep -m1 -F -- "$pattern" $build/bad_$name.log)"
-  else
-    echo "FAIL $name (exit $status, expected 1 and \"$pattern\"), see $build/bad_$name.log"
-    failures=$((failures + 1))
-  fi
+  names+=("$name")
+  patterns+=("$pattern")
+  rm -f $build/bad_$name.log $build/bad_$name.exit
+  (
+    python3 scripts/crossing_list.py "$@" --interface doc/interface.rst > $build/bad_$name.log 2>&1
+    echo $? > $build/bad_$name.exit
+  ) &
+  while [ "$(jobs -rp | wc -l)" -ge 3 ]; do
+    wait -n
+  done
 }
 
 # crossings
@@ -232,5 +234,19 @@ expect level_no_stages 'level crossing "STATUS bit 1" gives no stage count in "l
 expect level_no_source 'level crossing "STATUS bit 1" must name its source flop once' \
   "$netlist" "$liberty" $build/spec_level_no_source.rst --liberty "$sram"
 
-echo "$failures of $cases bad-input cases not caught"
+wait
+
+failures=0
+for index in "${!names[@]}"; do
+  name=${names[$index]}
+  pattern=${patterns[$index]}
+  status=$(cat $build/bad_$name.exit 2> /dev/null || echo none)
+  if [ "$status" = 1 ] && grep -qF -- "$pattern" $build/bad_$name.log; then
+    echo "PASS $name (exit $status): $(grep -m1 -F -- "$pattern" $build/bad_$name.log)"
+  else
+    echo "FAIL $name (exit $status, expected 1 and \"$pattern\"), see $build/bad_$name.log"
+    failures=$((failures + 1))
+  fi
+done
+echo "$failures of ${#names[@]} bad-input cases not caught"
 [ $failures -eq 0 ]

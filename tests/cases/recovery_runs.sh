@@ -21,37 +21,66 @@ started=$(date +%s)
 failed=0
 runs=0
 
-simulate() {
-  local list=$1 args=$2 log=$3
-  runs=$((runs + 1))
-  timeout 600 make -s crossing-sim SIM_BUILD="$sim" FILES="$list" RUN="$args" LOG="$log" > /dev/null 2>&1
-}
-
 log_of() {
   echo "$build/$(echo "$1 $2" | tr -c 'a-z0-9\n' '_').log"
 }
 
+# runs are queued, run three at a time, and judged in order once all have ended
+kinds=()
+lists=()
+plusargs=()
+expects=()
+whats=()
 must_pass() {
-  local list=$1 args=$2 log
-  log=$(log_of "$(basename "$list" .f)" "$args")
-  simulate "$list" "$args" "$log"
-  local status=$?
-  if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" &&
-     { ! grep -q '/dwo_crossing_checks.sv$' "$list" || grep -q '^CROSSING CHECKS PASS' "$log"; }; then
-    echo "PASS $args"
-  else
-    echo "FAIL $args (exit $status), see $log"
-    grep -E 'ERROR|^BENCH|^CROSSING' "$log" | head -5
-    failed=$((failed + 1))
-  fi
+  kinds+=(pass)
+  lists+=("$1")
+  plusargs+=("$2")
+  expects+=("")
+  whats+=("")
 }
 
 must_fail() {
-  local list=$1 args=$2 expected=$3 what=$4 log
+  kinds+=(fail)
+  lists+=("$1")
+  plusargs+=("$2")
+  expects+=("$3")
+  whats+=("$4")
+}
+
+run_all() {
+  local running=0 index log
+  for index in "${!kinds[@]}"; do
+    log=$(log_of "$(basename "${lists[$index]}" .f)" "${plusargs[$index]}")
+    rm -f "$log" "${log%.log}.exit"
+    (
+      timeout 600 make -s crossing-sim SIM_BUILD="$sim" FILES="${lists[$index]}" RUN="${plusargs[$index]}" LOG="$log" \
+        > /dev/null 2>&1
+      echo $? > "${log%.log}.exit"
+    ) &
+    running=$((running + 1))
+    if [ $running -ge 3 ]; then
+      wait -n
+      running=$((running - 1))
+    fi
+  done
+  wait
+}
+
+judge() {
+  local index=$1 list=${lists[$1]} args=${plusargs[$1]} expected=${expects[$1]} what=${whats[$1]} log status
   log=$(log_of "$(basename "$list" .f)" "$args")
-  simulate "$list" "$args" "$log"
-  local status=$?
-  if grep -q '^BENCH FAIL' "$log" && grep -Eq "ERROR.*($expected)" "$log"; then
+  status=$(cat "${log%.log}.exit" 2> /dev/null || echo none)
+  runs=$((runs + 1))
+  if [ "${kinds[$index]}" = pass ]; then
+    if [ "$status" = 0 ] && grep -q '^BENCH PASS' "$log" &&
+       { ! grep -q '/dwo_crossing_checks.sv$' "$list" || grep -q '^CROSSING CHECKS PASS' "$log"; }; then
+      echo "PASS $args"
+    else
+      echo "FAIL $args (exit $status), see $log"
+      grep -E 'ERROR|^BENCH|^CROSSING' "$log" | head -5
+      failed=$((failed + 1))
+    fi
+  elif grep -q '^BENCH FAIL' "$log" && grep -Eq "ERROR.*($expected)" "$log"; then
     echo "PASS $what fails: $(grep -Em 1 "ERROR.*($expected)" "$log")"
   else
     echo "FAIL $what did not fail with ($expected) (exit $status), see $log"
@@ -97,5 +126,9 @@ must_fail "$build/reset_chain_sampled.f" "+test=recovery +pulse=pclk" 'LANE_EVEN
 must_fail "$build/pending_never_cleared.f" "+test=recovery +pulse=smp +reach=monitors" 'still pending|still low|not running' \
   "smp pulses reaching the monitors with a pending flop that the partner's request never clears"
 
+run_all
+for index in "${!kinds[@]}"; do
+  judge $index
+done
 echo "recovery runs: $failed of $runs failed, $(($(date +%s) - started)) s"
 [ $failed -eq 0 ]
