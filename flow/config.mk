@@ -45,9 +45,12 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DWO_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DWO_FLOW)/pins.tcl
 export PRE_DETAIL_PLACE_TCL = $(DWO_FLOW)/padding.tcl
-# release 1.3 keeps its port buffers through repair; 1.1's layout stays as built
+# Release 1.3 keeps its port buffers through repair, and repair after the
+# tree sees the removal of the reset chains' first flops in shift. Release
+# 1.1's layout stays as built.
 ifeq ($(filter base eco,$(FLOW_VARIANT)),)
 export POST_GLOBAL_PLACE_TCL = $(DWO_FLOW)/port_buffers.tcl
+export DWO_SHIFT_REMOVAL = 1
 endif
 
 # clock tree, with port delays and repair redone after it

@@ -26,6 +26,9 @@ foreach {clock patterns} $output_groups {
     utl::info FLW 931 [format "%s outputs hold %.3f ns past the mean arrival at the fast corner" $clock $gap]
 }
 
+if {[info exists ::env(DWO_SHIFT_REMOVAL)]} {
+    source [file join [file dirname [info script]] shift_removal.tcl]
+}
 source [file join [file dirname [info script]] chip_inputs.tcl]
 source [file join [file dirname [info script]] reset_routes.tcl]
 source [file join [file dirname [info script]] padding.tcl]

@@ -21,7 +21,7 @@ function_checks() {
 }
 
 early_checks() {
-  make THREADS=4 STAGE=3_place def > build/ci_def.log 2>&1 || return 1
+  make STAGE=3_place def > build/ci_def.log 2>&1 || return 1
   signoff run signoff/dwo.toml --early build/flow/results/sky130hd/dwo/v13/3_place.def > build/ci_early.log 2>&1
   local status=$?
   tail -12 build/ci_early.log
@@ -48,7 +48,8 @@ run() {
 # The sign-off command's checks take over half an hour, mostly in its own
 # Verilator build of the bench, so every other step runs beside them. The
 # case scripts run up to three simulations at once, which with the sign-off
-# run makes four, and the layout steps take four threads. The early check
+# run makes four. The layout steps keep the flow's eight threads, so that CI
+# lays out exactly what make signoff does. The early check
 # writes to a folder of its own (build/signoff/dwo.early), not to the one of
 # these checks.
 run function function_checks &
@@ -72,17 +73,17 @@ own_steps() {
 
   # release 1.3 from the work tree; release 1.2 is rebuilt from its frozen
   # sources at release only (make rebuild-check-1.2)
-  run synthesis make THREADS=4 synth
+  run synthesis make synth
   run crossings make crossings
   run crossings_bad tests/cases/crossing_bad.sh
-  run placement make THREADS=4 place
+  run placement make place
   run early early_checks
-  run floorplan make THREADS=4 STAGE=3_place check
-  run routing make THREADS=4 final
+  run floorplan make STAGE=3_place check
+  run routing make final
   run flow_results make flow-results
   run scan_shift make scan-sim
-  run equivalence make THREADS=4 equivalence
-  run drop_in make THREADS=4 handoff drop-in
+  run equivalence make equivalence
+  run drop_in make handoff drop-in
 }
 own_steps &
 own_lane=$!
