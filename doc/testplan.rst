@@ -1720,15 +1720,15 @@ Figures
      - 49,999
    * - ``restart_smp_pclk_ns``
      - sequence, worst of 24
-     - not recorded
+     - 288.6
      - 399
    * - ``restart_msg_pclk_ns``
      - sequence, worst of 24
-     - not recorded
+     - 382.2
      - 517
    * - ``restart_smp_msg_ns``
      - sequence, worst of 24
-     - not recorded
+     - 278.7 (1,560.0 with ``+late=pclk``)
      - 336
    * - ``restart_fifo_ns``
      - sequence, each run
@@ -1760,12 +1760,15 @@ is the time from the FIFOs' later release to the confirmation taken on the
 first clk_msg edge at or after 191 ns, which reached its lane. Because the
 release comes on a clk_msg edge, it is always eight clk_msg periods.
 
-The three STATUS figures of release 1.2 were not recorded. Every run of the
-script passes, and a run fails on any time above its bound, so each value lies
-within its bound. On release 1.1 the first two were 200.0 and 280.0 ns against
-bounds of 269 and 372 ns, both from power-ups with presetn released last,
-pclk's late start among them. The other figures were recorded on release 1.1,
-and the ECO changes nothing on their paths.
+The three STATUS figures of release 1.2 are the worst of the 24 runs in the
+CI run of f10ce2c (``.ci/run`` on a clean clone, the CI of r23). With
+``+late=pclk`` bit 2 waits for pclk's start and presetn's release, which the
+figure, counted from the later release of clk_smp and clk_msg, leaves out;
+the bench holds the bit to its bound from the later of all of them and
+passes, and the 278.7 ns is the worst of the other 18 runs. On release 1.1
+the first two were 200.0 and 280.0 ns against bounds of 269 and 372 ns. The
+other figures were recorded on release 1.1, and the ECO changes nothing on
+their paths.
 
 Mutation check
 --------------
