@@ -51,6 +51,7 @@ export PRE_DETAIL_PLACE_TCL = $(DWO_FLOW)/padding.tcl
 ifeq ($(filter base eco,$(FLOW_VARIANT)),)
 export POST_GLOBAL_PLACE_TCL = $(DWO_FLOW)/port_buffers.tcl
 export DWO_SHIFT_REMOVAL = 1
+export DWO_PIN_PLAN = $(DWO_ROOT)/release/1.2.pins
 endif
 
 # clock tree, with port delays and repair redone after it

@@ -1,3 +1,9 @@
+# a revision that drops in for a release takes that release's pins as they are
+if {[info exists ::env(DWO_PIN_PLAN)]} {
+    source [file join [file dirname [info script]] pin_plan.tcl]
+    return
+}
+
 set west_ports {cor_*}
 set east_ports {obuf_*}
 set north_ports {trk_* apb_*}
