@@ -42,6 +42,19 @@ The figures rest on the extracted parasitics of the ECO's layout.
    * - scan flops on 24 chains
      - 18,323
 
+Release 1.3
+-----------
+
+Release 1.3 is a drop-in revision of release 1.2 that lowers its power with
+clock gates (the specification, Power). Its function, registers and ID are
+those of 1.2, so both revisions read the ID version 0x02 and software sees no
+difference. Its abstract has the same size and the same pins at the same
+places, and its SRAMs stand at the same places in the same orientations, as
+``make drop-in`` checks against ``release/1.2.pins``, which was written from
+r23's views. The port budgets, modes and reset and clock-stop sequence are
+unchanged. Until release 1.3 is released, the figures on this page are those
+of release 1.2, and 1.3's own stand in its sign-off record (RUNREF).
+
 Abstract
 --------
 
