@@ -70,6 +70,24 @@ signoff/dwo.toml), so that they are repeated by every sign-off run.
      - ``tests/cases/crossing_checks_bad.sh``: a FIFO copy whose write pointer
        its own reset clears at once, and one whose ``wr_ready`` takes the
        partner's raw reset, both caught (in CI)
+   * - drop-in of release 1.3 for release 1.2
+     - ``make handoff drop-in``
+     - PASS, 269 pins and 9 macros as in release/1.2.pins (36d6e43, and in
+       CI); it failed 134 pins on the first gated layouts, whose pins had
+       moved along their edges
+     - ``scripts/drop_in_check.py`` on a copy of the LEF with one pin moved
+       by 2 um and on a copy of the DEF with one delay-line macro turned to
+       FS: each line of difference printed and exit 1; a missing LEF: exit 1
+   * - power breakdown
+     - ``python3 scripts/power_breakdown.py`` (r24)
+     - every table of r24, the recomputed instances within 0 W of r22's
+     - ``tests/power/bad_inputs.sh``: eight spoiled inputs, each refused with
+       exit 1
+   * - open-span trace
+     - ``tests/cases/open_span_replay.sh`` (r25)
+     - the spans run at seed 4: only the replays held the span (in CI)
+     - a lane that holds its replays until the span closes
+       (``tests/cases/lane_replays_after_close.patch``) fails the check
 
 The four-state check drives the resets from unknown to low after time zero,
 because a reset that starts low gives the synchronizers no edge in a
