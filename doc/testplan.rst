@@ -1795,6 +1795,13 @@ table below other than ``echo_block_late``. On release 1.2 bits 1 and 2 fall
 after the test-mode reset in any case, so the second of these mutants is no
 longer shown by that fall (Limits of the bench).
 
+On release 1.3 (fd1b6e5, its RTL since) the run ``signoff run signoff/dwo.toml
+--only lock,design,bench,coverage,mutants`` caught 27 of 30 (90%) and 17 of
+20 (85%), with one ``all`` mutant and two control mutants proved equivalent,
+and coverage 98.5% of lines and 96.4% of branches. The survivors are the same
+six as on 1.2. None lies in a clock gate or its enable, and the bench is
+locked, so a better test for them can only be a case script.
+
 .. list-table:: Surviving mutants
    :header-rows: 1
 
