@@ -111,7 +111,7 @@ stalls 0, span latency 26 epochs, stops 151, 141 and 144, stop cycles
 are typical only.
 
 ``make own-checks`` passed every check but the drop-in check (the pins
-above): XCHECK PASS, crossing checks 12 of 12, CROSSINGS MATCH, SCAN PASS
-(18,347 flops), both proofs EQUIVALENT, the floorplan and scan check, clocks
+above): XCHECK PASS, crossing checks 12 of 12, CROSSINGS MATCH, SCAN PASS,
+both proofs EQUIVALENT, the floorplan and scan check (18,347 of 18,347 scan flops on chains), clocks
 within their limits, port timing against the target insertion, and the flow
 results with the pending reset-route row.
