@@ -1768,7 +1768,8 @@ the bench holds the bit to its bound from the later of all of them and
 passes, and the 278.7 ns is the worst of the other 18 runs. On release 1.1
 the first two were 200.0 and 280.0 ns against bounds of 269 and 372 ns. The
 other figures were recorded on release 1.1, and the ECO changes nothing on
-their paths.
+their paths. The CI run of d635054 (release 1.3) gave the same three worst
+figures and the same 195.5 ns.
 
 Mutation check
 --------------
