@@ -421,8 +421,9 @@ design).
      - A port's gate also passes the edge after each access and every edge
        in reset (Power).
      - Structure of the RTL (``write_after``, ``read_after`` and
-       ``port_after`` in every macro's enable). No simulation of the macro's
-       netlist was run.
+       ``port_after`` in every macro's enable), and the bench and gate-level
+       runs of r28, which pass. No simulation of the macro's netlist was
+       run, so the word line itself is not shown.
    * - P-2
      - text
      - Power plan: the rule that every enable is a register or two levels
@@ -432,7 +433,8 @@ design).
        take part of that margin.
      - The rule names that path, and its gating check is read on every
        layout.
-     - Sign-off ``slack`` on the 1.3 layout, every mode and corner.
+     - Sign-off ``slack`` on the 1.3 layout, every mode and corner: 72 of 72
+       (r28). Passes.
    * - P-3
      - weakness
      - Power plan: bank gates below the lane gate put two gates and a deeper
@@ -442,7 +444,7 @@ design).
      - The bank gates sit beside the lane gate on ``clk_smp``. Their enables
        imply the lane's.
      - The project's clock report and sign-off ``clocks`` and ``slack`` on
-       the 1.3 layout.
+       the 1.3 layout: clocks 30 of 30, slack 72 of 72 (r28). Passes.
    * - P-4
      - text
      - Power plan: "at restart the gate opens only on an enable formed after
@@ -452,7 +454,9 @@ design).
      - The rule says that the first edge after a restart passes exactly when
        the enable held through the stop is high, as in 1.2.
      - Bench ``stops`` and ``restarts`` (clk_smp stopped at random phases,
-       including right after a lag sum).
+       including right after a lag sum) on RTL and in gate simulation (r28).
+       Passes, though no run stops clk_smp on purpose right after a lag
+       sum.
    * - P-5
      - text
      - Power plan: the saving was put at 63 mW from the gated cells alone.
@@ -461,21 +465,24 @@ design).
        all. The plan argued from flight rates, while the goal is measured on
        the workload run, whose ingest is busy in about one cycle in ten.
      - The figures and the workload's rate are restated (Power).
-     - Sign-off ``power`` on the 1.3 layout.
+     - Sign-off ``power`` on the 1.3 layout: 142.1 mW, 70.1 mW without the
+       allowances (r28). Passes.
    * - P-6
      - text
      - Power plan: the breakdown that the plan cites was not in the
        project.
      - runs/r24_power_breakdown.rst, with its generator.
-     - The record and scripts/power_breakdown.py.
+     - The record and scripts/power_breakdown.py, seen failing on eight
+       bad inputs. Passes.
    * - P-7
      - text
      - Power plan: the requirements ask for full scan with a clock gate per
        lane, and the plan adds 40 gates without saying how that holds.
      - Each lane keeps its gate. Every added gate is the same cell with
        ``scan_en`` on its test enable, so shift reaches every flop (Power).
-     - Floorplan and scan check (18,331 scan flops on chains) and
-       ``make scan-sim`` on the 1.3 layout.
+     - Floorplan and scan check (18,347 of 18,347 scan flops on chains) and
+       ``make scan-sim`` (SCAN PASS) on the 1.3 layout (r28). Passes for
+       shift; capture is not simulated.
    * - P-8
      - serious
      - From P-1: the message store's port 1 is never selected, and in 1.2

@@ -1114,6 +1114,11 @@ Narrowing the lane gate to the cycles with an event needs every register of
 the lane that follows ``latest_epoch`` (the span ages) to load on its own, so
 it is held back.
 
+The first whole sign-off run of the gated layout (r28) gave 142.1 mW, 70.1 mW
+without the allowances. The macros' own power fell from 37.5 to 0.6 mW, the
+registers' from 66.3 to 38.8 mW and the clock network's from 38.7 to 29.0
+mW, so the lane gate and the other banks were left as they are.
+
 Every gate is the kit's integrated gate with a test enable
 (``sky130_fd_sc_hd__sdlclkp_1`` behind ``dwo_clock_gate``), with
 ``scan_en`` on its test enable as in the lane gates. In shift every gate is
