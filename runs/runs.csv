@@ -29,7 +29,7 @@ r24,e7370cc,power breakdown of r22 (no layout),,,,,,,,6.490
 r25,e7370cc,bench spans at seed 4 (RTL simulation),,,,,,,,
 r26,e7370cc,flat timing of release 1.2's hand-off views,0.968,,0.099 (ff),,,,,6.490
 r27,e7370cc,release 1.2 rebuilt from its frozen sources (sha256 equal),0.208 (flow),,0.110 (flow),,,,0,6.490
-r28 g1,fd1b6e5,1.3 trial before the review (sign-off slack and power),0.268 (flow),,0.122 (flow),,,,0,6.490
+r28 g1,draft before fd1b6e5,1.3 trial of the RTL before the review (sign-off slack and power),0.268 (flow),,0.122 (flow),,,,0,6.490
 r28 g6,d989699,1.3 trial (sign-off slack 72 of 72),-0.080 (flow; 0.700 sign-off),-0.477 (flow),0.122 (flow; 0.144 sign-off),,,,0,6.490
 r28,9360275,1.3 whole sign-off with --record (SIGNOFF PASS),0.700,0.000,0.144,,,,0,6.490
 r28 g9,36d6e43,1.3 trial with 1.2's pins (sign-off slack 72 of 72),-0.276 (flow),,0.144 (flow),,,,0,6.490
