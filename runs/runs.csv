@@ -33,3 +33,4 @@ r28 g1,draft before fd1b6e5,1.3 trial of the RTL before the review (sign-off sla
 r28 g6,d989699,1.3 trial (sign-off slack 72 of 72),-0.080 (flow; 0.700 sign-off),-0.477 (flow),0.122 (flow; 0.144 sign-off),,,,0,6.490
 r28,9360275,1.3 whole sign-off with --record (SIGNOFF PASS),0.700,0.000,0.144,,,,0,6.490
 r28 g9,36d6e43,1.3 trial with 1.2's pins (sign-off slack 72 of 72),-0.276 (flow),,0.144 (flow),,,,0,6.490
+r29,d635054,1.3 whole sign-off with --record (SIGNOFF PASS),0.667,0.000,0.130,,,,0,6.490

@@ -1,0 +1,38 @@
+r29: whole sign-off run of release 1.3 with release 1.2's pins
+==============================================================
+
+A clean clone of d635054 with an empty build folder, outside the folder of
+the locked files, ran ``make final``, ``signoff run signoff/dwo.toml
+--record`` and ``make own-checks`` on 8 threads. The layout is the one that
+the trial g9 of r28 judged: release 1.3's RTL, with the pins drawn from
+release/1.2.pins. Its flow results were ``router DRC 0, unrouted 0,
+unconstrained 0, setup WNS -0.276 ns, hold WNS 0.144 ns (pending:
+flow_setup_slack)``.
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed
+   PASS  clocks       30 of 30 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        5 of 5 items passed
+   PASS  goals        10 of 10 items passed, 0 s
+   figures: ... synth_cells=75829 ... power_mw=142.6 period_ns=9.775 setup_slack_ns=0.66744 hold_slack_ns=0.13004 ... design_power_mw=70.597
+   SIGNOFF PASS dwo: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+Every other check passed as in r28 (faults 6 of 6, drc, lvs, equiv, mutants
+27 of 30 and 17 of 20, coverage 98.5% and 96.4%, IR drop 0.372%, 6.7 mV,
+an estimate). The lock check was not applicable, because the clone did not
+lie beside the locked files; ``signoff lock`` in the project gives LOCK
+PASS. The run's figures are committed as runs/signoff.csv for the release
+run.
+
+Against r28, whose layout had its pins where the pin placer put them, the
+power rose from 142.1 to 142.6 mW, setup fell from +0.700 to +0.667 ns and
+hold from +0.144 to +0.130 ns. The sign-off run took about two hours with
+CI on the machine beside it for the first half hour.
+
+``make own-checks`` was still running when the session's results were
+committed, so its verdict on this layout is not recorded here. On r28's
+layout every own check but the drop-in check passed, and on this layout
+``make drop-in`` passed in the project's own tree (36d6e43) and in CI
+(d635054).
