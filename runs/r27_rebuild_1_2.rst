@@ -18,7 +18,7 @@ release run's files (``release/1.2.sha256``, from r23).
    6_final.spef: OK
 
 The rebuild took about 10 minutes on 4 threads, with the whole-flow runs of
-the v13 variant and the helpers' simulations on the machine beside it. The
+the v13 variant and other simulations on the machine beside it. The
 GDS was not compared, since its writer stamps it. The sign-off run of the
 rebuilt layout (``make signoff-1.2``) was not run here. It is part of the
 release of 1.3.
