@@ -31,8 +31,10 @@ power rose from 142.1 to 142.6 mW, setup fell from +0.700 to +0.667 ns and
 hold from +0.144 to +0.130 ns. The sign-off run took about two hours with
 CI on the machine beside it for the first half hour.
 
-``make own-checks`` was still running when the session's results were
-committed, so its verdict on this layout is not recorded here. On r28's
-layout every own check but the drop-in check passed, and on this layout
-``make drop-in`` passed in the project's own tree (36d6e43) and in CI
-(d635054).
+``make own-checks`` then ended ``own checks: 0 failed``: XCHECK PASS, the
+crossing checks of all 12 runs, CROSSINGS MATCH, SCAN PASS, both proofs
+EQUIVALENT, the floorplan and scan check (18,347 of 18,347 scan flops on
+chains), clocks within their insertion and skew limits, port timing against
+the target insertion with every slack positive, the flow results with the
+pending reset-route row, the hand-off views, and ``PASS drop-in: size 3120
+2080, 269 pins and 9 macros as in release/1.2.pins``.
