@@ -94,13 +94,14 @@ Power-up
 2. Release the resets in any order. Each domain leaves reset on edge K of its
    own clock (table).
 3. From pclk edge 4 on, program each channel's P0, P1, P2, T0 and TIMING over
-   APB and write its COMMIT register. A commit is held until the configuration
-   crossings run, within 372 ns of the later release, and STATUS bits 11:8
-   show the commits still pending.
+   APB and write its COMMIT register. A commit reaches each destination once
+   its configuration crossing runs, within 372 ns of the later release, and
+   STATUS bits 11:8 show the commits still pending.
 
 ``clk_smp`` may stay stopped with ``rst_smp_n`` low from power-up (the
-``idle`` mode). Its crossings start once it runs, and the configuration then
-reaches the lanes.
+``idle`` mode). Commits then reach clk_msg alone, and their bits in STATUS
+stay set. Once clk_smp runs, its crossings start, every channel is sent to
+clk_smp again and the bits clear (the interface description, Registers).
 
 Stopping clk_smp between occultations
 -------------------------------------
@@ -124,9 +125,12 @@ Restarting clk_smp
 2. ``cor_ready`` rises on edge 9 after the port rose, and the first lag sum is
    taken on edge 10.
 3. Resume the correlator bank at any point of an epoch. The lanes start at the
-   first epoch whose lag 0 is taken after the release, with the configuration
-   that they held before the reset, and the first span carries the partial
-   flag.
+   first epoch whose lag 0 is taken after the release, and the first span
+   carries the partial flag. Until the configuration crossing has restarted
+   and sent every channel again, the lanes use the configuration that clk_smp
+   held before the reset. The resend carries the values in the registers,
+   writes not yet committed among them, and each channel applies them at its
+   next lag 0 after they arrive.
 4. With ``clk_msg`` and ``pclk`` running, STATUS bits 0 and 2 are high again
    within their bounds of the release.
 

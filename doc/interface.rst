@@ -31,7 +31,8 @@ which is tied high, and ``scan_out`` before the chains are stitched.
    * - ``cor_channel``
      - in
      - 3
-     - channel; a sum for channel ``CHANNELS`` or above is taken and ignored
+     - channel. A sum for channel ``CHANNELS`` or above is taken and ignored,
+       but its epoch becomes the latest epoch taken (EPOCH).
    * - ``cor_lag``
      - in
      - 4
@@ -99,11 +100,16 @@ which is tied high, and ``scan_out`` before the chains are stitched.
    * - ``trk_ready``
      - out
      - 1
-     - the bit is taken
+     - the bit is taken. After a bit for a channel below ``CHANNELS`` it is
+       low for at least 16 clk_msg cycles, so such bits are taken at most
+       every 17 cycles. It stays low longer while the decoder of that bit's
+       channel checks a word or writes the store, or while the confirmation
+       crossing is full.
    * - ``trk_channel``
      - in
      - 3
-     - channel; a bit for channel ``CHANNELS`` or above is taken and ignored
+     - channel. A bit for channel ``CHANNELS`` or above is taken, ignored
+       and counted nowhere.
    * - ``trk_bit``
      - in
      - 1
@@ -176,8 +182,9 @@ which is tied high, and ``scan_out`` before the chains are stitched.
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. An access to an address that is
-not listed, a write to a read-only register, or a write of a TIMING value out
+Registers are 32 bits wide at word addresses. Bits outside a register's
+fields are ignored on a write and read 0. An access to an address that is not
+listed, a write to a read-only register, or a write to TIMING with a field out
 of range sets ``apb_pslverr`` in its access phase, writes nothing and reads 0.
 Reads never wait on another clock: a status register returns the value most
 recently delivered by its mirror.
@@ -212,7 +219,9 @@ recently delivered by its mirror.
    * - 0x014
      - LANE_EVENTS
      - RO
-     - 15:0 confirmations ignored, 31:16 lane restarts by an epoch jump
+     - 15:0 confirmations ignored, 31:16 lane restarts by an epoch jump (a
+       restart with another cause as well, such as an enable after a gap in
+       the epochs, may or may not be counted)
    * - 0x018
      - WORDS
      - RO
@@ -281,11 +290,17 @@ channels are not listed, and commit-pending bits above ``CHANNELS`` read 0.
 All registers reset to 0. A write to P0 to TIMING changes only the pclk copy.
 A write to COMMIT marks the channel pending, and the register file then sends
 the channel's P0, P1, P2, T0 and TIMING to clk_smp and clk_msg, one channel at
-a time in channel order, and clears pending when both have acknowledged. The
-values sent are those in the registers when the channel's transfer starts, so
-a write to a channel whose commit is still pending is part of that commit.
-clk_smp applies a channel's new values together, at the channel's next lag 0,
-and clk_msg at once.
+a time, round-robin from the channel after the last one sent. It clears
+pending when both have acknowledged. The values sent are those in the
+registers when the channel's transfer starts, so a write to a channel whose
+commit is still pending is part of that commit. clk_smp applies a channel's
+new values together, at the channel's next lag 0, and clk_msg at once.
+
+While one configuration crossing does not run (clk_smp in reset, as in the
+``idle`` mode), a commit goes only to the destination whose crossing runs,
+and the channel's commit-pending bit stays set. When the stopped crossing
+restarts, the register file sends every channel to that end again, and the
+bit clears once that end has acknowledged the channel.
 
 Requests that meet
 ------------------
@@ -302,7 +317,9 @@ Requests that meet
    * - a replay into a span that is released or leaving
      - refused (counted, status bit 2); a replay already running when the span is released completes before the span is sent
    * - a new span while the closing span is still leaving
-     - the closing span's remaining words are dropped (counted, status bit 4 of the next span)
+     - the closing span is sent whole if its lag 15 has been read from its
+       bank. Otherwise it is dropped (counted, status bit 4 of the next
+       span), and its words after the one on ``obuf_*`` are lost.
    * - two confirmations of one bit
      - the first counts, the second is ignored
    * - a prediction and the bit's start in one cycle
@@ -352,7 +369,11 @@ stored word as well.
    * - words stored before the start-over
      - stay valid, and predictions read them again
    * - the channel's predictions
-     - none until the decoder has taken a HOW after the start-over
+     - none until the decoder has taken a HOW after the start-over. The
+       start-over also clears the predictor's place, which moves on with the
+       confirmed bits before that HOW without a prediction. With every bit
+       confirmed, the first bit predicted is therefore ``L + 60`` of the
+       first bit ``L`` confirmed after the HOW.
 
 A commit reaches clk_msg after the COMMIT write's access phase and before the
 channel's commit-pending bit in STATUS reads 0. The clear by presetn takes

@@ -866,8 +866,8 @@ span keeps the count of terms added and of terms with the wrong sign.
    * - epoch numbers
      - modulo 60,000
      - modulo 12
-   * - replay queue
-     - 8
+   * - replay requests waiting
+     - 4 (one a lane)
      - 2
    * - cycles between epochs
      - about 100,000 (at least 500)
@@ -908,14 +908,15 @@ later epoch. The lane read the later epoch's sign, found it equal to the
 confirmed value, and sent the span as resolved with wrong terms. In the block
 a 1-bit span is held until 47 epochs after its last epoch, 66 epochs after
 its first, against a history of 48. Each held span therefore keeps the
-applied sign and the predicted flag of each of its bits.
+applied sign of each of its bits.
 
 Decisions
 ~~~~~~~~~
 
-- A confirmation that finds the replay queue full is refused, counted and
-  flagged in the span's status (bit 2), and the bit counts as resolved. The
-  queue of eight is shared by all lanes, while one lane can hold ten bits.
+- A confirmation that finds the model's replay queue full is refused,
+  counted and flagged in the span's status (bit 2), and the bit counts as
+  resolved. In the block each lane passes one request at a time to the
+  engine, so no request is refused for want of room there.
 - A queued replay whose bit has not ended waits at the head of the queue,
   and later requests wait behind it.
 - A replay running into the closing span delays its release until the

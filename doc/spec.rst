@@ -180,11 +180,16 @@ and a closing span of complex sums in two banks of 18-bit accumulators.
 Sign and accumulation
 ~~~~~~~~~~~~~~~~~~~~~
 
-A transmitted bit of 0 gives sign +1 and a bit of 1 gives sign -1. At the
-first epoch of each bit the lane chooses the sign for the whole bit. If its
-prediction queue holds an entry for that bit, the lane applies the predicted
-bit and records the bit as predicted. Otherwise it applies +1 and records the
-bit as unpredicted. Entries for earlier bits are discarded at that moment, and
+A transmitted bit of 0 gives sign +1 and a bit of 1 gives sign -1. Each lane
+holds its channel's predictions in a queue of four entries. A prediction for
+an epoch that is already queued replaces that entry's value, and a prediction
+that finds the queue full replaces the entries in turn.
+
+At the first epoch of each bit the lane chooses the sign for the whole bit.
+It applies the predicted bit if the queue holds an entry for that bit, and +1
+otherwise. A lane that starts inside a bit chooses in the same way at its
+first epoch, from the entry for that bit if the queue still holds one.
+Entries for that bit and earlier bits are discarded at that moment, and
 entries for later bits stay.
 
 Each lag sum is multiplied by the bit's sign, counter-rotated by its epoch's
@@ -196,10 +201,9 @@ rotation and one-hot decode of lag and bank are pipelined ahead of it.
 
 For every epoch in the delay line, the lane records in its history, indexed by
 slot, the rotation index. For every bit of a held span it records the applied
-sign, whether the bit was predicted and whether each of its epochs was
-accumulated since the lane last started. Confirmations are compared with the
-span's own record of the bit, never with a history slot that a later epoch
-may have rewritten.
+sign and whether each of its epochs was accumulated since the lane last
+started. Confirmations are compared with the span's own record of the bit,
+never with a history slot that a later epoch may have rewritten.
 
 Span rotation, release and drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -221,17 +225,24 @@ A replay that is running when the span is released completes first, and no
 replay into the span is admitted after its release. A released span is sent
 as soon as the span output takes it.
 
-A closing span that is not wholly sent is dropped when the next span needs its
-bank (the first lag sum of a new span), or 47 epochs after its last epoch,
-whichever comes first. A running replay into it is then abandoned and counted
-as refused. Words of the span that were already sent stay sent, and the last
-word on ``obuf_*`` before the drop completes its handshake, so a span that is
-dropped part way arrives without ``obuf_last``. The drop is counted and
-flagged in the next span of the channel (``obuf_status`` bit 4). With the
-correlator's epochs at least 500 clk_smp cycles apart, which the 1 ms epoch
-gives by a factor of 200, a span whose output is ready is never dropped.
+The span output reads each word from the bank before it offers the word on
+``obuf_*``, and reads lag 15 no later than the second cycle in which it
+offers lag 14. Once lag 15 has been read, the bank is free and the span is
+sent whole, with ``obuf_last``, and counted in SPANS 15:0.
 
-Therefore every span that leaves, leaves within 48 epochs of its last epoch,
+A closing span whose lag 15 has not yet been read is dropped when the next
+span needs its bank (the first lag sum of a new span), or 47 epochs after its
+last epoch, whichever comes first. A span whose lag 15 is offered, or whose
+lag 14 has been offered for a cycle, is therefore never dropped. A running
+replay into a dropped span is abandoned and counted as refused. Words of the
+span that were already sent stay sent, the word on ``obuf_*`` completes its
+handshake, and every later word of the span is lost, so the span arrives
+without ``obuf_last``. The drop is counted and flagged in the next span of
+the channel (``obuf_status`` bit 4). With the correlator's epochs at least 500
+clk_smp cycles apart, which the 1 ms epoch gives by a factor of 200, a span
+whose output is ready is never dropped.
+
+Therefore every span has left its bank within 48 epochs of its last epoch,
 and a span of one bit takes confirmations until its next span's last epoch
 ends, about 20 ms after its own bit.
 
@@ -249,6 +260,10 @@ lane takes it as follows, in this order:
 - value equals the applied bit: the bit is resolved;
 - otherwise the bit is queued for a replay.
 
+A confirmation is matched to the bits of each held span on that span's own
+bit grid, so a closing span kept across a commit that moves ``SF_PHASE``
+still takes confirmations of its bits.
+
 A confirmation may arrive before the lane has taken the bit's last epoch. The
 replay then waits until the lane has taken lag 15 of that epoch.
 
@@ -264,8 +279,13 @@ at the restart epoch and carries the partial flag. A held closing span stays
 and is released and sent as usual. A replay into the discarded open span is
 abandoned and counted as refused, and an abandoned replay's sums still in the
 read register or the lane's pipeline are discarded, so they never reach the
-bank that the next span takes. Disabling a channel discards its open span
-and stops the lane once its closing span is sent or dropped.
+bank that the next span takes.
+
+A disable of the channel, by a commit or by presetn's clear of the
+configuration, discards the open span and stops the lane at the channel's next
+lag 0. A replay into the open span that ends before that lag 0 counts as
+applied, and one still running then is abandoned and counted as refused. The
+closing span is released and sent or dropped as usual.
 
 Lag sums of an epoch whose lag 0 the lane did not take after its start (the
 tail of an epoch cut by a reset) are ignored.
@@ -276,8 +296,11 @@ Replay
 Replay admission
 ~~~~~~~~~~~~~~~~
 
-A replay of bit ``b`` of channel ``c`` is admitted when the lane has taken lag
-15 of epoch ``b + 19`` and all of these hold:
+A lane requests a replay of bit ``b`` once it has taken lag 15 of epoch
+``b + 19``. Each lane passes one request at a time to the replay engine,
+closing span first and earliest bit first, and passes the next once that
+replay has ended or been refused. The engine judges a request when it serves
+it, and admits it if all of these hold, with ``E`` taken at that time:
 
 - ``(E - b) mod 60000 <= 45``, where ``E`` is the latest epoch that ingest has
   taken, so that the bit's first epoch is not overwritten before its reads end;
@@ -286,22 +309,22 @@ A replay of bit ``b`` of channel ``c`` is admitted when the lane has taken lag
 - the bit's span is held and not released.
 
 Any other replay is refused, counted, and flagged in the span's status
-(bit 2). A refused bit counts as resolved.
+(bit 2). A request whose span is released, dropped or discarded while it
+waits is refused at that moment. A refused bit counts as resolved.
 
 Replay reads
 ~~~~~~~~~~~~
 
-The replay engine keeps a queue of eight requests and serves one at a time, in
-order of arrival. An admitted replay reads the bit's 20 epochs of its channel,
-eight words an epoch (160 words), on port 1 at one word a cycle, and feeds the
-lane two lag sums a word. For each lag sum the lane rotates again with the
-recorded rotation index and adds ``-2 * s * rot`` to the span that holds the
-epoch, where ``s`` is the applied sign. The bit's recorded sign is then
-changed to the confirmed one, the span's replayed flag (status bit 3) is set
-and the bit is resolved.
+The replay engine serves one replay at a time. An admitted replay reads the
+bit's 20 epochs of its channel, eight words an epoch (160 words), on port 1 at
+one word a cycle, and feeds the lane two lag sums a word. For each lag sum the
+lane rotates again with the recorded rotation index and adds ``-2 * s * rot``
+to the span that holds the epoch, where ``s`` is the applied sign. The bit's
+recorded sign is then changed to the confirmed one, the span's replayed flag
+(status bit 3) is set and the bit is resolved.
 
-Ingest has priority in the lane. A replay that meets no other lane's replay
-and no ingest into its own lane ends within 400 clk_smp cycles of the later of
+Ingest has priority in the lane. A replay that meets no other replay and no
+ingest into its own lane ends within 400 clk_smp cycles of the later of
 the tracking-link handshake and the bit's last lag sum. The budget is about
 330 cycles: 12 for the confirmation crossing, 320 for the lag sums and 8 for
 the pipelines.
@@ -309,12 +332,14 @@ the pipelines.
 Span output
 -----------
 
-The span output takes released spans from the lanes in channel order,
-round-robin from the channel after the last one served, and sends each as 16
-words on ``obuf_*``, lags 0 to 15, with ``obuf_last`` on lag 15. Each word
-carries the channel, lag, span sums (I and Q), the span's first accumulated
-epoch and its status. ``obuf_valid`` is a flop cleared by reset, and a word
-that is offered stays unchanged until ``obuf_ready`` takes it.
+The span output sends one span at a time, as 16 words on ``obuf_*``, lags 0 to
+15, with ``obuf_last`` on lag 15. It chooses the next span once the previous
+span's lag 15 has been read from its bank, or once the span being sent is
+dropped, from the spans released by then, round-robin from the channel after
+the last one served. Each word carries the channel, lag, span sums (I and Q),
+the span's first accumulated epoch and its status. ``obuf_valid`` is a flop
+cleared by reset, and a word that is offered stays unchanged until
+``obuf_ready`` takes it.
 
 .. list-table:: ``obuf_status``
    :header-rows: 1
@@ -322,7 +347,8 @@ that is offered stays unchanged until ``obuf_ready`` takes it.
    * - bit
      - meaning
    * - 0
-     - partial: the span began after its nominal first epoch (first span after a restart)
+     - partial: the first span after a start or restart of the lane, also
+       one that begins on its nominal first epoch
    * - 1
      - unresolved: a bit was sent unconfirmed, with its predicted or +1 sign
    * - 2
@@ -339,12 +365,13 @@ Tracking input
 ~~~~~~~~~~~~~~
 
 A transfer on ``trk_*`` is one confirmed bit: channel, the bit's first epoch
-and the transmitted bit value. ``trk_ready`` is a flop, low in reset. It is
-high when the channel's decoder can take a bit and the confirmation crossing
-has room, or when the confirmation crossing is not running (clk_smp in reset
-or restarting), in which case the confirmation goes to the decoder only and is
-not delivered to the lanes. The tracking link is therefore held, never lost,
-while clk_smp is stopped with a full crossing.
+and the transmitted bit value. ``trk_ready`` is a flop, low in reset. Each bit
+is held until the decoder of its channel has taken it and the confirmation
+crossing has taken it or is not running (clk_smp in reset or restarting). In
+the last case the confirmation goes to the decoder only and is not delivered
+to the lanes. The next bit is taken once the held one has gone, at the rate
+given in the interface description. The tracking link is therefore held,
+never lost, while clk_smp is stopped with a full crossing.
 
 Decoders
 ~~~~~~~~
@@ -410,10 +437,15 @@ Predictors
 Each channel has a predictor, which sends the transmitted bits that it expects
 into the prediction crossing, each with the bit's first epoch. After each
 confirmed bit ``L`` of its channel it sends every bit up to ``L + 60`` (three
-bits ahead), from the one after the last that it sent, or from ``L + 20``
-when ``L`` is at or past that bit, so bits already confirmed are not sent. After a flush of the
-prediction crossing, or its own reset, it starts again from ``L + 20``, so the
-lanes are refilled within three bits of any clk_smp restart (see Resets).
+bits ahead), from the one after the last that it sent, or from ``L + 20`` when
+``L`` is at or past that bit, so bits already confirmed are not sent. A bit
+that gets no prediction counts as sent for this rule. A flush of the
+prediction crossing, a start-over of the channel's decoder (the interface
+description, Decoder restarts) and the predictor's own reset clear its place,
+and it starts again from ``L + 20`` of the next confirmed bit. The lanes are
+therefore refilled within three bits of any clk_smp restart (see Resets).
+While the prediction crossing does not run, the predictors send nothing and
+PREDICTIONS 15:0 does not count.
 
 For bit ``b`` with the latest anchor ``(A, TOW_A, ID_A)`` and
 ``D = (b - A) mod 60000``:
@@ -851,15 +883,16 @@ any mode.
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
 
-The clk_smp and clk_msg copies of the configuration have no reset of their
-own domain. They are cleared in their own clock while the configuration
-crossing's monitor sees presetn (``dst_partner_reset_seen``, the
-``partner_reset_seen`` of the destination's link). It has no local reset, so
-a reset of clk_smp or clk_msg alone leaves them, and the lanes resume with their
-configuration at once, whether or not pclk runs. After every restart of a
-configuration crossing the register file sends every channel again. Because
-every domain is reset at power-up, each monitor's first stage is set then,
-and the copies are cleared on the first edges of their clock.
+The clk_smp and clk_msg copies of the configuration have no reset of their own
+domain. They are cleared in their own clock while the configuration crossing's
+monitor sees presetn (``dst_partner_reset_seen``, the ``partner_reset_seen``
+of the destination's link). It has no local reset, so a reset of clk_smp or
+clk_msg alone leaves them, and the lanes resume with their configuration at
+once, whether or not pclk runs. After every restart of a configuration
+crossing the register file sends every channel again, with the values then in
+the registers, so writes not yet committed take effect with the resend.
+Because every domain is reset at power-up, each monitor's first stage is set
+then, and the copies are cleared on the first edges of their clock.
 
 Clocks, resets and modes
 ------------------------
