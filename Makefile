@@ -80,10 +80,17 @@ flat-timing:
 	done
 
 # sign-off of release 1.3, outside CI: the layout from synthesis, then the
-# whole command and the own checks
+# whole command and the own checks side by side, each into its own log
+# (SIGNOFF_FLAGS=--record writes the run's figures)
+SIGNOFF_FLAGS ?=
 signoff: final
 	$(MAKE) STAGE=6_final def
-	status=0; $(SIGNOFF) run $(CONFIG) || status=1; $(MAKE) own-checks || status=1; exit $$status
+	mkdir -p build/signoff_logs
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) > build/signoff_logs/signoff.log 2>&1 & command=$$!; \
+		$(MAKE) own-checks > build/signoff_logs/own_checks.log 2>&1; own=$$?; \
+		wait $$command; status=$$?; \
+		tail -40 build/signoff_logs/signoff.log; tail -5 build/signoff_logs/own_checks.log; \
+		[ $$status -eq 0 ] && [ $$own -eq 0 ]
 
 # release 1.2 from its frozen sources: 1.1's layout rebuilt and the ECO applied
 # to it, the rebuild check against the released files, then the whole command
