@@ -119,7 +119,9 @@ crossing-checks: $(SIM_BUILD)/files.f
 	done; echo "crossing checks: $$failed runs failed"; [ $$failed -eq 0 ]
 
 # one run of the testbench with the crossing-end checks, from a given file list
+# (TOP names another harness)
+TOP ?= dwo_tb
 .PHONY: crossing-sim
 crossing-sim:
 	mkdir -p $(SIM_CACHE)
-	cd $(DWO_ROOT) && $(POPPY) sim --cache $(SIM_CACHE) --timescale 1ns/1ps --threads 4 -f $(FILES) --top dwo_tb $(RUN) +period_ns=9.775 > $(LOG) 2>&1
+	cd $(DWO_ROOT) && $(POPPY) sim --cache $(SIM_CACHE) --timescale 1ns/1ps --threads 4 -f $(FILES) --top $(TOP) $(RUN) +period_ns=9.775 > $(LOG) 2>&1
