@@ -374,6 +374,7 @@ module dwo #(
   logic [CHANNELS-1:0]       track_bit_valid;
   logic                      track_bit_value;
   logic [15:0]               track_bit_epoch;
+  logic                      track_bit_first;
   logic [15:0]               track_bit_subframe_start;
   logic [3:0]                track_bit_word;
   logic [4:0]                track_bit_index;
@@ -407,6 +408,7 @@ module dwo #(
     .bit_valid          (track_bit_valid),
     .bit_value          (track_bit_value),
     .bit_epoch          (track_bit_epoch),
+    .bit_first          (track_bit_first),
     .bit_subframe_start (track_bit_subframe_start),
     .bit_word           (track_bit_word),
     .bit_index          (track_bit_index),
@@ -480,7 +482,7 @@ module dwo #(
       .prn             (msg_prn[c]),
       .restart         (msg_restart[c]),
       .sending         (pred_running),
-      .bit_valid       (track_bit_valid[c]),
+      .bit_valid       (track_bit_valid[c] && track_bit_first),
       .bit_epoch       (track_bit_epoch),
       .anchor_valid    (anchor_valid[c]),
       .anchor_epoch    (anchor_epoch[c]),
@@ -488,6 +490,7 @@ module dwo #(
       .anchor_id       (anchor_id[c]),
       .anchor_page     (anchor_page[c]),
       .anchor_phase    (anchor_phase[c]),
+      .store_written   (|store_write_grant),
       .read_request    (store_read_request[c]),
       .read_macro      (store_read_macro[c]),
       .read_address    (store_read_address[c]),

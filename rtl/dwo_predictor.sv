@@ -17,6 +17,8 @@ module dwo_predictor (
   input  logic [4:0]  anchor_page,
   input  logic [2:0]  anchor_phase,
 
+  input  logic        store_written,
+
   output logic        read_request,
   output logic [1:0]  read_macro,
   output logic [8:0]  read_address,
@@ -112,6 +114,7 @@ module dwo_predictor (
   logic [23:0] cache_data;
   logic        cache_d29_star;
   logic        cache_d30_star;
+  logic        chain_stale;
   logic [5:0]  cache_parity;
   logic [29:0] transmitted;
 
@@ -168,15 +171,30 @@ module dwo_predictor (
     rebuilt = (fetch_word == 4'd1) ? {how_fields[23:2], how_d23, how_d24} : read_data;
   end
 
+  // anchors from the decoder, taken also while the crossing is flushed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
       anchored <= 1'b0;
       a_epoch <= '0;
       a_tow <= '0;
       a_id <= '0;
       a_page <= '0;
       a_phase <= '0;
+    end else if (restart || !enable) begin
+      anchored <= 1'b0;
+    end else if (anchor_valid) begin
+      anchored <= 1'b1;
+      a_epoch <= anchor_epoch;
+      a_tow <= anchor_tow;
+      a_id <= anchor_id;
+      a_page <= anchor_page;
+      a_phase <= anchor_phase;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
       sent_valid <= 1'b0;
       work_valid <= 1'b0;
       next_bit <= '0;
@@ -196,6 +214,7 @@ module dwo_predictor (
       cache_data <= '0;
       cache_d29_star <= 1'b0;
       cache_d30_star <= 1'b0;
+      chain_stale <= 1'b0;
       fetch_word <= '0;
       fetch_d29_star <= 1'b0;
       fetch_d30_star <= 1'b0;
@@ -211,21 +230,8 @@ module dwo_predictor (
       work_valid <= 1'b0;
       read_request <= 1'b0;
       out_valid <= 1'b0;
-      if (restart || !enable) begin
-        anchored <= 1'b0;
-        cache_valid <= 1'b0;
-      end
+      cache_valid <= 1'b0;
     end else begin
-
-      // anchors from the decoder
-      if (anchor_valid) begin
-        anchored <= 1'b1;
-        a_epoch <= anchor_epoch;
-        a_tow <= anchor_tow;
-        a_id <= anchor_id;
-        a_page <= anchor_page;
-        a_phase <= anchor_phase;
-      end
 
       // each confirmed bit moves the target three bits ahead
       if (bit_valid) begin
@@ -289,6 +295,7 @@ module dwo_predictor (
             state <= FETCH;
             read_request <= 1'b1;
             read_macro <= word_macro;
+            chain_stale <= 1'b0;
             if (cache_valid && (cache_frame == frame) && (cache_word < word)) begin
               fetch_word <= cache_word + 4'd1;
               fetch_d29_star <= cache_parity[1];
@@ -320,6 +327,9 @@ module dwo_predictor (
             if (!read_word_valid) begin
               cache_valid <= 1'b0;
               state <= IDLE;
+            end else if (chain_stale) begin
+              cache_valid <= 1'b0;
+              state <= LOOKUP;
             end else begin
               cache_valid <= 1'b1;
               cache_frame <= frame;
@@ -356,6 +366,13 @@ module dwo_predictor (
           read_request <= 1'b0;
           next_bit <= work_bit;
         end
+      end
+
+      // A store write may replace a word of the chain, so the cache is
+      // dropped and a walk that has read part of the chain starts over.
+      if (store_written) begin
+        cache_valid <= 1'b0;
+        chain_stale <= 1'b1;
       end
     end
   end

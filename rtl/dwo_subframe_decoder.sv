@@ -34,6 +34,7 @@ module dwo_subframe_decoder (
 
   localparam logic [7:0] PREAMBLE = 8'b10001011;
   localparam logic [16:0] TOW_LAST = 17'd100799;
+  localparam logic [16:0] TOW_WEEK = 17'd100800;
 
   function automatic logic [5:0] parity_bits(
     input logic [23:0] data,
@@ -46,6 +47,16 @@ module dwo_subframe_decoder (
     parity_bits[2] = d30_star ^ (^(data & 24'h5d8f9a));
     parity_bits[1] = d30_star ^ (^(data & 24'haec7cd));
     parity_bits[0] = d29_star ^ (^(data & 24'h2dea27));
+  endfunction
+
+  // the HOW's count minus one, modulo 100,800
+  function automatic logic [16:0] own_count(input logic [16:0] count);
+    if (count == 17'd0)
+      own_count = TOW_LAST;
+    else if (count > TOW_WEEK)
+      own_count = count - TOW_WEEK - 17'd1;
+    else
+      own_count = count - 17'd1;
   endfunction
 
   // bit collection
@@ -241,8 +252,8 @@ module dwo_subframe_decoder (
               how_data <= check_data;
               subframe_start <= check_start;
               subframe_id <= how_id;
-              own_tow <= (check_data[23:7] == 17'd0) ? TOW_LAST : check_data[23:7] - 17'd1;
-              page_remainder <= (check_data[23:7] == 17'd0) ? TOW_LAST : check_data[23:7] - 17'd1;
+              own_tow <= own_count(check_data[23:7]);
+              page_remainder <= own_count(check_data[23:7]);
               page_step <= '0;
               page <= '0;
               page_busy <= 1'b1;

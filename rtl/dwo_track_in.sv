@@ -28,6 +28,7 @@ module dwo_track_in #(
   output logic [CHANNELS-1:0]       bit_valid,
   output logic                      bit_value,
   output logic [15:0]               bit_epoch,
+  output logic                      bit_first,
   output logic [15:0]               bit_subframe_start,
   output logic [3:0]                bit_word,
   output logic [4:0]                bit_index,
@@ -167,6 +168,7 @@ module dwo_track_in #(
       bit_valid <= '0;
       bit_value <= 1'b0;
       bit_epoch <= '0;
+      bit_first <= 1'b0;
       bit_subframe_start <= '0;
       bit_word <= '0;
       bit_index <= '0;
@@ -196,6 +198,7 @@ module dwo_track_in #(
           bit_valid[held_channel] <= 1'b1;
           bit_value <= held_bit;
           bit_epoch <= held_epoch;
+          bit_first <= remainder == 16'd0;
           bit_subframe_start <= subframe_start;
           bit_word <= word;
           bit_index <= index;
