@@ -1097,9 +1097,15 @@ module dwo_lane #(
       end
 
       // release of the closing span
+      // Bits still waiting for a replay are refused, and so resolved. They
+      // are set one by one, because a replay that ends in this cycle sets
+      // its own bit of the same bank.
       if (release_now) begin
         closing_released <= 1'b1;
         bit_want[closing_bank] <= '0;
+        for (int position = 0; position < 5; position++)
+          if (bit_want[closing_bank][position])
+            bit_resolved[closing_bank][position] <= 1'b1;
         if (|bit_want[closing_bank])
           bank_refused[closing_bank] <= 1'b1;
       end

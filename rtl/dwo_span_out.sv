@@ -149,7 +149,9 @@ module dwo_span_out #(
         hold_epoch <= span_epoch[lane_index];
         hold_status <= span_status[lane_index];
       end
-      if (abort)
+      // A lag 15 in the hold register ends the span sent before, whose lane
+      // is already free, so the abort of the span started after it keeps it.
+      if (abort && hold_lag != 4'd15)
         hold_valid <= 1'b0;
     end
   end
