@@ -117,18 +117,23 @@ module dwo_cdc_mirror #(
 
   // the held bus is copied three cycles after its toggle
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
-    if (!dst_rst_n) begin
+    if (!dst_rst_n)
       dst_held <= 1'b0;
-      dst_data <= '0;
-    end else if (!dst_running) begin
+    else if (!dst_running)
       dst_held <= 1'b0;
-    end else if (dst_held) begin
+    else if (dst_held) begin
       if (dst_take)
         dst_held <= 1'b0;
-    end else if (dst_request_sync != dst_acknowledge) begin
+    end else if (dst_request_sync != dst_acknowledge)
       dst_held <= 1'b1;
+  end
+
+  // The word has no reset, so it changes only on a load edge. The
+  // configuration copies sample it on the take edge, which a reset of this
+  // domain may hit, and must never find it moving.
+  always_ff @(posedge dst_clk) begin
+    if (dst_running && !dst_held && dst_request_sync != dst_acknowledge)
       dst_data <= src_held;
-    end
   end
 
   // the source samples the acknowledge, so it is cleared only on this clock

@@ -160,29 +160,23 @@ module dwo_phase_eval #(
   // next lag 0 will use, because a lag 0 copies it to the active one.
   logic [RECORD-1:0]   pending [CHANNELS];
   logic [ACTIVE-1:0]   active [CHANNELS];
-  logic [CHANNELS-1:0] pending_valid;
 
   logic [15:0]       new_t0;
   logic [RECORD-1:0] new_record;
   logic              accept;
-  logic              store;
 
   logic [INDEX-1:0]  take_index;
   logic              lookup;
   logic [RECORD-1:0] current;
   logic [ACTIVE-1:0] previous;
-  logic              current_new;
 
   // a record for a channel without a lane is taken and dropped
   assign accept = cfg_valid && !cfg_take && !cfg_clear;
-  assign store = accept && 32'(cfg_data[131:129]) < CHANNELS;
   assign new_t0 = cfg_data[111:96] >= 16'd60000 ? cfg_data[111:96] - 16'd60000 : cfg_data[111:96];
   assign new_record = {cfg_data[95:0], new_t0, cfg_data[124:112], cfg_data[127:125], cfg_data[128]};
 
   assign take_index = take_channel[INDEX-1:0];
   assign lookup = take_valid && take_lag == 4'd0 && 32'(take_channel) < CHANNELS;
-  assign previous = active[take_index];
-  assign current_new = pending_valid[take_index];
   assign current = pending[take_index];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -192,6 +186,48 @@ module dwo_phase_eval #(
       cfg_take <= accept;
   end
 
+  // A reset asserted at a writing edge would leave each bit of a copy old or
+  // new on its own, so every write is settled a cycle or two ahead in flops
+  // without a reset. A record is sampled from the mirror's word, which no
+  // reset moves, on the take edge and stored on the next one.
+  logic              store;
+  logic [2:0]        store_channel;
+  logic [RECORD-1:0] store_record;
+
+  always_ff @(posedge clk) begin
+    store <= accept;
+    store_channel <= cfg_data[131:129];
+    store_record <= new_record;
+  end
+
+  // A lag 0 comes from ingest's flops, which the reset clears, so its channel
+  // and record may be mixed on the edge that the reset hits. The second stage
+  // drops it once the reset is seen, and only its single enable can be caught
+  // by the assertion itself.
+  logic              awake;
+  logic              lag0_valid;
+  logic [INDEX-1:0]  lag0_channel;
+  logic [ACTIVE-1:0] lag0_record;
+  logic              apply_valid;
+  logic [INDEX-1:0]  apply_channel;
+  logic [ACTIVE-1:0] apply_record;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      awake <= 1'b0;
+    else
+      awake <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    lag0_valid <= lookup && !cfg_clear;
+    lag0_channel <= take_index;
+    lag0_record <= current[ACTIVE-1:0];
+    apply_valid <= lag0_valid && awake && !cfg_clear;
+    apply_channel <= lag0_channel;
+    apply_record <= lag0_record;
+  end
+
   // copies have no reset of this domain and are cleared through cfg_clear
   always_ff @(posedge clk) begin
     if (cfg_clear) begin
@@ -199,21 +235,31 @@ module dwo_phase_eval #(
         active[channel] <= '0;
         pending[channel] <= '0;
       end
-      pending_valid <= '0;
     end else begin
-      if (lookup) begin
-        active[take_index] <= current[ACTIVE-1:0];
-        pending_valid[take_index] <= 1'b0;
-      end
-      if (store) begin
-        pending[cfg_data[INDEX+128:129]] <= new_record;
-        pending_valid[cfg_data[INDEX+128:129]] <= 1'b1;
-      end
+      if (apply_valid)
+        active[apply_channel] <= apply_record;
+      if (store && 32'(store_channel) < CHANNELS)
+        pending[store_channel[INDEX-1:0]] <= store_record;
     end
   end
 
+  // lag 0 copies still on their way to the active one
+  always_comb begin
+    previous = active[take_index];
+    if (apply_valid && apply_channel == take_index)
+      previous = apply_record;
+    if (lag0_valid && lag0_channel == take_index)
+      previous = lag0_record;
+  end
+
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_enabled
-    assign channel_enabled[channel] = active[channel][0];
+    always_comb begin
+      channel_enabled[channel] = active[channel][0];
+      if (apply_valid && apply_channel == INDEX'(channel))
+        channel_enabled[channel] = apply_record[0];
+      if (lag0_valid && lag0_channel == INDEX'(channel))
+        channel_enabled[channel] = lag0_record[0];
+    end
   end
 
   // Stage 0 only selects the channel, because the select fans out to every
@@ -223,13 +269,14 @@ module dwo_phase_eval #(
   logic [RECORD-1:0] s0_record;
   logic [15:0]       s0_epoch;
 
+  // a pending record differs from the active one only until its lag 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s0_restart <= 1'b0;
       s0_record <= '0;
       s0_epoch <= '0;
     end else begin
-      s0_restart <= current_new && current[16:1] != previous[16:1];
+      s0_restart <= current[16:1] != previous[16:1];
       s0_record <= current;
       s0_epoch <= take_epoch;
     end

@@ -47,6 +47,8 @@ module dwo_track_in #(
   logic [CHANNELS-1:0][12:0] channel_sf_phase;
   logic [2:0]                cfg_channel;
   logic                      cfg_changed;
+  logic                      cfg_write;
+  logic [21:0]               cfg_word;
 
   // held confirmation
   logic        held;
@@ -76,15 +78,24 @@ module dwo_track_in #(
   assign cfg_channel = cfg_data[21:19];
   assign cfg_take = cfg_valid;
 
+  // The word and its write are taken on the take edge into flops without a
+  // reset and copied on the next edge, so that a reset asserted at the take
+  // leaves the copy wholly old or wholly new. The restart still compares the
+  // mirror's word, which stays until the mirror's next load.
+  always_ff @(posedge clk) begin
+    cfg_write <= cfg_valid && !cfg_clear;
+    cfg_word <= cfg_data;
+  end
+
   always_ff @(posedge clk) begin
     if (cfg_clear) begin
       channel_sf_phase <= '0;
       channel_prn <= '0;
       channel_enable <= '0;
-    end else if (cfg_valid && (int'(cfg_channel) < CHANNELS)) begin
-      channel_sf_phase[cfg_channel] <= cfg_data[12:0];
-      channel_prn[cfg_channel] <= cfg_data[17:13];
-      channel_enable[cfg_channel] <= cfg_data[18];
+    end else if (cfg_write && (int'(cfg_word[21:19]) < CHANNELS)) begin
+      channel_sf_phase[cfg_word[21:19]] <= cfg_word[12:0];
+      channel_prn[cfg_word[21:19]] <= cfg_word[17:13];
+      channel_enable[cfg_word[21:19]] <= cfg_word[18];
     end
   end
 
@@ -97,7 +108,7 @@ module dwo_track_in #(
       channel_restart <= '0;
     end else begin
       channel_restart <= '0;
-      if (cfg_valid && !cfg_clear && cfg_changed && (int'(cfg_channel) < CHANNELS))
+      if (cfg_write && !cfg_clear && cfg_changed && (int'(cfg_channel) < CHANNELS))
         channel_restart[cfg_channel] <= 1'b1;
     end
   end

@@ -70,6 +70,7 @@ own_steps() {
   run prediction_runs tests/cases/prediction_runs.sh
   run refused_replay_status tests/cases/refused_replay_status.sh
   run span_end_after_drop tests/cases/span_end_after_drop.sh
+  run copy_reset_cones tests/cases/copy_reset_cones.sh
   run sequence_runs tests/cases/sequence_runs.sh
   run recovery_runs tests/cases/recovery_runs.sh
   run upset_runs tests/cases/upset_runs.sh
@@ -116,7 +117,7 @@ report() {
 
 report function $function_lane
 for name in crossing_ends crossing_ends_bad bench_build spans_outcomes open_span_replay echo_block held_word decoder_restarts prediction_runs \
-            refused_replay_status span_end_after_drop \
+            refused_replay_status span_end_after_drop copy_reset_cones \
             sequence_runs recovery_runs upset_runs synthesis crossings crossings_bad placement early floorplan \
             routing flow_results scan_shift equivalence drop_in; do
   report $name $own_lane
