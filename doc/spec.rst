@@ -222,13 +222,18 @@ The closing span is released for output at the first of these moments:
 3. the lane has taken lag 15 of the last epoch of the open span.
 
 A replay that is running when the span is released completes first, and no
-replay into the span is admitted after its release. A released span is sent
-as soon as the span output takes it.
+replay into the span is admitted after its release. Each bit of the span
+that still waits for a replay is refused at the release, counted in REPLAYS
+31:16 and flagged (status bit 2), and counts as resolved, so status bit 1 is
+set only by a bit that was never confirmed. A released span is sent as soon
+as the span output takes it.
 
 The span output reads each word from the bank before it offers the word on
 ``obuf_*``, and reads lag 15 no later than the second cycle in which it
 offers lag 14. Once lag 15 has been read, the bank is free and the span is
-sent whole, with ``obuf_last``, and counted in SPANS 15:0.
+sent whole, with ``obuf_last``, and counted in SPANS 15:0, even if the next
+span that the output starts is then dropped. A drop removes words of the
+dropped span only.
 
 A closing span whose lag 15 has not yet been read is dropped when the next
 span needs its bank (the first lag sum of a new span), or 47 epochs after its
@@ -439,13 +444,20 @@ into the prediction crossing, each with the bit's first epoch. After each
 confirmed bit ``L`` of its channel it sends every bit up to ``L + 60`` (three
 bits ahead), from the one after the last that it sent, or from ``L + 20`` when
 ``L`` is at or past that bit, so bits already confirmed are not sent. A bit
-that gets no prediction counts as sent for this rule. A flush of the
+that gets no prediction counts as sent for this rule. Only a confirmation
+whose epoch is the first of a bit under the channel's ``SF_PHASE`` moves the
+predictor. Any other confirmation names no bit and is seen by the decoder
+alone. A flush of the
 prediction crossing, a start-over of the channel's decoder (the interface
 description, Decoder restarts) and the predictor's own reset clear its place,
 and it starts again from ``L + 20`` of the next confirmed bit. The lanes are
 therefore refilled within three bits of any clk_smp restart (see Resets).
 While the prediction crossing does not run, the predictors send nothing and
-PREDICTIONS 15:0 does not count.
+PREDICTIONS 15:0 does not count, but each still takes the anchors that its
+decoder gives. An anchor is kept until the next HOW, a start-over or a
+clk_msg reset. Its age is judged from epochs modulo 60,000, so a channel
+whose confirmations stop for a minute or more with no HOW in between must be
+committed again (a start-over) before its predictions can be used.
 
 For bit ``b`` with the latest anchor ``(A, TOW_A, ID_A)`` and
 ``D = (b - A) mod 60000``:
@@ -460,6 +472,12 @@ For bit ``b`` with the latest anchor ``(A, TOW_A, ID_A)`` and
 - the transmitted bit is ``d(j+1) xor D30*`` for ``j < 24`` and the parity
   bit ``D(j+1)`` otherwise, with ``D29*`` and ``D30*`` of word 0 taken as 0 and
   the others computed from the rebuilt words before it.
+
+Each bit is rebuilt from the store's words as they are when it is predicted.
+A predictor keeps the words that it has read for the next bits, and every
+store write, of any channel, drops them, so the next bit reads its words
+again. A write granted after the last read for a bit and before the bit is
+sent is not seen by that bit.
 
 A bit that gets no prediction is not sent, and its lane applies +1.
 
@@ -746,7 +764,9 @@ chain of K flops cleared by the raw port, so for every reset of at least the
 minimum length the release comes K X edges after the port rises and the
 K-edge clear follows. While both ends are held, either end also clears its
 state on its own edges before that, which no running partner can see. FIFO
-storage has no reset, and a mirror's held word is never cleared. A
+storage has no reset, and a mirror's held word is never cleared. Nor is a
+mirror's destination word, which changes only on the edge that loads a word,
+so the configuration copies that sample it never find it moving. A
 destination whose clock was stopped with a load's toggle in its
 synchronizer takes the held word on its first edge after the stop, before its
 monitor holds it, so a cleared word would be delivered for one cycle in place
@@ -891,7 +911,17 @@ clk_msg alone leaves them, and the lanes resume with their configuration at
 once, whether or not pclk runs. After every restart of a configuration
 crossing the register file sends every channel again, with the values then in
 the registers, so writes not yet committed take effect with the resend.
-Because every domain is reset at power-up, each monitor's first stage is set
+
+Each write to a copy is settled ahead in flops that no reset of the domain
+clears, because a reset asserted inside the window of a writing edge would
+leave each bit of the copy old or new on its own. A record and its channel
+are taken from the mirror's destination word on the edge that takes it, and
+stored on the next edge, with the write enable resolved in a single flop. A
+lag 0 passes two such stages before it loads the active copy, and the second
+stage drops it once a flop cleared by the reset shows the reset. A reset
+asserted at any phase therefore leaves each copy wholly old or wholly new,
+given that the single enable flop settles within a clock period, as a
+synchronizer's first stage does. Because every domain is reset at power-up, each monitor's first stage is set
 then, and the copies are cleared on the first edges of their clock.
 
 Clocks, resets and modes

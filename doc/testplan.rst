@@ -1688,6 +1688,91 @@ bits of both settings, which then fails parity. Had that word passed parity,
 the copy would take it without storing it, and only the ``ENABLE`` and presetn
 lines would show the fault.
 
+Harnesses at the ports
+----------------------
+
+Faults that the locked bench never reaches are tested by harnesses of their
+own, which drive ``dwo`` at its ports and end in a verdict line. Each case
+script runs its harness on the work tree's RTL and on bad copies of one RTL
+file, kept as patches in tests/cases, that restore the logic before the mend.
+A copy must fail with the lines below, and a missing verdict, a time-out or
+a simulator error fails the script. CI runs all four scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script and harness
+     - runs
+     - what is checked
+   * - refused_replay_status.sh, span_end_after_drop.sh
+       (dwo_span_ports_tb.sv)
+     - ``refused_at_last_epoch``, ``refused_by_age``,
+       ``end_after_other_drop``, ``end_after_own_drop``
+     - every obuf word in order with ``obuf_last`` on lag 15, a status that
+       stays the same through the span, exact sums, a word unchanged while
+       offered, and REPLAYS and SPANS at the end
+   * - prediction_runs.sh (prediction_bench.sv, with its own subframe encoder)
+     - ``idle_anchor``, ``idle_anchor_msg_reset``, ``off_grid_flush``,
+       ``off_grid_missing``, ``store_rewrite``, ``how_wrap``
+     - every prediction names a bit and equals the bit rebuilt from the
+       store's words, bits ``L + 20`` to ``L + 60`` are predicted after each
+       confirmed bit ``L``, every store write comes from a taken word, and
+       PREDICTIONS 15:0 equals the predictions seen
+   * - copy_reset_cones.sh (scripts/copy_cones.py on a flattened netlist of
+       the RTL)
+     - the eleven configuration copies of clk_smp and clk_msg
+     - no copy has a reset of its domain, no flop that feeds a copy is
+       cleared by that domain's reset, and a stage that samples such a flop
+       is a single enable bit
+
+The harnesses read a few signals inside the block: the prediction bench
+reads the prediction crossing's input and the store's access registers, and
+the span harness none. The span cases rely on a replay lasting about 330
+cycles against epochs 500 cycles apart, so that other lanes still wait at the
+release; the harness fails with "the case was not reached" if none waits.
+The cone check reads the open synthesis tool's netlist of the RTL, not the
+netlist of the layout, and its one-bit rule for a settling stage is a rule of
+thumb, not a proof. No four-state run injects an unknown value at a writing
+edge.
+
+.. list-table:: Bad copies and the lines they failed with
+   :header-rows: 1
+
+   * - bad copy
+     - lines
+   * - release that leaves waiting bits unresolved
+       (lane_release_leaves_unresolved.patch)
+     - ``ERROR span ch1 epoch 1040 status 06: unresolved (bit 1) although every bit was confirmed``
+   * - abort that clears a held lag 15 (span_out_abort_drops_hold.patch)
+     - ``ERROR span ch0 epoch 1000 cut after lag 14``
+   * - predictor that drops anchors while its crossing is stopped
+       (predictor_drops_idle_anchor.patch)
+     - ``ERROR ch0 bit 9040 was not predicted after the confirmation of bit 9020``;
+       ``ERROR PREDICTIONS 15:0 rose by 0 over 24 confirmations, not 24 or more``
+   * - predictor that takes every confirmation (predictor_takes_any_epoch.patch)
+     - ``ERROR ch0 prediction for epoch 14897, which names no bit``;
+       ``ERROR ch0 bit 14870 was not predicted after the confirmation of bit 14850``
+   * - predictor that keeps its cached chain (predictor_keeps_old_chain.patch)
+     - ``ERROR ch0 bit 37460 (word 4 bit 3) predicted as 1, the store gives 0``
+   * - decoder that does not reduce the HOW's count
+       (decoder_count_unreduced.patch)
+     - ``ERROR store write of 8b2ed0 at macro 2 address 150, which no taken word gives``;
+       ``ERROR ch1 sent 0 predictions over its subframe, not 232 or more``
+   * - mirror word cleared by the reset (mirror_word_cleared.patch)
+     - ``ERROR u_track_in.cfg_word (22 bits) ... samples flops that rst_msg_n clears: u_msg_cfg_mirror.dst_data (22)``
+   * - phase evaluation writing its copies directly
+       (phase_eval_copies_direct.patch)
+     - ``ERROR u_phase_eval.active[1] samples flops that rst_smp_n clears: u_ingest.in_channel (3), ...``
+   * - tracking input writing its copy directly (track_in_copy_direct.patch)
+     - ``ERROR u_track_in.channel_prn samples flops that rst_msg_n clears: u_msg_cfg_mirror.dst_held (1), ...``
+
+On the work tree the scripts gave ``COPY CONES PASS (11 copies, 660
+flops)``, all six prediction runs and all four span cases passing, in 45 s,
+7 s and 11 s. The whole RTL of f688dc6 failed each of them. The locked
+bench's twelve runs pass on the mended RTL with the crossing assertions, and
+they also pass on the old logic of the lanes and span output, so they never
+reach those two faults.
+
 Figures
 -------
 
