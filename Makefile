@@ -120,7 +120,7 @@ crossings:
 # the project's own checks beside the sign-off command
 # Every check runs, and the target fails if any one failed.
 OWN_CHECKS := xcheck crossing-checks "CROSSING_NETLIST=$(RESULTS)/6_final.v crossings" scan-sim equivalence \
-	"STAGE=6_final check" "STAGE=6_final clocks" "STAGE=6_final outside" flow-results handoff drop-in
+	"STAGE=6_final check" "STAGE=6_final clocks" "STAGE=6_final outside" flow-results sram-slew handoff drop-in
 own-checks:
 	failed=0; for check in $(OWN_CHECKS); do \
 		$(MAKE) $$check || { echo "FAIL $$check"; failed=$$((failed + 1)); }; \
@@ -128,6 +128,20 @@ own-checks:
 
 flow-results:
 	python3 scripts/flow_results.py build/flow --variant $(VARIANT)
+
+.PHONY: flow-results-bad sram-slew sram-slew-bad
+flow-results-bad:
+	tests/flow/flow_results_bad.sh
+
+# slew at the SRAMs' address and mask pins on the routed layout, slow corner
+sram-slew: STAGE = 6_final
+sram-slew: def
+	cd $(DWO_ROOT) && LAYOUT_DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
+		$(OPENROAD) -no_init -exit -threads $(THREADS) scripts/sram_slew.tcl
+
+sram-slew-bad: STAGE = 6_final
+sram-slew-bad: def
+	tests/flow/sram_slew_bad.sh $(RESULTS)
 
 # the same checks on the ECO: the patched copy's RTL and bench, the ECO's
 # routed netlist and database

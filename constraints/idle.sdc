@@ -100,7 +100,10 @@ set_timing_derate -early -cell_delay 0.90 $sram
 set_timing_derate -late -cell_delay 1.10 $sram
 
 # transitions
-# The SRAM Liberty limits its address and mask pins to 0.04 ns, its smallest
-# table index, which no driver meets. The flow reads a copy without that limit,
-# and this design-wide limit holds those pins instead.
+# The SRAM Liberty limits its address and mask pins to 0.04 ns, the largest
+# slew of its tables (0.00125 to 0.04 ns), which no driver here meets. These
+# pins are held to 0.5 ns instead, the library's default for its other inputs.
+# STA takes no limit on a pin, so the flow reads a copy of the Liberty with
+# 0.5 ns on them, and their routed slew is reported by make sram-slew. Above
+# 0.04 ns their setup and hold come from the edge of the tables.
 set_max_transition 0.75 [current_design]

@@ -7,6 +7,11 @@ DWO_FLOW := $(DWO_ROOT)/flow
 DWO_VIEWS ?= $(DWO_ROOT)/build/flow/views
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB = $(DWO_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+# The SRAMs' address and mask pins are held to 0.5 ns in release 1.3 only, so
+# that release 1.1's layout stays as built.
+ifeq ($(filter base eco,$(FLOW_VARIANT)),)
+SRAM_LIB = $(DWO_VIEWS)/$(SRAM)_TT_1p8V_25C_pin_limit.lib
+endif
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 # netlist and constraints
@@ -52,6 +57,7 @@ ifeq ($(filter base eco,$(FLOW_VARIANT)),)
 export POST_GLOBAL_PLACE_TCL = $(DWO_FLOW)/port_buffers.tcl
 export DWO_SHIFT_REMOVAL = 1
 export DWO_PIN_PLAN = $(DWO_ROOT)/release/1.2.pins
+export DWO_ROUTE_SLEW_MARGIN = 30
 endif
 
 # clock tree, with port delays and repair redone after it

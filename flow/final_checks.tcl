@@ -1,3 +1,31 @@
+# failing endpoints behind the routed WNS
+# They are listed before the constraints are read again below, so that they
+# cover the same paths as the final report's slack. Each endpoint appears
+# once, with its worst path at either corner.
+set slack_file $::env(REPORTS_DIR)/6_slack.rpt
+set path_limit 20000
+set out [open $slack_file w]
+foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count $path_limit -endpoint_path_count 1]
+    if {[llength $paths] >= $path_limit} {
+        puts $out "$check endpoints below zero: more than $path_limit"
+        continue
+    }
+    set worst [dict create]
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$slack >= 0} continue
+        set endpoint [get_full_name [get_property $path endpoint]]
+        if {[dict exists $worst $endpoint] && [lindex [dict get $worst $endpoint] 0] <= $slack} continue
+        dict set worst $endpoint [list $slack [get_full_name [get_property $path startpoint]]]
+    }
+    puts $out "$check endpoints below zero: [dict size $worst]"
+    dict for {endpoint entry} $worst {
+        puts $out [format "  %.4f %s %s" [lindex $entry 0] [lindex $entry 1] $endpoint]
+    }
+}
+close $out
+
 # The flow leaves test_mode and scan_en free, which leaves every scan enable
 # pin without a path, so the checks below read the constraints again with
 # both controls held as in functional mode.

@@ -85,6 +85,8 @@ own_steps() {
   run floorplan make STAGE=3_place check
   run routing make final
   run flow_results make flow-results
+  run flow_results_bad make flow-results-bad
+  run sram_slew make sram-slew
   run scan_shift make scan-sim
   run equivalence make equivalence
   run drop_in make handoff drop-in
@@ -119,7 +121,7 @@ report function $function_lane
 for name in crossing_ends crossing_ends_bad bench_build spans_outcomes open_span_replay echo_block held_word decoder_restarts prediction_runs \
             refused_replay_status span_end_after_drop copy_reset_cones \
             sequence_runs recovery_runs upset_runs synthesis crossings crossings_bad placement early floorplan \
-            routing flow_results scan_shift equivalence drop_in; do
+            routing flow_results flow_results_bad sram_slew scan_shift equivalence drop_in; do
   report $name $own_lane
 done
 wait

@@ -1,11 +1,19 @@
 #!/usr/bin/env python3
-"""usage: flow_results.py BUILD_DIR [--variant NAME]
+"""usage: flow_results.py BUILD_DIR [--variant NAME] [--pending FILE]
 
-A row of tb/pending under flow_drc, flow_unrouted, flow_unconstrained,
-flow_setup_slack or flow_hold_slack lets that failure stand.
+A row of tb/pending under flow_drc, flow_unrouted or flow_unconstrained lets
+that failure stand. A row under flow_setup_slack or flow_hold_slack lets only
+the endpoints that it names stand, and only down to its figure:
+
+    flow_setup_slack  -0.276 ns from rst_msg_n,presetn to *monitor.first*/SET_B  reason
+
+Both lists are comma-separated glob patterns, the first on the startpoint and
+the second on the endpoint pin, as 6_slack.rpt names them. The figure is the
+least slack in ns that an endpoint may have.
 """
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -15,6 +23,8 @@ PLATFORM = "sky130hd"
 DESIGN = "dwo"
 ROOT = Path(__file__).resolve().parent.parent
 PENDING = ROOT / "tb" / "pending"
+SLACK_KEYS = {"setup": "flow_setup_slack", "hold": "flow_hold_slack"}
+SLACK_ROW = re.compile(r"(-\d+\.\d+) ns from (\S+) to (\S+)\s+\S.*")
 
 
 class ReportError(Exception):
@@ -37,22 +47,21 @@ def number(metrics, key, path):
     return value
 
 
-def drc_markers(path):
+def read_lines(path):
     try:
-        text = path.read_text()
+        return path.read_text().splitlines()
     except FileNotFoundError:
         raise ReportError(f"{path} is missing")
-    return len(re.findall(r"^violation type:", text, re.MULTILINE))
+
+
+def drc_markers(path):
+    return sum(1 for line in read_lines(path) if line.startswith("violation type:"))
 
 
 def check_sections(path):
-    try:
-        lines = path.read_text().splitlines()
-    except FileNotFoundError:
-        raise ReportError(f"{path} is missing")
     sections = {}
     title = None
-    for line in lines:
+    for line in read_lines(path):
         heading = re.match(r"^(\w[\w ]*): (\d+)$", line)
         if heading:
             title = heading.group(1)
@@ -69,30 +78,96 @@ def check_sections(path):
     return sections
 
 
-def pending_keys():
-    if not PENDING.exists():
+def slack_sections(path):
+    """Failing endpoints by check, each as (slack, startpoint, endpoint)."""
+    sections = {}
+    check = None
+    for line in read_lines(path):
+        heading = re.fullmatch(r"(setup|hold) endpoints below zero: (\d+)", line)
+        entry = re.fullmatch(r"  (-\d+\.\d+) (\S+) (\S+)", line)
+        if heading:
+            check = heading.group(1)
+            if check in sections:
+                raise ReportError(f"{path} has two '{check}' sections")
+            sections[check] = {"count": int(heading.group(2)), "endpoints": []}
+        elif entry and check:
+            slack, start, end = entry.groups()
+            sections[check]["endpoints"].append((float(slack), start, end))
+        else:
+            raise ReportError(f"{path} has an unexpected line: {line!r}")
+    for check in SLACK_KEYS:
+        if check not in sections:
+            raise ReportError(f"{path} has no '{check}' section")
+        if sections[check]["count"] != len(sections[check]["endpoints"]):
+            raise ReportError(f"{path}: the count of '{check}' endpoints disagrees with its list")
+    return sections
+
+
+def read_pending(path):
+    if not path.exists():
         return {}
-    keys = {}
-    for line in PENDING.read_text().splitlines():
+    rows = {}
+    for line in path.read_text().splitlines():
         fields = line.split(None, 1)
         if fields and re.fullmatch(r"flow_[a-z_]+", fields[0]):
-            keys[fields[0]] = fields[1] if len(fields) > 1 else ""
-    return keys
+            rows[fields[0]] = fields[1] if len(fields) > 1 else ""
+    return rows
 
 
-def judge(build, variant):
+def slack_row(key, text):
+    row = SLACK_ROW.fullmatch(text)
+    if not row:
+        raise ReportError(f"the row {key} of tb/pending does not read "
+                          f"'{key}  -N.NNN ns from STARTS to ENDS  reason'")
+    floor, starts, ends = row.groups()
+    return float(floor), starts.split(","), ends.split(",")
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def judge_slack(check, wns, endpoints, pending):
+    """Split a check's failing endpoints into those that its row covers and the rest."""
+    key = SLACK_KEYS[check]
+    worst = min(endpoints, default=None)
+    if wns < 0 and (worst is None or abs(worst[0] - wns) > 0.0005):
+        listed = "none" if worst is None else f"{worst[0]:.4f} ns"
+        raise ReportError(f"routed {check} WNS {wns:.4f} ns, but the worst endpoint listed is {listed}")
+    if wns >= 0 and endpoints:
+        raise ReportError(f"routed {check} WNS {wns:.4f} ns, but {len(endpoints)} endpoints are listed below zero")
+    if not endpoints:
+        return None, None
+
+    if key in pending:
+        floor, starts, ends = slack_row(key, pending[key])
+    else:
+        floor, starts, ends = 0.0, [], []
+    outside = [item for item in endpoints if not (matches(item[1], starts) and matches(item[2], ends))]
+    short = [item for item in endpoints if item not in outside and item[0] < floor]
+    if outside:
+        slack, start, end = min(outside)
+        return None, (f"routed {check}: {len(outside)} endpoints below zero that tb/pending doesn't cover, "
+                      f"worst {slack:.4f} ns at {end} from {start}")
+    if short:
+        slack, start, end = min(short)
+        return None, (f"routed {check}: {len(short)} endpoints below the row's {floor:.3f} ns, "
+                      f"worst {slack:.4f} ns at {end} from {start}")
+    slack, start, end = worst
+    return f"routed {check} WNS {slack:.4f} ns at {end} from {start}, {len(endpoints)} endpoints", None
+
+
+def judge(build, variant, pending):
     logs = build / "logs" / PLATFORM / DESIGN / variant
     reports = build / "reports" / PLATFORM / DESIGN / variant
-    failures = {}
+    waivable = {}
+    failures = []
 
     eco_log = logs / "6_0_eco.log"
     if variant == "eco" or eco_log.exists():
         # the ECO stage routes in a session of its own, whose last detailed
         # route gives the count
-        try:
-            counts = re.findall(r"Number of violations = (\d+)", eco_log.read_text())
-        except FileNotFoundError:
-            raise ReportError(f"{eco_log} is missing")
+        counts = re.findall(r"Number of violations = (\d+)", "\n".join(read_lines(eco_log)))
         if not counts:
             raise ReportError(f"{eco_log} has no count of router violations")
         router = int(counts[-1])
@@ -102,56 +177,64 @@ def judge(build, variant):
         router = number(read_json(route_json), "detailedroute__route__drc_errors", route_json)
         markers = drc_markers(reports / "5_route_drc.rpt")
     if router or markers:
-        failures["flow_drc"] = f"router DRC: {max(router, markers)} violations"
+        waivable["flow_drc"] = f"router DRC: {max(router, markers)} violations"
 
     sections = check_sections(reports / "6_checks.rpt")
     unrouted = sections["unrouted nets"]
     if unrouted["count"]:
-        failures["flow_unrouted"] = f"{unrouted['count']} unrouted nets, first {unrouted['names'][0]}"
+        waivable["flow_unrouted"] = f"{unrouted['count']} unrouted nets, first {unrouted['names'][0]}"
     unconstrained = sections["unconstrained endpoints"]
     if unconstrained["count"]:
-        failures["flow_unconstrained"] = (
+        waivable["flow_unconstrained"] = (
             f"{unconstrained['count']} unconstrained endpoints, first {unconstrained['names'][0]}")
+
+    for key in SLACK_KEYS.values():
+        if key in pending:
+            slack_row(key, pending[key])
 
     final_json = logs / "6_report.json"
     final = read_json(final_json)
-    setup = number(final, "finish__timing__setup__ws", final_json)
-    hold = number(final, "finish__timing__hold__ws", final_json)
-    if setup < 0:
-        tns = number(final, "finish__timing__setup__tns", final_json)
-        failures["flow_setup_slack"] = f"routed setup WNS {setup:.3f} ns, TNS {tns:.3f} ns"
-    if hold < 0:
-        tns = number(final, "finish__timing__hold__tns", final_json)
-        failures["flow_hold_slack"] = f"routed hold WNS {hold:.3f} ns, TNS {tns:.3f} ns"
+    slack = slack_sections(reports / "6_slack.rpt")
+    wns = {}
+    for check, key in SLACK_KEYS.items():
+        wns[check] = number(final, f"finish__timing__{check}__ws", final_json)
+        covered, failure = judge_slack(check, wns[check], slack[check]["endpoints"], pending)
+        if covered:
+            waivable[key] = covered
+        if failure:
+            failures.append(failure)
 
     summary = (f"router DRC {max(router, markers)}, unrouted {unrouted['count']}, "
-               f"unconstrained {unconstrained['count']}, setup WNS {setup:.3f} ns, hold WNS {hold:.3f} ns")
-    return failures, summary
+               f"unconstrained {unconstrained['count']}, setup WNS {wns['setup']:.3f} ns, "
+               f"hold WNS {wns['hold']:.3f} ns")
+    return waivable, failures, summary
 
 
 def main():
     parser = argparse.ArgumentParser(description="judge the routed block from the flow's own reports")
     parser.add_argument("build", type=Path, help="the flow's work folder, such as build/flow")
     parser.add_argument("--variant", default="base")
+    parser.add_argument("--pending", type=Path, default=PENDING)
     args = parser.parse_args()
 
+    pending = read_pending(args.pending)
     try:
-        failures, summary = judge(args.build, args.variant)
+        waivable, failures, summary = judge(args.build, args.variant, pending)
     except ReportError as error:
         print(f"FAIL flow results: {error}")
         return 1
 
-    pending = pending_keys()
-    open_items = [text for key, text in failures.items() if key not in pending]
-    stale = [key for key in pending if key not in failures]
-    if open_items:
-        print("FAIL flow results: " + "; ".join(open_items))
+    failures += [text for key, text in waivable.items() if key not in pending]
+    stale = [key for key in pending if key not in waivable]
+    if failures:
+        print("FAIL flow results: " + "; ".join(failures))
         return 1
     if stale:
         print(f"FAIL flow results: tb/pending lists {', '.join(stale)}, which no longer fails")
         return 1
-    waived = f" (pending: {', '.join(failures)})" if failures else ""
-    print(f"PASS flow results: {summary}{waived}")
+    for key, text in waivable.items():
+        print(f"pending {key}: {text}")
+    print(f"PASS flow results: {summary}")
     return 0
 
 

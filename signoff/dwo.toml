@@ -80,7 +80,7 @@ input_pct = [0.0, 40.0]
 
 [[timing.macro_pin]]
 name = ["*.sram.macro/addr0", "*.sram.macro/addr1", "*.sram.macro/wmask0"]
-reason = "The SRAM Liberty limits these pins to 0.04 ns, its smallest table index, which no cell meets. The SDC holds them to 0.75 ns."
+reason = "The SRAM Liberty limits these pins to 0.04 ns, the largest slew of its tables, which no cell meets here. STA takes no limit on a pin, so the SDC holds them to its design-wide 0.75 ns, while the flow holds them to 0.5 ns, the library's default for its other inputs, and make sram-slew checks that on the routed layout. Above 0.04 ns their setup and hold come from the edge of the tables, a miss listed in tb/pending."
 
 # feed at both ends of every met5 strap
 [power]

@@ -108,7 +108,7 @@ input_pct = [0.0, 40.0]
 
 [[timing.macro_pin]]
 name = ["*.sram.macro/addr0", "*.sram.macro/addr1", "*.sram.macro/wmask0"]
-reason = "The SRAM Liberty limits these pins to 0.04 ns, its smallest table index, which no cell meets. The SDC holds them to 0.75 ns."
+reason = "The SRAM Liberty limits these pins to 0.04 ns, the largest slew of its tables, which no cell meets here. Release 1.2's layout holds them to the SDC's design-wide 0.75 ns, and above 0.04 ns their setup and hold come from the edge of the tables."
 
 # feed at both ends of every met5 strap
 [power]
