@@ -46,9 +46,25 @@ Release 1.3
 -----------
 
 Release 1.3 is a drop-in revision of release 1.2 that lowers its power with
-clock gates (the specification, Power). Its function, registers and ID are
-those of 1.2, so both revisions read the ID version 0x02 and software sees no
-difference. Its abstract has the same size and the same pins at the same
+clock gates (the specification, Power). Its registers and ID are those of
+1.2, so both revisions read the ID version 0x02. It also mends faults that
+release 1.2 shows at its ports, so software can tell the two apart only by
+these outcomes:
+
+- a span whose bits were all confirmed, some refused a replay at the span's
+  release, carries ``obuf_status`` bit 1 clear in 1.3 and set in 1.2;
+- a span whose lag 15 waited on ``obuf_*`` while the next span started is
+  sent whole with ``obuf_last`` in 1.3, and loses lag 15 in 1.2 when that
+  next span is dropped;
+- 1.3 predicts bits after a clk_smp restart from the HOWs decoded while
+  clk_smp was in reset, keeps predicting after a confirmation that names no
+  bit, rebuilds each bit from the store's words as they stand, and reduces a
+  HOW count of 100,800 or more, so PREDICTIONS 15:0 counts more bits in
+  those cases;
+- a reset of clk_smp or clk_msg alone, asserted at any phase, leaves the
+  configuration copies wholly old or wholly new in 1.3.
+
+Its abstract has the same size and the same pins at the same
 places, and its SRAMs stand at the same places in the same orientations, as
 ``make drop-in`` checks against ``release/1.2.pins``, which was written from
 r23's views. The port budgets, modes and reset and clock-stop sequence are

@@ -1888,6 +1888,15 @@ and coverage 98.5% of lines and 96.4% of branches. The survivors are the same
 six as on 1.2. None lies in a clock gate or its enable, and the bench is
 locked, so a better test for them can only be a case script.
 
+With the fault mends of 1.3 (c408e10), the whole sign-off run r30 caught 28
+of 30 (93%) and 17 of 20 (85%), with one ``all`` mutant and two control
+mutants proved equivalent and two ``all`` mutants, a write gate's enable and
+a store macro's second clock, set aside by the sign-off command. The
+survivors are five of the table below, all but ``echo_block_late`` and the
+``dst_valid`` of the clk_smp status mirror, which this draw did not take.
+The sign-off command's mutants run the locked bench's list alone, so the
+harnesses at the ports cannot catch them.
+
 .. list-table:: Surviving mutants
    :header-rows: 1
 

@@ -34,3 +34,4 @@ r28 g6,d989699,1.3 trial (sign-off slack 72 of 72),-0.080 (flow; 0.700 sign-off)
 r28,9360275,1.3 whole sign-off with --record (SIGNOFF PASS),0.700,0.000,0.144,,,,0,6.490
 r28 g9,36d6e43,1.3 trial with 1.2's pins (sign-off slack 72 of 72),-0.276 (flow),,0.144 (flow),,,,0,6.490
 r29,d635054,1.3 whole sign-off with --record (SIGNOFF PASS),0.667,0.000,0.130,,,,0,6.490
+r30,c408e10,1.3 with the fault mends: whole sign-off with --record (SIGNOFF PASS),0.069,0.000,0.120,,,,0,6.490

@@ -6,20 +6,20 @@ dwo,bench_stop_cycles,47832
 dwo,bench_stops_msg,141
 dwo,bench_stops_pclk,144
 dwo,bench_stops_smp,151
-dwo,cell_area_um2,1.08378e+06
+dwo,cell_area_um2,1.08246e+06
 dwo,core_area_um2,6.38195e+06
-dwo,design_power_mw,70.5967
+dwo,design_power_mw,69.1267
 dwo,die_area_um2,6.4896e+06
-dwo,excepted_endpoints,2194
+dwo,excepted_endpoints,2190
 dwo,exceptions,34
-dwo,hold_slack_ns,0.130037
+dwo,hold_slack_ns,0.12026
 dwo,max_delays_ns,82.212
 dwo,period_ns,9.775
-dwo,power_mw,142.597
-dwo,setup_slack_ns,0.667443
-dwo,synth_cells,75829
+dwo,power_mw,141.127
+dwo,setup_slack_ns,0.068662
+dwo,synth_cells,76747
 dwo,timed_endpoints,124619
-dwo,wire_length_um,4.99015e+06
+dwo,wire_length_um,4.86422e+06
 dwo-eco,bench_ingest_stalls,0
 dwo-eco,bench_replay_cycles,356
 dwo-eco,bench_span_latency_epochs,26
