@@ -89,5 +89,20 @@ CI on a clean clone of c408e10 with HOME unset: ``ci: 29 passed, 0 failed``,
 wall time 1,921 s, of which the sign-off command's function checks took
 1,919 s.
 
-Not run: the rebuild check of release 1.2 (``make rebuild-check-1.2``) on
-this commit, and flat timing and read-back of the hand-off views.
+In the same clone afterwards, ``make rebuild-check-1.2`` rebuilt release
+1.2 from its frozen sources in 305 s and matched the release's DEF, netlist
+and SPEF (``6_final.def: OK``, ``6_final.v: OK``, ``6_final.spef: OK``), and
+``make flat-timing`` passed on 1.3's hand-off views at both corners with the
+written and with the project's constraints:
+
+.. code-block:: text
+
+   == dwo_func.sdc ss_100C_1v60
+   reset bound: worst rst_smp_n to u_smp_cfg_mirror.src_link.monitor.echo_block$_DFF_PP1_/SET_B, slack 0.542 ns
+   worst setup slack 0.496 ns, worst hold slack 0.498 ns
+   == dwo_func.sdc ff_n40C_1v95
+   worst setup slack 2.245 ns, worst hold slack 0.149 ns
+   PASS flat timing: every path group and the reset bound met
+
+Not run: the read-back of the hand-off views (runs/readback.rst) and the
+release bars (``signoff run --release``).
