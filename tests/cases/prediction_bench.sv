@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// named after the testbench, so that its run target takes this file list in its place
 module dwo_prediction_tb;
 
   localparam int CHANNELS = 4;
