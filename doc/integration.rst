@@ -69,7 +69,7 @@ places, and its SRAMs stand at the same places in the same orientations, as
 ``make drop-in`` checks against ``release/1.2.pins``, which was written from
 r23's views. The port budgets, modes and reset and clock-stop sequence are
 unchanged. Until release 1.3 is released, the figures on this page are those
-of release 1.2, and 1.3's own stand in its sign-off record (r29).
+of release 1.2, and 1.3's own stand in its sign-off record (r30).
 
 Abstract
 --------
